@@ -50,6 +50,10 @@ package tmr_pkg;
   localparam int PART_ROOT_LATENCY = 6;
   localparam int PURGE_WAIT = 4;
 
+  // Command to response at the top ports: west register, centre register,
+  // check register, partition, centre result register, rsp register
+  localparam int RSP_LATENCY = PART_RES_LATENCY + 6;
+
   // ECC STATUS
   localparam logic [1:0] ECC_CLEAN = 2'd0;
   localparam logic [1:0] ECC_CORRECTED = 2'd1;

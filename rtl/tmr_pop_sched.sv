@@ -1,0 +1,201 @@
+// Grant stage: one pop per slot from the eight partition candidates.
+module tmr_pop_sched
+  import tmr_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          issue,         // op registers load at the end of this cycle
+
+  // CANDIDATES FROM THE MIN-TREE
+  input  logic [2*PARTS-1:0]            cand_valid,
+  input  logic [2*PARTS*LOCAL_W-1:0]    cand_tenant,
+  input  logic [2*PARTS*KEY_W-1:0]      cand_key,
+  input  logic [2*PARTS*DEADLINE_W-1:0] cand_deadline,
+
+  // SLOT STATE
+  input  logic                          cmd_busy,      // a command uses cmd_part in this slot
+  input  logic [1:0]                    cmd_part,
+  input  logic [TENANTS-1:0]            credit_ok,
+  input  logic [PARTS-1:0]              purge_req,
+
+  // RETURNS
+  input  logic                          void_valid,
+  input  logic                          evt_taken,
+
+  // GRANT
+  output logic                          grant_valid,
+  output logic [1:0]                    grant_part,
+  output logic [LOCAL_W-1:0]            grant_local,
+  output logic [TENANT_W-1:0]           grant_tenant,
+  output logic [DEADLINE_W-1:0]         grant_deadline,
+
+  output logic [TENANTS-1:0]            pop_mask,
+  output logic                          bubble         // leave the next command slot empty
+);
+
+  // The tree sees the new root PART_ROOT_LATENCY + 2 cycles after the grant
+  // and hands it to this stage two cycles later, so a granted tenant is
+  // masked in the tree for the first window and excluded here for the second.
+  localparam int HOLD = PART_ROOT_LATENCY + 3;
+  localparam int HOLD_W = $clog2(HOLD + 1);
+  localparam int FIFO_DEPTH = 256;
+  localparam int AGE_W = $clog2(PURGE_WAIT + 1);
+
+  logic [TENANTS-1:0][HOLD_W-1:0] in_flight;
+  logic [TENANTS-1:0]             excluded;
+  logic [8:0]                     reserved;
+  logic                           fifo_space;
+
+  logic [PARTS-1:0]               pick_ok;
+  logic [PARTS-1:0][LOCAL_W-1:0]  pick_tenant;
+  logic [PARTS-1:0][KEY_W-1:0]    pick_key;
+  logic [PARTS-1:0][DEADLINE_W-1:0] pick_deadline;
+  logic [PARTS-1:0]               has_candidate;
+  logic [PARTS-1:0]               offered;
+  logic [PARTS-1:0]               winner;
+  logic [PARTS-1:0]               purge_q;
+  logic [PARTS-1:0][AGE_W-1:0]    purge_age;
+  logic [PARTS-1:0][AGE_W-1:0]    starve_age;
+  logic [PARTS-1:0]               purge_block;
+  logic [PARTS-1:0]               cmd_here;
+  logic [1:0]                     guard;
+
+  // EXCLUSIONS
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      excluded[t] = (in_flight[t] != '0) || !credit_ok[t];
+      pop_mask[t] = in_flight[t] >= HOLD_W'(3);
+    end
+  end
+
+  assign fifo_space = reserved < 9'(FIFO_DEPTH);
+
+  // PER-PARTITION PICK: the best candidate, else the runner-up
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      logic [LOCAL_W-1:0] t0;
+      logic [LOCAL_W-1:0] t1;
+      logic               ok0;
+      logic               ok1;
+      t0 = cand_tenant[(2*p)*LOCAL_W +: LOCAL_W];
+      t1 = cand_tenant[(2*p + 1)*LOCAL_W +: LOCAL_W];
+      ok0 = cand_valid[2*p] && !excluded[{2'(p), t0}];
+      ok1 = cand_valid[2*p + 1] && !excluded[{2'(p), t1}];
+      has_candidate[p] = ok0 || ok1;
+      pick_tenant[p] = ok0 ? t0 : t1;
+      pick_key[p] = ok0 ? cand_key[(2*p)*KEY_W +: KEY_W] : cand_key[(2*p + 1)*KEY_W +: KEY_W];
+      pick_deadline[p] = ok0 ? cand_deadline[(2*p)*DEADLINE_W +: DEADLINE_W] : cand_deadline[(2*p + 1)*DEADLINE_W +: DEADLINE_W];
+      cmd_here[p] = cmd_busy && (cmd_part == 2'(p));
+      pick_ok[p] = has_candidate[p] && !cmd_here[p] && !purge_block[p];
+    end
+  end
+
+  // EARLIEST OF THE FOUR, lower partition on equal keys
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      winner[p] = pick_ok[p];
+      for (int q = 0; q < PARTS; q++) begin
+        if (q < p) begin
+          winner[p] = winner[p] && !(pick_ok[q] && ($signed(pick_key[q]) <= $signed(pick_key[p])));
+        end else if (q > p) begin
+          winner[p] = winner[p] && !(pick_ok[q] && ($signed(pick_key[q]) < $signed(pick_key[p])));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    grant_part = 2'd0;
+    grant_local = '0;
+    grant_deadline = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (winner[p]) begin
+        grant_part = 2'(p);
+        grant_local = pick_tenant[p];
+        grant_deadline = pick_deadline[p];
+      end
+    end
+  end
+
+  assign offered = winner & {PARTS{issue && fifo_space}};
+  assign grant_valid = |offered;
+  assign grant_tenant = {grant_part, grant_local};
+
+  // IN-FLIGHT WINDOWS
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TENANTS; t++) begin
+      if (!rst_n) begin
+        in_flight[t] <= '0;
+      end else if (grant_valid && (grant_tenant == TENANT_W'(t))) begin
+        in_flight[t] <= HOLD_W'(HOLD);
+      end else if (in_flight[t] != '0) begin
+        in_flight[t] <= in_flight[t] - HOLD_W'(1);
+      end
+    end
+  end
+
+  // FIFO RESERVATIONS, held from the grant until the event leaves or the pop is void
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 9'd0;
+    end else begin
+      reserved <= reserved + 9'(grant_valid) - 9'(void_valid) - 9'(evt_taken);
+    end
+  end
+
+  // AGING
+  // A partition whose purge waits, or whose due candidate loses to the
+  // command, for PURGE_WAIT slots in a row gets a slot with no command.
+  // A waiting purge also keeps pops away from its partition meanwhile.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      purge_block[p] = purge_age[p] >= AGE_W'(PURGE_WAIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purge_q <= '0;
+      purge_age <= '0;
+      starve_age <= '0;
+      guard <= 2'd0;
+    end else begin
+      purge_q <= purge_req;
+      if (issue) begin
+        for (int p = 0; p < PARTS; p++) begin
+          logic busy_here;
+          busy_here = cmd_here[p] || offered[p];
+          if (!purge_q[p] || !busy_here) begin
+            purge_age[p] <= '0;
+          end else if (!purge_block[p]) begin
+            purge_age[p] <= purge_age[p] + AGE_W'(1);
+          end
+          if (cmd_here[p] && has_candidate[p] && !purge_block[p] && (pick_ok == '0) && fifo_space) begin
+            if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin
+              starve_age[p] <= starve_age[p] + AGE_W'(1);
+            end
+          end else begin
+            starve_age[p] <= '0;
+          end
+        end
+        if (bubble) begin
+          guard <= 2'd2;
+        end else if (guard != 2'd0) begin
+          guard <= guard - 2'd1;
+        end
+      end
+    end
+  end
+
+  // The empty slot reaches this stage two slots after the request, so the
+  // guard keeps a second request from being raised meanwhile.
+  always_comb begin
+    bubble = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (((purge_block[p] && cmd_here[p]) || (starve_age[p] >= AGE_W'(PURGE_WAIT))) && issue && (guard == 2'd0)) begin
+        bubble = 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -242,9 +242,9 @@ Deadlines and the tick
 ======================
 
 The tick counter is 28 bits wide. It is held at 0 while the core is in reset or clearing
-its memories. In the cycle in which ``cmd_ready`` first rises after a core reset it is 0,
-and it increments at the end of every ``TICK_DIV``-th cycle from then on (``TICK_DIV`` 0
-acts as 1). A change of ``TICK_DIV`` restarts the prescaler. While ``CTRL.tick_enable`` is
+its memories. It is 0 in the cycle in which ``cmd_ready`` first rises after a core reset and
+in the ``TICK_DIV`` cycles after it, and from then on it increments at the end of every
+``TICK_DIV``-th cycle (``TICK_DIV`` 0 acts as 1). A change of ``TICK_DIV`` restarts the prescaler. While ``CTRL.tick_enable`` is
 0 the counter holds, and once it is set again the next increment comes within ``TICK_DIV``
 cycles.
 
@@ -331,13 +331,14 @@ Credit
 Each tenant ``t`` has an 8-bit weight ``WEIGHT[t]`` and an 8-bit credit counter.
 
 * Every ``CREDIT_PERIOD`` ticks (0 acts as 1) every counter is reloaded to its weight. The
-  period count starts with the tick counter after a core reset, and a change of
-  ``CREDIT_PERIOD`` restarts it.
+  period count starts with the tick counter after a core reset. A new ``CREDIT_PERIOD``
+  applies to the period in progress, so if that period has already lasted as long, the
+  reload comes at the next tick.
 * Each granted pop that expires a timer takes one credit. A tenant with a weight other than
   0 and no credit is not eligible.
 * Weight 0, the reset value, means not capped.
-* The counters are 0 after a core reset. A new weight is used at the next reload, so a
-  tenant whose weight rises from 0 has no expiries until then.
+* The counters are 0 after a core reset. When an image changes a tenant's weight, that
+  tenant's counter is loaded with the new weight at once.
 
 A testbench counts a capped tenant's events between reloads. Because a grant precedes its
 event by several cycles, it lets each period's edges move by up to 20 cycles.
@@ -576,9 +577,10 @@ means that either order may be seen and a testbench must accept both.
        under Configuration transfer.
    * - grant and credit reload in one cycle
      - Free. The pop may count in either period.
-   * - change of ``TICK_DIV`` or ``CREDIT_PERIOD`` and a tick
-     - The prescaler or the period count restarts when the image is applied. Its phase
-       after a change is free within the transfer bound.
+   * - change of ``TICK_DIV``, ``CREDIT_PERIOD`` or a weight, and a tick
+     - The change applies in the cycle in which the core takes the image, which is free
+       within the transfer bound. The prescaler restarts then, and a changed weight reloads
+       its counter then.
 
 Partition interface
 ===================

@@ -540,9 +540,9 @@ on the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch).
      - of 364 tracks
      - use
    * - west, 130 um
-     - 102
+     - 103
      - 28%
-     - command east (84), response west (17), ready (1)
+     - command east (84), response west (17), ready control west (2)
    * - east, 130 um
      - 91
      - 25%

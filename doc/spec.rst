@@ -305,8 +305,9 @@ and the cycle table of the built RTL replaces them.
 * The cookie write of an arm lands at least 3 cycles before the earliest possible expiry
   read of that handle, even when its deadline is already due.
 
-The cookie read and the SEC-DED decode are planned in two cycles on the macro's
-typical-only timing, so that step is an estimate too.
+Every step that reads a macro (the heap levels, the generation read, the cookie read with
+its SEC-DED decode and the FIFO) rests on the macros' typical-only Liberty, so those counts
+are estimates until flat timing confirms them.
 
 Memories
 ========

@@ -567,7 +567,7 @@ means that either order may be seen and a testbench must accept both.
    * - release and arm of one index
      - An arm gets the lowest free index at the time it reaches its partition. An event
        accepted more than 10 cycles before the arm was accepted has freed its index for
-       that arm, and one accepted later than the arm has not. Within that window the arm may
+       that arm. When the two acceptances lie within 10 cycles of each other, the arm may
        get the released index or the next free one (free). The same holds for an arm that
        would otherwise be refused as full.
    * - configuration writes and a transfer in flight
@@ -751,5 +751,5 @@ Releases
 --------
 
 The top sends a release only for an index whose POP_EXPIRE it received and whose event was
-then accepted at the east edge. A release at the pins at least two cycles before an arm's
+then accepted at the east edge. A release at the pins at least four cycles before an arm's
 operation is seen by that arm. A later one may or may not be (free).

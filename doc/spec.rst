@@ -511,7 +511,7 @@ Die
      -
 
 The core is 2 x 107 + 10 = 224 um high, so the die is 226.16 um high, 1.65:1 against the
-required 1.6:1 or so. The first plan of 368 x 228 um had no pin gap for the second cookie
+required 1.6:1 or so. The earlier estimate of 368 x 228 um left no pin gap for the second cookie
 macro, whose pins face the back of the first. Both figures move with the partition outline,
 and snapping to the site grid (0.054 x 0.27 um) adds at most one site.
 

@@ -493,7 +493,8 @@ Core reset alone
   cycles, and ``cmd_ready`` rises when they are done. A command offered in that first cycle
   is accepted normally.
 * The core then takes the current register contents with the next image transfer. The AHB
-  side and its registers are not disturbed.
+  side and its registers are not disturbed, and status reads return the last copy taken
+  before the reset until a new one arrives.
 
 Fabric reset alone
 ------------------
@@ -507,8 +508,9 @@ Fabric reset alone
   the whole old image or none. The next image carries the reset values, so the core returns
   to the reset configuration within 40 ``clk`` plus 20 ``hclk`` cycles after ``hresetn``
   rises.
-* The core keeps running. Timers, responses, events and the status counters are not
-  disturbed.
+* The core keeps running. Timers, responses, events and the status counters in the core
+  are not disturbed. The status registers read 0 until the first status copy after the
+  reset arrives, within 40 ``clk`` plus 20 ``hclk`` cycles.
 
 First access after reset
 ------------------------

@@ -456,7 +456,8 @@ the same way, as a copy taken in one ``clk`` cycle.
   cycles after its data phase.
 * A status read returns values that were current in the core at most 40 ``clk`` cycles plus
   20 ``hclk`` cycles earlier. Two reads may come from different copies.
-* ``IMAGE_STATUS[0]`` is high while a request is outstanding. ``IMAGE_STATUS[1]`` is set
+* ``IMAGE_STATUS[0]`` is high while a transfer is in flight, from its request until its
+  acknowledge has fallen. Because transfers repeat, it is high most of the time. ``IMAGE_STATUS[1]`` is set
   when the core acknowledges an image taken after the last write to a configuration
   register, and is cleared by any such write.
 

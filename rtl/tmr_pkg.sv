@@ -20,6 +20,19 @@ package tmr_pkg;
   localparam int COOKIE_W = 32;
   localparam int KEY_W = 29;
 
+  // HEAP ENTRY
+  // The vacancy field holds the number of occupied nodes in the subtree, so a cleared word is empty
+  typedef struct packed {
+    logic [DEADLINE_W-1:0] deadline;
+    logic [INDEX_W-1:0]    index;
+    logic [GEN_W-1:0]      gen;
+  } heap_timer_t;
+
+  typedef struct packed {
+    heap_timer_t          timer;
+    logic [VACANCY_W-1:0] occupancy;
+  } heap_entry_t;
+
   // COMMAND OPCODES
   localparam logic [1:0] OP_ARM = 2'd1;
   localparam logic [1:0] OP_CANCEL = 2'd2;
@@ -47,7 +60,7 @@ package tmr_pkg;
 
   // LATENCIES, in cycles at the partition pins
   localparam int PART_RES_LATENCY = 3;
-  localparam int PART_ROOT_LATENCY = 6;
+  localparam int PART_ROOT_LATENCY = 4;
   localparam int PURGE_WAIT = 4;
 
   // Command to response at the top ports: west register, centre register,

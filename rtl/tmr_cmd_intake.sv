@@ -65,7 +65,9 @@ module tmr_cmd_intake
     logic [1:0]            op;
   } command_t;
 
-  localparam int DELAY = PART_RES_LATENCY + 2;
+  // Acceptance, west, centre and check registers come ahead of the delay
+  // line, and the rsp register after it
+  localparam int DELAY = RSP_LATENCY - 4;
   localparam logic [DEADLINE_W-1:0] WINDOW_AHEAD = DEADLINE_W'(1) << 26;
 
   // SLOT PHASE AND READY

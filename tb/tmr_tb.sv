@@ -1,0 +1,1819 @@
+module tmr_tb;
+
+  import tmr_pkg::*;
+  import tmr_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_TICK_DIV = 12'h004;
+  localparam logic [11:0] ADDR_CREDIT_PERIOD = 12'h008;
+  localparam logic [11:0] ADDR_IMAGE_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_WEIGHT = 12'h080;
+  localparam logic [11:0] ADDR_TICK = 12'h100;
+  localparam logic [11:0] ADDR_ARMS = 12'h104;
+  localparam logic [11:0] ADDR_CANCELS = 12'h108;
+  localparam logic [11:0] ADDR_REFUSALS = 12'h10C;
+  localparam logic [11:0] ADDR_EXPIRIES = 12'h110;
+  localparam logic [11:0] ADDR_TOMBSTONES = 12'h114;
+  localparam logic [11:0] ADDR_ECC_CORRECTED = 12'h118;
+  localparam logic [11:0] ADDR_ECC_UNCORRECTABLE = 12'h11C;
+  localparam logic [11:0] ADDR_FIFO_LEVEL = 12'h120;
+
+  // BOUNDS OF THE SPECIFICATION
+  localparam int ARM_LATENCY_LIMIT = 10;
+  localparam int EXPIRY_LATENCY_LIMIT = 20;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int FABRIC_RESET_MIN = 16;
+  localparam int INIT_LIMIT = 400;
+  localparam int FIFO_DEPTH = 256;
+
+  // CLOCKS
+  real period_ns;
+  real hclk_period_ns;
+  real hclk_phase_ns;
+  int hclk_phase_ps;
+  logic clk;
+  logic hclk;
+
+  // A configuration write is in force after 40 clk cycles and 20 hclk cycles.
+  int image_settle;
+
+  initial begin
+    period_ns = 1.176;
+    hclk_period_ns = 2.0;
+    hclk_phase_ps = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("hclk_phase_ps=%d", hclk_phase_ps));
+    hclk_phase_ns = hclk_phase_ps / 1000.0;
+    image_settle = 40 + $rtoi(20.0 * hclk_period_ns / period_ns) + 2;
+  end
+
+  initial begin
+    clk = 1'b0;
+    #(0.01);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(0.01 + hclk_phase_ns);
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // DUT
+  logic rst_n;
+  logic hresetn;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [95:0] cmd_data;
+  logic rsp_valid;
+  logic [15:0] rsp_data;
+  logic evt_valid;
+  logic evt_ready;
+  logic [63:0] evt_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en;
+  logic scan_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  tmr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .evt_valid(evt_valid),
+    .evt_ready(evt_ready),
+    .evt_data(evt_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // AHB-Lite bus: the ready of the slave whose data phase is on the bus, else another
+  // slave's, which is always high here.
+  logic our_data_phase;
+  assign ahb_hready = our_data_phase ? ahb_hreadyout : 1'b1;
+
+  // RUN STATE
+  tmr_model model;
+  string test_name;
+  longint cycle;
+  longint hcycle;
+  int watchdog_cycles;
+  int seed;
+
+  // FAILURE
+  function automatic void fail(string text);
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, text);
+    $finish;
+  endfunction
+
+  function automatic void expect_true(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // CONFIGURATION IMAGES
+  typedef struct packed {
+    logic [31:0] ctrl;
+    logic [31:0] tick_div;
+    logic [31:0] credit_period;
+    logic [TENANTS-1:0][7:0] weight;
+  } image_t;
+
+  image_t registers;            // what the fabric side holds
+  image_t reset_image;
+  image_t candidates[$];        // images the core may hold
+  longint candidates_until;     // after this cycle only the last one remains
+
+  function automatic image_t make_reset_image();
+    image_t image;
+    image = '0;
+    image.ctrl = 32'h1;
+    image.tick_div = 32'h1;
+    image.credit_period = 32'h100;
+    return image;
+  endfunction
+
+  function automatic void image_offer(image_t image, longint settle_cycle);
+    if (candidates.size() == 0 || candidates[$] != image)
+      candidates.push_back(image);
+    if (settle_cycle > candidates_until)
+      candidates_until = settle_cycle;
+  endfunction
+
+  function automatic bit image_settled();
+    return candidates.size() == 1;
+  endfunction
+
+  // TICK BOUNDS
+  // Two counters follow the fastest and the slowest image the core may hold, so the
+  // tick counter lies between them whenever the image is not known exactly.
+  bit tick_started;
+  bit tick_fuzzy;
+  longint tick_fast;
+  longint tick_slow;
+  int prescale_fast;
+  int prescale_slow;
+  int divider_fast;
+  int divider_slow;
+
+  function automatic int divider_of(image_t image);
+    return (image.tick_div[15:0] == 0) ? 1 : int'(image.tick_div[15:0]);
+  endfunction
+
+  function automatic void tick_restart();
+    tick_started = 0;
+    tick_fast = 0;
+    tick_slow = 0;
+    prescale_fast = 0;
+    prescale_slow = 0;
+    tick_fuzzy = tick_ambiguous();
+  endfunction
+
+  // The tick rate is in doubt while the core may hold images of different rates.
+  function automatic bit tick_ambiguous();
+    foreach (candidates[k])
+      if (candidates[k].ctrl[0] != candidates[0].ctrl[0] || divider_of(candidates[k]) != divider_of(candidates[0]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void tick_advance();
+    bit enable_any;
+    bit enable_all;
+    int div_min;
+    int div_max;
+    enable_any = 0;
+    enable_all = 1;
+    div_min = 65536;
+    div_max = 1;
+    foreach (candidates[k]) begin
+      if (candidates[k].ctrl[0]) begin
+        enable_any = 1;
+        if (divider_of(candidates[k]) < div_min)
+          div_min = divider_of(candidates[k]);
+        if (divider_of(candidates[k]) > div_max)
+          div_max = divider_of(candidates[k]);
+      end else begin
+        enable_all = 0;
+      end
+    end
+    if (tick_ambiguous())
+      tick_fuzzy = 1;
+    if (!tick_started)
+      return;
+    if (div_min != divider_fast) begin
+      divider_fast = div_min;
+      prescale_fast = 0;
+    end
+    if (div_max != divider_slow) begin
+      divider_slow = div_max;
+      prescale_slow = 0;
+    end
+    if (enable_any) begin
+      prescale_fast++;
+      if (prescale_fast >= divider_fast) begin
+        prescale_fast = 0;
+        tick_fast++;
+      end
+    end
+    if (enable_all) begin
+      prescale_slow++;
+      if (prescale_slow >= divider_slow) begin
+        prescale_slow = 0;
+        tick_slow++;
+      end
+    end
+  endfunction
+
+  function automatic longint tick_now_hi();
+    return model.tick_hi(cycle);
+  endfunction
+
+  // The deadline field for a timer the given number of ticks ahead of the tick at its check.
+  function automatic logic [27:0] ahead(longint ticks);
+    longint value;
+    value = model.tick_hi(cycle) + ticks;
+    return value[27:0];
+  endfunction
+
+  // COMMANDS
+  typedef struct {
+    int serial;
+    logic [95:0] data;
+    longint accept_cycle;
+  } command_t;
+
+  command_t cmd_queue[$];
+  command_t pending[$];
+  int command_serial;
+  logic [15:0] response_of[int];
+  longint response_cycle_of[int];
+  tmr_timer timer_of[int];
+  bit cancel_hit_of[int];
+  longint accepted_count;
+  longint ignore_rsp_until;
+  int arm_latency_max;
+
+  function automatic logic [95:0] arm_data(int tenant, logic [27:0] deadline, logic [31:0] cookie);
+    logic [4:0] t;
+    t = tenant[4:0];
+    return {13'd0, 16'd0, cookie, deadline, t, OP_ARM};
+  endfunction
+
+  function automatic logic [95:0] cancel_data(logic [15:0] handle, int tenant_field);
+    logic [4:0] t;
+    t = tenant_field[4:0];
+    return {13'h1ABC, handle, 32'hDEAD_BEEF, 28'h5A5A5A5, t, OP_CANCEL};
+  endfunction
+
+  function automatic int send(logic [95:0] data);
+    command_t command;
+    command.serial = command_serial++;
+    command.data = data;
+    command.accept_cycle = -1;
+    cmd_queue.push_back(command);
+    return command.serial;
+  endfunction
+
+  function automatic int send_arm(int tenant, logic [27:0] deadline);
+    return send(arm_data(tenant, deadline, $urandom()));
+  endfunction
+
+  function automatic int send_cancel(logic [15:0] handle);
+    return send(cancel_data(handle, $urandom_range(0, TENANTS - 1)));
+  endfunction
+
+  // EVENTS
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_policy_e;
+  ready_policy_e ready_policy;
+  int ready_percent;
+  bit last_evt_valid;
+  bit last_evt_ready;
+  logic [63:0] last_evt_data;
+  bit measure_on;
+  longint measure_events[$];
+  longint measure_commands[$];
+  bit latency_on;
+  int expiry_latency_max;
+  longint core_reset_cycle;
+
+  // CORE-SIDE MONITORS AND DRIVERS
+  always @(posedge clk) begin
+    command_t command;
+    string error;
+    cycle++;
+
+    // Reset and tick
+    if (!rst_n) begin
+      if (core_reset_cycle < 0) begin
+        core_reset_cycle = cycle;
+        model.reset_core(cycle);
+        pending.delete();
+        ignore_rsp_until = cycle + 1;
+      end
+      tick_restart();
+      expect_true(cmd_ready === 1'b0, "cmd_ready is high while rst_n is low");
+      expect_true(evt_valid === 1'b0, "evt_valid is high while rst_n is low");
+    end else begin
+      core_reset_cycle = -1;
+      if (!tick_started && cmd_ready === 1'b1) begin
+        tick_started = 1;
+        tick_fast = 0;
+        tick_slow = 0;
+        prescale_fast = 0;
+        prescale_slow = 0;
+        model.epoch_cycle = cycle;
+      end
+    end
+    if (candidates.size() > 1 && cycle >= candidates_until) begin
+      image_t last;
+      last = candidates[$];
+      candidates.delete();
+      candidates.push_back(last);
+    end
+    if (tick_fuzzy)
+      model.record_tick(cycle, (tick_slow > 0) ? tick_slow - 1 : 0, tick_fast + 1);
+    else
+      model.record_tick(cycle, tick_slow, tick_fast);
+    tick_advance();
+
+    // Command handshake
+    if (rst_n && cmd_valid && cmd_ready === 1'b1) begin
+      command = cmd_queue.pop_front();
+      command.accept_cycle = cycle;
+      pending.push_back(command);
+      accepted_count++;
+      if (measure_on)
+        measure_commands.push_back(cycle);
+    end
+
+    // Responses
+    if (rsp_valid === 1'b1 && cycle > ignore_rsp_until) begin
+      if (pending.size() == 0)
+        fail($sformatf("response %h with no command owed", rsp_data));
+      command = pending.pop_front();
+      if (cycle != command.accept_cycle + RSP_LATENCY)
+        fail($sformatf("response %h at cycle %0d for the command accepted at cycle %0d, latency must be %0d",
+                       rsp_data, cycle, command.accept_cycle, RSP_LATENCY));
+      response_of[command.serial] = rsp_data;
+      response_cycle_of[command.serial] = cycle;
+      case (command.data[1:0])
+        OP_ARM: begin
+          tmr_timer made;
+          error = model.check_arm(command.accept_cycle, cycle, command.data[6:2],
+                                  command.data[34:7], command.data[66:35], rsp_data, made);
+          timer_of[command.serial] = made;
+          if (cycle - command.accept_cycle > arm_latency_max)
+            arm_latency_max = int'(cycle - command.accept_cycle);
+        end
+        OP_CANCEL: begin
+          bit hit;
+          error = model.check_cancel(command.accept_cycle, cycle, command.data[82:67], rsp_data, hit);
+          cancel_hit_of[command.serial] = hit;
+        end
+        default: error = model.check_bad_opcode(command.data[6:2], rsp_data);
+      endcase
+      if (error != "")
+        fail(error);
+    end else if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1 && rst_n && cycle > ignore_rsp_until) begin
+      fail("rsp_valid is unknown");
+    end
+    if (pending.size() > 0 && cycle > pending[0].accept_cycle + RSP_LATENCY)
+      fail($sformatf("no response for the command accepted at cycle %0d", pending[0].accept_cycle));
+
+    // Events
+    if (rst_n && last_evt_valid && !last_evt_ready && core_reset_cycle < 0) begin
+      expect_true(evt_valid === 1'b1, "evt_valid fell before its event was taken");
+      expect_true(evt_data === last_evt_data, "evt_data changed before its event was taken");
+    end
+    if (rst_n && evt_valid === 1'b1 && evt_ready) begin
+      error = model.check_event(cycle, evt_data);
+      if (error != "")
+        fail(error);
+      if (measure_on)
+        measure_events.push_back(cycle);
+      if (latency_on) begin
+        longint latency;
+        latency = cycle - model.first_cycle_lo(model.last_timer.deadline_lo);
+        if (cycle - (model.last_timer.response_cycle + 1) < latency)
+          latency = cycle - (model.last_timer.response_cycle + 1);
+        if (latency > expiry_latency_max)
+          expiry_latency_max = int'(latency);
+      end
+    end
+    last_evt_valid = rst_n && (evt_valid === 1'b1);
+    last_evt_ready = evt_ready;
+    last_evt_data = evt_data;
+    model.step(cycle);
+
+    // Drive the next cycle
+    cmd_valid <= (cmd_queue.size() > 0);
+    if (cmd_queue.size() > 0)
+      cmd_data <= cmd_queue[0].data;
+    case (ready_policy)
+      READY_HIGH: evt_ready <= 1'b1;
+      READY_LOW: evt_ready <= 1'b0;
+      default: evt_ready <= ($urandom_range(0, 99) < ready_percent);
+    endcase
+
+    if (cycle >= watchdog_cycles)
+      fail("watchdog: the run did not finish");
+  end
+
+  // FABRIC-SIDE MONITOR
+  bit fabric_in_reset;
+  always @(posedge hclk) begin
+    hcycle++;
+    if (!hresetn && hcycle > 4) begin
+      expect_true(ahb_hreadyout === 1'b0 || our_data_phase,
+                  "ahb_hreadyout is high while hresetn is low");
+    end
+    expect_true(ahb_hresp === 1'b0 || !hresetn, "ahb_hresp is not OKAY");
+  end
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_response(int serial, output logic [15:0] response);
+    longint limit;
+    limit = cycle + 400 + 2 * cmd_queue.size();
+    while (!response_of.exists(serial)) begin
+      if (cycle > limit)
+        fail($sformatf("command %0d was never answered", serial));
+      @(negedge clk);
+    end
+    response = response_of[serial];
+  endtask
+
+  task automatic wait_quiet();
+    longint limit;
+    limit = cycle + 1000 + 4 * cmd_queue.size();
+    while (cmd_queue.size() > 0 || pending.size() > 0) begin
+      if (cycle > limit)
+        fail("commands are not taken");
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_ready_after_reset();
+    longint limit;
+    limit = cycle + INIT_LIMIT;
+    while (!(rst_n && tick_started)) begin
+      if (cycle > limit)
+        fail("cmd_ready did not rise after the core reset");
+      @(negedge clk);
+    end
+  endtask
+
+  // Every live timer whose deadline is near expires. Timers far ahead are cancelled first.
+  task automatic drain(int limit_cycles);
+    longint limit;
+    cancel_far_timers(4000);
+    wait_quiet();
+    limit = cycle + limit_cycles;
+    while (model.live_count() > 0) begin
+      if (cycle > limit)
+        fail($sformatf("%0d live timers did not expire:%s", model.live_count(), model.list_live()));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic cancel_far_timers(longint beyond);
+    int serials[$];
+    for (int t = 0; t < TENANTS; t++)
+      foreach (model.live[t][k]) begin
+        tmr_timer timer;
+        timer = model.live[t][k];
+        if (timer.deadline_lo > tick_now_hi() + beyond)
+          serials.push_back(send_cancel(make_handle(timer.gen, timer.tenant, timer.index)));
+      end
+    foreach (serials[k]) begin
+      logic [15:0] response;
+      wait_response(serials[k], response);
+      expect_true(cancel_hit_of[serials[k]], $sformatf("cancel of a far timer refused: %h", response));
+    end
+  endtask
+
+  task automatic wait_image();
+    longint limit;
+    limit = cycle + 4 * image_settle;
+    while (!image_settled()) begin
+      if (cycle > limit)
+        fail("bench image bookkeeping stuck");
+      @(negedge clk);
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  // Inputs change 0.1 ns after a rising edge of hclk and outputs are sampled at the edges.
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = 12'h0;
+    ahb_hsize = 3'b010;
+  endtask
+
+  task automatic ahb_align();
+    @(posedge hclk);
+    #(0.1);
+  endtask
+
+  // One transfer, starting now (the caller is just after an edge). Returns 0 when a fabric
+  // reset cut it.
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit done, input bit allow_wait = 0);
+    int waits;
+    done = 0;
+    rdata = '0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    do begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        #(0.1);
+        ahb_idle();
+        return;
+      end
+    end while (!ahb_hready);
+    #(0.1);
+    our_data_phase = 1'b1;
+    ahb_idle();
+    ahb_hwdata = write ? wdata : $urandom();
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        #(0.1);
+        our_data_phase = 1'b0;
+        return;
+      end
+      if (!ahb_hready)
+        waits++;
+    end while (!ahb_hready);
+    rdata = ahb_hrdata;
+    #(0.1);
+    our_data_phase = 1'b0;
+    if (waits > 0 && !allow_wait)
+      fail($sformatf("AHB transfer to %h took %0d wait states outside reset", address, waits));
+    done = 1;
+    if (write)
+      register_written(address, wdata);
+  endtask
+
+  function automatic void register_written(logic [11:0] address, logic [31:0] data);
+    image_t previous;
+    previous = registers;
+    case (address & 12'hFFC)
+      ADDR_CTRL: registers.ctrl = {31'd0, data[0]};
+      ADDR_TICK_DIV: registers.tick_div = {16'd0, data[15:0]};
+      ADDR_CREDIT_PERIOD: registers.credit_period = {16'd0, data[15:0]};
+      default: begin
+        if ((address & 12'hF80) == ADDR_WEIGHT)
+          registers.weight[address[6:2]] = data[7:0];
+      end
+    endcase
+    if (registers != previous)
+      image_offer(registers, cycle + image_settle);
+  endfunction
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    ahb_align();
+    ahb_transfer(1, address, data, ignored, done);
+    expect_true(done, $sformatf("AHB write to %h was cut", address));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    bit done;
+    ahb_align();
+    ahb_transfer(0, address, 32'h0, data, done);
+    expect_true(done, $sformatf("AHB read of %h was cut", address));
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data & mask, expected & mask));
+  endtask
+
+  // Back-to-back transfers with the address phase of each in the data phase of the one before.
+  task automatic ahb_pipelined(bit write [], logic [11:0] address [], logic [31:0] wdata [],
+                               output logic [31:0] rdata []);
+    int count;
+    count = write.size();
+    rdata = new[count];
+    ahb_align();
+    for (int k = 0; k <= count; k++) begin
+      if (k < count) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = address[k];
+        ahb_htrans = 2'b10;
+        ahb_hwrite = write[k];
+      end else begin
+        ahb_idle();
+      end
+      if (k > 0)
+        ahb_hwdata = write[k - 1] ? wdata[k - 1] : 32'h0;
+      our_data_phase = (k > 0);
+      @(posedge hclk);
+      expect_true(hresetn, "fabric reset during a pipelined transfer");
+      expect_true(ahb_hready, "wait state in a pipelined transfer outside reset");
+      if (k > 0) begin
+        rdata[k - 1] = ahb_hrdata;
+        if (write[k - 1])
+          register_written(address[k - 1], wdata[k - 1]);
+      end
+      #(0.1);
+    end
+    our_data_phase = 1'b0;
+  endtask
+
+  // RESETS
+  // Each reset edge falls inside a clock period, at a random point of it.
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    rst_n = 1'b0;
+    candidates.delete();
+    image_offer(reset_image, 64'h7FFF_FFFF_FFFF_FFFF);
+    image_offer(registers, 64'h7FFF_FFFF_FFFF_FFFF);
+    repeat (length) @(posedge clk);
+    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    rst_n = 1'b1;
+    candidates_until = cycle + 2 + image_settle;
+  endtask
+
+  task automatic fabric_reset_pulse(int length, bit release_now = 1);
+    @(posedge hclk);
+    #(hclk_period_ns * ($urandom_range(10, 90) / 100.0));
+    fabric_reset_assert();
+    repeat (length) @(posedge hclk);
+    if (release_now) begin
+      #(hclk_period_ns * ($urandom_range(10, 90) / 100.0));
+      fabric_reset_release();
+    end
+  endtask
+
+  task automatic fabric_reset_assert();
+    hresetn = 1'b0;
+    ahb_idle();
+    our_data_phase = 1'b0;
+    registers = reset_image;
+    image_offer(reset_image, 64'h7FFF_FFFF_FFFF_FFFF);
+  endtask
+
+  task automatic fabric_reset_release();
+    hresetn = 1'b1;
+    candidates_until = cycle + 2 + image_settle;
+  endtask
+
+  // STATUS COUNTERS
+  // After a quiet spell every counter equals the model's count.
+  task automatic check_counters(string what);
+    wait_quiet();
+    wait_cycles(image_settle + 20);
+    model.settle_all(cycle);
+    wait_cycles(120);
+    model.settle_all(cycle);
+    ahb_expect(ADDR_ARMS, 32'hFFFF_FFFF, model.arms_accepted[31:0], {what, ": ARMS"});
+    ahb_expect(ADDR_CANCELS, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": CANCELS"});
+    ahb_expect(ADDR_REFUSALS, 32'hFFFF_FFFF, model.refusals[31:0], {what, ": REFUSALS"});
+    ahb_expect(ADDR_EXPIRIES, 32'hFFFF_FFFF, model.expiries[31:0], {what, ": EXPIRIES"});
+    if (model.tombs_in_heap() == 0)
+      ahb_expect(ADDR_TOMBSTONES, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": TOMBSTONES"});
+    ahb_expect(ADDR_ECC_CORRECTED, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_CORRECTED"});
+    ahb_expect(ADDR_ECC_UNCORRECTABLE, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_UNCORRECTABLE"});
+    ahb_expect(ADDR_FIFO_LEVEL, 32'h1FF, 32'h0, {what, ": FIFO_LEVEL"});
+  endtask
+
+  // DIRECTED HELPERS
+  task automatic arm_now(int tenant, logic [27:0] deadline, output logic [15:0] handle,
+                         output tmr_timer timer);
+    int serial;
+    serial = send_arm(tenant, deadline);
+    wait_response(serial, handle);
+    timer = timer_of[serial];
+  endtask
+
+  task automatic arm_expect(int tenant, logic [27:0] deadline, output logic [15:0] handle,
+                            output tmr_timer timer, input string what);
+    arm_now(tenant, deadline, handle, timer);
+    expect_true(timer != null, $sformatf("%s: arm of tenant %0d refused with %h", what, tenant, handle));
+  endtask
+
+  task automatic cancel_now(logic [15:0] handle, output logic [15:0] response, output bit hit);
+    int serial;
+    serial = send_cancel(handle);
+    wait_response(serial, response);
+    hit = cancel_hit_of[serial];
+  endtask
+
+  task automatic wait_timer_end(tmr_timer timer, int limit_cycles, string what);
+    longint limit;
+    limit = cycle + limit_cycles;
+    while (timer.state == TIMER_LIVE) begin
+      if (cycle > limit)
+        fail($sformatf("%s: %s did not expire in %0d cycles", what, model.describe(timer), limit_cycles));
+      @(negedge clk);
+    end
+  endtask
+
+  // Expiry latency of one timer as the specification counts it.
+  function automatic longint latency_of(tmr_timer timer);
+    longint due_cycle;
+    due_cycle = model.first_cycle_lo(timer.deadline_lo);
+    if (timer.response_cycle + 1 > due_cycle)
+      due_cycle = timer.response_cycle + 1;
+    return timer.end_cycle - due_cycle;
+  endfunction
+
+  task automatic expect_latency(tmr_timer timer, int limit, string what);
+    wait_timer_end(timer, 2000, what);
+    expect_true(timer.state == TIMER_EXPIRED, $sformatf("%s: %s was cancelled", what, model.describe(timer)));
+    if (latency_of(timer) > limit)
+      fail($sformatf("%s: expiry latency %0d of %s is over %0d", what, latency_of(timer),
+                     model.describe(timer), limit));
+  endtask
+
+  function automatic int tenant_of(int partition, int local_tenant);
+    return partition * 8 + local_tenant;
+  endfunction
+
+  // Rate over a window of handshakes: cycles between the first and the last, per handshake.
+  function automatic real rate_of(longint stamps[$], int first, int last);
+    if (stamps.size() <= last)
+      return 1.0e9;
+    return real'(stamps[last] - stamps[first]) / real'(last - first);
+  endfunction
+
+  // BACKGROUND COMMAND STREAM
+  // Arms far ahead and cancels of them, keeping the intake full.
+  bit stream_on;
+  int stream_tenants[$];
+  int stream_arms[$];
+  int stream_period;
+
+  task automatic stream_run();
+    int turn;
+    turn = 0;
+    while (stream_on) begin
+      if (cmd_queue.size() < 2 && (stream_period == 0 || cycle % stream_period == 0)) begin
+        if (stream_arms.size() > 6 && response_of.exists(stream_arms[0]) && (turn % 2 == 1)) begin
+          int serial;
+          serial = stream_arms.pop_front();
+          if (timer_of[serial] != null)
+            void'(send_cancel(response_of[serial]));
+        end else begin
+          int tenant;
+          tenant = stream_tenants[$urandom_range(0, stream_tenants.size() - 1)];
+          if (model.live_in_tenant(tenant) < 100)
+            stream_arms.push_back(send_arm(tenant, ahead(20000 + $urandom_range(0, 5000))));
+        end
+        turn++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Cancels that are always refused, one per slot, to one tenant.
+  bit stale_stream_on;
+  int stale_stream_tenant;
+  task automatic stale_stream_run();
+    while (stale_stream_on) begin
+      if (cmd_queue.size() < 2)
+        void'(send_cancel(make_handle(15, stale_stream_tenant, 127)));
+      @(negedge clk);
+    end
+  endtask
+
+  // TESTS
+
+  // Sustained workload: eight due tenants, two per partition, drain at full rate while
+  // the intake takes far arms and cancels at full rate.
+  task automatic test_workload();
+    int due_tenants[8] = '{0, 9, 18, 27, 4, 13, 22, 31};
+    int per_tenant;
+    logic [27:0] base;
+    int first;
+    int last;
+    real per_command;
+    real per_event;
+    per_tenant = 48;
+    base = ahead(2 * 8 * per_tenant + 300);
+    for (int k = 0; k < per_tenant; k++)
+      foreach (due_tenants[j])
+        void'(send_arm(due_tenants[j], base + 28'(k % 8)));
+    stream_tenants = '{1, 2, 10, 11, 19, 20, 25, 26};
+    stream_period = 0;
+    stream_on = 1;
+    fork
+      stream_run();
+    join_none
+    while (tick_now_hi() < longint'(base) + 10)
+      @(negedge clk);
+    measure_events.delete();
+    measure_commands.delete();
+    measure_on = 1;
+    while (measure_events.size() < 8 * per_tenant - 40)
+      @(negedge clk);
+    measure_on = 0;
+    stream_on = 0;
+
+    // The window starts once every due tenant has expired twice, and ends well before
+    // the backlog runs dry, so at least five tenants stay due throughout.
+    first = 20;
+    last = measure_events.size() - 20;
+    per_event = rate_of(measure_events, first, last);
+    begin
+      int command_first;
+      int command_last;
+      command_first = -1;
+      command_last = -1;
+      foreach (measure_commands[k]) begin
+        if (command_first < 0 && measure_commands[k] >= measure_events[first])
+          command_first = k;
+        if (measure_commands[k] <= measure_events[last])
+          command_last = k;
+      end
+      per_command = rate_of(measure_commands, command_first, command_last);
+      $display("workload: %0d events and %0d commands between cycles %0d and %0d",
+               last - first, command_last - command_first, measure_events[first], measure_events[last]);
+    end
+    $display("FIGURE cycles_per_command %0.3f", per_command);
+    $display("FIGURE cycles_per_event %0.3f", per_event);
+    drain(3000);
+    check_counters("workload");
+  endtask
+
+  // Latency without contention, one timer at a time over every tenant and both slot phases.
+  task automatic test_latency();
+    logic [15:0] handle;
+    tmr_timer timer;
+    latency_on = 1;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (!tenant_exists(t))
+        continue;
+      arm_expect(t, ahead(24 + (t % 2)), handle, timer, "latency");
+      wait_timer_end(timer, 200, "latency");
+      wait_cycles(4 + (t % 3));
+    end
+
+    // Deadline already due into an empty tenant, and three cancelled timers ahead.
+    for (int t = 0; t < 4; t++) begin
+      arm_expect(tenant_of(t, 5), ahead(-100), handle, timer, "latency past");
+      wait_timer_end(timer, 200, "latency past");
+    end
+    for (int count = 1; count <= 3; count++) begin
+      logic [15:0] ahead_handles[$];
+      logic [27:0] deadline;
+      tmr_timer live_timer;
+      deadline = ahead(150);
+      for (int k = 0; k < count; k++) begin
+        tmr_timer cancelled;
+        arm_expect(tenant_of(count, 2), deadline, handle, cancelled, "latency tombstones");
+        ahead_handles.push_back(handle);
+      end
+      arm_expect(tenant_of(count, 2), deadline, handle, live_timer, "latency tombstones");
+      foreach (ahead_handles[k]) begin
+        logic [15:0] response;
+        bit hit;
+        cancel_now(ahead_handles[k], response, hit);
+        expect_true(hit, "latency tombstones: cancel refused");
+      end
+      wait_timer_end(live_timer, 300, "latency tombstones");
+    end
+    latency_on = 0;
+    $display("FIGURE arm_latency_max %0d", arm_latency_max);
+    $display("FIGURE expiry_latency_max %0d", expiry_latency_max);
+    expect_true(arm_latency_max <= ARM_LATENCY_LIMIT,
+                $sformatf("arm latency %0d is over %0d", arm_latency_max, ARM_LATENCY_LIMIT));
+    expect_true(expiry_latency_max <= EXPIRY_LATENCY_LIMIT,
+                $sformatf("expiry latency %0d is over %0d", expiry_latency_max, EXPIRY_LATENCY_LIMIT));
+    drain(500);
+    check_counters("latency");
+  endtask
+
+  // Grants in flight, a full FIFO, and commands to one partition while two others are due.
+  task automatic test_heap();
+    int tenants[6] = '{0, 9, 18, 27, 4, 13};
+    logic [15:0] handle;
+    tmr_timer timer;
+    logic [27:0] deadline;
+    logic [31:0] level;
+
+    // A due root with its successor 1,000 ticks later: a second grant must not expire it.
+    deadline = ahead(200);
+    foreach (tenants[j]) begin
+      void'(send_arm(tenants[j], deadline));
+      void'(send_arm(tenants[j], deadline + 28'd1000));
+    end
+    wait_quiet();
+    while (tick_now_hi() < longint'(deadline) + 100)
+      @(negedge clk);
+    drain(1500);
+
+    // FIFO full with evt_ready low and six due tenants: nothing lost or repeated.
+    ready_policy = READY_LOW;
+    for (int k = 0; k < 50; k++)
+      foreach (tenants[j])
+        void'(send_arm(tenants[j], ahead(-5)));
+    wait_quiet();
+    wait_cycles(300);
+    ahb_read(ADDR_FIFO_LEVEL, level);
+    expect_true(level[8:0] == FIFO_DEPTH, $sformatf("FIFO_LEVEL reads %0d with evt_ready low, expected 256", level[8:0]));
+    expect_true(model.expiries == 0, "events left with evt_ready low");
+    ready_policy = READY_RANDOM;
+    ready_percent = 30;
+    wait_cycles(200);
+    ready_policy = READY_HIGH;
+    drain(2000);
+
+    // Commands stream to partition 0 while tenants in partitions 1 and 2 are due.
+    deadline = ahead(900);
+    for (int k = 0; k < 40; k++)
+      for (int j = 0; j < 3; j++) begin
+        void'(send_arm(tenant_of(1, j), deadline + 28'(k % 4)));
+        void'(send_arm(tenant_of(2, j + 4), deadline + 28'(k % 4)));
+      end
+    wait_quiet();
+    stream_tenants = '{0, 1, 2, 3, 5, 6, 7};
+    stream_period = 0;
+    stream_on = 1;
+    fork
+      stream_run();
+    join_none
+    while (tick_now_hi() < longint'(deadline) + 10)
+      @(negedge clk);
+    measure_events.delete();
+    measure_commands.delete();
+    measure_on = 1;
+    while (measure_events.size() < 200)
+      @(negedge clk);
+    measure_on = 0;
+    stream_on = 0;
+    begin
+      real per_event;
+      real per_command;
+      per_event = rate_of(measure_events, 10, 190);
+      per_command = rate_of(measure_commands, 10, measure_commands.size() - 10);
+      $display("heap: one-partition commands %0.3f cycles each, events %0.3f cycles each", per_command, per_event);
+      expect_true(per_event <= 2.0, $sformatf("events every %0.3f cycles under commands to one partition", per_event));
+      expect_true(per_command <= 2.0, $sformatf("commands every %0.3f cycles to one partition", per_command));
+      expect_true(arm_latency_max <= ARM_LATENCY_LIMIT, "arm latency over its bound");
+    end
+    drain(2000);
+    check_counters("heap");
+  endtask
+
+  // Tombstones at a root, the weight rule with tombstones, a cancel of the root, the race
+  // of a pop in flight with a purge, and commands to a due tenant.
+  task automatic test_tombstone();
+    int root_leads[5] = '{4, 10, 20, 30, 50};
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+    tmr_timer live_timer;
+    logic [27:0] deadline;
+
+    // One to three tombstones ahead of a live timer, cancelled 24 and 40 cycles before it
+    // comes due.
+    for (int count = 1; count <= 3; count++)
+      for (int lead = 24; lead <= 40; lead += 16) begin
+        int serials[$];
+        int live_serial;
+        int tenant;
+        tenant = tenant_of(count, lead / 16);
+        deadline = ahead(120);
+        for (int k = 0; k < count; k++)
+          serials.push_back(send_arm(tenant, deadline - 28'd1));
+        live_serial = send_arm(tenant, deadline);
+        wait_quiet();
+        live_timer = timer_of[live_serial];
+        expect_true(live_timer != null, "tombstones ahead: arm refused");
+        while (tick_now_hi() < longint'(deadline) - lead - 2 * count)
+          @(negedge clk);
+        foreach (serials[k])
+          serials[k] = send_cancel(response_of[serials[k]]);
+        wait_quiet();
+        foreach (serials[k])
+          expect_true(cancel_hit_of[serials[k]], "tombstones ahead: cancel refused");
+        expect_latency(live_timer, EXPIRY_LATENCY_LIMIT, $sformatf("%0d tombstones ahead", count));
+      end
+
+    // Cancel of the root with a live timer behind it, 4 to 50 cycles before it comes due.
+    // The bound of 20 holds for cancels 20 or more cycles ahead.
+    foreach (root_leads[j]) begin
+      tmr_timer root;
+      logic [15:0] root_handle;
+      int lead;
+      lead = root_leads[j];
+      deadline = ahead(90);
+      arm_expect(5, deadline - 28'd1, root_handle, root, "root cancel");
+      arm_expect(5, deadline, handle, live_timer, "root cancel");
+      while (tick_now_hi() < longint'(deadline) - 3 - lead)
+        @(negedge clk);
+      cancel_now(root_handle, response, hit);
+      expect_true(hit, "root cancel refused");
+      if (lead >= 20)
+        expect_latency(live_timer, EXPIRY_LATENCY_LIMIT, $sformatf("root cancelled %0d cycles ahead", lead));
+      else
+        wait_timer_end(live_timer, 200, "root cancel");
+    end
+
+    // Pop in flight against a purge: the root is cancelled around its deadline, with its
+    // successor 1,000 ticks later. Nothing may expire early.
+    for (int offset = -8; offset <= 8; offset++) begin
+      tmr_timer root;
+      tmr_timer next;
+      logic [15:0] root_handle;
+      logic [15:0] next_handle;
+      int tenant;
+      tenant = tenant_of((offset + 8) % 4, 5);
+      deadline = ahead(40);
+      arm_expect(tenant, deadline, root_handle, root, "pop and purge");
+      arm_expect(tenant, deadline + 28'd1000, next_handle, next, "pop and purge");
+      while (tick_now_hi() < longint'(deadline) + offset)
+        @(negedge clk);
+      cancel_now(root_handle, response, hit);
+      wait_cycles(60);
+      expect_true(next.state == TIMER_LIVE, "pop and purge: the successor ended early");
+      cancel_now(next_handle, response, hit);
+      expect_true(hit, "pop and purge: the successor's cancel refused");
+    end
+
+    // Credit with weight 2. Three due timers find a reload edge. Then, in each later period,
+    // two tombstones ahead of two live timers are cancelled at points up to the deadline:
+    // a pop that meets a tombstone returns its credit, so both live timers expire in the
+    // period. Last, a third live timer waits for the next reload.
+    begin
+      int tenant;
+      int leads[4] = '{12, 3, 1, 0};
+      tmr_timer probe[3];
+      tmr_timer lives[3];
+      longint reload;
+      longint period;
+      tenant = 12;
+      period = 300;
+      ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd2);
+      wait_image();
+      for (int k = 0; k < 3; k++)
+        arm_expect(tenant, ahead(-2), handle, probe[k], "credit probe");
+      wait_timer_end(probe[2], 3 * int'(period) + 100, "credit probe");
+      reload = probe[2].end_cycle - 14;
+      expect_true(probe[1].end_cycle < reload - period / 2,
+                  "weight 2: three events came within half a credit period");
+
+      foreach (leads[j]) begin
+        int serials[$];
+        int hits;
+        deadline = ahead(reload + (j + 1) * period + period / 2 - cycle);
+        for (int k = 0; k < 2; k++)
+          serials.push_back(send_arm(tenant, deadline - 28'd1));
+        for (int k = 0; k < 2; k++)
+          arm_expect(tenant, deadline, handle, lives[k], "credit live");
+        while (tick_now_hi() < longint'(deadline) - 1 - leads[j])
+          @(negedge clk);
+        foreach (serials[k])
+          serials[k] = send_cancel(response_of[serials[k]]);
+        wait_quiet();
+        hits = 0;
+        foreach (serials[k])
+          hits += cancel_hit_of[serials[k]];
+        for (int k = 0; k < 2; k++)
+          wait_timer_end(lives[k], 2 * int'(period) + 100, "credit live");
+        if (hits == 2)
+          for (int k = 0; k < 2; k++)
+            expect_true(lives[k].end_cycle < reload + (j + 2) * period,
+                        $sformatf("weight 2: a tombstone cancelled %0d ticks ahead took credit", leads[j]));
+      end
+
+      deadline = ahead(reload + 6 * period + period / 2 - cycle);
+      for (int k = 0; k < 3; k++)
+        arm_expect(tenant, deadline, handle, lives[k], "credit cap");
+      wait_timer_end(lives[2], 2 * int'(period) + 100, "credit cap");
+      expect_true(lives[1].end_cycle < reload + 7 * period, "weight 2: second event missed its period");
+      expect_true(lives[2].end_cycle >= reload + 7 * period - 20,
+                  $sformatf("weight 2: third event at cycle %0d before the reload near %0d",
+                            lives[2].end_cycle, reload + 7 * period));
+
+      // Weight 1 with a cancelled root ahead of a live timer: no wait for a reload.
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd1);
+      wait_image();
+      wait_cycles(int'(period) + 40);
+      deadline = ahead(80);
+      arm_expect(tenant, deadline - 28'd1, handle, timer, "weight 1 root");
+      arm_expect(tenant, deadline, handle, live_timer, "weight 1 root");
+      cancel_now(make_handle(timer.gen, tenant, timer.index), response, hit);
+      expect_true(hit, "weight 1 root cancel refused");
+      expect_latency(live_timer, EXPIRY_LATENCY_LIMIT, "weight 1 with a cancelled root");
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd0);
+      ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+      wait_image();
+    end
+
+    // Commands to a due tenant every 8 cycles do not hold it back, and refusals do not
+    // leave it masked.
+    for (int round = 0; round < 3; round++) begin
+      int tenant;
+      tenant = tenant_of(round, 3);
+      deadline = ahead(60);
+      arm_expect(tenant, deadline, handle, live_timer, "commands to a due tenant");
+      fork
+        begin
+          while (live_timer.state == TIMER_LIVE) begin
+            case ($urandom_range(0, 2))
+              0: void'(send_arm(tenant, ahead((64'sd1 <<< 26) + 1000)));
+              1: void'(send_cancel(make_handle(3, tenant, 126)));
+              default: void'(send_arm(tenant, ahead(6000)));
+            endcase
+            wait_cycles(8);
+          end
+        end
+      join_none
+      expect_latency(live_timer, EXPIRY_LATENCY_LIMIT, "commands to a due tenant");
+      wait_cycles(12);
+      wait_quiet();
+    end
+    drain(3000);
+    check_counters("tombstone");
+  endtask
+
+  // Window rules, handles and generations, refusals.
+  task automatic test_window();
+    logic [15:0] handle;
+    logic [15:0] first_handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+    tmr_timer far_timer;
+    tmr_timer past_timer;
+    int serial;
+
+    // A cancel of a handle that was never armed, right after reset.
+    cancel_now(make_handle(0, 7, 5), response, hit);
+    expect_true(response === make_refusal(REFUSE_STALE, 7), "cancel of a never-armed handle was not refused");
+    cancel_now(make_handle(0, 7, 127), response, hit);
+    expect_true(!hit, "cancel of index 127 was not refused");
+
+    // Bad opcodes and missing tenants.
+    serial = send({13'd0, 16'd0, 32'd1, ahead(50), 5'd3, 2'd0});
+    wait_response(serial, response);
+    serial = send({13'd0, make_handle(0, 3, 0), 32'd1, ahead(50), 5'd17, 2'd3});
+    wait_response(serial, response);
+    if (TENANTS_PER_PART < 8) begin
+      serial = send_arm(TENANTS_PER_PART, ahead(50));
+      wait_response(serial, response);
+    end
+
+    // The far edge of the window, and a deadline half way round that reads as past.
+    arm_expect(20, ahead((64'sd1 <<< 26) - 16), handle, far_timer, "window edge");
+    serial = send_arm(20, ahead((64'sd1 <<< 26) + 16));
+    wait_response(serial, response);
+    expect_true(response === make_refusal(REFUSE_WINDOW, 20), "arm beyond 2^26 was not refused");
+    arm_expect(20, ahead((64'sd1 <<< 27) + 16), handle, past_timer, "half way round");
+    wait_timer_end(past_timer, 100, "a deadline half way round must be stored as now");
+    expect_true(far_timer.state == TIMER_LIVE, "the far timer ended");
+    cancel_now(make_handle(far_timer.gen, 20, far_timer.index), response, hit);
+    expect_true(hit, "cancel of the far timer refused");
+
+    // Nine rounds on one index: cancels and expiries each use one generation, and the
+    // first handle is stale afterwards.
+    for (int round = 0; round < 9; round++) begin
+      arm_expect(21, ahead(round % 2 == 0 ? 500 : -3), handle, timer, "generations");
+      expect_true(handle[6:0] == 0, $sformatf("generations: round %0d got index %0d", round, handle[6:0]));
+      expect_true(handle[15:12] == round, $sformatf("generations: round %0d got generation %0d", round, handle[15:12]));
+      if (round == 0)
+        first_handle = handle;
+      if (round % 2 == 0) begin
+        cancel_now(handle, response, hit);
+        expect_true(hit, "generations: cancel refused");
+      end else begin
+        wait_timer_end(timer, 100, "generations");
+      end
+      wait_cycles(PURGE_BOUND + 20);
+    end
+    cancel_now(first_handle, response, hit);
+    expect_true(!hit, "generations: a stale cancel of the first handle hit");
+
+    // Sixteen quick expiries with evt_ready low: no handle repeats while its event waits,
+    // and a cancel of the first handle is refused.
+    begin
+      logic [15:0] handles[16];
+      tmr_timer timers[16];
+      logic [31:0] level;
+      ready_policy = READY_LOW;
+      for (int k = 0; k < 16; k++) begin
+        arm_expect(22, ahead(-1), handles[k], timers[k], "undelivered");
+        wait_cycles(30);
+      end
+      arm_expect(22, ahead(5000), handle, timer, "undelivered");
+      for (int k = 0; k < 16; k++)
+        expect_true(handle != handles[k], "a handle repeats while its event is undelivered");
+      cancel_now(handles[0], response, hit);
+      expect_true(!hit, "cancel of an expired handle with its event undelivered hit");
+      wait_cycles(image_settle + 10);
+      ahb_read(ADDR_FIFO_LEVEL, level);
+      expect_true(level[8:0] == 16, $sformatf("FIFO_LEVEL reads %0d, expected 16", level[8:0]));
+      ready_policy = READY_HIGH;
+      for (int k = 0; k < 16; k++)
+        wait_timer_end(timers[k], 200, "undelivered");
+      cancel_now(handle, response, hit);
+      expect_true(hit, "cancel of the live timer refused");
+    end
+
+    // A full tenant refuses the 128th arm, then every cancel hits.
+    begin
+      int serials[$];
+      for (int k = 0; k < INDEX_COUNT + 1; k++)
+        serials.push_back(send_arm(23, ahead(10000 + k)));
+      wait_quiet();
+      expect_true(response_of[serials[INDEX_COUNT]] === make_refusal(REFUSE_FULL, 23),
+                  $sformatf("the 128th arm answered %h", response_of[serials[INDEX_COUNT]]));
+      for (int k = 0; k < INDEX_COUNT; k++)
+        void'(send_cancel(response_of[serials[k]]));
+      wait_quiet();
+    end
+    drain(1000);
+    check_counters("window");
+  endtask
+
+  // Command streams to one partition against purges and due timers there, and a tenant
+  // starved of credit.
+  task automatic test_fairness();
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+    tmr_timer live_timer;
+    tmr_timer visible;
+    logic [27:0] deadline;
+
+    // Tenant 0's root is cancelled with a due timer behind it, while tenant 1 sends a
+    // stale cancel every slot. Other partitions hold due timers too.
+    for (int round = 0; round < 2; round++) begin
+      deadline = ahead(200);
+      arm_expect(0, deadline, handle, timer, "purge under a stream");
+      arm_expect(0, deadline + 28'd1, handle, live_timer, "purge under a stream");
+      arm_expect(2, deadline + 28'd2, handle, visible, "due under a stream");
+      if (round == 1)
+        for (int k = 0; k < 60; k++)
+          void'(send_arm(tenant_of(1 + k % 3, k % 8), deadline + 28'(k % 5)));
+      wait_quiet();
+      stale_stream_tenant = 1;
+      stale_stream_on = 1;
+      fork
+        stale_stream_run();
+      join_none
+      wait_cycles(20);
+      cancel_now(make_handle(timer.gen, 0, timer.index), response, hit);
+      expect_true(hit, "purge under a stream: cancel refused");
+      while (tick_now_hi() < longint'(deadline))
+        @(negedge clk);
+      wait_timer_end(live_timer, 150, "a purge and a due timer under a command stream");
+      wait_timer_end(visible, 150, "a due timer under a command stream");
+      stale_stream_on = 0;
+      drain(1000);
+    end
+
+    // Credit starvation on a short scale: weight 1 and a long period, a root and its
+    // successor due together. The successor expires at the next reload.
+    begin
+      tmr_timer first;
+      tmr_timer second;
+      tmr_timer third;
+      longint period;
+      period = 1000;
+      ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+      ahb_write(ADDR_WEIGHT + 12'(4 * 30), 32'd1);
+      wait_image();
+      arm_expect(30, ahead(-1), handle, first, "starved");
+      arm_expect(30, ahead(-1), handle, second, "starved");
+      arm_expect(30, ahead(-1), handle, third, "starved");
+      wait_timer_end(third, 3 * int'(period) + 100, "starved successor");
+      expect_true(second.end_cycle - first.end_cycle >= period - 40,
+                  "weight 1: two events within one period");
+      expect_true(third.end_cycle - second.end_cycle >= period - 40 &&
+                  third.end_cycle - second.end_cycle <= period + 40,
+                  $sformatf("weight 1: reloads %0d cycles apart, period %0d",
+                            third.end_cycle - second.end_cycle, period));
+      ahb_write(ADDR_WEIGHT + 12'(4 * 30), 32'd0);
+      ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+      wait_image();
+    end
+    drain(1000);
+    check_counters("fairness");
+  endtask
+
+  // Random traffic: arms near, far and past, cancels of live, ended and made-up handles,
+  // bad opcodes, evt_ready at random, weights at random.
+  task automatic random_traffic(int commands);
+    int serials[$];
+    for (int k = 0; k < commands; k++) begin
+      int choice;
+      int tenant;
+      choice = $urandom_range(0, 99);
+      tenant = $urandom_range(0, TENANTS - 1);
+      if (choice < 45) begin
+        serials.push_back(send_arm(tenant, ahead($urandom_range(0, 3) == 0 ? -longint'($urandom_range(0, 50))
+                                                                     : longint'($urandom_range(8, 400)))));
+      end else if (choice < 75 && serials.size() > 0) begin
+        int pick;
+        pick = serials[$urandom_range(0, serials.size() - 1)];
+        if (response_of.exists(pick))
+          void'(send_cancel(response_of[pick]));
+      end else if (choice < 85) begin
+        void'(send_cancel({4'($urandom_range(0, 15)), 5'(tenant), 7'($urandom_range(0, 127))}));
+      end else if (choice < 88) begin
+        void'(send({13'd0, 16'd0, 32'd0, 28'd0, 5'(tenant), ($urandom_range(0, 1) == 0) ? 2'd0 : 2'd3}));
+      end else if (choice < 92) begin
+        void'(send_arm(tenant, ahead(longint'($urandom_range(2000, 60000)))));
+      end else begin
+        void'(send_arm(tenant, ahead(($urandom_range(0, 1) == 0) ? (64'sd1 <<< 26) + 100 : (64'sd1 <<< 26) - 100)));
+      end
+      if ($urandom_range(0, 3) == 0)
+        wait_cycles($urandom_range(1, 6));
+      while (cmd_queue.size() > 4)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic test_random();
+    ready_policy = READY_RANDOM;
+    ready_percent = 70;
+    random_traffic(1500);
+    ready_policy = READY_RANDOM;
+    ready_percent = 15;
+    random_traffic(800);
+    ahb_write(ADDR_WEIGHT + 12'(4 * $urandom_range(0, 31)), $urandom_range(1, 3));
+    ahb_write(ADDR_CREDIT_PERIOD, $urandom_range(30, 200));
+    ready_percent = 90;
+    random_traffic(1500);
+    for (int t = 0; t < TENANTS; t++)
+      if (registers.weight[t] != 0)
+        ahb_write(ADDR_WEIGHT + 12'(4 * t), 0);
+    ready_policy = READY_HIGH;
+    drain(5000);
+    check_counters("random");
+  endtask
+
+  // Core reset alone, mid-traffic, at its minimum length, with a command offered in the
+  // first cycle after it, and with the current image taken again.
+  task automatic credit_signature(int tenant, longint period, int weight, string what);
+    tmr_timer timers[3];
+    logic [15:0] handle;
+    for (int k = 0; k < 3; k++)
+      arm_expect(tenant, ahead(-1), handle, timers[k], what);
+    for (int k = 0; k < 3; k++)
+      wait_timer_end(timers[k], 4 * int'(period) + 200, what);
+    if (weight == 0) begin
+      expect_true(timers[2].end_cycle - timers[0].end_cycle < 60,
+                  $sformatf("%s: an uncapped tenant took %0d cycles for three events", what,
+                            timers[2].end_cycle - timers[0].end_cycle));
+    end else begin
+      longint gap;
+      gap = timers[2].end_cycle - timers[1].end_cycle;
+      expect_true(gap >= period - 24 && gap <= period + 24,
+                  $sformatf("%s: weight 1 events %0d cycles apart, period %0d", what, gap, period));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+
+    for (int round = 0; round < 4; round++) begin
+      ready_policy = READY_RANDOM;
+      ready_percent = 60;
+      fork
+        random_traffic(150 + 40 * round);
+      join_none
+      wait_cycles(200 + 37 * round);
+      core_reset_pulse(CORE_RESET_MIN + (round == 3 ? 20 : 0));
+      disable fork;
+      ready_policy = READY_HIGH;
+
+      // A command offered in the first cycle after the reset is taken once ready rises.
+      timer = null;
+      begin
+        int serial;
+        serial = send_arm(round, ahead(40));
+        wait_ready_after_reset();
+        wait_response(serial, handle);
+        timer = timer_of[serial];
+      end
+      expect_true(timer != null && handle[15:12] == 0, $sformatf("first arm after a core reset got %h", handle));
+      cancel_now(make_handle(0, 31, 0), response, hit);
+      expect_true(!hit, "a handle from before the core reset hit");
+      wait_timer_end(timer, 200, "first timer after a core reset");
+      check_counters("after a core reset");
+    end
+
+    // The core takes the current image again after a reset at any point of a transfer.
+    ahb_write(ADDR_CREDIT_PERIOD, 32'd120);
+    ahb_write(ADDR_WEIGHT + 12'(4 * 6), 32'd1);
+    wait_image();
+    for (int offset = 0; offset < 6; offset++) begin
+      ahb_write(ADDR_WEIGHT + 12'(4 * 7), 32'(offset));
+      repeat (offset * 3) @(posedge hclk);
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ready_after_reset();
+      wait_image();
+      credit_signature(6, 120, 1, $sformatf("image after a core reset at offset %0d", offset));
+    end
+    ahb_write(ADDR_WEIGHT + 12'(4 * 6), 32'd0);
+    ahb_write(ADDR_WEIGHT + 12'(4 * 7), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+    drain(1000);
+    check_counters("core reset");
+  endtask
+
+  // Fabric reset alone: registers, the first access after it, mid-traffic, minimum length.
+  task automatic check_register_map();
+    logic [31:0] data;
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL reset value");
+    ahb_expect(ADDR_TICK_DIV, 32'hFFFF_FFFF, 32'h1, "TICK_DIV reset value");
+    ahb_expect(ADDR_CREDIT_PERIOD, 32'hFFFF_FFFF, 32'h100, "CREDIT_PERIOD reset value");
+    for (int t = 0; t < TENANTS; t++)
+      ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'h0, "WEIGHT reset value");
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit done;
+
+    check_register_map();
+
+    // Read and write every register, unmapped addresses and read-only ones.
+    for (int t = 0; t < TENANTS; t++)
+      ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FF00 | 32'(t * 7 + 1));
+    for (int t = 0; t < TENANTS; t++)
+      ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'(8'(t * 7 + 1)), "WEIGHT read back");
+    ahb_write(ADDR_CREDIT_PERIOD, 32'hFFFF_1234);
+    ahb_expect(ADDR_CREDIT_PERIOD, 32'hFFFF_FFFF, 32'h1234, "CREDIT_PERIOD read back");
+    ahb_write(ADDR_TICK_DIV | 12'h2, 32'hABCD_0001);
+    ahb_expect(ADDR_TICK_DIV, 32'hFFFF_FFFF, 32'h1, "TICK_DIV read back");
+    ahb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL read back");
+    for (int k = 0; k < 8; k++) begin
+      logic [11:0] address;
+      address = 12'(12'h124 + 4 * $urandom_range(0, 700));
+      if (address >= 12'h124) begin
+        ahb_write(address, 32'hFFFF_FFFF);
+        ahb_expect(address, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+      end
+    end
+    ahb_write(12'h010, 32'hFFFF_FFFF);
+    ahb_expect(12'h010, 32'hFFFF_FFFF, 32'h0, "unmapped address 0x010");
+    ahb_write(12'h07C, 32'hFFFF_FFFF);
+    ahb_expect(12'h07C, 32'hFFFF_FFFF, 32'h0, "unmapped address 0x07C");
+    ahb_write(ADDR_ARMS, 32'h1234_5678);
+    ahb_write(ADDR_FIFO_LEVEL, 32'h55);
+    for (int t = 0; t < TENANTS; t++)
+      ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'h0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+    check_counters("read-only registers after writes");
+
+    // Pipelined transfers: a read right after a write to the same register sees it.
+    begin
+      bit write[] = '{1, 0, 1, 0, 0, 1, 0};
+      logic [11:0] address[] = '{ADDR_WEIGHT + 12'd8, ADDR_WEIGHT + 12'd8, ADDR_CREDIT_PERIOD,
+                                 ADDR_CREDIT_PERIOD, ADDR_CTRL, ADDR_WEIGHT + 12'd8, ADDR_WEIGHT + 12'd8};
+      logic [31:0] wdata[] = '{32'h5A, 0, 32'h77, 0, 0, 32'h0, 0};
+      logic [31:0] rdata[];
+      ahb_pipelined(write, address, wdata, rdata);
+      expect_true(rdata[1][7:0] == 8'h5A, $sformatf("read after write of a weight returned %h", rdata[1]));
+      expect_true(rdata[3][15:0] == 16'h77, $sformatf("read after write of CREDIT_PERIOD returned %h", rdata[3]));
+      expect_true(rdata[4][0] == 1'b1, "CTRL read in a pipelined burst");
+      expect_true(rdata[6][7:0] == 8'h0, $sformatf("read after clearing a weight returned %h", rdata[6]));
+      ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    end
+
+    // IMAGE_STATUS and the tick snapshot.
+    wait_image();
+    wait_cycles(image_settle);
+    ahb_read(ADDR_IMAGE_STATUS, data);
+    expect_true(data[1] == 1'b1, "IMAGE_STATUS[1] is low long after the last write");
+    ahb_write(ADDR_WEIGHT + 12'd4, 32'h0);
+    ahb_read(ADDR_IMAGE_STATUS, data);
+    expect_true(data[1] == 1'b0, "IMAGE_STATUS[1] is high right after a write");
+    ahb_read(ADDR_TICK, data);
+    expect_true(longint'(data) <= tick_now_hi() && longint'(data) + 2 * image_settle + 20 >= model.tick_lo(cycle),
+                $sformatf("TICK reads %0d, the tick is %0d", data, tick_now_hi()));
+
+    // The first transfer after a fabric reset, with ahb_hready high from another slave,
+    // over release phases and delays of zero to two cycles.
+    for (int round = 0; round < 6; round++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      address = ADDR_WEIGHT + 12'(4 * (round + 3));
+      value = 32'(8'h40 + round);
+      @(posedge hclk);
+      #(0.3);
+      fabric_reset_assert();
+      repeat (FABRIC_RESET_MIN) @(posedge hclk);
+      #(0.2 + 1.6 * (round % 3) / 2.0);
+      fabric_reset_release();
+      repeat (round / 3) begin
+        @(posedge hclk);
+        #(0.1);
+      end
+      ahb_transfer(round % 2 == 0, address, value, data, done, 1);
+      expect_true(done, "first transfer after a fabric reset was not completed");
+      if (round % 2 == 0)
+        ahb_expect(address, 32'hFF, value, "first write after a fabric reset");
+      else
+        expect_true(data == 32'h0, $sformatf("first read after a fabric reset returned %h", data));
+      ahb_write(address, 32'h0);
+      ahb_write(ADDR_CTRL, 32'h1);
+      ahb_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL after a fabric reset");
+    end
+
+    // Fabric reset in mid-traffic: AHB traffic is cut, the core carries on.
+    for (int round = 0; round < 3; round++) begin
+      ready_policy = READY_RANDOM;
+      ready_percent = 70;
+      fork
+        random_traffic(200);
+      join_none
+      fork
+        begin
+          repeat (60) begin
+            logic [31:0] value;
+            bit cut;
+            ahb_align();
+            ahb_transfer($urandom_range(0, 1), ADDR_WEIGHT + 12'(4 * $urandom_range(0, 31)),
+                         32'(round + 1), value, cut);
+          end
+        end
+        begin
+          wait_cycles(100 + 50 * round);
+          fabric_reset_pulse(FABRIC_RESET_MIN + (round == 2 ? 10 : 0));
+        end
+      join
+      wait_cycles(100);
+      disable fork;
+      for (int t = 0; t < TENANTS; t++)
+        ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'h0);
+      check_register_map();
+      ready_policy = READY_HIGH;
+      drain(3000);
+    end
+    check_counters("fabric reset");
+  endtask
+
+  // A fabric reset in each hclk cycle of a configuration transfer leaves the core with one
+  // whole image. Weight, period and divider are written in that order, so every image the
+  // core may hold is a prefix of the writes, and each mix has its own signature.
+  task automatic image_signature(output int divider, output int weight, output longint period,
+                                 input string what);
+    tmr_timer gap[2];
+    tmr_timer capped[3];
+    logic [15:0] handle;
+    longint span;
+    arm_expect(24, ahead(-1), handle, capped[0], what);
+    arm_expect(24, ahead(-1), handle, capped[1], what);
+    arm_expect(24, ahead(-1), handle, capped[2], what);
+    arm_expect(16, ahead(30), handle, gap[0], what);
+    arm_expect(16, ahead(90), handle, gap[1], what);
+    wait_timer_end(gap[1], 600, what);
+    span = gap[1].end_cycle - gap[0].end_cycle;
+    divider = (span > 90) ? 2 : 1;
+    expect_true((span >= 56 && span <= 64) || (span >= 116 && span <= 124),
+                $sformatf("%s: events 60 ticks apart came %0d cycles apart", what, span));
+    for (int k = 0; k < 3; k++)
+      wait_timer_end(capped[k], 2000, what);
+    span = capped[2].end_cycle - capped[1].end_cycle;
+    if (capped[2].end_cycle - capped[0].end_cycle < 60) begin
+      weight = 0;
+      period = 0;
+    end else begin
+      weight = 1;
+      period = span / divider;
+      expect_true((period >= 90 && period <= 110) || (period >= 240 && period <= 272),
+                  $sformatf("%s: capped events %0d cycles apart", what, span));
+      period = (period < 180) ? 100 : 256;
+    end
+  endtask
+
+  task automatic test_image();
+    int divider;
+    int weight;
+    longint period;
+
+    // TICK_DIV and tick_enable.
+    ahb_write(ADDR_TICK_DIV, 32'd3);
+    wait_image();
+    begin
+      tmr_timer timers[2];
+      logic [15:0] handle;
+      arm_expect(9, ahead(20), handle, timers[0], "divider 3");
+      arm_expect(9, ahead(60), handle, timers[1], "divider 3");
+      wait_timer_end(timers[1], 400, "divider 3");
+      expect_true(timers[1].end_cycle - timers[0].end_cycle >= 117 && timers[1].end_cycle - timers[0].end_cycle <= 123,
+                  $sformatf("divider 3: 40 ticks took %0d cycles", timers[1].end_cycle - timers[0].end_cycle));
+      ahb_write(ADDR_CTRL, 32'd0);
+      wait_image();
+      arm_expect(9, ahead(10), handle, timers[0], "tick stopped");
+      wait_cycles(300);
+      expect_true(timers[0].state == TIMER_LIVE, "a timer expired while the tick was stopped");
+      ahb_write(ADDR_CTRL, 32'd1);
+      ahb_write(ADDR_TICK_DIV, 32'd0);
+      wait_image();
+      wait_timer_end(timers[0], 100, "tick restarted");
+    end
+    ahb_write(ADDR_TICK_DIV, 32'd1);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_write(ADDR_WEIGHT + 12'(4 * 24), 32'd1);
+      ahb_write(ADDR_CREDIT_PERIOD, 32'd100);
+      ahb_write(ADDR_TICK_DIV, 32'd2);
+      repeat (offset) @(posedge hclk);
+      #(0.4);
+      fabric_reset_assert();
+      wait_cycles(2 * image_settle);
+      image_signature(divider, weight, period, $sformatf("fabric reset %0d hclk cycles into a transfer", offset));
+      $display("image: fabric reset at hclk offset %0d leaves divider %0d weight %0d period %0d",
+               offset, divider, weight, period);
+      expect_true((divider == 1 && weight == 0) || (divider == 1 && weight == 1 && period == 256) ||
+                  (divider == 1 && weight == 1 && period == 100) || (divider == 2 && weight == 1 && period == 100),
+                  $sformatf("fabric reset at offset %0d left a mixed image: divider %0d weight %0d period %0d",
+                            offset, divider, weight, period));
+      fabric_reset_release();
+      wait_image();
+      check_register_map();
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ready_after_reset();
+      wait_image();
+    end
+    drain(1000);
+    check_counters("image");
+  endtask
+
+  // Both resets together at their minimum lengths, from random states, in either order.
+  task automatic test_both_resets();
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+    for (int round = 0; round < 4; round++) begin
+      ready_policy = READY_RANDOM;
+      ready_percent = 50;
+      ahb_write(ADDR_WEIGHT + 12'(4 * (round + 8)), 32'd2);
+      fork
+        random_traffic(200);
+      join_none
+      wait_cycles(180 + 61 * round);
+      fork
+        core_reset_pulse(CORE_RESET_MIN + 2 * (round % 2));
+        fabric_reset_pulse(FABRIC_RESET_MIN + (round / 2));
+      join
+      disable fork;
+      ready_policy = READY_HIGH;
+      wait_ready_after_reset();
+      wait_image();
+      check_register_map();
+      arm_expect(round + 8, ahead(-1), handle, timer, "first arm after both resets");
+      expect_true(handle[15:12] == 0, $sformatf("first arm after both resets got %h", handle));
+      cancel_now(make_handle(0, 0, 0), response, hit);
+      expect_true(!hit, "a handle from before both resets hit");
+      credit_signature(round + 8, 256, 0, "image after both resets");
+      check_counters("both resets");
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string name;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    watchdog_cycles = 120000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    model = new();
+    cycle = 0;
+    hcycle = 0;
+    command_serial = 0;
+    accepted_count = 0;
+    arm_latency_max = 0;
+    expiry_latency_max = 0;
+    ignore_rsp_until = -1;
+    core_reset_cycle = -1;
+    ready_policy = READY_HIGH;
+    ready_percent = 100;
+    measure_on = 0;
+    latency_on = 0;
+    stream_on = 0;
+    stale_stream_on = 0;
+    last_evt_valid = 0;
+    last_evt_ready = 0;
+    reset_image = make_reset_image();
+    registers = reset_image;
+    candidates_until = 0;
+    candidates.push_back(reset_image);
+    tick_restart();
+    divider_fast = 1;
+    divider_slow = 1;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    evt_ready = 1'b1;
+    our_data_phase = 1'b0;
+    ahb_idle();
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    fork
+      begin
+        repeat (CORE_RESET_MIN + 4) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_MIN + 4) @(posedge hclk);
+        #(hclk_period_ns * 0.6);
+        hresetn = 1'b1;
+      end
+    join
+    wait_ready_after_reset();
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "heap": test_heap();
+      "tombstone": test_tombstone();
+      "window": test_window();
+      "fairness": test_fairness();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "image": test_image();
+      "both_resets": test_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    expect_true(model.live_count() == 0, "live timers left at the end");
+    $display("%s: %0d commands, %0d events, %0d cycles", test_name, accepted_count, model.expiries, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+# PARTITION VIEWS
+# One Liberty file a corner, each written in a session of its own.
+proc read_partition_libraries {} {
+    read_liberty -corner slow $::env(PART_LIB_SLOW)
+    read_liberty -corner fast $::env(PART_LIB_FAST)
+}
+
+# STAGES
+# As open_stage, with the partition's timing models beside the kit's.
+proc open_top_stage {} {
+    set_thread_count $::env(THREADS)
+    read_libraries
+    read_partition_libraries
+    read_db $::env(STAGE_INPUT)
+    read_sdc $::env(SDC)
+    set_wire_estimates
+}
+
+# QUERIES
+proc master_width {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no master $name in the libraries read" }
+    return [ord::dbu_to_microns [$master getWidth]]
+}
+
+proc master_height {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no master $name in the libraries read" }
+    return [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc macro_instances {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+    }
+    if {![llength $found]} { error "no instance of $master_name" }
+    return [lsort $found]
+}
+
+proc get_port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return [lsort -dictionary $names]
+}
+
+# SCAN CHAINS
+# The top's flops lie in three columns apart: the west strip, the centre column and the east
+# strip. The order runs up the west strip, down the centre column and up the east strip, so that
+# no chain link crosses a partition more than twice, and is cut into equal chains. A chain that
+# would end on the first stage of a synchronizer takes one flop more.
+proc stitch_top_chains {first_chain chain_count report_file} {
+    set block [ord::get_db_block]
+    set parts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tmr_part"} { lappend parts [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
+    }
+    set centre_left [lindex [lsort -integer $parts] 1]
+    set centre_right [lindex [lsort -integer $parts] end-1]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SI] getNet] ne "NULL"} { error "[$inst getName] is already stitched" }
+        lassign [$inst getLocation] x y
+        if {$x < $centre_left} {
+            lappend flops [list 0 $y [$inst getName] $inst]
+        } elseif {$x < $centre_right} {
+            lappend flops [list 1 [expr {-$y}] [$inst getName] $inst]
+        } else {
+            lappend flops [list 2 $y [$inst getName] $inst]
+        }
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 -stable $flops]
+    set total [llength $flops]
+    if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
+
+    set out [open $report_file w]
+    set first 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first_chain + $chain}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        while {$last < $total - 1 && [string match *meta* [lindex $flops $last 2]]} { incr last }
+        set members [lrange $flops $first $last]
+        set first [expr {$last + 1}]
+
+        set scan_in [$block findBTerm "scan_in\[$port\]"]
+        set scan_out [$block findBTerm "scan_out\[$port\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan ports of chain $port are missing" }
+        set previous [$scan_in getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in_$port"]
+            $scan_in connect $previous
+        }
+        foreach member $members {
+            set inst [lindex $member 3]
+            [$inst findITerm SI] connect $previous
+            set qn [$inst findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_[$inst getId]_qn"]
+                $qn connect $previous
+            }
+            puts $out "$port [$inst getName]"
+        }
+
+        # The tie that held scan_out low in the netlist is cut loose and removed.
+        set tied [$scan_out getNet]
+        $scan_out disconnect
+        if {$tied ne "NULL"} { remove_dangling_drivers $tied }
+        $scan_out connect $previous
+        puts "scan chain $port: [llength $members] flops"
+    }
+    close $out
+}
+
+# GRID
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc add_blockage {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+}
+
+# cut_rows leaves rows through placement blockages, where they would only hold taps and end
+# caps. Each such row is split at the blockage, and pieces under 1 um are dropped.
+proc cut_rows_at_blockages {} {
+    set block [ord::get_db_block]
+    set minimum [ord::microns_to_dbu 1.0]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] >= [$area yMax] || [$box yMax] <= [$area yMin]} continue
+            if {[$box xMin] >= [$area xMax] || [$box xMax] <= [$area xMin]} continue
+            set site [$row getSite]
+            set step [$site getWidth]
+            set name [$row getName]
+            set orient [$row getOrient]
+            set y [$box yMin]
+            set left_sites [expr {([$area xMin] - [$box xMin]) / $step}]
+            set right_start [expr {[$box xMin] + (([$area xMax] - [$box xMin] + $step - 1) / $step) * $step}]
+            set right_sites [expr {([$box xMax] - $right_start) / $step}]
+            odb::dbRow_destroy $row
+            if {$left_sites * $step >= $minimum} {
+                odb::dbRow_create $block ${name}_a $site [$box xMin] $y $orient HORIZONTAL $left_sites $step
+            }
+            if {$right_sites * $step >= $minimum} {
+                odb::dbRow_create $block ${name}_b $site $right_start $y $orient HORIZONTAL $right_sites $step
+            }
+        }
+    }
+}
+
+# PINS
+# A row runs along the north or south edge, a column along the west or east edge, from the first
+# position by the step (negative steps run west or south).
+proc place_pin_row {names layer y start step} {
+    set x $start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
+
+proc place_pin_column {names layer x start step} {
+    set y $start
+    set size [expr {$layer eq "M6" ? {0.4 0.032} : {0.4 0.024}}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}

@@ -1,0 +1,120 @@
+source flow/common/libraries.tcl
+source flow/tmr_top/common.tcl
+
+set_thread_count $::env(THREADS)
+read_physical
+read_lef $::env(PART_LEF)
+read_libraries
+read_partition_libraries
+read_verilog $::env(NETLIST)
+link_design tmr_top
+read_sdc $::env(SDC)
+
+# SIZES FROM THE VIEWS
+set part_width [master_width tmr_part]
+set part_height [master_height tmr_part]
+set cookie_width [master_width fakeram7_2048x39]
+set cookie_height [master_height fakeram7_2048x39]
+set fifo_width [master_width fakeram_256x64]
+set fifo_height [master_height fakeram_256x64]
+puts "partition $part_width x $part_height um, cookie macro $cookie_width x $cookie_height um"
+
+# STRIPS AND CHANNELS
+set west_strip 15.0
+set centre_column 30.0
+set spine 10.0
+set logic_column 22.0
+set cookie_gap 3.0                   ;# pin escape for the second cookie macro
+set die_margin 1.08
+
+set core_width [expr {$west_strip + 2 * $part_width + $centre_column + $logic_column + 2 * $cookie_width + $cookie_gap}]
+set core_height [expr {2 * $part_height + $spine}]
+set core_width [snap_up $core_width 0.054]
+set core_height [snap_up $core_height 0.27]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# COLUMN EDGES
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$die_margin + $core_width}]
+set core_top [expr {$die_margin + $core_height}]
+set west_part_left [expr {$core_left + $west_strip}]
+set centre_left [expr {$west_part_left + $part_width}]
+set centre_right [expr {$centre_left + $centre_column}]
+set east_part_right [expr {$centre_right + $part_width}]
+set logic_right [expr {$east_part_right + $logic_column}]
+set centre_middle [expr {($centre_left + $centre_right) / 2}]
+
+# PARTITIONS
+# Each copy keeps its pin edge toward the centre column and its pin corner toward the spine.
+# place_macro moves each copy onto the track grid, so the north row is placed from the south
+# row's actual top, a little low, to keep the spine within its width.
+place_macro -macro_name u_part2 -location [list $west_part_left $core_bottom] -orientation MX
+place_macro -macro_name u_part3 -location [list $centre_right $core_bottom] -orientation R180
+set south_top [um [[[ord::get_db_block] findInst u_part2] getBBox] yMax]]
+set north_bottom [expr {$south_top + $spine - 0.05}]
+place_macro -macro_name u_part0 -location [list $west_part_left $north_bottom] -orientation R0
+place_macro -macro_name u_part1 -location [list $centre_right $north_bottom] -orientation MY
+set spine_bottom $south_top
+set spine_top [um [[[ord::get_db_block] findInst u_part0] getBBox] yMin]]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+if {$spine_top - $spine_bottom > $spine} {
+    error [format "spine %.3f um wide after placement, over %.1f" [expr {$spine_top - $spine_bottom}] $spine]
+}
+puts [format "spine from %.3f to %.3f um" $spine_bottom $spine_top]
+
+# COOKIE MACROS
+# Both stand in R0 with their pins toward the logic column, the second flush with the east core edge.
+set cookie_bottom [snap_down [expr {$core_bottom + ($core_height - $cookie_height) / 2}] 0.27]
+set cookie_macros [macro_instances fakeram7_2048x39]
+set cookie_second_left [expr {$core_right - $cookie_width}]
+set cookie_first_left [expr {$cookie_second_left - $cookie_gap - $cookie_width}]
+place_macro -macro_name [lindex $cookie_macros 0] -location [list $cookie_first_left $cookie_bottom] -orientation R0
+place_macro -macro_name [lindex $cookie_macros 1] -location [list $cookie_second_left $cookie_bottom] -orientation R0
+
+# EXPIRY FIFO MACRO
+# Against the partitions' outer edge, just north of the spine, mirrored so that its pins face
+# the logic column and the cookie macros.
+set fifo_macro [macro_instances fakeram_256x64]
+place_macro -macro_name $fifo_macro -location [list $east_part_right [snap_up [expr {$spine_top + 2.0}] 0.27]] -orientation MY
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# PLACEMENT BLOCKAGES
+# The spine is a plain channel, and the gap between the cookie macros only serves their pins.
+add_blockage $west_part_left $spine_bottom $centre_left $spine_top
+add_blockage $centre_right $spine_bottom $east_part_right $spine_top
+add_blockage [expr {$cookie_first_left + $cookie_width}] $cookie_bottom $cookie_second_left [expr {$cookie_bottom + $cookie_height}]
+
+# WEST PINS
+# Commands enter south of the spine line and responses leave north of it, on M4 every 0.48 um.
+set west_x 0.0
+place_pin_column [get_port_names {cmd_valid cmd_ready cmd_data[*]}] M4 $west_x [expr {$spine_middle - 0.5}] -0.48
+place_pin_column [get_port_names {rsp_valid rsp_data[*]}] M4 $west_x [expr {$spine_middle + 0.5}] 0.48
+
+# EAST PINS
+# Events leave on M6, which crosses the cookie macros above their M1-M4 obstruction.
+place_pin_column [get_port_names {evt_valid evt_ready evt_data[*]}] M6 $die_width [expr {$spine_top + 2.0}] 0.32
+
+# NORTH PINS
+# The AHB registers sit at the north end of the centre column, so the bus enters over it on M5.
+set ahb_ports [get_port_names {ahb_hsel ahb_hready ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*] ahb_hwdata[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+place_pin_row $ahb_ports M5 $die_height [expr {$centre_middle - 0.288 * ([llength $ahb_ports] - 1) / 2}] 0.288
+
+# SOUTH PINS
+# clk enters at the centre of the south edge, under the centre column and its clock trunk.
+# Scan and reset pins fan out from it on both sides.
+place_pin_row clk M5 0.0 $centre_middle 0
+place_pin_row [get_port_names {scan_in[*] hclk hresetn}] M5 0.0 [expr {$centre_middle - 0.48}] -0.48
+place_pin_row [get_port_names {scan_out[*] rst_n scan_en scan_mode}] M5 0.0 [expr {$centre_middle + 0.48}] 0.48
+
+close_stage

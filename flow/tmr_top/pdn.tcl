@@ -1,0 +1,50 @@
+source flow/common/libraries.tcl
+source flow/tmr_top/common.tcl
+open_top_stage
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ROWS AND TAPS
+# Rows under the macros and in the plain channels go, with a 1 um halo beside the macros. Taps every 25 um keep each cell
+# within the kit's 30 um of a tap.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows_at_blockages
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.0 -halo_width_y 1.0
+global_connect
+
+# TOP GRID
+# Rails and M5/M6 straps feed the strips. M7, M8 and M9 run over the whole die, the M7 straps
+# taking the supply down to the partitions' M6 pins through via stacks. The M7 pitch leaves 95%
+# of the layer to the north-south wires that cross the partitions.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.384 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Stacked vias at the default cut pitch break the V6 and V8 spacing rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tmr_part
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM MACROS
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x64} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+close_stage

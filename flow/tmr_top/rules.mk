@@ -1,0 +1,75 @@
+LEVELS += tmr_top
+
+TMR_TOP_BUILD ?= $(BUILD)/tmr_top
+TMR_TOP_THREADS := 4
+TMR_TOP_MACROS := fakeram7_2048x39 fakeram_256x64
+TMR_TOP_SDC := constraints/tmr_top_func.sdc
+TMR_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# PARTITION VIEWS
+# The abstract and one timing model a corner, written from the partition's placed database.
+TMR_TOP_PART_LEF ?= $(TMR_PART_BUILD)/views/tmr_part.lef
+TMR_TOP_PART_LIB_SLOW ?= $(TMR_PART_BUILD)/views/tmr_part_slow.lib
+TMR_TOP_PART_LIB_FAST ?= $(TMR_PART_BUILD)/views/tmr_part_fast.lib
+TMR_TOP_PART_VIEWS := $(TMR_TOP_PART_LEF) $(TMR_TOP_PART_LIB_SLOW) $(TMR_TOP_PART_LIB_FAST)
+
+# The partition enters synthesis as a black box, so every RTL file but the macro models is read.
+TMR_TOP_RTL ?= rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+tmr_top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tmr_top/config.mk \
+	WORK_HOME=$(abspath $(TMR_TOP_BUILD))/orfs \
+	TMR_TOP_RTL="$(abspath $(TMR_TOP_RTL))" \
+	TMR_TOP_MACROS="$(TMR_TOP_MACROS)" \
+	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
+	DONT_USE_CELLS="$(TMR_TOP_DONT_USE)" \
+	NUM_CORES=$(TMR_TOP_THREADS)
+
+tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=$(TMR_TOP_SDC) \
+	THREADS=$(TMR_TOP_THREADS) DONT_USE="$(filter-out SDF*,$(TMR_TOP_DONT_USE))" \
+	PART_LEF=$(TMR_TOP_PART_LEF) PART_LIB_SLOW=$(TMR_TOP_PART_LIB_SLOW) \
+	PART_LIB_FAST=$(TMR_TOP_PART_LIB_FAST) \
+	STAGE_INPUT=$(TMR_TOP_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_TOP_BUILD)/$(2).odb \
+	openroad -no_init -no_splash -exit -threads $(TMR_TOP_THREADS) \
+	-log $(TMR_TOP_BUILD)/logs/$(2).log flow/tmr_top/$(3).tcl
+
+TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/scan.tcl \
+	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
+
+.PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place
+
+# SYNTHESIS
+tmr_top-synth:
+	@mkdir -p $(TMR_TOP_BUILD)/logs
+	$(STAGE) $(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_BUILD)/1_synth.v -- \
+		$(TMR_TOP_RTL) flow/tmr_top/config.mk flow/tmr_top/rules.mk $(TMR_TOP_SDC) -- \
+		sh -c 'rm -rf $(TMR_TOP_BUILD)/orfs && \
+		$(tmr_top_orfs) $(abspath $(TMR_TOP_BUILD))/orfs/results/asap7/tmr_top/base/1_2_yosys.v > $(TMR_TOP_BUILD)/logs/1_synth.log 2>&1 && \
+		cp $(TMR_TOP_BUILD)/orfs/results/asap7/tmr_top/base/1_2_yosys.v $(TMR_TOP_BUILD)/1_synth.v && \
+		cp $(TMR_TOP_BUILD)/orfs/reports/asap7/tmr_top/base/synth_stat.txt $(TMR_TOP_BUILD)/1_synth_stat.txt'
+
+# FLOORPLAN, TAPS AND POWER GRID, SCAN SWAP
+tmr_top-floorplan: tmr_top-synth
+	$(STAGE) $(TMR_TOP_BUILD)/2_floorplan.stamp $(TMR_TOP_BUILD)/2_floorplan.odb -- \
+		$(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_PART_VIEWS) flow/tmr_top/floorplan.tcl $(TMR_TOP_COMMON) -- \
+		env NETLIST=$(TMR_TOP_BUILD)/1_synth.v $(call tmr_top_stage,1_synth,2_floorplan,floorplan)
+	$(STAGE) $(TMR_TOP_BUILD)/3_pdn.stamp $(TMR_TOP_BUILD)/3_pdn.odb -- \
+		$(TMR_TOP_BUILD)/2_floorplan.stamp flow/tmr_top/pdn.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,2_floorplan,3_pdn,pdn)
+	$(STAGE) $(TMR_TOP_BUILD)/4_scan.stamp $(TMR_TOP_BUILD)/4_scan.odb -- \
+		$(TMR_TOP_BUILD)/3_pdn.stamp flow/tmr_top/scan_swap.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,3_pdn,4_scan,scan_swap)
+
+# PLACEMENT
+tmr_top-global-place: tmr_top-floorplan
+	$(STAGE) $(TMR_TOP_BUILD)/5_global_place.stamp $(TMR_TOP_BUILD)/5_global_place.odb -- \
+		$(TMR_TOP_BUILD)/4_scan.stamp flow/tmr_top/global_place.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,4_scan,5_global_place,global_place)
+	$(STAGE) $(TMR_TOP_BUILD)/6_stitch.stamp $(TMR_TOP_BUILD)/6_stitch.odb -- \
+		$(TMR_TOP_BUILD)/5_global_place.stamp flow/tmr_top/scan_stitch.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,5_global_place,6_stitch,scan_stitch)
+
+tmr_top-place: tmr_top-global-place
+	$(STAGE) $(TMR_TOP_BUILD)/7_place.stamp $(TMR_TOP_BUILD)/7_place.odb -- \
+		$(TMR_TOP_BUILD)/6_stitch.stamp flow/tmr_top/detail_place.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,6_stitch,7_place,detail_place)

@@ -27,19 +27,17 @@ module tmr_min_tree
   output logic [2*PARTS-1:0]            cand_valid,
   output logic [2*PARTS*LOCAL_W-1:0]    cand_tenant,
   output logic [2*PARTS*KEY_W-1:0]      cand_key,
-  output logic [2*PARTS*DEADLINE_W-1:0] cand_deadline
+  output logic [DEADLINE_W-1:0]         cand_now,      // tick value the keys were formed against
+  output logic [TENANTS*DEADLINE_W-1:0] root_flat
 );
 
   typedef struct packed {
     logic                  valid;
     logic [LOCAL_W-1:0]    tenant;
     logic [KEY_W-1:0]      key;
-    logic [DEADLINE_W-1:0] deadline;
   } cand_t;
 
   localparam int SLOTS = 1 << LOCAL_W;
-  localparam logic [KEY_W:0] KEY_MIN = {2'b11, {(KEY_W-1){1'b0}}};
-  localparam logic [KEY_W:0] KEY_MAX = {2'b00, {(KEY_W-1){1'b1}}};
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic earlier(cand_t a, cand_t b);
@@ -65,30 +63,39 @@ module tmr_min_tree
   logic [TENANTS-1:0]    held_q;
   logic [TENANTS-1:0]    eligible;
   logic [TENANTS-1:0]    dropped;
+  logic [TENANTS-1:0]    moved;
 
   // KEY UPDATE
-  // The key is root - now, kept in step with the tick counter. A root left
-  // overdue saturates at the most negative key, so it never wraps to not due.
+  // The key root - now is rebuilt each cycle from the 28-bit difference of
+  // the root and the next tick value, with one subtractor per tenant. A key
+  // that passes -2^27 keeps its top bit set, so that an old root never
+  // reads as a future one, and a key that reaches -2^28 stays there. A root
+  // that changes under that floor keeps the floor, which is still due.
+  localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
+
+  logic [DEADLINE_W-1:0] now_next;
+
+  assign now_next = now + {{(DEADLINE_W-1){1'b0}}, tick};
+
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       logic [DEADLINE_W-1:0] bus_root;
-      logic [DEADLINE_W-1:0] fresh;
-      logic [DEADLINE_W-1:0] step;
-      logic [KEY_W:0]        sum;
+      logic [DEADLINE_W-1:0] ahead;
+      logic                  deep;
       bus_root = bus_deadline[t*DEADLINE_W +: DEADLINE_W];
-      fresh = bus_root - now - {{(DEADLINE_W-1){1'b0}}, tick};
-      step = bus_root - root_q[t];
-      sum = {key_q[t][KEY_W-1], key_q[t]} + {{2{step[DEADLINE_W-1]}}, step} - {{KEY_W{1'b0}}, tick};
+      ahead = bus_root - now_next;
+      moved[t] = bus_root != root_q[t];
+      deep = key_q[t][KEY_W-1:KEY_W-2] == 2'b10;
       if (!bus_held[t]) begin
         key_next[t] = '0;
       end else if (!held_q[t]) begin
-        key_next[t] = {fresh[DEADLINE_W-1], fresh};
-      end else if ($signed(sum) < $signed(KEY_MIN)) begin
-        key_next[t] = KEY_MIN[KEY_W-1:0];
-      end else if ($signed(sum) > $signed(KEY_MAX)) begin
-        key_next[t] = KEY_MAX[KEY_W-1:0];
+        key_next[t] = {ahead[DEADLINE_W-1], ahead};
+      end else if (key_q[t] == KEY_FLOOR) begin
+        key_next[t] = KEY_FLOOR;
+      end else if (deep || (!moved[t] && key_q[t][KEY_W-1] && !ahead[DEADLINE_W-1])) begin
+        key_next[t] = {1'b1, ahead};
       end else begin
-        key_next[t] = sum[KEY_W-1:0];
+        key_next[t] = {ahead[DEADLINE_W-1], ahead};
       end
     end
   end
@@ -115,6 +122,7 @@ module tmr_min_tree
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       key_flat[t*KEY_W +: KEY_W] = key_q[t];
+      root_flat[t*DEADLINE_W +: DEADLINE_W] = root_q[t];
     end
   end
 
@@ -124,7 +132,7 @@ module tmr_min_tree
   // A stale root that leaves the root register has been dropped by a pop or a purge
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      dropped[t] = held_q[t] && !live_q[t] && (!bus_held[t] || bus_live[t] || (bus_deadline[t*DEADLINE_W +: DEADLINE_W] != root_q[t]));
+      dropped[t] = held_q[t] && !live_q[t] && (!bus_held[t] || bus_live[t] || moved[t]);
     end
     for (int p = 0; p < PARTS; p++) begin
       tomb_drop[p] = |dropped[p*SLOTS +: SLOTS];
@@ -155,11 +163,9 @@ module tmr_min_tree
         a.valid = eligible[ta];
         a.tenant = LOCAL_W'(ta % SLOTS);
         a.key = key_q[ta];
-        a.deadline = root_q[ta];
         b.valid = eligible[tb];
         b.tenant = LOCAL_W'(tb % SLOTS);
         b.key = key_q[tb];
-        b.deadline = root_q[tb];
         pair[h][0] = earlier(b, a) ? b : a;
         pair[h][1] = earlier(b, a) ? a : b;
       end
@@ -190,13 +196,20 @@ module tmr_min_tree
     end
   end
 
+  // The grant stage rebuilds a candidate's root deadline as cand_now + key
+  logic [DEADLINE_W-1:0] quad_now;
+
+  always_ff @(posedge clk) begin
+    quad_now <= now;
+    cand_now <= quad_now;
+  end
+
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       for (int r = 0; r < 2; r++) begin
         cand_valid[2*p + r] = best_q[p][r].valid;
         cand_tenant[(2*p + r)*LOCAL_W +: LOCAL_W] = best_q[p][r].tenant;
         cand_key[(2*p + r)*KEY_W +: KEY_W] = best_q[p][r].key;
-        cand_deadline[(2*p + r)*DEADLINE_W +: DEADLINE_W] = best_q[p][r].deadline;
       end
     end
   end

@@ -10,7 +10,8 @@ module tmr_pop_sched
   input  logic [2*PARTS-1:0]            cand_valid,
   input  logic [2*PARTS*LOCAL_W-1:0]    cand_tenant,
   input  logic [2*PARTS*KEY_W-1:0]      cand_key,
-  input  logic [2*PARTS*DEADLINE_W-1:0] cand_deadline,
+  input  logic [DEADLINE_W-1:0]         cand_now,
+  input  logic [TENANTS*DEADLINE_W-1:0] root_flat,
 
   // SLOT STATE
   input  logic                          cmd_busy,      // a command uses cmd_part in this slot
@@ -40,6 +41,7 @@ module tmr_pop_sched
   localparam int HOLD_W = $clog2(HOLD + 1);
   localparam int FIFO_DEPTH = 256;
   localparam int AGE_W = $clog2(PURGE_WAIT + 1);
+  localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
 
   logic [TENANTS-1:0][HOLD_W-1:0] in_flight;
   logic [TENANTS-1:0]             excluded;
@@ -71,6 +73,9 @@ module tmr_pop_sched
   assign fifo_space = reserved < 9'(FIFO_DEPTH);
 
   // PER-PARTITION PICK: the best candidate, else the runner-up
+  // The granted deadline is the root the key was formed from, now + key. A
+  // key held at the floor no longer tells the root, so the root register is
+  // taken; it has not moved since, because such a tenant takes no arm.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       logic [LOCAL_W-1:0] t0;
@@ -84,7 +89,7 @@ module tmr_pop_sched
       has_candidate[p] = ok0 || ok1;
       pick_tenant[p] = ok0 ? t0 : t1;
       pick_key[p] = ok0 ? cand_key[(2*p)*KEY_W +: KEY_W] : cand_key[(2*p + 1)*KEY_W +: KEY_W];
-      pick_deadline[p] = ok0 ? cand_deadline[(2*p)*DEADLINE_W +: DEADLINE_W] : cand_deadline[(2*p + 1)*DEADLINE_W +: DEADLINE_W];
+      pick_deadline[p] = (pick_key[p] == KEY_FLOOR) ? root_flat[{2'(p), pick_tenant[p]}*DEADLINE_W +: DEADLINE_W] : cand_now + pick_key[p][DEADLINE_W-1:0];
       cmd_here[p] = cmd_busy && (cmd_part == 2'(p));
       pick_ok[p] = has_candidate[p] && !cmd_here[p] && !purge_block[p];
     end

@@ -321,7 +321,8 @@ module tmr_top
   logic [2*PARTS-1:0]            cand_valid;
   logic [2*PARTS*LOCAL_W-1:0]    cand_tenant;
   logic [2*PARTS*KEY_W-1:0]      cand_key;
-  logic [2*PARTS*DEADLINE_W-1:0] cand_deadline;
+  logic [DEADLINE_W-1:0]         cand_now;
+  logic [TENANTS*DEADLINE_W-1:0] root_flat;
 
   tmr_min_tree u_min_tree (
     .clk           (clk),
@@ -339,7 +340,8 @@ module tmr_top
     .cand_valid    (cand_valid),
     .cand_tenant   (cand_tenant),
     .cand_key      (cand_key),
-    .cand_deadline (cand_deadline)
+    .cand_now      (cand_now),
+    .root_flat     (root_flat)
   );
 
   logic                  grant_valid;
@@ -437,7 +439,8 @@ module tmr_top
     .cand_valid     (cand_valid),
     .cand_tenant    (cand_tenant),
     .cand_key       (cand_key),
-    .cand_deadline  (cand_deadline),
+    .cand_now       (cand_now),
+    .root_flat      (root_flat),
     .cmd_busy       (slot_busy),
     .cmd_part       (slot_part),
     .credit_ok      (credit_ok),

@@ -58,12 +58,12 @@ set centre_middle [expr {($centre_left + $centre_right) / 2}]
 # row's actual top, a little low, to keep the spine within its width.
 place_macro -macro_name u_part2 -location [list $west_part_left $core_bottom] -orientation MX
 place_macro -macro_name u_part3 -location [list $centre_right $core_bottom] -orientation R180
-set south_top [um [[[ord::get_db_block] findInst u_part2] getBBox] yMax]]
+set south_top [um [[[[ord::get_db_block] findInst u_part2] getBBox] yMax]]
 set north_bottom [expr {$south_top + $spine - 0.05}]
 place_macro -macro_name u_part0 -location [list $west_part_left $north_bottom] -orientation R0
 place_macro -macro_name u_part1 -location [list $centre_right $north_bottom] -orientation MY
 set spine_bottom $south_top
-set spine_top [um [[[ord::get_db_block] findInst u_part0] getBBox] yMin]]
+set spine_top [um [[[[ord::get_db_block] findInst u_part0] getBBox] yMin]]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 if {$spine_top - $spine_bottom > $spine} {
     error [format "spine %.3f um wide after placement, over %.1f" [expr {$spine_top - $spine_bottom}] $spine]

@@ -39,13 +39,16 @@ TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place
 
 # SYNTHESIS
+# The front end hands the black box the partition's local parameters, which the timer's
+# Verilog reader refuses, so they are stripped from the four instances.
 tmr_top-synth:
 	@mkdir -p $(TMR_TOP_BUILD)/logs
 	$(STAGE) $(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_BUILD)/1_synth.v -- \
-		$(TMR_TOP_RTL) flow/tmr_top/config.mk flow/tmr_top/rules.mk $(TMR_TOP_SDC) -- \
+		$(TMR_TOP_RTL) flow/tmr_top/config.mk $(TMR_TOP_SDC) -- \
 		sh -c 'rm -rf $(TMR_TOP_BUILD)/orfs && \
 		$(tmr_top_orfs) $(abspath $(TMR_TOP_BUILD))/orfs/results/asap7/tmr_top/base/1_2_yosys.v > $(TMR_TOP_BUILD)/logs/1_synth.log 2>&1 && \
-		cp $(TMR_TOP_BUILD)/orfs/results/asap7/tmr_top/base/1_2_yosys.v $(TMR_TOP_BUILD)/1_synth.v && \
+		sed -E "/^ *tmr_part #\($$/,/^ *\) /{ s/ #\($$//; /^ *\./d; s/^( *)\) /\1/; }" \
+			$(TMR_TOP_BUILD)/orfs/results/asap7/tmr_top/base/1_2_yosys.v > $(TMR_TOP_BUILD)/1_synth.v && \
 		cp $(TMR_TOP_BUILD)/orfs/reports/asap7/tmr_top/base/synth_stat.txt $(TMR_TOP_BUILD)/1_synth_stat.txt'
 
 # FLOORPLAN, TAPS AND POWER GRID, SCAN SWAP
@@ -73,3 +76,44 @@ tmr_top-place: tmr_top-global-place
 	$(STAGE) $(TMR_TOP_BUILD)/7_place.stamp $(TMR_TOP_BUILD)/7_place.odb -- \
 		$(TMR_TOP_BUILD)/6_stitch.stamp flow/tmr_top/detail_place.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,6_stitch,7_place,detail_place)
+
+# FLOORPLAN CHECK
+# The partition is held at the database that CI places, the top at its detailed placement.
+TMR_PART_CHECK_DB ?= $(TMR_PART_BUILD)/7_stitch.odb
+TMR_TOP_CHECK_DB ?= $(TMR_TOP_BUILD)/7_place.odb
+CI_SCRATCH := $(BUILD)/ci_scratch
+check_floorplan = env LEVEL=$(1) DB=$(2) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-negative
+
+check-floorplan-part:
+	$(call check_floorplan,tmr_part,$(TMR_PART_CHECK_DB))
+
+check-floorplan-top:
+	$(call check_floorplan,tmr_top,$(TMR_TOP_CHECK_DB))
+
+# The damaged copy must fail on each of the three faults that the case plants.
+check-floorplan-negative:
+	@mkdir -p $(CI_SCRATCH)
+	env DB=$(TMR_PART_CHECK_DB) BAD_DB=$(CI_SCRATCH)/floorplan_damaged.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_damaged.tcl
+	if $(call check_floorplan,tmr_part,$(CI_SCRATCH)/floorplan_damaged.odb) > $(CI_SCRATCH)/floorplan_damaged.txt 2>&1; then \
+		echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	grep -q '^FAIL pins_facing/' $(CI_SCRATCH)/floorplan_damaged.txt
+	grep -q '^FAIL pin_sides:' $(CI_SCRATCH)/floorplan_damaged.txt
+	grep -q '^FAIL scan/stitched:' $(CI_SCRATCH)/floorplan_damaged.txt
+	@echo "check_floorplan failed the damaged floorplan as expected"
+
+# CI
+# Bench on RTL at both levels, the partition through global placement, early sign-off of each
+# level on what CI built, and the floorplan check with its negative case.
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_SCRATCH)
+	signoff run signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
+	signoff run signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
+	$(MAKE) ci-place
+	signoff run signoff/tmr_part.toml --early $(TMR_PART_CHECK_DB) --out $(CI_SCRATCH)/tmr_part_early
+	$(MAKE) tmr_top-synth
+	signoff run signoff/tmr_top.toml --early $(TMR_TOP_BUILD)/1_synth.v --out $(CI_SCRATCH)/tmr_top_early
+	$(MAKE) check-floorplan-part check-floorplan-negative

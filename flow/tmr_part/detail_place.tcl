@@ -1,0 +1,25 @@
+source flow/common/libraries.tcl
+source flow/common/reports.tcl
+open_stage
+set_dont_use $::env(DONT_USE)
+
+# REPAIR
+buffer_ports -inputs -outputs
+repair_design
+write_figures 8_repair_design [dict merge [design_figures] [timing_figures]]
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+set reports $::env(LEVEL_BUILD)/reports
+file mkdir $reports
+report_worst_paths $reports/8_place_setup.txt 20
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_figures 8_place [dict merge [design_figures] [timing_figures]]
+close_stage

@@ -1,0 +1,101 @@
+source flow/common/libraries.tcl
+source flow/common/reports.tcl
+open_stage
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails under every row, M5 and M6 straps over the whole partition. The M6 straps
+# are the supply pins that the top reaches through M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The SRAMs bring their supplies out as M4 bars, which the core M5 straps pick up over them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# PINS
+# Every signal pin sits on the east edge next to the south-east corner, where the spine meets
+# the centre column. Pins alternate between M4 and M6, on every fourth M4 track and every
+# third M6 track, and each bus keeps its bit order up the edge. Pins come after the grid, so that the M6 pins
+# can keep clear of the M6 straps.
+set pin_order {
+    clk rst_n scan_en scan_mode scan_in[*] scan_out[*]
+    op_slot op_valid op_code[*] op_tenant[*] op_index[*] op_gen[*] op_deadline[*]
+    rel_valid rel_tenant[*] rel_index[*]
+    res_valid res_code[*] res_tenant[*] res_index[*] res_gen[*] res_deadline[*]
+    init_done purge_req root_live[*] root_held[*] root_deadline[*]
+}
+set pins {}
+foreach pattern $pin_order {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    lappend pins {*}[lsort -dictionary $names]
+}
+set block [ord::get_db_block]
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend signal_ports [$bterm getName]
+    }
+}
+if {[lsort $pins] ne [lsort -unique $signal_ports]} {
+    error "pin order lists [llength $pins] pins for [llength $signal_ports] signal ports"
+}
+
+set strap_keepouts {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                lappend strap_keepouts [list [expr {[$box yMin] / 1e3 - 0.048}] [expr {[$box yMax] / 1e3 + 0.048}]]
+            }
+        }
+    }
+}
+
+proc clear_of_straps {y keepouts} {
+    foreach keepout $keepouts {
+        if {$y >= [lindex $keepout 0] && $y <= [lindex $keepout 1]} { return 0 }
+    }
+    return 1
+}
+
+set edge [expr {[[$block getDieArea] xMax] / 1e3}]
+set m4_track 0.048
+set m6_track 0.064
+set m4_y [expr {0.012 + 42 * $m4_track}]
+set m6_y [expr {0.016 + 32 * $m6_track}]
+set index 0
+foreach pin $pins {
+    if {$index % 2 == 0} {
+        place_pin -pin_name $pin -layer M4 -location [list $edge $m4_y] -pin_size {0.2 0.024} -force_to_die_boundary
+        set m4_y [expr {$m4_y + 4 * $m4_track}]
+    } else {
+        while {![clear_of_straps $m6_y $strap_keepouts]} {
+            set m6_y [expr {$m6_y + $m6_track}]
+        }
+        place_pin -pin_name $pin -layer M6 -location [list $edge $m6_y] -pin_size {0.2 0.032} -force_to_die_boundary
+        set m6_y [expr {$m6_y + 3 * $m6_track}]
+    }
+    incr index
+}
+puts [format "pins: %d on the east edge, M4 up to %.2f um, M6 up to %.2f um" [llength $pins] $m4_y $m6_y]
+
+close_stage

@@ -1,0 +1,95 @@
+LEVELS += tmr_part
+
+TMR_PART_BUILD ?= $(BUILD)/tmr_part
+TMR_PART_MACROS := fakeram_32x46 fakeram7_64x28 fakeram7_128x64 fakeram_256x64 fakeregfile_64x64
+TMR_PART_SDC := constraints/tmr_part_func.sdc
+TMR_PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# The design file lists the partition's sources for sign-off, so synthesis reads the same list.
+TMR_PART_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmr_part.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(TMR_PART_RTL)),)
+TMR_PART_RTL := rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+tmr_part_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tmr_part/config.mk \
+	WORK_HOME=$(abspath $(TMR_PART_BUILD))/orfs \
+	TMR_PART_RTL="$(abspath $(TMR_PART_RTL))" \
+	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
+	DONT_USE_CELLS="$(TMR_PART_DONT_USE)" \
+	NUM_CORES=$(THREADS)
+
+# Every OpenROAD stage reads the previous stage's database and writes its own.
+tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \
+	THREADS=$(THREADS) DONT_USE="$(filter-out SDF*,$(TMR_PART_DONT_USE))" \
+	STAGE_INPUT=$(TMR_PART_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_PART_BUILD)/$(2).odb \
+	$(OPENROAD) -log $(TMR_PART_BUILD)/logs/$(2).log flow/tmr_part/$(3).tcl
+
+TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl $(TMR_PART_SDC)
+
+.PHONY: tmr_part-synth tmr_part-floorplan tmr_part-place tmr_part-views tmr_part-ci-place
+
+# SYNTHESIS
+tmr_part-synth:
+	@mkdir -p $(TMR_PART_BUILD)/logs
+	$(STAGE) $(TMR_PART_BUILD)/1_synth.stamp $(TMR_PART_BUILD)/1_synth.v -- \
+		$(TMR_PART_RTL) flow/tmr_part/config.mk $(TMR_PART_SDC) -- \
+		sh -c 'rm -rf $(TMR_PART_BUILD)/orfs && \
+		$(tmr_part_orfs) $(abspath $(TMR_PART_BUILD))/orfs/results/asap7/tmr_part/base/1_2_yosys.v > $(TMR_PART_BUILD)/logs/1_synth.log 2>&1 && \
+		cp $(TMR_PART_BUILD)/orfs/results/asap7/tmr_part/base/1_2_yosys.v $(TMR_PART_BUILD)/1_synth.v && \
+		cp $(TMR_PART_BUILD)/orfs/reports/asap7/tmr_part/base/synth_stat.txt $(TMR_PART_BUILD)/1_synth_stat.txt'
+
+# FLOORPLAN
+tmr_part-floorplan: tmr_part-synth
+	$(STAGE) $(TMR_PART_BUILD)/2_floorplan.stamp $(TMR_PART_BUILD)/2_floorplan.odb -- \
+		$(TMR_PART_BUILD)/1_synth.stamp flow/tmr_part/floorplan.tcl $(TMR_PART_COMMON) -- \
+		env NETLIST=$(TMR_PART_BUILD)/1_synth.v $(call tmr_part_stage,1_synth,2_floorplan,floorplan)
+	$(STAGE) $(TMR_PART_BUILD)/3_tapcell.stamp $(TMR_PART_BUILD)/3_tapcell.odb -- \
+		$(TMR_PART_BUILD)/2_floorplan.stamp flow/tmr_part/tapcell.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,2_floorplan,3_tapcell,tapcell)
+	$(STAGE) $(TMR_PART_BUILD)/4_pdn.stamp $(TMR_PART_BUILD)/4_pdn.odb -- \
+		$(TMR_PART_BUILD)/3_tapcell.stamp flow/tmr_part/pdn.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,3_tapcell,4_pdn,pdn)
+	$(STAGE) $(TMR_PART_BUILD)/5_scan.stamp $(TMR_PART_BUILD)/5_scan.odb -- \
+		$(TMR_PART_BUILD)/4_pdn.stamp flow/tmr_part/scan_swap.tcl flow/common/scan.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,4_pdn,5_scan,scan_swap)
+
+# PLACEMENT
+tmr_part-global-place: tmr_part-floorplan
+	$(STAGE) $(TMR_PART_BUILD)/6_global_place.stamp $(TMR_PART_BUILD)/6_global_place.odb -- \
+		$(TMR_PART_BUILD)/5_scan.stamp flow/tmr_part/global_place.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,5_scan,6_global_place,global_place)
+	$(STAGE) $(TMR_PART_BUILD)/7_stitch.stamp $(TMR_PART_BUILD)/7_stitch.odb -- \
+		$(TMR_PART_BUILD)/6_global_place.stamp flow/tmr_part/scan_stitch.tcl flow/common/scan.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,6_global_place,7_stitch,scan_stitch)
+
+tmr_part-place: tmr_part-global-place
+	$(STAGE) $(TMR_PART_BUILD)/8_place.stamp $(TMR_PART_BUILD)/8_place.odb -- \
+		$(TMR_PART_BUILD)/7_stitch.stamp flow/tmr_part/detail_place.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,7_stitch,8_place,detail_place)
+
+# CI
+tmr_part-ci-place: tmr_part-global-place
+	$(call tmr_part_stage,7_stitch,7_stitch,check_place)
+
+# PICTURE
+TMR_PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,$(TMR_PART_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+runs/tmr_part_place.png: $(TMR_PART_BUILD)/8_place.odb flow/tmr_part/picture.py
+	echo 'read_db $<; write_def $(TMR_PART_BUILD)/8_place.def' > $(TMR_PART_BUILD)/write_def.tcl
+	$(OPENROAD) $(TMR_PART_BUILD)/write_def.tcl
+	klayout -zz -rd def_file=$(TMR_PART_BUILD)/8_place.def -rd png_file=$@ \
+		-rd lefs=$(subst $(space),$(comma),$(strip $(TMR_PART_LEFS))) -rd width=1000 -rd height=830 \
+		-r flow/tmr_part/picture.py
+
+# VIEWS
+# Abstract, netlist and a timing model a corner, from the placed database.
+tmr_part-views: tmr_part-place
+	$(STAGE) $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
+		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
+		env VIEW_CORNER=slow $(call tmr_part_stage,8_place,views_slow,views)
+	$(STAGE) $(TMR_PART_BUILD)/views_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
+		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
+		env VIEW_CORNER=fast $(call tmr_part_stage,8_place,views_fast,views)

@@ -1,0 +1,9 @@
+source flow/common/libraries.tcl
+source flow/common/reports.tcl
+source flow/common/scan.tcl
+open_stage
+
+# Strips of 5.4 um, two M5 strap pitches, keep neighbours in a chain a few microns apart.
+stitch_scan_chains 4 5.4 $::env(LEVEL_BUILD)/scan_chains.txt
+
+close_stage

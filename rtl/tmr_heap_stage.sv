@@ -31,19 +31,19 @@ module tmr_heap_stage
   input  heap_entry_t                         child_right,
 
   // WRITE OF THE STAGE BELOW, second cycle
-  input  heap_entry_t                         below_insert_entry,
-  input  heap_entry_t                         below_short_entry,
-  input  heap_entry_t                         below_write_entry,
-  input  heap_entry_t                         below_left_short,
-  input  heap_entry_t                         below_right_short,
+  input  heap_timer_t                         below_insert_timer,
+  input  heap_timer_t                         below_short_timer,
+  input  heap_timer_t                         below_write_timer,
+  input  heap_timer_t                         below_left_short,
+  input  heap_timer_t                         below_right_short,
   input  logic                                below_take_right_short,
 
   // WRITE OF THIS STAGE, for the stage above
-  output heap_entry_t                         insert_entry,
-  output heap_entry_t                         short_entry,
-  output heap_entry_t                         write_entry,
-  output heap_entry_t                         left_short,
-  output heap_entry_t                         right_short,
+  output heap_timer_t                         insert_timer,
+  output heap_timer_t                         short_timer,
+  output heap_timer_t                         write_timer,
+  output heap_timer_t                         left_short_timer,
+  output heap_timer_t                         right_short_timer,
   output logic                                take_right_short,
 
   // OPERATION PASSED DOWN, loaded at the end of the slot
@@ -63,29 +63,52 @@ module tmr_heap_stage
   localparam int CHILD_SIZE = IS_LEAF ? 0 : (1 << (LEVELS - 1 - LEVEL)) - 1;
   localparam int TENANT_SLOTS = 1 << LOCAL_W;
 
-  // Serial order: a is earlier than b when a - b is negative as a signed number
+  // Serial order: a is earlier than b when a - b is negative as a signed number. The sign bit
+  // is a[27] ^ b[27] ^ (a[26:0] < b[26:0]), and the unsigned compare is built as a tree of
+  // less-than and equal terms, so the comparator in the forward loop is five AO21 levels deep
+  // and not a 27-bit borrow chain.
   function automatic logic earlier(input logic [DEADLINE_W-1:0] a, input logic [DEADLINE_W-1:0] b);
-    logic [DEADLINE_W-1:0] difference;
-    difference = a - b;
-    return difference[DEADLINE_W-1];
+    logic [31:0] less;
+    logic [31:0] equal;
+    less = '0;
+    equal = '1;
+    for (int i = 0; i < DEADLINE_W - 1; i++) begin
+      less[i] = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i + span < 32; i = i + 2 * span) begin
+        less[i] = less[i+span] || (equal[i+span] && less[i]);
+        equal[i] = equal[i+span] && equal[i];
+      end
+    end
+    return a[DEADLINE_W-1] ^ b[DEADLINE_W-1] ^ less[0];
   endfunction
 
   logic                 write_now;
+  heap_entry_t          write_entry;
   heap_entry_t          write_data;
   heap_entry_t          root_selected;
   heap_entry_t          node_entry;
   logic [OCC_W-1:0]     node_occupancy;
-  logic                 node_empty;
+  logic                 node_empty_q;
   logic                 keep_carry_q;
-  heap_entry_t          raw_left;
-  heap_entry_t          raw_right;
+  logic [OCC_W-1:0]     below_occupancy_q;
+  logic                 below_empty_q;
+  logic                 forward_left_q;
+  logic                 forward_right_q;
+  logic                 insert_left_q;
+  logic                 insert_right_q;
+  logic                 remove_hit_q;
   logic                 below_hit;
   logic                 below_side;
-  logic                 insert_hit;
-  logic                 remove_hit;
+  heap_entry_t          insert_entry;
+  heap_entry_t          raw_left;
+  heap_entry_t          raw_right;
+  heap_entry_t          left_short;
+  heap_entry_t          right_short;
   heap_entry_t          other_child;
   logic                 other_empty;
-  logic                 forwarded_empty;
   logic                 forwarded_left_earlier;
   logic                 forwarded_right_earlier;
   logic                 forwarded_earlier;
@@ -108,54 +131,60 @@ module tmr_heap_stage
   // empty exactly when its occupancy is zero.
   assign node_entry = (LEVEL == 0) ? root_selected : in_entry;
   assign node_occupancy = node_entry.occupancy;
-  assign node_empty = node_occupancy == '0;
 
-  // Both operands are stable from the first cycle, so the insert decides there and the
-  // stage above can use this flop as an early select.
+  // FIRST-CYCLE DECISIONS
+  // The node, the carried timer and the operation below are all stable from the first cycle,
+  // so every select that depends on them alone is a flop by the second cycle. The stage below
+  // writes its node's occupancy plus one for an insert and minus one for a remove.
+  assign below_hit = out_valid && out_tenant == in_tenant && (out_node >> 1) == in_node;
+  assign below_side = out_node[0];
+
   always_ff @(posedge clk) begin
-    keep_carry_q <= earlier(in_carry.deadline, node_entry.timer.deadline);
+    node_empty_q <= node_occupancy == '0;
+    keep_carry_q <= node_occupancy == '0 || earlier(in_carry.deadline, node_entry.timer.deadline);
+    below_occupancy_q <= out_insert ? out_entry.occupancy + OCC_W'(1) : out_entry.occupancy - OCC_W'(1);
+    below_empty_q <= out_insert ? 1'b0 : out_entry.occupancy == OCC_W'(1);
+    forward_left_q <= below_hit && !below_side;
+    forward_right_q <= below_hit && below_side;
+    insert_left_q <= below_hit && !below_side && out_insert;
+    insert_right_q <= below_hit && below_side && out_insert;
+    remove_hit_q <= below_hit && !out_insert;
   end
 
   // INSERT
-  assign insert_entry.timer = (node_empty || keep_carry_q) ? in_carry : node_entry.timer;
+  assign insert_entry.timer = keep_carry_q ? in_carry : node_entry.timer;
   assign insert_entry.occupancy = node_occupancy + OCC_W'(1);
 
-  // CHILDREN AND FORWARDING
+  // CHILDREN SEEN THROUGH AN INSERT BELOW
   // The out_* flops hold the operation now at the stage below, which writes one of these
-  // children at the end of this cycle.
+  // children at the end of this cycle. An insert's entry has a registered select.
   assign raw_left = IS_LEAF ? '0 : child_left;
   assign raw_right = IS_LEAF ? '0 : child_right;
 
-  assign below_hit = out_valid && out_tenant == in_tenant && (out_node >> 1) == in_node;
-  assign below_side = out_node[0];
-  assign insert_hit = below_hit && out_insert;
-  assign remove_hit = below_hit && !out_insert;
-
-  // Children seen through an insert below only: its entry has a registered select
-  assign left_short = (insert_hit && !below_side) ? below_insert_entry : raw_left;
-  assign right_short = (insert_hit && below_side) ? below_insert_entry : raw_right;
+  assign left_short = insert_left_q ? {below_insert_timer, below_occupancy_q} : raw_left;
+  assign right_short = insert_right_q ? {below_insert_timer, below_occupancy_q} : raw_right;
   assign take_right_short = right_short.occupancy != '0
                          && (left_short.occupancy == '0 || earlier(right_short.timer.deadline, left_short.timer.deadline));
 
-  // Behind a remove, the sibling is compared with both candidates of the stage below and the
-  // stage below's decision picks the result, so one comparator stays in the loop. A remove
-  // never follows a remove of its tenant in consecutive slots unless the first is a purge and
-  // the second a pop, so the stage below had no remove ahead of it and its short decision is
-  // its real one.
+  // REMOVE BEHIND A REMOVE
+  // The sibling is compared with both candidates of the stage below and the stage below's
+  // decision picks the result, so one comparator stays in the loop. A remove never follows a
+  // remove of its tenant in consecutive slots unless the first is a purge and the second a
+  // pop, so the stage below had no remove ahead of it and its short decision is its real one.
   assign other_child = below_side ? raw_left : raw_right;
   assign other_empty = other_child.occupancy == '0;
-  assign forwarded_empty = below_short_entry.occupancy == '0;
-  assign forwarded_left_earlier = earlier(below_left_short.timer.deadline, other_child.timer.deadline);
-  assign forwarded_right_earlier = earlier(below_right_short.timer.deadline, other_child.timer.deadline);
+  assign forwarded_left_earlier = earlier(below_left_short.deadline, other_child.timer.deadline);
+  assign forwarded_right_earlier = earlier(below_right_short.deadline, other_child.timer.deadline);
   assign forwarded_earlier = below_take_right_short ? forwarded_right_earlier : forwarded_left_earlier;
-  assign take_right_behind = below_side ? (!forwarded_empty && (other_empty || forwarded_earlier))
-                                        : (!other_empty && (forwarded_empty || !forwarded_earlier));
-  assign take_right = remove_hit ? take_right_behind : take_right_short;
+  assign take_right_behind = below_side ? (!below_empty_q && (other_empty || forwarded_earlier))
+                                        : (!other_empty && (below_empty_q || !forwarded_earlier));
+  assign take_right = remove_hit_q ? take_right_behind : take_right_short;
 
-  assign left_forwarded = (below_hit && !below_side) ? below_short_entry : raw_left;
-  assign right_forwarded = (below_hit && below_side) ? below_short_entry : raw_right;
-  assign left_current = (below_hit && !below_side) ? below_write_entry : raw_left;
-  assign right_current = (below_hit && below_side) ? below_write_entry : raw_right;
+  // CHILDREN AS WRITTEN BY THE STAGE BELOW
+  assign left_forwarded = forward_left_q ? {below_short_timer, below_occupancy_q} : raw_left;
+  assign right_forwarded = forward_right_q ? {below_short_timer, below_occupancy_q} : raw_right;
+  assign left_current = forward_left_q ? {below_write_timer, below_occupancy_q} : raw_left;
+  assign right_current = forward_right_q ? {below_write_timer, below_occupancy_q} : raw_right;
 
   // REMOVE
   assign both_empty = left_forwarded.occupancy == '0 && right_forwarded.occupancy == '0;
@@ -163,13 +192,16 @@ module tmr_heap_stage
   assign remove_entry.occupancy = node_occupancy - OCC_W'(1);
 
   // WRITE
-  assign short_entry.timer = in_insert ? insert_entry.timer : take_right_short ? right_short.timer : left_short.timer;
-  assign short_entry.occupancy = in_insert ? insert_entry.occupancy : remove_entry.occupancy;
   assign write_entry = in_insert ? insert_entry : remove_entry;
+  assign insert_timer = insert_entry.timer;
+  assign short_timer = in_insert ? insert_entry.timer : take_right_short ? right_short.timer : left_short.timer;
+  assign write_timer = write_entry.timer;
+  assign left_short_timer = left_short.timer;
+  assign right_short_timer = right_short.timer;
 
   // PASS DOWN
   assign direction = in_insert ? left_current.occupancy == OCC_W'(CHILD_SIZE) : take_right;
-  assign proceed = in_insert ? !node_empty : !both_empty;
+  assign proceed = in_insert ? !node_empty_q : !both_empty;
 
   if (IS_LEAF) begin : g_leaf
     assign out_valid = 1'b0;

@@ -167,11 +167,11 @@ module tmr_part
   heap_entry_t          stage_entry [LEVELS];
   heap_entry_t          read_left [LEVELS];
   heap_entry_t          read_right [LEVELS];
-  heap_entry_t          insert_entry [LEVELS];
-  heap_entry_t          short_entry [LEVELS];
-  heap_entry_t          write_entry [LEVELS];
-  heap_entry_t          left_short [LEVELS];
-  heap_entry_t          right_short [LEVELS];
+  heap_timer_t          insert_timer [LEVELS];
+  heap_timer_t          short_timer [LEVELS];
+  heap_timer_t          write_timer [LEVELS];
+  heap_timer_t          left_short_timer [LEVELS];
+  heap_timer_t          right_short_timer [LEVELS];
   logic                 take_right_short [LEVELS];
   logic                 pass_valid [LEVELS];
   logic                 pass_insert [LEVELS];
@@ -225,17 +225,17 @@ module tmr_part
       .read_right             (read_right[k]),
       .child_left             (LEAF ? '0 : read_left[BELOW]),
       .child_right            (LEAF ? '0 : read_right[BELOW]),
-      .below_insert_entry     (LEAF ? '0 : insert_entry[BELOW]),
-      .below_short_entry      (LEAF ? '0 : short_entry[BELOW]),
-      .below_write_entry      (LEAF ? '0 : write_entry[BELOW]),
-      .below_left_short       (LEAF ? '0 : left_short[BELOW]),
-      .below_right_short      (LEAF ? '0 : right_short[BELOW]),
+      .below_insert_timer     (LEAF ? '0 : insert_timer[BELOW]),
+      .below_short_timer      (LEAF ? '0 : short_timer[BELOW]),
+      .below_write_timer      (LEAF ? '0 : write_timer[BELOW]),
+      .below_left_short       (LEAF ? '0 : left_short_timer[BELOW]),
+      .below_right_short      (LEAF ? '0 : right_short_timer[BELOW]),
       .below_take_right_short (LEAF ? 1'b0 : take_right_short[BELOW]),
-      .insert_entry           (insert_entry[k]),
-      .short_entry            (short_entry[k]),
-      .write_entry            (write_entry[k]),
-      .left_short             (left_short[k]),
-      .right_short            (right_short[k]),
+      .insert_timer           (insert_timer[k]),
+      .short_timer            (short_timer[k]),
+      .write_timer            (write_timer[k]),
+      .left_short_timer       (left_short_timer[k]),
+      .right_short_timer      (right_short_timer[k]),
       .take_right_short       (take_right_short[k]),
       .out_valid              (pass_valid[k]),
       .out_insert             (pass_insert[k]),

@@ -192,8 +192,6 @@ module tmr_part_ctrl
   logic [DEADLINE_W-1:0] selected_deadline;
   logic [INDEX_W-1:0]    selected_index;
   logic [GEN_W-1:0]      selected_gen;
-  logic                  selected_occupied;
-  logic                  selected_live;
   logic [DEADLINE_W-1:0] due_difference;
   logic                  root_due;
   kind_t                 kind;
@@ -223,19 +221,26 @@ module tmr_part_ctrl
 
   assign first_tenant = op_valid_q ? op_tenant_q : purge_tenant;
 
-  // The root stage and the root view follow the first-cycle choice, then the registered one
+  // The root stage follows the first-cycle choice, then the registered one. The pop decision
+  // and the second-cycle outcome read the root through their own selects, both driven by
+  // flops, to keep the purge search off those paths.
   logic [LOCAL_W-1:0] decided_tenant_q;
+  heap_entry_t        op_root;
+  logic               op_root_occupied;
+  logic               op_root_live;
 
   assign root_op_tenant = phase_a ? first_tenant : decided_tenant_q;
-  assign selected_root = root_word[root_op_tenant];
+
+  assign op_root = root_word[op_tenant_q];
+  assign op_root_occupied = op_root.occupancy != '0;
+  assign op_root_live = live_slots[op_tenant_q];
+  assign due_difference = op_root.timer.deadline - op_deadline_q;
+  assign root_due = due_difference[DEADLINE_W-1] || due_difference == '0;
+
+  assign selected_root = root_word[decided_tenant_q];
   assign selected_deadline = selected_root.timer.deadline;
   assign selected_index = selected_root.timer.index;
   assign selected_gen = selected_root.timer.gen;
-  assign selected_occupied = selected_root.occupancy != '0;
-  assign selected_live = live_slots[root_op_tenant];
-
-  assign due_difference = selected_deadline - op_deadline_q;
-  assign root_due = due_difference[DEADLINE_W-1] || due_difference == '0;
 
   always_comb begin
     kind = KIND_NONE;
@@ -244,9 +249,9 @@ module tmr_part_ctrl
     end else if (is_cancel) begin
       kind = KIND_CANCEL;
     end else if (is_pop) begin
-      if (selected_occupied && !selected_live) begin
+      if (op_root_occupied && !op_root_live) begin
         kind = KIND_POP_DROP;
-      end else if (selected_occupied && root_due) begin
+      end else if (op_root_occupied && root_due) begin
         kind = KIND_POP_EXPIRE;
       end else begin
         kind = KIND_POP_VOID;
@@ -294,7 +299,7 @@ module tmr_part_ctrl
   assign lookup_tenant = op_tenant_q;
   assign lookup_index = op_index_q;
 
-  assign gen_read = phase_a && ((is_arm && !tenant_full) || is_cancel);
+  assign gen_read = phase_a && (is_arm || is_cancel);
   assign gen_read_tenant = op_tenant_q;
   assign gen_read_index = is_arm ? free_index : op_index_q;
 

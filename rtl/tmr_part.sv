@@ -159,27 +159,27 @@ module tmr_part
   // HEAP STAGES
   // Stage k holds the operation at level k. Its pass-down flops feed stage k+1, and stage k+1
   // serves stage k's read of the children and the forwarding of its own write.
-  logic                 stage_valid [LEVELS];
-  logic                 stage_insert [LEVELS];
-  logic [LOCAL_W-1:0]   stage_tenant [LEVELS];
-  logic [5:0]           stage_node [LEVELS];
-  heap_timer_t          stage_carry [LEVELS];
-  heap_entry_t          stage_entry [LEVELS];
-  heap_entry_t          read_left [LEVELS];
-  heap_entry_t          read_right [LEVELS];
-  heap_timer_t          insert_timer [LEVELS];
-  heap_timer_t          short_timer [LEVELS];
-  heap_timer_t          write_timer [LEVELS];
-  heap_timer_t          left_short_timer [LEVELS];
-  heap_timer_t          right_short_timer [LEVELS];
-  logic                 take_right_short [LEVELS];
-  logic                 pass_valid [LEVELS];
-  logic                 pass_insert [LEVELS];
-  logic [LOCAL_W-1:0]   pass_tenant [LEVELS];
-  logic [5:0]           pass_node [LEVELS];
-  heap_timer_t          pass_carry [LEVELS];
-  heap_entry_t          pass_entry [LEVELS];
-  logic [TPP*ENTRY_W-1:0] stage_roots [LEVELS];
+  logic [LEVELS-1:0]           stage_valid;
+  logic [LEVELS-1:0]           stage_insert;
+  logic [LEVELS-1:0][LOCAL_W-1:0] stage_tenant;
+  logic [LEVELS-1:0][5:0]      stage_node;
+  heap_timer_t [LEVELS-1:0]    stage_carry;
+  heap_entry_t [LEVELS-1:0]    stage_entry;
+  heap_entry_t [LEVELS-1:0]    read_left;
+  heap_entry_t [LEVELS-1:0]    read_right;
+  heap_timer_t [LEVELS-1:0]    insert_timer;
+  heap_timer_t [LEVELS-1:0]    short_timer;
+  heap_timer_t [LEVELS-1:0]    write_timer;
+  heap_timer_t [LEVELS-1:0]    left_short_timer;
+  heap_timer_t [LEVELS-1:0]    right_short_timer;
+  logic [LEVELS-1:0]           take_right_short;
+  logic [LEVELS-1:0]           pass_valid;
+  logic [LEVELS-1:0]           pass_insert;
+  logic [LEVELS-1:0][LOCAL_W-1:0] pass_tenant;
+  logic [LEVELS-1:0][5:0]      pass_node;
+  heap_timer_t [LEVELS-1:0]    pass_carry;
+  heap_entry_t [LEVELS-1:0]    pass_entry;
+  logic [LEVELS-1:0][TPP*ENTRY_W-1:0] stage_roots;
 
   assign stage_valid[0] = root_op_valid;
   assign stage_insert[0] = root_op_insert;
@@ -218,7 +218,7 @@ module tmr_part
       .in_node                (stage_node[k]),
       .in_carry               (stage_carry[k]),
       .in_entry               (stage_entry[k]),
-      .read_enable            (k > 0 && stage_valid[ABOVE]),
+      .read_enable            (stage_valid[ABOVE]),
       .read_tenant            (stage_tenant[ABOVE]),
       .read_node              (stage_node[ABOVE]),
       .read_left              (read_left[k]),

@@ -165,9 +165,12 @@ module tmr_part_ctrl
 
   for (genvar t = 0; t < TENANT_SLOTS; t++) begin : g_root
     if (t < TPP) begin : g_used
-      assign root_word[t] = root_entries[t*ENTRY_W +: ENTRY_W];
-      assign root_index[t*INDEX_W +: INDEX_W] = root_word[t].timer.index;
-      assign root_occupied[t] = root_word[t].occupancy != '0;
+      heap_entry_t word;
+
+      assign word = root_entries[t*ENTRY_W +: ENTRY_W];
+      assign root_word[t] = word;
+      assign root_index[t*INDEX_W +: INDEX_W] = word.timer.index;
+      assign root_occupied[t] = word.occupancy != '0;
       assign root_stale[t] = root_occupied[t] && !root_index_live[t];
       assign live_slots[t] = root_index_live[t];
     end else begin : g_unused
@@ -244,8 +247,10 @@ module tmr_part_ctrl
 
   always_comb begin
     kind = KIND_NONE;
-    if (is_arm) begin
-      kind = tenant_full ? KIND_ARM_FULL : KIND_ARM_OK;
+    if (is_arm && tenant_full) begin
+      kind = KIND_ARM_FULL;
+    end else if (is_arm) begin
+      kind = KIND_ARM_OK;
     end else if (is_cancel) begin
       kind = KIND_CANCEL;
     end else if (is_pop) begin
@@ -447,7 +452,7 @@ module tmr_part_ctrl
       purge_req_q <= 1'b0;
     end else begin
       for (int t = 0; t < TPP; t++) begin
-        root_deadline_q[t*DEADLINE_W +: DEADLINE_W] <= root_word[t].timer.deadline;
+        root_deadline_q[t*DEADLINE_W +: DEADLINE_W] <= root_entries[t*ENTRY_W + ENTRY_W - DEADLINE_W +: DEADLINE_W];
       end
       root_live_q <= root_occupied & root_index_live;
       root_held_q <= root_occupied;

@@ -348,7 +348,7 @@ module tmr_part_unit_tb;
     return now + DEADLINE_W'(7000 + $urandom_range(100000));
   endfunction
 
-  task automatic drive_slot(int at_cycle);
+  task automatic drive_slot(int at_cycle, bit allow_ops);
     int roll;
     int t;
     int purge_tenant;
@@ -362,7 +362,7 @@ module tmr_part_unit_tb;
     roll = $urandom_range(99);
 
     // Stimulus mix by phase
-    if (roll < 12) begin
+    if (roll < 12 || !allow_ops) begin
       // Idle slot, where the partition may purge
       purge_tenant = model_purge_choice();
       if (purge_tenant >= 0) begin
@@ -576,12 +576,12 @@ module tmr_part_unit_tb;
       check_roots(cycle);
       op_valid = 1'b0;
       op_slot = cycle[0] == 1'b0;
-      if (op_slot && slot_count < slots) begin
+      if (op_slot) begin
         if (slot_count % 3000 == 0) begin
           phase_kind = $urandom_range(2);
           focus_tenant = $urandom_range(TPP - 1);
         end
-        drive_slot(cycle);
+        drive_slot(cycle, slot_count < slots);
         slot_count++;
         begin
           logic [DEADLINE_W-1:0] before_now;
@@ -639,8 +639,8 @@ module tmr_part_unit_tb;
       @(posedge clk);
     end
     running = 1'b1;
-    wait (slot_count == slots);
-    repeat (20) @(posedge clk);
+    wait (slot_count == slots + 12);
+    @(posedge clk);
     running = 1'b0;
 
     if (expected_queue.size() != 0) begin

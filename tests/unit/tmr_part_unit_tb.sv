@@ -416,8 +416,8 @@ module tmr_part_unit_tb;
       end else begin
         int k;
         logic [DEADLINE_W-1:0] granted;
-        // The top masks a popped tenant for a slot
-        if (last_was_pop && last_tenant == t) begin
+        // The top masks a popped tenant for a slot; test=no_mask breaks that rule on purpose
+        if (last_was_pop && last_tenant == t && test != "no_mask") begin
           t = (t + 1 + $urandom_range(TPP - 2)) % TPP;
         end
         if (!root_is_live(t) && $urandom_range(99) < 70) begin
@@ -570,29 +570,97 @@ module tmr_part_unit_tb;
   int slot_count = 0;
   bit running = 1'b0;
 
+  // RESETS IN MID-TRAFFIC, test=reset
+  int reset_left = 0;
+  bit waiting_init = 1'b0;
+  int init_cycles = 0;
+  int next_reset_slot = 2000;
+  int count_reset = 0;
+
+  task automatic reset_model();
+    for (int t = 0; t < TPP; t++) begin
+      heap_count[t] = 0;
+      for (int i = 0; i < MAX_ENTRIES; i++) begin
+        state[t][i] = INDEX_FREE;
+        generation[t][i] = '0;
+      end
+    end
+    expected_queue.delete();
+    snapshot_queue.delete();
+    release_wait.delete();
+    release_sent.delete();
+    shown.held = '0;
+    shown.live = '0;
+    shown.purge = 1'b0;
+    last_tenant = -1;
+    last_was_pop = 1'b0;
+    last_was_purge = 1'b0;
+  endtask
+
+  task automatic check_quiet();
+    if (res_valid !== 1'b0 || root_held !== '0 || root_live !== '0 || purge_req !== 1'b0) begin
+      fail($sformatf("outputs not quiet in reset or clearing: res_valid %b held %b live %b purge %b",
+                     res_valid, root_held, root_live, purge_req));
+    end
+  endtask
+
   always @(negedge clk) begin
     if (running) begin
-      check_result(cycle);
-      check_roots(cycle);
-      op_valid = 1'b0;
       op_slot = cycle[0] == 1'b0;
-      if (op_slot) begin
-        if (slot_count % 3000 == 0) begin
-          phase_kind = $urandom_range(2);
-          focus_tenant = $urandom_range(TPP - 1);
+      op_valid = 1'b0;
+      if (reset_left > 0) begin
+        rel_valid = 1'b0;
+        if (reset_left < 16) begin
+          check_quiet();
         end
-        drive_slot(cycle, slot_count < slots);
-        slot_count++;
-        begin
-          logic [DEADLINE_W-1:0] before_now;
-          before_now = now;
-          now = now + DEADLINE_W'(2);
-          if (now < before_now) begin
-            count_wrap++;
+        reset_left--;
+        if (reset_left == 0) begin
+          rst_n = 1'b1;
+          waiting_init = 1'b1;
+          init_cycles = 0;
+        end
+      end else if (waiting_init) begin
+        check_quiet();
+        init_cycles++;
+        if (init_done === 1'b1) begin
+          waiting_init = 1'b0;
+          if (init_cycles < 256 || init_cycles > 260) begin
+            fail($sformatf("clearing took %0d cycles", init_cycles));
           end
+        end else if (init_cycles > 300) begin
+          fail("init_done did not rise after reset");
+          waiting_init = 1'b0;
+        end
+      end else begin
+        check_result(cycle);
+        check_roots(cycle);
+        if (test == "reset" && slot_count >= next_reset_slot && slot_count < slots) begin
+          // Reset lengths from the 16-cycle minimum up, starting in either cycle of a slot
+          rst_n = 1'b0;
+          reset_left = 16 + $urandom_range(24);
+          next_reset_slot = slot_count + 500 + $urandom_range(3000);
+          count_reset++;
+          reset_model();
+        end else begin
+          if (op_slot) begin
+            if (slot_count % 3000 == 0) begin
+              phase_kind = $urandom_range(2);
+              focus_tenant = $urandom_range(TPP - 1);
+            end
+            drive_slot(cycle, slot_count < slots);
+            slot_count++;
+            begin
+              logic [DEADLINE_W-1:0] before_now;
+              before_now = now;
+              now = now + DEADLINE_W'(2);
+              if (now < before_now) begin
+                count_wrap++;
+              end
+            end
+          end
+          drive_release(cycle);
         end
       end
-      drive_release(cycle);
     end
   end
 
@@ -650,8 +718,8 @@ module tmr_part_unit_tb;
     $display("arm ok %0d, arm full %0d, cancel hit %0d, cancel stale %0d, pop expire %0d, pop void %0d",
              count_code[RES_ARM_OK], count_code[RES_ARM_FULL], count_code[RES_CANCEL_HIT], count_code[RES_CANCEL_STALE],
              count_code[RES_POP_EXPIRE], count_code[RES_POP_VOID]);
-    $display("purges %0d, purge then pop %0d, same tenant in consecutive slots %0d, full heaps %0d, largest heap %0d, releases %0d, tick wraps %0d",
-             count_purge, count_purge_then_pop, count_back_to_back, count_full_heap, max_depth_entries, count_release, count_wrap);
+    $display("purges %0d, purge then pop %0d, same tenant in consecutive slots %0d, full heaps %0d, largest heap %0d, releases %0d, tick wraps %0d, resets %0d",
+             count_purge, count_purge_then_pop, count_back_to_back, count_full_heap, max_depth_entries, count_release, count_wrap, count_reset);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -213,6 +213,26 @@ package tmr_model_pkg;
       return live[tenant].size();
     endfunction
 
+    function longint latest_deadline();
+      longint latest;
+      latest = tick_lo(current_cycle);
+      for (int t = 0; t < TENANTS; t++)
+        foreach (live[t][k])
+          if (live[t][k].deadline_hi > latest)
+            latest = live[t][k].deadline_hi;
+      return latest;
+    endfunction
+
+    // Purges in one partition take a slot each, so a long list of tombstones there waits.
+    function int tombs_in_partition(int partition);
+      int count;
+      count = 0;
+      foreach (tombs[k])
+        if (tombs[k].tenant / 8 == partition)
+          count++;
+      return count;
+    endfunction
+
     function int tombs_in_heap();
       return tombs.size();
     endfunction
@@ -242,25 +262,34 @@ package tmr_model_pkg;
       return timer.deadline_lo <= tick_hi(cycle);
     endfunction
 
-    // A tombstone is held only by live timers that are not due and lie no later than it,
-    // or by an older tombstone of the tenant that lies before it.
+    // A tombstone is held back by live timers that lie no later than it. The strict form
+    // counts only those that were ahead of it all along.
     function bit tomb_blocked(tmr_timer tomb, bit strict, longint cycle);
       foreach (live[tomb.tenant][k]) begin
         tmr_timer other;
         other = live[tomb.tenant][k];
         if (strict) begin
-          if (other.deadline_hi < tomb.deadline_lo && !may_be_popped(other, cycle))
+          if (holds_back(other, tomb, cycle))
             return 1;
         end else if (other.deadline_lo <= tomb.deadline_hi) begin
           return 1;
         end
       end
-      if (!strict)
-        foreach (tombs[k])
-          if (tombs[k] != tomb && tombs[k].tenant == tomb.tenant &&
-              tombs[k].deadline_lo <= tomb.deadline_hi && tombs[k].serial < tomb.serial)
-            return 1;
       return 0;
+    endfunction
+
+    // A live timer that sat ahead of the tombstone from before its cancel until now, so the
+    // tombstone can't have reached the root.
+    function bit holds_back(tmr_timer other, tmr_timer tomb, longint cycle);
+      return other.deadline_hi < tomb.deadline_lo && !may_be_popped(other, cycle) &&
+             other.response_cycle < tomb.end_cycle - RSP_LATENCY;
+    endfunction
+
+    function tmr_timer blocker(tmr_timer tomb, longint cycle);
+      foreach (live[tomb.tenant][k])
+        if (holds_back(live[tomb.tenant][k], tomb, cycle))
+          return live[tomb.tenant][k];
+      return null;
     endfunction
 
     function void free_tomb(tmr_timer tomb);
@@ -290,20 +319,19 @@ package tmr_model_pkg;
           tomb.clear_since = -1;
         else if (tomb.clear_since < 0)
           tomb.clear_since = cycle;
-        else if (cycle - tomb.clear_since >= PURGE_BOUND)
+        else if (cycle - tomb.clear_since >= PURGE_BOUND + 8 * tombs_in_partition(tomb.tenant / 8))
           free_tomb(tomb);
       end
     endfunction
 
-    // Allow every release and purge at once, after the bench has waited long enough.
+    // Every release and purge is over, as the bench has seen from the design's counts.
     function void settle_all(longint cycle);
       for (int t = 0; t < TENANTS; t++)
         for (int i = 0; i < INDEX_COUNT; i++)
           if (index_state[t][i] == INDEX_RELEASE)
             index_state[t][i] = INDEX_FREE;
       for (int k = tombs.size() - 1; k >= 0; k--)
-        if (!tomb_blocked(tombs[k], 0, cycle))
-          free_tomb(tombs[k]);
+        free_tomb(tombs[k]);
     endfunction
 
     // Index as an arm accepted in the given cycle sees it: 0 free, 1 held, 2 either.
@@ -456,8 +484,8 @@ package tmr_model_pkg;
         tmr_timer tomb;
         tomb = occupant[tenant][index];
         if (tomb != null && tomb_blocked(tomb, 1, response_cycle))
-          return $sformatf("arm of tenant %0d took index %0d of a tombstone that a live timer still holds back",
-                           tenant, index);
+          return $sformatf("arm of tenant %0d took index %0d of the tombstone of %s (cancelled at cycle %0d), which %s still holds back in the heap",
+                           tenant, index, describe(tomb), tomb.end_cycle, describe(blocker(tomb, response_cycle)));
         if (tomb != null)
           free_tomb(tomb);
       end

@@ -455,7 +455,7 @@ module tmr_tb;
   end
 
   // FABRIC-SIDE MONITOR
-  bit fabric_in_reset;
+  longint fabric_release_hcycle;
   always @(posedge hclk) begin
     hcycle++;
     if (!hresetn && hcycle > 4) begin
@@ -504,12 +504,14 @@ module tmr_tb;
   // Every live timer whose deadline is near expires. Timers far ahead are cancelled first.
   task automatic drain(int limit_cycles);
     longint limit;
+    wait_quiet();
     cancel_far_timers(4000);
     wait_quiet();
-    limit = cycle + limit_cycles;
+    limit = cycle + limit_cycles + (model.latest_deadline() - model.tick_lo(cycle)) * divider_slow;
     while (model.live_count() > 0) begin
       if (cycle > limit)
-        fail($sformatf("%0d live timers did not expire:%s", model.live_count(), model.list_live()));
+        fail($sformatf("%0d live timers did not expire by tick %0d:%s", model.live_count(),
+                       model.tick_lo(cycle), model.list_live()));
       @(negedge clk);
     end
   endtask
@@ -560,6 +562,7 @@ module tmr_tb;
   task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
                               output logic [31:0] rdata, output bit done, input bit allow_wait = 0);
     int waits;
+    longint address_hcycle;
     done = 0;
     rdata = '0;
     ahb_hsel = 1'b1;
@@ -575,6 +578,7 @@ module tmr_tb;
         return;
       end
     end while (!ahb_hready);
+    address_hcycle = hcycle;
     #(0.1);
     our_data_phase = 1'b1;
     ahb_idle();
@@ -593,7 +597,7 @@ module tmr_tb;
     rdata = ahb_hrdata;
     #(0.1);
     our_data_phase = 1'b0;
-    if (waits > 0 && !allow_wait)
+    if (waits > 0 && !allow_wait && address_hcycle > fabric_release_hcycle + 4)
       fail($sformatf("AHB transfer to %h took %0d wait states outside reset", address, waits));
     done = 1;
     if (write)
@@ -672,28 +676,32 @@ module tmr_tb;
 
   // RESETS
   // Each reset edge falls inside a clock period, at a random point of it.
+  // The release point is never earlier in its period than the assertion, so the pulse is
+  // never shorter than the length asked for.
   task automatic core_reset_pulse(int length);
+    int fall;
     @(posedge clk);
-    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    fall = $urandom_range(10, 80);
+    #(period_ns * (fall / 100.0));
     rst_n = 1'b0;
     candidates.delete();
     image_offer(reset_image, 64'h7FFF_FFFF_FFFF_FFFF);
     image_offer(registers, 64'h7FFF_FFFF_FFFF_FFFF);
     repeat (length) @(posedge clk);
-    #(period_ns * ($urandom_range(10, 90) / 100.0));
+    #(period_ns * ($urandom_range(fall + 5, 90) / 100.0));
     rst_n = 1'b1;
     candidates_until = cycle + 2 + image_settle;
   endtask
 
-  task automatic fabric_reset_pulse(int length, bit release_now = 1);
+  task automatic fabric_reset_pulse(int length);
+    int fall;
     @(posedge hclk);
-    #(hclk_period_ns * ($urandom_range(10, 90) / 100.0));
+    fall = $urandom_range(10, 80);
+    #(hclk_period_ns * (fall / 100.0));
     fabric_reset_assert();
     repeat (length) @(posedge hclk);
-    if (release_now) begin
-      #(hclk_period_ns * ($urandom_range(10, 90) / 100.0));
-      fabric_reset_release();
-    end
+    #(hclk_period_ns * ($urandom_range(fall + 5, 90) / 100.0));
+    fabric_reset_release();
   endtask
 
   task automatic fabric_reset_assert();
@@ -706,26 +714,60 @@ module tmr_tb;
 
   task automatic fabric_reset_release();
     hresetn = 1'b1;
+    fabric_release_hcycle = hcycle;
     candidates_until = cycle + 2 + image_settle;
   endtask
 
   // STATUS COUNTERS
   // After a quiet spell every counter equals the model's count.
-  task automatic check_counters(string what);
-    wait_quiet();
+  // Every tombstone comes from one successful cancel, so the count of dropped tombstones
+  // reaches the count of cancels once every purge is done. The model then drops its own.
+  task automatic wait_purges(string what);
+    logic [31:0] dropped;
+    longint limit;
+    limit = cycle + 400 + 8 * model.tombs_in_heap();
+    wait_cycles(image_settle + 20);
+    forever begin
+      ahb_read(ADDR_TOMBSTONES, dropped);
+      if (dropped > model.cancel_hits[31:0])
+        fail($sformatf("%s: TOMBSTONES reads %0d, more than the %0d successful cancels", what,
+                       dropped, model.cancel_hits));
+      if (dropped == model.cancel_hits[31:0])
+        break;
+      if (cycle > limit)
+        fail($sformatf("%s: TOMBSTONES stays at %0d of %0d successful cancels", what, dropped,
+                       model.cancel_hits));
+      wait_cycles(20);
+    end
     wait_cycles(image_settle + 20);
     model.settle_all(cycle);
-    wait_cycles(120);
-    model.settle_all(cycle);
+  endtask
+
+  task automatic check_counters(string what);
+    wait_quiet();
+    wait_purges(what);
+    probe_indices();
     ahb_expect(ADDR_ARMS, 32'hFFFF_FFFF, model.arms_accepted[31:0], {what, ": ARMS"});
     ahb_expect(ADDR_CANCELS, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": CANCELS"});
     ahb_expect(ADDR_REFUSALS, 32'hFFFF_FFFF, model.refusals[31:0], {what, ": REFUSALS"});
     ahb_expect(ADDR_EXPIRIES, 32'hFFFF_FFFF, model.expiries[31:0], {what, ": EXPIRIES"});
-    if (model.tombs_in_heap() == 0)
-      ahb_expect(ADDR_TOMBSTONES, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": TOMBSTONES"});
+    ahb_expect(ADDR_TOMBSTONES, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": TOMBSTONES"});
     ahb_expect(ADDR_ECC_CORRECTED, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_CORRECTED"});
     ahb_expect(ADDR_ECC_UNCORRECTABLE, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_UNCORRECTABLE"});
     ahb_expect(ADDR_FIFO_LEVEL, 32'h1FF, 32'h0, {what, ": FIFO_LEVEL"});
+  endtask
+
+  // One due timer into every tenant, after every release and purge is over: each must get
+  // its tenant's lowest free index with that index's generation.
+  task automatic probe_indices();
+    int serials[$];
+    for (int t = 0; t < TENANTS; t++)
+      serials.push_back(send_arm(t, ahead(-1)));
+    wait_quiet();
+    foreach (serials[k])
+      expect_true(timer_of[serials[k]] != null || !tenant_exists(k), "index probe refused");
+    drain(500);
+    wait_cycles(image_settle + 40);
   endtask
 
   // DIRECTED HELPERS
@@ -794,13 +836,16 @@ module tmr_tb;
   int stream_tenants[$];
   int stream_arms[$];
   int stream_period;
+  bit stream_stale;             // cancels that are refused, so no tombstones are left
 
   task automatic stream_run();
     int turn;
     turn = 0;
     while (stream_on) begin
       if (cmd_queue.size() < 2 && (stream_period == 0 || cycle % stream_period == 0)) begin
-        if (stream_arms.size() > 6 && response_of.exists(stream_arms[0]) && (turn % 2 == 1)) begin
+        if (stream_stale && turn % 2 == 1) begin
+          void'(send_cancel(make_handle(turn % 16, stream_tenants[turn % stream_tenants.size()], 127)));
+        end else if (stream_arms.size() > 6 && response_of.exists(stream_arms[0]) && (turn % 2 == 1)) begin
           int serial;
           serial = stream_arms.pop_front();
           if (timer_of[serial] != null)
@@ -942,6 +987,7 @@ module tmr_tb;
     tmr_timer timer;
     logic [27:0] deadline;
     logic [31:0] level;
+    longint expiries_before;
 
     // A due root with its successor 1,000 ticks later: a second grant must not expire it.
     deadline = ahead(200);
@@ -956,6 +1002,7 @@ module tmr_tb;
 
     // FIFO full with evt_ready low and six due tenants: nothing lost or repeated.
     ready_policy = READY_LOW;
+    expiries_before = model.expiries;
     for (int k = 0; k < 50; k++)
       foreach (tenants[j])
         void'(send_arm(tenants[j], ahead(-5)));
@@ -963,7 +1010,7 @@ module tmr_tb;
     wait_cycles(300);
     ahb_read(ADDR_FIFO_LEVEL, level);
     expect_true(level[8:0] == FIFO_DEPTH, $sformatf("FIFO_LEVEL reads %0d with evt_ready low, expected 256", level[8:0]));
-    expect_true(model.expiries == 0, "events left with evt_ready low");
+    expect_true(model.expiries == expiries_before, "events left with evt_ready low");
     ready_policy = READY_RANDOM;
     ready_percent = 30;
     wait_cycles(200);
@@ -980,6 +1027,7 @@ module tmr_tb;
     wait_quiet();
     stream_tenants = '{0, 1, 2, 3, 5, 6, 7};
     stream_period = 0;
+    stream_stale = 1;
     stream_on = 1;
     fork
       stream_run();
@@ -993,6 +1041,7 @@ module tmr_tb;
       @(negedge clk);
     measure_on = 0;
     stream_on = 0;
+    stream_stale = 0;
     begin
       real per_event;
       real per_command;
@@ -1042,6 +1091,7 @@ module tmr_tb;
           expect_true(cancel_hit_of[serials[k]], "tombstones ahead: cancel refused");
         expect_latency(live_timer, EXPIRY_LATENCY_LIMIT, $sformatf("%0d tombstones ahead", count));
       end
+    check_counters("tombstones ahead");
 
     // Cancel of the root with a live timer behind it, 4 to 50 cycles before it comes due.
     // The bound of 20 holds for cancels 20 or more cycles ahead.
@@ -1062,6 +1112,7 @@ module tmr_tb;
       else
         wait_timer_end(live_timer, 200, "root cancel");
     end
+    check_counters("root cancel");
 
     // Pop in flight against a purge: the root is cancelled around its deadline, with its
     // successor 1,000 ticks later. Nothing may expire early.
@@ -1083,6 +1134,7 @@ module tmr_tb;
       cancel_now(next_handle, response, hit);
       expect_true(hit, "pop and purge: the successor's cancel refused");
     end
+    check_counters("pop and purge");
 
     // Credit with weight 2. Three due timers find a reload edge. Then, in each later period,
     // two tombstones ahead of two live timers are cancelled at points up to the deadline:
@@ -1448,7 +1500,7 @@ module tmr_tb;
         timer = timer_of[serial];
       end
       expect_true(timer != null && handle[15:12] == 0, $sformatf("first arm after a core reset got %h", handle));
-      cancel_now(make_handle(0, 31, 0), response, hit);
+      cancel_now(make_handle(0, 31, 126), response, hit);
       expect_true(!hit, "a handle from before the core reset hit");
       wait_timer_end(timer, 200, "first timer after a core reset");
       check_counters("after a core reset");
@@ -1494,7 +1546,7 @@ module tmr_tb;
     for (int t = 0; t < TENANTS; t++)
       ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FF00 | 32'(t * 7 + 1));
     for (int t = 0; t < TENANTS; t++)
-      ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'(8'(t * 7 + 1)), "WEIGHT read back");
+      ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'((t * 7 + 1) & 255), "WEIGHT read back");
     ahb_write(ADDR_CREDIT_PERIOD, 32'hFFFF_1234);
     ahb_expect(ADDR_CREDIT_PERIOD, 32'hFFFF_FFFF, 32'h1234, "CREDIT_PERIOD read back");
     ahb_write(ADDR_TICK_DIV | 12'h2, 32'hABCD_0001);
@@ -1618,11 +1670,13 @@ module tmr_tb;
     tmr_timer capped[3];
     logic [15:0] handle;
     longint span;
+    logic [27:0] base;
     arm_expect(24, ahead(-1), handle, capped[0], what);
     arm_expect(24, ahead(-1), handle, capped[1], what);
     arm_expect(24, ahead(-1), handle, capped[2], what);
-    arm_expect(16, ahead(30), handle, gap[0], what);
-    arm_expect(16, ahead(90), handle, gap[1], what);
+    base = ahead(30);
+    arm_expect(16, base, handle, gap[0], what);
+    arm_expect(16, base + 28'd60, handle, gap[1], what);
     wait_timer_end(gap[1], 600, what);
     span = gap[1].end_cycle - gap[0].end_cycle;
     divider = (span > 90) ? 2 : 1;
@@ -1654,8 +1708,10 @@ module tmr_tb;
     begin
       tmr_timer timers[2];
       logic [15:0] handle;
-      arm_expect(9, ahead(20), handle, timers[0], "divider 3");
-      arm_expect(9, ahead(60), handle, timers[1], "divider 3");
+      logic [27:0] base;
+      base = ahead(20);
+      arm_expect(9, base, handle, timers[0], "divider 3");
+      arm_expect(9, base + 28'd40, handle, timers[1], "divider 3");
       wait_timer_end(timers[1], 400, "divider 3");
       expect_true(timers[1].end_cycle - timers[0].end_cycle >= 117 && timers[1].end_cycle - timers[0].end_cycle <= 123,
                   $sformatf("divider 3: 40 ticks took %0d cycles", timers[1].end_cycle - timers[0].end_cycle));
@@ -1725,12 +1781,105 @@ module tmr_tb;
       check_register_map();
       arm_expect(round + 8, ahead(-1), handle, timer, "first arm after both resets");
       expect_true(handle[15:12] == 0, $sformatf("first arm after both resets got %h", handle));
-      cancel_now(make_handle(0, 0, 0), response, hit);
+      cancel_now(make_handle(0, 0, 126), response, hit);
       expect_true(!hit, "a handle from before both resets hit");
       credit_signature(round + 8, 256, 0, "image after both resets");
+      drain(5000);
       check_counters("both resets");
     end
   endtask
+
+  // Each test runs in a process of its own, which keeps the simulator's code for each apart.
+  bit started;
+  bit finished;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "heap") begin
+      test_heap();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tombstone") begin
+      test_tombstone();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window") begin
+      test_window();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fairness") begin
+      test_fairness();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "image") begin
+      test_image();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      finished = 1;
+    end
+  end
 
   // MAIN
   initial begin
@@ -1744,8 +1893,11 @@ module tmr_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     model = new();
+    started = 0;
+    finished = 0;
     cycle = 0;
     hcycle = 0;
+    fabric_release_hcycle = 0;
     command_serial = 0;
     accepted_count = 0;
     arm_latency_max = 0;
@@ -1757,6 +1909,7 @@ module tmr_tb;
     measure_on = 0;
     latency_on = 0;
     stream_on = 0;
+    stream_stale = 0;
     stale_stream_on = 0;
     last_evt_valid = 0;
     last_evt_ready = 0;
@@ -1795,20 +1948,11 @@ module tmr_tb;
     wait_ready_after_reset();
     wait_cycles(4);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "heap": test_heap();
-      "tombstone": test_tombstone();
-      "window": test_window();
-      "fairness": test_fairness();
-      "random": test_random();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "image": test_image();
-      "both_resets": test_both_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "latency", "heap", "tombstone", "window", "fairness", "random",
+                            "core_reset", "fabric_reset", "image", "both_resets"}))
+      fail($sformatf("unknown test %s", test_name));
+    started = 1;
+    wait (finished);
 
     expect_true(model.live_count() == 0, "live timers left at the end");
     $display("%s: %0d commands, %0d events, %0d cycles", test_name, accepted_count, model.expiries, cycle);

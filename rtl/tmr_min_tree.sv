@@ -20,9 +20,6 @@ module tmr_min_tree
   output logic [TENANTS*KEY_W-1:0]      key_flat,
   output logic [TENANTS-1:0]            held,
 
-  // TOMBSTONE DROPS, one bit per partition
-  output logic [PARTS-1:0]              tomb_drop,
-
   // CANDIDATES, 2p is the best of partition p and 2p+1 its runner-up
   output logic [2*PARTS-1:0]            cand_valid,
   output logic [2*PARTS*LOCAL_W-1:0]    cand_tenant,
@@ -62,7 +59,6 @@ module tmr_min_tree
   logic [TENANTS-1:0]    live_q;
   logic [TENANTS-1:0]    held_q;
   logic [TENANTS-1:0]    eligible;
-  logic [TENANTS-1:0]    dropped;
   logic [TENANTS-1:0]    moved;
 
   // KEY UPDATE
@@ -127,17 +123,6 @@ module tmr_min_tree
   end
 
   assign held = held_q;
-
-  // TOMBSTONE DROPS
-  // A stale root that leaves the root register has been dropped by a pop or a purge
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      dropped[t] = held_q[t] && !live_q[t] && (!bus_held[t] || bus_live[t] || moved[t]);
-    end
-    for (int p = 0; p < PARTS; p++) begin
-      tomb_drop[p] = |dropped[p*SLOTS +: SLOTS];
-    end
-  end
 
   // ELIGIBILITY
   always_comb begin

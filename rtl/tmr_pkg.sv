@@ -49,6 +49,9 @@ package tmr_pkg;
   localparam logic [2:0] RES_CANCEL_STALE = 3'd4;
   localparam logic [2:0] RES_POP_EXPIRE = 3'd5;
   localparam logic [2:0] RES_POP_VOID = 3'd6;
+  // A tombstone left the heap: by a pop, which is then void, or by a purge in
+  // a slot with no operation, which gives this result in that slot's result cycle
+  localparam logic [2:0] RES_TOMB_DROP = 3'd7;
 
   // REFUSAL REASONS, in the generation field of a refused handle
   localparam logic [3:0] REFUSE_FULL = 4'd1;

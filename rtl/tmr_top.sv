@@ -336,7 +336,6 @@ module tmr_top
     .pop_mask      (pop_mask),
     .key_flat      (key_flat),
     .held          (held),
-    .tomb_drop     (tomb_drop),
     .cand_valid    (cand_valid),
     .cand_tenant   (cand_tenant),
     .cand_key      (cand_key),
@@ -479,9 +478,31 @@ module tmr_top
     end
   end
 
+  // POPS AWAITING THEIR RESULT
+  // A dropped tombstone is reported the same way after a pop and after a
+  // purge, so the result of a popped partition is told apart by this line.
+  logic [PART_RES_LATENCY-1:0][PARTS-1:0] popped_line;
+  logic [PARTS-1:0]                       popped;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      popped_line <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        popped_line[0][p] <= op_valid[p] && (op_code[p] == PART_OP_POP);
+      end
+      for (int k = 1; k < PART_RES_LATENCY; k++) begin
+        popped_line[k] <= popped_line[k-1];
+      end
+    end
+  end
+
+  assign popped = popped_line[PART_RES_LATENCY-1];
+
   // CENTRE RESULT REGISTERS
-  // Command results (codes 1 to 4) and pop results (5 and 6) of one slot come
-  // from different partitions and are split here.
+  // Command results (codes 1 to 4) and pop results (5 to 7 after a pop) of
+  // one slot come from different partitions and are split here. Purges
+  // (code 7 with no pop) only count tombstones.
   logic                  pres_valid;
   logic                  pres_expire;
   logic [1:0]            pres_part;
@@ -517,8 +538,14 @@ module tmr_top
     pres_index_d = '0;
     pres_gen_d = '0;
     pres_deadline_d = '0;
+    tomb_drop = '0;
     for (int p = 0; p < PARTS; p++) begin
-      if (res_valid[p] && (res_code[p] == RES_POP_EXPIRE || res_code[p] == RES_POP_VOID)) begin
+      logic pop_result;
+      logic cmd_result;
+      pop_result = res_valid[p] && ((res_code[p] == RES_POP_EXPIRE) || (res_code[p] == RES_POP_VOID) || (res_code[p] == RES_TOMB_DROP && popped[p]));
+      cmd_result = res_valid[p] && (res_code[p] >= RES_ARM_OK) && (res_code[p] <= RES_CANCEL_STALE);
+      tomb_drop[p] = res_valid[p] && (res_code[p] == RES_TOMB_DROP);
+      if (pop_result) begin
         pres_hit = 1'b1;
         pres_expire_d = res_code[p] == RES_POP_EXPIRE;
         pres_part_d = 2'(p);
@@ -526,7 +553,8 @@ module tmr_top
         pres_index_d = res_index[p];
         pres_gen_d = res_gen[p];
         pres_deadline_d = res_deadline[p][13:0];
-      end else if (res_valid[p]) begin
+      end
+      if (cmd_result) begin
         cres_hit = 1'b1;
         cres_code_d = res_code[p];
         cres_part_d = 2'(p);

@@ -2,7 +2,7 @@
 package tmr_pkg;
 
   // SIZING
-  localparam int TENANTS_PER_PART = 8;
+  localparam int TENANTS_PER_PART = 6;
   localparam int PARTS = 4;
   localparam int TENANTS = 32;
   localparam int LEVELS = 7;

@@ -66,3 +66,13 @@ each side). At six tenants the same rule gives (3,902 x 1.2 + 200 + 100 + 2,848)
 15,058 um2, or about 135 x 111 um. The tenant count, six to eight, is set from these figures.
 
 Not checked here: the count after scan swap and repair, which the placement runs give.
+
+Tenant count
+------------
+
+We set ``TENANTS_PER_PART`` to 6. The requirements ask for the count within 6 to 8 that comes
+nearest to about 24,000 cells a partition, and six gives 32,188 cells (26,986 without the ABC
+fanout buffers) against 37,974 at eight. The global tenant number keeps its
+``{partition, local}`` form, so local tenants 6 and 7 of every partition do not exist and
+commands to them are refused (reason 2). The macros are unchanged, so the outline only shrinks
+by the standard-cell area, to about 135 x 111 um by the rule above.

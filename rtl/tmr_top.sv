@@ -637,16 +637,36 @@ module tmr_top
     .level      (fifo_level)
   );
 
-  // The release crosses from the east strip to the partition pins through one more register
+  // RELEASE LEG
+  // Two spine registers sit between the east strip and the partition pins.
+  // A release then reaches its partition after the operation of any arm
+  // accepted before its event, so that arm never gets the released index.
+  logic [1:0]                     rel_leg_valid;
+  logic [1:0][TENANT_W-1:0]       rel_leg_tenant;
+  logic [1:0][INDEX_W-1:0]        rel_leg_index;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rel_leg_valid <= 2'b00;
+    end else begin
+      rel_leg_valid <= {rel_leg_valid[0], fifo_rel_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_leg_tenant <= {rel_leg_tenant[0], fifo_rel_tenant};
+    rel_leg_index <= {rel_leg_index[0], fifo_rel_index};
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTS; p++) begin
       if (!core_rst_n) begin
         rel_valid[p] <= 1'b0;
       end else begin
-        rel_valid[p] <= fifo_rel_valid && (fifo_rel_tenant[4:3] == 2'(p));
+        rel_valid[p] <= rel_leg_valid[1] && (rel_leg_tenant[1][4:3] == 2'(p));
       end
-      rel_tenant[p] <= fifo_rel_tenant[LOCAL_W-1:0];
-      rel_index[p] <= fifo_rel_index;
+      rel_tenant[p] <= rel_leg_tenant[1][LOCAL_W-1:0];
+      rel_index[p] <= rel_leg_index[1];
     end
   end
 

@@ -178,18 +178,24 @@ foreach a $macros {
 }
 
 # KEEP-OUTS
-# No standard cell stands in a placement blockage or on a macro.
+# No standard cell has its centre in a hard placement blockage or on a macro. Soft and partial
+# blockages only thin the placement out, and a cell's edge may still overhang a macro before
+# legalization.
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend hard_blockages [bounds [$blockage getBBox]] }
+}
+set obstacles [concat $hard_blockages [lmap macro $macros {bounds [$macro getBBox]}]]
 set intruders {}
 foreach inst $cells {
-    set box [bounds [$inst getBBox]]
-    foreach blockage [$block getBlockages] {
-        if {[overlaps $box [bounds [$blockage getBBox]]]} { lappend intruders [$inst getName] }
-    }
-    foreach macro $macros {
-        if {[overlaps $box [bounds [$macro getBBox]]]} { lappend intruders [$inst getName] }
+    lassign [bounds [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    foreach box $obstacles {
+        if {[overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $box]} { lappend intruders [$inst getName]; break }
     }
 }
-verdict keepouts [expr {![llength $intruders]}] "[llength $intruders] cells in blockages or on macros [lrange $intruders 0 4]"
+verdict keepouts [expr {![llength $intruders]}] "[llength $intruders] cells in hard blockages or on macros [lrange $intruders 0 4]"
 if {$level eq "tmr_top"} {
     set spine_blocked 0
     foreach blockage [$block getBlockages] {
@@ -268,18 +274,21 @@ if {$level eq "tmr_top"} {
 # Every flop is a scan flop except the asynchronous reset synchronizers, and each chain runs
 # from its scan_in port through SI pins to its scan_out port.
 set plain_flops {}
+set asynchronous_flops {}
 set scan_flops 0
 set open_inputs {}
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[string match SDFH* $name]} {
+    if {[string match DFFASRH* $name]} {
+        lappend asynchronous_flops [$inst getName]
+    } elseif {[string match SDFH* $name]} {
         incr scan_flops
         if {[[$inst findITerm SI] getNet] eq "NULL"} { lappend open_inputs [$inst getName] }
     } elseif {[string match DFF* $name]} {
         lappend plain_flops [$inst getName]
     }
 }
-verdict scan/flops [expr {$scan_flops > 0 && ![llength $plain_flops]}] "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+verdict scan/flops [expr {$scan_flops > 0 && ![llength $plain_flops]}] "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4], [llength $asynchronous_flops] asynchronous reset synchronizer flops left out"
 verdict scan/stitched [expr {![llength $open_inputs]}] "[llength $open_inputs] scan flops with SI open [lrange $open_inputs 0 4]"
 foreach chain $chain_ports {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -72,7 +72,7 @@ proc stitch_top_chains {first_chain chain_count report_file} {
         }
     }
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 -stable $flops]
+    set flops [lsort -integer -index 0 $flops]
     set total [llength $flops]
     if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
 

@@ -54,14 +54,23 @@ set centre_middle [expr {($centre_left + $centre_right) / 2}]
 
 # PARTITIONS
 # Each copy keeps its pin edge toward the centre column and its pin corner toward the spine.
-# place_macro moves each copy onto the track grid, so the north row is placed from the south
-# row's actual top, a little low, to keep the spine within its width.
-place_macro -macro_name u_part2 -location [list $west_part_left $core_bottom] -orientation MX
-place_macro -macro_name u_part3 -location [list $centre_right $core_bottom] -orientation R180
+# The north row stands on the 192 nm grid that puts both its M4 and its M6 pins on track, just
+# low enough to keep the spine within its width. A copy mirrored about the x
+# axis can't have both its M4 and its M6 pins on track, so it is placed exactly with its M4 pins
+# on the M4 grid (48 nm pitch, 12 nm offset) and its M6 pins left between tracks.
+proc place_mirrored_partition {name x y orientation} {
+    set height [master_height tmr_part]
+    set shift [expr {fmod(0.024 - $height - $y, 0.048)}]
+    if {$shift < 0} { set shift [expr {$shift + 0.048}] }
+    set y [expr {round(($y + $shift) * 1000) / 1000.0}]
+    place_macro -macro_name $name -location [list [snap_up $x 0.054] $y] -orientation $orientation -exact
+}
+place_mirrored_partition u_part2 $west_part_left $core_bottom MX
+place_mirrored_partition u_part3 $centre_right $core_bottom R180
 set south_top [um [[[[ord::get_db_block] findInst u_part2] getBBox] yMax]]
-set north_bottom [expr {$south_top + $spine - 0.05}]
-place_macro -macro_name u_part0 -location [list $west_part_left $north_bottom] -orientation R0
-place_macro -macro_name u_part1 -location [list $centre_right $north_bottom] -orientation MY
+set north_bottom [snap_down [expr {$south_top + $spine}] 0.192]
+place_macro -macro_name u_part0 -location [list $west_part_left $north_bottom] -orientation R0 -exact
+place_macro -macro_name u_part1 -location [list $centre_right $north_bottom] -orientation MY -exact
 set spine_bottom $south_top
 set spine_top [um [[[[ord::get_db_block] findInst u_part0] getBBox] yMin]]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]

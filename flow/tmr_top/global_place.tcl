@@ -4,9 +4,9 @@ open_top_stage
 set_dont_use $::env(DONT_USE)
 
 # GLOBAL PLACEMENT
-# The strips hold little logic for their area, so a moderate target density keeps the port
-# registers near their pins instead of spreading them over the centre column.
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+# The strips between the macros are narrow and fairly full, so the target density sits above
+# their mean fill to leave the placer room to settle.
+global_placement -density 0.75
 
 estimate_parasitics -placement
 report_design_area

@@ -22,6 +22,7 @@ proc strap_centres {net_name} {
 set die [$block getDieArea]
 set height [expr {[$die yMax] / 1000.0}]
 set lines {}
+set counts {}
 foreach {net first_strap first_row} {VDD 0 0 VSS 1 1} {
     set straps [strap_centres $net]
     if {[llength $straps] < 2} { error "$net has [llength $straps] M9 straps" }
@@ -37,8 +38,11 @@ foreach {net first_strap first_row} {VDD 0 0 VSS 1 1} {
             }
         }
     }
-    puts stderr "$net: $bumps bumps, [llength $points] source points"
+    lappend counts "# $net: $bumps bumps, [llength $points] source points"
     lappend lines "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }
-puts "\[power\]"
-puts [join $lines "\n"]
+set out [open $::env(OUT) w]
+puts $out [join $counts "\n"]
+puts $out "\[power\]"
+puts $out [join $lines "\n"]
+close $out

@@ -78,8 +78,8 @@ tmr_top-place: tmr_top-global-place
 		$(call tmr_top_stage,6_stitch,7_place,detail_place)
 
 # FLOORPLAN CHECK
-# The partition is held at the database that CI places, the top at its detailed placement.
-TMR_PART_CHECK_DB ?= $(TMR_PART_BUILD)/7_stitch.odb
+# Both levels are held at detailed placement, where every cell stands on a legal site.
+TMR_PART_CHECK_DB ?= $(TMR_PART_BUILD)/8_place.odb
 TMR_TOP_CHECK_DB ?= $(TMR_TOP_BUILD)/7_place.odb
 CI_SCRATCH := $(BUILD)/ci_scratch
 check_floorplan = env LEVEL=$(1) DB=$(2) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -105,15 +105,32 @@ check-floorplan-negative:
 	@echo "check_floorplan failed the damaged floorplan as expected"
 
 # CI
-# Bench on RTL at both levels, the partition through global placement, early sign-off of each
-# level on what CI built, and the floorplan check with its negative case.
+# Bench on RTL at both levels, the partition through global placement and on to detailed
+# placement, early sign-off of each level on what CI built, and the floorplan check with its
+# negative case.
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_SCRATCH)
-	signoff run signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
-	signoff run signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
+	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
+	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
 	$(MAKE) ci-place
-	signoff run signoff/tmr_part.toml --early $(TMR_PART_CHECK_DB) --out $(CI_SCRATCH)/tmr_part_early
+	$(MAKE) tmr_part-place
+	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_part.toml --early $(TMR_PART_CHECK_DB) --out $(CI_SCRATCH)/tmr_part_early
 	$(MAKE) tmr_top-synth
-	signoff run signoff/tmr_top.toml --early $(TMR_TOP_BUILD)/1_synth.v --out $(CI_SCRATCH)/tmr_top_early
+	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_top.toml --early $(TMR_TOP_BUILD)/1_synth.v --out $(CI_SCRATCH)/tmr_top_early
 	$(MAKE) check-floorplan-part check-floorplan-negative
+
+# LAYOUT PICTURE
+TMR_TOP_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,$(TMR_TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(abspath $(TMR_TOP_PART_LEF))))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: tmr_top-picture
+tmr_top-picture:
+	env STAGE_INPUT=$(TMR_TOP_BUILD)/7_place.odb PICTURE_DEF=$(TMR_TOP_BUILD)/picture.def \
+		openroad -no_init -no_splash -exit flow/tmr_top/picture_def.tcl
+	klayout -zz -r flow/tmr_top/picture.py -rd def_file=$(TMR_TOP_BUILD)/picture.def \
+		-rd lefs=$(TMR_TOP_PICTURE_LEFS) -rd png_file=runs/tmr_top_place.png -rd width=1600 -rd height=1000

@@ -532,8 +532,7 @@ package tmr_model_pkg;
 
       if (!tenant_exists(tenant)) begin
         refusals++;
-        if (response === make_refusal(REFUSE_NO_TENANT, tenant) ||
-            response === make_refusal(REFUSE_STALE, tenant))
+        if (response === make_refusal(REFUSE_NO_TENANT, tenant))
           return "";
         return $sformatf("cancel %h of a missing tenant answered %h", handle, response);
       end

@@ -878,7 +878,7 @@ module tmr_tb;
   // Sustained workload: eight due tenants, two per partition, drain at full rate while
   // the intake takes far arms and cancels at full rate.
   task automatic test_workload();
-    int due_tenants[8] = '{0, 9, 18, 27, 4, 13, 22, 31};
+    int due_tenants[8] = '{0, 9, 18, 27, 4, 13, 21, 29};
     int per_tenant;
     logic [27:0] base;
     int first;
@@ -1022,10 +1022,10 @@ module tmr_tb;
     for (int k = 0; k < 40; k++)
       for (int j = 0; j < 3; j++) begin
         void'(send_arm(tenant_of(1, j), deadline + 28'(k % 4)));
-        void'(send_arm(tenant_of(2, j + 4), deadline + 28'(k % 4)));
+        void'(send_arm(tenant_of(2, j + 1), deadline + 28'(k % 4)));
       end
     wait_quiet();
-    stream_tenants = '{0, 1, 2, 3, 5, 6, 7};
+    stream_tenants = '{0, 1, 2, 3, 4, 5};
     stream_period = 0;
     stream_stale = 1;
     stream_on = 1;
@@ -1246,9 +1246,9 @@ module tmr_tb;
     int serial;
 
     // A cancel of a handle that was never armed, right after reset.
-    cancel_now(make_handle(0, 7, 5), response, hit);
-    expect_true(response === make_refusal(REFUSE_STALE, 7), "cancel of a never-armed handle was not refused");
-    cancel_now(make_handle(0, 7, 127), response, hit);
+    cancel_now(make_handle(0, 5, 5), response, hit);
+    expect_true(response === make_refusal(REFUSE_STALE, 5), "cancel of a never-armed handle was not refused");
+    cancel_now(make_handle(0, 5, 127), response, hit);
     expect_true(!hit, "cancel of index 127 was not refused");
 
     // Bad opcodes and missing tenants.
@@ -1257,8 +1257,15 @@ module tmr_tb;
     serial = send({13'd0, make_handle(0, 3, 0), 32'd1, ahead(50), 5'd17, 2'd3});
     wait_response(serial, response);
     if (TENANTS_PER_PART < 8) begin
-      serial = send_arm(TENANTS_PER_PART, ahead(50));
+      serial = send_arm(8 + TENANTS_PER_PART, ahead(50));
       wait_response(serial, response);
+      expect_true(response === make_refusal(REFUSE_NO_TENANT, 8 + TENANTS_PER_PART), "arm to a missing tenant");
+      serial = send_cancel(make_handle(0, 31, 0));
+      wait_response(serial, response);
+      expect_true(response === make_refusal(REFUSE_NO_TENANT, 31), "cancel in a missing tenant");
+      serial = send({13'd0, 16'd0, 32'd1, ahead(-1), 5'd31, 2'd0});
+      wait_response(serial, response);
+      expect_true(response === make_refusal(REFUSE_OPCODE, 31), "bad opcode to a missing tenant");
     end
 
     // The far edge of the window, and a deadline half way round that reads as past.
@@ -1299,10 +1306,10 @@ module tmr_tb;
       logic [31:0] level;
       ready_policy = READY_LOW;
       for (int k = 0; k < 16; k++) begin
-        arm_expect(22, ahead(-1), handles[k], timers[k], "undelivered");
+        arm_expect(28, ahead(-1), handles[k], timers[k], "undelivered");
         wait_cycles(30);
       end
-      arm_expect(22, ahead(5000), handle, timer, "undelivered");
+      arm_expect(28, ahead(5000), handle, timer, "undelivered");
       for (int k = 0; k < 16; k++)
         expect_true(handle != handles[k], "a handle repeats while its event is undelivered");
       cancel_now(handles[0], response, hit);
@@ -1321,9 +1328,9 @@ module tmr_tb;
     begin
       int serials[$];
       for (int k = 0; k < INDEX_COUNT + 1; k++)
-        serials.push_back(send_arm(23, ahead(10000 + k)));
+        serials.push_back(send_arm(29, ahead(10000 + k)));
       wait_quiet();
-      expect_true(response_of[serials[INDEX_COUNT]] === make_refusal(REFUSE_FULL, 23),
+      expect_true(response_of[serials[INDEX_COUNT]] === make_refusal(REFUSE_FULL, 29),
                   $sformatf("the 128th arm answered %h", response_of[serials[INDEX_COUNT]]));
       for (int k = 0; k < INDEX_COUNT; k++)
         void'(send_cancel(response_of[serials[k]]));
@@ -1353,7 +1360,7 @@ module tmr_tb;
       arm_expect(2, deadline + 28'd2, handle, visible, "due under a stream");
       if (round == 1)
         for (int k = 0; k < 60; k++)
-          void'(send_arm(tenant_of(1 + k % 3, k % 8), deadline + 28'(k % 5)));
+          void'(send_arm(tenant_of(1 + k % 3, k % TENANTS_PER_PART), deadline + 28'(k % 5)));
       wait_quiet();
       stale_stream_tenant = 1;
       stale_stream_on = 1;
@@ -1380,11 +1387,11 @@ module tmr_tb;
       longint period;
       period = 1000;
       ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
-      ahb_write(ADDR_WEIGHT + 12'(4 * 30), 32'd1);
+      ahb_write(ADDR_WEIGHT + 12'(4 * 13), 32'd1);
       wait_image();
-      arm_expect(30, ahead(-1), handle, first, "starved");
-      arm_expect(30, ahead(-1), handle, second, "starved");
-      arm_expect(30, ahead(-1), handle, third, "starved");
+      arm_expect(13, ahead(-1), handle, first, "starved");
+      arm_expect(13, ahead(-1), handle, second, "starved");
+      arm_expect(13, ahead(-1), handle, third, "starved");
       wait_timer_end(third, 3 * int'(period) + 100, "starved successor");
       expect_true(second.end_cycle - first.end_cycle >= period - 40,
                   "weight 1: two events within one period");
@@ -1392,7 +1399,7 @@ module tmr_tb;
                   third.end_cycle - second.end_cycle <= period + 40,
                   $sformatf("weight 1: reloads %0d cycles apart, period %0d",
                             third.end_cycle - second.end_cycle, period));
-      ahb_write(ADDR_WEIGHT + 12'(4 * 30), 32'd0);
+      ahb_write(ADDR_WEIGHT + 12'(4 * 13), 32'd0);
       ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
       wait_image();
     end
@@ -1500,7 +1507,7 @@ module tmr_tb;
         timer = timer_of[serial];
       end
       expect_true(timer != null && handle[15:12] == 0, $sformatf("first arm after a core reset got %h", handle));
-      cancel_now(make_handle(0, 31, 126), response, hit);
+      cancel_now(make_handle(0, 29, 126), response, hit);
       expect_true(!hit, "a handle from before the core reset hit");
       wait_timer_end(timer, 200, "first timer after a core reset");
       check_counters("after a core reset");
@@ -1508,18 +1515,18 @@ module tmr_tb;
 
     // The core takes the current image again after a reset at any point of a transfer.
     ahb_write(ADDR_CREDIT_PERIOD, 32'd120);
-    ahb_write(ADDR_WEIGHT + 12'(4 * 6), 32'd1);
+    ahb_write(ADDR_WEIGHT + 12'(4 * 5), 32'd1);
     wait_image();
     for (int offset = 0; offset < 6; offset++) begin
-      ahb_write(ADDR_WEIGHT + 12'(4 * 7), 32'(offset));
+      ahb_write(ADDR_WEIGHT + 12'(4 * 4), 32'(offset));
       repeat (offset * 3) @(posedge hclk);
       core_reset_pulse(CORE_RESET_MIN);
       wait_ready_after_reset();
       wait_image();
-      credit_signature(6, 120, 1, $sformatf("image after a core reset at offset %0d", offset));
+      credit_signature(5, 120, 1, $sformatf("image after a core reset at offset %0d", offset));
     end
-    ahb_write(ADDR_WEIGHT + 12'(4 * 6), 32'd0);
-    ahb_write(ADDR_WEIGHT + 12'(4 * 7), 32'd0);
+    ahb_write(ADDR_WEIGHT + 12'(4 * 5), 32'd0);
+    ahb_write(ADDR_WEIGHT + 12'(4 * 4), 32'd0);
     ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
     wait_image();
     drain(1000);

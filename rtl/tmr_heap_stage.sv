@@ -55,7 +55,8 @@ module tmr_heap_stage
   output heap_entry_t                         out_entry,
 
   // ROOTS, level 0 only
-  output logic [TENANTS_PER_PART*ENTRY_W-1:0] root_entries
+  output logic [TENANTS_PER_PART*ENTRY_W-1:0] root_entries,
+  output logic                                carry_kept            // an insert keeps its timer here
 );
 
   localparam int OCC_W = VACANCY_W;
@@ -95,11 +96,11 @@ module tmr_heap_stage
   logic                 keep_carry_q;
   logic [OCC_W-1:0]     below_occupancy_q;
   logic                 below_empty_q;
-  logic                 forward_left_q;
-  logic                 forward_right_q;
-  logic                 insert_left_q;
-  logic                 insert_right_q;
-  logic                 remove_hit_q;
+  logic                 forward_left;           // hit flops, valid in the second cycle
+  logic                 forward_right;
+  logic                 insert_left;
+  logic                 insert_right;
+  logic                 remove_hit;
   logic                 below_hit;
   logic                 below_side;
   heap_entry_t          insert_entry;
@@ -144,12 +145,17 @@ module tmr_heap_stage
     keep_carry_q <= node_occupancy == '0 || earlier(in_carry.deadline, node_entry.timer.deadline);
     below_occupancy_q <= out_insert ? out_entry.occupancy + OCC_W'(1) : out_entry.occupancy - OCC_W'(1);
     below_empty_q <= out_insert ? 1'b0 : out_entry.occupancy == OCC_W'(1);
-    forward_left_q <= below_hit && !below_side;
-    forward_right_q <= below_hit && below_side;
-    insert_left_q <= below_hit && !below_side && out_insert;
-    insert_right_q <= below_hit && below_side && out_insert;
-    remove_hit_q <= below_hit && !out_insert;
   end
+
+  always_ff @(posedge clk) begin
+    forward_left <= below_hit && !below_side;
+    forward_right <= below_hit && below_side;
+    insert_left <= below_hit && !below_side && out_insert;
+    insert_right <= below_hit && below_side && out_insert;
+    remove_hit <= below_hit && !out_insert;
+  end
+
+  assign carry_kept = keep_carry_q;
 
   // INSERT
   assign insert_entry.timer = keep_carry_q ? in_carry : node_entry.timer;
@@ -161,8 +167,8 @@ module tmr_heap_stage
   assign raw_left = IS_LEAF ? '0 : child_left;
   assign raw_right = IS_LEAF ? '0 : child_right;
 
-  assign left_short = insert_left_q ? {below_insert_timer, below_occupancy_q} : raw_left;
-  assign right_short = insert_right_q ? {below_insert_timer, below_occupancy_q} : raw_right;
+  assign left_short = insert_left ? {below_insert_timer, below_occupancy_q} : raw_left;
+  assign right_short = insert_right ? {below_insert_timer, below_occupancy_q} : raw_right;
   assign take_right_short = right_short.occupancy != '0
                          && (left_short.occupancy == '0 || earlier(right_short.timer.deadline, left_short.timer.deadline));
 
@@ -178,13 +184,13 @@ module tmr_heap_stage
   assign forwarded_earlier = below_take_right_short ? forwarded_right_earlier : forwarded_left_earlier;
   assign take_right_behind = below_side ? (!below_empty_q && (other_empty || forwarded_earlier))
                                         : (!other_empty && (below_empty_q || !forwarded_earlier));
-  assign take_right = remove_hit_q ? take_right_behind : take_right_short;
+  assign take_right = remove_hit ? take_right_behind : take_right_short;
 
   // CHILDREN AS WRITTEN BY THE STAGE BELOW
-  assign left_forwarded = forward_left_q ? {below_short_timer, below_occupancy_q} : raw_left;
-  assign right_forwarded = forward_right_q ? {below_short_timer, below_occupancy_q} : raw_right;
-  assign left_current = forward_left_q ? {below_write_timer, below_occupancy_q} : raw_left;
-  assign right_current = forward_right_q ? {below_write_timer, below_occupancy_q} : raw_right;
+  assign left_forwarded = forward_left ? {below_short_timer, below_occupancy_q} : raw_left;
+  assign right_forwarded = forward_right ? {below_short_timer, below_occupancy_q} : raw_right;
+  assign left_current = forward_left ? {below_write_timer, below_occupancy_q} : raw_left;
+  assign right_current = forward_right ? {below_write_timer, below_occupancy_q} : raw_right;
 
   // REMOVE
   assign both_empty = left_forwarded.occupancy == '0 && right_forwarded.occupancy == '0;
@@ -287,8 +293,6 @@ module tmr_heap_stage
 
     if (LEVEL <= 2) begin : g_flops
       heap_entry_t bank_word [2][BANK_WORDS];
-      heap_entry_t read_left_q;
-      heap_entry_t read_right_q;
 
       for (genvar b = 0; b < 2; b++) begin : g_bank
         for (genvar a = 0; a < BANK_WORDS; a++) begin : g_word
@@ -313,6 +317,9 @@ module tmr_heap_stage
           end
         end
       end
+
+      heap_entry_t read_left_q;
+      heap_entry_t read_right_q;
 
       // Registered like a macro read so that every level has the same timing
       always_ff @(posedge clk) begin

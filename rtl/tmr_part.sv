@@ -50,6 +50,7 @@ module tmr_part
   logic [LOCAL_W-1:0]      root_op_tenant;
   heap_timer_t             root_op_carry;
   logic [TPP*ENTRY_W-1:0]  root_entries;
+  logic                    root_carry_kept;
 
   // HANDLE STATE
   logic [LOCAL_W-1:0]      lookup_tenant;
@@ -106,6 +107,7 @@ module tmr_part
     .root_op_tenant   (root_op_tenant),
     .root_op_carry    (root_op_carry),
     .root_entries     (root_entries),
+    .root_carry_kept  (root_carry_kept),
     .lookup_tenant    (lookup_tenant),
     .lookup_index     (lookup_index),
     .free_index       (free_index),
@@ -180,6 +182,7 @@ module tmr_part
   heap_timer_t [LEVELS-1:0]    pass_carry;
   heap_entry_t [LEVELS-1:0]    pass_entry;
   logic [LEVELS-1:0][TPP*ENTRY_W-1:0] stage_roots;
+  logic [LEVELS-1:0]           carry_kept;
 
   assign stage_valid[0] = root_op_valid;
   assign stage_insert[0] = root_op_insert;
@@ -188,6 +191,7 @@ module tmr_part
   assign stage_carry[0] = root_op_carry;
   assign stage_entry[0] = '0;
   assign root_entries = stage_roots[0];
+  assign root_carry_kept = carry_kept[0];
 
   for (genvar k = 0; k < LEVELS; k++) begin : g_stage
     localparam int ABOVE = (k == 0) ? 0 : k - 1;
@@ -243,7 +247,8 @@ module tmr_part
       .out_node               (pass_node[k]),
       .out_carry              (pass_carry[k]),
       .out_entry              (pass_entry[k]),
-      .root_entries           (stage_roots[k])
+      .root_entries           (stage_roots[k]),
+      .carry_kept             (carry_kept[k])
     );
   end
 

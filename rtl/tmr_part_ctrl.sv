@@ -42,6 +42,7 @@ module tmr_part_ctrl
   output logic [LOCAL_W-1:0]                    root_op_tenant,
   output heap_timer_t                           root_op_carry,
   input  logic [TENANTS_PER_PART*ENTRY_W-1:0]   root_entries,
+  input  logic                                  root_carry_kept,
 
   // HANDLE STATE
   output logic [LOCAL_W-1:0]                    lookup_tenant,
@@ -187,9 +188,11 @@ module tmr_part_ctrl
   logic                  last_purge_q;
   logic [LOCAL_W-1:0]    last_tenant_q;
   logic [TENANT_SLOTS-1:0] purge_blocked;
+  logic [TPP-1:0]        stale_next;
   logic [TPP-1:0]        purge_candidates;
   logic                  purge_now;
   logic [LOCAL_W-1:0]    purge_tenant;
+  logic [LOCAL_W-1:0]    purge_next_tenant;
   logic [LOCAL_W-1:0]    first_tenant;
   heap_entry_t           selected_root;
   logic [DEADLINE_W-1:0] selected_deadline;
@@ -203,30 +206,20 @@ module tmr_part_ctrl
   assign is_cancel = op_valid_q && op_code_q == PART_OP_CANCEL;
   assign is_pop = op_valid_q && op_code_q == PART_OP_POP;
 
-  // A purge may not follow a pop or a purge of its tenant in the next slot: two removes of one
-  // tenant in consecutive slots are only allowed as purge then pop, which keeps the forward
-  // decisions of the heap stages one level deep.
-  for (genvar t = 0; t < TENANT_SLOTS; t++) begin : g_purge
+  // The purge of an idle slot was chosen in the second cycle of the slot before
+  logic               purge_pick_valid_q;
+  logic [LOCAL_W-1:0] purge_pick_q;
+
+  for (genvar t = 0; t < TENANT_SLOTS; t++) begin : g_blocked
     assign purge_blocked[t] = (last_pop_q || last_purge_q) && last_tenant_q == LOCAL_W'(t);
   end
 
-  assign purge_candidates = root_stale & ~purge_blocked[TPP-1:0];
-  assign purge_now = !op_valid_q && purge_candidates != '0;
-
-  always_comb begin
-    purge_tenant = '0;
-    for (int t = TPP - 1; t >= 0; t--) begin
-      if (purge_candidates[t]) begin
-        purge_tenant = LOCAL_W'(t);
-      end
-    end
-  end
-
+  assign purge_now = !op_valid_q && purge_pick_valid_q;
+  assign purge_tenant = purge_pick_q;
   assign first_tenant = op_valid_q ? op_tenant_q : purge_tenant;
 
-  // The root stage follows the first-cycle choice, then the registered one. The pop decision
-  // and the second-cycle outcome read the root through their own selects, both driven by
-  // flops, to keep the purge search off those paths.
+  // The root stage takes the first-cycle choice, then its flop. The pop decision and the
+  // second-cycle outcome read the root through their own selects.
   logic [LOCAL_W-1:0] decided_tenant_q;
   heap_entry_t        op_root;
   logic               op_root_occupied;
@@ -357,6 +350,52 @@ module tmr_part_ctrl
   assign update_free = phase_a || kind_q == KIND_POP_DROP || kind_q == KIND_PURGE;
   assign update_live = !phase_a && kind_q == KIND_ARM_OK;
 
+  // PURGE CHOICE FOR THE NEXT SLOT
+  // The choice sees the state before this slot's writes, and only this slot's tenant can change
+  // its root's staleness with them: an arm that takes the root replaces a stale root with a
+  // live one, and a cancel that hits the root makes it stale. A purge may not follow a pop or
+  // a purge of its tenant in the next slot, because two removes of one tenant in consecutive
+  // slots are only allowed as purge then pop, which keeps the forward decisions of the heap
+  // stages one level deep.
+  logic root_replaced;
+  logic root_cancelled;
+  logic next_blocked;
+
+  assign root_replaced = kind_q == KIND_ARM_OK && root_carry_kept;
+  assign root_cancelled = cancel_hit && selected_root.occupancy != '0 && selected_index == op_index_q;
+  assign next_blocked = kind_q == KIND_POP_EXPIRE || kind_q == KIND_POP_DROP || kind_q == KIND_POP_VOID || kind_q == KIND_PURGE;
+
+  for (genvar t = 0; t < TPP; t++) begin : g_stale_next
+    logic own;
+
+    assign own = decided_tenant_q == LOCAL_W'(t);
+    assign stale_next[t] = own ? ((root_stale[t] && !root_replaced) || root_cancelled) : root_stale[t];
+    assign purge_candidates[t] = stale_next[t] && !(own && next_blocked);
+  end
+
+  always_comb begin
+    purge_next_tenant = '0;
+    for (int t = TPP - 1; t >= 0; t--) begin
+      if (purge_candidates[t]) begin
+        purge_next_tenant = LOCAL_W'(t);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purge_pick_valid_q <= 1'b0;
+    end else if (!phase_a) begin
+      purge_pick_valid_q <= purge_candidates != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase_a) begin
+      purge_pick_q <= purge_next_tenant;
+    end
+  end
+
   // LAST REMOVE, loaded at the end of the slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,19 +430,21 @@ module tmr_part_ctrl
       KIND_ARM_FULL:   result_code = RES_ARM_FULL;
       KIND_CANCEL:     result_code = cancel_hit ? RES_CANCEL_HIT : RES_CANCEL_STALE;
       KIND_POP_EXPIRE: result_code = RES_POP_EXPIRE;
-      KIND_POP_DROP:   result_code = RES_POP_VOID;
+      KIND_POP_DROP:   result_code = RES_TOMB_DROP;
       KIND_POP_VOID:   result_code = RES_POP_VOID;
+      KIND_PURGE:      result_code = RES_TOMB_DROP;
       default:         result_code = 3'd0;
     endcase
   end
 
-  assign result_from_root = kind_q == KIND_POP_EXPIRE || kind_q == KIND_POP_DROP || kind_q == KIND_POP_VOID;
+  assign result_from_root = kind_q == KIND_POP_EXPIRE || kind_q == KIND_POP_DROP || kind_q == KIND_POP_VOID || kind_q == KIND_PURGE;
 
+  // A purge reports its dropped tombstone in its idle slot's result cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid_q <= 1'b0;
     end else begin
-      res_valid_q <= !phase_a && op_valid_q;
+      res_valid_q <= !phase_a && (op_valid_q || kind_q == KIND_PURGE);
     end
   end
 
@@ -423,7 +464,7 @@ module tmr_part_ctrl
       res_deadline_q <= '0;
     end else begin
       res_code_q <= result_code;
-      res_tenant_q <= op_tenant_q;
+      res_tenant_q <= decided_tenant_q;
       res_index_q <= result_from_root ? selected_index : (kind_q == KIND_ARM_OK) ? alloc_index_q
                    : (kind_q == KIND_CANCEL) ? op_index_q : REFUSED_INDEX;
       res_gen_q <= result_from_root ? selected_gen : (kind_q == KIND_ARM_OK) ? gen_read_data : op_gen_q;

@@ -293,6 +293,10 @@ module tmr_part_unit_tb;
     if (k >= 0) begin
       difference = heap_deadline[t][k] - granted;
       if (!entry_live(t, k)) begin
+        e.code = RES_TOMB_DROP;
+        e.index = heap_index[t][k];
+        e.gen = heap_gen[t][k];
+        e.deadline = heap_deadline[t][k];
         state[t][heap_index[t][k]] = INDEX_FREE;
         remove_slot(t, k);
       end else if (difference[DEADLINE_W-1] || difference == '0) begin
@@ -366,8 +370,19 @@ module tmr_part_unit_tb;
       // Idle slot, where the partition may purge
       purge_tenant = model_purge_choice();
       if (purge_tenant >= 0) begin
-        state[purge_tenant][heap_index[purge_tenant][root_slot(purge_tenant)]] = INDEX_FREE;
-        remove_slot(purge_tenant, root_slot(purge_tenant));
+        expected_t e;
+        int k;
+        k = root_slot(purge_tenant);
+        e.cycle = at_cycle + PART_RES_LATENCY;
+        e.code = RES_TOMB_DROP;
+        e.tenant = LOCAL_W'(purge_tenant);
+        e.index = heap_index[purge_tenant][k];
+        e.gen = heap_gen[purge_tenant][k];
+        e.deadline = heap_deadline[purge_tenant][k];
+        e.tie_pop = 1'b0;
+        expected_queue.push_back(e);
+        state[purge_tenant][heap_index[purge_tenant][k]] = INDEX_FREE;
+        remove_slot(purge_tenant, k);
         count_purge++;
         purged = 1'b1;
         t = purge_tenant;
@@ -484,6 +499,11 @@ module tmr_part_unit_tb;
     if (e.code == RES_ARM_OK || e.code == RES_CANCEL_HIT || e.code == RES_CANCEL_STALE) begin
       if (res_index !== e.index || res_gen !== e.gen) begin
         fail($sformatf("code %0d index %0d gen %0d, expected index %0d gen %0d", e.code, res_index, res_gen, e.index, e.gen));
+      end
+    end
+    if (e.code == RES_TOMB_DROP) begin
+      if (res_index !== e.index || res_gen !== e.gen || res_deadline !== e.deadline) begin
+        fail($sformatf("dropped index %0d gen %0d deadline %h, expected %0d %0d %h", res_index, res_gen, res_deadline, e.index, e.gen, e.deadline));
       end
     end
     if (e.code == RES_POP_EXPIRE) begin
@@ -715,9 +735,9 @@ module tmr_part_unit_tb;
       fail($sformatf("%0d results never appeared", expected_queue.size()));
     end
     $display("slots %0d cycles %0d seed %0d test %s", slots, cycle, seed, test);
-    $display("arm ok %0d, arm full %0d, cancel hit %0d, cancel stale %0d, pop expire %0d, pop void %0d",
+    $display("arm ok %0d, arm full %0d, cancel hit %0d, cancel stale %0d, pop expire %0d, pop void %0d, tombstone dropped %0d",
              count_code[RES_ARM_OK], count_code[RES_ARM_FULL], count_code[RES_CANCEL_HIT], count_code[RES_CANCEL_STALE],
-             count_code[RES_POP_EXPIRE], count_code[RES_POP_VOID]);
+             count_code[RES_POP_EXPIRE], count_code[RES_POP_VOID], count_code[RES_TOMB_DROP]);
     $display("purges %0d, purge then pop %0d, same tenant in consecutive slots %0d, full heaps %0d, largest heap %0d, releases %0d, tick wraps %0d, resets %0d",
              count_purge, count_purge_then_pop, count_back_to_back, count_full_heap, max_depth_entries, count_release, count_wrap, count_reset);
     if (errors == 0) begin

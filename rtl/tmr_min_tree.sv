@@ -24,8 +24,7 @@ module tmr_min_tree
   output logic [2*PARTS-1:0]            cand_valid,
   output logic [2*PARTS*LOCAL_W-1:0]    cand_tenant,
   output logic [2*PARTS*KEY_W-1:0]      cand_key,
-  output logic [DEADLINE_W-1:0]         cand_now,      // tick value the keys were formed against
-  output logic [TENANTS*DEADLINE_W-1:0] root_flat
+  output logic [DEADLINE_W-1:0]         cand_now       // tick value the keys were formed against
 );
 
   typedef struct packed {
@@ -53,13 +52,11 @@ module tmr_min_tree
     end
   endfunction
 
-  logic [TENANTS-1:0][DEADLINE_W-1:0] root_q;
   logic [TENANTS-1:0][KEY_W-1:0]      key_q;
   logic [TENANTS-1:0][KEY_W-1:0]      key_next;
   logic [TENANTS-1:0]    live_q;
   logic [TENANTS-1:0]    held_q;
   logic [TENANTS-1:0]    eligible;
-  logic [TENANTS-1:0]    moved;
 
   // KEY UPDATE
   // The key root - now is rebuilt each cycle from the 28-bit difference of
@@ -67,6 +64,8 @@ module tmr_min_tree
   // that passes -2^27 keeps its top bit set, so that an old root never
   // reads as a future one, and a key that reaches -2^28 stays there. A root
   // that changes under that floor keeps the floor, which is still due.
+  // A due key turns into a difference of 2^27 - 1 only by that wrap, since
+  // no root lies more than 2^26 ticks ahead, so no root register is kept.
   localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
 
   logic [DEADLINE_W-1:0] now_next;
@@ -80,7 +79,6 @@ module tmr_min_tree
       logic                  deep;
       bus_root = bus_deadline[t*DEADLINE_W +: DEADLINE_W];
       ahead = bus_root - now_next;
-      moved[t] = bus_root != root_q[t];
       deep = key_q[t][KEY_W-1:KEY_W-2] == 2'b10;
       if (!bus_held[t]) begin
         key_next[t] = '0;
@@ -88,7 +86,7 @@ module tmr_min_tree
         key_next[t] = {ahead[DEADLINE_W-1], ahead};
       end else if (key_q[t] == KEY_FLOOR) begin
         key_next[t] = KEY_FLOOR;
-      end else if (deep || (!moved[t] && key_q[t][KEY_W-1] && !ahead[DEADLINE_W-1])) begin
+      end else if (deep || (key_q[t][KEY_W-1] && (ahead[DEADLINE_W-1:DEADLINE_W-3] == 3'b011))) begin
         key_next[t] = {1'b1, ahead};
       end else begin
         key_next[t] = {ahead[DEADLINE_W-1], ahead};
@@ -102,14 +100,12 @@ module tmr_min_tree
       live_q <= '0;
       held_q <= '0;
       for (int t = 0; t < TENANTS; t++) begin
-        root_q[t] <= '0;
         key_q[t] <= '0;
       end
     end else begin
       live_q <= bus_live;
       held_q <= bus_held;
       for (int t = 0; t < TENANTS; t++) begin
-        root_q[t] <= bus_deadline[t*DEADLINE_W +: DEADLINE_W];
         key_q[t] <= key_next[t];
       end
     end
@@ -118,7 +114,6 @@ module tmr_min_tree
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       key_flat[t*KEY_W +: KEY_W] = key_q[t];
-      root_flat[t*DEADLINE_W +: DEADLINE_W] = root_q[t];
     end
   end
 

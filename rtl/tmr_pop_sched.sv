@@ -74,8 +74,9 @@ module tmr_pop_sched
 
   // PER-PARTITION PICK: the best candidate, else the runner-up
   // The granted deadline is the root the key was formed from, now + key. A
-  // key held at the floor no longer tells the root, so the root register is
-  // taken; it has not moved since, because such a tenant takes no arm.
+  // key held at the floor no longer tells the root, so the root bus is read
+  // instead; that root has not moved since, because such a tenant takes no
+  // arm, or it is a later root that is due as well.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       logic [LOCAL_W-1:0] t0;

@@ -5,8 +5,6 @@ module tmr_secded_dec (
   output logic [1:0]  status
 );
 
-  import tmr_pkg::*;
-
   // Same check matrix as the encoder
   localparam logic [31:0] ROW_MASK [7] = '{
     32'h00001FFF,
@@ -44,7 +42,8 @@ module tmr_secded_dec (
   assign check_bit_error = (syndrome != 7'd0) && ((syndrome & (syndrome - 7'd1)) == 7'd0);
   assign single_error = check_bit_error || (flip != 32'd0);
 
+  // Status bit 0 is corrected and bit 1 uncorrectable (ECC_CORRECTED, ECC_UNCORRECTABLE)
   assign data = code[31:0] ^ flip;
-  assign status = (syndrome == 7'd0) ? ECC_CLEAN : (single_error ? ECC_CORRECTED : ECC_UNCORRECTABLE);
+  assign status = {(syndrome != 7'd0) && !single_error, single_error};
 
 endmodule

@@ -322,7 +322,6 @@ module tmr_top
   logic [2*PARTS*LOCAL_W-1:0]    cand_tenant;
   logic [2*PARTS*KEY_W-1:0]      cand_key;
   logic [DEADLINE_W-1:0]         cand_now;
-  logic [TENANTS*DEADLINE_W-1:0] root_flat;
 
   tmr_min_tree u_min_tree (
     .clk           (clk),
@@ -339,8 +338,7 @@ module tmr_top
     .cand_valid    (cand_valid),
     .cand_tenant   (cand_tenant),
     .cand_key      (cand_key),
-    .cand_now      (cand_now),
-    .root_flat     (root_flat)
+    .cand_now      (cand_now)
   );
 
   logic                  grant_valid;
@@ -439,7 +437,7 @@ module tmr_top
     .cand_tenant    (cand_tenant),
     .cand_key       (cand_key),
     .cand_now       (cand_now),
-    .root_flat      (root_flat),
+    .root_flat      (bus_deadline),
     .cmd_busy       (slot_busy),
     .cmd_part       (slot_part),
     .credit_ok      (credit_ok),

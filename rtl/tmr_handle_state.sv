@@ -6,7 +6,7 @@ module tmr_handle_state
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic                                  init,
-  input  logic [7:0]                            init_address,
+  input  logic [5:0]                            init_address,
 
   // LOOKUPS
   input  logic [LOCAL_W-1:0]                    lookup_tenant,
@@ -140,7 +140,7 @@ module tmr_handle_state
   end
 
   assign rf_write_enable = init || gen_write;
-  assign rf_write_address = init ? init_address[5:0] : {gen_write_tenant, gen_write_index[INDEX_W-1:SUB_W]};
+  assign rf_write_address = init ? init_address : {gen_write_tenant, gen_write_index[INDEX_W-1:SUB_W]};
   assign rf_write_data = init ? '0 : {GENS_PER_WORD{gen_write_value}};
   assign rf_write_mask = init ? '1 : 64'({GEN_W{1'b1}}) << (GEN_W * gen_write_index[SUB_W-1:0]);
 

@@ -34,16 +34,16 @@ module tmr_heap_stage
   input  heap_timer_t                         below_insert_timer,
   input  heap_timer_t                         below_short_timer,
   input  heap_timer_t                         below_write_timer,
-  input  heap_timer_t                         below_left_short,
-  input  heap_timer_t                         below_right_short,
+  input  logic [DEADLINE_W-1:0]               below_left_deadline,
+  input  logic [DEADLINE_W-1:0]               below_right_deadline,
   input  logic                                below_take_right_short,
 
   // WRITE OF THIS STAGE, for the stage above
   output heap_timer_t                         insert_timer,
   output heap_timer_t                         short_timer,
   output heap_timer_t                         write_timer,
-  output heap_timer_t                         left_short_timer,
-  output heap_timer_t                         right_short_timer,
+  output logic [DEADLINE_W-1:0]               left_short_deadline,
+  output logic [DEADLINE_W-1:0]               right_short_deadline,
   output logic                                take_right_short,
 
   // OPERATION PASSED DOWN, loaded at the end of the slot
@@ -179,8 +179,8 @@ module tmr_heap_stage
   // pop, so the stage below had no remove ahead of it and its short decision is its real one.
   assign other_child = below_side ? raw_left : raw_right;
   assign other_empty = other_child.occupancy == '0;
-  assign forwarded_left_earlier = earlier(below_left_short.deadline, other_child.timer.deadline);
-  assign forwarded_right_earlier = earlier(below_right_short.deadline, other_child.timer.deadline);
+  assign forwarded_left_earlier = earlier(below_left_deadline, other_child.timer.deadline);
+  assign forwarded_right_earlier = earlier(below_right_deadline, other_child.timer.deadline);
   assign forwarded_earlier = below_take_right_short ? forwarded_right_earlier : forwarded_left_earlier;
   assign take_right_behind = below_side ? (!below_empty_q && (other_empty || forwarded_earlier))
                                         : (!other_empty && (below_empty_q || !forwarded_earlier));
@@ -202,8 +202,8 @@ module tmr_heap_stage
   assign insert_timer = insert_entry.timer;
   assign short_timer = in_insert ? insert_entry.timer : take_right_short ? right_short.timer : left_short.timer;
   assign write_timer = write_entry.timer;
-  assign left_short_timer = left_short.timer;
-  assign right_short_timer = right_short.timer;
+  assign left_short_deadline = left_short.timer.deadline;
+  assign right_short_deadline = right_short.timer.deadline;
 
   // PASS DOWN
   assign direction = in_insert ? left_current.occupancy == OCC_W'(CHILD_SIZE) : take_right;

@@ -135,7 +135,7 @@ module tmr_part
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .init             (init),
-    .init_address     (init_address),
+    .init_address     (init_address[5:0]),
     .lookup_tenant    (lookup_tenant),
     .lookup_index     (lookup_index),
     .free_index       (free_index),
@@ -172,8 +172,8 @@ module tmr_part
   heap_timer_t [LEVELS-1:0]    insert_timer;
   heap_timer_t [LEVELS-1:0]    short_timer;
   heap_timer_t [LEVELS-1:0]    write_timer;
-  heap_timer_t [LEVELS-1:0]    left_short_timer;
-  heap_timer_t [LEVELS-1:0]    right_short_timer;
+  logic [LEVELS-1:0][DEADLINE_W-1:0] left_short_deadline;
+  logic [LEVELS-1:0][DEADLINE_W-1:0] right_short_deadline;
   logic [LEVELS-1:0]           take_right_short;
   logic [LEVELS-1:0]           pass_valid;
   logic [LEVELS-1:0]           pass_insert;
@@ -232,14 +232,14 @@ module tmr_part
       .below_insert_timer     (LEAF ? '0 : insert_timer[BELOW]),
       .below_short_timer      (LEAF ? '0 : short_timer[BELOW]),
       .below_write_timer      (LEAF ? '0 : write_timer[BELOW]),
-      .below_left_short       (LEAF ? '0 : left_short_timer[BELOW]),
-      .below_right_short      (LEAF ? '0 : right_short_timer[BELOW]),
+      .below_left_deadline    (LEAF ? '0 : left_short_deadline[BELOW]),
+      .below_right_deadline   (LEAF ? '0 : right_short_deadline[BELOW]),
       .below_take_right_short (LEAF ? 1'b0 : take_right_short[BELOW]),
       .insert_timer           (insert_timer[k]),
       .short_timer            (short_timer[k]),
       .write_timer            (write_timer[k]),
-      .left_short_timer       (left_short_timer[k]),
-      .right_short_timer      (right_short_timer[k]),
+      .left_short_deadline    (left_short_deadline[k]),
+      .right_short_deadline   (right_short_deadline[k]),
       .take_right_short       (take_right_short[k]),
       .out_valid              (pass_valid[k]),
       .out_insert             (pass_insert[k]),

@@ -899,3 +899,11 @@ sources.VSS = [
     ["M9", 372.280, 211.200],
     ["M9", 372.280, 213.200],
 ]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmr_top_shift.sdc"]

@@ -58,7 +58,7 @@
       "+test=heap",
       "+test=tombstone",
       "+test=window",
-      "+test=fairness",
+      "+test=slow +hclk_phase_ps=1100",
       "+test=core_reset",
       "+test=fabric_reset +hclk_phase_ps=700",
       "+test=image +hclk_phase_ps=300",

@@ -352,6 +352,7 @@ module tmr_tb;
       core_reset_cycle = -1;
       if (!tick_started && cmd_ready === 1'b1) begin
         tick_started = 1;
+        tick_fuzzy = tick_ambiguous();
         tick_fast = 0;
         tick_slow = 0;
         prescale_fast = 0;
@@ -980,6 +981,92 @@ module tmr_tb;
     check_counters("latency");
   endtask
 
+  // Dense heaps: two tenants a partition, each near its 127 timers, with random deadlines,
+  // bursts of back-to-back commands to one tenant while it expires, and cancels of random
+  // live timers that leave tombstones deep in the heap.
+  task automatic heap_stress(int rounds);
+    int tenants[8] = '{0, 3, 9, 12, 17, 20, 26, 29};
+    for (int round = 0; round < rounds; round++) begin
+      foreach (tenants[j]) begin
+        int tenant;
+        int burst;
+        tenant = tenants[(j + round) % 8];
+        burst = $urandom_range(1, 4);
+        for (int k = 0; k < burst; k++) begin
+          if (model.live_in_tenant(tenant) > 8 && $urandom_range(0, 4) == 0) begin
+            tmr_timer victim;
+            victim = model.live[tenant][$urandom_range(0, model.live_in_tenant(tenant) - 1)];
+            if (!may_be_due(victim))
+              void'(send_cancel(make_handle(victim.gen, tenant, victim.index)));
+          end else if (model.live_in_tenant(tenant) < 118) begin
+            void'(send_arm(tenant, ahead(longint'($urandom_range(60, 2500)))));
+          end
+        end
+        while (cmd_queue.size() > 2)
+          @(negedge clk);
+      end
+    end
+  endtask
+
+  function automatic bit may_be_due(tmr_timer timer);
+    return timer.deadline_lo <= tick_now_hi() + 40;
+  endfunction
+
+  // Exact credit counts: after a core reset the period count starts with the tick, so the
+  // reloads fall at known cycles. Four capped tenants with a backlog each get exactly their
+  // weight in every period.
+  task automatic credit_exact();
+    int tenants[4] = '{1, 10, 19, 28};
+    int weights[4] = '{5, 6, 7, 8};
+    int backlog;
+    longint period;
+    longint start;
+    int serials[4][$];
+    period = 150;
+    backlog = 40;
+    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'(weights[j]));
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+    start = model.epoch_cycle;
+    for (int k = 0; k < backlog; k++)
+      foreach (tenants[j])
+        serials[j].push_back(send_arm(tenants[j], ahead(-1)));
+    wait_quiet();
+    drain(int'(period) * 10);
+    foreach (tenants[j]) begin
+      int counts[16];
+      int left;
+      foreach (counts[k])
+        counts[k] = 0;
+      foreach (serials[j][k]) begin
+        tmr_timer timer;
+        longint slot;
+        timer = timer_of[serials[j][k]];
+        expect_true(timer != null, "credit: arm refused");
+        slot = (timer.end_cycle - start - 7) / period;
+        if (slot < 16)
+          counts[slot]++;
+      end
+      left = backlog;
+      expect_true(counts[0] == 0, $sformatf("credit: tenant %0d expired %0d timers before the first reload",
+                                            tenants[j], counts[0]));
+      for (int k = 1; k < 16; k++) begin
+        int expected;
+        expected = (left < weights[j]) ? left : weights[j];
+        expect_true(counts[k] == expected, $sformatf("credit: tenant %0d weight %0d had %0d events in period %0d, expected %0d",
+                                                     tenants[j], weights[j], counts[k], k, expected));
+        left -= expected;
+      end
+    end
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+  endtask
+
   // Grants in flight, a full FIFO, and commands to one partition while two others are due.
   task automatic test_heap();
     int tenants[6] = '{0, 9, 18, 27, 4, 13};
@@ -1053,6 +1140,12 @@ module tmr_tb;
       expect_true(arm_latency_max <= ARM_LATENCY_LIMIT, "arm latency over its bound");
     end
     drain(2000);
+    check_counters("one partition");
+
+    heap_stress(110);
+    drain(4000);
+    check_counters("dense heaps");
+    credit_exact();
     check_counters("heap");
   endtask
 
@@ -1136,19 +1229,19 @@ module tmr_tb;
     end
     check_counters("pop and purge");
 
-    // Credit with weight 2. Three due timers find a reload edge. Then, in each later period,
-    // two tombstones ahead of two live timers are cancelled at points up to the deadline:
-    // a pop that meets a tombstone returns its credit, so both live timers expire in the
-    // period. Last, a third live timer waits for the next reload.
+    // Credit with weight 2. Three due timers find a reload edge. Then, every three periods,
+    // two timers ahead of three live ones are cancelled at points up to their deadline. A
+    // pop that meets a tombstone returns its credit and no more, so the period holds
+    // exactly two events, and the rest follow at the next reloads.
     begin
       int tenant;
-      int leads[4] = '{12, 3, 1, 0};
+      int leads[5] = '{12, 4, 2, 1, 0};
       tmr_timer probe[3];
       tmr_timer lives[3];
       longint reload;
       longint period;
       tenant = 12;
-      period = 300;
+      period = 200;
       ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
       ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd2);
       wait_image();
@@ -1162,10 +1255,15 @@ module tmr_tb;
       foreach (leads[j]) begin
         int serials[$];
         int hits;
-        deadline = ahead(reload + (j + 1) * period + period / 2 - cycle);
+        int total;
+        longint reload_edge;
+        int counts[3];
+        int expected[3];
+        reload_edge = reload + (3 * j + 1) * period;
+        deadline = ahead(reload_edge + period / 2 - cycle);
         for (int k = 0; k < 2; k++)
           serials.push_back(send_arm(tenant, deadline - 28'd1));
-        for (int k = 0; k < 2; k++)
+        for (int k = 0; k < 3; k++)
           arm_expect(tenant, deadline, handle, lives[k], "credit live");
         while (tick_now_hi() < longint'(deadline) - 1 - leads[j])
           @(negedge clk);
@@ -1175,22 +1273,23 @@ module tmr_tb;
         hits = 0;
         foreach (serials[k])
           hits += cancel_hit_of[serials[k]];
-        for (int k = 0; k < 2; k++)
-          wait_timer_end(lives[k], 2 * int'(period) + 100, "credit live");
-        if (hits == 2)
-          for (int k = 0; k < 2; k++)
-            expect_true(lives[k].end_cycle < reload + (j + 2) * period,
-                        $sformatf("weight 2: a tombstone cancelled %0d ticks ahead took credit", leads[j]));
-      end
+        wait_timer_end(lives[2], 3 * int'(period) + 100, "credit live");
 
-      deadline = ahead(reload + 6 * period + period / 2 - cycle);
-      for (int k = 0; k < 3; k++)
-        arm_expect(tenant, deadline, handle, lives[k], "credit cap");
-      wait_timer_end(lives[2], 2 * int'(period) + 100, "credit cap");
-      expect_true(lives[1].end_cycle < reload + 7 * period, "weight 2: second event missed its period");
-      expect_true(lives[2].end_cycle >= reload + 7 * period - 20,
-                  $sformatf("weight 2: third event at cycle %0d before the reload near %0d",
-                            lives[2].end_cycle, reload + 7 * period));
+        // The two earlier timers go first when their cancels lose.
+        counts = '{0, 0, 0};
+        for (int k = 0; k < 3; k++)
+          for (int p = 0; p < 3; p++)
+            if (lives[k].end_cycle >= reload_edge + p * period - 20 && lives[k].end_cycle < reload_edge + (p + 1) * period - 20)
+              counts[p]++;
+        counts[0] += 2 - hits;
+        total = 5 - hits;
+        expected[0] = 2;
+        expected[1] = (total - 2 < 2) ? total - 2 : 2;
+        expected[2] = total - 2 - expected[1];
+        expect_true(counts == expected,
+                    $sformatf("weight 2, two timers cancelled %0d ticks ahead (%0d hit): %0d, %0d and %0d events in three periods, expected %0d, %0d and %0d",
+                              leads[j], hits, counts[0], counts[1], counts[2], expected[0], expected[1], expected[2]));
+      end
 
       // Weight 1 with a cancelled root ahead of a live timer: no wait for a reload.
       ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd1);
@@ -1324,16 +1423,26 @@ module tmr_tb;
       expect_true(hit, "cancel of the live timer refused");
     end
 
-    // A full tenant refuses the 128th arm, then every cancel hits.
+    // Full tenants in every partition refuse the 128th arm. Every cancel hits, and once the
+    // tombstones are gone the tenants fill again, this time with due timers.
     begin
-      int serials[$];
+      int full_tenants[4] = '{29, 2, 13, 16};
+      int serials[4][$];
       for (int k = 0; k < INDEX_COUNT + 1; k++)
-        serials.push_back(send_arm(29, ahead(10000 + k)));
+        foreach (full_tenants[j])
+          serials[j].push_back(send_arm(full_tenants[j], ahead(10000 + k)));
       wait_quiet();
-      expect_true(response_of[serials[INDEX_COUNT]] === make_refusal(REFUSE_FULL, 29),
-                  $sformatf("the 128th arm answered %h", response_of[serials[INDEX_COUNT]]));
+      foreach (full_tenants[j]) begin
+        expect_true(response_of[serials[j][INDEX_COUNT]] === make_refusal(REFUSE_FULL, full_tenants[j]),
+                    $sformatf("the 128th arm answered %h", response_of[serials[j][INDEX_COUNT]]));
+        for (int k = 0; k < INDEX_COUNT; k++)
+          void'(send_cancel(response_of[serials[j][k]]));
+      end
+      wait_quiet();
+      wait_purges("full tenants");
       for (int k = 0; k < INDEX_COUNT; k++)
-        void'(send_cancel(response_of[serials[k]]));
+        foreach (full_tenants[j])
+          void'(send_arm(full_tenants[j], ahead(-1)));
       wait_quiet();
     end
     drain(1000);
@@ -1554,6 +1663,10 @@ module tmr_tb;
       ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FF00 | 32'(t * 7 + 1));
     for (int t = 0; t < TENANTS; t++)
       ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'((t * 7 + 1) & 255), "WEIGHT read back");
+    for (int t = TENANTS - 1; t >= 0; t--)
+      ahb_write(ADDR_WEIGHT + 12'(4 * t), 32'(255 - 3 * t));
+    for (int t = 0; t < TENANTS; t++)
+      ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'(255 - 3 * t), "WEIGHT written downwards");
     ahb_write(ADDR_CREDIT_PERIOD, 32'hFFFF_1234);
     ahb_expect(ADDR_CREDIT_PERIOD, 32'hFFFF_FFFF, 32'h1234, "CREDIT_PERIOD read back");
     ahb_write(ADDR_TICK_DIV | 12'h2, 32'hABCD_0001);
@@ -1763,6 +1876,81 @@ module tmr_tb;
     check_counters("image");
   endtask
 
+  // A slow tick, 24 cycles each, makes a grant one tick early visible at the east edge.
+  // Root changes that differ in a single deadline bit, by a cancel and by an arm, in every
+  // tenant; then cancels of a root around its deadline, and tombstones ahead of a timer.
+  task automatic test_slow();
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    tmr_timer timer;
+    int existing[$];
+    ahb_write(ADDR_TICK_DIV, 32'd24);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+    expect_true(!tick_fuzzy, "slow: the divider was not in force when the tick started");
+    for (int t = 0; t < TENANTS; t++)
+      if (tenant_exists(t))
+        existing.push_back(t);
+
+    for (int bit_number = 0; bit_number < 6; bit_number++) begin
+      logic [27:0] base;
+      tmr_timer roots[$];
+      tmr_timer successors[$];
+      base = ahead(24) & ~28'h3F;
+      base = base + 28'h40;
+      foreach (existing[j]) begin
+        arm_expect(existing[j], base, handle, timer, "slow root");
+        roots.push_back(timer);
+        arm_expect(existing[j], base + (28'd1 << bit_number), handle, timer, "slow successor");
+        successors.push_back(timer);
+      end
+      foreach (roots[j]) begin
+        cancel_now(make_handle(roots[j].gen, roots[j].tenant, roots[j].index), response, hit);
+        expect_true(hit, "slow: root cancel refused");
+      end
+      foreach (successors[j])
+        wait_timer_end(successors[j], 24 * 140, "slow successor");
+    end
+
+    // An earlier arm moves the root by one bit: the new root must not expire late.
+    for (int bit_number = 0; bit_number < 4; bit_number++)
+      foreach (existing[j]) begin
+        logic [27:0] base;
+        tmr_timer later;
+        base = (ahead(4) & ~28'hF) + 28'h10;
+        arm_expect(existing[j], base + (28'd1 << bit_number), handle, later, "slow later root");
+        arm_expect(existing[j], base, handle, timer, "slow earlier root");
+        expect_latency(timer, EXPIRY_LATENCY_LIMIT, "slow earlier root");
+        wait_timer_end(later, 24 * 20, "slow later root");
+      end
+
+    // Root cancelled around its deadline with a successor one tick later.
+    for (int offset = -30; offset <= 30; offset += 4) begin
+      tmr_timer root;
+      tmr_timer next;
+      logic [27:0] deadline;
+      int tenant;
+      tenant = existing[(offset + 30) / 4 % existing.size()];
+      deadline = ahead(6);
+      arm_expect(tenant, deadline, handle, root, "slow pop and purge");
+      arm_expect(tenant, deadline + 28'd1, handle, next, "slow pop and purge");
+      while (model.first_cycle_lo(root.deadline_lo) + offset > cycle)
+        @(negedge clk);
+      cancel_now(make_handle(root.gen, tenant, root.index), response, hit);
+      wait_timer_end(next, 24 * 10, "slow pop and purge");
+      if (hit)
+        expect_true(latency_of(next) >= 0, "slow: successor before its deadline");
+    end
+    ahb_write(ADDR_TICK_DIV, 32'd1);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+    drain(1000);
+    check_counters("slow");
+  endtask
+
   // Both resets together at their minimum lengths, from random states, in either order.
   task automatic test_both_resets();
     logic [15:0] handle;
@@ -1794,11 +1982,27 @@ module tmr_tb;
       drain(5000);
       check_counters("both resets");
     end
+
+    // With scan_mode high the reset synchronizers pass the reset pins straight through, so
+    // both resets still act and release.
+    scan_mode = 1'b1;
+    ahb_write(ADDR_WEIGHT + 12'd4, 32'd9);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      fabric_reset_pulse(FABRIC_RESET_MIN);
+    join
+    wait_ready_after_reset();
+    wait_image();
+    check_register_map();
+    arm_expect(3, ahead(30), handle, timer, "scan mode");
+    wait_timer_end(timer, 200, "scan mode");
+    check_counters("scan mode");
+    scan_mode = 1'b0;
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code for each apart.
-  bit started;
-  bit finished;
+  bit started = 1'b0;
+  bit finished = 1'b0;
 
   initial begin
     wait (started);
@@ -1820,6 +2024,7 @@ module tmr_tb;
     wait (started);
     if (test_name == "heap") begin
       test_heap();
+      test_fairness();
       finished = 1;
     end
   end
@@ -1882,6 +2087,14 @@ module tmr_tb;
 
   initial begin
     wait (started);
+    if (test_name == "slow") begin
+      test_slow();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "both_resets") begin
       test_both_resets();
       finished = 1;
@@ -1900,8 +2113,6 @@ module tmr_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     model = new();
-    started = 0;
-    finished = 0;
     cycle = 0;
     hcycle = 0;
     fabric_release_hcycle = 0;
@@ -1956,7 +2167,7 @@ module tmr_tb;
     wait_cycles(4);
 
     if (!(test_name inside {"workload", "latency", "heap", "tombstone", "window", "fairness", "random",
-                            "core_reset", "fabric_reset", "image", "both_resets"}))
+                            "core_reset", "fabric_reset", "image", "both_resets", "slow"}))
       fail($sformatf("unknown test %s", test_name));
     started = 1;
     wait (finished);

@@ -21,7 +21,7 @@ module tmr_cmd_intake
   input  logic [DEADLINE_W-1:0]    now,
   input  logic [TENANTS*KEY_W-1:0] key_flat,
   input  logic [TENANTS-1:0]       held,
-  output logic                     tick_run,
+  output logic                     tick_run,      // next value of the tick run flag
 
   // SLOT
   output logic                     issue,
@@ -90,7 +90,7 @@ module tmr_cmd_intake
   // An accepted command reaches the check register in an issue cycle
   assign issue = issue_q;
   assign cmd_ready = ready_q && rst_sync_n;
-  assign tick_run = run_q;
+  assign tick_run = run_q || ready_q;
 
   // WEST INPUT REGISTER
   command_t in_cmd;

@@ -43,27 +43,44 @@ module tmr_credit_gate
   end
 
   // CREDIT COUNTERS
-  always_ff @(posedge clk) begin
+  logic [TENANTS-1:0][7:0] credit_next;
+
+  always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       logic take;
       logic give;
       take = grant_valid && (grant_tenant == TENANT_W'(t)) && (weight[t] != 8'd0);
       give = void_valid && (void_tenant == TENANT_W'(t)) && (credit[t] < weight[t]);
-      if (!rst_n) begin
-        credit[t] <= 8'd0;
-      end else if (reload || weight_load[t]) begin
-        credit[t] <= take ? weight[t] - 8'd1 : weight[t];
+      if (reload || weight_load[t]) begin
+        credit_next[t] = take ? weight[t] - 8'd1 : weight[t];
       end else if (take && (credit[t] != 8'd0)) begin
-        credit[t] <= credit[t] - 8'd1;
+        credit_next[t] = credit[t] - 8'd1;
       end else if (give) begin
-        credit[t] <= credit[t] + 8'd1;
+        credit_next[t] = credit[t] + 8'd1;
+      end else begin
+        credit_next[t] = credit[t];
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit <= credit_next;
+    end
+  end
+
+  // Registered from the counters, so that the mask and the grant stage start
+  // from flops and no grant path runs on into them. The flag trails its
+  // counter by a cycle, which a granted tenant spends in flight anyway.
+  always_ff @(posedge clk) begin
     for (int t = 0; t < TENANTS; t++) begin
-      credit_ok[t] = (weight[t] == 8'd0) || (credit[t] != 8'd0);
+      if (!rst_n) begin
+        credit_ok[t] <= 1'b1;
+      end else begin
+        credit_ok[t] <= (weight[t] == 8'd0) || (credit[t] != 8'd0);
+      end
     end
   end
 

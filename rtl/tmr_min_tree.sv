@@ -5,7 +5,7 @@ module tmr_min_tree
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [DEADLINE_W-1:0]         now,
-  input  logic                          tick,
+  input  logic [DEADLINE_W-1:0]         now_next,
 
   // ROOT BUSES, global tenant order
   input  logic [TENANTS*DEADLINE_W-1:0] bus_deadline,
@@ -67,10 +67,6 @@ module tmr_min_tree
   // A due key turns into a difference of 2^27 - 1 only by that wrap, since
   // no root lies more than 2^26 ticks ahead, so no root register is kept.
   localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
-
-  logic [DEADLINE_W-1:0] now_next;
-
-  assign now_next = now + {{(DEADLINE_W-1){1'b0}}, tick};
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin

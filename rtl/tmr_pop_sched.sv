@@ -27,8 +27,10 @@ module tmr_pop_sched
   output logic                          grant_valid,
   output logic [1:0]                    grant_part,
   output logic [LOCAL_W-1:0]            grant_local,
-  output logic [TENANT_W-1:0]           grant_tenant,
   output logic [DEADLINE_W-1:0]         grant_deadline,
+
+  output logic                          taken_valid,   // the grant of the previous cycle
+  output logic [TENANT_W-1:0]           taken_tenant,
 
   output logic [TENANTS-1:0]            pop_mask,
   output logic                          bubble         // leave the next command slot empty
@@ -61,16 +63,29 @@ module tmr_pop_sched
   logic [PARTS-1:0]               purge_block;
   logic [PARTS-1:0]               cmd_here;
   logic [1:0]                     guard;
+  logic [TENANT_W-1:0]            grant_tenant;
 
   // EXCLUSIONS
+  // Grants come only in issue cycles, so the in-flight state that a grant
+  // meets was settled a cycle earlier and is taken from a register.
+  logic [TENANTS-1:0] busy_q;
+
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      excluded[t] = (in_flight[t] != '0) || !credit_ok[t];
-      pop_mask[t] = in_flight[t] >= HOLD_W'(3);
+      excluded[t] = busy_q[t] || !credit_ok[t];
     end
   end
 
   assign fifo_space = reserved < 9'(FIFO_DEPTH);
+
+  // GRANTED DEADLINES, formed for every candidate ahead of the pick
+  logic [2*PARTS-1:0][DEADLINE_W-1:0] cand_root;
+
+  always_comb begin
+    for (int c = 0; c < 2*PARTS; c++) begin
+      cand_root[c] = cand_now + cand_key[c*KEY_W +: DEADLINE_W];
+    end
+  end
 
   // PER-PARTITION PICK: the best candidate, else the runner-up
   // The granted deadline is the root the key was formed from, now + key. A
@@ -90,7 +105,7 @@ module tmr_pop_sched
       has_candidate[p] = ok0 || ok1;
       pick_tenant[p] = ok0 ? t0 : t1;
       pick_key[p] = ok0 ? cand_key[(2*p)*KEY_W +: KEY_W] : cand_key[(2*p + 1)*KEY_W +: KEY_W];
-      pick_deadline[p] = (pick_key[p] == KEY_FLOOR) ? root_flat[{2'(p), pick_tenant[p]}*DEADLINE_W +: DEADLINE_W] : cand_now + pick_key[p][DEADLINE_W-1:0];
+      pick_deadline[p] = (pick_key[p] == KEY_FLOOR) ? root_flat[{2'(p), pick_tenant[p]}*DEADLINE_W +: DEADLINE_W] : (ok0 ? cand_root[2*p] : cand_root[2*p + 1]);
       cmd_here[p] = cmd_busy && (cmd_part == 2'(p));
       pick_ok[p] = has_candidate[p] && !cmd_here[p] && !purge_block[p];
     end
@@ -128,14 +143,47 @@ module tmr_pop_sched
   assign grant_tenant = {grant_part, grant_local};
 
   // IN-FLIGHT WINDOWS
+  // The grant is registered before it loads the windows, the credit and the
+  // reservation count. The window is loaded one short to make up the cycle,
+  // and the next issue cycle sees the registered grant directly.
+  logic [TENANTS-1:0][HOLD_W-1:0] in_flight_next;
+  logic [TENANTS-1:0]             taken_here;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tenant <= grant_tenant;
+  end
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      taken_here[t] = taken_valid && (taken_tenant == TENANT_W'(t));
+      if (taken_here[t]) begin
+        in_flight_next[t] = HOLD_W'(HOLD - 1);
+      end else if (in_flight[t] != '0) begin
+        in_flight_next[t] = in_flight[t] - HOLD_W'(1);
+      end else begin
+        in_flight_next[t] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TENANTS; t++) begin
       if (!rst_n) begin
         in_flight[t] <= '0;
-      end else if (grant_valid && (grant_tenant == TENANT_W'(t))) begin
-        in_flight[t] <= HOLD_W'(HOLD);
-      end else if (in_flight[t] != '0) begin
-        in_flight[t] <= in_flight[t] - HOLD_W'(1);
+        busy_q[t] <= 1'b0;
+        pop_mask[t] <= 1'b0;
+      end else begin
+        in_flight[t] <= in_flight_next[t];
+        busy_q[t] <= (in_flight[t] > HOLD_W'(1)) || taken_here[t];
+        pop_mask[t] <= in_flight_next[t] >= HOLD_W'(3);
       end
     end
   end
@@ -145,7 +193,7 @@ module tmr_pop_sched
     if (!rst_n) begin
       reserved <= 9'd0;
     end else begin
-      reserved <= reserved + 9'(grant_valid) - 9'(void_valid) - 9'(evt_taken);
+      reserved <= reserved + 9'(taken_valid) - 9'(void_valid) - 9'(evt_taken);
     end
   end
 

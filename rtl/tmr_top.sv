@@ -257,6 +257,7 @@ module tmr_top
   logic [TENANTS*8-1:0]  weight_flat;
   logic [TENANTS-1:0]    weight_load;
   logic [DEADLINE_W-1:0] now;
+  logic [DEADLINE_W-1:0] now_next;
   logic                  tick;
   logic                  tick_run;
   logic [8:0]            fifo_level;
@@ -306,10 +307,11 @@ module tmr_top
   tmr_tick u_tick (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .run         (tick_run),
+    .run_next    (tick_run),
     .tick_enable (tick_enable),
     .tick_div    (tick_div),
     .now         (now),
+    .now_next    (now_next),
     .tick        (tick)
   );
 
@@ -327,7 +329,7 @@ module tmr_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .now           (now),
-    .tick          (tick),
+    .now_next      (now_next),
     .bus_deadline  (bus_deadline),
     .bus_live      (bus_live),
     .bus_held      (bus_held),
@@ -344,8 +346,9 @@ module tmr_top
   logic                  grant_valid;
   logic [1:0]            grant_part;
   logic [LOCAL_W-1:0]    grant_local;
-  logic [TENANT_W-1:0]   grant_tenant;
   logic [DEADLINE_W-1:0] grant_deadline;
+  logic                  taken_valid;
+  logic [TENANT_W-1:0]   taken_tenant;
   logic                  void_valid;
   logic [TENANT_W-1:0]   void_tenant;
 
@@ -356,8 +359,8 @@ module tmr_top
     .weight_flat   (weight_flat),
     .weight_load   (weight_load),
     .credit_period (credit_period),
-    .grant_valid   (grant_valid),
-    .grant_tenant  (grant_tenant),
+    .grant_valid   (taken_valid),
+    .grant_tenant  (taken_tenant),
     .void_valid    (void_valid),
     .void_tenant   (void_tenant),
     .credit_ok     (credit_ok)
@@ -447,8 +450,9 @@ module tmr_top
     .grant_valid    (grant_valid),
     .grant_part     (grant_part),
     .grant_local    (grant_local),
-    .grant_tenant   (grant_tenant),
     .grant_deadline (grant_deadline),
+    .taken_valid    (taken_valid),
+    .taken_tenant   (taken_tenant),
     .pop_mask       (pop_mask),
     .bubble         (bubble)
   );

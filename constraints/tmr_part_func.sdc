@@ -8,9 +8,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST PINS
 # Sign-off holds scan_en low in functional mode. The flow reads this file with it free, so that
-# the shift paths get hold repair alongside the functional ones. scan_mode has no load here.
+# the shift paths get hold repair alongside the functional ones. scan_en then changes only
+# between shift and capture, under the 10 ns tester clock, so its paths get eight core cycles
+# there. scan_mode has no load here.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
 }
 
 # OCV

@@ -41,9 +41,9 @@ proc design_figures {} {
 # Setup at the slow corner and hold at the fast one, in ps as the SDC gives them.
 proc timing_figures {} {
     set figures [dict create]
-    dict set figures wns_ps [format %.1f [sta::worst_slack -max -corner [sta::find_corner slow]]]
-    dict set figures tns_ps [format %.1f [sta::total_negative_slack -max -corner [sta::find_corner slow]]]
-    dict set figures hold_ps [format %.1f [sta::worst_slack -min -corner [sta::find_corner fast]]]
+    dict set figures wns_ps [format %.1f [sta::worst_slack -max -corner slow]]
+    dict set figures tns_ps [format %.1f [sta::total_negative_slack -max -corner slow]]
+    dict set figures hold_ps [format %.1f [sta::worst_slack -min -corner fast]]
     return $figures
 }
 

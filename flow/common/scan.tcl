@@ -63,7 +63,7 @@ proc stitch_scan_chains {chain_count strip_height report_file} {
         lappend flops [list $band $key [$inst getName] $inst]
     }
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 -stable $flops]
+    set flops [lsort -integer -index 0 $flops]
     set total [llength $flops]
     if {$total < $chain_count} {
         error "only $total scan flops for $chain_count chains"

@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS THAT MATCH NOTHING
-# Every object query of the SDC is wrapped, so that an empty match stops the check with the
+# Every object query of the SDC is wrapped, so that each empty match is listed with the
 # pattern that found nothing. The SDC is then read as the flow reads it.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$query ::checked_$query
     proc ::$query {args} [string map [list QUERY $query] {
-        set found [::checked_QUERY {*}$args]
+        # OpenSTA stops on a bus pattern that matches no port, so an error counts as no match.
+        if {[catch {::checked_QUERY {*}$args} found]} {
+            set found {}
+        }
         if {[llength $found] == 0 && "-quiet" ni $args} {
             lappend ::unmatched "QUERY $args"
         }
@@ -19,7 +22,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 set unmatched {}
-read_sdc $::env(SDC)
+if {[catch {read_sdc $::env(SDC)} message]} {
+    lappend failures "SDC stops: $message"
+}
 foreach query $unmatched {
     lappend failures "constraint matches nothing: $query"
 }
@@ -73,7 +78,8 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 # SUPPLIES
 # Every supply pin of every instance is on the supply net of its kind, and both nets reach
-# their M6 pins through the grid.
+# their M6 pins through the grid. Cells are not on their rows before legalization, so the
+# grid itself is checked in its floorplanning form.
 set open_supplies 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -92,7 +98,7 @@ if {$open_supplies > 10} {
     lappend failures "[expr {$open_supplies - 10}] more supply pins are open"
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "grid of $net: $message"
     }
 }

@@ -4,15 +4,25 @@ open_stage
 set_dont_use $::env(DONT_USE)
 
 # REPAIR
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+global_connect
+estimate_parasitics -placement
 write_figures 8_repair_design [dict merge [design_figures] [timing_figures]]
 repair_timing -setup -skip_pin_swap
 
 # LEGALIZATION
+# The density strips by the macro pins only steer global placement. The legalizer takes them
+# for hard blockages, so they go before it and leave their room to hold repair.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
+estimate_parasitics -placement
 
 # REPORTS
 set reports $::env(LEVEL_BUILD)/reports

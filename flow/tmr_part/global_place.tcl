@@ -7,6 +7,8 @@ set_dont_use $::env(DONT_USE)
 # A target density of 60% keeps each heap stage compact. The strips by the macro pins are
 # held lower by their own blockages.
 global_placement -timing_driven -routability_driven -density 0.60
+global_connect
+estimate_parasitics -placement
 
 write_figures 6_global_place [dict merge [design_figures] [timing_figures]]
 close_stage

@@ -11,11 +11,11 @@ view.max_hier()
 view.add_missing_layers()
 
 # LAYERS
-# Cells, macros and pins stay; the supply straps and signal wires would hide them.
+# Cell and macro outlines and the pins stay. Rails, straps and cell pins would hide them.
 for layer in view.each_layer():
     name = layer.source
-    if name.startswith("M5") or name.startswith("M6") or name.startswith("V"):
-        layer.visible = False
+    if name.startswith("M") or name.startswith("V"):
+        layer.visible = "PIN" in name.upper() and not name.startswith("M1") and not name.startswith("M2")
 
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()

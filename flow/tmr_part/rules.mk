@@ -27,7 +27,8 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 
 TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl $(TMR_PART_SDC)
 
-.PHONY: tmr_part-synth tmr_part-floorplan tmr_part-place tmr_part-views tmr_part-ci-place
+.PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views \
+	tmr_part-ci-place tmr_part-ci-place-negative
 
 # SYNTHESIS
 tmr_part-synth:
@@ -71,6 +72,7 @@ tmr_part-place: tmr_part-global-place
 # CI
 tmr_part-ci-place: tmr_part-global-place
 	$(call tmr_part_stage,7_stitch,7_stitch,check_place)
+	$(MAKE) --no-print-directory tmr_part-ci-place-negative
 
 # PICTURE
 TMR_PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -93,3 +95,21 @@ tmr_part-views: tmr_part-place
 	$(STAGE) $(TMR_PART_BUILD)/views_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
 		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
 		env VIEW_CORNER=fast $(call tmr_part_stage,8_place,views_fast,views)
+
+# CI CHECK, NEGATIVE CASE
+# The placement check must fail on a damaged copy of the stitched database read with a
+# constraint that matches nothing, and name each of the four faults.
+TMR_PART_CI_SCRATCH := $(BUILD)/ci_scratch/tmr_part
+tmr_part-ci-place-negative: tmr_part-global-place
+	@mkdir -p $(TMR_PART_CI_SCRATCH)
+	env DB=$(TMR_PART_BUILD)/7_stitch.odb BAD_DB=$(TMR_PART_CI_SCRATCH)/place_damaged.odb \
+		$(OPENROAD) tests/cases/place_damaged.tcl
+	if env LEVEL_BUILD=$(TMR_PART_CI_SCRATCH) MACROS="$(TMR_PART_MACROS)" THREADS=$(THREADS) \
+		SDC=tests/cases/place_unmatched.sdc STAGE_INPUT=$(TMR_PART_CI_SCRATCH)/place_damaged.odb \
+		$(OPENROAD) flow/tmr_part/check_place.tcl > $(TMR_PART_CI_SCRATCH)/place_damaged.txt 2>&1; then \
+		echo "check_place passed a damaged placement"; exit 1; fi
+	grep -q '^CHECK FAIL: constraint matches nothing: get_ports .*rsp_data' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
+	grep -q '^CHECK FAIL: [0-9]* unconstrained endpoints' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
+	grep -q '^CHECK FAIL: macros .* overlap' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
+	grep -q '^CHECK FAIL: supply pin .*/VDD is not on a POWER net' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
+	@echo "check_place failed the damaged placement on all four faults, as expected"

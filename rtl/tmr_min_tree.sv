@@ -1,4 +1,4 @@
-// Root registers, saturating due keys and the per-partition best and runner-up search.
+// Saturating due keys of the tenant roots and the per-partition best and runner-up search.
 module tmr_min_tree
   import tmr_pkg::*;
 (
@@ -34,6 +34,7 @@ module tmr_min_tree
   } cand_t;
 
   localparam int SLOTS = 1 << LOCAL_W;
+  localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic earlier(cand_t a, cand_t b);
@@ -41,24 +42,24 @@ module tmr_min_tree
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Best two of two sorted pairs
-  function automatic cand_t [1:0] merge(cand_t [1:0] a, cand_t [1:0] b);
-    if (earlier(b[0], a[0])) begin
-      merge[0] = b[0];
-      merge[1] = earlier(b[1], a[0]) ? b[1] : a[0];
+  logic [TENANTS-1:0] live_q;
+  logic [TENANTS-1:0] held_q;
+  logic [TENANTS-1:0] eligible;
+  cand_t [TENANTS-1:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_q <= '0;
+      held_q <= '0;
     end else begin
-      merge[0] = a[0];
-      merge[1] = earlier(b[0], a[1]) ? b[0] : a[1];
+      live_q <= bus_live;
+      held_q <= bus_held;
     end
-  endfunction
+  end
 
-  logic [TENANTS-1:0][KEY_W-1:0]      key_q;
-  logic [TENANTS-1:0][KEY_W-1:0]      key_next;
-  logic [TENANTS-1:0]    live_q;
-  logic [TENANTS-1:0]    held_q;
-  logic [TENANTS-1:0]    eligible;
+  assign held = held_q;
 
-  // KEY UPDATE
+  // KEYS
   // The key root - now is rebuilt each cycle from the 28-bit difference of
   // the root and the next tick value, with one subtractor per tenant. A key
   // that passes -2^27 keeps its top bit set, so that an old root never
@@ -66,110 +67,112 @@ module tmr_min_tree
   // that changes under that floor keeps the floor, which is still due.
   // A due key turns into a difference of 2^27 - 1 only by that wrap, since
   // no root lies more than 2^26 ticks ahead, so no root register is kept.
-  localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
+  for (genvar t = 0; t < TENANTS; t++) begin : g_key
+    logic [DEADLINE_W-1:0] ahead;
+    logic                  deep;
+    logic                  wrap;
+    logic [KEY_W-1:0]      key_next;
+    logic [KEY_W-1:0]      key_q;
 
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      logic [DEADLINE_W-1:0] bus_root;
-      logic [DEADLINE_W-1:0] ahead;
-      logic                  deep;
-      bus_root = bus_deadline[t*DEADLINE_W +: DEADLINE_W];
-      ahead = bus_root - now_next;
-      deep = key_q[t][KEY_W-1:KEY_W-2] == 2'b10;
+    assign ahead = bus_deadline[t*DEADLINE_W +: DEADLINE_W] - now_next;
+    assign deep = key_q[KEY_W-1:KEY_W-2] == 2'b10;
+    assign wrap = key_q[KEY_W-1] && (ahead[DEADLINE_W-1:DEADLINE_W-3] == 3'b011);
+
+    always_comb begin
       if (!bus_held[t]) begin
-        key_next[t] = '0;
+        key_next = '0;
       end else if (!held_q[t]) begin
-        key_next[t] = {ahead[DEADLINE_W-1], ahead};
-      end else if (key_q[t] == KEY_FLOOR) begin
-        key_next[t] = KEY_FLOOR;
-      end else if (deep || (key_q[t][KEY_W-1] && (ahead[DEADLINE_W-1:DEADLINE_W-3] == 3'b011))) begin
-        key_next[t] = {1'b1, ahead};
+        key_next = {ahead[DEADLINE_W-1], ahead};
+      end else if (key_q == KEY_FLOOR) begin
+        key_next = KEY_FLOOR;
+      end else if (deep || wrap) begin
+        key_next = {1'b1, ahead};
       end else begin
-        key_next[t] = {ahead[DEADLINE_W-1], ahead};
+        key_next = {ahead[DEADLINE_W-1], ahead};
       end
     end
-  end
 
-  // ROOT REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      live_q <= '0;
-      held_q <= '0;
-      for (int t = 0; t < TENANTS; t++) begin
-        key_q[t] <= '0;
-      end
-    end else begin
-      live_q <= bus_live;
-      held_q <= bus_held;
-      for (int t = 0; t < TENANTS; t++) begin
-        key_q[t] <= key_next[t];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        key_q <= '0;
+      end else begin
+        key_q <= key_next;
       end
     end
-  end
 
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      key_flat[t*KEY_W +: KEY_W] = key_q[t];
-    end
-  end
+    assign key_flat[t*KEY_W +: KEY_W] = key_q;
 
-  assign held = held_q;
-
-  // ELIGIBILITY
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      eligible[t] = live_q[t] && held_q[t] && (key_q[t][KEY_W-1] || (key_q[t] == '0)) && credit_ok[t] && !pop_mask[t];
-    end
+    // ELIGIBILITY
+    assign eligible[t] = live_q[t] && held_q[t] && (key_q[KEY_W-1] || (key_q == '0)) && credit_ok[t] && !pop_mask[t];
+    assign entry[t] = {eligible[t], LOCAL_W'(t % SLOTS), key_q};
   end
 
   // FIRST STAGE: sorted pairs merged into the best two of each quad
-  cand_t [2*PARTS-1:0][1:0] quad_d;
-  cand_t [2*PARTS-1:0][1:0] quad_q;
+  cand_t [2*PARTS-1:0] quad_first;
+  cand_t [2*PARTS-1:0] quad_second;
 
-  always_comb begin
-    for (int q = 0; q < 2*PARTS; q++) begin
-      cand_t [1:0][1:0] pair;
-      for (int h = 0; h < 2; h++) begin
-        cand_t a;
-        cand_t b;
-        int    ta;
-        int    tb;
-        ta = q*4 + h*2;
-        tb = ta + 1;
-        a.valid = eligible[ta];
-        a.tenant = LOCAL_W'(ta % SLOTS);
-        a.key = key_q[ta];
-        b.valid = eligible[tb];
-        b.tenant = LOCAL_W'(tb % SLOTS);
-        b.key = key_q[tb];
-        pair[h][0] = earlier(b, a) ? b : a;
-        pair[h][1] = earlier(b, a) ? a : b;
-      end
-      quad_d[q] = merge(pair[0], pair[1]);
-    end
-  end
+  for (genvar q = 0; q < 2*PARTS; q++) begin : g_quad
+    cand_t low_a;
+    cand_t high_a;
+    cand_t low_b;
+    cand_t high_b;
+    logic  swap_a;
+    logic  swap_b;
+    logic  b_first;
+    cand_t first;
+    cand_t second;
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 2*PARTS; q++) begin
+    assign swap_a = earlier(entry[4*q + 1], entry[4*q]);
+    assign swap_b = earlier(entry[4*q + 3], entry[4*q + 2]);
+    assign low_a = swap_a ? entry[4*q + 1] : entry[4*q];
+    assign high_a = swap_a ? entry[4*q] : entry[4*q + 1];
+    assign low_b = swap_b ? entry[4*q + 3] : entry[4*q + 2];
+    assign high_b = swap_b ? entry[4*q + 2] : entry[4*q + 3];
+
+    assign b_first = earlier(low_b, low_a);
+    assign first = b_first ? low_b : low_a;
+    assign second = b_first ? (earlier(high_b, low_a) ? high_b : low_a) : (earlier(low_b, high_a) ? low_b : high_a);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        quad_q[q] <= '0;
+        quad_first[q] <= '0;
+        quad_second[q] <= '0;
       end else begin
-        quad_q[q] <= quad_d[q];
+        quad_first[q] <= first;
+        quad_second[q] <= second;
       end
     end
   end
 
   // SECOND STAGE: best two of each partition
-  cand_t [PARTS-1:0][1:0] best_q;
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    logic  b_first;
+    cand_t first;
+    cand_t second;
+    cand_t best_q;
+    cand_t next_q;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTS; p++) begin
+    assign b_first = earlier(quad_first[2*p + 1], quad_first[2*p]);
+    assign first = b_first ? quad_first[2*p + 1] : quad_first[2*p];
+    assign second = b_first ? (earlier(quad_second[2*p + 1], quad_first[2*p]) ? quad_second[2*p + 1] : quad_first[2*p])
+                            : (earlier(quad_first[2*p + 1], quad_second[2*p]) ? quad_first[2*p + 1] : quad_second[2*p]);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        best_q[p] <= '0;
+        best_q <= '0;
+        next_q <= '0;
       end else begin
-        best_q[p] <= merge(quad_q[2*p], quad_q[2*p + 1]);
+        best_q <= first;
+        next_q <= second;
       end
     end
+
+    assign cand_valid[2*p] = best_q.valid;
+    assign cand_valid[2*p + 1] = next_q.valid;
+    assign cand_tenant[2*p*LOCAL_W +: LOCAL_W] = best_q.tenant;
+    assign cand_tenant[(2*p + 1)*LOCAL_W +: LOCAL_W] = next_q.tenant;
+    assign cand_key[2*p*KEY_W +: KEY_W] = best_q.key;
+    assign cand_key[(2*p + 1)*KEY_W +: KEY_W] = next_q.key;
   end
 
   // The grant stage rebuilds a candidate's root deadline as cand_now + key
@@ -178,16 +181,6 @@ module tmr_min_tree
   always_ff @(posedge clk) begin
     quad_now <= now;
     cand_now <= quad_now;
-  end
-
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      for (int r = 0; r < 2; r++) begin
-        cand_valid[2*p + r] = best_q[p][r].valid;
-        cand_tenant[(2*p + r)*LOCAL_W +: LOCAL_W] = best_q[p][r].tenant;
-        cand_key[(2*p + r)*KEY_W +: KEY_W] = best_q[p][r].key;
-      end
-    end
   end
 
 endmodule

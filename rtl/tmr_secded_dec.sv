@@ -6,14 +6,14 @@ module tmr_secded_dec (
 );
 
   // Same check matrix as the encoder
-  localparam logic [31:0] ROW_MASK [7] = '{
-    32'h00001FFF,
-    32'h007FE007,
-    32'h1F81E078,
-    32'h638E2389,
-    32'hACB24C92,
+  localparam logic [223:0] ROW_MASK = {
+    32'hFA691A40,
     32'hD5549524,
-    32'hFA691A40
+    32'hACB24C92,
+    32'h638E2389,
+    32'h1F81E078,
+    32'h007FE007,
+    32'h00001FFF
   };
 
   logic [6:0]  syndrome;
@@ -24,7 +24,7 @@ module tmr_secded_dec (
   // SYNDROME
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      syndrome[i] = ^(code[31:0] & ROW_MASK[i]) ^ code[32 + i];
+      syndrome[i] = ^(code[31:0] & ROW_MASK[i*32 +: 32]) ^ code[32 + i];
     end
   end
 
@@ -33,7 +33,7 @@ module tmr_secded_dec (
     for (int j = 0; j < 32; j++) begin
       flip[j] = 1'b1;
       for (int i = 0; i < 7; i++) begin
-        flip[j] = flip[j] & (syndrome[i] == ROW_MASK[i][j]);
+        flip[j] = flip[j] & (syndrome[i] == ROW_MASK[i*32 + j]);
       end
     end
   end

@@ -237,15 +237,16 @@ module tmr_top
   logic [TENANTS-1:0]            bus_live;
   logic [TENANTS-1:0]            bus_held;
 
-  always_comb begin
-    bus_deadline = '0;
-    bus_live = '0;
-    bus_held = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      for (int l = 0; l < TPP; l++) begin
-        bus_deadline[(p*SLOTS + l)*DEADLINE_W +: DEADLINE_W] = root_deadline[p][l*DEADLINE_W +: DEADLINE_W];
-        bus_live[p*SLOTS + l] = root_live[p][l];
-        bus_held[p*SLOTS + l] = root_held[p][l];
+  for (genvar p = 0; p < PARTS; p++) begin : g_bus
+    for (genvar l = 0; l < SLOTS; l++) begin : g_slot
+      if (l < TPP) begin : g_tenant
+        assign bus_deadline[(p*SLOTS + l)*DEADLINE_W +: DEADLINE_W] = root_deadline[p][l*DEADLINE_W +: DEADLINE_W];
+        assign bus_live[p*SLOTS + l] = root_live[p][l];
+        assign bus_held[p*SLOTS + l] = root_held[p][l];
+      end else begin : g_none
+        assign bus_deadline[(p*SLOTS + l)*DEADLINE_W +: DEADLINE_W] = '0;
+        assign bus_live[p*SLOTS + l] = 1'b0;
+        assign bus_held[p*SLOTS + l] = 1'b0;
       end
     end
   end
@@ -542,8 +543,10 @@ module tmr_top
     pres_deadline_d = '0;
     tomb_drop = '0;
     for (int p = 0; p < PARTS; p++) begin
-      logic pop_result;
-      logic cmd_result;
+      logic                  pop_result;
+      logic                  cmd_result;
+      logic [13:0]           deadline;
+      deadline = 14'(res_deadline[p]);
       pop_result = res_valid[p] && ((res_code[p] == RES_POP_EXPIRE) || (res_code[p] == RES_POP_VOID) || (res_code[p] == RES_TOMB_DROP && popped[p]));
       cmd_result = res_valid[p] && (res_code[p] >= RES_ARM_OK) && (res_code[p] <= RES_CANCEL_STALE);
       tomb_drop[p] = res_valid[p] && (res_code[p] == RES_TOMB_DROP);
@@ -554,7 +557,7 @@ module tmr_top
         pres_tenant_d = res_tenant[p];
         pres_index_d = res_index[p];
         pres_gen_d = res_gen[p];
-        pres_deadline_d = res_deadline[p][13:0];
+        pres_deadline_d = deadline;
       end
       if (cmd_result) begin
         cres_hit = 1'b1;

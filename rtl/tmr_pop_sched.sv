@@ -199,11 +199,40 @@ module tmr_pop_sched
 
   // AGING
   // A partition whose purge waits, or whose due candidate loses to the
-  // command, for PURGE_WAIT slots in a row gets a slot with no command.
-  // A waiting purge also keeps pops away from its partition meanwhile.
+  // command, for PURGE_WAIT slots in a row gets the next slot with no
+  // command and no pop. The empty slot reaches this stage two slots after
+  // its request, so the request goes out when the count, this slot
+  // included, reaches PURGE_WAIT - 1, and the guard keeps a second request
+  // back until the empty slot has passed.
+  logic [PARTS-1:0][AGE_W-1:0] purge_age_next;
+  logic [PARTS-1:0][AGE_W-1:0] starve_age_next;
+
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       purge_block[p] = purge_age[p] >= AGE_W'(PURGE_WAIT);
+      if (!purge_q[p] || !(cmd_here[p] || offered[p])) begin
+        purge_age_next[p] = '0;
+      end else if (!purge_block[p]) begin
+        purge_age_next[p] = purge_age[p] + AGE_W'(1);
+      end else begin
+        purge_age_next[p] = purge_age[p];
+      end
+      if (!(cmd_here[p] && has_candidate[p] && !purge_block[p] && (pick_ok == '0) && fifo_space)) begin
+        starve_age_next[p] = '0;
+      end else if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin
+        starve_age_next[p] = starve_age[p] + AGE_W'(1);
+      end else begin
+        starve_age_next[p] = starve_age[p];
+      end
+    end
+  end
+
+  always_comb begin
+    bubble = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (issue && (guard == 2'd0) && ((purge_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) || (starve_age_next[p] >= AGE_W'(PURGE_WAIT - 1)))) begin
+        bubble = 1'b1;
+      end
     end
   end
 
@@ -216,38 +245,13 @@ module tmr_pop_sched
     end else begin
       purge_q <= purge_req;
       if (issue) begin
-        for (int p = 0; p < PARTS; p++) begin
-          logic busy_here;
-          busy_here = cmd_here[p] || offered[p];
-          if (!purge_q[p] || !busy_here) begin
-            purge_age[p] <= '0;
-          end else if (!purge_block[p]) begin
-            purge_age[p] <= purge_age[p] + AGE_W'(1);
-          end
-          if (cmd_here[p] && has_candidate[p] && !purge_block[p] && (pick_ok == '0) && fifo_space) begin
-            if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin
-              starve_age[p] <= starve_age[p] + AGE_W'(1);
-            end
-          end else begin
-            starve_age[p] <= '0;
-          end
-        end
+        purge_age <= purge_age_next;
+        starve_age <= starve_age_next;
         if (bubble) begin
           guard <= 2'd2;
         end else if (guard != 2'd0) begin
           guard <= guard - 2'd1;
         end
-      end
-    end
-  end
-
-  // The empty slot reaches this stage two slots after the request, so the
-  // guard keeps a second request from being raised meanwhile.
-  always_comb begin
-    bubble = 1'b0;
-    for (int p = 0; p < PARTS; p++) begin
-      if (((purge_block[p] && cmd_here[p]) || (starve_age[p] >= AGE_W'(PURGE_WAIT))) && issue && (guard == 2'd0)) begin
-        bubble = 1'b1;
       end
     end
   end

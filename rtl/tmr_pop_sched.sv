@@ -198,13 +198,16 @@ module tmr_pop_sched
   end
 
   // AGING
-  // A partition whose purge waits, or whose due candidate loses to the
-  // command, for PURGE_WAIT slots in a row gets the next slot with no
-  // command and no pop. The empty slot reaches this stage two slots after
-  // its request, so the request goes out when the count, this slot
-  // included, reaches PURGE_WAIT - 1, and the guard keeps a second request
-  // back until the empty slot has passed.
+  // A partition whose purge waits through PURGE_WAIT slots with operations
+  // gets no pops until it has had an idle slot. A partition whose purge, or
+  // whose due candidate, is held back by commands for PURGE_WAIT slots in a
+  // row gets the next slot with no command. The empty slot reaches this
+  // stage two slots after its request, so the request goes out when the
+  // count, this slot included, reaches PURGE_WAIT - 1, and the guard keeps
+  // a second request back until the empty slot has passed.
   logic [PARTS-1:0][AGE_W-1:0] purge_age_next;
+  logic [PARTS-1:0][AGE_W-1:0] held_age;
+  logic [PARTS-1:0][AGE_W-1:0] held_age_next;
   logic [PARTS-1:0][AGE_W-1:0] starve_age_next;
 
   always_comb begin
@@ -216,6 +219,13 @@ module tmr_pop_sched
         purge_age_next[p] = purge_age[p] + AGE_W'(1);
       end else begin
         purge_age_next[p] = purge_age[p];
+      end
+      if (!(purge_q[p] && cmd_here[p])) begin
+        held_age_next[p] = '0;
+      end else if (held_age[p] < AGE_W'(PURGE_WAIT)) begin
+        held_age_next[p] = held_age[p] + AGE_W'(1);
+      end else begin
+        held_age_next[p] = held_age[p];
       end
       if (!(cmd_here[p] && has_candidate[p] && !purge_block[p] && (pick_ok == '0) && fifo_space)) begin
         starve_age_next[p] = '0;
@@ -230,7 +240,7 @@ module tmr_pop_sched
   always_comb begin
     bubble = 1'b0;
     for (int p = 0; p < PARTS; p++) begin
-      if (issue && (guard == 2'd0) && ((purge_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) || (starve_age_next[p] >= AGE_W'(PURGE_WAIT - 1)))) begin
+      if (issue && (guard == 2'd0) && ((held_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) || (starve_age_next[p] >= AGE_W'(PURGE_WAIT - 1)))) begin
         bubble = 1'b1;
       end
     end
@@ -240,12 +250,14 @@ module tmr_pop_sched
     if (!rst_n) begin
       purge_q <= '0;
       purge_age <= '0;
+      held_age <= '0;
       starve_age <= '0;
       guard <= 2'd0;
     end else begin
       purge_q <= purge_req;
       if (issue) begin
         purge_age <= purge_age_next;
+        held_age <= held_age_next;
         starve_age <= starve_age_next;
         if (bubble) begin
           guard <= 2'd2;

@@ -80,7 +80,8 @@ package tmr_model_pkg;
     // TIMERS AND HANDLE STATE
     tmr_timer timers[$];
     tmr_timer live[TENANTS][$];
-    tmr_timer tombs[$];
+    tmr_timer tombs[TENANTS][$];
+    int tomb_count[PARTS];
     tmr_timer occupant[TENANTS][INDEX_COUNT];
     index_state_e index_state[TENANTS][INDEX_COUNT];
     longint release_cycle[TENANTS][INDEX_COUNT];   // acceptance cycle of the event
@@ -120,8 +121,10 @@ package tmr_model_pkg;
         timers[k].in_heap = 0;
       end
       timers.delete();
-      tombs.delete();
+      foreach (tomb_count[p])
+        tomb_count[p] = 0;
       for (int t = 0; t < TENANTS; t++) begin
+        tombs[t].delete();
         live[t].delete();
         for (int i = 0; i < INDEX_COUNT; i++) begin
           occupant[t][i] = null;
@@ -225,16 +228,15 @@ package tmr_model_pkg;
 
     // Purges in one partition take a slot each, so a long list of tombstones there waits.
     function int tombs_in_partition(int partition);
-      int count;
-      count = 0;
-      foreach (tombs[k])
-        if (tombs[k].tenant / 8 == partition)
-          count++;
-      return count;
+      return tomb_count[partition];
     endfunction
 
     function int tombs_in_heap();
-      return tombs.size();
+      int count;
+      count = 0;
+      foreach (tomb_count[p])
+        count += tomb_count[p];
+      return count;
     endfunction
 
     function string describe(tmr_timer timer);
@@ -262,22 +264,6 @@ package tmr_model_pkg;
       return timer.deadline_lo <= tick_hi(cycle);
     endfunction
 
-    // A tombstone is held back by live timers that lie no later than it. The strict form
-    // counts only those that were ahead of it all along.
-    function bit tomb_blocked(tmr_timer tomb, bit strict, longint cycle);
-      foreach (live[tomb.tenant][k]) begin
-        tmr_timer other;
-        other = live[tomb.tenant][k];
-        if (strict) begin
-          if (holds_back(other, tomb, cycle))
-            return 1;
-        end else if (other.deadline_lo <= tomb.deadline_hi) begin
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
-
     // A live timer that sat ahead of the tombstone from before its cancel until now, so the
     // tombstone can't have reached the root.
     function bit holds_back(tmr_timer other, tmr_timer tomb, longint cycle);
@@ -285,6 +271,7 @@ package tmr_model_pkg;
              other.response_cycle < tomb.end_cycle - RSP_LATENCY;
     endfunction
 
+    // A tombstone with such a timer ahead of it can't have left the heap yet.
     function tmr_timer blocker(tmr_timer tomb, longint cycle);
       foreach (live[tomb.tenant][k])
         if (holds_back(live[tomb.tenant][k], tomb, cycle))
@@ -299,9 +286,10 @@ package tmr_model_pkg;
         index_state[tomb.tenant][tomb.index] = INDEX_FREE;
         occupant[tomb.tenant][tomb.index] = null;
       end
-      foreach (tombs[k])
-        if (tombs[k] == tomb) begin
-          tombs.delete(k);
+      foreach (tombs[tomb.tenant][k])
+        if (tombs[tomb.tenant][k] == tomb) begin
+          tombs[tomb.tenant].delete(k);
+          tomb_count[tomb.tenant / 8]--;
           break;
         end
       tombstones_freed++;
@@ -310,17 +298,26 @@ package tmr_model_pkg;
     // Settle indices whose release or purge is overdue.
     function void step(longint cycle);
       current_cycle = cycle;
-      if (cycle % 4 != 0)
+      if (cycle % 16 != 0)
         return;
-      for (int k = tombs.size() - 1; k >= 0; k--) begin
-        tmr_timer tomb;
-        tomb = tombs[k];
-        if (tomb_blocked(tomb, 0, cycle))
-          tomb.clear_since = -1;
+      for (int t = 0; t < TENANTS; t++) begin
+        longint earliest_live;
+        if (tombs[t].size() == 0)
+          continue;
+        earliest_live = 64'h7FFF_FFFF_FFFF_FFFF;
+        foreach (live[t][k])
+          if (live[t][k].deadline_lo < earliest_live)
+            earliest_live = live[t][k].deadline_lo;
+        for (int k = tombs[t].size() - 1; k >= 0; k--) begin
+          tmr_timer tomb;
+          tomb = tombs[t][k];
+          if (earliest_live <= tomb.deadline_hi)
+            tomb.clear_since = -1;
         else if (tomb.clear_since < 0)
           tomb.clear_since = cycle;
-        else if (cycle - tomb.clear_since >= PURGE_BOUND + 8 * tombs_in_partition(tomb.tenant / 8))
-          free_tomb(tomb);
+          else if (cycle - tomb.clear_since >= PURGE_BOUND + 8 * tomb_count[t / 8])
+            free_tomb(tomb);
+        end
       end
     endfunction
 
@@ -330,8 +327,9 @@ package tmr_model_pkg;
         for (int i = 0; i < INDEX_COUNT; i++)
           if (index_state[t][i] == INDEX_RELEASE)
             index_state[t][i] = INDEX_FREE;
-      for (int k = tombs.size() - 1; k >= 0; k--)
-        free_tomb(tombs[k]);
+      for (int t = 0; t < TENANTS; t++)
+        while (tombs[t].size() > 0)
+          free_tomb(tombs[t][0]);
     endfunction
 
     // Index as an arm accepted in the given cycle sees it: 0 free, 1 held, 2 either.
@@ -372,9 +370,9 @@ package tmr_model_pkg;
         held = 1;
       end
       if (!root_sure_only)
-        foreach (tombs[k])
-          if (tombs[k].tenant == tenant && (!held || tombs[k].deadline_lo < root)) begin
-            root = tombs[k].deadline_lo;
+        foreach (tombs[tenant][k])
+          if (!held || tombs[tenant][k].deadline_lo < root) begin
+            root = tombs[tenant][k].deadline_lo;
             held = 1;
           end
       if (held) begin
@@ -483,7 +481,7 @@ package tmr_model_pkg;
       if (index_state[tenant][index] == INDEX_TOMB) begin
         tmr_timer tomb;
         tomb = occupant[tenant][index];
-        if (tomb != null && tomb_blocked(tomb, 1, response_cycle))
+        if (tomb != null && blocker(tomb, response_cycle) != null)
           return $sformatf("arm of tenant %0d took index %0d of the tombstone of %s (cancelled at cycle %0d), which %s still holds back in the heap",
                            tenant, index, describe(tomb), tomb.end_cycle, describe(blocker(tomb, response_cycle)));
         if (tomb != null)
@@ -556,7 +554,8 @@ package tmr_model_pkg;
           end
         target.in_heap = 1;
         target.clear_since = -1;
-        tombs.push_back(target);
+        tombs[tenant].push_back(target);
+        tomb_count[tenant / 8]++;
         index_state[tenant][index] = INDEX_TOMB;
         gen_state[tenant][index] = (gen_state[tenant][index] + 1) % 16;
         cancel_hits++;

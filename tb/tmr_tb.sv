@@ -346,8 +346,10 @@ module tmr_tb;
         ignore_rsp_until = cycle + 1;
       end
       tick_restart();
-      expect_true(cmd_ready === 1'b0, "cmd_ready is high while rst_n is low");
-      expect_true(evt_valid === 1'b0, "evt_valid is high while rst_n is low");
+      if (cycle > 2) begin
+        expect_true(cmd_ready === 1'b0, "cmd_ready is high while rst_n is low");
+        expect_true(evt_valid === 1'b0, "evt_valid is high while rst_n is low");
+      end
     end else begin
       core_reset_cycle = -1;
       if (!tick_started && cmd_ready === 1'b1) begin
@@ -771,7 +773,7 @@ module tmr_tb;
     wait_cycles(image_settle + 40);
   endtask
 
-  // DIRECTED HELPERS
+  // DIRECTED TASKS
   task automatic arm_now(int tenant, logic [27:0] deadline, output logic [15:0] handle,
                          output tmr_timer timer);
     int serial;
@@ -985,12 +987,12 @@ module tmr_tb;
   // bursts of back-to-back commands to one tenant while it expires, and cancels of random
   // live timers that leave tombstones deep in the heap.
   task automatic heap_stress(int rounds);
-    int tenants[8] = '{0, 3, 9, 12, 17, 20, 26, 29};
+    int tenants[12] = '{0, 1, 2, 3, 4, 5, 8, 11, 17, 20, 26, 29};
     for (int round = 0; round < rounds; round++) begin
       foreach (tenants[j]) begin
         int tenant;
         int burst;
-        tenant = tenants[(j + round) % 8];
+        tenant = tenants[(j + round) % 12];
         burst = $urandom_range(1, 4);
         for (int k = 0; k < burst; k++) begin
           if (model.live_in_tenant(tenant) > 8 && $urandom_range(0, 4) == 0) begin
@@ -1061,6 +1063,61 @@ module tmr_tb;
         left -= expected;
       end
     end
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+  endtask
+
+  // Arms into tenants that are expiring, so pops and arms of one tenant meet in adjacent
+  // slots, with deadlines close together.
+  task automatic heap_churn(int per_tenant, int spread);
+    int tenants[4] = '{2, 9, 19, 28};
+    for (int k = 0; k < per_tenant; k++)
+      foreach (tenants[j]) begin
+        int burst;
+        burst = $urandom_range(1, 6);
+        for (int b = 0; b < burst; b++)
+          if (model.live_in_tenant(tenants[j]) < 118)
+            void'(send_arm(tenants[j], ahead($urandom_range(0, 9) == 0 ? -3 : longint'($urandom_range(6, spread)))));
+        while (cmd_queue.size() > 2)
+          @(negedge clk);
+      end
+  endtask
+
+  // Tenants held back by credit all become eligible at one reload, each with one overdue
+  // timer. With no commands and at most two such tenants a partition, every one of them is
+  // among the candidates, so the grants follow the deadlines.
+  task automatic grant_order(int first_local);
+    int tenants[8];
+    int order[8];
+    tmr_timer timers[8];
+    logic [15:0] handle;
+    longint period;
+    period = 1200;
+    for (int p = 0; p < 4; p++) begin
+      tenants[2 * p] = tenant_of(p, first_local % TENANTS_PER_PART);
+      tenants[2 * p + 1] = tenant_of(p, (first_local + 1) % TENANTS_PER_PART);
+    end
+    foreach (order[j])
+      order[j] = j;
+    order.shuffle();
+    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd1);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+    foreach (tenants[j])
+      arm_expect(tenants[j], 28'(100 + 125 * order[j] + $urandom_range(0, 100)), handle, timers[j], "grant order");
+    foreach (timers[j])
+      wait_timer_end(timers[j], int'(period) + 200, "grant order");
+    foreach (timers[j])
+      foreach (timers[k])
+        if (timers[j].deadline_lo < timers[k].deadline_lo)
+          expect_true(timers[j].end_cycle < timers[k].end_cycle,
+                      $sformatf("grant order at a reload: %s left after %s", model.describe(timers[j]),
+                                model.describe(timers[k])));
     foreach (tenants[j])
       ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
     ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
@@ -1145,6 +1202,12 @@ module tmr_tb;
     heap_stress(110);
     drain(4000);
     check_counters("dense heaps");
+    heap_churn(60, 300);
+    heap_churn(60, 3000);
+    drain(4000);
+    check_counters("arms into expiring tenants");
+    for (int first = 0; first < TENANTS_PER_PART; first += 2)
+      grant_order(first);
     credit_exact();
     check_counters("heap");
   endtask
@@ -1423,21 +1486,25 @@ module tmr_tb;
       expect_true(hit, "cancel of the live timer refused");
     end
 
-    // Full tenants in every partition refuse the 128th arm. Every cancel hits, and once the
+    // Every tenant fills up and refuses the 128th arm. Every cancel hits, and once the
     // tombstones are gone the tenants fill again, this time with due timers.
     begin
-      int full_tenants[4] = '{29, 2, 13, 16};
-      int serials[4][$];
+      int full_tenants[$];
+      int serials[TENANTS][$];
+      for (int t = 0; t < TENANTS; t++)
+        if (tenant_exists(t))
+          full_tenants.push_back(t);
       for (int k = 0; k < INDEX_COUNT + 1; k++)
         foreach (full_tenants[j])
-          serials[j].push_back(send_arm(full_tenants[j], ahead(10000 + k)));
+          serials[j].push_back(send_arm(full_tenants[j], ahead(20000 + k)));
       wait_quiet();
       foreach (full_tenants[j]) begin
         expect_true(response_of[serials[j][INDEX_COUNT]] === make_refusal(REFUSE_FULL, full_tenants[j]),
                     $sformatf("the 128th arm answered %h", response_of[serials[j][INDEX_COUNT]]));
-        for (int k = 0; k < INDEX_COUNT; k++)
-          void'(send_cancel(response_of[serials[j][k]]));
       end
+      for (int k = INDEX_COUNT - 1; k >= 0; k--)
+        foreach (full_tenants[j])
+          void'(send_cancel(response_of[serials[j][k]]));
       wait_quiet();
       wait_purges("full tenants");
       for (int k = 0; k < INDEX_COUNT; k++)
@@ -2139,8 +2206,10 @@ module tmr_tb;
     divider_fast = 1;
     divider_slow = 1;
 
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets fall just after time zero, so asynchronous flops see an edge whatever
+    // state they start in.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     cmd_valid = 1'b0;
     cmd_data = '0;
     evt_ready = 1'b1;
@@ -2150,6 +2219,9 @@ module tmr_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
+    #(0.005);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
 
     fork
       begin

@@ -13,12 +13,13 @@ set block [ord::get_db_block]
 # P0 is drawn in R0 as the north-west partition: the east edge faces the centre column and
 # the spine runs along the south edge. The outline holds 52% of cells, taps and macros, with
 # the synthesized area grown by a fifth for scan, repair and the clock tree, and 200 um2 of
-# hold buffers. At six tenants that is (3918 x 1.2 + 200 + 100 + 2848) / 0.52 = 15100 um2,
-# kept at the 1.22 aspect ratio of the first estimate.
+# hold buffers. The synthesized area leaves out ABC's fanout buffers, which are removed below
+# and rebuilt by repair. At six tenants that is (3517 x 1.2 + 200 + 95 + 2848) / 0.52 =
+# 14160 um2, kept at the 1.22 aspect ratio of the first estimate.
 # The core sits two rows and eight sites inside the die, so that the outer rails keep their
 # full width and their vias.
-set width 135.432
-set height 111.510
+set width 131.328
+set height 108.000
 set margin_x 0.432
 set margin_y 0.540
 set core_x0 $margin_x

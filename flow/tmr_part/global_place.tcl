@@ -3,6 +3,10 @@ source flow/common/reports.tcl
 open_stage
 set_dont_use $::env(DONT_USE)
 
+# ROUTING LAYERS
+# The partition routes on M1 to M6, and the top crosses it on M7.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 # GLOBAL PLACEMENT
 # A target density of 60% keeps each heap stage compact. The strips by the macro pins are
 # held lower by their own blockages.

@@ -29,24 +29,26 @@ the core is now 131.328 x 108.000 um (die 132.192 x 109.080 um). The north chann
      - 131.3 x 108.0
    * - cells after scan swap and repair (no taps)
      - 28,952
-     - 28,536
+     - 28,546
    * - cell area, um2
      - 4,042
-     - 4,001
+     - 4,003
    * - utilization (cells, taps and macros over the core)
      - 46.0%
      - 48.7%
    * - SLVT share of cells
      - 17.9%
-     - 17.8%
+     - 17.9%
    * - WNS / TNS, ps
      - -1.0 / -1.5
-     - +2.2 / 0
+     - +37.8 / 0
    * - worst hold at the fast corner before the tree, ps
      - -0.2
      - -0.3
 
-The two runs also differ in a few RTL edits between them. Global routing of the placed
+The two runs also differ in a few RTL edits between them. On the smaller outline, repair
+first stopped at +2.2 ps, since it aims at zero. It now aims 40 ps past zero, to leave room
+for the skew of the clock tree still to come, which cost 0.8 um2 and 5 cells. Global routing of the placed
 database on M2 to M6 (a scratch session, not part of the flow) ends with no overflow, at
 18.6% of the resources, 30.7% on M2 and 30.4% on M3.
 
@@ -58,27 +60,25 @@ flops each.
 Worst path
 ----------
 
-The worst path now lies in the heap, from stage 4's ``carry_kept`` through stage 4's select
-and stage 3's decision into a level 2 word, with 2.2 ps to spare. The launching flop drives
-16 loads, so its clock-to-output and the fanout buffers after it take a quarter of the
-cycle::
+The worst path lies in the heap, from the level 4 read data of the right bank through
+stage 3's decision into a level 2 word of stage 2, with 37.8 ps to spare::
 
-      0.0    0.0 ^ g_stage[4].u_stage/carry_kept$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
-    141.3  141.3 v g_stage[4].u_stage/carry_kept$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
-     53.3  194.6 ^ g_stage[4].u_stage/_1656_/Y (INVx3_ASAP7_75t_SL)
-     59.0  253.7 ^ g_stage[4].u_stage/place3812/Y (BUFx5_ASAP7_75t_L)
-     71.7  325.3 ^ g_stage[4].u_stage/_2515_/Y (AO21x1_ASAP7_75t_R)
-    ...      (stage 3, ten cells)
-     16.7  617.2 v g_stage[3].u_stage/_2410_/Y (INVx3_ASAP7_75t_SL)
-    ...      (stage 2, ten cells)
-     48.7 1071.5 ^ place3063/Y (BUFx3_ASAP7_75t_L)
-     22.8 1094.4 ^ g_stage[2].u_stage/g_level.g_flops.bank_word[545]$_DFF_P_/D
-    -44.4 1096.6   library setup time
-                  2.2   slack (MET)
+      0.0    0.0 ^ g_stage[4].u_stage/.../g_bank[1].g_ram.u_ram/u_macro_high/clk (fakeram7_64x28)
+    239.8  239.8 v g_stage[4].u_stage/.../g_bank[1].g_ram.u_ram/u_macro_high/rd_out[16]
+     22.2  262.0 v g_stage[3].u_stage/_2316_/Y (AND2x2_ASAP7_75t_SL)
+    ...      (stage 3, eleven cells)
+     16.7  603.4 v g_stage[3].u_stage/_2410_/Y (INVx3_ASAP7_75t_SL)
+    ...      (stage 2, seven cells)
+     49.2  913.9 v g_stage[2].u_stage/place3092/Y (BUFx10_ASAP7_75t_L)
+     48.3  962.2 v g_stage[2].u_stage/_8179_/Y (OA211x2_ASAP7_75t_L)
+     70.9 1033.1 v g_stage[2].u_stage/_8180_/Y (OA211x2_ASAP7_75t_SL)
+     34.9 1068.0 v g_stage[2].u_stage/g_level.g_flops.bank_word[1313]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -35.1 1105.9   library setup time
+                 37.8   slack (MET)
 
-Stage 4 takes 184 ps after the flop, stage 3 292 ps and stage 2 477 ps, of which 119 ps are
-the buffers to the 14 and 24 loads of the write select. The same endpoint from the level 4
-read data (239.8 ps with the 10% derate) has 16.0 ps.
+The macro's clock-to-output takes 239.8 ps with the 10% derate, stage 3's compare and
+select 363.6 ps and stage 2's select and write 464.6 ps. In stage 2, 120 ps go to the select
+net of 43 loads and the write-data net of 24.
 
 Worst slack by stage of the endpoint:
 
@@ -90,14 +90,14 @@ Worst slack by stage of the endpoint:
      - slack, ps
      - worst path
    * - 0
-     - 25.9
+     - 40.7
      - stage 3 carry to a stage 0 output entry
    * - 1
-     - 49.8
-     - stage 4 carry to a stage 1 output entry
+     - 72.7
+     - level 4 read data to a stage 1 output entry
    * - 2
-     - 2.2
-     - stage 4 carry to a level 2 word
+     - 37.8
+     - level 4 read data to a level 2 word
    * - 3
      - 71.0
      - stage 5 carry to a stage 3 output entry
@@ -110,8 +110,8 @@ Worst slack by stage of the endpoint:
 
 The reset input is next. ``rst_n`` is the one input that is not registered at the partition
 boundary, and it drives about 4,600 flops and the clock-gate enables in the 588 ps that the
-port budget leaves. It met with 8.3 ps here and missed by 1.0 ps on the larger outline, where
-it was the worst path::
+port budget leaves. It meets with 51.1 ps here and missed by 1.0 ps on the larger outline,
+where it was the worst path::
 
     588.0  588.0 v input external delay
       1.2  589.2 v rst_n (in)

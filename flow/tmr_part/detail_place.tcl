@@ -10,7 +10,8 @@ repair_design
 global_connect
 estimate_parasitics -placement
 write_figures 8_repair_design [dict merge [design_figures] [timing_figures]]
-repair_timing -setup -skip_pin_swap
+# Repair aims 40 ps past zero, to leave room for the skew of the clock tree still to come.
+repair_timing -setup -setup_margin 40 -skip_pin_swap
 
 # LEGALIZATION
 # The density strips by the macro pins only steer global placement. The legalizer takes them

@@ -71,7 +71,7 @@ tmr_part-place: tmr_part-global-place
 
 # CI
 tmr_part-ci-place: tmr_part-global-place
-	$(call tmr_part_stage,7_stitch,7_stitch,check_place)
+	$(call tmr_part_stage,7_stitch,7_stitch_check,check_place)
 	$(MAKE) --no-print-directory tmr_part-ci-place-negative
 
 # PICTURE

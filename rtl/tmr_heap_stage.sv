@@ -5,7 +5,6 @@ module tmr_heap_stage
   parameter int LEVEL = 0
 ) (
   input  logic                                clk,
-  input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                phase_a,
   input  logic                                init,
@@ -61,6 +60,7 @@ module tmr_heap_stage
 
   localparam int OCC_W = VACANCY_W;
   localparam bit IS_LEAF = LEVEL == LEVELS - 1;
+  localparam bit ABOVE_LEAF = LEVEL == LEVELS - 2;
   localparam int CHILD_SIZE = IS_LEAF ? 0 : (1 << (LEVELS - 1 - LEVEL)) - 1;
   localparam int TENANT_SLOTS = 1 << LOCAL_W;
 
@@ -140,11 +140,13 @@ module tmr_heap_stage
   assign below_hit = out_valid && out_tenant == in_tenant && (out_node >> 1) == in_node;
   assign below_side = out_node[0];
 
+  // An insert reaches a leaf only where it is empty, and a remove reaches a leaf only where
+  // it is occupied and leaves it empty, so those cases need no compare.
   always_ff @(posedge clk) begin
     node_empty_q <= node_occupancy == '0;
-    keep_carry_q <= node_occupancy == '0 || earlier(in_carry.deadline, node_entry.timer.deadline);
+    keep_carry_q <= IS_LEAF || node_occupancy == '0 || earlier(in_carry.deadline, node_entry.timer.deadline);
     below_occupancy_q <= out_insert ? out_entry.occupancy + OCC_W'(1) : out_entry.occupancy - OCC_W'(1);
-    below_empty_q <= out_insert ? 1'b0 : out_entry.occupancy == OCC_W'(1);
+    below_empty_q <= ABOVE_LEAF ? !out_insert : !out_insert && out_entry.occupancy == OCC_W'(1);
   end
 
   always_ff @(posedge clk) begin
@@ -181,7 +183,7 @@ module tmr_heap_stage
   assign other_empty = other_child.occupancy == '0;
   assign forwarded_left_earlier = earlier(below_left_deadline, other_child.timer.deadline);
   assign forwarded_right_earlier = earlier(below_right_deadline, other_child.timer.deadline);
-  assign forwarded_earlier = below_take_right_short ? forwarded_right_earlier : forwarded_left_earlier;
+  assign forwarded_earlier = !ABOVE_LEAF && (below_take_right_short ? forwarded_right_earlier : forwarded_left_earlier);
   assign take_right_behind = below_side ? (!below_empty_q && (other_empty || forwarded_earlier))
                                         : (!other_empty && (below_empty_q || !forwarded_earlier));
   assign take_right = remove_hit ? take_right_behind : take_right_short;
@@ -221,20 +223,16 @@ module tmr_heap_stage
 
     tmr_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (!phase_a || !rst_n),
+      .enable      (!phase_a),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
+    // No reset: during reset every cycle counts as a slot end, so the root stage's cleared
+    // valid drains the pipeline well within the minimum reset, and the clearing that follows
+    // overrides any write.
     always_ff @(posedge slot_clk) begin
-      if (!rst_n) begin
-        out_valid <= 1'b0;
-      end else begin
-        out_valid <= in_valid && proceed;
-      end
-    end
-
-    always_ff @(posedge slot_clk) begin
+      out_valid <= in_valid && proceed;
       out_insert <= in_insert;
       out_tenant <= in_tenant;
       out_node <= {in_node[4:0], direction};

@@ -211,7 +211,6 @@ module tmr_part
       .LEVEL (k)
     ) u_stage (
       .clk                    (clk),
-      .rst_n                  (rst_n),
       .scan_en                (scan_en),
       .phase_a                (phase_a),
       .init                   (init),

@@ -11,7 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'init_addres
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'read_enable'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'read_tenant'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'read_node'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'rst_n'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'scan_en'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'left_current'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tmr_heap_stage.sv" -match "*'right_current'*"

@@ -340,8 +340,14 @@ module tmr_part_unit_tb;
   function automatic logic [DEADLINE_W-1:0] pick_deadline(int t);
     logic [DEADLINE_W-1:0] d;
     for (int attempt = 0; attempt < 1000; attempt++) begin
+      // wide spreads deadlines over 2^26 so the high bits differ, near packs them into 256
+      // ticks so every low-bit pattern meets in the comparators
       if (ties) begin
         d = now + DEADLINE_W'($urandom_range(3) * 16);
+      end else if (test == "wide") begin
+        d = now + DEADLINE_W'($urandom_range((1 << 26) - 1));
+      end else if (test == "near") begin
+        d = now + DEADLINE_W'($urandom_range(255));
       end else begin
         d = now + DEADLINE_W'($urandom_range(6000));
       end

@@ -29,8 +29,9 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # BOUNDARY ELECTRICALS
 # Every pin faces a register of the centre column a few microns away, so the top's usual
-# port driver and load serve here too.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# port driver and load serve here too. The clock port has no driving cell, because
+# write_timing_model would count it into every arc of the partition's timing views.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

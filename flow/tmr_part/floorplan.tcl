@@ -26,8 +26,14 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $width}]
 set core_y1 [expr {$margin_y + $height}]
+
+# The die height is a whole number of M4 pitches (48 nm), so that a copy mirrored about the
+# x axis has every M4 pin on the top's track grid too. The north margin takes the remainder.
+set m4_pitch_nm 48
+set die_height_nm [expr {$m4_pitch_nm * int(ceil(round(($core_y1 + $margin_y) * 1000) / double($m4_pitch_nm)))}]
+set die_height [expr {$die_height_nm / 1000.0}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 

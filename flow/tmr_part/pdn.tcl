@@ -29,9 +29,9 @@ pdngen
 
 # PINS
 # Every signal pin sits on the east edge next to the south-east corner, where the spine meets
-# the centre column. Pins alternate between M4 and M6, on every fourth M4 track and every
-# third M6 track, and each bus keeps its bit order up the edge. Pins come after the grid, so that the M6 pins
-# can keep clear of the M6 straps.
+# the centre column. All of them are on M4, on every second track, and each bus keeps its bit
+# order up the edge. One horizontal layer lets the top put mirrored copies (MX, R180) on its
+# track grid, which no height allows with pins on both M4 and M6.
 set pin_order {
     clk rst_n scan_en scan_mode scan_in[*] scan_out[*]
     op_slot op_valid op_code[*] op_tenant[*] op_index[*] op_gen[*] op_deadline[*]
@@ -58,44 +58,13 @@ if {[lsort $pins] ne [lsort -unique $signal_ports]} {
     error "pin order lists [llength $pins] pins for [llength $signal_ports] signal ports"
 }
 
-set strap_keepouts {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-                lappend strap_keepouts [list [expr {[$box yMin] / 1e3 - 0.048}] [expr {[$box yMax] / 1e3 + 0.048}]]
-            }
-        }
-    }
-}
-
-proc clear_of_straps {y keepouts} {
-    foreach keepout $keepouts {
-        if {$y >= [lindex $keepout 0] && $y <= [lindex $keepout 1]} { return 0 }
-    }
-    return 1
-}
-
 set edge [expr {[[$block getDieArea] xMax] / 1e3}]
 set m4_track 0.048
-set m6_track 0.064
-set m4_y [expr {0.012 + 42 * $m4_track}]
-set m6_y [expr {0.016 + 32 * $m6_track}]
-set index 0
+set y [expr {0.012 + 42 * $m4_track}]
 foreach pin $pins {
-    if {$index % 2 == 0} {
-        place_pin -pin_name $pin -layer M4 -location [list $edge $m4_y] -pin_size {0.2 0.024} -force_to_die_boundary
-        set m4_y [expr {$m4_y + 4 * $m4_track}]
-    } else {
-        while {![clear_of_straps $m6_y $strap_keepouts]} {
-            set m6_y [expr {$m6_y + $m6_track}]
-        }
-        place_pin -pin_name $pin -layer M6 -location [list $edge $m6_y] -pin_size {0.2 0.032} -force_to_die_boundary
-        set m6_y [expr {$m6_y + 3 * $m6_track}]
-    }
-    incr index
+    place_pin -pin_name $pin -layer M4 -location [list $edge $y] -pin_size {0.2 0.024} -force_to_die_boundary
+    set y [expr {$y + 2 * $m4_track}]
 }
-puts [format "pins: %d on the east edge, M4 up to %.2f um, M6 up to %.2f um" [llength $pins] $m4_y $m6_y]
+puts [format "pins: %d on the east edge on M4, up to %.3f um" [llength $pins] $y]
 
 close_stage

@@ -28,7 +28,7 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl $(TMR_PART_SDC)
 
 .PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views \
-	tmr_part-ci-place tmr_part-ci-place-negative
+	tmr_part-ci-place tmr_part-ci-place-negative tmr_part-check-mirror-negative
 
 # SYNTHESIS
 tmr_part-synth:
@@ -87,7 +87,8 @@ runs/tmr_part_place.png: $(TMR_PART_BUILD)/8_place.odb flow/tmr_part/picture.py
 		-r flow/tmr_part/picture.py
 
 # VIEWS
-# Abstract, netlist and a timing model a corner, from the placed database.
+# Abstract, netlist and a timing model a corner, from the placed database. The abstract is
+# then placed in every orientation that the top uses and its pins held to the M4 grid.
 tmr_part-views: tmr_part-place
 	$(STAGE) $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
 		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
@@ -95,6 +96,8 @@ tmr_part-views: tmr_part-place
 	$(STAGE) $(TMR_PART_BUILD)/views_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
 		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
 		env VIEW_CORNER=fast $(call tmr_part_stage,8_place,views_fast,views)
+	env ABSTRACT=$(TMR_PART_BUILD)/views/tmr_part.lef \
+		$(OPENROAD) -log $(TMR_PART_BUILD)/logs/check_mirror.log flow/tmr_part/check_mirror.tcl
 
 # CI CHECK, NEGATIVE CASE
 # The placement check must fail on a damaged copy of the stitched database read with a
@@ -113,3 +116,17 @@ tmr_part-ci-place-negative: tmr_part-global-place
 	grep -q '^CHECK FAIL: macros .* overlap' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
 	grep -q '^CHECK FAIL: supply pin .*/VDD is not on a POWER net' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
 	@echo "check_place failed the damaged placement on all four faults, as expected"
+
+# MIRROR CHECK, NEGATIVE CASE
+# The mirror check must fail on a copy of the abstract with one pin off its track and one
+# on another layer.
+TMR_PART_SCRATCH := $(BUILD)/part_flow2
+tmr_part-check-mirror-negative:
+	@mkdir -p $(TMR_PART_SCRATCH)
+	env ABSTRACT=$(TMR_PART_BUILD)/views/tmr_part.lef BAD_ABSTRACT=$(TMR_PART_SCRATCH)/mirror_damaged.lef \
+		tclsh tests/cases/mirror_damaged.tcl
+	if env ABSTRACT=$(TMR_PART_SCRATCH)/mirror_damaged.lef $(OPENROAD) flow/tmr_part/check_mirror.tcl \
+		> $(TMR_PART_SCRATCH)/mirror_damaged.txt 2>&1; then \
+		echo "check_mirror passed a damaged abstract"; exit 1; fi
+	grep -q '^CHECK FAIL: MX copy: 2 pins off the M4 grid' $(TMR_PART_SCRATCH)/mirror_damaged.txt
+	@echo "check_mirror failed the damaged abstract, as expected"

@@ -7,14 +7,7 @@ foreach file [concat [cell_libraries $kit_corner] [macro_libraries]] {
     read_liberty $file
 }
 read_db $::env(STAGE_INPUT)
-
-# The model must not carry the port driver, which write_timing_model would add to every arc,
-# so the functional SDC is read with set_driving_cell ignored.
-rename set_driving_cell kept_set_driving_cell
-proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
-rename set_driving_cell {}
-rename kept_set_driving_cell set_driving_cell
 set_wire_estimates
 
 set views $::env(LEVEL_BUILD)/views

@@ -38,5 +38,44 @@ checks-key-unit-negative: $(KEY_UNIT_FILES) $(KEY_UNIT_MUTANTS:%=tests/cases/key
 	grep -q 'returned FAIL for induction' $(CHECKS_BUILD)/key_unit/floor/proof.log
 	@echo "CHECK PASS: key unit proof failed both mutants, as expected"
 
-checks: checks-key-unit
-checks-negative: checks-key-unit-negative
+# FOUR-STATE RESET SIMULATION
+# Icarus runs the top's RTL from an unknown state with the kit's clock gate model. The
+# negative case runs the same bench on a copy of the RTL in which the slot phase flop has lost
+# its reset.
+ASAP7_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XCHECK_CELLS := $(ASAP7_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ASAP7_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+TMR_TOP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmr_top.json"))["files"]))')
+XCHECK_BENCH := scripts/xcheck/tmr_xcheck_tb.sv
+
+# Arguments: RTL folder, work folder
+define xcheck_run
+	@mkdir -p $(2)
+	iverilog -g2012 -o $(2)/sim -s tmr_xcheck_tb $(patsubst rtl/%,$(1)/%,$(TMR_TOP_FILES)) \
+		$(1)/models/*.v $(XCHECK_CELLS) $(XCHECK_BENCH) > $(2)/compile.log 2>&1 || \
+		{ grep -v 'sorry: \|warning: ' $(2)/compile.log | head -20; echo "CHECK FAIL: xcheck bench did not compile"; exit 1; }
+	$(CHECKS_TIMEOUT) vvp -n $(2)/sim > $(2)/sim.log 2>&1; echo "vvp exit $$?" >> $(2)/sim.log
+endef
+
+.PHONY: checks-xcheck checks-xcheck-negative
+checks-xcheck: $(XCHECK_BENCH)
+	$(call xcheck_run,rtl,$(CHECKS_BUILD)/xcheck)
+	grep '^XCHECK' $(CHECKS_BUILD)/xcheck/sim.log
+	grep -q '^vvp exit 0$$' $(CHECKS_BUILD)/xcheck/sim.log
+	grep -q '^XCHECK PASS$$' $(CHECKS_BUILD)/xcheck/sim.log
+	! grep -q '^XCHECK FAIL' $(CHECKS_BUILD)/xcheck/sim.log
+	@echo "CHECK PASS: no control output unknown after reset"
+
+checks-xcheck-negative: $(XCHECK_BENCH) tests/cases/xcheck_lost_reset.sed
+	rm -rf $(CHECKS_BUILD)/xcheck_lost_reset && mkdir -p $(CHECKS_BUILD)/xcheck_lost_reset
+	cp -r rtl $(CHECKS_BUILD)/xcheck_lost_reset/rtl
+	sed -f tests/cases/xcheck_lost_reset.sed rtl/tmr_cmd_intake.sv > $(CHECKS_BUILD)/xcheck_lost_reset/rtl/tmr_cmd_intake.sv
+	! cmp -s rtl/tmr_cmd_intake.sv $(CHECKS_BUILD)/xcheck_lost_reset/rtl/tmr_cmd_intake.sv
+	$(call xcheck_run,$(CHECKS_BUILD)/xcheck_lost_reset/rtl,$(CHECKS_BUILD)/xcheck_lost_reset)
+	grep '^XCHECK' $(CHECKS_BUILD)/xcheck_lost_reset/sim.log | head -5
+	grep -q '^XCHECK UNKNOWN cmd_ready' $(CHECKS_BUILD)/xcheck_lost_reset/sim.log
+	grep -q '^XCHECK FAIL' $(CHECKS_BUILD)/xcheck_lost_reset/sim.log
+	! grep -q '^XCHECK PASS$$' $(CHECKS_BUILD)/xcheck_lost_reset/sim.log
+	@echo "CHECK PASS: xcheck failed the lost reset, as expected"
+
+checks: checks-key-unit checks-xcheck
+checks-negative: checks-key-unit-negative checks-xcheck-negative

@@ -957,6 +957,7 @@ module tmr_tb;
       logic [15:0] ahead_handles[$];
       logic [27:0] deadline;
       tmr_timer live_timer;
+      ahead_handles.delete();
       deadline = ahead(150);
       for (int k = 0; k < count; k++) begin
         tmr_timer cancelled;
@@ -1024,6 +1025,8 @@ module tmr_tb;
     longint period;
     longint start;
     int serials[4][$];
+    foreach (serials[j])
+      serials[j].delete();
     period = 150;
     backlog = 40;
     ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
@@ -1034,8 +1037,13 @@ module tmr_tb;
     wait_ready_after_reset();
     start = model.epoch_cycle;
     for (int k = 0; k < backlog; k++)
-      foreach (tenants[j])
-        serials[j].push_back(send_arm(tenants[j], ahead(-1)));
+      foreach (tenants[j]) begin
+        int serial;
+        serial = send_arm(tenants[j], ahead(-1));
+        serials[j].push_back(serial);
+      end
+    foreach (serials[j])
+      expect_true(serials[j].size() == backlog, "bench: serials per tenant");
     wait_quiet();
     drain(int'(period) * 10);
     foreach (tenants[j]) begin
@@ -1086,21 +1094,23 @@ module tmr_tb;
   endtask
 
   // Tenants held back by credit all become eligible at one reload, each with one overdue
-  // timer. With no commands and at most two such tenants a partition, every one of them is
-  // among the candidates, so the grants follow the deadlines.
-  task automatic grant_order(int first_local);
-    int tenants[8];
-    int order[8];
-    tmr_timer timers[8];
+  // timer. The grant stage sees the best two of each partition, so the grants of one
+  // partition follow the deadlines, and with one tenant a partition so do all grants.
+  task automatic grant_order(bit one_per_partition);
+    int tenants[$];
+    int order[$];
+    tmr_timer timers[$];
     logic [15:0] handle;
     longint period;
+    tenants.delete();
+    order.delete();
+    timers.delete();
     period = 1200;
-    for (int p = 0; p < 4; p++) begin
-      tenants[2 * p] = tenant_of(p, first_local % TENANTS_PER_PART);
-      tenants[2 * p + 1] = tenant_of(p, (first_local + 1) % TENANTS_PER_PART);
-    end
-    foreach (order[j])
-      order[j] = j;
+    for (int t = 0; t < TENANTS; t++)
+      if (tenant_exists(t) && (!one_per_partition || t % 8 == $urandom_range(0, TENANTS_PER_PART - 1)))
+        tenants.push_back(t);
+    foreach (tenants[j])
+      order.push_back(j);
     order.shuffle();
     ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
     foreach (tenants[j])
@@ -1108,13 +1118,17 @@ module tmr_tb;
     wait_image();
     core_reset_pulse(CORE_RESET_MIN);
     wait_ready_after_reset();
-    foreach (tenants[j])
-      arm_expect(tenants[j], 28'(100 + 125 * order[j] + $urandom_range(0, 100)), handle, timers[j], "grant order");
+    foreach (tenants[j]) begin
+      tmr_timer timer;
+      arm_expect(tenants[j], 28'(100 + 40 * order[j] + $urandom_range(0, 30)), handle, timer, "grant order");
+      timers.push_back(timer);
+    end
     foreach (timers[j])
-      wait_timer_end(timers[j], int'(period) + 200, "grant order");
+      wait_timer_end(timers[j], int'(period) + 400, "grant order");
     foreach (timers[j])
       foreach (timers[k])
-        if (timers[j].deadline_lo < timers[k].deadline_lo)
+        if (timers[j].deadline_lo < timers[k].deadline_lo &&
+            (one_per_partition || timers[j].tenant / 8 == timers[k].tenant / 8))
           expect_true(timers[j].end_cycle < timers[k].end_cycle,
                       $sformatf("grant order at a reload: %s left after %s", model.describe(timers[j]),
                                 model.describe(timers[k])));
@@ -1122,6 +1136,41 @@ module tmr_tb;
       ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
     ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
     wait_image();
+  endtask
+
+  // Live timers and tombstones alternate in deadline order and come due together, so each
+  // pop is followed by a purge of the same tenant.
+  task automatic tomb_weave(int per_tenant, int spread);
+    int tenants[10] = '{0, 1, 2, 3, 4, 5, 9, 16, 19, 27};
+    // An array of queues is sized to a power of two: Verilator 5.046 mixes up the queues of
+    // an array of any other size.
+    int serials[16][$];
+    logic [27:0] base;
+    foreach (serials[j])
+      serials[j].delete();
+    base = ahead(2 * 10 * per_tenant + 2 * 5 * per_tenant + 600);
+    for (int k = 0; k < per_tenant; k++)
+      foreach (tenants[j]) begin
+        int serial;
+        serial = send_arm(tenants[j], base + 28'($urandom_range(0, spread)));
+        serials[j].push_back(serial);
+      end
+    foreach (tenants[j])
+      expect_true(serials[j].size() == per_tenant, "bench: serials per tenant");
+    wait_quiet();
+    foreach (tenants[j]) begin
+      tmr_timer sorted[$];
+      sorted.delete();
+      foreach (serials[j][k])
+        if (timer_of[serials[j][k]] != null)
+          sorted.push_back(timer_of[serials[j][k]]);
+      sorted.sort() with (item.deadline_lo);
+      foreach (sorted[k])
+        if (k % 2 == 1)
+          void'(send_cancel(make_handle(sorted[k].gen, sorted[k].tenant, sorted[k].index)));
+    end
+    wait_quiet();
+    expect_true(tick_now_hi() < longint'(base), $sformatf("tombstone weave: cancels done at tick %0d, deadlines from %0d", tick_now_hi(), base));
   endtask
 
   // Grants in flight, a full FIFO, and commands to one partition while two others are due.
@@ -1206,8 +1255,20 @@ module tmr_tb;
     heap_churn(60, 3000);
     drain(4000);
     check_counters("arms into expiring tenants");
-    for (int first = 0; first < TENANTS_PER_PART; first += 2)
-      grant_order(first);
+    grant_order(0);
+    grant_order(1);
+    grant_order(0);
+    tomb_weave(100, 300);
+    tomb_weave(100, 3000);
+    drain(4000);
+    check_counters("tombstones between live timers");
+
+    // Deadlines spread over 2^16 ticks, so the heap compares deadlines that differ in their
+    // upper bits too, with arms into the expiring tenants all along.
+    tomb_weave(100, 65000);
+    heap_churn(40, 65000);
+    drain(70000);
+    check_counters("deadlines far apart");
     credit_exact();
     check_counters("heap");
   endtask
@@ -1230,6 +1291,7 @@ module tmr_tb;
         int serials[$];
         int live_serial;
         int tenant;
+        serials.delete();
         tenant = tenant_of(count, lead / 16);
         deadline = ahead(120);
         for (int k = 0; k < count; k++)
@@ -1322,6 +1384,7 @@ module tmr_tb;
         longint reload_edge;
         int counts[3];
         int expected[3];
+        serials.delete();
         reload_edge = reload + (3 * j + 1) * period;
         deadline = ahead(reload_edge + period / 2 - cycle);
         for (int k = 0; k < 2; k++)
@@ -1491,12 +1554,18 @@ module tmr_tb;
     begin
       int full_tenants[$];
       int serials[TENANTS][$];
+      full_tenants.delete();
       for (int t = 0; t < TENANTS; t++)
         if (tenant_exists(t))
           full_tenants.push_back(t);
       for (int k = 0; k < INDEX_COUNT + 1; k++)
-        foreach (full_tenants[j])
-          serials[j].push_back(send_arm(full_tenants[j], ahead(20000 + k)));
+        foreach (full_tenants[j]) begin
+          int serial;
+          serial = send_arm(full_tenants[j], ahead(20000 + k));
+          serials[j].push_back(serial);
+        end
+      foreach (full_tenants[j])
+        expect_true(serials[j].size() == INDEX_COUNT + 1, "bench: serials per tenant");
       wait_quiet();
       foreach (full_tenants[j]) begin
         expect_true(response_of[serials[j][INDEX_COUNT]] === make_refusal(REFUSE_FULL, full_tenants[j]),
@@ -1527,32 +1596,36 @@ module tmr_tb;
     tmr_timer visible;
     logic [27:0] deadline;
 
-    // Tenant 0's root is cancelled with a due timer behind it, while tenant 1 sends a
-    // stale cancel every slot. Other partitions hold due timers too.
-    for (int round = 0; round < 2; round++) begin
-      deadline = ahead(200);
-      arm_expect(0, deadline, handle, timer, "purge under a stream");
-      arm_expect(0, deadline + 28'd1, handle, live_timer, "purge under a stream");
-      arm_expect(2, deadline + 28'd2, handle, visible, "due under a stream");
-      if (round == 1)
-        for (int k = 0; k < 60; k++)
-          void'(send_arm(tenant_of(1 + k % 3, k % TENANTS_PER_PART), deadline + 28'(k % 5)));
-      wait_quiet();
-      stale_stream_tenant = 1;
-      stale_stream_on = 1;
-      fork
-        stale_stream_run();
-      join_none
-      wait_cycles(20);
-      cancel_now(make_handle(timer.gen, 0, timer.index), response, hit);
-      expect_true(hit, "purge under a stream: cancel refused");
-      while (tick_now_hi() < longint'(deadline))
-        @(negedge clk);
-      wait_timer_end(live_timer, 150, "a purge and a due timer under a command stream");
-      wait_timer_end(visible, 150, "a due timer under a command stream");
-      stale_stream_on = 0;
-      drain(1000);
-    end
+    // In each partition, one tenant's root is cancelled with a due timer behind it, while
+    // another tenant there sends a stale cancel every slot. A third tenant has a visible due
+    // timer. In the second round the other partitions hold due timers too.
+    for (int round = 0; round < 2; round++)
+      for (int partition = 0; partition < PARTS; partition++) begin
+        int root_tenant;
+        root_tenant = tenant_of(partition, (round + 3) % TENANTS_PER_PART);
+        deadline = ahead(200);
+        arm_expect(root_tenant, deadline, handle, timer, "purge under a stream");
+        arm_expect(root_tenant, deadline + 28'd1, handle, live_timer, "purge under a stream");
+        arm_expect(tenant_of(partition, 2), deadline + 28'd2, handle, visible, "due under a stream");
+        if (round == 1)
+          for (int k = 0; k < 60; k++)
+            void'(send_arm(tenant_of((partition + 1 + k % 3) % PARTS, k % TENANTS_PER_PART), deadline + 28'(k % 5)));
+        wait_quiet();
+        stale_stream_tenant = tenant_of(partition, 1);
+        stale_stream_on = 1;
+        fork
+          stale_stream_run();
+        join_none
+        wait_cycles(20);
+        cancel_now(make_handle(timer.gen, root_tenant, timer.index), response, hit);
+        expect_true(hit, "purge under a stream: cancel refused");
+        while (tick_now_hi() < longint'(deadline))
+          @(negedge clk);
+        wait_timer_end(live_timer, 150, $sformatf("a purge and a due timer under a command stream to partition %0d", partition));
+        wait_timer_end(visible, 150, $sformatf("a due timer under a command stream to partition %0d", partition));
+        stale_stream_on = 0;
+        drain(1000);
+      end
 
     // Credit starvation on a short scale: weight 1 and a long period, a root and its
     // successor due together. The successor expires at the next reload.
@@ -1935,6 +2008,9 @@ module tmr_tb;
       fabric_reset_release();
       wait_image();
       check_register_map();
+      image_signature(divider, weight, period, $sformatf("after the fabric reset at offset %0d", offset));
+      expect_true(divider == 1 && weight == 0,
+                  $sformatf("the core kept divider %0d and weight %0d after the fabric reset", divider, weight));
       core_reset_pulse(CORE_RESET_MIN);
       wait_ready_after_reset();
       wait_image();
@@ -1965,6 +2041,8 @@ module tmr_tb;
       logic [27:0] base;
       tmr_timer roots[$];
       tmr_timer successors[$];
+      roots.delete();
+      successors.delete();
       base = ahead(24) & ~28'h3F;
       base = base + 28'h40;
       foreach (existing[j]) begin

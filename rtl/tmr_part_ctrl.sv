@@ -308,10 +308,11 @@ module tmr_part_ctrl
   assign cancel_hit = kind_q == KIND_CANCEL && cancel_live_q && gen_read_data == op_gen_q;
   assign expire = kind_q == KIND_POP_EXPIRE;
 
+  // Only the enable waits for the generation compare; the address and data follow the kind
   assign gen_write = !phase_a && (cancel_hit || expire);
   assign gen_write_tenant = decided_tenant_q;
-  assign gen_write_index = cancel_hit ? op_index_q : selected_index;
-  assign gen_write_value = cancel_hit ? op_gen_q + GEN_W'(1) : selected_gen + GEN_W'(1);
+  assign gen_write_index = (kind_q == KIND_CANCEL) ? op_index_q : selected_index;
+  assign gen_write_value = (kind_q == KIND_CANCEL) ? op_gen_q + GEN_W'(1) : selected_gen + GEN_W'(1);
 
   // A release that arrives in a second cycle waits for the next first cycle, which leaves the
   // second cycles to the operation's own update.

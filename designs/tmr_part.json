@@ -67,7 +67,7 @@
       "+test=random +seed=2 +hclk_phase_ps=900"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/spec.rst",
   "model": "tb/tmr_model_pkg.sv",
   "macros": [
     "fakeram_32x46",

@@ -78,7 +78,7 @@
       "+test=random +seed=2 +hclk_phase_ps=900"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/spec.rst",
   "model": "tb/tmr_model_pkg.sv",
   "macros": [
     "fakeram_32x46",
@@ -86,7 +86,8 @@
     "fakeram7_128x64",
     "fakeram_256x64",
     "fakeregfile_64x64",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "tmr_part"
   ],
   "platform": "asap7",
   "flow": null,

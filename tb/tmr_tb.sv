@@ -59,7 +59,8 @@ module tmr_tb;
 
   initial begin
     hclk = 1'b0;
-    #(0.01 + hclk_phase_ns);
+    #(0.005);
+    #(0.005 + hclk_phase_ns);
     forever begin
       #(hclk_period_ns / 2.0);
       hclk = ~hclk;
@@ -1138,6 +1139,51 @@ module tmr_tb;
     wait_image();
   endtask
 
+  // Five tenants of one partition become eligible at one reload with a backlog each, so that
+  // partition takes a pop in nearly every slot. A sixth tenant there has its root cancelled
+  // meanwhile: the purge must still get a slot, and a later arm finds the index free.
+  task automatic purge_under_pops(int partition);
+    int busy[$];
+    int quiet;
+    tmr_timer far;
+    tmr_timer probe;
+    logic [15:0] handle;
+    logic [15:0] response;
+    bit hit;
+    longint period;
+    busy.delete();
+    period = 900;
+    for (int local_tenant = 0; local_tenant < TENANTS_PER_PART - 1; local_tenant++)
+      busy.push_back(tenant_of(partition, local_tenant));
+    quiet = tenant_of(partition, TENANTS_PER_PART - 1);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+    foreach (busy[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * busy[j]), 32'd80);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+    arm_expect(quiet, ahead(30000), handle, far, "purge under pops");
+    for (int k = 0; k < 60; k++)
+      foreach (busy[j])
+        void'(send_arm(busy[j], ahead(-1)));
+    wait_quiet();
+    while (tick_now_hi() < period + 40)
+      @(negedge clk);
+    cancel_now(handle, response, hit);
+    expect_true(hit, "purge under pops: cancel refused");
+    wait_cycles(PURGE_BOUND + 8 * model.tombs_in_partition(partition) + 20);
+    expect_true(model.live_count() > 100, "purge under pops: the backlog ran dry too early");
+    arm_expect(quiet, ahead(30000), handle, probe, "purge under pops");
+    expect_true(probe.index == far.index,
+                $sformatf("purge under pops: the arm after the cancelled root got index %0d, not %0d",
+                          probe.index, far.index));
+    drain(4000);
+    foreach (busy[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * busy[j]), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+  endtask
+
   // Live timers and tombstones alternate in deadline order and come due together, so each
   // pop is followed by a purge of the same tenant.
   task automatic tomb_weave(int per_tenant, int spread);
@@ -1257,7 +1303,11 @@ module tmr_tb;
     check_counters("arms into expiring tenants");
     grant_order(0);
     grant_order(1);
+    grant_order(1);
+    grant_order(1);
     grant_order(0);
+    for (int partition = 0; partition < PARTS; partition++)
+      purge_under_pops(partition);
     tomb_weave(100, 300);
     tomb_weave(100, 3000);
     drain(4000);
@@ -1353,6 +1403,32 @@ module tmr_tb;
       expect_true(hit, "pop and purge: the successor's cancel refused");
     end
     check_counters("pop and purge");
+
+    // The same race on deep heaps: two more timers share the root's deadline, so a pop that
+    // arrives right behind the purge still expires one and sifts down through a heap of
+    // forty later timers.
+    for (int offset = -10; offset <= 10; offset++) begin
+      tmr_timer root;
+      tmr_timer twins[2];
+      logic [15:0] root_handle;
+      int tenant;
+      int serials[$];
+      serials.delete();
+      tenant = tenant_of((offset + 10) % 4, (offset + 10) / 4 % TENANTS_PER_PART);
+      deadline = ahead(160);
+      for (int k = 0; k < 40; k++)
+        serials.push_back(send_arm(tenant, deadline + 28'($urandom_range(1, 3000))));
+      arm_expect(tenant, deadline, root_handle, root, "deep race");
+      arm_expect(tenant, deadline, handle, twins[0], "deep race");
+      arm_expect(tenant, deadline, handle, twins[1], "deep race");
+      while (tick_now_hi() < longint'(deadline) + offset)
+        @(negedge clk);
+      cancel_now(make_handle(root.gen, tenant, root.index), response, hit);
+      wait_timer_end(twins[0], 200, "deep race");
+      wait_timer_end(twins[1], 200, "deep race");
+      cancel_far_timers(100);
+    end
+    check_counters("deep race");
 
     // Credit with weight 2. Three due timers find a reload edge. Then, every three periods,
     // two timers ahead of three live ones are cancelled at points up to their deadline. A

@@ -180,7 +180,7 @@ module tmr_part_ctrl
     end
   end
 
-  // FIRST CYCLE: DECISIONS
+  // FIRST-CYCLE DECISIONS
   logic                  is_arm;
   logic                  is_cancel;
   logic                  is_pop;
@@ -301,7 +301,7 @@ module tmr_part_ctrl
   assign gen_read_tenant = op_tenant_q;
   assign gen_read_index = is_arm ? free_index : op_index_q;
 
-  // SECOND CYCLE: OUTCOME
+  // SECOND-CYCLE OUTCOME
   logic cancel_hit;
   logic expire;
 

@@ -52,10 +52,12 @@ XCHECK_BENCH := scripts/xcheck/tmr_xcheck_tb.sv
 # Arguments: RTL folder, work folder
 define xcheck_run
 	@mkdir -p $(2)
-	iverilog -g2012 -o $(2)/sim -s tmr_xcheck_tb $(patsubst rtl/%,$(1)/%,$(TMR_TOP_FILES)) \
+	@echo "xcheck: compiling $(1) into $(2)"
+	@iverilog -g2012 -o $(2)/sim -s tmr_xcheck_tb $(patsubst rtl/%,$(1)/%,$(TMR_TOP_FILES)) \
 		$(1)/models/*.v $(XCHECK_CELLS) $(XCHECK_BENCH) > $(2)/compile.log 2>&1 || \
 		{ grep -v 'sorry: \|warning: ' $(2)/compile.log | head -20; echo "CHECK FAIL: xcheck bench did not compile"; exit 1; }
-	$(CHECKS_TIMEOUT) vvp -n $(2)/sim > $(2)/sim.log 2>&1; echo "vvp exit $$?" >> $(2)/sim.log
+	@echo "xcheck: running $(2)/sim"
+	@$(CHECKS_TIMEOUT) vvp -n $(2)/sim > $(2)/sim.log 2>&1; echo "vvp exit $$?" >> $(2)/sim.log
 endef
 
 .PHONY: checks-xcheck checks-xcheck-negative
@@ -107,10 +109,11 @@ $(CHECKS_BUILD)/cells/asap7_%.v: $(SCAN_KIT)
 # Arguments: database, clocks, chain lists of hardened blocks
 define scan_trace
 	@mkdir -p $(dir $@)
-	env DB=$(1) OUT_DIR=$(dir $@) CLOCKS="$(2)" BLOCK_CHAINS="$(3)" \
+	@echo "scan shift: tracing the chains of $(1)"
+	@env DB=$(1) OUT_DIR=$(dir $@) CLOCKS="$(2)" BLOCK_CHAINS="$(3)" \
 		$(CHECKS_OPENROAD) -log $(dir $@)trace.log $(SCAN_TRACE) > /dev/null 2>&1 || \
 		{ rm -f $@; grep 'SCAN FAIL\|ERROR\|Error' $(dir $@)trace.log; echo "CHECK FAIL: scan chain trace of $(1)"; exit 1; }
-	grep '^scan chain\|^scan flops' $(dir $@)trace.log
+	@grep '^scan chain\|^scan flops' $(dir $@)trace.log
 endef
 
 $(SCAN_BUILD)/tmr_part/chains.txt: $(CHECKS_PART_DB) $(SCAN_TRACE)
@@ -119,8 +122,9 @@ $(SCAN_BUILD)/tmr_part/chains.txt: $(CHECKS_PART_DB) $(SCAN_TRACE)
 $(SCAN_BUILD)/tmr_top/chains.txt: $(CHECKS_TOP_DB) $(SCAN_TRACE) $(SCAN_BUILD)/tmr_part/chains.txt
 	$(call scan_trace,$(CHECKS_TOP_DB),clk hclk,tmr_part $(SCAN_BUILD)/tmr_part/chains.txt)
 
-$(SCAN_BUILD)/%/sim: $(SCAN_BUILD)/%/chains.txt $(SCAN_CELLS) $(SCAN_BENCH)
-	iverilog -g2012 -o $@ -s tmr_scan_tb -I $(dir $@) $(SCAN_BENCH) $(SCAN_NETLISTS_$*) rtl/models/*.v $(SCAN_CELLS) \
+$(SCAN_BUILD)/%/sim: $(SCAN_BUILD)/%/chains.txt $(SCAN_CELLS) $(SCAN_BENCH) $(wildcard rtl/models/*.v)
+	@echo "scan shift: compiling $(SCAN_NETLISTS_$*) into $@"
+	@iverilog -g2012 -o $@ -s tmr_scan_tb -I $(dir $@) $(SCAN_BENCH) $(SCAN_NETLISTS_$*) rtl/models/*.v $(SCAN_CELLS) \
 		> $(dir $@)compile.log 2>&1 || \
 		{ grep -v 'sorry: ' $(dir $@)compile.log | head -20; echo "CHECK FAIL: scan bench did not compile"; exit 1; }
 

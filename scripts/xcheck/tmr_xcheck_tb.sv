@@ -126,6 +126,7 @@ module tmr_xcheck_tb;
       @(posedge clk);
       waited++;
       if (waited > READY_LIMIT) begin
+        $display("XCHECK FIGURE unknown_samples %0d", unknown_samples);
         $display("XCHECK FAIL: cmd_ready not high %0d cycles after reset", READY_LIMIT);
         $finish;
       end

@@ -2,46 +2,57 @@
 CLOVERDALE-TMR specification
 =============================
 
-CLOVERDALE-TMR is the timer queue of the DPU. It keeps 32 per-tenant deadline heaps of 127
-timers each. Arm and cancel commands come from the work-queue engine on the west edge, and
+CLOVERDALE-TMR is the timer queue of the DPU. It keeps one deadline heap of 127 timers for
+each tenant. Arm and cancel commands come from the work-queue engine on the west edge, and
 expiry events go to the completion engine on the east edge. Configuration is AHB-Lite on the
 fabric clock, on the north edge. The target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V,
 100 C, with hold also checked at FF.
 
-Four identical partitions (``tmr_part``) each serve 8 tenants with a pipelined seven-level
-binary heap, one stage per level. The top (``tmr_top``) holds the command intake, the tick,
-a 32-way min-tree over the tenant roots, a weighted credit gate, the pop scheduler, the
-cookie table and the expiry FIFO. The block accepts one command and emits one event every
-other cycle.
+Four identical partitions (``tmr_part``) each serve ``TENANTS_PER_PART`` tenants with a
+pipelined seven-level binary heap, one stage per level. The top (``tmr_top``) holds the
+command intake, the tick, a min-tree over the tenant roots, a weighted credit gate, the grant
+stage, the cookie table and the expiry FIFO. The block accepts one command and emits one
+event every other cycle.
 
 What is seen at the ports and registers, including every rule that a testbench checks, is
 given in the *CLOVERDALE-TMR interface*. This document covers the inside: units, pipeline,
 memories, floorplan, clocking and the main budgets.
 
-.. list-table:: Size estimates
+Tenant count
+============
+
+``TENANTS_PER_PART`` is 6, so 24 tenants exist. The requirements allow 6 to 8 and ask for the
+count that comes nearest to about 24,000 cells a partition. At first synthesis eight tenants
+gave 37,974 cells and six gave 32,188, because the free bitmap and the flop levels scale with
+the count while no macro shrinks (run record *First synthesis of the partition*).
+
+The global tenant number keeps its ``{partition[1:0], local[2:0]}`` form. Local tenants 6 and
+7 of every partition do not exist, and commands to them are refused with reason 2. The root
+bus slots of those tenants read as empty at the top.
+
+.. list-table:: Size, planned and measured
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 22 18 36 24
 
    * - level
-     - cells
-     - macros
-     - placed
+     - planned cells
+     - measured
+     - run
    * - ``tmr_part``
      - about 24,000
-     - 11
-     - four times
+     - 32,188 cells, 3,902 um2 at synthesis. 28,546 cells, 4,003 um2 after scan swap,
+       repair and detailed placement, without taps
+     - ``tmr_part_synth_six_tenants``, ``tmr_part_place``
    * - ``tmr_top`` (own logic)
      - about 17,000
-     - 3
-     - once
+     - 49,153 cells, 6,006 um2 at synthesis, of which the min-tree is 2,994 um2
+     - ``tmr_top_synth_first``
    * - whole block
      - about 113,000
-     - 47
+     - not yet placed as a whole
      -
 
-``TENANTS_PER_PART`` is planned at 8 and may be set from 6 to 8 once trial synthesis gives
-the area. The global tenant number stays ``{partition[1:0], local[2:0]}``, so a smaller count
-leaves holes in the tenant space.
+The partition is placed four times and holds 11 macros. The top holds 3, so the block holds 47.
 
 Names
 =====
@@ -72,32 +83,30 @@ Names
 Units of the top
 ================
 
-* ``tmr_cmd_intake`` (west strip and centre column). Input register at the west edge, then
-  in the centre the opcode, tenant and deadline checks, issue of at most one command per
-  two-cycle slot, and return of the response at a fixed latency through the output register
-  at the west edge. ``cmd_ready`` is gated by the core reset synchronizer's output, so it
-  falls as soon as ``rst_n`` does, and it stays low until every partition reports
-  ``init_done``.
-* ``tmr_tick``. Prescaler and 28-bit tick counter.
-* ``tmr_min_tree`` (centre column). The 32 root registers, a key per tenant, the mask and a
-  pipelined minimum. The tree takes longer than a slot, so it hands the grant stage the best
-  and the runner-up of each partition (eight candidates, with their order) rather than one
-  winner.
-* ``tmr_credit_gate``. An 8-bit weight and an 8-bit credit counter per tenant. Each granted
-  pop takes one credit, and a void pop returns it.
-* ``tmr_pop_sched``. The grant stage picks at most one pop per slot from the eight
-  candidates. It drops the partition that the slot's command uses and every tenant granted
-  since the candidates' keys were formed, checks credit and the FIFO reservation with counts
-  that include grants in flight, and takes the earliest that remains.
+* ``tmr_cmd_intake`` (west strip and centre column). The west input register takes a command
+  at the port. The centre register and the check register follow in the centre column, where
+  the opcode, tenant and deadline checks are made and the command is issued into its slot.
+  Refusals made there wait in a five-stage delay line, so that they meet the partition
+  results in command order at the response register in the west strip.
+* ``tmr_tick``. Prescaler and 28-bit tick counter. The tick decision is made a cycle ahead and
+  registered, because every key starts from the next tick value.
+* ``tmr_min_tree`` (centre column). A saturating key per tenant, the eligibility mask and a
+  two-stage search that hands the grant stage the best and the runner-up of each partition
+  (eight candidates). The tree takes longer than a slot, so it can't hand over one winner.
+* ``tmr_credit_gate``. An 8-bit weight and an 8-bit credit counter per tenant. A registered
+  grant takes a credit and a void pop returns it. The credit flag is registered, so that the
+  mask and the grant stage start from flops.
+* ``tmr_pop_sched``. The grant stage picks at most one pop per slot from the eight candidates
+  and runs the aging rule (see Pops, purges and releases).
 * ``tmr_cookie_table`` (east strip). Two 2048x39 macros indexed by ``{tenant, index}`` and
-  split on ``tenant[4]``, with Hsiao (39,32) SEC-DED. An arm's cookie travels with the
-  command to the centre, and is written as soon as the partition returns the index. That
-  index goes straight from the partition pins in the centre column to the east strip, not
-  through the west strip. An expiry reads the cookie.
-* ``tmr_expiry_fifo`` (east strip). One 256x64 single-port macro that alternates write and
-  read cycles, with a bypass when empty and a valid/ready output register at the east edge.
+  split on ``tenant[4]``, with Hsiao (39,32) SEC-DED. Writes and reads arrive in the same
+  cycle phase, so a write passes two registers in the east strip and meets the macros in the
+  cycle between two reads.
+* ``tmr_expiry_fifo`` (east strip). One 256x64 single-port macro, a bypass when it is empty
+  and a two-entry output stage at the east edge. Entries arrive at most every other cycle, so
+  a read always finds a free cycle between two writes.
 * ``tmr_ahb_regs`` (``hclk``, north end of the centre column). The AHB-Lite slave, the
-  registers and both sides' ends of the image handshakes.
+  registers, the status counters and both ends of the image handshakes.
 * Wrappers, one module each: ``tmr_sync`` (two flops, parameter ``WIDTH``),
   ``tmr_reset_sync``, ``tmr_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``, test enable on
   ``scan_en``), ``tmr_sram_32x46``, ``tmr_sram_64x56`` (two 64x28 side by side),
@@ -108,89 +117,143 @@ Keys and due timers
 
 A plain 28-bit ``root - now`` wraps to "not due" once a root has waited 2^27 ticks (a tenant
 without credit, or ``evt_ready`` held low), and a new root behind it has no history of its
-own. Each tenant therefore keeps a saturating 29-bit signed key, ``root - now``.
+own. Each tenant therefore has a 29-bit signed key that follows ``root - now`` and saturates
+at -2^28. The root is due when the key is 0 or less.
 
-* When a root appears after ``root_held`` was low: ``key = signed28(root - now)``.
-* When ``root_deadline`` changes while ``root_held`` stays high:
-  ``key += signed28(new - old)``.
-* At every tick: ``key -= 1``, saturating at -2^28.
-* The root is due when ``key <= 0``.
+The min-tree keeps no copy of the roots. Each cycle it rebuilds the key from the 28-bit
+difference of the root bus and the next tick value, one subtractor per tenant, under these
+rules:
+
+* When the root appears after ``root_held`` was low, the key is that difference, sign-extended.
+* A key below -2^27 keeps its top bit set, so an old root never reads as a future one.
+* A negative key whose new difference lies between 3 x 2^25 and 2^27 has wrapped past
+  -2^27, and it too keeps its top bit. No root lies more than 2^26 ticks ahead, so a real
+  future root never looks like this.
+* A key at -2^28 stays there, even when the root changes under it. That root is still due.
+
+This gives the same key as the incremental rule of review case C2 (set when a root appears,
+moved by the signed change of the root, counted down each tick), as long as the partition
+keeps its roots within the window rules. The key unit proof (``make checks-key-unit``) shows
+it by k-induction against an unbounded ``root - now``, over every start value of the tick
+counter. The stalls it covers last up to 2^28 ticks, far beyond
+any bench run.
 
 Successors lie within 2^27 ticks of their root, so the successor of a saturated root stays
-due. The arm check in the intake uses the same key and refuses an arm when ``root_held`` is
-set and ``signed(rel_clamped - key) >= 2^27``.
+due. The intake's root-window check uses the same key and refuses an arm when ``root_held``
+is set and ``signed(rel_clamped - key) >= 2^27``.
 
 A tenant is eligible when ``root_live`` is set, its key is due, it has credit (or its weight
-is 0), and no pop of it is in flight. Only pops mask a tenant, from the grant until its new
-root has reached the tree (about 9 cycles). Arms and cancels never mask, because an arm can
-only move the root earlier and a cancel of the root clears ``root_live``.
+is 0), and it is not masked by a pop in flight. Arms and cancels never mask a tenant, because
+an arm can only move the root earlier and a cancel of the root clears ``root_live``.
+
+Grant stage
+-----------
+
+* Each partition offers its best candidate, or its runner-up when the best is excluded. A
+  candidate is excluded while its tenant has a pop in flight or has no credit.
+* A partition is passed over in the slot whose command uses it, and while its purge is
+  blocking pops (see below).
+* The earliest key of the four offers wins, the lower partition on equal keys. A grant also
+  needs a FIFO place. Reservations count grants still in flight, and they are returned when
+  the event leaves the east edge or when the pop is void.
+* The granted deadline is rebuilt as the tick value when the keys were formed plus the key,
+  which equals the root that the key was formed from. A key held at the -2^28 floor no longer
+  tells the root, so the deadline is read from the root bus instead. That root has not moved,
+  or it is a later root that is due as well.
+* A granted tenant is held out of the grant stage for ``PART_ROOT_LATENCY + 3`` = 7 cycles
+  after its grant is registered, first through the tree's mask and then by exclusion. It can
+  be granted again 8 cycles after its grant, when its new root has reached the candidates.
 
 Pops, purges and releases
 -------------------------
 
-* A pop carries the root deadline that was granted. The partition expires its root only if
-  that root is live and not later than the granted deadline. A root that is a tombstone, a
-  later root or an empty heap gives POP_VOID, and the top then returns the pop's credit and
-  FIFO reservation. So a pop that meets a root changed by a cancel or a purge after the grant
-  never expires a timer early.
+* A pop carries the granted root deadline. The partition expires its root only if that root
+  is live and not later than the granted deadline. A pop that meets a tombstone drops it and
+  reports code 7 (``RES_TOMB_DROP``). A pop that meets a later root or an empty heap changes
+  nothing and reports POP_VOID. In both cases the top returns the pop's credit and FIFO
+  reservation, so a pop that meets a root changed after the grant never expires a timer
+  early.
 * A cancel that hits the root marks it stale at once, so ``root_live`` falls and the tenant
   leaves the tree without a grant.
 * A stale root is purged by the partition in a slot with no operation, and ``purge_req``
-  asks for such a slot. A partition whose ``purge_req``, or whose best due candidate, has been
-  passed over for ``PURGE_WAIT`` slots in a row gets one slot with no command. A steady
-  command stream to one partition then can't starve its purges or its expiries.
+  tells the top that one waits. A purge reports code 7 with the dropped entry in its idle
+  slot's result cycle. The top tells the result of a pop from that of a purge by its own
+  record of the pops it sent, and it counts every code 7 in ``TOMBSTONES``.
+* Aging, per partition. After ``PURGE_WAIT`` (4) slots in a row in which commands hold back
+  the partition's purge or its due candidate, the next slot carries no command. A purge that
+  waits through ``PURGE_WAIT`` slots taken by operations of any kind gets no more pops until
+  it has had its idle slot. Pops alone therefore never cause an empty command slot.
 * The index of an expired timer is freed only when its event is accepted at the east edge.
-  The east strip sends the release back through the centre column to the partition's
-  ``rel_*`` pins. A handle therefore never repeats while its first event waits in the FIFO.
+  The release passes a register in the east strip and two spine registers to the
+  partition's ``rel_*`` pins, four cycles after the event is taken. A handle therefore never
+  repeats while its first event waits in the FIFO.
 
 Units of the partition
 ======================
 
-* ``tmr_part_ctrl``. Operation input register, sequencing of arm, cancel, pop and purge, and
-  the clearing of levels 3 to 6 and of the generation macro after reset (256 cycles, set by
-  the largest bank), with ``init_done`` low meanwhile.
+* ``tmr_part_ctrl``. Operation and release input registers, the first-cycle decision of each
+  slot, the purge choice, the result and root registers, and the clearing of levels 3 to 6 and
+  of the generation macro after reset (256 cycles, set by the largest bank), with
+  ``init_done`` low meanwhile.
 * ``tmr_heap_stage``, one per level, 0 to 6. Stage k owns level k. In the first cycle of its
   slot it reads both children of its node at level k+1 from the left and right banks (one
   address, since siblings share it). In the second cycle it compares the parent or carried
-  entry with both children, selects one of three, updates the vacancy counts, writes level k
-  and passes the operation on to stage k+1.
-* ``tmr_handle_state``. A free bitmap in flops (127 bits per tenant, clock-gated per tenant),
-  a leading-zero tree for the lowest free index (as in the forum thread "RTL Hardware design
-  issue: Count Leading Zeros CLZ" among the reference documents), and the 64x64 two-port
-  macro holding a 4-bit generation for each of the 1,024 handles, 16 to a word, written
-  under the bit mask.
+  entry with both children, selects one of three, updates the occupancy count, writes level
+  k and passes the operation on to stage k+1.
+* ``tmr_handle_state``. Two bitmaps in flops per tenant, free and live, of 127 bits each and
+  clock-gated per tenant. A leading-zero tree finds the lowest free index (as in the forum
+  thread "RTL Hardware design issue: Count Leading Zeros CLZ" among the reference
+  documents). The 64x64 two-port macro holds a 4-bit generation for each of the 1,024 handle
+  slots, 16 to a word, written under the bit mask. Index 127 has no bits and reads as taken
+  and not live.
 
 Heap entry
 ----------
 
-An entry is 46 bits: deadline 28, index 7, generation 4 and subtree vacancy 7. Levels 0 to 2
-are flops (56 entries at 8 tenants), and levels 3 to 6 are macros (see Memories).
+An entry is 46 bits: deadline 28, index 7, generation 4 and a 7-bit count of the occupied
+nodes of its subtree. A cleared word therefore counts no occupied node, and the clearing
+after reset leaves every heap empty. Holes always sink to the leaves, so a node is empty
+exactly when its count is zero. Levels 0 to 2 are flops (42 entries at six tenants), and
+levels 3 to 6 are macros (see Memories).
 
-Generations and stale roots
----------------------------
+Handle state and stale roots
+----------------------------
 
-Every operation reads and writes the generation macro at the same pipeline stage, with
-read-after-write forwarding between consecutive slots. A cancel and an expiry of one handle
-are therefore ordered by slot, and exactly one of them succeeds.
+* An arm takes the lowest free index and sets its live bit. A cancel that hits clears the
+  live bit and leaves the index held, so its heap entry is a tombstone until a pop or a purge
+  drops it and frees the index. An expiry clears the live bit and holds the index until the
+  release frees it.
+* A cancel hits only when the index's live bit is set and the generation matches. A free
+  index, a tombstone, an expired timer whose event is undelivered, index 127 and a wrong
+  generation are all refused.
+* ``root_live`` is the live bit of the root entry's index, so a stale root shows at once
+  without a read of the generation macro.
+* Generations are read in a slot's first cycle and written in its second, so consecutive
+  slots are ordered by the macro itself. A cancel hit and an expiry each increment the
+  generation once, and a drop of a tombstone writes nothing. Each use of an index therefore
+  costs exactly one generation, and a handle repeats after 16 uses of its index. A core reset
+  clears every generation, which voids every earlier handle.
 
-* A cancel of a live timer with a matching generation increments the generation. Its heap
-  entry becomes a tombstone, which is dropped at a pop or a purge, and that frees the index.
-* An expiry increments the generation once. The index stays held until the release.
-* Each time a root changes, the partition reads the new root's generation in the macro's
-  idle read cycle. A stale root is shown with ``root_live`` low and waits for a purge.
+Purge choice
+------------
 
-Each use of an index therefore costs exactly one generation, and a handle repeats after 16
-uses of its index. A core reset clears every generation, which voids every earlier handle.
+An idle slot purges the lowest-numbered tenant of the partition with a stale root. The choice
+is made in the second cycle of the slot before, so it accounts for that slot's own changes
+(an arm that replaces a stale root, a cancel that hits the root). It never takes a tenant that
+was popped, even by a void pop, or purged in the previous slot. Two removals of one tenant in
+consecutive slots are only allowed as a purge followed by a pop, which keeps the forward
+decisions of the heap stages one level deep.
 
 Heap forward loop
 -----------------
 
 The operation one slot behind reads level k+1 before stage k+1's write to it lands, so that
 write is forwarded. Done naively, the loop holds two compare-selects after the SRAM read.
-Stage k therefore compares its own entry against each of stage k+1's three candidates
-(carried entry, left child, right child) in parallel with stage k+1's own compare, and stage
-k+1's decision then picks among the results. One comparator stays in the loop. This is the
-longest path of the design and is timed first.
+Stage k therefore compares its sibling entry against both candidates of stage k+1 in
+parallel, and stage k+1's decision then picks among the results. One comparator stays in the
+loop, and it is built as a tree of less-than and equal terms, five AO21 levels deep, rather
+than a 27-bit borrow chain. Every select that depends only on the node, the carried timer
+and the operation below is a flop by the second cycle.
 
 .. list-table:: Heap loop budget at SS, 5% OCV, in ps (estimates)
    :header-rows: 1
@@ -217,7 +280,7 @@ longest path of the design and is timed first.
    * - stage k+1 decision picks the precomputed result
      -
      - 60
-   * - stage k decision, entry select, vacancy update
+   * - stage k decision, entry select, occupancy update
      - 240
      - 240
    * - wire and setup at the macro, 50 typical plus 10%
@@ -237,77 +300,150 @@ longest path of the design and is timed first.
      - 41
 
 The SRAM figures come from the typical-only Liberty with the 10% derate that sign-off
-applies, so the whole table is an estimate. The compare and select figures assume LVT. SLVT
-on the comparators and the select is the first use of the SLVT allowance (see Floorplan).
+applies, so the whole table is an estimate. After detailed placement at SS, with scan flops,
+ideal clocks and placement parasitics, the worst path of the partition runs from the level 4
+read data of the right bank through stage 3's decision into a level 2 word, with 37.8 ps to
+spare. The macro takes 239.8 ps, stage 3's compare and select 363.6 ps and stage 2's select
+and write 464.6 ps (run ``tmr_part_place``, record *Partition placement at six tenants*).
+That figure also rests on the typical-only SRAM Liberty, so it is an estimate until flat
+timing with extracted parasitics confirms it.
 
 Pipeline and latency
 ====================
 
 Slots are two cycles long. Per slot the block issues at most one command and one pop, to
-different partitions. Command responses return at a fixed latency that is the same for all
-four partitions, so they come back in command order. The counts below are the planned ones,
-and the cycle table of the built RTL replaces them.
+different partitions. ``cmd_ready`` is high only every other cycle, in phase with the slots,
+so an accepted command reaches the check register in the first cycle of a slot. Command
+responses return at a fixed latency that is the same for every partition and every refusal,
+so they come back in command order.
 
-.. list-table:: Planned latency
+.. list-table:: Latency constants in ``tmr_pkg``
    :header-rows: 1
-   :widths: 38 12 38 12
+   :widths: 30 10 60
 
-   * - expiry step
-     - cycles
-     - arm step
-     - cycles
-   * - tick reaches deadline, key and mask
-     - 1
+   * - constant
+     - value
+     - meaning
+   * - ``PART_RES_LATENCY``
+     - 3
+     - operation at the partition pins to its result at the pins
+   * - ``PART_ROOT_LATENCY``
+     - 4
+     - operation at the pins to the root bus showing its effect, ``root_live`` settled
+   * - ``RSP_LATENCY``
+     - 9
+     - command accepted to ``rsp_valid``, ``PART_RES_LATENCY + 6``
+   * - ``PURGE_WAIT``
+     - 4
+     - slots of hold-back before the aging rule acts
+
+Arm path
+--------
+
+Cycle A is the cycle in which the command is accepted (``cmd_valid`` and ``cmd_ready`` high).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - step
+   * - A + 1
      - west input register
-     - 1
-   * - min-tree, 32 to 8 candidates
-     - 2
-     - spine leg, checks in the centre
-     - 1
-   * - grant stage
-     - 1
-     - slot issue, leg to partition
-     - 1
-   * - leg to partition
-     - 1
-     - free-index search, generation read
-     - 2
-   * - root pop, generation check, result register
-     - 2
-     - result register, leg to centre
-     - 1
-   * - leg to centre, spine leg east
-     - 2
-     - spine leg west
-     - 1
-   * - cookie read, SEC-DED
-     - 2
-     - response output register
-     - 1
-   * - FIFO bypass, output register
-     - 2
-     -
-     -
-   * - total, plus up to one cycle of slot alignment
-     - 13 + 1 of 20
-     - total, plus up to one cycle of slot alignment
-     - 8 + 1 of 10
+   * - A + 2
+     - centre register. Opcode, tenant and far-window checks against ``now`` of this cycle
+   * - A + 3
+     - check register. Root-window check, refusal decision, op registers loaded
+   * - A + 4
+     - operation at the partition pins
+   * - A + 7
+     - partition result at the pins
+   * - A + 8
+     - centre result register. Refusals of the top join here through the five-stage delay line
+   * - A + 9
+     - response register in the west strip, ``rsp_valid``
 
-* At the partition pins, a result follows its operation after ``PART_RES_LATENCY`` (3)
-  cycles, and the root bus shows the new root after at most ``PART_ROOT_LATENCY`` (6).
-  Both constants are in ``tmr_pkg``.
-* The response latency is published as ``RSP_LATENCY`` (planned 9).
-* A popped tenant stays masked until its new root has reached the tree, about 9 cycles. One
-  tenant alone therefore expires at most once per mask window, and the full rate of one
-  event every other cycle needs five or more due tenants.
-* The spare cycles (6 on the expiry path, 1 on the arm path) go into extra register stages
-  where the floorplan needs them. The *Bus plan* records each leg's stages.
-* The cookie write of an arm lands at least 3 cycles before the earliest possible expiry
-  read of that handle, even when its deadline is already due.
+The cookie write leaves the centre result register in A + 8, passes two registers in the east
+strip and is written into its macro at the end of A + 10. The earliest expiry read of that
+handle, for an arm whose deadline is already due into an empty tenant, addresses the macro in
+A + 17, so the write leads it by six cycles.
 
-Every step that reads a macro (the heap levels, the generation read, the cookie read with
-its SEC-DED decode and the FIFO) rests on the macros' typical-only Liberty, so those counts
-are estimates until flat timing confirms them.
+Expiry path
+-----------
+
+Cycle t0 is the first cycle in which the tick counter equals the deadline. The grant stage
+works only in the first cycle of a slot, so every step from the grant on comes one cycle
+later when t0 + 2 is a second cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - step
+   * - t0
+     - key reaches 0, eligibility, first tree stage
+   * - t0 + 1
+     - best and runner-up of each partition
+   * - t0 + 2 (or 3)
+     - grant
+   * - t0 + 3 (or 4)
+     - pop at the partition pins
+   * - t0 + 6 (or 7)
+     - result at the pins
+   * - t0 + 7 (or 8)
+     - centre result register
+   * - t0 + 8 (or 9)
+     - cookie macro address
+   * - t0 + 9 (or 10)
+     - SEC-DED decode, event register
+   * - t0 + 10 (or 11)
+     - FIFO bypass into the head register
+   * - t0 + 11 (or 12)
+     - ``evt_valid``
+
+The arm path thus takes 9 of its 10 cycles and the expiry path 11 or 12 of its 20. The spare
+cycles go into extra register stages where the floorplan needs them, and the *Bus plan*
+records each leg's stages.
+
+Measured latency and rate
+-------------------------
+
+The bench measures the bounds in the ``latency`` run and the rate in the ``workload`` run
+(see Verification). On the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - measured
+     - bound
+     - run
+   * - arm latency, maximum
+     - 9
+     - 10
+     - ``+test=latency``
+   * - expiry latency, maximum
+     - 13
+     - 20
+     - ``+test=latency``
+   * - cycles per command
+     - 2.000
+     - 2
+     - ``+test=workload``
+   * - cycles per event
+     - 2.000
+     - 2
+     - ``+test=workload``
+
+The latency run covers every tenant in both slot phases, arms whose deadline is already due
+and live timers behind one to three cancelled ones. A popped tenant can be granted again only
+after 8 cycles, so one tenant alone expires at most once per 8 cycles, and the full rate of
+one event every other cycle needs five or more due tenants spread over at least two
+partitions. The workload run keeps eight due
+tenants, two in each partition, while the intake takes a command every other cycle. These
+figures come from the RTL and have not yet been taken from a netlist simulation.
 
 Memories
 ========
@@ -360,7 +496,8 @@ Memories
      - cookies with check bits, split on ``tenant[4]``
 
 Each partition holds 11 macros (2,848.2 um2) and the top holds 3 (7,476.2 um2), 47 in all.
-Six tenants per partition would shrink no macro.
+The banks are addressed by ``{local tenant, node}``, so at six tenants a quarter of every
+heap bank and of the generation macro is never used, and no macro shrinks.
 
 * Single-port macros register their read data, valid the cycle after the address, and
   ``rd_out`` changes only when ``ce_in`` is high. Clock-to-output is 218 ps in the
@@ -368,8 +505,10 @@ Six tenants per partition would shrink no macro.
 * The project's own simulation models (one per macro, named as the macro, with the LEF's
   pins) write plainly, return the old word on a read of the address being written, and hold
   ``rd_out`` while ``ce_in`` is low.
+* Levels 1 and 2 register their read data like a macro, so every level has the same timing.
 * A partition's macros have 686 signal inputs and the top's 178. Each needs about 50 ps of
-  hold at every corner, so room for about five hold buffers per input is kept beside the pins.
+  hold at every corner, so room for about five hold buffers per input is kept beside the
+  pins.
 
 Floorplan
 =========
@@ -393,8 +532,11 @@ Partition outline
 -----------------
 
 The outline is sized for 52% utilization (cells, taps and macros over the core) after scan,
-repair and the clock tree. With an estimated 3,400 um2 of synthesized cells, which trial
-synthesis replaces:
+repair and the clock tree. The six-tenant netlist that the outline was sized from holds
+3,918 um2 of cells, of which 402 um2 are ABC fanout buffers. The floorplan stage removes those
+buffers and placement rebuilds the trees it needs, so the rule starts from the 3,517 um2
+without them. Counting them as well left the first six-tenant outline at 46.0% (run
+``tmr_part_place_outline_135``, record *Partition placement at six tenants*).
 
 .. list-table::
    :header-rows: 1
@@ -403,41 +545,48 @@ synthesis replaces:
    * - item
      - um2
      - basis
-   * - synthesized cells
-     - 3,400
-     - estimate
+   * - synthesized cells without ABC fanout buffers
+     - 3,517
+     - synthesis
    * - scan, repair and the clock tree, 20% of the cells
-     - 680
+     - 703
      - x 1.2
    * - hold buffers, five per SRAM input (686 inputs)
      - 200
      - estimate
-   * - taps and end caps (about 3,000 at 0.029 um2)
-     - 90
+   * - taps and end caps
+     - 95
      - estimate
    * - macros
      - 2,848
      - LEF
    * - content
-     - 7,218
+     - 7,363
      -
    * - core at 52%
-     - 13,881
+     - 14,160
      -
-   * - outline, 130 x 107 um
-     - 13,910
+   * - core, 131.328 x 108.000 um
+     - 14,183
      - 51.9%
 
-The outline follows the synthesized area, and the die follows the outline.
+The aspect ratio of the first estimate (1.22) is kept. The core sits two rows and eight sites
+inside the die, so the outer rails keep their width and their vias, and the die is 132.192 x
+109.104 um. The die height is rounded up to a whole number of M4 pitches (2,273 x 48 nm), so
+that a copy mirrored about the x axis still has every M4 pin on the top's track grid.
+
+After scan swap, repair and detailed placement the partition holds 28,546 cells (4,003 um2)
+and reaches 48.7% utilization, within the 4 points that the floorplan check allows before the
+clock tree and hold repair add their cells (run ``tmr_part_place``).
 
 Macros in the partition
 -----------------------
 
-The macro pins are on the left edge on M4, so orientation decides which side faces the
-logic. In the partition's own frame (as ``u_part0`` is placed) the outer edges are north and
-west, the pin edge is east and the spine is south. The macros follow the level order along
-the two outer edges, flush with them, with levels 0 to 2, the handle state and the pins
-toward the south-east corner.
+The macro pins are on one side on M4, so orientation decides which side faces the logic. In
+the partition's own frame (as ``u_part0`` is placed) the outer edges are north and west, the
+pin edge is east and the spine is south. The macros follow the level order along the two
+outer edges, flush with them, with levels 0 to 2, the handle state and the pins toward the
+south-east corner.
 
 .. list-table::
    :header-rows: 1
@@ -448,108 +597,95 @@ toward the south-east corner.
      - place
    * - level 6, two 256x64
      - MY
-     - stacked on the west edge from the south edge, 84.0 of the 107 um, pins facing east
+     - stacked on the west edge from the south edge, 84.0 of the 108 um, pins facing east
    * - level 5, two 128x64
      - MY, R0
-     - north edge from the north-west corner, facing each other across a pin channel
+     - north edge from the north-west corner, facing each other across a channel
    * - level 4, two stacked pairs of 64x28
      - MY, R0
-     - north edge, facing each other across a pin channel
+     - north edge, facing each other across a channel
    * - level 3, two 32x46
      - MY, R0
-     - north edge, facing each other across a pin channel, the second flush with the pin edge
+     - north edge, facing each other across a channel, the second flush with the pin edge
    * - generations, 64x64
      - R0
-     - south edge, at least 14 um from the pin edge, pins facing west
+     - south edge, 16 um in from the pin edge, pins facing west
 
-The north row holds 74.86 um of macros and three channels of 18.4 um each, which fills the
-130 um edge. Rows shorter than 14 um get no tap, so every channel and every gap beside a
-macro that holds cells is at least 14 um wide. Narrower gaps carry a placement blockage.
+The north row holds 74.86 um of macros and three channels of 18.576 um, each holding its
+level's stage. Rows shorter than 14 um get no tap, so every gap beside a macro that holds
+cells is at least 14 um wide. A strip 5 um wide along each macro's pin side, beyond its 2 um
+halo, is held to 40% density for the hold buffers and is removed after global placement.
 
-The partition has 357 pins, all on the pin edge on M4 and M6. At one pin every fourth
-M4 track and every third M6 track they take about 35 um of that edge, next to the spine.
+Partition pins
+--------------
+
+The partition has 297 signal pins, all on M4 on the east edge next to the south-east
+corner, on every second track (96 nm), from 2.03 um above the die's south edge. They take
+about 28.5 um of that edge, and each bus keeps its bit order up the edge. The plan put them
+on M4 and M6, but a copy mirrored about the x axis can't have both layers on track (run
+record *First placement of the top*), so one horizontal layer is used. When the partition's
+views are built, a check queries every signal pin of R0, MY, MX and R180 copies of the
+abstract and fails on any pin off the top's M4 grid.
+
+The clock port has no driving cell in the partition's constraints, because the timing views
+would otherwise count that driver into every arc.
 
 Die
 ---
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+The die follows the partition abstract by query, in the floorplan script of the top:
 
-   * - west to east
-     - um
-     - note
-   * - west strip
-     - 15.00
-     - rows long enough for taps
-   * - partition P0 or P2
-     - 130.00
-     -
-   * - centre column
-     - 30.00
-     -
-   * - partition P1 or P3
-     - 130.00
-     -
-   * - east logic column
-     - 22.00
-     -
-   * - cookie macro A
-     - 20.33
-     - LEF
-   * - pin gap for cookie macro B
-     - 3.00
-     - no cells
-   * - cookie macro B
-     - 20.33
-     - flush with the east core edge
-   * - core width
-     - 370.66
-     -
-   * - die width, with 1.08 um of margin on each side
-     - 372.82
-     -
+* width: west strip, two partitions, centre column, east logic column, the two cookie macros
+  and the 3 um pin gap between them, plus 1.08 um of margin on each side,
+* height: two partitions and the 10 um spine, plus the same margin.
 
-The core is 2 x 107 + 10 = 224 um high, so the die is 226.16 um high, 1.65:1 against the
-required 1.6:1 or so. The earlier estimate of 368 x 228 um left no pin gap for the second cookie
-macro, whose pins face the back of the first. Both figures move with the partition outline,
-and snapping to the site grid (0.054 x 0.27 um) adds at most one site.
+The first placement of the top, on the eight-tenant abstract of 142.992 x 118.26 um with a
+15 um west strip, a 30 um centre column and a 22 um logic column, gave a die of 398.84 x
+248.94 um (1.60:1). It showed that the centre column is too narrow for its logic: about
+5,400 um2 of cells in 7,400 um2 of rows, with global placement reverting near 25% overflow
+(run record *First placement of the top*). The strip widths are now derived in the script
+from each strip's synthesized cells, and the die is re-derived from them and from the
+six-tenant abstract.
 
-* The west strip holds the command and response port registers.
+* The west strip holds the command and response port registers, and is at least 5.4 um wide
+  so that its rows get taps.
 * The centre column holds the command checks and issue, the tick, the min-tree, the credit
-  gate, the grant stage and, at its north end, the AHB registers. The four root buses land
-  in it from both sides without crossing anything.
-* The east strip holds the cookie SEC-DED, the FIFO macro (against the partitions' edge,
-  just north of the spine, pins toward the cookie macros) and the event port registers in
-  the logic column, then the two cookie macros in R0 with their pins facing west, centred on
-  the core height. ``evt_*`` leaves over them on M6. Keeping the cookie macros out of the
-  centre column means no spine wire crosses a macro, whose obstruction covers M1 to M4.
+  gate, the grant stage and, at its north end, the AHB registers. The four root buses land in
+  it from both sides without crossing anything, and the 928-bit key bus from the min-tree to
+  the command checks stays inside it.
+* The east strip holds the cookie SEC-DED, the FIFO macro (against the partitions' edge, just
+  north of the spine, pins toward the cookie macros) and the event port registers in the
+  logic column, then the two cookie macros in R0 with their pins facing west, centred on the
+  core height. ``evt_*`` leaves over them on M6. Keeping the cookie macros out of the centre
+  column means no spine wire crosses a macro, whose obstruction covers M1 to M4.
 
 Spine
 -----
 
 ASAP7's M7 is vertical, so only north-south top wires may cross a partition, and M8 and M9
 carry power. All west-east traffic runs in the spine, a plain 10 um channel with no cells,
-on the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch).
+on the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch). The 364 tracks are 208
+on M4 and 156 on M6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 16 44
 
    * - half
      - bits
      - of 364 tracks
      - use
-   * - west, 130 um
+   * - west
      - 103
      - 28%
      - command east (84), response west (17), ready control west (2)
-   * - east, 130 um
-     - 91
-     - 25%
-     - expiry east (31), cookie write east (45), release and ECC west (15)
+   * - east
+     - 101
+     - 28%
+     - expiry east (31), cookie write east (45), release and ECC west (15), FIFO return
+       west (10)
 
-The 364 tracks are 208 on M4 and 156 on M6. The *Bus plan* gives every bus with its route.
+The *Bus plan* gives every bus with its route.
 
 Port budgets
 ------------
@@ -583,16 +719,22 @@ registers.
      - 965
      - pin and the AHB registers at the north end of the centre column
 
-``cmd_ready`` and ``evt_valid`` pass one gate after their registers (the reset gating), and
-``evt_ready`` only drives the output stage's enable. Port registers stay within the
-sign-off skew window around the mean arrival, so they sit in the strips next to their pins.
+``cmd_ready`` and ``evt_valid`` pass one gate after their registers (the reset gating).
+``evt_ready`` drives the output stage and the release register in the east strip, and also
+the FIFO reservation count in the centre column, which is the longest of these paths. Port
+registers stay within the sign-off skew window around the mean arrival, so they sit in the
+strips next to their pins.
+
+Each partition pin faces a register of the centre column through one leg, so the partition's
+budget splits the period evenly: 588 ps outside and 588 ps inside, on every operation,
+release, root and result pin and on ``rst_n``.
 
 Power
 -----
 
-* Partitions have M1 rails with straps up to M6 and their supply pins on M6. The top has an
-  M8 and M9 mesh and reaches the partitions with via stacks through M7, fed at the bump
-  positions of its sign-off configuration.
+* Partitions have M1 and M2 rails with M5 and M6 straps and their supply pins on M6. The top
+  has M7, M8 and M9 straps over the whole die and reaches the partitions with via stacks from
+  M7 to their M6 pins, fed at the bump positions of its sign-off configuration.
 * The drops of the two levels add, so the 2% static IR limit per rail is split into 1.5% at
   the top and 0.5% in the partitions. At the 0.70 V typical supply that is 10.5 mV and
   3.5 mV.
@@ -603,9 +745,10 @@ Power
 Threshold voltages
 ------------------
 
-SLVT cells may make up at most 28% of the cells at each level, and LVT is free. Flops and
-clock buffers are LVT. SLVT goes first to the heap loop, then to the min-tree compare and the
-port paths.
+SLVT cells may make up at most 28% of the cells at each level, and LVT is free. SLVT goes
+first to the heap loop, then to the min-tree compare and the port paths. The placed partition
+holds 17.9% SLVT cells (run ``tmr_part_place``). ``make checks-slvt-share`` measures each
+level and the whole block from the placed databases.
 
 Clocking and resets
 ===================
@@ -614,9 +757,13 @@ Clocking and resets
   so the four partition clock pins, next to the spine, are equidistant from it. The
   partitions' insertion delay is balanced against the top's registers in flat timing.
 * ``hclk`` clocks only the AHB registers and the fabric ends of the two handshakes.
-* Clock gates are ``tmr_clock_gate`` instances with ``scan_en`` as test enable. The free
-  bitmap is gated per tenant.
-* There are no multicycle paths.
+* Clock gates are ``tmr_clock_gate`` instances with ``scan_en`` as test enable. The bitmaps
+  are gated per tenant, the flop levels per word, and the partition's operation, decision
+  and result registers per slot phase.
+* The only multicycle path is in the flow's constraints: ``scan_en`` changes only between
+  shift and capture, under the 10 ns tester clock, so its paths get eight core cycles (seven
+  for hold). Sign-off reads the same files with ``scan_en`` held low by case analysis
+  instead.
 
 Crossings
 ---------
@@ -630,22 +777,28 @@ Only two kinds of signal cross between ``clk`` and ``hclk``.
   with the hold check removed, so they settle before the synchronized request is seen.
 * Each reset passes its own ``tmr_reset_sync``.
 
-The image being sent is not cleared by ``hresetn`` while a request is outstanding, so a
-reset of either side leaves the core with the whole old image or the whole new one.
+The image register has no reset and changes only when a new request starts, so a reset of
+either side leaves the core with the whole old image or the whole new one.
 
 Resets
 ------
 
 * ``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each passes a
-  ``tmr_reset_sync`` in the top (asynchronous assertion, release after two flops). The
-  synchronized core reset goes to the four partitions' ``rst_n`` pins through at most two
-  register stages, and the partitions use it synchronously.
+  ``tmr_reset_sync`` in the top (asynchronous assertion, release after two flops). One
+  register stage then carries the synchronized core reset to the top logic and, one copy per
+  partition, to the partitions' ``rst_n`` pins. The partitions use it synchronously.
 * Every flop has a synchronous reset or none. Only the reset synchronizers' own flops are
   asynchronous, and they stay out of the scan chains because no ASAP7 scan flop has an
   asynchronous reset.
+* ``rst_n`` is the one partition input without a boundary register. It drives about 4,600
+  flops and the clock-gate enables in the 588 ps that the partition budget leaves, and it
+  meets with 51.1 ps to spare before the clock tree (run ``tmr_part_place``). A boundary
+  register, duplicated as the fanout needs, would give that tree a whole cycle.
 * The AHB address-phase registers have no reset. They sample every ``hclk`` cycle, and the
   master drives IDLE in reset, so a transfer in the first cycle after reset is captured and
-  completed once the registers are out of reset.
+  completed once the registers are out of reset. A capture left from before the reset is
+  cleared by the raw ``hresetn`` pin, read synchronously, because ``ahb_hready`` may be this
+  block's own ``ahb_hreadyout``, which stays low through reset.
 * ``cmd_ready``, ``evt_valid`` and ``ahb_hreadyout`` are gated by their domain's
   synchronized reset, which asserts without a clock edge, so no port completes a transfer
   at the edge that clears the logic behind it.
@@ -653,54 +806,86 @@ Resets
   synchronized one, so that ATPG controls reset. It has no other use.
 
 The minimum reset lengths (16 cycles of each domain's own clock) are given in the
-*CLOVERDALE-TMR interface*, section Resets. They cover the two synchronizer flops, the two
-distribution stages and one edge at every synchronously reset flop, about 5 cycles, with
-room to spare. The 256-cycle clearing of the partition memories comes after the release and
-is not part of the reset length.
+*CLOVERDALE-TMR interface*, section Resets. They cover the two synchronizer flops, the
+distribution stage and one edge at every synchronously reset flop, about 5 cycles, with room
+to spare. The heap pass-down registers have no reset, because during reset every cycle counts
+as a slot end and the cleared valid drains them. The 256-cycle clearing of the partition
+memories comes after the release and is not part of the reset length.
 
 Test
 ----
 
 There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
-``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own.
-Shift runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location
-after global placement. ASAP7's scan flop has only QN, so chains invert along their length.
+``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own. Shift
+runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
+global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
+placed partition's four chains hold 1,159 or 1,160 flops each (run ``tmr_part_place``). The
+first top placement gave 1,495 or 1,496 flops on each of its own chains, with the 4
+asynchronous synchronizer flops left out (run ``tmr_top_place_first``).
 
-Bus plan outline
-================
+Verification
+============
 
-Every long bus is registered at both ends, and each leg between registers is one cycle.
+The top-level testbench checks every response and event against a reference model written
+from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 22 78
 
-   * - bus
-     - bits
-     - legs
-   * - command
-     - 84
-     - west strip to centre column, one stage
-   * - operation, per partition
-     - 57
-     - centre column to partition pins, one stage
-   * - root, per partition
-     - 242
-     - partition flops to the root registers, one stage
-   * - result, per partition
-     - 46
-     - partition flops to the centre column, one stage
-   * - response
-     - 17
-     - centre column to west strip, one stage
-   * - expiry
-     - 31
-     - centre column to east strip, one stage
-   * - cookie write
-     - 45
-     - centre column to east strip, one stage
-   * - release and ECC
-     - 15
-     - east strip to centre column, one stage
+   * - run
+     - what it checks
+   * - ``+test=workload``
+     - eight due tenants drain while commands stream at full rate, ``FIGURE cycles_per_command``
+       and ``FIGURE cycles_per_event``
+   * - ``+test=latency``
+     - one timer at a time on every tenant and slot phase, past deadlines, one to three
+       tombstones ahead, ``FIGURE arm_latency_max`` and ``FIGURE expiry_latency_max``, failing
+       itself on either bound
+   * - ``+test=heap``
+     - a second grant of a popped tenant, a full FIFO with ``evt_ready`` low, commands to one
+       partition while two others are due, dense and churning heaps, grant order at a credit
+       reload, purges under pops, alternating tombstones, deadlines spread over 2^16 ticks,
+       exact credit counts per period
+   * - ``+test=tombstone``
+     - tombstones ahead of a live timer, root cancels before the deadline, the race of a pop in
+       flight with a purge (also on deep heaps), weight 2 and weight 1 with tombstones,
+       commands to a due tenant every 8 cycles
+   * - ``+test=window``
+     - never-armed and index-127 cancels, bad opcodes and missing tenants, the window edges,
+       nine generation rounds on one index, sixteen undelivered events, every tenant filled
+       and refilled
+   * - ``+test=slow``
+     - a tick of 24 cycles, so a grant one tick early is seen, root changes by one deadline
+       bit, root cancels around the deadline
+   * - ``+test=core_reset``
+     - core reset in mid-traffic at its minimum length, a command in the first cycle after
+       it, the image taken again after a reset at each point of a transfer
+   * - ``+test=fabric_reset``
+     - register map, read-only and unmapped addresses, pipelined transfers, ``IMAGE_STATUS``,
+       the first transfer after a fabric reset with ``ahb_hready`` from another slave,
+       fabric reset in mid-traffic
+   * - ``+test=image``
+     - ``TICK_DIV`` and ``tick_enable``, and a fabric reset in each ``hclk`` cycle of an
+       image transfer, which must leave one whole image
+   * - ``+test=both_resets``
+     - both resets at their minimum lengths from random states, and both with ``scan_mode``
+       high
+   * - ``+test=random``
+     - random arms, cancels, bad opcodes, weights and ``evt_ready``, seeds 1 and 2
 
-The *Bus plan* gives each bus's route, layers, feedthroughs and worst flat slack.
+The bench also has ``+test=fairness`` (purges and due timers under a command stream to
+their partition, credit starvation), which passes on the RTL but is not in the sign-off
+list. The project's own checks are:
+
+* ``make checks-key-unit``, the k-induction proof of the saturating key (review cases R4
+  and C2), with two mutants that must fail it,
+* ``make checks-xcheck``, a four-state Icarus run of the top RTL from X through each reset
+  and traffic, with no control output unknown, and a lost slot-phase reset that must fail it,
+* ``make checks-scan-shift``, a shift through every chain traced in the placed database,
+  with the scan enable's eight-cycle rule asserted,
+* ``make checks-slvt-share`` and ``make checks-utilization``, read from the placed databases,
+* the floorplan and placement checks of the flow, each with a damaged case that must fail.
+
+Flat timing of both levels, the bus plan's slack figures and netlist simulations of the
+bounds have not yet been run.

@@ -1430,6 +1430,41 @@ module tmr_tb;
     end
     check_counters("deep race");
 
+    // Many such races: four tenants, one a partition, keep forty far timers each, and in
+    // every round each has its root cancelled a few cycles either side of its deadline.
+    begin
+      int racers[4];
+      for (int p = 0; p < PARTS; p++) begin
+        racers[p] = tenant_of(p, p % TENANTS_PER_PART);
+        for (int k = 0; k < 40; k++)
+          void'(send_arm(racers[p], ahead(20000 + $urandom_range(0, 16000))));
+      end
+      wait_quiet();
+      for (int round = 0; round < 40; round++) begin
+        tmr_timer roots[4];
+        tmr_timer twins[4];
+        logic [27:0] base;
+        base = ahead(40);
+        for (int p = 0; p < PARTS; p++) begin
+          tmr_timer other;
+          arm_expect(racers[p], base + 28'(24 * p), handle, roots[p], "race storm");
+          arm_expect(racers[p], base + 28'(24 * p), handle, twins[p], "race storm");
+          arm_expect(racers[p], base + 28'(24 * p), handle, other, "race storm");
+        end
+        for (int p = 0; p < PARTS; p++) begin
+          while (tick_now_hi() < longint'(base) + 24 * p + $urandom_range(0, 8) - 6)
+            @(negedge clk);
+          void'(send_cancel(make_handle(roots[p].gen, racers[p], roots[p].index)));
+        end
+        for (int p = 0; p < PARTS; p++)
+          wait_timer_end(twins[p], 300, "race storm");
+        wait_cycles(30);
+      end
+      cancel_far_timers(100);
+      wait_quiet();
+    end
+    check_counters("race storm");
+
     // Credit with weight 2. Three due timers find a reload edge. Then, every three periods,
     // two timers ahead of three live ones are cancelled at points up to their deadline. A
     // pop that meets a tombstone returns its credit and no more, so the period holds

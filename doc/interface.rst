@@ -2,7 +2,7 @@
 CLOVERDALE-TMR interface
 ==========================
 
-The timer queue keeps 32 deadline heaps, one per tenant, of 127 timers each. The work-queue
+The timer queue keeps one deadline heap of 127 timers for each of its 24 tenants. The work-queue
 engine arms and cancels timers on the west edge and gets one response per command. When a
 timer comes due, the block reads its cookie and sends an event east to the completion
 engine. Software sets the tick rate and the per-tenant expiry caps over AHB-Lite on the
@@ -145,7 +145,7 @@ Commands
      - 1 arm, 2 cancel, 0 and 3 are refused as bad opcodes
    * - tenant
      - [6:2]
-     - arm: the tenant, ``{partition[1:0], local[2:0]}``
+     - arm: the tenant, ``{partition[1:0], local[2:0]}``, local 0 to 5
    * - deadline
      - [34:7]
      - arm: absolute deadline in ticks, modulo 2^28
@@ -163,14 +163,19 @@ Fields that an opcode does not use are ignored. A cancel takes its tenant from t
 not from the tenant field.
 
 The block accepts at most one command every two cycles, and sustains that rate.
-``cmd_ready`` is low while the core is in reset, until the partitions have cleared their
-memories after it, and in cycles in which the intake can't take a command. A command can
-also be held back for one slot so that a partition can purge or expire (see Events).
+``cmd_ready`` is high only every other cycle, in phase with the two-cycle slots. It is low
+while the core is in reset and until the partitions have cleared their memories after it.
+It also stays low for one slot when a partition must get a slot with no command to purge or
+expire (see Rate and order).
 
 Handles
 -------
 
 A handle is ``{generation[3:0], tenant[4:0], index[6:0]}`` (bits 15:12, 11:7, 6:0).
+
+Each partition serves ``TENANTS_PER_PART`` = 6 tenants, so the tenants whose local number
+(bits [2:0]) is 6 or 7 do not exist. Their numbers stay in the tenant space, and every command
+to them is refused.
 
 * An arm gets the lowest free index of its tenant. Index 127 is never given out.
 * Each index has a 4-bit generation, which is 0 after a core reset and increments by one
@@ -188,8 +193,8 @@ Responses
 
 Every accepted command gets exactly one response, in command order. ``rsp_valid`` is high
 for one cycle, exactly ``RSP_LATENCY`` cycles after the cycle in which the command was
-accepted. The latency is the same for every command, at most 10 cycles, and is published as
-``tmr_pkg::RSP_LATENCY`` (planned 9).
+accepted. The latency is the same for every command and every outcome. It is 9 cycles,
+within the bound of 10, and is published as ``tmr_pkg::RSP_LATENCY``.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +224,7 @@ handle's tenant for a cancel. A refused command changes no state.
      - arm, and all 127 indices of the tenant are held
    * - 2
      - no such tenant
-     - arm or cancel, and the local tenant is ``TENANTS_PER_PART`` or more
+     - arm or cancel, and the local tenant is 6 or 7
    * - 3
      - out of window
      - arm, and the deadline breaks a window rule (see Deadlines)
@@ -231,8 +236,7 @@ handle's tenant for a cancel. A refused command changes no state.
      - op is 0 or 3
 
 Where several reasons apply, the first in this order is given: 5, 2, 3, 1 for an arm and
-5, 2, 4 for a cancel. With ``TENANTS_PER_PART`` at 8 every tenant exists and reason 2 is
-never given.
+5, 2, 4 for a cancel.
 
 A cancel is stale when the index is 127, when the index holds no live timer (it is free,
 already cancelled, or already expired, even while that event is still undelivered), or when
@@ -249,8 +253,9 @@ in the ``TICK_DIV`` cycles after it, and from then on it increments at the end o
 cycles.
 
 All deadline arithmetic is serial, modulo 2^28. ``now`` is the tick counter in the cycle in
-which the command is checked, which is planned two cycles after its acceptance and is never
-more than four. A testbench keeps 4 ticks of margin from each window edge below.
+which the command is checked, the second cycle after its acceptance. The root-window test
+below uses the tenant's root as the min-tree holds it in that cycle. A testbench keeps 4 ticks of margin
+from each window edge below.
 
 For an arm, with ``rel = signed28(deadline - now)``:
 
@@ -301,15 +306,15 @@ Rate and order
 
 * At most one event is accepted every two cycles. The sustained rate of one event every two
   cycles needs five or more due tenants spread over at least two partitions.
-* After a tenant expires a timer it is masked for about 9 cycles, so one tenant alone
-  expires at most once per 9 cycles or so.
+* A tenant whose pop is granted can be granted again 8 cycles later at the earliest, so one
+  tenant alone expires at most once every 8 cycles.
 * The events of one tenant leave in deadline order. Equal deadlines leave in any order.
 * Between tenants the block grants the earliest due candidate it sees, but the candidates
   are a few cycles old and a partition that takes a command is passed over for that slot. A
   testbench checks the latency bound below, not the order between tenants.
-* A command stream to one partition never holds back that partition's due timers or its
-  purges for more than ``PURGE_WAIT`` slots in a row (``tmr_pkg::PURGE_WAIT``, planned 4).
-  The next slot then carries no command, and ``cmd_ready`` shows the gap.
+* After ``PURGE_WAIT`` slots in a row (``tmr_pkg::PURGE_WAIT``, 4) in which commands hold
+  back a partition's purge or its due timer, the next slot carries no command, and
+  ``cmd_ready`` stays low for that slot. Pops alone never cause an empty command slot.
 
 Latency
 -------
@@ -553,9 +558,9 @@ means that either order may be seen and a testbench must accept both.
        when a tombstone leaves the heap, an arm into a tenant that is full apart from
        tombstones may be accepted or refused (free).
    * - two operations on one tenant in consecutive slots
-     - Each sees every earlier one complete, through forwarding in the partition. Two arms
-       get different indices, the second cancel of one handle is stale, and an arm after a
-       cancel or an expiry sees that generation already incremented.
+     - Each sees every earlier one complete. Two arms get different indices, the second
+       cancel of one handle is stale, and an arm after a cancel or an expiry sees that
+       generation already incremented.
    * - command and pop in one partition
      - Never in one slot. A pop goes to a partition that the slot's command does not use.
        When that partition has waited ``PURGE_WAIT`` slots, one slot carries no command.
@@ -569,10 +574,9 @@ means that either order may be seen and a testbench must accept both.
        was read before the index came free. Every event carries its own arm's cookie.
    * - release and arm of one index
      - An arm gets the lowest free index at the time it reaches its partition. An event
-       accepted more than 10 cycles before the arm was accepted has freed its index for
-       that arm. When the two acceptances lie within 10 cycles of each other, the arm may
-       get the released index or the next free one (free). The same holds for an arm that
-       would otherwise be refused as full.
+       accepted at least 2 cycles before the arm was accepted has freed its index for that
+       arm. An event accepted one cycle before the arm, in the same cycle or later has not.
+       The same holds for an arm that would otherwise be refused as full.
    * - configuration writes and a transfer in flight
      - A write made while an image is in flight goes with the next image. The core only
        ever holds a copy of the registers taken in one ``hclk`` cycle, so it never sees a
@@ -588,10 +592,9 @@ means that either order may be seen and a testbench must accept both.
 Partition interface
 ===================
 
-Each partition ``tmr_part`` serves ``TENANTS_PER_PART`` tenants (8, and 6 to 8 are
-allowed). It is instantiated four times as ``u_part0`` to ``u_part3`` with no parameter
-override, so its sizes come from ``tmr_pkg``. Its pins are tested where it stands, by the
-top's testbench.
+Each partition ``tmr_part`` serves ``TENANTS_PER_PART`` tenants (6). It is instantiated
+four times as ``u_part0`` to ``u_part3`` with no parameter override, so its sizes come from
+``tmr_pkg``. Its pins are tested where it stands, by the top's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -680,11 +683,11 @@ top's testbench.
    * - ``res_valid``
      - out
      - 1
-     - one result per operation
+     - one result per operation, and one per purge
    * - ``res_code``
      - out
      - 3
-     - 1 ARM_OK, 2 ARM_FULL, 3 CANCEL_HIT, 4 CANCEL_STALE, 5 POP_EXPIRE, 6 POP_VOID
+     - result code, see below
    * - ``res_tenant``
      - out
      - 3
@@ -692,28 +695,64 @@ top's testbench.
    * - ``res_index``
      - out
      - 7
-     - ARM_OK the new index, CANCEL_HIT the index, POP_EXPIRE the expired index
+     - index, see below
    * - ``res_gen``
      - out
      - 4
-     - for those three, the handle's generation before any increment
+     - generation before any increment, see below
    * - ``res_deadline``
      - out
      - 28
-     - POP_EXPIRE: the expired timer's deadline
+     - deadline, see below
 
 TPP is ``TENANTS_PER_PART``. Every output comes straight from a flop and every input is
-registered at the boundary. ``res_index``, ``res_gen`` and ``res_deadline`` are not defined
-for the codes not named against them.
+registered at the boundary, except ``rst_n``, which is used directly.
+
+.. list-table:: Result codes
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - code
+     - name
+     - fields
+   * - 0
+     -
+     - an operation with ``op_code`` 0, which the top never sends. Nothing changes
+   * - 1
+     - ``RES_ARM_OK``
+     - the allocated index and its generation
+   * - 2
+     - ``RES_ARM_FULL``
+     - index 127
+   * - 3
+     - ``RES_CANCEL_HIT``
+     - the cancelled index and its generation
+   * - 4
+     - ``RES_CANCEL_STALE``
+     - the cancel's own index and generation
+   * - 5
+     - ``RES_POP_EXPIRE``
+     - the expired timer's index, generation and deadline
+   * - 6
+     - ``RES_POP_VOID``
+     - the root's index, generation and deadline as they stood, not defined for an empty heap
+   * - 7
+     - ``RES_TOMB_DROP``
+     - the dropped tombstone's index, generation and deadline, after a pop or a purge
+
+Fields not named against a code are not defined.
 
 Timing at the pins
 ------------------
 
 * An operation at the pins in cycle T (with ``op_slot``) gives its result at the pins in
-  cycle T + ``PART_RES_LATENCY`` (3).
-* The root outputs show the effect of that operation, or of a purge in that slot, with
-  ``root_live`` settled, by cycle T + ``PART_ROOT_LATENCY`` (6). The top masks a popped
-  tenant until then.
+  cycle T + ``PART_RES_LATENCY`` (3). A purge in a slot whose first cycle at the pins is T
+  gives its result in the same cycle T + 3.
+* The root outputs show the effect of that operation or purge, with ``root_live`` settled,
+  by cycle T + ``PART_ROOT_LATENCY`` (4). The top masks a popped tenant until then.
+* A release at the pins is seen by an arm whose operation reaches the pins 2 or more cycles
+  later, and not by one that reaches them earlier. The top sends a release 4 cycles after its
+  event is taken at the east edge.
 * ``init_done`` is low from reset for about 256 cycles while levels 3 to 6 and the
   generation macro are cleared. During that time no operation is sent, and ``root_live``
   and ``root_held`` are low.
@@ -735,24 +774,32 @@ Operations
      - If the index holds a live timer and the generation matches: CANCEL_HIT, the
        generation increments and the heap entry becomes a tombstone. If that tombstone is
        the tenant's root, ``root_live`` falls. Otherwise CANCEL_STALE and nothing changes.
+       A cancel is stale for a free index, a tombstone, an expired timer whose release has
+       not come, index 127 and a wrong generation.
    * - pop
      - If the root is live and ``signed28(root deadline - op_deadline) <= 0``: the root is
-       removed, POP_EXPIRE with its index, generation and deadline, and the generation
-       increments. The index stays held until a release returns it. If the root is a
-       tombstone, it is dropped and its index freed: POP_VOID. If the root is live but
-       later than ``op_deadline``, or the heap is empty: nothing changes, POP_VOID.
+       removed, POP_EXPIRE, and the generation increments. The index stays held until a
+       release returns it. If the root is a tombstone, it is dropped and its index freed:
+       TOMB_DROP. If the root is live but later than ``op_deadline``, or the heap is empty:
+       nothing changes, POP_VOID.
    * - purge
-     - In a slot with no operation, a tombstone at a root is removed and its index freed.
-       ``purge_req`` is high while one waits. No result is given.
+     - In a slot with no operation, the partition drops a tombstone at a root and frees its
+       index: TOMB_DROP. ``purge_req`` is high while one waits.
 
-Every operation reads and writes the generation macro at the same pipeline stage, with
-forwarding between consecutive slots, so two operations on one tenant in consecutive slots
-behave as if done one after the other. A cancel and a pop of one handle are therefore ordered
-by slot, and exactly one succeeds.
+The top's ``op_deadline`` for a pop is the tick value when the keys were formed plus the
+tenant's key, which equals the root deadline that was granted. For a key held at the -2^28
+floor it is read from the root bus.
+
+A purge takes the lowest-numbered tenant with a stale root. It never takes a tenant that was
+popped (even by a void pop) or purged in the slot before. A pop may follow a purge of its
+tenant in the next slot. The top never pops one tenant in two consecutive slots.
+
+Generations are read in the first cycle of a slot and written in its second, so two
+operations on one tenant in consecutive slots behave as if done one after the other. A
+cancel and a pop of one handle are therefore ordered by slot, and exactly one succeeds.
 
 Releases
 --------
 
 The top sends a release only for an index whose POP_EXPIRE it received and whose event was
-then accepted at the east edge. A release at the pins at least four cycles before an arm's
-operation is seen by that arm. A later one may or may not be (free).
+then accepted at the east edge.

@@ -116,7 +116,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Outline from (synthesized area without ABC fanout buffers x 1.2 + hold buffers +
        taps + macros) / 0.52, which is 131.3 x 108.0 um at six tenants.
      - Run ``tmr_part_place`` (48.7% at detailed placement, within the floorplan check's
-       52% +/- 4 before the tree). ``make checks-utilization`` on the final database.
+       52% +/- 4 before the tree). ``make checks-utilization`` (52% +/- 2) fails at 48.6% on
+       the placed database, which is open until the final database is measured.
    * - R10
      - The 16 um spine held only wires, so it was a plain channel over the 10 um limit.
        With the cookie macros in the centre column it also crossed 41 um of macro, where
@@ -137,8 +138,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - A pop carries the deadline it was granted for. The partition voids a pop that meets
        a later root or an empty heap, drops a tombstone it meets, and the top returns that
        pop's credit and FIFO reservation.
-     - ``+test=tombstone`` (the case at 17 offsets around the deadline, and on deep heaps
-       with two more timers at the root's deadline). ``+test=slow`` (the case with a
+     - ``+test=tombstone`` (the case at 17 offsets around the deadline, on deep heaps with
+       two more timers at the root's deadline, and forty rounds of it in every partition). ``+test=slow`` (the case with a
        successor one tick later, under a 24-cycle tick).
    * - C2
      - A tenant holds A at 100 and B at 200 and gets no credit until tick 2^27 + 1000. A

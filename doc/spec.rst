@@ -49,8 +49,8 @@ bus slots of those tenants read as empty at the top.
      - ``tmr_top_synth_first``
    * - whole block
      - about 113,000
-     - not yet placed as a whole
-     -
+     - 157,946 cells, four placed partitions and the top at scan stitching
+     - record *Project checks beside sign-off*
 
 The partition is placed four times and holds 11 macros. The top holds 3, so the block holds 47.
 
@@ -577,7 +577,10 @@ that a copy mirrored about the x axis still has every M4 pin on the top's track 
 
 After scan swap, repair and detailed placement the partition holds 28,546 cells (4,003 um2)
 and reaches 48.7% utilization, within the 4 points that the floorplan check allows before the
-clock tree and hold repair add their cells (run ``tmr_part_place``).
+clock tree and hold repair add their cells (run ``tmr_part_place``). The final utilization
+check holds the partition to 52% within 2 points. On the current placed database it reads
+48.6% and fails, and that miss stands until the final database is measured (record *Project
+checks beside sign-off*).
 
 Macros in the partition
 -----------------------
@@ -746,9 +749,10 @@ Threshold voltages
 ------------------
 
 SLVT cells may make up at most 28% of the cells at each level, and LVT is free. SLVT goes
-first to the heap loop, then to the min-tree compare and the port paths. The placed partition
-holds 17.9% SLVT cells (run ``tmr_part_place``). ``make checks-slvt-share`` measures each
-level and the whole block from the placed databases.
+first to the heap loop, then to the min-tree compare and the port paths. ``make
+checks-slvt-share`` measures each level and the whole block from the placed databases: 19.3%
+in the partition, 20.7% in the top and 19.7% for the whole block (record *Project checks
+beside sign-off*).
 
 Clocking and resets
 ===================
@@ -819,9 +823,9 @@ There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
 ``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own. Shift
 runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
 global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
-placed partition's four chains hold 1,159 or 1,160 flops each (run ``tmr_part_place``). The
-first top placement gave 1,495 or 1,496 flops on each of its own chains, with the 4
-asynchronous synchronizer flops left out (run ``tmr_top_place_first``).
+placed partition's four chains hold 1,159 or 1,160 flops each, and the 4 asynchronous
+synchronizer flops of the top stay out of its chains. The scan shift check passes on the
+partition and has not yet passed on the top (record *Project checks beside sign-off*).
 
 Verification
 ============

@@ -5,9 +5,12 @@ Bus plan
 The long buses of CLOVERDALE-TMR run between the four partitions, the centre column and the
 two strips. West-east traffic uses the 10 um spine on M4 and M6, and everything else leaves
 a partition on its pin edge straight into the centre column, so no bus crosses a partition
-and there are no feedthroughs. Every bus is registered at both ends of each leg, and each
-leg is one cycle. The floorplan and the cycle counts behind this are in the
-*CLOVERDALE-TMR specification*, sections Floorplan and Pipeline and latency.
+and there are no feedthroughs. Each leg between registers is one cycle. The floorplan and the
+cycle tables behind this are in the *CLOVERDALE-TMR specification*, sections Floorplan and
+Pipeline and latency.
+
+Bit counts are for ``TENANTS_PER_PART`` = 6. Every partition pin is on M4, so the partition
+ends of the operation, root and result buses are on M4 and the top may take them up to M6.
 
 Buses
 =====
@@ -25,81 +28,105 @@ Buses
      - worst flat slack
    * - command in
      - 98
-     - west edge pins to the input register in the west strip
+     - west edge pins to the input register in the west strip (``cmd_valid``, ``cmd_ready``
+       and ``cmd_data``, whose 13 reserved bits are not used)
      - M4
      - none
      - 0
      - not yet measured
    * - command
      - 84
-     - west strip to the centre column through the spine's west half, about 150 um
+     - west input register to the centre register through the spine's west half, about
+       150 um
      - M4, M6
      - none
      - 1
      - not yet measured
    * - ready control
      - 2
-     - centre column to the west strip (``init_done`` of all partitions, command hold-back)
+     - centre column to the ready register in the west strip (all partitions' ``init_done``,
+       registered, and the grant stage's hold-back request, after its logic)
      - M4, M6
      - none
      - 1
      - not yet measured
-   * - operation, each partition
+   * - operation and release, each partition
      - 57
-     - centre column to the partition's pin edge, under 20 um (``op_*``, ``rel_*``)
-     - M4, M6
+     - op registers in the centre column to the partition's pin edge, under 20 um
+       (``op_*``, ``rel_*``)
+     - M4
      - none
      - 1
      - not yet measured
    * - root, each partition
-     - 242
-     - partition pin edge to the root registers of the min-tree, under 20 um
-       (``root_*``, ``purge_req``, ``init_done``)
-     - M4, M6
+     - 182
+     - partition pin edge to the min-tree, under 20 um (``root_*``, ``purge_req``,
+       ``init_done``). The deadlines end in the key registers after one 28-bit subtractor
+     - M4
      - none
      - 1
      - not yet measured
    * - result, each partition
      - 46
-     - partition pin edge to the centre column, under 20 um (``res_*``)
-     - M4, M6
+     - partition pin edge to the centre result registers, under 20 um (``res_*``)
+     - M4
      - none
      - 1
      - not yet measured
    * - response
      - 17
-     - centre column to the west strip through the spine's west half, about 150 um
+     - centre result register to the response register in the west strip through the
+       spine's west half, about 150 um
      - M4, M6
      - none
      - 1
      - not yet measured
    * - response out
      - 17
-     - output register in the west strip to the west edge pins
+     - response register in the west strip to the west edge pins
      - M4
      - none
      - 0
      - not yet measured
    * - expiry
      - 31
-     - centre column to the east logic column through the spine's east half, about 155 um
+     - centre result register to the cookie read register in the east logic column through
+       the spine's east half, about 155 um
      - M4, M6
      - none
      - 1
      - not yet measured
    * - cookie write
      - 45
-     - centre column to the east logic column through the spine's east half, about 155 um
+     - centre result register to the first cookie write register in the east logic column
+       through the spine's east half, about 155 um, then a second register before the macro
+     - M4, M6
+     - none
+     - 1, then 1 in the strip
+     - not yet measured
+   * - release
+     - 13
+     - release register in the east logic column through two spine registers to the op
+       registers of the centre column
+     - M4, M6
+     - none
+     - 3 legs
+     - not yet measured
+   * - ECC and FIFO status
+     - 11
+     - east logic column to the status counters at the north end of the centre column
+       (corrected and uncorrectable pulses, FIFO level)
      - M4, M6
      - none
      - 1
      - not yet measured
-   * - release and ECC
-     - 15
-     - east logic column to the centre column through the spine's east half, about 155 um
+   * - event taken
+     - 1
+     - ``evt_ready`` port through the output stage's handshake to the FIFO reservation count
+       in the centre column
      - M4, M6
      - none
-     - 1
+     - 0, port to register
      - not yet measured
    * - event out
      - 66
@@ -130,12 +157,19 @@ Buses
      - none
      - handshake
      - not yet measured
+   * - key
+     - 928
+     - key registers of the min-tree to the command checks, inside the centre column
+     - any
+     - none
+     - 1
+     - not yet measured
    * - core reset, each partition
      - 1
-     - reset synchronizer to the partition's pin edge
+     - reset register beside the synchronizer to the partition's pin edge
      - M4, M6
      - none
-     - up to 2
+     - 1
      - not yet measured
    * - scan, partitions
      - 32
@@ -161,24 +195,30 @@ Spine use
      - 28%
      - command, ready control, response
    * - east
-     - 91
-     - 25%
-     - expiry, cookie write, release and ECC
+     - 101
+     - 28%
+     - expiry, cookie write, release, ECC and FIFO status, event taken
 
 Notes
 =====
 
-* The bit counts follow the field lists. The command carries op, tenant, deadline, cookie
-  and handle with a valid bit. The expiry carries the handle and 14 deadline bits with a
-  valid bit, and the cookie write carries tenant, index and cookie with a valid bit. The
-  release carries tenant and index with a valid bit, plus one pulse each for corrected and
-  uncorrectable cookies.
-* The four root buses bring 968 bits into the centre column, half from each side. They end
-  in flops next to the pin edges, so the min-tree starts from registers.
-* The expiry path has 6 spare cycles and the arm path 1. A leg whose flat slack calls for it
-  gets one more stage, and the latency tables of the specification change with it.
+* The command carries op, tenant, deadline, cookie and handle with a valid bit. The expiry
+  carries the partition, local tenant, index, generation and 14 deadline bits with a valid
+  bit, and the cookie write carries tenant, index and cookie with a valid bit. The SEC-DED
+  encoder sits on the cookie write leg, so 52 bits cross if placement puts it in the centre
+  column. The release carries tenant and index with a valid bit.
+* The four root buses bring 728 bits into the centre column, half from each side. The
+  deadlines feed the key subtractors and, for a key at the floor, the granted deadline.
+* The release leg has two spine registers, so a release reaches its partition 4 cycles after
+  its event is taken. An arm accepted 2 or more cycles after that event then sees the index
+  free, and one accepted earlier never does.
+* The event taken pulse and the ready control are the two legs that start or end in logic
+  rather than a register. The first runs from the east port budget of 611 ps inside, across
+  the east half of the spine.
+* The expiry path has 8 or 9 spare cycles and the arm path 1. A leg whose flat slack calls
+  for it gets one more stage, and the latency tables of the specification change with it.
 * The two images cross between ``clk`` and ``hclk`` through their handshakes. Their data
   bits are bounded to one period of the receiving clock, so their slack is read against that
   bound and not against a register stage.
 * Worst flat slack is read from flat timing of both levels with extracted parasitics, at SS
-  for setup and at FF for hold, once the top is routed.
+  for setup and at FF for hold, once the top is routed. None of it has been run yet.

@@ -685,8 +685,8 @@ on M4 and 156 on M6.
    * - east
      - 101
      - 28%
-     - expiry east (31), cookie write east (45), release and ECC west (15), FIFO return
-       west (10)
+     - expiry east (31), cookie write east (45), release west (13), ECC and FIFO status
+       west (11), event taken west (1)
 
 The *Bus plan* gives every bus with its route.
 

@@ -15,7 +15,9 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - item
      - value
    * - outline
-     - about 372.8 x 226.2 um, following the partition outline (see the specification)
+     - follows the partition outline and the strip contents (see the specification, section
+       Die). The first top placement, on an earlier and larger partition, gave 398.84 x
+       248.94 um
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
@@ -25,7 +27,11 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - corners
      - setup at SS (0.63 V, 100 C), hold at SS and FF
    * - cells and macros
-     - about 113,000 cells and 47 SRAM macros (estimates)
+     - 157,946 cells before the top's placement (four placed partitions and the top at scan
+       stitching) and 47 SRAM macros
+   * - tenants
+     - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
+       and 7 are refused
 
 Nothing of the chip may be routed over the block, since it uses every layer.
 
@@ -75,7 +81,7 @@ asserted at any time and released in any order. Each is synchronized inside the 
      - ``ahb_hreadyout`` low at once while no transfer is captured
 
 After ``rst_n`` rises the block clears its memories for about 260 ``clk`` cycles before
-``cmd_ready`` rises. Note that ``ahb_hreadyout`` is low in fabric reset, unlike the usual
+``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle. Note that ``ahb_hreadyout`` is low in fabric reset, unlike the usual
 AHB-Lite convention. An interconnect that muxes ``ahb_hready`` from the selected slave will
 see the bus wait until the block leaves reset, which is harmless because the master is
 held in reset too.
@@ -230,6 +236,11 @@ Scan
 * ``scan_en`` selects shift and is the test enable of every clock gate. ``scan_mode`` makes
   the reset pins drive the logic directly, bypassing the synchronizers, so that ATPG
   controls reset. In functional mode both are 0.
+* ``scan_en`` may change only 8 or more ``clk`` cycles after its last change. The flow
+  times its paths as an eight-cycle multicycle path, and the scan shift check asserts the
+  rule.
 * The reset synchronizers' flops are asynchronous and are kept out of the chains.
-* ASAP7's scan flop has only QN, so each chain inverts along its length. Chain order,
-  length and inversion come from the stitched netlist and are not yet measured.
+* ASAP7's scan flop has only QN, so each chain inverts along its length. The chain list
+  (order, length, inversions) is traced from the placed database. Each partition chain holds
+  1,159 or 1,160 flops. The top's chains, which run through the partitions' chains, are not
+  final until the top is placed.

@@ -139,8 +139,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        a later root or an empty heap, drops a tombstone it meets, and the top returns that
        pop's credit and FIFO reservation.
      - ``+test=tombstone`` (the case at 17 offsets around the deadline, on deep heaps with
-       two more timers at the root's deadline, and forty rounds of it in every partition). ``+test=slow`` (the case with a
-       successor one tick later, under a 24-cycle tick).
+       two more timers at the root's deadline, and forty rounds of it in every partition).
+       ``+test=slow`` (the case with a successor one tick later, under a 24-cycle tick).
    * - C2
      - A tenant holds A at 100 and B at 200 and gets no credit until tick 2^27 + 1000. A
        is popped on its sticky due bit. B then enters the root register with a key of

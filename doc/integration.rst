@@ -81,10 +81,11 @@ asserted at any time and released in any order. Each is synchronized inside the 
      - ``ahb_hreadyout`` low at once while no transfer is captured
 
 After ``rst_n`` rises the block clears its memories for about 260 ``clk`` cycles before
-``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle. Note that ``ahb_hreadyout`` is low in fabric reset, unlike the usual
-AHB-Lite convention. An interconnect that muxes ``ahb_hready`` from the selected slave will
-see the bus wait until the block leaves reset, which is harmless because the master is
-held in reset too.
+``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle.
+
+Note that ``ahb_hreadyout`` is low in fabric reset, unlike the usual AHB-Lite convention. An
+interconnect that muxes ``ahb_hready`` from the selected slave will see the bus wait until
+the block leaves reset, which is harmless because the master is held in reset too.
 
 Port timing budgets
 ===================

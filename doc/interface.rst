@@ -2,11 +2,11 @@
 CLOVERDALE-TMR interface
 ==========================
 
-The timer queue keeps one deadline heap of 127 timers for each of its 24 tenants. The work-queue
-engine arms and cancels timers on the west edge and gets one response per command. When a
-timer comes due, the block reads its cookie and sends an event east to the completion
-engine. Software sets the tick rate and the per-tenant expiry caps over AHB-Lite on the
-fabric clock.
+The timer queue keeps one deadline heap of 127 timers for each of its 24 tenants. The
+work-queue engine arms and cancels timers on the west edge and gets one response per
+command. When a timer comes due, the block reads its cookie and sends an event east to the
+completion engine. Software sets the tick rate and the per-tenant expiry caps over AHB-Lite
+on the fabric clock.
 
 This document gives everything that can be seen at the ports and registers of ``tmr_top``,
 and at the pins of the hardened partition ``tmr_part``. A testbench and a reference model
@@ -245,17 +245,17 @@ the generation differs from the index's current one.
 Deadlines and the tick
 ======================
 
-The tick counter is 28 bits wide. It is held at 0 while the core is in reset or clearing
-its memories. It is 0 in the cycle in which ``cmd_ready`` first rises after a core reset and
-in the ``TICK_DIV`` cycles after it, and from then on it increments at the end of every
-``TICK_DIV``-th cycle (``TICK_DIV`` 0 acts as 1). A change of ``TICK_DIV`` restarts the prescaler. While ``CTRL.tick_enable`` is
-0 the counter holds, and once it is set again the next increment comes within ``TICK_DIV``
-cycles.
+The tick counter is 28 bits wide. It is held at 0 while the core is in reset or clearing its
+memories. It is 0 in the cycle in which ``cmd_ready`` first rises after a core reset and in
+the ``TICK_DIV`` cycles after it, and from then on it increments at the end of every
+``TICK_DIV``-th cycle (``TICK_DIV`` 0 acts as 1). A change of ``TICK_DIV`` restarts the
+prescaler. While ``CTRL.tick_enable`` is 0 the counter holds, and once it is set again the
+next increment comes within ``TICK_DIV`` cycles.
 
 All deadline arithmetic is serial, modulo 2^28. ``now`` is the tick counter in the cycle in
 which the command is checked, the second cycle after its acceptance. The root-window test
-below uses the tenant's root as the min-tree holds it in that cycle. A testbench keeps 4 ticks of margin
-from each window edge below.
+below uses the tenant's root as the min-tree holds it in that cycle. A testbench keeps 4
+ticks of margin from each window edge below.
 
 For an arm, with ``rel = signed28(deadline - now)``:
 
@@ -272,11 +272,11 @@ thus lies within 2^27 ticks of its root, which keeps the serial order total.
 Events
 ======
 
-A timer is due once the tick counter has reached its deadline. The block tracks how far
-each tenant's root is overdue, up to 2^28 ticks, so an overdue root never turns back to not
-due however long it waits, and neither does a later timer of that tenant. No event leaves
-before the tick counter has reached its deadline. A due timer is eligible for expiry when it is its tenant's root,
-the tenant has credit, and a FIFO place is free.
+A timer is due once the tick counter has reached its deadline. The block tracks how far each
+tenant's root is overdue, up to 2^28 ticks, so an overdue root never turns back to not due
+however long it waits, and neither does a later timer of that tenant. No event leaves before
+the tick counter has reached its deadline. A due timer is eligible for expiry when it is its
+tenant's root, the tenant has credit, and a FIFO place is free.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +462,9 @@ the same way, as a copy taken in one ``clk`` cycle.
 * A status read returns values that were current in the core at most 40 ``clk`` cycles plus
   20 ``hclk`` cycles earlier. Two reads may come from different copies.
 * ``IMAGE_STATUS[0]`` is high while a transfer is in flight, from its request until its
-  acknowledge has fallen. Because transfers repeat, it is high most of the time. ``IMAGE_STATUS[1]`` is set
-  when the core acknowledges an image taken after the last write to a configuration
-  register, and is cleared by any such write.
+  acknowledge has fallen. Because transfers repeat, it is high most of the time.
+  ``IMAGE_STATUS[1]`` is set when the core acknowledges an image taken after the last write
+  to a configuration register, and is cleared by any such write.
 
 Resets
 ======
@@ -490,8 +490,9 @@ Core reset alone
 ----------------
 
 * ``cmd_ready`` and ``evt_valid`` fall at once, without waiting for a clock edge.
-* ``rsp_valid`` falls by the second rising ``clk`` edge after ``rst_n`` falls. Responses owed to earlier commands are dropped, and so are undelivered events,
-  including one that was being offered.
+* ``rsp_valid`` falls by the second rising ``clk`` edge after ``rst_n`` falls. Responses
+  owed to earlier commands are dropped, and so are undelivered events, including one that
+  was being offered.
 * Heaps, generations, free indices, the FIFO, the tick counter, credits and the status
   counters are cleared. The core returns to the reset configuration (``CTRL`` 0x1,
   ``TICK_DIV`` 1, ``CREDIT_PERIOD`` 0x100, weights 0).

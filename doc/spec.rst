@@ -135,8 +135,7 @@ This gives the same key as the incremental rule of review case C2 (set when a ro
 moved by the signed change of the root, counted down each tick), as long as the partition
 keeps its roots within the window rules. The key unit proof (``make checks-key-unit``) shows
 it by k-induction against an unbounded ``root - now``, over every start value of the tick
-counter. The stalls it covers last up to 2^28 ticks, far beyond
-any bench run.
+counter. The stalls it covers last up to 2^28 ticks, far beyond any bench run.
 
 Successors lie within 2^27 ticks of their root, so the successor of a saturated root stays
 due. The intake's root-window check uses the same key and refuses an arm when ``root_held``
@@ -184,8 +183,9 @@ Pops, purges and releases
   waits through ``PURGE_WAIT`` slots taken by operations of any kind gets no more pops until
   it has had its idle slot. Pops alone therefore never cause an empty command slot.
 * The index of an expired timer is freed only when its event is accepted at the east edge.
-  The release passes a register in the east strip and two spine registers to the
-  partition's ``rel_*`` pins, four cycles after the event is taken. A handle therefore never
+  The release passes a register in the east strip, two spine registers and the op
+  registers of the centre column, so it reaches the partition's ``rel_*`` pins four cycles
+  after the event is taken. A handle therefore never
   repeats while its first event waits in the FIFO.
 
 Units of the partition
@@ -439,11 +439,10 @@ The bench measures the bounds in the ``latency`` run and the rate in the ``workl
 
 The latency run covers every tenant in both slot phases, arms whose deadline is already due
 and live timers behind one to three cancelled ones. A popped tenant can be granted again only
-after 8 cycles, so one tenant alone expires at most once per 8 cycles, and the full rate of
-one event every other cycle needs five or more due tenants spread over at least two
-partitions. The workload run keeps eight due
-tenants, two in each partition, while the intake takes a command every other cycle. These
-figures come from the RTL and have not yet been taken from a netlist simulation.
+after 8 cycles, so the full rate of one event every other cycle needs five or more due
+tenants spread over at least two partitions. The workload run keeps eight due tenants, two in
+each partition, while the intake takes a command every other cycle. These figures come from
+the RTL and have not yet been taken from a netlist simulation.
 
 Memories
 ========
@@ -840,8 +839,8 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
    * - run
      - what it checks
    * - ``+test=workload``
-     - eight due tenants drain while commands stream at full rate, ``FIGURE cycles_per_command``
-       and ``FIGURE cycles_per_event``
+     - eight due tenants drain while commands stream at full rate,
+       ``FIGURE cycles_per_command`` and ``FIGURE cycles_per_event``
    * - ``+test=latency``
      - one timer at a time on every tenant and slot phase, past deadlines, one to three
        tombstones ahead, ``FIGURE arm_latency_max`` and ``FIGURE expiry_latency_max``, failing

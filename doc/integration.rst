@@ -21,14 +21,14 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
-     - M8 and M9 mesh at the top, straps to M6 in the partitions
+     - M7, M8 and M9 straps over the whole top, M5 and M6 straps in the partitions
    * - supply nets
      - ``VDD``, ``VSS``, one domain, always on
    * - corners
      - setup at SS (0.63 V, 100 C), hold at SS and FF
    * - cells and macros
-     - 157,946 cells before the top's placement (four placed partitions and the top at scan
-       stitching) and 47 SRAM macros
+     - 157,946 cells, counted on four placed partitions and the top at scan stitching, and
+       47 SRAM macros
    * - tenants
      - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
        and 7 are refused
@@ -187,8 +187,8 @@ Pin sides
 Power
 =====
 
-* The top's mesh is on M8 and M9 and reaches the partitions through via stacks on M7 to
-  their M6 supply pins. The chip feeds the mesh from bumps over the block. The feed points
+* The top's straps on M7, M8 and M9 run over the whole die, and the M7 straps reach the
+  partitions' M6 supply pins through via stacks. The chip feeds the mesh from bumps over the block. The feed points
   of the block's own sign-off are the bump positions given in its configuration.
 * The static IR limit is 2% of the supply per rail inside the block, split into 1.5% for
   the top and 0.5% for the partitions. A drop outside the block comes on top.

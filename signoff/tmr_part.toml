@@ -34,3 +34,275 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.v"]
+
+# LAYOUT
+[files]
+synth = "build/tmr_part/1_synth.v"
+odb = "build/tmr_part/14_final.odb"
+gds = "build/tmr_part/final/tmr_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmr_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmr_part_shift.sdc"]
+
+# The layout swaps every flop for a scan flop and stitches four chains from scan_in to
+# scan_out, which the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The top feeds the partition through via stacks where its M7 straps, a pair every 21.6 um,
+# cross the M6 straps. Each crossing is a source point (flow/tmr_part/power_sources.tcl).
+# VDD: 120 source points
+# VSS: 120 source points
+[power]
+sources.VDD = [
+    ["M6", 10.800, 1.437],
+    ["M6", 10.800, 104.037],
+    ["M6", 10.800, 12.237],
+    ["M6", 10.800, 17.637],
+    ["M6", 10.800, 23.037],
+    ["M6", 10.800, 28.437],
+    ["M6", 10.800, 33.837],
+    ["M6", 10.800, 39.237],
+    ["M6", 10.800, 44.637],
+    ["M6", 10.800, 50.037],
+    ["M6", 10.800, 55.437],
+    ["M6", 10.800, 6.837],
+    ["M6", 10.800, 60.837],
+    ["M6", 10.800, 66.237],
+    ["M6", 10.800, 71.637],
+    ["M6", 10.800, 77.037],
+    ["M6", 10.800, 82.437],
+    ["M6", 10.800, 87.837],
+    ["M6", 10.800, 93.237],
+    ["M6", 10.800, 98.637],
+    ["M6", 118.800, 1.437],
+    ["M6", 118.800, 104.037],
+    ["M6", 118.800, 12.237],
+    ["M6", 118.800, 17.637],
+    ["M6", 118.800, 23.037],
+    ["M6", 118.800, 28.437],
+    ["M6", 118.800, 33.837],
+    ["M6", 118.800, 39.237],
+    ["M6", 118.800, 44.637],
+    ["M6", 118.800, 50.037],
+    ["M6", 118.800, 55.437],
+    ["M6", 118.800, 6.837],
+    ["M6", 118.800, 60.837],
+    ["M6", 118.800, 66.237],
+    ["M6", 118.800, 71.637],
+    ["M6", 118.800, 77.037],
+    ["M6", 118.800, 82.437],
+    ["M6", 118.800, 87.837],
+    ["M6", 118.800, 93.237],
+    ["M6", 118.800, 98.637],
+    ["M6", 32.400, 1.437],
+    ["M6", 32.400, 104.037],
+    ["M6", 32.400, 12.237],
+    ["M6", 32.400, 17.637],
+    ["M6", 32.400, 23.037],
+    ["M6", 32.400, 28.437],
+    ["M6", 32.400, 33.837],
+    ["M6", 32.400, 39.237],
+    ["M6", 32.400, 44.637],
+    ["M6", 32.400, 50.037],
+    ["M6", 32.400, 55.437],
+    ["M6", 32.400, 6.837],
+    ["M6", 32.400, 60.837],
+    ["M6", 32.400, 66.237],
+    ["M6", 32.400, 71.637],
+    ["M6", 32.400, 77.037],
+    ["M6", 32.400, 82.437],
+    ["M6", 32.400, 87.837],
+    ["M6", 32.400, 93.237],
+    ["M6", 32.400, 98.637],
+    ["M6", 54.000, 1.437],
+    ["M6", 54.000, 104.037],
+    ["M6", 54.000, 12.237],
+    ["M6", 54.000, 17.637],
+    ["M6", 54.000, 23.037],
+    ["M6", 54.000, 28.437],
+    ["M6", 54.000, 33.837],
+    ["M6", 54.000, 39.237],
+    ["M6", 54.000, 44.637],
+    ["M6", 54.000, 50.037],
+    ["M6", 54.000, 55.437],
+    ["M6", 54.000, 6.837],
+    ["M6", 54.000, 60.837],
+    ["M6", 54.000, 66.237],
+    ["M6", 54.000, 71.637],
+    ["M6", 54.000, 77.037],
+    ["M6", 54.000, 82.437],
+    ["M6", 54.000, 87.837],
+    ["M6", 54.000, 93.237],
+    ["M6", 54.000, 98.637],
+    ["M6", 75.600, 1.437],
+    ["M6", 75.600, 104.037],
+    ["M6", 75.600, 12.237],
+    ["M6", 75.600, 17.637],
+    ["M6", 75.600, 23.037],
+    ["M6", 75.600, 28.437],
+    ["M6", 75.600, 33.837],
+    ["M6", 75.600, 39.237],
+    ["M6", 75.600, 44.637],
+    ["M6", 75.600, 50.037],
+    ["M6", 75.600, 55.437],
+    ["M6", 75.600, 6.837],
+    ["M6", 75.600, 60.837],
+    ["M6", 75.600, 66.237],
+    ["M6", 75.600, 71.637],
+    ["M6", 75.600, 77.037],
+    ["M6", 75.600, 82.437],
+    ["M6", 75.600, 87.837],
+    ["M6", 75.600, 93.237],
+    ["M6", 75.600, 98.637],
+    ["M6", 97.200, 1.437],
+    ["M6", 97.200, 104.037],
+    ["M6", 97.200, 12.237],
+    ["M6", 97.200, 17.637],
+    ["M6", 97.200, 23.037],
+    ["M6", 97.200, 28.437],
+    ["M6", 97.200, 33.837],
+    ["M6", 97.200, 39.237],
+    ["M6", 97.200, 44.637],
+    ["M6", 97.200, 50.037],
+    ["M6", 97.200, 55.437],
+    ["M6", 97.200, 6.837],
+    ["M6", 97.200, 60.837],
+    ["M6", 97.200, 66.237],
+    ["M6", 97.200, 71.637],
+    ["M6", 97.200, 77.037],
+    ["M6", 97.200, 82.437],
+    ["M6", 97.200, 87.837],
+    ["M6", 97.200, 93.237],
+    ["M6", 97.200, 98.637],
+]
+sources.VSS = [
+    ["M6", 11.728, 1.053],
+    ["M6", 11.728, 103.653],
+    ["M6", 11.728, 11.853],
+    ["M6", 11.728, 17.253],
+    ["M6", 11.728, 22.653],
+    ["M6", 11.728, 28.053],
+    ["M6", 11.728, 33.453],
+    ["M6", 11.728, 38.853],
+    ["M6", 11.728, 44.253],
+    ["M6", 11.728, 49.653],
+    ["M6", 11.728, 55.053],
+    ["M6", 11.728, 6.453],
+    ["M6", 11.728, 60.453],
+    ["M6", 11.728, 65.853],
+    ["M6", 11.728, 71.253],
+    ["M6", 11.728, 76.653],
+    ["M6", 11.728, 82.053],
+    ["M6", 11.728, 87.453],
+    ["M6", 11.728, 92.853],
+    ["M6", 11.728, 98.253],
+    ["M6", 119.728, 1.053],
+    ["M6", 119.728, 103.653],
+    ["M6", 119.728, 11.853],
+    ["M6", 119.728, 17.253],
+    ["M6", 119.728, 22.653],
+    ["M6", 119.728, 28.053],
+    ["M6", 119.728, 33.453],
+    ["M6", 119.728, 38.853],
+    ["M6", 119.728, 44.253],
+    ["M6", 119.728, 49.653],
+    ["M6", 119.728, 55.053],
+    ["M6", 119.728, 6.453],
+    ["M6", 119.728, 60.453],
+    ["M6", 119.728, 65.853],
+    ["M6", 119.728, 71.253],
+    ["M6", 119.728, 76.653],
+    ["M6", 119.728, 82.053],
+    ["M6", 119.728, 87.453],
+    ["M6", 119.728, 92.853],
+    ["M6", 119.728, 98.253],
+    ["M6", 33.328, 1.053],
+    ["M6", 33.328, 103.653],
+    ["M6", 33.328, 11.853],
+    ["M6", 33.328, 17.253],
+    ["M6", 33.328, 22.653],
+    ["M6", 33.328, 28.053],
+    ["M6", 33.328, 33.453],
+    ["M6", 33.328, 38.853],
+    ["M6", 33.328, 44.253],
+    ["M6", 33.328, 49.653],
+    ["M6", 33.328, 55.053],
+    ["M6", 33.328, 6.453],
+    ["M6", 33.328, 60.453],
+    ["M6", 33.328, 65.853],
+    ["M6", 33.328, 71.253],
+    ["M6", 33.328, 76.653],
+    ["M6", 33.328, 82.053],
+    ["M6", 33.328, 87.453],
+    ["M6", 33.328, 92.853],
+    ["M6", 33.328, 98.253],
+    ["M6", 54.928, 1.053],
+    ["M6", 54.928, 103.653],
+    ["M6", 54.928, 11.853],
+    ["M6", 54.928, 17.253],
+    ["M6", 54.928, 22.653],
+    ["M6", 54.928, 28.053],
+    ["M6", 54.928, 33.453],
+    ["M6", 54.928, 38.853],
+    ["M6", 54.928, 44.253],
+    ["M6", 54.928, 49.653],
+    ["M6", 54.928, 55.053],
+    ["M6", 54.928, 6.453],
+    ["M6", 54.928, 60.453],
+    ["M6", 54.928, 65.853],
+    ["M6", 54.928, 71.253],
+    ["M6", 54.928, 76.653],
+    ["M6", 54.928, 82.053],
+    ["M6", 54.928, 87.453],
+    ["M6", 54.928, 92.853],
+    ["M6", 54.928, 98.253],
+    ["M6", 76.528, 1.053],
+    ["M6", 76.528, 103.653],
+    ["M6", 76.528, 11.853],
+    ["M6", 76.528, 17.253],
+    ["M6", 76.528, 22.653],
+    ["M6", 76.528, 28.053],
+    ["M6", 76.528, 33.453],
+    ["M6", 76.528, 38.853],
+    ["M6", 76.528, 44.253],
+    ["M6", 76.528, 49.653],
+    ["M6", 76.528, 55.053],
+    ["M6", 76.528, 6.453],
+    ["M6", 76.528, 60.453],
+    ["M6", 76.528, 65.853],
+    ["M6", 76.528, 71.253],
+    ["M6", 76.528, 76.653],
+    ["M6", 76.528, 82.053],
+    ["M6", 76.528, 87.453],
+    ["M6", 76.528, 92.853],
+    ["M6", 76.528, 98.253],
+    ["M6", 98.128, 1.053],
+    ["M6", 98.128, 103.653],
+    ["M6", 98.128, 11.853],
+    ["M6", 98.128, 17.253],
+    ["M6", 98.128, 22.653],
+    ["M6", 98.128, 28.053],
+    ["M6", 98.128, 33.453],
+    ["M6", 98.128, 38.853],
+    ["M6", 98.128, 44.253],
+    ["M6", 98.128, 49.653],
+    ["M6", 98.128, 55.053],
+    ["M6", 98.128, 6.453],
+    ["M6", 98.128, 60.453],
+    ["M6", 98.128, 65.853],
+    ["M6", 98.128, 71.253],
+    ["M6", 98.128, 76.653],
+    ["M6", 98.128, 82.053],
+    ["M6", 98.128, 87.453],
+    ["M6", 98.128, 92.853],
+    ["M6", 98.128, 98.253],
+]

@@ -27,7 +27,8 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 
 TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl $(TMR_PART_SDC)
 
-.PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views \
+.PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views tmr_part-cts \
+	tmr_part-route tmr_part-eco tmr_part-final tmr_part-handoff \
 	tmr_part-ci-place tmr_part-ci-place-negative tmr_part-check-mirror-negative
 
 # SYNTHESIS
@@ -69,6 +70,49 @@ tmr_part-place: tmr_part-global-place
 		$(TMR_PART_BUILD)/7_stitch.stamp flow/tmr_part/detail_place.tcl $(TMR_PART_COMMON) -- \
 		$(call tmr_part_stage,7_stitch,8_place,detail_place)
 
+# CLOCK TREE
+tmr_part-cts: tmr_part-place
+	$(STAGE) $(TMR_PART_BUILD)/9_cts.stamp $(TMR_PART_BUILD)/9_cts.odb -- \
+		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/cts.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,8_place,9_cts,cts)
+
+# ROUTING
+tmr_part-route: tmr_part-cts
+	$(STAGE) $(TMR_PART_BUILD)/10_global_route.stamp $(TMR_PART_BUILD)/10_global_route.odb -- \
+		$(TMR_PART_BUILD)/9_cts.stamp flow/tmr_part/global_route.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,9_cts,10_global_route,global_route)
+	$(STAGE) $(TMR_PART_BUILD)/11_route.stamp $(TMR_PART_BUILD)/11_route.odb -- \
+		$(TMR_PART_BUILD)/10_global_route.stamp flow/tmr_part/detail_route.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,10_global_route,11_route,detail_route)
+	$(STAGE) $(TMR_PART_BUILD)/12_fill.stamp $(TMR_PART_BUILD)/12_fill.odb -- \
+		$(TMR_PART_BUILD)/11_route.stamp flow/tmr_part/fill.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,11_route,12_fill,fill)
+
+# ECO
+# A script on the routed database. It repairs only what misses on extracted parasitics.
+tmr_part-eco: tmr_part-route
+	$(STAGE) $(TMR_PART_BUILD)/13_eco.stamp $(TMR_PART_BUILD)/13_eco.odb -- \
+		$(TMR_PART_BUILD)/12_fill.stamp flow/tmr_part/eco.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,12_fill,13_eco,eco)
+
+# FINAL DATABASE AND GDS
+# The fakeram and fakeregfile macros have no layout in the kit, so they stay empty cells.
+TMR_PART_FINAL := $(TMR_PART_BUILD)/final
+TMR_PART_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+tmr_part-final: tmr_part-eco
+	$(STAGE) $(TMR_PART_BUILD)/14_final.stamp $(TMR_PART_BUILD)/14_final.odb -- \
+		$(TMR_PART_BUILD)/13_eco.stamp flow/tmr_part/final.tcl $(TMR_PART_COMMON) -- \
+		$(call tmr_part_stage,13_eco,14_final,final)
+	$(STAGE) $(TMR_PART_BUILD)/15_gds.stamp $(TMR_PART_FINAL)/tmr_part.gds -- \
+		$(TMR_PART_BUILD)/14_final.stamp -- \
+		sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+			--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TMR_PART_FINAL)/tmr_part.lyt \
+			--lef-files $(TMR_PART_LEFS) --reference-dir $(TMR_PART_FINAL) && \
+		env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=tmr_part \
+			-rd in_def=$(TMR_PART_FINAL)/tmr_part.def -rd in_files="$(TMR_PART_GDS_FILES)" -rd seal_file= \
+			-rd out_file=$(TMR_PART_FINAL)/tmr_part.gds -rd tech_file=$(TMR_PART_FINAL)/tmr_part.lyt -rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py > $(TMR_PART_BUILD)/logs/15_gds.log 2>&1'
+
 # CI
 tmr_part-ci-place: tmr_part-global-place
 	$(call tmr_part_stage,7_stitch,7_stitch_check,check_place)
@@ -86,10 +130,18 @@ runs/tmr_part_place.png: $(TMR_PART_BUILD)/8_place.odb flow/tmr_part/picture.py
 		-rd lefs=$(subst $(space),$(comma),$(strip $(TMR_PART_LEFS))) -rd width=1000 -rd height=830 \
 		-r flow/tmr_part/picture.py
 
+runs/tmr_part_route.png: $(TMR_PART_FINAL)/tmr_part.def flow/tmr_part/picture.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -rd wires=1 \
+		-rd lefs=$(subst $(space),$(comma),$(strip $(TMR_PART_LEFS))) -rd width=1000 -rd height=830 \
+		-r flow/tmr_part/picture.py
+
 # VIEWS
-# Abstract, netlist and a timing model a corner, from the placed database. The abstract is
-# then placed in every orientation that the top uses and its pins held to the M4 grid.
+# Abstract, netlist and a timing model a corner, from the placed database, for CI and for a
+# top that starts early. The abstract is then placed in every orientation that the top uses
+# and its pins held to the M4 grid. The placed and the routed views share one folder, so each
+# target drops the other's stamps.
 tmr_part-views: tmr_part-place
+	rm -f $(TMR_PART_BUILD)/handoff_slow.stamp $(TMR_PART_BUILD)/handoff_fast.stamp
 	$(STAGE) $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
 		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
 		env VIEW_CORNER=slow $(call tmr_part_stage,8_place,views_slow,views)
@@ -116,6 +168,22 @@ tmr_part-ci-place-negative: tmr_part-global-place
 	grep -q '^CHECK FAIL: macros .* overlap' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
 	grep -q '^CHECK FAIL: supply pin .*/VDD is not on a POWER net' $(TMR_PART_CI_SCRATCH)/place_damaged.txt
 	@echo "check_place failed the damaged placement on all four faults, as expected"
+
+# HAND-OFF VIEWS
+# The same views from the final database, timed on its extracted parasitics, with the SPEF,
+# the netlist and the constraints of both modes beside them.
+tmr_part-handoff: tmr_part-final
+	rm -f $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views_fast.stamp
+	$(STAGE) $(TMR_PART_BUILD)/handoff_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
+		$(TMR_PART_BUILD)/14_final.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
+		env VIEW_CORNER=slow VIEW_SPEF=$(TMR_PART_FINAL)/tmr_part.spef $(call tmr_part_stage,14_final,handoff_slow,views)
+	$(STAGE) $(TMR_PART_BUILD)/handoff_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
+		$(TMR_PART_BUILD)/14_final.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
+		env VIEW_CORNER=fast VIEW_SPEF=$(TMR_PART_FINAL)/tmr_part.spef $(call tmr_part_stage,14_final,handoff_fast,views)
+	cp $(TMR_PART_FINAL)/tmr_part.spef $(TMR_PART_FINAL)/tmr_part.gds $(TMR_PART_BUILD)/views/
+	cp constraints/tmr_part_func.sdc constraints/tmr_part_shift.sdc $(TMR_PART_BUILD)/views/
+	env ABSTRACT=$(TMR_PART_BUILD)/views/tmr_part.lef \
+		$(OPENROAD) -log $(TMR_PART_BUILD)/logs/check_mirror.log flow/tmr_part/check_mirror.tcl
 
 # MIRROR CHECK, NEGATIVE CASE
 # The mirror check must fail on a copy of the abstract with one pin off its track and one

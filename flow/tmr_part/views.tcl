@@ -7,8 +7,17 @@ foreach file [concat [cell_libraries $kit_corner] [macro_libraries]] {
     read_liberty $file
 }
 read_db $::env(STAGE_INPUT)
-read_sdc $::env(SDC)
-set_wire_estimates
+
+# A routed database brings its tree and its extracted parasitics, so its models carry the
+# partition's own clock latency. A placed one is timed with ideal clocks and estimates.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set clock_tree_built 1
+    read_sdc $::env(SDC)
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(SDC)
+    set_wire_estimates
+}
 
 set views $::env(LEVEL_BUILD)/views
 file mkdir $views

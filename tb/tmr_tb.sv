@@ -1431,7 +1431,8 @@ module tmr_tb;
     check_counters("deep race");
 
     // Many such races: four tenants, one a partition, keep forty far timers each, and in
-    // every round each has its root cancelled a few cycles either side of its deadline.
+    // every round each has its root cancelled 3 to 10 cycles before its deadline, where the
+    // cancel still wins but the pop may already be granted.
     begin
       int racers[4];
       for (int p = 0; p < PARTS; p++) begin
@@ -1440,7 +1441,7 @@ module tmr_tb;
           void'(send_arm(racers[p], ahead(20000 + $urandom_range(0, 16000))));
       end
       wait_quiet();
-      for (int round = 0; round < 40; round++) begin
+      for (int round = 0; round < 64; round++) begin
         tmr_timer roots[4];
         tmr_timer twins[4];
         logic [27:0] base;
@@ -1452,7 +1453,7 @@ module tmr_tb;
           arm_expect(racers[p], base + 28'(24 * p), handle, other, "race storm");
         end
         for (int p = 0; p < PARTS; p++) begin
-          while (tick_now_hi() < longint'(base) + 24 * p + $urandom_range(0, 8) - 6)
+          while (tick_now_hi() < longint'(base) + 24 * p - 10 + $urandom_range(0, 7))
             @(negedge clk);
           void'(send_cancel(make_handle(roots[p].gen, racers[p], roots[p].index)));
         end

@@ -8,10 +8,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST PINS
-# Sign-off holds the scan pins in functional mode. The flow reads this file with them free,
-# so that the shift paths get hold repair alongside the functional ones.
+# scan_mode only selects the raw reset pins inside the reset synchronizers, and those paths
+# carry no hold check in shift mode, so the flow holds it low here as sign-off does.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Sign-off holds scan_en low in functional mode. The flow reads this file with it free, so that
+# the shift paths get hold repair alongside the functional ones. scan_en then changes only
+# between shift and capture, under the 10 ns tester clock, so its paths get eight core cycles
+# there, and the same time into the fabric clock's registers.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    set_max_delay 9408 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # OCV

@@ -37,6 +37,8 @@ set channel_max 10.0                 ;# plain channel between macros, um
 set utilization_target 52.0          ;# partition, percent of the core
 set utilization_tolerance 4.0        ;# held before the tree and repair add their cells
 set flush_distance 5.0               ;# a macro this close to a core edge faces away from it
+set centre_fill 60.0                 ;# top centre column, percent of its rows after the tree
+set centre_fill_margin 8.0           ;# taken up by the tree and hold repair still to come
 if {$level eq "tmr_top"} {
     set top_signal_layer M7
     set chain_ports {16 17 18 19}
@@ -81,6 +83,28 @@ if {$level eq "tmr_part"} {
     set utilization [expr {100.0 * $area / $core_area}]
     verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
         [format "%.1f%% of %.0f um2 against %.0f%% +/- %.0f" $utilization $core_area $utilization_target $utilization_tolerance]
+}
+
+if {$level eq "tmr_top"} {
+    set west_part [[$block findInst u_part0] getBBox]
+    set east_part [[$block findInst u_part1] getBBox]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$west_part xMax] && [$box xMax] <= [$east_part xMin]} {
+            set row_area [expr {$row_area + [$box dx] * [$box dy] / 1e6}]
+        }
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        if {[$master isBlock] || [$master isFiller] || [$box xMin] < [$west_part xMax] || [$box xMax] > [$east_part xMin]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    set fill [expr {$row_area > 0 ? 100.0 * $area / $row_area : 100.0}]
+    verdict utilization/centre [expr {$fill <= $centre_fill && $fill >= $centre_fill - $centre_fill_margin}] \
+        [format "%.1f%% of the centre column's %.0f um2 of rows, wanted %.0f%% less at most %.0f" $fill $row_area $centre_fill $centre_fill_margin]
 }
 
 # PARTITION ORIENTATION AND QUADRANTS
@@ -270,6 +294,54 @@ if {$level eq "tmr_top"} {
     verdict routing_layers/partition [expr {![llength $crossing_blocked]}] "the partition abstract leaves $top_signal_layer free for crossing wires"
 }
 
+# A chain link runs from a net to the SI pin of the next scan flop or to the scan_out port,
+# possibly through buffers and inverters that repair put on the way. The nets behind them are
+# searched breadth first, since a buffered QN net also feeds functional logic. Returns the
+# next flop's QN net (or "out" at the port) and NULL where the chain breaks.
+proc chain_step {net port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} { return out }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                    return [[$inst findITerm QN] getNet]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return NULL
+}
+
+# The ports that drive a net, directly or through buffers and inverters.
+proc driving_ports {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength $ports]} { return $ports }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return {} }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return {}
+}
+
 # SCAN CHAINS
 # Every flop is a scan flop except the asynchronous reset synchronizers, and each chain runs
 # from its scan_in port through SI pins to its scan_out port.
@@ -299,19 +371,16 @@ foreach chain $chain_ports {
     }
     set length 0
     set net [$scan_in getNet]
-    set seen {}
+    set seen [dict create]
     set ok 0
-    while {$net ne "NULL" && $length <= $scan_flops} {
-        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} { set ok 1; break }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] findITerm QN] getNet]
-                incr length
-                break
-            }
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        set net [chain_step $net "scan_out\[$chain\]"]
+        if {$net eq "out"} {
+            set ok 1
+            break
         }
-        set net $next
+        if {$net ne "NULL"} { incr length }
     }
     verdict scan/chain$chain [expr {$ok && $length > 0}] "$length flops from scan_in\[$chain\] [expr {$ok ? "to" : "never reach"}] scan_out\[$chain\]"
 }
@@ -322,11 +391,9 @@ if {$level eq "tmr_top"} {
         foreach bit {0 1 2 3} {
             set chain [expr {4 * $part + $bit}]
             set net [[$inst findITerm "scan_in\[$bit\]"] getNet]
-            set names [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
-            if {"scan_in\[$chain\]" ni $names} { lappend wrong "u_part$part/scan_in\[$bit\]" }
+            if {$net eq "NULL" || "scan_in\[$chain\]" ni [driving_ports $net]} { lappend wrong "u_part$part/scan_in\[$bit\]" }
             set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
-            set names [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
-            if {"scan_out\[$chain\]" ni $names} { lappend wrong "u_part$part/scan_out\[$bit\]" }
+            if {$net eq "NULL" || [chain_step $net "scan_out\[$chain\]"] ne "out"} { lappend wrong "u_part$part/scan_out\[$bit\]" }
         }
     }
     verdict scan/partitions [expr {![llength $wrong]}] "[llength $wrong] partition chain pins off their top port [lrange $wrong 0 4]"

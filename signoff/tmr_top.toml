@@ -1,6 +1,12 @@
 include = "signoff/tmr_top.limits.toml"
 design = "designs/tmr_top.json"
 
+# Views of the placed partition: the abstract and the slow and fast models from its own flow,
+# the typical model from the top's.
+[vars]
+part_views = "build/tmr_part/views"
+part_typical = "build/tmr_top/part_views"
+
 [[macro]]
 name = "fakeram_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
@@ -36,6 +42,26 @@ name = "fakeram7_2048x39"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib"
 model = ["rtl/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "tmr_part"
+lef = "$part_views/tmr_part.lef"
+lib = { slow = "$part_views/tmr_part_slow.lib", typical = "$part_typical/tmr_part_typical.lib", fast = "$part_views/tmr_part_fast.lib" }
+
+# Test ports have no budget in the specification. In functional mode the chain ends keep half a
+# core period, as the flow's constraints give them, and in shift mode every port keeps the
+# tester's fifth of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # VDD: 50 bumps, 450 source points
 # VSS: 45 bumps, 405 source points

@@ -38,10 +38,66 @@ proc macro_instances {master_name} {
     return [lsort $found]
 }
 
+proc instance_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+# The cells within a few levels of the named ports, up to and including the first registers.
+proc port_cone {patterns direction depth} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+        }
+    }
+    set found [dict create]
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![expr {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [dict exists $found [$inst getName]]} continue
+                dict set found [$inst getName] $inst
+                if {[is_register $inst]} continue
+                foreach pin [$inst getITerms] {
+                    set onward [expr {$direction eq "input" ? [$pin isOutputSignal] : [$pin isInputSignal]}]
+                    if {$onward && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $found]
+}
+
 proc get_port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
     return [lsort -dictionary $names]
+}
+
+# STRIPS
+# Each standard cell belongs to the strip of the unit that holds it. The cookie table and the
+# expiry FIFO stand in the east strip, and the port registers of the west edge, with the cells
+# between them and their ports, in the west strip. Everything else, the glue at the top level
+# (partition operation and result registers, the release leg) included, is in the centre column.
+proc strip_assignment {} {
+    set strip_of [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+        set unit [lindex [split [$inst getName] /] 0]
+        dict set strip_of [$inst getName] [expr {$unit in {u_cookie u_fifo} ? "east" : "centre"}]
+    }
+    foreach inst [port_cone {cmd_valid cmd_data[*]} input 3] { dict set strip_of [$inst getName] west }
+    foreach inst [port_cone {cmd_ready rsp_valid rsp_data[*]} output 3] { dict set strip_of [$inst getName] west }
+    return $strip_of
 }
 
 # SCAN CHAINS

@@ -10,6 +10,15 @@ read_verilog $::env(NETLIST)
 link_design tmr_top
 read_sdc $::env(SDC)
 
+# NETLIST CLEAN-UP
+# ABC's fanout buffers go before the strips are sized, and placement rebuilds them from real
+# distances.
+remove_buffers
+set tie_lo [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+set tie_hi [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 0 [lindex $tie_lo 0]
+repair_tie_fanout -separation 0 [lindex $tie_hi 0]
+
 # SIZES FROM THE VIEWS
 set part_width [master_width tmr_part]
 set part_height [master_height tmr_part]
@@ -19,21 +28,52 @@ set fifo_width [master_width fakeram_256x64]
 set fifo_height [master_height fakeram_256x64]
 puts "partition $part_width x $part_height um, cookie macro $cookie_width x $cookie_height um"
 
-# STRIPS AND CHANNELS
-set west_strip 15.0
-set centre_column 30.0
+# CONTENT OF EACH STRIP
+set strip_of [strip_assignment]
+set content [dict create west 0.0 centre 0.0 east 0.0]
+set registers [dict create west 0 centre 0 east 0]
+set unit_area [dict create]
+dict for {name strip} $strip_of {
+    set inst [[ord::get_db_block] findInst $name]
+    dict set content $strip [expr {[dict get $content $strip] + [instance_area $inst]}]
+    if {[is_register $inst]} { dict incr registers $strip }
+    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
+    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [instance_area $inst]}]
+}
+dict for {unit area} $unit_area {
+    puts [format "unit %-16s %7.1f um2" $unit $area]
+}
+
+# STRIP WIDTHS
+# Each strip holds its synthesized cells grown by a fifth for scan, repair and the clock
+# tree, at 60% of the rows that the halos beside the macros leave. The partition's placer
+# targets the same density, and the centre column can't go higher, because the four root
+# buses and the 928-bit key bus to the command checks meet there. Each strip carries a 1 um
+# halo on every side that faces a macro. The west strip keeps at least 5.4 um, so that each of
+# its rows holds a tap beside a few port registers. The east logic column is at least as wide
+# as the FIFO macro with its halos, and its rows run beside the macro over the rest of the height.
+set growth 1.2
+set fill 0.60
+set halo 1.0
 set spine 10.0
-set logic_column 22.0
+set core_height [snap_up [expr {2 * $part_height + $spine}] 0.27]
+set west_strip [snap_up [expr {max(5.4, [dict get $content west] * $growth / ($fill * $core_height) + $halo)}] 0.054]
+set centre_column [snap_up [expr {[dict get $content centre] * $growth / ($fill * $core_height) + 2 * $halo}] 0.054]
+set east_rows [expr {$core_height - $fifo_height - 2 * $halo}]
+set logic_column [snap_up [expr {max($fifo_width + 2 * $halo, [dict get $content east] * $growth / ($fill * $east_rows) + 2 * $halo)}] 0.054]
+foreach {strip width} [list west $west_strip centre $centre_column east $logic_column] {
+    puts [format "strip %-6s %6.1f um2 of cells, %4d registers: %6.3f um wide" $strip [dict get $content $strip] [dict get $registers $strip] $width]
+}
 set cookie_gap 3.0                   ;# pin escape for the second cookie macro
 set die_margin 1.08
 
 set core_width [expr {$west_strip + 2 * $part_width + $centre_column + $logic_column + 2 * $cookie_width + $cookie_gap}]
-set core_height [expr {2 * $part_height + $spine}]
 set core_width [snap_up $core_width 0.054]
-set core_height [snap_up $core_height 0.27]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "die %.2f x %.2f um (%.2f:1), core %.2f x %.2f um" $die_width $die_height \
+    [expr {$die_width / $die_height}] $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -54,23 +94,25 @@ set centre_middle [expr {($centre_left + $centre_right) / 2}]
 
 # PARTITIONS
 # Each copy keeps its pin edge toward the centre column and its pin corner toward the spine.
-# The north row stands on the 192 nm grid that puts both its M4 and its M6 pins on track, just
-# low enough to keep the spine within its width. A copy mirrored about the x
-# axis can't have both its M4 and its M6 pins on track, so it is placed exactly with its M4 pins
-# on the M4 grid (48 nm pitch, 12 nm offset) and its M6 pins left between tracks.
-proc place_mirrored_partition {name x y orientation} {
-    set height [master_height tmr_part]
-    set shift [expr {fmod(0.024 - $height - $y, 0.048)}]
-    if {$shift < 0} { set shift [expr {$shift + 0.048}] }
-    set y [expr {round(($y + $shift) * 1000) / 1000.0}]
-    place_macro -macro_name $name -location [list [snap_up $x 0.054] $y] -orientation $orientation -exact
+# Every partition pin is on M4 (48 nm pitch, 12 nm offset), and place_macro can't align a
+# mirrored copy by itself, so each copy is placed exactly with its pins on that grid. The north
+# row stands just low enough to keep the spine within its width.
+proc place_partition {name x y orientation} {
+    set height [expr {round([master_height tmr_part] * 1000)}]
+    set y [expr {round($y * 1000)}]
+    if {$orientation in {MX R180}} {
+        set y [expr {$y + (24 - $height - $y) % 48}]
+    } else {
+        set y [expr {$y + (-$y) % 48}]
+    }
+    place_macro -macro_name $name -location [list [snap_up $x 0.054] [expr {$y / 1000.0}]] -orientation $orientation -exact
 }
-place_mirrored_partition u_part2 $west_part_left $core_bottom MX
-place_mirrored_partition u_part3 $centre_right $core_bottom R180
+place_partition u_part2 $west_part_left $core_bottom MX
+place_partition u_part3 $centre_right $core_bottom R180
 set south_top [um [[[[ord::get_db_block] findInst u_part2] getBBox] yMax]]
-set north_bottom [snap_down [expr {$south_top + $spine}] 0.192]
-place_macro -macro_name u_part0 -location [list $west_part_left $north_bottom] -orientation R0 -exact
-place_macro -macro_name u_part1 -location [list $centre_right $north_bottom] -orientation MY -exact
+set north_bottom [snap_down [expr {$south_top + $spine}] 0.048]
+place_partition u_part0 $west_part_left $north_bottom R0
+place_partition u_part1 $centre_right $north_bottom MY
 set spine_bottom $south_top
 set spine_top [um [[[[ord::get_db_block] findInst u_part0] getBBox] yMin]]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
@@ -89,10 +131,12 @@ place_macro -macro_name [lindex $cookie_macros 0] -location [list $cookie_first_
 place_macro -macro_name [lindex $cookie_macros 1] -location [list $cookie_second_left $cookie_bottom] -orientation R0
 
 # EXPIRY FIFO MACRO
-# Against the partitions' outer edge, just north of the spine, mirrored so that its pins face
-# the logic column and the cookie macros.
+# At the north end of the logic column, against the partitions' outer edge and flush with the
+# north core edge, mirrored so that its pins face the cookie macros. Beside the spine it stood
+# between the spine's east end and the event pins, and pushed their port buffers and the
+# FIFO's own control 20 to 60 um away from both.
 set fifo_macro [macro_instances fakeram_256x64]
-place_macro -macro_name $fifo_macro -location [list $east_part_right [snap_up [expr {$spine_top + 2.0}] 0.27]] -orientation MY
+place_macro -macro_name $fifo_macro -location [list $east_part_right [snap_down [expr {$core_top - $fifo_height}] 0.27]] -orientation MY
 
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

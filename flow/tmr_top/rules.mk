@@ -13,6 +13,9 @@ TMR_TOP_PART_LIB_SLOW ?= $(TMR_PART_BUILD)/views/tmr_part_slow.lib
 TMR_TOP_PART_LIB_FAST ?= $(TMR_PART_BUILD)/views/tmr_part_fast.lib
 TMR_TOP_PART_VIEWS := $(TMR_TOP_PART_LEF) $(TMR_TOP_PART_LIB_SLOW) $(TMR_TOP_PART_LIB_FAST)
 
+# The typical model, which only sign-off reads, is written here from the same database.
+TMR_TOP_PART_LIB_TYPICAL ?= $(TMR_TOP_BUILD)/part_views/tmr_part_typical.lib
+
 # The partition enters synthesis as a black box, so every RTL file but the macro models is read.
 TMR_TOP_RTL ?= rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -36,7 +39,8 @@ tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=
 TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/scan.tcl \
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
-.PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place
+.PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \
+	tmr_top-part-typical
 
 # SYNTHESIS
 # The front end hands the black box the partition's local parameters, which the timer's
@@ -77,6 +81,23 @@ tmr_top-place: tmr_top-global-place
 		$(TMR_TOP_BUILD)/6_stitch.stamp flow/tmr_top/detail_place.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,6_stitch,7_place,detail_place)
 
+# GLOBAL ROUTE ESTIMATE
+# Congestion and timing of the placed top after global routing, which writes no database.
+tmr_top-route-estimate: tmr_top-place
+	$(STAGE) $(TMR_TOP_BUILD)/8_route_estimate.stamp $(TMR_TOP_BUILD)/figures/8_route_estimate.txt -- \
+		$(TMR_TOP_BUILD)/7_place.stamp flow/tmr_top/route_estimate.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,7_place,8_route_estimate,route_estimate)
+
+# TYPICAL PARTITION VIEW
+tmr_top-part-typical:
+	@mkdir -p $(TMR_TOP_BUILD)/logs $(dir $(TMR_TOP_PART_LIB_TYPICAL))
+	$(STAGE) $(TMR_TOP_BUILD)/part_typical.stamp $(TMR_TOP_PART_LIB_TYPICAL) -- \
+		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_top/partition_view.tcl flow/common/libraries.tcl $(TMR_PART_SDC) -- \
+		env STAGE_INPUT=$(TMR_PART_BUILD)/8_place.odb MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \
+		THREADS=$(TMR_TOP_THREADS) VIEW_FILE=$(TMR_TOP_PART_LIB_TYPICAL) \
+		openroad -no_init -no_splash -exit -threads $(TMR_TOP_THREADS) \
+		-log $(TMR_TOP_BUILD)/logs/part_typical.log flow/tmr_top/partition_view.tcl
+
 # FLOORPLAN CHECK
 # Both levels are held at detailed placement, where every cell stands on a legal site.
 TMR_PART_CHECK_DB ?= $(TMR_PART_BUILD)/8_place.odb
@@ -92,33 +113,46 @@ check-floorplan-part:
 check-floorplan-top:
 	$(call check_floorplan,tmr_top,$(TMR_TOP_CHECK_DB))
 
-# The damaged copy must fail on each of the three faults that the case plants.
+# The damaged copy of each level must fail on each of the four faults that the case plants.
+CHECK_FLOORPLAN_FAULTS := pins_facing/ keepouts: pin_sides: scan/stitched:
+check_floorplan_negative = \
+	env DB=$(2) BAD_DB=$(CI_SCRATCH)/floorplan_damaged_$(1).odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_damaged.tcl && \
+	if $(call check_floorplan,$(1),$(CI_SCRATCH)/floorplan_damaged_$(1).odb) > $(CI_SCRATCH)/floorplan_damaged_$(1).txt 2>&1; then \
+		echo "check_floorplan passed a damaged $(1)"; exit 1; fi && \
+	for fault in $(CHECK_FLOORPLAN_FAULTS); do \
+		grep -q "^FAIL $$fault" $(CI_SCRATCH)/floorplan_damaged_$(1).txt || { echo "check_floorplan missed $$fault in $(1)"; exit 1; }; \
+	done
+
 check-floorplan-negative:
 	@mkdir -p $(CI_SCRATCH)
-	env DB=$(TMR_PART_CHECK_DB) BAD_DB=$(CI_SCRATCH)/floorplan_damaged.odb \
-		openroad -no_init -no_splash -exit tests/cases/floorplan_damaged.tcl
-	if $(call check_floorplan,tmr_part,$(CI_SCRATCH)/floorplan_damaged.odb) > $(CI_SCRATCH)/floorplan_damaged.txt 2>&1; then \
-		echo "check_floorplan passed a damaged floorplan"; exit 1; fi
-	grep -q '^FAIL pins_facing/' $(CI_SCRATCH)/floorplan_damaged.txt
-	grep -q '^FAIL pin_sides:' $(CI_SCRATCH)/floorplan_damaged.txt
-	grep -q '^FAIL scan/stitched:' $(CI_SCRATCH)/floorplan_damaged.txt
-	@echo "check_floorplan failed the damaged floorplan as expected"
+	$(call check_floorplan_negative,tmr_part,$(TMR_PART_CHECK_DB))
+	$(call check_floorplan_negative,tmr_top,$(TMR_TOP_CHECK_DB))
+	@echo "check_floorplan failed both damaged levels on every fault, as expected"
 
 # CI
-# Bench on RTL at both levels, the partition through global placement and on to detailed
-# placement, early sign-off of each level on what CI built, and the floorplan check with its
-# negative case.
-.PHONY: ci
+# The benches on RTL run beside the flow. The flow takes the partition through global
+# placement with its failure conditions, then through detailed placement to its views, and
+# the top through detailed placement on those views. Early sign-off judges each placed level,
+# and the floorplan check holds both, with its negative case. Each branch gets half of the
+# six threads.
+CI_THREADS := 3
+
+.PHONY: ci ci-bench ci-flow
 ci:
 	@mkdir -p $(CI_SCRATCH)
-	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
-	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
-	$(MAKE) ci-place
-	$(MAKE) tmr_part-place
-	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_part.toml --early $(TMR_PART_CHECK_DB) --out $(CI_SCRATCH)/tmr_part_early
-	$(MAKE) tmr_top-synth
-	signoff run -j $(TMR_TOP_THREADS) signoff/tmr_top.toml --early $(TMR_TOP_BUILD)/1_synth.v --out $(CI_SCRATCH)/tmr_top_early
-	$(MAKE) check-floorplan-part check-floorplan-negative
+	$(MAKE) --no-print-directory -j2 ci-bench ci-flow
+
+ci-bench:
+	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
+	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place tmr_part-views THREADS=$(CI_THREADS)
+	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --early $(TMR_PART_CHECK_DB) --out $(CI_SCRATCH)/tmr_part_early
+	$(MAKE) --no-print-directory tmr_top-part-typical tmr_top-place TMR_TOP_THREADS=$(CI_THREADS)
+	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --early $(TMR_TOP_CHECK_DB) --out $(CI_SCRATCH)/tmr_top_early
+	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-negative
 
 # LAYOUT PICTURE
 TMR_TOP_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -61,4 +61,16 @@ if {$stitched eq ""} { error "no stitched scan flop to break" }
 [$stitched findITerm SI] disconnect
 puts "damaged: [$stitched getName] SI disconnected"
 
+# CELL ON A MACRO
+# The first standard cell moves onto the middle of the first macro.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} break
+}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} break
+}
+set box [$macro getBBox]
+$inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+puts "damaged: [$inst getName] moved onto [$macro getName]"
+
 write_db $::env(BAD_DB)

@@ -131,11 +131,12 @@ check-floorplan-negative:
 	@echo "check_floorplan failed both damaged levels on every fault, as expected"
 
 # CI
-# The benches on RTL run beside the flow. The flow takes the partition through global
-# placement with its failure conditions, then through detailed placement to its views, and
-# the top through detailed placement on those views. Early sign-off judges each placed level,
-# and the floorplan check holds both, with its negative case. Each branch gets half of the
-# six threads.
+# The benches on RTL run beside the flow, with the top's mutants, which its bench catches. The
+# partition's mutants join once its bench catches them too. The flow takes the partition
+# through global placement with its failure conditions, then through detailed placement to its
+# views, and the top through detailed placement on those views. Early sign-off judges each
+# placed level, and the floorplan check holds both, with its negative case. Each branch gets
+# half of the six threads.
 CI_THREADS := 3
 
 .PHONY: ci ci-bench ci-flow
@@ -145,7 +146,7 @@ ci:
 
 ci-bench:
 	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
-	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_top_bench
+	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench,mutants --out $(CI_SCRATCH)/tmr_top_bench
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place tmr_part-views THREADS=$(CI_THREADS)

@@ -7,3 +7,10 @@ tmr_part_place_scan_enable,tmr_part,legalization failed,-173.7,-128827.1,,,,5005
 tmr_part_place_outline_142,tmr_part,detailed placement,4.7,0.0,-0.2,0,,4039,28924
 tmr_part_place_outline_135,tmr_part,detailed placement,-1.0,-1.5,-0.2,0,,4042,28952
 tmr_part_place,tmr_part,detailed placement,37.8,0.0,-0.3,0,,4003,28546
+tmr_top_synth_sized,tmr_top,synthesis,,,,,,5516,45420
+tmr_top_place_scan_enable,tmr_top,global placement,-1982.4,-3779688.3,-0.4,,,5850,44274
+tmr_top_place_unfenced,tmr_top,detailed placement,14.0,0.0,4.3,,,5990,44761
+tmr_top_route_unfenced,tmr_top,global route,-243.5,-4367.1,4.8,0,,5990,44761
+tmr_top_place_fifo_spine,tmr_top,detailed placement,-109.1,-405.1,-4.5,,,5841,44022
+tmr_top_place,tmr_top,detailed placement,25.5,0.0,-10.1,,,5834,44428
+tmr_top_route_estimate,tmr_top,global route,-27.0,-58.3,-8.6,0,,5834,44428

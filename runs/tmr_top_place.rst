@@ -20,7 +20,7 @@ it sums the cell area of each unit of the synthesized netlist by instance name a
 each unit to its strip. The west strip takes only the port registers of the command and
 response pins, found by tracing three cell levels from those ports. Each strip is then
 (cells x 1.2) / (0.60 x 228.42 um) wide, plus a 1 um halo on each side that faces a macro.
-The synthesized top has 45,420 cells and 5,516 um2, of which 312 um2 are ABC's buffers, against
+The synthesized top has 45,420 cells and 5,516 um2, and buffer removal takes 272 um2 off, against
 the first run's 49,153 cells and 6,006 um2.
 
 .. list-table::

@@ -53,6 +53,8 @@ dict for {unit area} $unit_area {
 # halo on every side that faces a macro. The west strip keeps at least 5.4 um, so that each of
 # its rows holds a tap beside a few port registers. The east logic column is at least as wide
 # as the FIFO macro with its halos, and its rows run beside the macro over the rest of the height.
+# At six tenants the centre holds 4,951 um2, so (4,951 x 1.2) / (0.60 x 228.42) + 2 = 45.36 um.
+# The west strip's 40 um2 and the east's 253 um2 need under 1 and 3 um, so their minimums hold.
 set growth 1.2
 set fill 0.60
 set halo 1.0

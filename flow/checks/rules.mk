@@ -172,8 +172,8 @@ checks-scan-shift-negative: $(SCAN_BUILD)/tmr_part/sim tests/cases/scan_chain_lo
 
 # SLVT SHARE AND UTILIZATION
 # Both read a database. The whole block's SLVT share adds four copies of the partition's
-# counts to the top's own cells. The negative cases hold the partition to a copy of each
-# script whose limit it cannot meet.
+# counts to the top's own cells. The negative cases read a damaged copy of the partition's
+# database: every RVT cell swapped to SLVT, and the core cut in half.
 .PHONY: checks-slvt-share checks-utilization checks-slvt-share-negative checks-utilization-negative
 checks-slvt-share: $(CHECKS_PART_DB) $(CHECKS_TOP_DB) scripts/slvt_share.tcl
 	@mkdir -p $(CHECKS_BUILD)/slvt_share

@@ -522,17 +522,23 @@ module tmr_tb;
 
   task automatic cancel_far_timers(longint beyond);
     int serials[$];
+    tmr_timer targets[$];
+    serials.delete();
+    targets.delete();
     for (int t = 0; t < TENANTS; t++)
       foreach (model.live[t][k]) begin
         tmr_timer timer;
         timer = model.live[t][k];
-        if (timer.deadline_lo > tick_now_hi() + beyond)
+        if (timer.deadline_lo > tick_now_hi() + beyond + 2 * (cmd_queue.size() + pending.size()) + 20) begin
           serials.push_back(send_cancel(make_handle(timer.gen, timer.tenant, timer.index)));
+          targets.push_back(timer);
+        end
       end
     foreach (serials[k]) begin
       logic [15:0] response;
       wait_response(serials[k], response);
-      expect_true(cancel_hit_of[serials[k]], $sformatf("cancel of a far timer refused: %h", response));
+      expect_true(cancel_hit_of[serials[k]], $sformatf("cancel of far %s at tick %0d refused: %h",
+                                                       model.describe(targets[k]), tick_now_hi(), response));
     end
   endtask
 
@@ -1012,6 +1018,44 @@ module tmr_tb;
     end
   endtask
 
+  // Ticks ahead for a far timer, spread evenly over the exponent, so that near and far
+  // deadlines differ in every upper bit somewhere in the heap.
+  function automatic longint far_ahead();
+    int exponent;
+    exponent = $urandom_range(10, 25);
+    return (64'sd1 <<< exponent) + longint'($urandom_range(0, (1 << exponent) - 1));
+  endfunction
+
+  // Heaps of far timers with near timers arriving in bursts, some cancelled: a compare that
+  // goes wrong on an upper bit buries a near timer under a far one, and it never expires.
+  task automatic wide_heaps(int far_count, int rounds);
+    int tenants[8] = '{0, 1, 2, 3, 4, 5, 14, 21};
+    for (int k = 0; k < far_count; k++)
+      foreach (tenants[j])
+        void'(send_arm(tenants[j], ahead(far_ahead())));
+    wait_quiet();
+    for (int round = 0; round < rounds; round++) begin
+      foreach (tenants[j]) begin
+        int burst;
+        burst = $urandom_range(1, 5);
+        for (int b = 0; b < burst; b++)
+          void'(send_arm(tenants[j], ahead($urandom_range(0, 7) == 0 ? -2 : longint'($urandom_range(10, 300)))));
+        if ($urandom_range(0, 3) == 0 && model.live_in_tenant(tenants[j]) > far_count) begin
+          tmr_timer victim;
+          victim = model.live[tenants[j]][$urandom_range(0, model.live_in_tenant(tenants[j]) - 1)];
+          if (!may_be_due(victim))
+            void'(send_cancel(make_handle(victim.gen, tenants[j], victim.index)));
+        end
+        while (cmd_queue.size() > 2)
+          @(negedge clk);
+      end
+      wait_cycles($urandom_range(0, 40));
+    end
+    wait_cycles(400);
+    cancel_far_timers(1000);
+    wait_quiet();
+  endtask
+
   function automatic bit may_be_due(tmr_timer timer);
     return timer.deadline_lo <= tick_now_hi() + 40;
   endfunction
@@ -1417,7 +1461,7 @@ module tmr_tb;
       tenant = tenant_of((offset + 10) % 4, (offset + 10) / 4 % TENANTS_PER_PART);
       deadline = ahead(160);
       for (int k = 0; k < 40; k++)
-        serials.push_back(send_arm(tenant, deadline + 28'($urandom_range(1, 3000))));
+        serials.push_back(send_arm(tenant, deadline + 28'(far_ahead() >> 1)));
       arm_expect(tenant, deadline, root_handle, root, "deep race");
       arm_expect(tenant, deadline, handle, twins[0], "deep race");
       arm_expect(tenant, deadline, handle, twins[1], "deep race");
@@ -1430,7 +1474,8 @@ module tmr_tb;
     end
     check_counters("deep race");
 
-    // Many such races: four tenants, one a partition, keep forty far timers each, and in
+    // Many such races: four tenants, one a partition, keep forty far timers each, spread
+    // over every upper deadline bit, and in
     // every round each has its root cancelled 3 to 10 cycles before its deadline, where the
     // cancel still wins but the pop may already be granted.
     begin
@@ -1438,7 +1483,7 @@ module tmr_tb;
       for (int p = 0; p < PARTS; p++) begin
         racers[p] = tenant_of(p, p % TENANTS_PER_PART);
         for (int k = 0; k < 40; k++)
-          void'(send_arm(racers[p], ahead(20000 + $urandom_range(0, 16000))));
+          void'(send_arm(racers[p], ahead(far_ahead())));
       end
       wait_quiet();
       for (int round = 0; round < 64; round++) begin
@@ -1693,6 +1738,7 @@ module tmr_tb;
           void'(send_arm(full_tenants[j], ahead(-1)));
       wait_quiet();
     end
+    wide_heaps(50, 60);
     drain(1000);
     check_counters("window");
   endtask

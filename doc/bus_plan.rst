@@ -213,8 +213,11 @@ Notes
   its event is taken. An arm accepted 2 or more cycles after that event then sees the index
   free, and one accepted earlier never does.
 * The event taken pulse and the ready control are the two legs that start or end in logic
-  rather than a register. The first runs from the east port budget of 611 ps inside, across
-  the east half of the spine.
+  rather than a register. The first runs on the 611 ps that the east port budget leaves
+  inside, across the east half of the spine, and it is the worst path of the placed top:
+  +25.5 ps after detailed placement and -27.0 ps after a global route (runs
+  ``tmr_top_place`` and ``tmr_top_route_estimate``, on the partition's timing model). A
+  register on the strobe in the east strip would give this leg a cycle of its own.
 * The expiry path has 8 or 9 spare cycles and the arm path 1. A leg whose flat slack calls
   for it gets one more stage, and the latency tables of the specification change with it.
 * The two images cross between ``clk`` and ``hclk`` through their handshakes. Their data

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I4 are faults that the
+second round on the revised plan, and every one of them held. I1 to I6 are faults that the
 first implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -126,9 +126,9 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - high
      - A 10 um spine with no cells, every partition pin on the centre-facing edge, and the
        cookie macros in the east strip.
-     - The floorplan check of the top (every gap between partitions at most 10 um, 9.864 um
-       in run ``tmr_top_place_first``). The top's global-route congestion over the spine
-       has not been run yet.
+     - The floorplan check of the top (every gap between partitions at most 10 um, 9.96 um
+       in run ``tmr_top_place``). Run ``tmr_top_route_estimate``: a global route of the
+       placed top with no overflow, at 11.7% of the resources.
    * - C1
      - Tenant 5 has A due at its root and B 1,000 ticks later. A pop of A is granted, a
        cancel of A lands first, and the partition purges A in an idle slot. The pop arrives
@@ -212,9 +212,11 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        strips beside it, and repair inserted 2,540 buffers.
      - high
      - Each strip's width is derived from its synthesized cells, grown by a fifth and
-       placed at 60% of its rows, and the die follows.
-     - Run ``tmr_top_place_first`` for the fault. The placement on the re-derived
-       floorplan is open.
+       placed at 60% of its rows, and the die follows: a 45.36 um centre column and a die of
+       379.73 x 230.58 um.
+     - Run ``tmr_top_place``: global placement without a revert, detailed placement at
+       +25.5 ps, the centre column 55.5% full. The floorplan check of the top holds the
+       centre fill.
    * - I3
      - ``rst_n`` is the one partition input without a boundary register. It drives about
        4,600 flops and the clock-gate enables in the 588 ps that the partition budget
@@ -236,3 +238,22 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Runs ``tmr_part_place_scan_enable`` and ``tmr_part_place`` (-173.7 ps to +37.8 ps).
        ``make checks-scan-shift``, which asserts the eight-cycle rule and must fail a fast
        scan enable.
+   * - I5
+     - With the strips sized, the density force pushed about 950 cells of the AHB registers,
+       the credit gate, the intake and the top-level glue across P1 into the nearly empty
+       east strip. Their wires ran round P1 through the spine, where no buffer can stand,
+       and a credit counter's own loop read -243.5 ps after a global route.
+     - high
+     - The east strip is an exclusive fence for the cookie table and the FIFO during global
+       placement, removed before repair and legalization.
+     - Runs ``tmr_top_route_unfenced`` and ``tmr_top_place``, record *Top placement on
+       sized strips*.
+   * - I6
+     - ``evt_ready`` enters on the east edge with 530 ps gone, passes the FIFO's taken gate
+       and crosses the spine into the FIFO reservation count of the grant stage, under
+       600 ps for 150 um and the count.
+     - medium
+     - None so far. A register on the taken strobe in the east strip would give the count
+       its own cycle.
+     - Runs ``tmr_top_place`` (+25.5 ps) and ``tmr_top_route_estimate`` (-27.0 ps, the
+       worst path of the top). Open.

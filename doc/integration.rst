@@ -15,9 +15,8 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - item
      - value
    * - outline
-     - follows the partition outline and the strip contents (see the specification, section
-       Die). The first top placement, on an earlier and larger partition, gave 398.84 x
-       248.94 um
+     - 379.73 x 230.58 um, following the partition outline and the strip contents (see the
+       specification, section Die)
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
@@ -27,8 +26,8 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - corners
      - setup at SS (0.63 V, 100 C), hold at SS and FF
    * - cells and macros
-     - 157,946 cells, counted on four placed partitions and the top at scan stitching, and
-       47 SRAM macros
+     - 4 x 28,546 cells in the placed partitions and 44,428 in the placed top, and 47 SRAM
+       macros
    * - tenants
      - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
        and 7 are refused
@@ -188,8 +187,9 @@ Power
 =====
 
 * The top's straps on M7, M8 and M9 run over the whole die, and the M7 straps reach the
-  partitions' M6 supply pins through via stacks. The chip feeds the mesh from bumps over the block. The feed points
-  of the block's own sign-off are the bump positions given in its configuration.
+  partitions' M6 supply pins through via stacks. The chip feeds the mesh from bumps over
+  the block. The feed points of the block's own sign-off are the bump positions given in
+  its configuration.
 * The static IR limit is 2% of the supply per rail inside the block, split into 1.5% for
   the top and 0.5% for the partitions. A drop outside the block comes on top.
 * The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
@@ -243,5 +243,6 @@ Scan
 * The reset synchronizers' flops are asynchronous and are kept out of the chains.
 * ASAP7's scan flop has only QN, so each chain inverts along its length. The chain list
   (order, length, inversions) is traced from the placed database. Each partition chain holds
-  1,159 or 1,160 flops. The top's chains, which run through the partitions' chains, are not
-  final until the top is placed.
+  1,159 or 1,160 flops and each of the top's own four holds 1,314 or 1,315, 23,810 flops in
+  all. The chains change with every placement, and the scan shift check traces the list
+  again from each placed database.

@@ -45,8 +45,9 @@ bus slots of those tenants read as empty at the top.
      - ``tmr_part_synth_six_tenants``, ``tmr_part_place``
    * - ``tmr_top`` (own logic)
      - about 17,000
-     - 49,153 cells, 6,006 um2 at synthesis, of which the min-tree is 2,994 um2
-     - ``tmr_top_synth_first``
+     - 45,420 cells, 5,516 um2 at synthesis. 44,428 cells, 5,834 um2 after repair and
+       detailed placement
+     - ``tmr_top_synth_sized``, ``tmr_top_place``
    * - whole block
      - about 113,000
      - 157,946 cells, four placed partitions and the top at scan stitching
@@ -635,31 +636,75 @@ would otherwise count that driver into every arc.
 Die
 ---
 
-The die follows the partition abstract by query, in the floorplan script of the top:
+The floorplan script of the top finds the partition abstract and the macros by query and
+derives the die from them:
 
 * width: west strip, two partitions, centre column, east logic column, the two cookie macros
   and the 3 um pin gap between them, plus 1.08 um of margin on each side,
 * height: two partitions and the 10 um spine, plus the same margin.
 
-The first placement of the top, on the eight-tenant abstract of 142.992 x 118.26 um with a
-15 um west strip, a 30 um centre column and a 22 um logic column, gave a die of 398.84 x
-248.94 um (1.60:1). It showed that the centre column is too narrow for its logic: about
-5,400 um2 of cells in 7,400 um2 of rows, with global placement reverting near 25% overflow
-(run record *First placement of the top*). The strip widths are now derived in the script
-from each strip's synthesized cells, and the die is re-derived from them and from the
-six-tenant abstract.
+Each strip is as wide as its own synthesized cells need, after ABC's fanout buffers are
+removed, grown by a fifth for scan, repair and the clock tree and placed at 60% of its rows,
+plus a 1 um halo on each side that faces a macro. 60% is the partition placer's own target,
+and the centre column can't go higher, because the 1,188 signal pins of the four partitions
+and the key bus meet there. A 30 um centre column, as first planned, needed about 5,400 um2
+of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (run
+``tmr_top_place_first``).
 
-* The west strip holds the command and response port registers, and is at least 5.4 um wide
-  so that its rows get taps.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - west to east
+     - um
+     - basis
+   * - west strip
+     - 5.400
+     - 40 um2 of port registers need under 1 um, so the 5.4 um minimum for taps holds
+   * - partition P0 or P2
+     - 132.192
+     - abstract
+   * - centre column
+     - 45.360
+     - 4,951 um2 x 1.2 / (0.60 x 228.42 um) + 2 x 1.0
+   * - partition P1 or P3
+     - 132.192
+     - abstract
+   * - east logic column
+     - 18.738
+     - the FIFO macro with its halos, wider than its 253 um2 of cells need
+   * - cookie macros and the pin gap between them
+     - 43.66
+     - LEF, 3 um gap
+   * - core, after snapping to the site grid
+     - 377.57
+     -
+   * - die
+     - 379.73
+     - 1.08 um margin each side
+
+The core is 228.42 um high (two partitions and the spine, snapped to rows), so the die is
+379.73 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
+placement on the M4 grid (record *Top placement on sized strips*). The centre column's rows
+are 55.5% full after detailed placement.
+
+* The west strip holds the command and response port registers.
 * The centre column holds the command checks and issue, the tick, the min-tree, the credit
   gate, the grant stage and, at its north end, the AHB registers. The four root buses land in
   it from both sides without crossing anything, and the 928-bit key bus from the min-tree to
   the command checks stays inside it.
-* The east strip holds the cookie SEC-DED, the FIFO macro (against the partitions' edge, just
-  north of the spine, pins toward the cookie macros) and the event port registers in the
-  logic column, then the two cookie macros in R0 with their pins facing west, centred on the
-  core height. ``evt_*`` leaves over them on M6. Keeping the cookie macros out of the centre
-  column means no spine wire crosses a macro, whose obstruction covers M1 to M4.
+* The east strip holds the cookie SEC-DED, the FIFO macro and the event port registers in
+  the logic column, then the two cookie macros in R0 with their pins facing west, centred on
+  the core height. ``evt_*`` leaves over them on M6. Keeping the cookie macros out of the
+  centre column means no spine wire crosses a macro, whose obstruction covers M1 to M4.
+* The FIFO macro stands at the north end of the logic column, against the partitions' outer
+  edge and flush with the north core edge, mirrored so that its pins face the cookie macros.
+  Beside the spine it stood between the spine's east end and the event pins, and pushed
+  their port buffers and the FIFO's own control 60 to 80 um away (run
+  ``tmr_top_place_fifo_spine``).
+* In global placement the east strip is an exclusive fence for the cookie table and the
+  FIFO, so that the density force can't push the centre's cells across P1 into it. The fence
+  is removed before repair and legalization.
 
 Spine
 -----
@@ -723,9 +768,13 @@ registers.
 
 ``cmd_ready`` and ``evt_valid`` pass one gate after their registers (the reset gating).
 ``evt_ready`` drives the output stage and the release register in the east strip, and also
-the FIFO reservation count in the centre column, which is the longest of these paths. Port
-registers stay within the sign-off skew window around the mean arrival, so they sit in the
-strips next to their pins.
+the FIFO reservation count in the centre column. That path leaves under 600 ps for a 150 um
+crossing and the count, and it is the worst path of the top: +25.5 ps after detailed
+placement and -27.0 ps after a global route (runs ``tmr_top_place`` and
+``tmr_top_route_estimate``, estimates on the partition's timing model and the typical-only
+SRAM Liberty). A register on the taken strobe in the east strip would give the count its own
+cycle. Port registers stay within the sign-off skew window around the mean arrival, so they
+sit in the strips next to their pins.
 
 Each partition pin faces a register of the centre column through one leg, so the partition's
 budget splits the period evenly: 588 ps outside and 588 ps inside, on every operation,
@@ -822,9 +871,10 @@ There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
 ``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own. Shift
 runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
 global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
-placed partition's four chains hold 1,159 or 1,160 flops each, and the 4 asynchronous
-synchronizer flops of the top stay out of its chains. The scan shift check passes on the
-partition and has not yet passed on the top (record *Project checks beside sign-off*).
+placed partition's four chains hold 1,159 or 1,160 flops each, and the top's own four hold
+1,314 or 1,315 (run ``tmr_top_place``). The 4 asynchronous synchronizer flops of the top stay
+out of its chains. The scan shift check passes on both levels, 23,810 flops in 20 chains
+through the whole block (record *Project checks beside sign-off*).
 
 Verification
 ============

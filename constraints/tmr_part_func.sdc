@@ -32,6 +32,10 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # port driver and load serve here too. The clock port has no driving cell, because
 # write_timing_model would count it into every arc of the partition's timing views.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# Sign-off drives the clock port too. The flow leaves it undriven for the timing views.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -21,6 +21,10 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # BOUNDARY ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# Sign-off drives the clock port too. The flow leaves it undriven for the timing views.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -49,6 +49,25 @@ sdc = ["constraints/tmr_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/tmr_part_shift.sdc"]
 
+# Every pin faces a register of the top's centre column a few microns away: half a core period
+# each way in functional mode and half the tester period in shift mode, with the top's port
+# driver and load.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # The layout swaps every flop for a scan flop and stitches four chains from scan_in to
 # scan_out, which the RTL ties low.
 [[inserted]]

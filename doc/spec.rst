@@ -630,8 +630,8 @@ record *First placement of the top*), so one horizontal layer is used. When the 
 views are built, a check queries every signal pin of R0, MY, MX and R180 copies of the
 abstract and fails on any pin off the top's M4 grid.
 
-The clock port has no driving cell in the partition's constraints, because the timing views
-would otherwise count that driver into every arc.
+The flow leaves the clock port without a driving cell, because the timing views would
+otherwise count that driver into every arc. Sign-off drives it like every other input.
 
 Die
 ---

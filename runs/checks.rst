@@ -30,7 +30,7 @@ Results
      - pass
    * - four-state reset
      - ``checks-xcheck``
-     - 0 unknown samples in 1,287 clk and 757 hclk cycles, 45 responses, 24 events
+     - 0 unknown samples in 1,277 clk and 751 hclk cycles, 45 responses, 24 events
      - pass
    * - scan shift, partition
      - ``checks-scan-shift-part``
@@ -97,7 +97,8 @@ Four-state reset simulation
 
 ``scripts/xcheck/tmr_xcheck_tb.sv`` runs the top RTL in Icarus with the kit's clock gate model
 and the macro models, and forces no value inside. Clocks run for two cycles on the unknown
-state, then both resets fall for 16 cycles of their clocks. From the release on, every control
+state, then both resets fall together and each rises after 16 cycles of its own clock, its
+minimum length. From the release of both on, every control
 output (``cmd_ready``, ``rsp_valid``, ``evt_valid``, ``ahb_hreadyout``, ``ahb_hresp``,
 ``scan_out``) is sampled in the middle of every cycle of its clock. Traffic follows in every
 partition, with a cancel, a bad opcode, a missing tenant and a stalling event port, then a core
@@ -106,7 +107,7 @@ reset alone with events pending and a fabric reset alone in the data phase of a 
 The negative case (``tests/cases/xcheck_lost_reset.sed``) removes the reset of the slot phase
 flop in the command intake. ``cmd_ready`` is then X from the release on::
 
-    XCHECK UNKNOWN cmd_ready = 0000000000000000000000000000000x at 361.032 ns
+    XCHECK UNKNOWN cmd_ready = 0000000000000000000000000000000x at 329.280 ns
     XCHECK FAIL: cmd_ready not high 2000 cycles after reset
 
 A first negative case removed the reset of the response valid flop and passed, because a flop

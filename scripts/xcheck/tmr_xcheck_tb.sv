@@ -190,16 +190,24 @@ module tmr_xcheck_tb;
     command(2'd1, 5'd3, tick_estimate - 28'd5, 16'd0);
   endtask
 
+  // Each reset is held for its minimum length in cycles of its own clock
   task automatic reset_both();
     @(posedge clk);
     #(0.2);
     rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    repeat (RESET_CYCLES) @(posedge hclk);
-    #(0.2);
-    rst_n = 1'b1;
-    hresetn = 1'b1;
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge clk);
+        #(0.2);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge hclk);
+        #(0.2);
+        hresetn = 1'b1;
+      end
+    join
   endtask
 
   // SEQUENCE

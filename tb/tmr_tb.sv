@@ -1477,7 +1477,9 @@ module tmr_tb;
     // Many such races: four tenants, one a partition, keep forty far timers each, spread
     // over every upper deadline bit, and in
     // every round each has its root cancelled 3 to 10 cycles before its deadline, where the
-    // cancel still wins but the pop may already be granted.
+    // cancel still wins but the pop may already be granted. Timers one to three ticks later
+    // sit behind the root, so the compares after the race see deadlines that differ only in
+    // their lowest bits.
     begin
       int racers[4];
       for (int p = 0; p < PARTS; p++) begin
@@ -1491,12 +1493,17 @@ module tmr_tb;
         tmr_timer twins[4];
         logic [27:0] base;
         base = ahead(40);
+        base = base + 28'($urandom_range(0, 1));
         for (int p = 0; p < PARTS; p++) begin
+          int steps[3] = '{1, 2, 3};
           tmr_timer other;
           arm_expect(racers[p], base + 28'(24 * p), handle, roots[p], "race storm");
           arm_expect(racers[p], base + 28'(24 * p), handle, twins[p], "race storm");
-          arm_expect(racers[p], base + 28'(24 * p), handle, other, "race storm");
+          steps.shuffle();
+          foreach (steps[k])
+            void'(send_arm(racers[p], base + 28'(24 * p + steps[k])));
         end
+        wait_quiet();
         for (int p = 0; p < PARTS; p++) begin
           while (tick_now_hi() < longint'(base) + 24 * p - 10 + $urandom_range(0, 7))
             @(negedge clk);

@@ -19,9 +19,10 @@ module tmr_expiry_fifo
   output logic [TENANT_W-1:0] rel_tenant,
   output logic [INDEX_W-1:0]  rel_index,
 
-  output logic                taken,
   output logic [8:0]          level
 );
+
+  logic        taken;
 
   logic [7:0]  wr_ptr;
   logic [7:0]  rd_ptr;

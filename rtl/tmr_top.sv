@@ -431,7 +431,12 @@ module tmr_top
   );
 
   // GRANT STAGE
-  logic evt_taken;
+  // The grant stage frees a FIFO place on the registered release strobe, not on
+  // evt_ready itself, so the east port does not reach the reservation count
+  // across the spine in one cycle. The place stays reserved one cycle longer.
+  logic                fifo_rel_valid;
+  logic [TENANT_W-1:0] fifo_rel_tenant;
+  logic [INDEX_W-1:0]  fifo_rel_index;
 
   tmr_pop_sched u_pop_sched (
     .clk            (clk),
@@ -447,7 +452,7 @@ module tmr_top
     .credit_ok      (credit_ok),
     .purge_req      (purge_req),
     .void_valid     (void_valid),
-    .evt_taken      (evt_taken),
+    .evt_taken      (fifo_rel_valid),
     .grant_valid    (grant_valid),
     .grant_part     (grant_part),
     .grant_local    (grant_local),
@@ -622,10 +627,6 @@ module tmr_top
   assign count_expiry = ev_valid;
 
   // EXPIRY FIFO AND RELEASES
-  logic                fifo_rel_valid;
-  logic [TENANT_W-1:0] fifo_rel_tenant;
-  logic [INDEX_W-1:0]  fifo_rel_index;
-
   tmr_expiry_fifo u_fifo (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -638,7 +639,6 @@ module tmr_top
     .rel_valid  (fifo_rel_valid),
     .rel_tenant (fifo_rel_tenant),
     .rel_index  (fifo_rel_index),
-    .taken      (evt_taken),
     .level      (fifo_level)
   );
 

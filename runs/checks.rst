@@ -10,8 +10,8 @@ cases. A missing file, an unparsed line, a crash, a time-out or an undecided pro
 target.
 
 The databases are the latest that the flows write: the partition's ``8_place.odb`` and the
-top's ``7_place.odb`` (``CHECKS_PART_DB``, ``CHECKS_TOP_DB``). The top had reached scan
-stitching only, so its runs below read ``6_stitch.odb`` by ``CHECKS_TOP_DB``.
+top's ``7_place.odb`` (``CHECKS_PART_DB``, ``CHECKS_TOP_DB``). The first top runs read
+``6_stitch.odb``, before the top reached detailed placement, and gave the same chains.
 
 Results
 -------
@@ -42,7 +42,7 @@ Results
      - pass
    * - SLVT share
      - ``checks-slvt-share``
-     - partition 19.3%, top 20.7%, whole block 19.7% of 157,946 cells
+     - partition 19.3%, top 20.5%, whole block 19.6% of 158,492 cells
      - pass
    * - partition utilization
      - ``checks-utilization``
@@ -144,16 +144,16 @@ is the obligation of the flow's multicycle path on ``scan_en``.
    * - ``scan_enable_fast.args``, capture window of 3 cycles
      - ``SCAN FAIL: scan_en changed 3 clk cycles after its last change``
 
-The partition run takes 2 min 43 s. The top reads its own stitched netlist and four copies
-of the partition's, 157,000 cells in all. Its first run stopped at the 20-minute limit
-(``vvp exit 124``), so the limit of the scan runs is now an hour, and the second run passed
-in 27 min::
+The partition run takes 2 min 43 s. The top reads its own netlist and four copies of the
+partition's, 158,000 cells in all. Its first run, on the stitched database, stopped at the
+20-minute limit (``vvp exit 124``), so the limit of the scan runs is now an hour. The runs on
+the stitched and the placed database then passed in 27 min each::
 
     SCAN FIGURE chain 15 scan_in[15] scan_out[15] length 1160 inverted 0 checked 712 mismatches 0
     SCAN FIGURE chain 16 scan_in[16] scan_out[16] length 1314 inverted 0 checked 404 mismatches 0
     SCAN PASS: 20 chains, longest 1315 flops
 
-The partition netlist in that run came from a placement newer than the abstract that the top
+The partition netlist in these runs came from a placement newer than the abstract that the top
 was floorplanned with. Its chain lengths are unchanged.
 
 SLVT share and utilization
@@ -192,6 +192,5 @@ Not yet covered
 ---------------
 
 * The final databases (``6_final.odb``) of both levels, which the flows do not yet write.
-* The top's scan shift on its detailed placement, which the top flow has not reached.
 * Scan capture: the bench checks shift only, and the captured bits are flushed unchecked.
 * The four-state check runs on RTL. Netlist X checks rest on the sign-off gate simulations.

@@ -135,8 +135,8 @@ check-floorplan-negative:
 # partition through global placement with its failure conditions, then through detailed
 # placement to its views, and the top through detailed placement on those views. Early
 # sign-off judges each placed level, the floorplan check holds both, with its negative case,
-# and the partition's bench comes last. The partition's mutants join once its bench catches
-# them. Each branch gets half of the six threads.
+# and the partition's bench and mutants come last. The key proof and the four-state reset
+# check follow the top's bench. Each branch gets half of the six threads.
 CI_THREADS := 3
 
 .PHONY: ci ci-bench ci-flow
@@ -146,6 +146,7 @@ ci:
 
 ci-bench:
 	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench,mutants --out $(CI_SCRATCH)/tmr_top_bench
+	$(MAKE) --no-print-directory checks-key-unit checks-xcheck
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place tmr_part-views THREADS=$(CI_THREADS)
@@ -153,7 +154,7 @@ ci-flow:
 	$(MAKE) --no-print-directory tmr_top-part-typical tmr_top-place TMR_TOP_THREADS=$(CI_THREADS)
 	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --early $(TMR_TOP_CHECK_DB) --out $(CI_SCRATCH)/tmr_top_early
 	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-negative
-	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench --out $(CI_SCRATCH)/tmr_part_bench
+	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench,mutants --out $(CI_SCRATCH)/tmr_part_bench
 
 # LAYOUT PICTURE
 TMR_TOP_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

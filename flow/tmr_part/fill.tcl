@@ -16,3 +16,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 close_stage
+
+# EXTRACTION
+# The parasitics for the ECO are extracted once the database is written, since extraction
+# drops the router's patches from the session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LEVEL_BUILD)/12_fill.spef

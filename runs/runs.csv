@@ -14,3 +14,8 @@ tmr_top_route_unfenced,tmr_top,global route,-243.5,-4367.1,4.8,0,,5990,44761
 tmr_top_place_fifo_spine,tmr_top,detailed placement,-109.1,-405.1,-4.5,,,5841,44022
 tmr_top_place,tmr_top,detailed placement,25.5,0.0,-10.1,,,5834,44428
 tmr_top_route_estimate,tmr_top,global route,-27.0,-58.3,-8.6,0,,5834,44428
+tmr_part_pins_m4,tmr_part,detailed placement,35.8,0.0,-0.3,0,,3940,27867
+tmr_part_cts,tmr_part,clock tree,4.9,0.0,7.5,,,4392,32998
+tmr_part_global_route,tmr_part,global route,-8.0,-31.3,-4.1,0,,4410,33235
+tmr_part_route,tmr_part,detailed route,3.3,0.0,-2.3,0,3,4410,33235
+tmr_part_eco,tmr_part,final,12.8,0.0,5.1,0,3,4410,33235

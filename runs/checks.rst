@@ -194,3 +194,31 @@ Not yet covered
 * The final databases (``6_final.odb``) of both levels, which the flows do not yet write.
 * Scan capture: the bench checks shift only, and the captured bits are flushed unchecked.
 * The four-state check runs on RTL. Netlist X checks rest on the sign-off gate simulations.
+
+Routed partition
+----------------
+
+Once the partition was routed, the two area checks were run again on its final database
+(``make checks-utilization checks-slvt-share CHECKS_PART_DB=build/tmr_part/14_final.odb``,
+with the top still at detailed placement). The clock tree, hold buffers and repair bring the
+partition into its utilization band, and the checks now read the final database by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - placement
+     - final
+   * - partition cells
+     - 28,546
+     - 33,235
+   * - partition utilization
+     - 48.6% (fail)
+     - 51.6% (pass, 52% +/- 2)
+   * - partition SLVT share
+     - 19.3%
+     - 17.0%
+   * - whole block SLVT share
+     - 19.6% of 158,492 cells
+     - 17.8% of 177,354 cells

@@ -1,5 +1,5 @@
 CHECKS_BUILD ?= $(BUILD)/checks
-CHECKS_PART_DB ?= $(BUILD)/tmr_part/8_place.odb
+CHECKS_PART_DB ?= $(BUILD)/tmr_part/14_final.odb
 CHECKS_TOP_DB ?= $(BUILD)/tmr_top/7_place.odb
 CHECKS_THREADS := 4
 CHECKS_TIMEOUT := timeout 1200

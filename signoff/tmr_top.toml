@@ -48,6 +48,20 @@ name = "tmr_part"
 lef = "$part_views/tmr_part.lef"
 lib = { slow = "$part_views/tmr_part_slow.lib", typical = "$part_typical/tmr_part_typical.lib", fast = "$part_views/tmr_part_fast.lib" }
 
+# LAYOUT
+[files]
+synth = "build/tmr_top/1_synth.v"
+odb = "build/tmr_top/14_final.odb"
+gds = "build/tmr_top/final/tmr_top.gds"
+
+# The layout swaps every flop for a scan flop and stitches the top's four chains from scan_in to
+# scan_out, which the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 # Test ports have no budget in the specification. In functional mode the chain ends keep half a
 # core period, as the flow's constraints give them, and in shift mode every port keeps the
 # tester's fifth of the 10 ns period.

@@ -40,7 +40,7 @@ TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \
-	tmr_top-part-typical
+	tmr_top-part-typical tmr_top-cts tmr_top-route tmr_top-eco tmr_top-final
 
 # SYNTHESIS
 # The front end hands the black box the partition's local parameters, which the timer's
@@ -87,6 +87,53 @@ tmr_top-route-estimate: tmr_top-place
 	$(STAGE) $(TMR_TOP_BUILD)/8_route_estimate.stamp $(TMR_TOP_BUILD)/figures/8_route_estimate.txt -- \
 		$(TMR_TOP_BUILD)/7_place.stamp flow/tmr_top/route_estimate.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,7_place,8_route_estimate,route_estimate)
+
+# CLOCK TREE
+tmr_top-cts: tmr_top-place
+	$(STAGE) $(TMR_TOP_BUILD)/9_cts.stamp $(TMR_TOP_BUILD)/9_cts.odb -- \
+		$(TMR_TOP_BUILD)/7_place.stamp $(TMR_TOP_PART_LIB_SLOW) flow/tmr_top/cts.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,7_place,9_cts,cts)
+
+# ROUTING
+tmr_top-route: tmr_top-cts
+	$(STAGE) $(TMR_TOP_BUILD)/10_global_route.stamp $(TMR_TOP_BUILD)/10_global_route.odb -- \
+		$(TMR_TOP_BUILD)/9_cts.stamp flow/tmr_top/global_route.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,9_cts,10_global_route,global_route)
+	$(STAGE) $(TMR_TOP_BUILD)/11_route.stamp $(TMR_TOP_BUILD)/11_route.odb -- \
+		$(TMR_TOP_BUILD)/10_global_route.stamp flow/tmr_top/detail_route.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,10_global_route,11_route,detail_route)
+	$(STAGE) $(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.odb -- \
+		$(TMR_TOP_BUILD)/11_route.stamp flow/tmr_top/fill.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,11_route,12_fill,fill)
+
+# ECO
+# A script on the routed database. It repairs only what misses on extracted parasitics.
+tmr_top-eco: tmr_top-route
+	$(STAGE) $(TMR_TOP_BUILD)/13_eco.stamp $(TMR_TOP_BUILD)/13_eco.odb -- \
+		$(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.spef flow/tmr_top/eco.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,12_fill,13_eco,eco)
+
+# FINAL DATABASE AND GDS
+# The SRAM macros have no layout in the kit and stay empty cells. The partition is streamed
+# from its own GDS when one exists, and is otherwise an empty cell too.
+TMR_TOP_FINAL := $(TMR_TOP_BUILD)/final
+TMR_TOP_PART_GDS ?= $(TMR_PART_BUILD)/final/tmr_part.gds
+TMR_TOP_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	$(wildcard $(abspath $(TMR_TOP_PART_GDS)))
+TMR_TOP_GDS_EMPTY = $(if $(wildcard $(TMR_TOP_PART_GDS)),fake.*,fake.*|tmr_part)
+tmr_top-final: tmr_top-eco
+	$(STAGE) $(TMR_TOP_BUILD)/14_final.stamp $(TMR_TOP_BUILD)/14_final.odb -- \
+		$(TMR_TOP_BUILD)/13_eco.stamp flow/tmr_top/final.tcl $(TMR_TOP_COMMON) -- \
+		$(call tmr_top_stage,13_eco,14_final,final)
+	$(STAGE) $(TMR_TOP_BUILD)/15_gds.stamp $(TMR_TOP_FINAL)/tmr_top.gds -- \
+		$(TMR_TOP_BUILD)/14_final.stamp $(wildcard $(TMR_TOP_PART_GDS)) -- \
+		sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+			--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TMR_TOP_FINAL)/tmr_top.lyt \
+			--lef-files $(subst $(comma),$(space),$(TMR_TOP_PICTURE_LEFS)) --reference-dir $(TMR_TOP_FINAL) && \
+		env GDS_ALLOW_EMPTY="$(TMR_TOP_GDS_EMPTY)" klayout -zz -rd design_name=tmr_top \
+			-rd in_def=$(TMR_TOP_FINAL)/tmr_top.def -rd in_files="$(TMR_TOP_GDS_FILES)" -rd seal_file= \
+			-rd out_file=$(TMR_TOP_FINAL)/tmr_top.gds -rd tech_file=$(TMR_TOP_FINAL)/tmr_top.lyt -rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py > $(TMR_TOP_BUILD)/logs/15_gds.log 2>&1'
 
 # TYPICAL PARTITION VIEW
 tmr_top-part-typical:

@@ -94,8 +94,63 @@ keys. The BUFx12 that feeds the partition pins breaks its slew and load limits (
     clkbuf_part/Y                         320.00 3021.46 -2701.46 (VIOLATED)
 
 Global route, detailed route, fill, the ECO and the GDS are scripted
-(``make tmr_top-final``) and were started on this database, but had not finished when this
-record was written.
+(``make tmr_top-final``). They were to follow on this database, but the partition's routed
+views arrived first.
+
+Routed partition views
+----------------------
+
+The partition's routed views arrived while the route ran: an insertion delay of 300.8 ps
+(224.2 ps falling) and a clock pin of 13 fF. The floorplan stage reads them, so the top was
+placed again from the floorplan and the tree stage started on them. Placement then read WNS
+-321.3 ps at SS on one endpoint, a command port register (``u_intake/in_cmd[18]``) fed by a
+NOR2x1 driving 24 fF at 393 ps of slew, where the first placement met with +55.2 ps. The placed
+database is otherwise alike (44,144 cells, 5,850 um2, 20.5% SLVT, hold -19.5 ps before the
+tree).
+
+On these views the balancing loop started with the partition flops 83.0 ps after the top's
+mean register arrival and added one buffer ahead of the register root, which left 12.4 ps.
+Hold into the partition is repaired again, since the model's clock pin is now 13 fF::
+
+    partition insertion delay, slow model: 300.8 ps
+    delay buffers at the root: 1
+    slow: mean register arrival 399.2 ps
+    fast: mean register arrival 236.4 ps
+    partition clock pins: arrival 110.8 ps (rise, latest corner)
+
+Setup repair resized 51 cells and added 13 buffers, which also mended the port register,
+and hold repair added 991 buffers. The stage took 213 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, routed partition views
+     - placement
+     - tree, before repair
+     - tree, after repair
+   * - WNS / TNS at SS, ps
+     - -321.3 / -321.3
+     - -387.7 / -619.0
+     - +20.8 / 0
+   * - worst hold at FF, ps (all paths)
+     - -19.5
+     - -48.1
+     - +9.4
+   * - cells
+     - 44,144
+     - 44,544
+     - 45,551
+   * - SLVT share
+     - 20.5%
+     - 20.3%
+     - 19.9%
+   * - register latency at SS after repair, ps
+     -
+     -
+     - 175 to 429
+
+Global route on this database had started when this record was written.
 
 Not checked here: flat timing with the partition's netlist, and hold into the partition,
 which waits for its routed views.

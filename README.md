@@ -10,9 +10,9 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Top level after detailed placement](runs/tmr_top_place.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and both levels through
-placement are done. The partition is being taken through routing; see "Status" below and
-`signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and its whole sign-off run
+fails only on the items in `signoff/pending`; the top has a clock tree and its routing stages
+are scripted but not yet run through. See "Status" below.
 
 ## Targets and results
 
@@ -20,18 +20,20 @@ placement are done. The partition is being taken through routing; see "Status" b
 |---|---|---|---|
 | core clock at SS | 1.176 ns | partition WNS +35.8 ps, top WNS +25.5 ps at detailed placement (ideal clocks) | `runs/tmr_part_pins_m4.rst`, `runs/tmr_top_place.rst` |
 | top after global route | | WNS -27.0 ps, no overflow (before the `evt_ready` register) | `runs/tmr_top_place.rst` |
+| partition, routed, extracted | no violation at SS and FF | WNS +12.8 ps at SS, hold +5.1 ps at FF (flow's extraction) | `runs/tmr_part_route.rst` |
+| top after the clock tree | | WNS +20.8 ps at SS, hold +9.4 ps at FF, on the routed partition views | `runs/tmr_top_cts.rst` |
 | arm latency | at most 10 cycles | 9 | bench `+test=latency` (sign-off bench item) |
 | expiry latency | at most 20 cycles | 13 | bench `+test=latency` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| SLVT share | at most 28% of cells | 19.7% of the whole block (partition 19.3%, top 20.7%) | `runs/checks.rst` |
-| partition utilization | 52% | 48.6%, a miss | `runs/checks.rst` |
+| SLVT share | at most 28% of cells | 17.8% of the whole block (routed partition 17.0%, placed top 20.2%) | `runs/checks.rst` |
+| partition utilization | 52% | 51.6% routed (48.6% at placement) | `runs/checks.rst` |
 | plain channels | at most 10 um | spine 9.96 um | `runs/tmr_top_place.rst` |
 | die aspect | about 1.6:1 | 379.73 x 230.58 um, 1.65:1 | `runs/tmr_top_place.rst` |
-| cells | about 113,000 | 157,946 at placement (4 x 28,400 and 44,428) | `runs/checks.rst` |
+| cells | about 113,000 | 177,354 (4 x 33,235 routed, 44,414 placed top), over the estimate | `runs/checks.rst` |
 | macros | 47 | 47 (11 a partition, 3 at the top) | |
-| static IR drop | 1.5% top, 0.5% partition | not yet measured | |
-| hold at FF | no violation | not yet measured after the clock tree | |
+| static IR drop | 1.5% top, 0.5% partition | partition 5.0% (VDD) and 4.5% (VSS), a miss; top not yet measured | partition sign-off run, `signoff/pending` |
+| DRC, LVS | clean | partition: DRC and LVS pass, 3 router spacing markers at SRAM pins | partition sign-off run |
 
 Figures that rest on the typical-only SRAM Liberty or on the partition's placed timing model
 are estimates.
@@ -74,4 +76,15 @@ own checks and their failing cases).
 
 ## Status
 
-See the closing sections of `runs/` and `signoff/pending` for what is open.
+- `tmr_part`: routed, GDS written, whole sign-off run. Open: static IR drop (the SRAMs are fed
+  through too few V4 cuts under the M5 straps), three M4 spacing markers at SRAM read-data pins,
+  the unread `scan_mode` pin, and the record of figures.
+- `tmr_top`: placed and clock tree built; global route, detailed route, fill, ECO and GDS are
+  scripted (`make tmr_top-final`) but have not completed, so the top has had no whole sign-off
+  run and no IR figure.
+- Not yet written: the flat timing script across both levels, and the netlist simulations of
+  the latency bounds (gatesim runs inside the partition's sign-off run and passes there).
+- The RTL is not frozen and coverage is not in CI yet.
+- Bench weaknesses: ECC correction cannot be injected; the root-window refusal and the key's
+  2^27-tick wrap are covered by the key unit proof only; the partition's mutants meet the bar only
+  with its unit bench (`runs/mutants.rst`).

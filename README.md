@@ -76,9 +76,10 @@ own checks and their failing cases).
 
 ## Status
 
-- `tmr_part`: routed, GDS written, whole sign-off run. Open: static IR drop (the SRAMs are fed
-  through too few V4 cuts under the M5 straps), three M4 spacing markers at SRAM read-data pins,
-  the unread `scan_mode` pin, and the record of figures.
+- `tmr_part`: routed, GDS written, whole sign-off run gives SIGNOFF OPEN (setup +7.1 ps at SS,
+  hold +3.1 ps at FF, `runs/tmr_part_signoff.rst`). Open: static IR drop (the SRAMs are fed
+  through too few V4 cuts under the M5 straps; grid trials reached 1.57%, still over 0.5%), three
+  M4 spacing markers at SRAM read-data pins, and the unread `scan_mode` pin.
 - `tmr_top`: placed and clock tree built; global route, detailed route, fill, ECO and GDS are
   scripted (`make tmr_top-final`) but have not completed, so the top has had no whole sign-off
   run and no IR figure.

@@ -22,3 +22,4 @@ tmr_part_eco,tmr_part,final,12.8,0.0,5.1,0,3,4410,33235
 tmr_top_cts_placed_views,tmr_top,clock tree,-133.9,-4512.1,7.3,,,6065,46904
 tmr_top_place_routed_views,tmr_top,detailed placement,-321.3,-321.3,-19.5,,,5850,44144
 tmr_top_cts,tmr_top,clock tree,20.8,0.0,9.4,,,5992,45551
+tmr_part_grid_2p7,tmr_part,sign-off layout checks,8.4,0.0,5.6,0,3,4408,33206

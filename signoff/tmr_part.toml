@@ -565,3 +565,10 @@ sources.VSS = [
     ["M6", 98.128, 95.553],
     ["M6", 98.128, 98.253],
 ]
+
+# The partition's own testbench drives operation sequences that the top cannot order at will,
+# such as a pop in the slot after a purge of the same tenant at every level of the heap.
+[[extra_bench]]
+top = "tmr_part_unit_tb"
+files = ["tests/unit/tmr_part_unit_tb.sv"]
+plusargs = ["+test=random +seed=1 +slots=20000", "+test=ties +seed=2 +slots=12000", "+test=reset +seed=3 +slots=20000", "+test=wide +seed=4 +slots=20000", "+test=near +seed=5 +slots=20000"]

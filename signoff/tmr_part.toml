@@ -572,3 +572,11 @@ sources.VSS = [
 top = "tmr_part_unit_tb"
 files = ["tests/unit/tmr_part_unit_tb.sv"]
 plusargs = ["+test=random +seed=1 +slots=20000", "+test=ties +seed=2 +slots=12000", "+test=reset +seed=3 +slots=20000", "+test=wide +seed=4 +slots=20000", "+test=near +seed=5 +slots=20000"]
+
+# The partition keeps the scan_mode pin of the interface so that its abstract and RTL match the
+# top's test plan; inside the partition nothing depends on it, since only the top's reset
+# synchronizers switch with scan_mode.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "interface test pin; only the top's reset synchronizers use scan_mode"

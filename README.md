@@ -32,7 +32,7 @@ are scripted but not yet run through. See "Status" below.
 | die aspect | about 1.6:1 | 379.73 x 230.58 um, 1.65:1 | `runs/tmr_top_place.rst` |
 | cells | about 113,000 | 177,354 (4 x 33,235 routed, 44,414 placed top), over the estimate | `runs/checks.rst` |
 | macros | 47 | 47 (11 a partition, 3 at the top) | |
-| static IR drop | 1.5% top, 0.5% partition | partition 5.0% (VDD) and 4.5% (VSS), a miss; top not yet measured | partition sign-off run, `signoff/pending` |
+| static IR drop | 1.5% top, 0.5% partition | partition 5.0% (VDD) and 4.5% (VSS) in the whole run, 1.78% with the denser grid now in the flow, a miss; top not yet measured | partition sign-off run, `signoff/pending` |
 | DRC, LVS | clean | partition: DRC and LVS pass, 3 router spacing markers at SRAM pins | partition sign-off run |
 
 Figures that rest on the typical-only SRAM Liberty or on the partition's placed timing model
@@ -78,8 +78,9 @@ own checks and their failing cases).
 
 - `tmr_part`: routed, GDS written, whole sign-off run gives SIGNOFF OPEN (setup +7.1 ps at SS,
   hold +3.1 ps at FF, `runs/tmr_part_signoff.rst`). Open: static IR drop (the SRAMs are fed
-  through too few V4 cuts under the M5 straps; grid trials reached 1.57%, still over 0.5%), three
-  M4 spacing markers at SRAM read-data pins, and the unread `scan_mode` pin.
+  through too few V4 cuts under the M5 straps). The flow now draws the M5 and M6 straps every
+  2.7 um, which read 1.78% in a scratch rebuild against the 0.5% limit, and that grid has not had
+  a whole run. Three M4 spacing markers at SRAM read-data pins also stay open.
 - `tmr_top`: placed and clock tree built; global route, detailed route, fill, ECO and GDS are
   scripted (`make tmr_top-final`) but have not completed, so the top has had no whole sign-off
   run and no IR figure.

@@ -1,7 +1,10 @@
 LEVELS += tmr_top
 
 TMR_TOP_BUILD ?= $(BUILD)/tmr_top
+# The thread count reaches the tools through the environment, so that it stays out of the
+# stage keys and a run on more threads keeps the stages already built.
 TMR_TOP_THREADS := 4
+export TMR_TOP_THREADS
 TMR_TOP_MACROS := fakeram7_2048x39 fakeram_256x64
 TMR_TOP_SDC := constraints/tmr_top_func.sdc
 TMR_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -26,21 +29,23 @@ tmr_top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TMR_TOP_MACROS="$(TMR_TOP_MACROS)" \
 	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
 	DONT_USE_CELLS="$(TMR_TOP_DONT_USE)" \
-	NUM_CORES=$(TMR_TOP_THREADS)
+	NUM_CORES=$$TMR_TOP_THREADS
+
+tmr_top_openroad = sh -c 'exec env THREADS=$$TMR_TOP_THREADS openroad -no_init -no_splash -exit \
+	-threads $$TMR_TOP_THREADS -log $(1) $(2)'
 
 tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=$(TMR_TOP_SDC) \
-	THREADS=$(TMR_TOP_THREADS) DONT_USE="$(filter-out SDF*,$(TMR_TOP_DONT_USE))" \
+	DONT_USE="$(filter-out SDF*,$(TMR_TOP_DONT_USE))" \
 	PART_LEF=$(TMR_TOP_PART_LEF) PART_LIB_SLOW=$(TMR_TOP_PART_LIB_SLOW) \
 	PART_LIB_FAST=$(TMR_TOP_PART_LIB_FAST) \
 	STAGE_INPUT=$(TMR_TOP_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_TOP_BUILD)/$(2).odb \
-	openroad -no_init -no_splash -exit -threads $(TMR_TOP_THREADS) \
-	-log $(TMR_TOP_BUILD)/logs/$(2).log flow/tmr_top/$(3).tcl
+	$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/$(2).log,flow/tmr_top/$(3).tcl)
 
 TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/scan.tcl \
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \
-	tmr_top-part-typical tmr_top-cts tmr_top-route tmr_top-eco tmr_top-final
+	tmr_top-part-typical tmr_top-cts tmr_top-global-route tmr_top-route tmr_top-eco tmr_top-final
 
 # SYNTHESIS
 # The front end hands the black box the partition's local parameters, which the timer's
@@ -95,10 +100,14 @@ tmr_top-cts: tmr_top-place
 		$(call tmr_top_stage,7_place,9_cts,cts)
 
 # ROUTING
-tmr_top-route: tmr_top-cts
+# Global route stops on its own, so that its slack after repair can be read before the
+# detailed router starts.
+tmr_top-global-route: tmr_top-cts
 	$(STAGE) $(TMR_TOP_BUILD)/10_global_route.stamp $(TMR_TOP_BUILD)/10_global_route.odb -- \
 		$(TMR_TOP_BUILD)/9_cts.stamp flow/tmr_top/global_route.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,9_cts,10_global_route,global_route)
+
+tmr_top-route: tmr_top-global-route
 	$(STAGE) $(TMR_TOP_BUILD)/11_route.stamp $(TMR_TOP_BUILD)/11_route.odb -- \
 		$(TMR_TOP_BUILD)/10_global_route.stamp flow/tmr_top/detail_route.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,10_global_route,11_route,detail_route)
@@ -141,9 +150,8 @@ tmr_top-part-typical:
 	$(STAGE) $(TMR_TOP_BUILD)/part_typical.stamp $(TMR_TOP_PART_LIB_TYPICAL) -- \
 		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_top/partition_view.tcl flow/common/libraries.tcl $(TMR_PART_SDC) -- \
 		env STAGE_INPUT=$(TMR_PART_BUILD)/8_place.odb MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \
-		THREADS=$(TMR_TOP_THREADS) VIEW_FILE=$(TMR_TOP_PART_LIB_TYPICAL) \
-		openroad -no_init -no_splash -exit -threads $(TMR_TOP_THREADS) \
-		-log $(TMR_TOP_BUILD)/logs/part_typical.log flow/tmr_top/partition_view.tcl
+		VIEW_FILE=$(TMR_TOP_PART_LIB_TYPICAL) \
+		$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/part_typical.log,flow/tmr_top/partition_view.tcl)
 
 # FLOORPLAN CHECK
 # Both levels are held at detailed placement, where every cell stands on a legal site.

@@ -219,3 +219,99 @@ checks-utilization-negative: $(CHECKS_PART_DB) scripts/utilization.tcl tests/cas
 checks: checks-key-unit checks-xcheck checks-scan-shift checks-slvt-share checks-utilization
 checks-negative: checks-key-unit-negative checks-xcheck-negative checks-scan-shift-negative \
 	checks-slvt-share-negative checks-utilization-negative
+
+# FLAT TIMING
+# OpenSTA links the final netlists of both levels, with the partition under each of its four
+# instances, reads the top's SPEF and then the partition's under each instance, and times
+# each mode at SS and FF, one session a corner and two at a time. The bus table is written
+# once all four sessions have run. The negative cases run the functional mode at SS with the
+# core period cut and with a partition SPEF whose net names match nothing.
+FLAT_BUILD := $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/tmr_top/final/tmr_top.v
+FLAT_PART_NETLIST ?= $(BUILD)/tmr_part/final/tmr_part.v
+FLAT_TOP_SPEF ?= $(BUILD)/tmr_top/final/tmr_top.spef
+FLAT_PART_SPEF ?= $(BUILD)/tmr_part/final/tmr_part.spef
+FLAT_UNANNOTATED_LIMIT := 10
+FLAT_SCRIPTS := scripts/flat_timing/flat_timing.tcl scripts/flat_timing/bus_table.tcl
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_TABLE := runs/flat_timing.csv
+
+# Arguments: mode, corner, work folder, SDC, partition SPEF
+flat_session = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+	TOP_SPEF=$(FLAT_TOP_SPEF) PART_SPEF=$(5) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	MACROS="$(sort $(TMR_PART_MACROS) $(TMR_TOP_MACROS))" \
+	$(CHECKS_TIMEOUT) sta -no_splash -exit scripts/flat_timing/flat_timing.tcl > $(3)/log 2>&1; \
+	echo "sta exit $$?" >> $(3)/log
+
+flat_pair = ( $(call flat_session,$(1),SS,$(FLAT_BUILD)/$(1)_SS,constraints/tmr_top_$(1).sdc,$(FLAT_PART_SPEF)) ) & \
+	( $(call flat_session,$(1),FF,$(FLAT_BUILD)/$(1)_FF,constraints/tmr_top_$(1).sdc,$(FLAT_PART_SPEF)) ) & \
+	wait
+
+.PHONY: checks-flat-timing checks-flat-timing-negative
+checks-flat-timing: $(FLAT_SCRIPTS)
+	rm -rf $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%)
+	$(call flat_pair,func)
+	$(call flat_pair,shift)
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+		grep -h '^FLAT' $(FLAT_BUILD)/$$session/summary.txt || tail -5 $(FLAT_BUILD)/$$session/log; \
+		grep -q '^sta exit 0$$' $(FLAT_BUILD)/$$session/log && grep -q '^FLAT PASS$$' $(FLAT_BUILD)/$$session/summary.txt || failed=1; \
+	done; \
+	if ls $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%/buses.csv) > /dev/null 2>&1; then \
+		tclsh scripts/flat_timing/bus_table.tcl $(FLAT_TABLE) $(FLAT_SESSIONS:%=$(FLAT_BUILD)/%) && \
+		echo "flat timing: bus table written to $(FLAT_TABLE)"; \
+	else \
+		echo "flat timing: bus table not written, a session stopped early"; failed=1; \
+	fi; \
+	if [ $$failed -ne 0 ]; then echo "CHECK FAIL: flat timing"; exit 1; fi
+	@echo "CHECK PASS: flat timing of both levels in both modes at SS and FF"
+
+FLAT_NEGATIVE := $(FLAT_BUILD)/negative
+checks-flat-timing-negative: $(FLAT_SCRIPTS) tests/cases/flat_period_cut.sed tests/cases/flat_spef_renamed.sed
+	rm -rf $(FLAT_NEGATIVE) && mkdir -p $(FLAT_NEGATIVE)
+	sed -f tests/cases/flat_period_cut.sed constraints/tmr_top_func.sdc > $(FLAT_NEGATIVE)/period_cut.sdc
+	! cmp -s constraints/tmr_top_func.sdc $(FLAT_NEGATIVE)/period_cut.sdc
+	sed -f tests/cases/flat_spef_renamed.sed $(FLAT_PART_SPEF) > $(FLAT_NEGATIVE)/renamed.spef
+	! cmp -s $(FLAT_PART_SPEF) $(FLAT_NEGATIVE)/renamed.spef
+	( $(call flat_session,func,SS,$(FLAT_NEGATIVE)/period_cut,$(FLAT_NEGATIVE)/period_cut.sdc,$(FLAT_PART_SPEF)) ) & \
+	( $(call flat_session,func,SS,$(FLAT_NEGATIVE)/renamed,constraints/tmr_top_func.sdc,$(FLAT_NEGATIVE)/renamed.spef) ) & \
+	wait
+	grep '^FLAT FAIL' $(FLAT_NEGATIVE)/period_cut/summary.txt | head -5
+	grep -q '^sta exit 1$$' $(FLAT_NEGATIVE)/period_cut/log
+	grep -q '^FLAT FAIL: setup slack -' $(FLAT_NEGATIVE)/period_cut/summary.txt
+	! grep -q '^FLAT PASS' $(FLAT_NEGATIVE)/period_cut/summary.txt
+	grep '^FLAT FAIL' $(FLAT_NEGATIVE)/renamed/summary.txt | head -5
+	grep -q '^sta exit 1$$' $(FLAT_NEGATIVE)/renamed/log
+	grep -q '^FLAT FAIL: [0-9]* unannotated and [0-9]* partially unannotated drivers' $(FLAT_NEGATIVE)/renamed/summary.txt
+	! grep -q '^FLAT PASS' $(FLAT_NEGATIVE)/renamed/summary.txt
+	@echo "CHECK PASS: flat timing failed the cut period and the renamed SPEF, as expected"
+
+# CHANNEL WIDTHS
+# The floorplan check measures every plain channel between two facing macros, partitions
+# included. Here only its channel lines are judged, on the top's database, and both halves of
+# the spine must be among them. The negative case moves the south partitions 2 um apart.
+CHANNEL_BUILD := $(CHECKS_BUILD)/channels
+CHANNEL_OPENROAD := $(CHECKS_TIMEOUT) openroad -no_init -no_splash -exit -threads 1
+channel_check = env LEVEL=tmr_top DB=$(1) $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl > $(2) 2>&1; \
+	grep '^[A-Z]* channel/' $(2); \
+	if grep -q '^FAIL channel/' $(2); then echo "CHECK FAIL: a plain channel is wider than 10 um"; exit 1; fi; \
+	if [ $$(grep -c '^PASS channel/u_part[0-3]/u_part[0-3]:' $(2)) -lt 2 ]; then \
+		echo "CHECK FAIL: the spine between the partitions was not measured"; exit 1; fi
+
+.PHONY: checks-channels checks-channels-negative
+checks-channels: $(CHECKS_TOP_DB) scripts/check_floorplan.tcl
+	@mkdir -p $(CHANNEL_BUILD)
+	@$(call channel_check,$(CHECKS_TOP_DB),$(CHANNEL_BUILD)/tmr_top.log)
+	@echo "CHECK PASS: every plain channel between partitions within 10 um"
+
+checks-channels-negative: $(CHECKS_TOP_DB) scripts/check_floorplan.tcl tests/cases/channel_widened.tcl
+	@mkdir -p $(CHANNEL_BUILD)
+	env DB=$(CHECKS_TOP_DB) BAD_DB=$(CHANNEL_BUILD)/widened.odb $(CHANNEL_OPENROAD) tests/cases/channel_widened.tcl
+	if ( $(call channel_check,$(CHANNEL_BUILD)/widened.odb,$(CHANNEL_BUILD)/widened.log) ); then \
+		echo "CHECK FAIL: the channel check passed a widened spine"; exit 1; fi
+	grep -q '^FAIL channel/u_part[0-3]/u_part[0-3]: 11\.9[0-9] um' $(CHANNEL_BUILD)/widened.log
+	@echo "CHECK PASS: the channel check failed the widened spine, as expected"
+
+checks: checks-flat-timing checks-channels
+checks-negative: checks-flat-timing-negative checks-channels-negative

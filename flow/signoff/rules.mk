@@ -1,0 +1,66 @@
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
+SIGNOFF_THREADS := $(THREADS)
+
+# The steps are called through a variable of their own, so that make -n lists them without
+# running any: make runs a line that names $(MAKE) even under -n.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# SIGN-OFF
+# Both levels are rebuilt to GDS with the partition's hand-off views, the sign-off command
+# judges each level in a whole run, and the project's own checks follow on the final
+# databases. Every step runs whatever the earlier ones gave, and the target fails at the end
+# if any step did not pass. A SIGNOFF OPEN verdict counts as not passed.
+SIGNOFF_FINAL_DBS = CHECKS_PART_DB=$(TMR_PART_BUILD)/14_final.odb CHECKS_TOP_DB=$(TMR_TOP_BUILD)/14_final.odb
+
+# Step and the target that runs it
+SIGNOFF_STEPS := \
+	build:signoff-build \
+	signoff_tmr_part:signoff-tmr_part \
+	signoff_tmr_top:signoff-tmr_top \
+	flat_timing:checks-flat-timing \
+	scan_shift:checks-scan-shift \
+	four_state_reset:checks-xcheck \
+	slvt_share:checks-slvt-share \
+	utilization:checks-utilization \
+	channels:checks-channels \
+	key_unit:checks-key-unit
+
+.PHONY: signoff signoff-build signoff-tmr_part signoff-tmr_top signoff-checks
+signoff:
+	@mkdir -p $(SIGNOFF_RUNS)
+	@rm -f $(SIGNOFF_RUNS)/summary.txt
+	@for entry in $(SIGNOFF_STEPS); do \
+		step=$${entry%%:*}; target=$${entry#*:}; log=$(SIGNOFF_RUNS)/$$step.log; \
+		echo "signoff: $$step (make $$target, log $$log)"; \
+		$(SIGNOFF_MAKE) $$target $(SIGNOFF_FINAL_DBS) > $$log 2>&1; status=$$?; \
+		verdict=$$(grep '^SIGNOFF ' $$log | tail -1 | cut -d' ' -f2); \
+		if [ -n "$$verdict" ]; then result=$$verdict; \
+		elif [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+		if [ $$status -ne 0 ] && [ "$$result" = PASS ]; then result=FAIL; fi; \
+		printf '%-20s %-6s %s\n' $$step $$result $$log >> $(SIGNOFF_RUNS)/summary.txt; \
+	done
+	@echo; printf '%-20s %-6s %s\n' step result log; cat $(SIGNOFF_RUNS)/summary.txt
+	@if grep -qv ' PASS ' $(SIGNOFF_RUNS)/summary.txt; then \
+		echo "signoff: not passed: $$(grep -v ' PASS ' $(SIGNOFF_RUNS)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every level and every check passed"
+
+# LEVELS TO GDS
+# The partition's final database, GDS and hand-off views come first, since the top is placed
+# on those views. The typical model that the top's sign-off reads is written beside them.
+signoff-build:
+	$(MAKE) --no-print-directory tmr_part-handoff
+	$(MAKE) --no-print-directory tmr_top-part-typical
+	$(MAKE) --no-print-directory tmr_top-final
+
+# WHOLE SIGN-OFF RUNS
+signoff-tmr_part:
+	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_part.toml --out $(SIGNOFF_RUNS)/tmr_part
+
+signoff-tmr_top:
+	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_top.toml --out $(SIGNOFF_RUNS)/tmr_top
+
+# OWN CHECKS ALONE
+# The project's checks on the final databases, as the sign-off target runs them, without the
+# rebuild and the whole runs.
+signoff-checks:
+	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out build:% signoff_%,$(SIGNOFF_STEPS))"

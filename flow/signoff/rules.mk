@@ -10,7 +10,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # judges each level in a whole run, and the project's own checks follow on the final
 # databases. Every step runs whatever the earlier ones gave, and the target fails at the end
 # if any step did not pass. A SIGNOFF OPEN verdict counts as not passed.
-SIGNOFF_FINAL_DBS = CHECKS_PART_DB=$(TMR_PART_BUILD)/14_final.odb CHECKS_TOP_DB=$(TMR_TOP_BUILD)/14_final.odb
+SIGNOFF_PART_DB ?= $(TMR_PART_BUILD)/14_final.odb
+SIGNOFF_TOP_DB ?= $(TMR_TOP_BUILD)/14_final.odb
+SIGNOFF_FINAL_DBS = CHECKS_PART_DB=$(SIGNOFF_PART_DB) CHECKS_TOP_DB=$(SIGNOFF_TOP_DB)
 
 # Step and the target that runs it
 SIGNOFF_STEPS := \

@@ -212,21 +212,20 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $out/hold.rpt
 
 # BUSES
-# Each partition pin belongs to one bus of the bus plan. A pin that belongs to none fails the
-# run, so that a new port is not left out of the table.
-set buses {
-    operation {op_*}
-    release   {rel_*}
-    root      {root_* purge_req init_done}
-    result    {res_*}
-    reset     {rst_n}
-    scan      {scan_*}
-    clock     {clk}
+# The buses carry the bus plan's names. Each partition pin belongs to one bus, and a pin that
+# belongs to none fails the run, so that a new port is not left out of the table.
+set partition_buses {
+    {operation and release} {op_* rel_*}
+    root                    {root_* purge_req init_done}
+    result                  {res_*}
+    {core reset}            {rst_n}
+    scan                    {scan_*}
+    clock                   {clk}
 }
 foreach pin [get_pins [lindex $partitions 0]/*] {
     set port [get_property $pin name]
     set known 0
-    dict for {bus patterns} $buses {
+    dict for {bus patterns} $partition_buses {
         foreach pattern $patterns {
             if {[string match $pattern $port]} { set known 1 }
         }
@@ -258,11 +257,11 @@ proc record {bus place check worst} {
     lassign $worst slack start end
     set slack [format %.1f $slack]
     puts $table "$bus,$place,$check,$slack,$start,$end"
-    if {$place eq "all"} { note "FLAT BUS $mode $corner $bus $check $slack ps from $start to $end" }
+    if {$place eq "all"} { note "FLAT BUS $mode $corner $bus: $check $slack ps from $start to $end" }
 }
 
 file delete $out/buses.rpt
-dict for {bus patterns} $buses {
+dict for {bus patterns} $partition_buses {
     if {$bus eq "clock"} continue
     set all_pins {}
     foreach inst $partitions {
@@ -279,13 +278,63 @@ dict for {bus patterns} $buses {
     }
 }
 
-# Buses at the block's ports, from the port or to it.
+# The top's own legs, by the registers at either end. A leg with an empty end is searched
+# from its start or to its end alone. Legs end at the registers' D pins, since every
+# register is also a scan hop whose hold check at SI belongs to no bus.
+set top_legs {
+    command         {{u_intake/in_cmd* u_intake/in_valid*} {u_intake/c_cmd* u_intake/c_valid*}}
+    {ready control} {{} {u_intake/ready_q*}}
+    response        {{cres_*} {u_intake/rsp_*}}
+    expiry          {{pres_*} {u_cookie/rd1_*}}
+    {cookie write}  {{} {u_cookie/wr1_*}}
+    release         {{u_fifo/rel_* rel_leg_*} {rel_*}}
+    {ECC and FIFO status} {{u_cookie/ecc_* u_fifo/stored* u_fifo/read_pending*} {u_regs/*}}
+    key             {{u_min_tree/g_key*} {u_intake/k_*}}
+}
+set top_registers {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![string match u_part* $name]} { dict set top_registers $name $cell }
+}
+proc registers_matching {patterns} {
+    global top_registers
+    set found {}
+    foreach pattern $patterns {
+        lappend found {*}[dict values [dict filter $top_registers key $pattern]]
+    }
+    return $found
+}
+dict for {bus ends} $top_legs {
+    set search {}
+    foreach end $ends option {-from -to} {
+        if {![llength $end]} continue
+        set cells [registers_matching $end]
+        if {![llength $cells]} {
+            fail "$bus: no register matches $end"
+            set search {}
+            break
+        }
+        if {$option eq "-to"} {
+            set cells [lmap pin [get_pins -of_objects $cells] {
+                if {[get_property $pin name] ne "D"} continue
+                set pin
+            }]
+        }
+        lappend search $option $cells
+    }
+    if {![llength $search]} continue
+    foreach {check side} {setup max hold min} {
+        record $bus all $check [worst_path $side [list $search]]
+    }
+}
+
+# The block's ports, from an input or to an output.
 set port_buses {
-    command_in   {{cmd_valid cmd_data[*]} {cmd_ready}}
-    response_out {{} {rsp_valid rsp_data[*]}}
-    event_taken  {{evt_ready} {}}
-    event_out    {{} {evt_valid evt_data[*]}}
-    ahb          {{ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready} {ahb_hreadyout ahb_hrdata[*] ahb_hresp}}
+    {command in}   {{cmd_valid cmd_data[*]} {cmd_ready}}
+    {response out} {{} {rsp_valid rsp_data[*]}}
+    {event taken}  {{evt_ready} {}}
+    {event out}    {{} {evt_valid evt_data[*]}}
+    AHB            {{ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready} {ahb_hreadyout ahb_hrdata[*] ahb_hresp}}
 }
 dict for {bus ends} $port_buses {
     lassign $ends inputs outputs

@@ -204,7 +204,21 @@ foreach {check side} {setup max hold min} {
     set tns [format %.1f [sta::total_negative_slack -$side]]
     set violators [sta::endpoint_violation_count $side]
     note "FLAT FIGURE $mode $corner $check wns_ps $wns tns_ps $tns violating_endpoints $violators"
-    if {$wns < 0} { fail "$check slack $wns ps in $mode at $corner, $violators violating endpoints, TNS $tns ps" }
+    if {$wns >= 0} continue
+    fail "$check slack $wns ps in $mode at $corner, $violators violating endpoints, TNS $tns ps"
+
+    # Violating endpoints by launch and capture clock, and whether they lie in a partition
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        set launch [get_property [get_property $path startpoint_clock] full_name]
+        set capture [get_property [get_property $path endpoint_clock] full_name]
+        set end [get_full_name [get_property $path endpoint]]
+        set place [expr {[string match u_part* $end] ? "partition" : "top"}]
+        dict incr groups "$launch to $capture, endpoint in the $place"
+    }
+    dict for {group count} $groups {
+        note "FLAT VIOLATORS $mode $corner $check $group: $count"
+    }
 }
 
 # PATH REPORTS

@@ -44,6 +44,7 @@
       "rtl/tmr_cookie_table.sv",
       "rtl/tmr_expiry_fifo.sv",
       "rtl/tmr_top.sv",
+      "tb/tmr_fault_pkg.sv",
       "tb/tmr_model_pkg.sv",
       "tb/tmr_tb.sv"
     ],

@@ -56,6 +56,7 @@
   "bench": {
     "top": "tmr_tb",
     "files": [
+      "tb/tmr_fault_pkg.sv",
       "tb/tmr_model_pkg.sv",
       "tb/tmr_tb.sv"
     ],

@@ -33,7 +33,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["rtl/models/fakeram7_2048x39.v"]
+model = ["tb/models/fakeram7_2048x39.v"]
 
 # LAYOUT
 [files]

@@ -41,7 +41,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeram7_2048x39"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib"
-model = ["rtl/models/fakeram7_2048x39.v"]
+model = ["tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "tmr_part"

@@ -73,6 +73,7 @@ package tmr_model_pkg;
     bit stale_seen;             // a cancel was refused while a pop may have been in flight
     longint clear_since;        // cancelled: first cycle with nothing ahead of the tombstone
     longint end_cycle;
+    logic [1:0] ecc_expected;   // ECC status of its event, after an upset of its stored cookie
   endclass
 
   class tmr_model;
@@ -100,6 +101,8 @@ package tmr_model_pkg;
     longint refusals;
     longint expiries;
     longint tombstones_freed;
+    longint ecc_corrected;
+    longint ecc_uncorrectable;
 
     // LATEST EVENT
     tmr_timer last_timer;
@@ -139,6 +142,8 @@ package tmr_model_pkg;
       refusals = 0;
       expiries = 0;
       tombstones_freed = 0;
+      ecc_corrected = 0;
+      ecc_uncorrectable = 0;
       last_timer = null;
     endfunction
 
@@ -506,6 +511,7 @@ package tmr_model_pkg;
       made.stale_seen = 0;
       made.clear_since = -1;
       made.end_cycle = -1;
+      made.ecc_expected = ECC_CLEAN;
       timers.push_back(made);
       live[tenant].push_back(made);
       occupant[tenant][index] = made;
@@ -612,9 +618,9 @@ package tmr_model_pkg;
         return $sformatf("event %h has generation %0d, but %s", data, gen, describe(timer));
       if (timer.state != TIMER_LIVE)
         return $sformatf("event %h for %s, which has already ended", data, describe(timer));
-      if (ecc != ECC_CLEAN)
-        return $sformatf("event %h has ECC status %0d", data, ecc);
-      if (cookie !== timer.cookie)
+      if (ecc != timer.ecc_expected)
+        return $sformatf("event %h has ECC status %0d, expected %0d", data, ecc, timer.ecc_expected);
+      if (ecc != ECC_UNCORRECTABLE && cookie !== timer.cookie)
         return $sformatf("event %h has cookie %h, expected %h for %s", data, cookie, timer.cookie, describe(timer));
 
       found = 0;
@@ -659,6 +665,10 @@ package tmr_model_pkg;
       release_cycle[tenant][index] = cycle;
       gen_state[tenant][index] = (gen_state[tenant][index] + 1) % 16;
       expiries++;
+      if (ecc == ECC_CORRECTED)
+        ecc_corrected++;
+      if (ecc == ECC_UNCORRECTABLE)
+        ecc_uncorrectable++;
       last_timer = timer;
       last_latency = cycle - first_cycle_lo(deadline);
       return "";

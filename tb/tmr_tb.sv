@@ -762,8 +762,8 @@ module tmr_tb;
     ahb_expect(ADDR_REFUSALS, 32'hFFFF_FFFF, model.refusals[31:0], {what, ": REFUSALS"});
     ahb_expect(ADDR_EXPIRIES, 32'hFFFF_FFFF, model.expiries[31:0], {what, ": EXPIRIES"});
     ahb_expect(ADDR_TOMBSTONES, 32'hFFFF_FFFF, model.cancel_hits[31:0], {what, ": TOMBSTONES"});
-    ahb_expect(ADDR_ECC_CORRECTED, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_CORRECTED"});
-    ahb_expect(ADDR_ECC_UNCORRECTABLE, 32'hFFFF_FFFF, 32'h0, {what, ": ECC_UNCORRECTABLE"});
+    ahb_expect(ADDR_ECC_CORRECTED, 32'hFFFF_FFFF, model.ecc_corrected[31:0], {what, ": ECC_CORRECTED"});
+    ahb_expect(ADDR_ECC_UNCORRECTABLE, 32'hFFFF_FFFF, model.ecc_uncorrectable[31:0], {what, ": ECC_UNCORRECTABLE"});
     ahb_expect(ADDR_FIFO_LEVEL, 32'h1FF, 32'h0, {what, ": FIFO_LEVEL"});
   endtask
 
@@ -991,6 +991,53 @@ module tmr_tb;
     check_counters("latency");
   endtask
 
+  // Lowest index that the next arm of a quiet tenant must get, or -1 while a release or
+  // purge could still change it.
+  function automatic int next_index(int tenant);
+    for (int i = 0; i < INDEX_COUNT; i++) begin
+      int view;
+      view = model.index_view(tenant, i, cycle);
+      if (view == 0)
+        return i;
+      if (view == 2)
+        return -1;
+    end
+    return -1;
+  endfunction
+
+  // Cookie upsets: one or two bits of a stored code inverted, in both macros and every
+  // partition. Code bits [31:0] hold the cookie and [38:32] the check bits.
+  task automatic test_ecc();
+    int tenants[7] = '{3, 19, 8, 26, 13, 29, 3};
+    logic [38:0] masks[7] = '{39'h00_0000_0001, 39'h00_8000_0000, 39'h10_0000_0000,
+                              39'h00_0000_0003, 39'h40_0002_0000, 39'h41_0000_0000,
+                              39'h00_0000_0000};
+    logic [1:0] outcomes[7] = '{ECC_CORRECTED, ECC_CORRECTED, ECC_CORRECTED,
+                                ECC_UNCORRECTABLE, ECC_UNCORRECTABLE, ECC_UNCORRECTABLE,
+                                ECC_CLEAN};
+    foreach (tenants[k]) begin
+      logic [15:0] handle;
+      tmr_timer timer;
+      int index;
+      index = next_index(tenants[k]);
+      expect_true(index >= 0, $sformatf("ecc: next index of tenant %0d is not known", tenants[k]));
+      tmr_fault_pkg::cookie_upset_address = {tenants[k][3:0], index[6:0]};
+      tmr_fault_pkg::cookie_upset_mask = masks[k];
+      tmr_fault_pkg::cookie_upset_armed = (masks[k] != '0);
+      arm_expect(tenants[k], ahead(40), handle, timer, "ecc");
+      expect_true(handle[6:0] == index[6:0], $sformatf("ecc: arm took index %0d, not %0d", handle[6:0], index));
+      timer.ecc_expected = outcomes[k];
+      wait_timer_end(timer, 400, "ecc");
+      expect_true(!tmr_fault_pkg::cookie_upset_armed,
+                  $sformatf("ecc: the cookie of tenant %0d index %0d was never written", tenants[k], index));
+      wait_cycles(image_settle);
+    end
+    expect_true(model.ecc_corrected == 3 && model.ecc_uncorrectable == 3,
+                $sformatf("ecc: %0d corrected and %0d uncorrectable events, expected 3 and 3",
+                          model.ecc_corrected, model.ecc_uncorrectable));
+    check_counters("ecc");
+  endtask
+
   // Dense heaps: two tenants a partition, each near its 127 timers, with random deadlines,
   // bursts of back-to-back commands to one tenant while it expires, and cancels of random
   // live timers that leave tombstones deep in the heap.
@@ -1115,6 +1162,39 @@ module tmr_tb;
                                                      tenants[j], weights[j], counts[k], k, expected));
         left -= expected;
       end
+    end
+
+    // Period 0 reloads at every tick, so every grant takes its credit in a reload cycle and
+    // a weight of 1 never holds a tenant back.
+    ahb_write(ADDR_CREDIT_PERIOD, 32'd0);
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd1);
+    wait_image();
+    backlog = 12;
+    foreach (serials[j]) begin
+      serials[j].delete();
+      for (int k = 0; k < backlog; k++)
+        serials[j].push_back(send_arm(tenants[j], ahead(-1)));
+    end
+    wait_quiet();
+    drain(1000);
+    foreach (tenants[j]) begin
+      longint first;
+      longint last;
+      first = timer_of[serials[j][0]].end_cycle;
+      last = first;
+      foreach (serials[j][k]) begin
+        tmr_timer timer;
+        timer = timer_of[serials[j][k]];
+        expect_true(timer != null, "credit: arm refused");
+        if (timer.end_cycle < first)
+          first = timer.end_cycle;
+        if (timer.end_cycle > last)
+          last = timer.end_cycle;
+      end
+      expect_true(last - first <= 16 * (backlog - 1),
+                  $sformatf("credit: tenant %0d with weight 1 and a reload every tick took %0d cycles for %0d events",
+                            tenants[j], last - first, backlog));
     end
     foreach (tenants[j])
       ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
@@ -2326,6 +2406,7 @@ module tmr_tb;
     wait (started);
     if (test_name == "latency") begin
       test_latency();
+      test_ecc();
       finished = 1;
     end
   end
@@ -2462,6 +2543,7 @@ module tmr_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
+    tmr_fault_pkg::cookie_upset_armed = 1'b0;
     #(0.005);
     rst_n = 1'b0;
     hresetn = 1'b0;

@@ -43,10 +43,40 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib"
 model = ["tb/models/fakeram7_2048x39.v"]
 
+# The partition's GDS passed drc and lvs in its own whole run, which the levels check reads too.
 [[macro]]
 name = "tmr_part"
 lef = "$part_views/tmr_part.lef"
+gds = "$part_views/tmr_part.gds"
+report = "build/tmr_part/signoff_full/report.json"
 lib = { slow = "$part_views/tmr_part_slow.lib", typical = "$part_typical/tmr_part_typical.lib", fast = "$part_views/tmr_part_fast.lib" }
+
+# COVERAGE
+# The saturating key leaves its normal range only for a root that has waited 2^26 ticks or more
+# past its deadline, over 67 million cycles at one tick a cycle, far beyond a bench run. The
+# key's wrap and floor are proved instead by formal/key_unit.sby.
+[[coverage.exclude]]
+module = "tmr_min_tree"
+text = ["end else if (key_q == KEY_FLOOR) begin", "end else if (deep || wrap) begin"]
+reason = "a key reaches -2^27 only after a root has been overdue for 2^27 ticks; floor and wrap are proved by formal/key_unit.sby"
+
+[[coverage.exclude]]
+module = "tmr_pop_sched"
+text = ["pick_deadline[p] = (pick_key[p] == KEY_FLOOR)"]
+reason = "a key sits at the floor only after its root has been overdue for 2^28 ticks"
+
+[[coverage.exclude]]
+module = "tmr_cmd_intake"
+text = ["assign k_final = (k_reason == 4'd0 && k_far)"]
+reason = "an arm within the 2^26 window lies 2^27 past the root only when the root has been overdue for 2^26 ticks"
+
+# An age that reaches PURGE_WAIT - 1 requests the bubble, or finds the guard of one already
+# requested, and that empty slot arrives two slots later and clears every age. No age can
+# therefore stand at PURGE_WAIT in a slot that still carries a command.
+[[coverage.exclude]]
+module = "tmr_pop_sched"
+text = ["end else if (held_age[p] < AGE_W'(PURGE_WAIT)) begin", "end else if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin"]
+reason = "the bubble's empty slot clears every age before one can hold at PURGE_WAIT"
 
 # LAYOUT
 [files]

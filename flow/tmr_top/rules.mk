@@ -126,7 +126,7 @@ tmr_top-eco: tmr_top-route
 # The SRAM macros have no layout in the kit and stay empty cells. The partition is streamed
 # from its own GDS when one exists, and is otherwise an empty cell too.
 TMR_TOP_FINAL := $(TMR_TOP_BUILD)/final
-TMR_TOP_PART_GDS ?= $(TMR_PART_BUILD)/final/tmr_part.gds
+TMR_TOP_PART_GDS ?= $(dir $(TMR_TOP_PART_LEF))tmr_part.gds
 TMR_TOP_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
 	$(wildcard $(abspath $(TMR_TOP_PART_GDS)))
 TMR_TOP_GDS_EMPTY = $(if $(wildcard $(TMR_TOP_PART_GDS)),fake.*,fake.*|tmr_part)
@@ -219,9 +219,14 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: tmr_top-picture
+tmr_top_picture = env STAGE_INPUT=$(1) PICTURE_DEF=$(2) \
+		openroad -no_init -no_splash -exit flow/tmr_top/picture_def.tcl && \
+	klayout -zz -r flow/tmr_top/picture.py -rd def_file=$(2) \
+		-rd lefs=$(TMR_TOP_PICTURE_LEFS) -rd png_file=$(3) -rd width=1600 -rd height=1000
+
+.PHONY: tmr_top-picture tmr_top-route-picture
 tmr_top-picture:
-	env STAGE_INPUT=$(TMR_TOP_BUILD)/7_place.odb PICTURE_DEF=$(TMR_TOP_BUILD)/picture.def \
-		openroad -no_init -no_splash -exit flow/tmr_top/picture_def.tcl
-	klayout -zz -r flow/tmr_top/picture.py -rd def_file=$(TMR_TOP_BUILD)/picture.def \
-		-rd lefs=$(TMR_TOP_PICTURE_LEFS) -rd png_file=runs/tmr_top_place.png -rd width=1600 -rd height=1000
+	$(call tmr_top_picture,$(TMR_TOP_BUILD)/7_place.odb,$(TMR_TOP_BUILD)/picture.def,runs/tmr_top_place.png)
+
+tmr_top-route-picture:
+	$(call tmr_top_picture,$(TMR_TOP_BUILD)/14_final.odb,$(TMR_TOP_BUILD)/picture_route.def,runs/tmr_top_route.png)

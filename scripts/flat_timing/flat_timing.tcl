@@ -162,17 +162,51 @@ step constraints {
 }
 
 # ANNOTATION
-set text [step annotation { report_parasitic_annotation } {{^Found \d+ (partially )?unannotated drivers\.$}}]
-if {![regexp {Found (\d+) unannotated drivers\.} $text -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers\.} $text -> partial]} {
+# A driver without parasitics counts only where its net has a load, as in sign-off: the
+# clock tree's dummy loads and the SRAM read bits that nothing reads have none.
+proc loaded {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { return 1 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $other] ne $name && [get_property $other direction] in {input bidirect}} { return 1 }
+    }
+    return [llength [get_ports -quiet -of_objects $net]]
+}
+
+set text [step annotation { report_parasitic_annotation -report_unannotated } {.}]
+set list [open $out/unannotated.txt w]
+puts $list $text
+close $list
+set section ""
+set unannotated 0
+set unloaded 0
+set partial 0
+foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+        set section plain
+        set listed(plain) $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+        set section partial
+        set listed(partial) $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "plain"} {
+        if {[loaded $name]} { incr unannotated } else { incr unloaded }
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partial"} {
+        incr partial
+    } elseif {[regexp {^  +\S+$} $line] && $section eq "partial"} {
+        # a load without parasitics, listed under its driver
+    } elseif {[string trim $line] ne ""} {
+        fail "annotation: unparsed line: $line"
+    }
+}
+if {![info exists listed(plain)] || ![info exists listed(partial)] ||
+    $unannotated + $unloaded != $listed(plain) || $partial != $listed(partial)} {
     fail "annotation report not parsed"
     finish
 }
-note "FLAT FIGURE unannotated_drivers $unannotated partially_unannotated_drivers $partial limit $unannotated_limit"
+note "FLAT FIGURE unannotated_drivers $unannotated partially_unannotated_drivers $partial unloaded_drivers_without_parasitics $unloaded limit $unannotated_limit"
 if {$unannotated > $unannotated_limit || $partial > $unannotated_limit} {
-    set list [open $out/unannotated.txt w]
-    puts $list [step annotation_list { report_parasitic_annotation -report_unannotated } {.}]
-    close $list
     fail "$unannotated unannotated and $partial partially unannotated drivers, more than $unannotated_limit (list in $out/unannotated.txt)"
 }
 

@@ -295,7 +295,7 @@ if {$level eq "tmr_top"} {
 }
 
 # A chain link runs from a net to the SI pin of the next scan flop or to the scan_out port,
-# possibly through buffers and inverters that repair put on the way. The nets behind them are
+# possibly through buffers and inverters that repair put on the way, or a lockup latch. The nets behind them are
 # searched breadth first, since a buffered QN net also feeds functional logic. Returns the
 # next flop's QN net (or "out" at the port) and NULL where the chain breaks.
 proc chain_step {net port} {
@@ -313,7 +313,7 @@ proc chain_step {net port} {
             }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} continue
                 foreach pin [$inst getITerms] {
                     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
                 }

@@ -24,9 +24,9 @@ if {[info exists ::env(BLOCK_CHAINS)]} {
 }
 
 # STAGE SEARCH
-# From a net, the next chain stage is found through buffers and inverters. Functional
-# loads are passed over. Exactly one scan input, block scan input or scan_out port may
-# be reached, else the chain is broken or forked.
+# From a net, the next chain stage is found through buffers, inverters and lockup latches.
+# Functional loads are passed over. Exactly one scan input, block scan input or scan_out port
+# may be reached, else the chain is broken or forked.
 proc next_stage {net} {
     set queue [list [list $net 0]]
     set seen {}
@@ -52,6 +52,8 @@ proc next_stage {net} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {[string match INV* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $inverted}]]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend queue [list [[$inst findITerm Q] getNet] $inverted]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                 lappend found [list block $inst $bit $inverted]
             }

@@ -248,10 +248,18 @@ foreach {check side} {setup max hold min} {
         set capture [get_property [get_property $path endpoint_clock] full_name]
         set end [get_full_name [get_property $path endpoint]]
         set place [expr {[string match u_part* $end] ? "partition" : "top"}]
-        dict incr groups "$launch to $capture, endpoint in the $place"
+        set slack [get_property $path slack]
+        set group "$launch to $capture, endpoint in the $place"
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] count worst
+            dict set groups $group [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set groups $group [list 1 $slack]
+        }
     }
-    dict for {group count} $groups {
-        note "FLAT VIOLATORS $mode $corner $check $group: $count"
+    dict for {group figures} $groups {
+        lassign $figures count worst
+        note "FLAT VIOLATORS $mode $corner $check $group: $count, worst [format %.1f $worst] ps"
     }
 }
 

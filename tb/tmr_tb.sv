@@ -1005,35 +1005,37 @@ module tmr_tb;
     return -1;
   endfunction
 
-  // Cookie upsets: one or two bits of a stored code inverted, in both macros and every
-  // partition. Code bits [31:0] hold the cookie and [38:32] the check bits.
+  // One arm whose stored cookie code gets the mask's bits inverted, and the status that its
+  // event must carry. Code bits [31:0] hold the cookie and [38:32] the check bits.
+  task automatic ecc_case(int tenant, logic [38:0] mask, logic [1:0] outcome);
+    logic [15:0] handle;
+    tmr_timer timer;
+    int index;
+    index = next_index(tenant);
+    expect_true(index >= 0, $sformatf("ecc: next index of tenant %0d is not known", tenant));
+    tmr_fault_pkg::cookie_upset_address = {tenant[3:0], index[6:0]};
+    tmr_fault_pkg::cookie_upset_mask = mask;
+    tmr_fault_pkg::cookie_upset_armed = (mask != '0);
+    arm_expect(tenant, ahead(30), handle, timer, "ecc");
+    expect_true(handle[6:0] == index[6:0], $sformatf("ecc: arm took index %0d, not %0d", handle[6:0], index));
+    timer.ecc_expected = outcome;
+    wait_timer_end(timer, 400, "ecc");
+    expect_true(!tmr_fault_pkg::cookie_upset_armed,
+                $sformatf("ecc: the cookie of tenant %0d index %0d was never written", tenant, index));
+  endtask
+
+  // Cookie upsets in both macros and every partition: each code bit alone is corrected, and
+  // pairs of data and check bits are uncorrectable. A clean write after an upset reads clean.
   task automatic test_ecc();
-    int tenants[7] = '{3, 19, 8, 26, 13, 29, 3};
-    logic [38:0] masks[7] = '{39'h00_0000_0001, 39'h00_8000_0000, 39'h10_0000_0000,
-                              39'h00_0000_0003, 39'h40_0002_0000, 39'h41_0000_0000,
-                              39'h00_0000_0000};
-    logic [1:0] outcomes[7] = '{ECC_CORRECTED, ECC_CORRECTED, ECC_CORRECTED,
-                                ECC_UNCORRECTABLE, ECC_UNCORRECTABLE, ECC_UNCORRECTABLE,
-                                ECC_CLEAN};
-    foreach (tenants[k]) begin
-      logic [15:0] handle;
-      tmr_timer timer;
-      int index;
-      index = next_index(tenants[k]);
-      expect_true(index >= 0, $sformatf("ecc: next index of tenant %0d is not known", tenants[k]));
-      tmr_fault_pkg::cookie_upset_address = {tenants[k][3:0], index[6:0]};
-      tmr_fault_pkg::cookie_upset_mask = masks[k];
-      tmr_fault_pkg::cookie_upset_armed = (masks[k] != '0);
-      arm_expect(tenants[k], ahead(40), handle, timer, "ecc");
-      expect_true(handle[6:0] == index[6:0], $sformatf("ecc: arm took index %0d, not %0d", handle[6:0], index));
-      timer.ecc_expected = outcomes[k];
-      wait_timer_end(timer, 400, "ecc");
-      expect_true(!tmr_fault_pkg::cookie_upset_armed,
-                  $sformatf("ecc: the cookie of tenant %0d index %0d was never written", tenants[k], index));
-      wait_cycles(image_settle);
-    end
-    expect_true(model.ecc_corrected == 3 && model.ecc_uncorrectable == 3,
-                $sformatf("ecc: %0d corrected and %0d uncorrectable events, expected 3 and 3",
+    int tenants[6] = '{3, 19, 8, 26, 13, 29};
+    for (int bit_index = 0; bit_index < 39; bit_index++)
+      ecc_case(tenants[bit_index % 6], 39'(1) << bit_index, ECC_CORRECTED);
+    ecc_case(tenants[0], 39'h00_0000_0003, ECC_UNCORRECTABLE);
+    ecc_case(tenants[1], 39'h40_0002_0000, ECC_UNCORRECTABLE);
+    ecc_case(tenants[2], 39'h41_0000_0000, ECC_UNCORRECTABLE);
+    ecc_case(tenants[0], 39'h00_0000_0000, ECC_CLEAN);
+    expect_true(model.ecc_corrected == 39 && model.ecc_uncorrectable == 3,
+                $sformatf("ecc: %0d corrected and %0d uncorrectable events, expected 39 and 3",
                           model.ecc_corrected, model.ecc_uncorrectable));
     check_counters("ecc");
   endtask

@@ -186,12 +186,12 @@ check-floorplan-negative:
 	@echo "check_floorplan failed both damaged levels on every fault, as expected"
 
 # CI
-# The top's bench and its mutants, the longest job, run beside the flow. The flow takes the
-# partition through global placement with its failure conditions, then through detailed
-# placement to its views, and the top through detailed placement on those views. Early
-# sign-off judges each placed level, the floorplan check holds both, with its negative case,
-# and the partition's bench and mutants come last. The key proof and the four-state reset
-# check follow the top's bench. Each branch gets half of the six threads.
+# The top's bench, coverage and mutants, the longest job, run beside the flow. The flow
+# takes the partition through global placement with its failure conditions, then through
+# detailed placement to its views, and the top through detailed placement on those views.
+# Early sign-off judges each placed level, the floorplan check holds both, with its negative
+# case, and the partition's bench, coverage and mutants come last. The key proof and the
+# four-state reset check follow the top's bench. Each branch gets half of the six threads.
 CI_THREADS := 3
 
 .PHONY: ci ci-bench ci-flow
@@ -200,7 +200,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-bench ci-flow
 
 ci-bench:
-	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench,mutants --out $(CI_SCRATCH)/tmr_top_bench
+	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SCRATCH)/tmr_top_bench
 	$(MAKE) --no-print-directory checks-key-unit checks-xcheck
 
 ci-flow:
@@ -209,7 +209,7 @@ ci-flow:
 	$(MAKE) --no-print-directory tmr_top-part-typical tmr_top-place TMR_TOP_THREADS=$(CI_THREADS)
 	signoff run -j $(CI_THREADS) signoff/tmr_top.toml --early $(TMR_TOP_CHECK_DB) --out $(CI_SCRATCH)/tmr_top_early
 	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-top check-floorplan-negative
-	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench,mutants --out $(CI_SCRATCH)/tmr_part_bench
+	signoff run -j $(CI_THREADS) signoff/tmr_part.toml --only lock,design,bench,coverage,mutants --out $(CI_SCRATCH)/tmr_part_bench
 
 # LAYOUT PICTURE
 TMR_TOP_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -1,11 +1,15 @@
 include = "signoff/tmr_top.limits.toml"
 design = "designs/tmr_top.json"
 
-# Views of the placed partition: the abstract and the slow and fast models from its own flow,
-# the typical model from the top's.
+# The top's gate simulations and decks run on four routed partitions beside its own cells.
+patience = 3
+
+# Views of the partition: the abstract, GDS and the slow and fast models from its own flow, the
+# typical model from the top's. A run on a copy of the layout names its folders with -D.
 [vars]
 part_views = "build/tmr_part/views"
 part_typical = "build/tmr_top/part_views"
+top_build = "build/tmr_top"
 
 [[macro]]
 name = "fakeram_32x46"
@@ -80,9 +84,9 @@ reason = "the bubble's empty slot clears every age before one can hold at PURGE_
 
 # LAYOUT
 [files]
-synth = "build/tmr_top/1_synth.v"
-odb = "build/tmr_top/14_final.odb"
-gds = "build/tmr_top/final/tmr_top.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/14_final.odb"
+gds = "$top_build/final/tmr_top.gds"
 
 # The layout swaps every flop for a scan flop and stitches the top's four chains from scan_in to
 # scan_out, which the RTL ties low.
@@ -91,6 +95,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
+# at that change, so that shift hold does not rest on the skew between the two trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latch between the hclk and clk parts of a chain, which carries only scan data"
 
 # Test ports have no budget in the specification. In functional mode the chain ends keep half a
 # core period, as the flow's constraints give them, and in shift mode every port keeps the

@@ -16,6 +16,59 @@ proc open_top_stage {} {
     set_wire_estimates
 }
 
+# PLACED PARTITION VIEWS
+# A model written from the placed partition times its clock pin as one unbuffered net (647 fF),
+# so its input hold arcs run 600 ps long. Hold into the partition pins is then left to the
+# routed views, and every other hold path is repaired as usual.
+proc hold_into_placed_partitions {} {
+    set model [open $::env(PART_LIB_FAST)]
+    regexp {pin\("clk"\)\s*\{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+)} [read $model] -> clock_pin_load
+    close $model
+    if {$clock_pin_load > 100} {
+        set inputs {}
+        foreach pin [get_pins -of_objects [get_cells u_part*]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
+                lappend inputs $pin
+            }
+        }
+        set_false_path -hold -to $inputs
+        puts [format "hold into the partitions left out: placed views, clock pin %.0f fF" $clock_pin_load]
+        return 1
+    }
+    return 0
+}
+
+# FILL
+# Decaps and plain fillers of all three flavours, since a gap takes the implant of the cells
+# beside it. Every row is filled.
+proc fill_rows {} {
+    set fill_cells {}
+    foreach flavor {L R SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${cell}_ASAP7_75t_$flavor
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+# REPORTS
+# Setup at the slow corner, hold at the fast one, electrical limits and the stage's figures.
+proc report_stage {stage} {
+    set reports $::env(LEVEL_BUILD)/reports
+    report_worst_paths $reports/${stage}_setup.txt 20
+    report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold.txt
+    report_tns
+    report_wns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set figures [dict merge [design_figures] [timing_figures]]
+    dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
+    write_figures $stage $figures
+}
+
 # QUERIES
 proc master_width {name} {
     set master [[ord::get_db] findMaster $name]
@@ -101,10 +154,36 @@ proc strip_assignment {} {
 }
 
 # SCAN CHAINS
+# The clock port behind a flop's clock pin, through buffers, inverters and clock gates.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength $ports]} { return [lindex $ports 0] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+            }
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 # The top's flops lie in three columns apart: the west strip, the centre column and the east
-# strip. The order runs up the west strip, down the centre column and up the east strip, so that
-# no chain link crosses a partition more than twice, and is cut into equal chains. A chain that
-# would end on the first stage of a synchronizer takes one flop more.
+# strip. Within each clock the order runs up the west strip, down the centre column and up the
+# east strip, so that no chain link crosses a partition more than twice. The fabric clock's
+# flops come first, and the order is cut into equal chains, so that a chain changes clock at
+# most once. A lockup latch, open while the launching clock is low, stands at that change and
+# gives the shift path half a period of hold margin across the two trees. A chain that would
+# end on the first stage of a synchronizer takes one flop more.
 proc stitch_top_chains {first_chain chain_count report_file} {
     set block [ord::get_db_block]
     set parts {}
@@ -113,31 +192,36 @@ proc stitch_top_chains {first_chain chain_count report_file} {
     }
     set centre_left [lindex [lsort -integer $parts] 1]
     set centre_right [lindex [lsort -integer $parts] end-1]
+    set domain_order {hclk clk}
 
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         if {[[$inst findITerm SI] getNet] ne "NULL"} { error "[$inst getName] is already stitched" }
+        set domain [lsearch -exact $domain_order [clock_port [[$inst findITerm CLK] getNet]]]
+        if {$domain < 0} { error "[$inst getName] is clocked by neither of $domain_order" }
         lassign [$inst getLocation] x y
         if {$x < $centre_left} {
-            lappend flops [list 0 $y [$inst getName] $inst]
+            lappend flops [list $domain 0 $y [$inst getName] $inst]
         } elseif {$x < $centre_right} {
-            lappend flops [list 1 [expr {-$y}] [$inst getName] $inst]
+            lappend flops [list $domain 1 [expr {-$y}] [$inst getName] $inst]
         } else {
-            lappend flops [list 2 $y [$inst getName] $inst]
+            lappend flops [list $domain 2 $y [$inst getName] $inst]
         }
     }
+    set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
     set total [llength $flops]
     if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
 
+    set db [ord::get_db]
     set out [open $report_file w]
     set first 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set port [expr {$first_chain + $chain}]
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
-        while {$last < $total - 1 && [string match *meta* [lindex $flops $last 2]]} { incr last }
+        while {$last < $total - 1 && [string match *meta* [lindex $flops $last 3]]} { incr last }
         set members [lrange $flops $first $last]
         set first [expr {$last + 1}]
 
@@ -149,8 +233,14 @@ proc stitch_top_chains {first_chain chain_count report_file} {
             set previous [odb::dbNet_create $block "scan_in_$port"]
             $scan_in connect $previous
         }
+        set previous_inst NULL
+        set previous_domain ""
         foreach member $members {
-            set inst [lindex $member 3]
+            lassign $member domain - - - inst
+            if {$previous_inst ne "NULL" && $domain != $previous_domain} {
+                set previous [insert_lockup_latch $previous_inst $previous "scan_lockup_$port"]
+                puts "scan chain $port: lockup latch after [$previous_inst getName]"
+            }
             [$inst findITerm SI] connect $previous
             set qn [$inst findITerm QN]
             set previous [$qn getNet]
@@ -158,6 +248,8 @@ proc stitch_top_chains {first_chain chain_count report_file} {
                 set previous [odb::dbNet_create $block "scan_[$inst getId]_qn"]
                 $qn connect $previous
             }
+            set previous_inst $inst
+            set previous_domain $domain
             puts $out "$port [$inst getName]"
         }
 
@@ -169,6 +261,23 @@ proc stitch_top_chains {first_chain chain_count report_file} {
         puts "scan chain $port: [llength $members] flops"
     }
     close $out
+}
+
+# A low-transparent latch of the launching flop's flavour, on its clock net and beside it.
+proc insert_lockup_latch {launch data_net name} {
+    set block [ord::get_db_block]
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$launch getMaster] getName] -> flavor
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$flavor]
+    if {$master eq "NULL"} { error "no DLLx1_ASAP7_75t_$flavor for the lockup latch" }
+    set latch [odb::dbInst_create $block $master $name]
+    lassign [$launch getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set q [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $q
+    return $q
 }
 
 # GRID

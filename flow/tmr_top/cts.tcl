@@ -7,26 +7,6 @@ set block [ord::get_db_block]
 set reports $::env(LEVEL_BUILD)/reports
 file mkdir $reports
 
-# PLACED PARTITION VIEWS
-# A model written from the placed partition times its clock pin as one unbuffered net (647 fF),
-# so its input hold arcs run 600 ps long. Hold into the partition pins is then left to the
-# routed views, and every other hold path is repaired as usual.
-proc hold_into_placed_partitions {} {
-    set model [open $::env(PART_LIB_FAST)]
-    regexp {pin\("clk"\)\s*\{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+)} [read $model] -> clock_pin_load
-    close $model
-    if {$clock_pin_load > 100} {
-        set inputs {}
-        foreach pin [get_pins -of_objects [get_cells u_part*]] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
-                lappend inputs $pin
-            }
-        }
-        set_false_path -hold -to $inputs
-        puts [format "hold into the partitions left out: placed views, clock pin %.0f fF" $clock_pin_load]
-    }
-}
-
 # Clock wires stay on M5 to M7, above the strips' dense lower layers. M7 is the only layer
 # open over the partitions, which the trunk must cross to reach the north pair.
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -237,15 +217,5 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# REPORTS
-report_worst_paths $reports/9_cts_setup.txt 20
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $reports/9_cts_hold.txt
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set figures [dict merge [design_figures] [timing_figures]]
-dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
-write_figures 9_cts $figures
+report_stage 9_cts
 close_stage

@@ -5,27 +5,6 @@ source flow/tmr_top/common.tcl
 open_top_stage
 set reports $::env(LEVEL_BUILD)/reports
 
-# PLACED PARTITION VIEWS
-# A model written from the placed partition times its clock pin as one unbuffered net (647 fF),
-# so its input hold arcs run 600 ps long. Hold into the partition pins is then left to the
-# routed views, and every other hold path is repaired as usual.
-proc hold_into_placed_partitions {} {
-    set model [open $::env(PART_LIB_FAST)]
-    regexp {pin\("clk"\)\s*\{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+)} [read $model] -> clock_pin_load
-    close $model
-    if {$clock_pin_load > 100} {
-        set inputs {}
-        foreach pin [get_pins -of_objects [get_cells u_part*]] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
-                lappend inputs $pin
-            }
-        }
-        set_false_path -hold -to $inputs
-        puts [format "hold into the partitions left out: placed views, clock pin %.0f fF" $clock_pin_load]
-        return 1
-    }
-    return 0
-}
 set placed_views [hold_into_placed_partitions]
 
 # TIMING ON EXTRACTED PARASITICS
@@ -113,15 +92,7 @@ if {$placed_views} {
     global_route -end_incremental
     detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
 
-    set fill_cells {}
-    foreach flavor {L R SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${cell}_ASAP7_75t_$flavor
-        }
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
+    fill_rows
     puts "eco: [llength $changed] cells added or resized"
 } else {
     puts "eco: no slack under $margin ps and no routing marker, the routed database is kept as it is"

@@ -6,25 +6,6 @@ open_top_stage
 set_dont_use $::env(DONT_USE)
 set reports $::env(LEVEL_BUILD)/reports
 
-# PLACED PARTITION VIEWS
-# A model written from the placed partition times its clock pin as one unbuffered net (647 fF),
-# so its input hold arcs run 600 ps long. Hold into the partition pins is then left to the
-# routed views, and every other hold path is repaired as usual.
-proc hold_into_placed_partitions {} {
-    set model [open $::env(PART_LIB_FAST)]
-    regexp {pin\("clk"\)\s*\{\s*direction : input;\s*clock : true;\s*capacitance : ([0-9.]+)} [read $model] -> clock_pin_load
-    close $model
-    if {$clock_pin_load > 100} {
-        set inputs {}
-        foreach pin [get_pins -of_objects [get_cells u_part*]] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
-                lappend inputs $pin
-            }
-        }
-        set_false_path -hold -to $inputs
-        puts [format "hold into the partitions left out: placed views, clock pin %.0f fF" $clock_pin_load]
-    }
-}
 hold_into_placed_partitions
 
 # RESET DISTRIBUTION
@@ -109,11 +90,12 @@ proc rebuild_reset_tree {} {
     }
     if {[llength $registers] != 1} { error "reset tree: [llength $registers] core reset registers" }
     set root_net [[[lindex $registers 0] findITerm QN] getNet]
-    # The register drives an inverter, which in turn drives the buffered net.
+    # The register drives an inverter, directly or through a buffer, and the inverter drives
+    # the buffered net.
     set driver ""
-    foreach iterm [$root_net getITerms] {
+    foreach iterm [lindex [buffered_loads $root_net] 1] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+        if {[string match INV* [[$inst getMaster] getName]]} {
             set driver [$inst findITerm Y]
         }
     }
@@ -147,7 +129,16 @@ write_figures 10_global_route_first [dict merge [design_figures] [timing_figures
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
-repair_design
+
+# A long net from the east strip to the AHB registers runs round partition P1 through the die's
+# north margin, which holds no rows, and the buffer that repair puts on its middle can't be
+# legalized there (DPL-0036). Each such buffer is legalized from further away, into the
+# nearest strip, and the nets are repaired again.
+for {set round 1} {[catch {repair_design} message]} {incr round} {
+    if {$round == 4} { error "repair_design: $message" }
+    puts "repair_design, round $round: $message"
+    detailed_placement -max_displacement {140 60}
+}
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement -max_displacement {140 60}
@@ -155,15 +146,5 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# REPORTS
-report_worst_paths $reports/10_global_route_setup.txt 20
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $reports/10_global_route_hold.txt
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set figures [dict merge [design_figures] [timing_figures]]
-dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
-write_figures 10_global_route $figures
+report_stage 10_global_route
 close_stage

@@ -16,8 +16,12 @@ TMR_TOP_PART_LIB_SLOW ?= $(TMR_PART_BUILD)/views/tmr_part_slow.lib
 TMR_TOP_PART_LIB_FAST ?= $(TMR_PART_BUILD)/views/tmr_part_fast.lib
 TMR_TOP_PART_VIEWS := $(TMR_TOP_PART_LEF) $(TMR_TOP_PART_LIB_SLOW) $(TMR_TOP_PART_LIB_FAST)
 
-# The typical model, which only sign-off reads, is written here from the same database.
+# The typical model, which only sign-off reads, is written here from the same database: the
+# routed one with the parasitics that come with the views, or in CI the placed one.
 TMR_TOP_PART_LIB_TYPICAL ?= $(TMR_TOP_BUILD)/part_views/tmr_part_typical.lib
+TMR_TOP_PART_SPEF ?= $(dir $(TMR_TOP_PART_LEF))tmr_part.spef
+TMR_TOP_PART_ROUTED = $(wildcard $(TMR_PART_BUILD)/14_final.stamp)
+TMR_TOP_PART_VIEW_STAGE = $(if $(TMR_TOP_PART_ROUTED),14_final,8_place)
 
 # The partition enters synthesis as a black box, so every RTL file but the macro models is read.
 TMR_TOP_RTL ?= rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -148,8 +152,10 @@ tmr_top-final: tmr_top-eco
 tmr_top-part-typical:
 	@mkdir -p $(TMR_TOP_BUILD)/logs $(dir $(TMR_TOP_PART_LIB_TYPICAL))
 	$(STAGE) $(TMR_TOP_BUILD)/part_typical.stamp $(TMR_TOP_PART_LIB_TYPICAL) -- \
-		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_top/partition_view.tcl flow/common/libraries.tcl $(TMR_PART_SDC) -- \
-		env STAGE_INPUT=$(TMR_PART_BUILD)/8_place.odb MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \
+		$(TMR_PART_BUILD)/$(TMR_TOP_PART_VIEW_STAGE).stamp $(if $(TMR_TOP_PART_ROUTED),$(TMR_TOP_PART_SPEF)) \
+		flow/tmr_top/partition_view.tcl flow/common/libraries.tcl $(TMR_PART_SDC) -- \
+		env STAGE_INPUT=$(TMR_PART_BUILD)/$(TMR_TOP_PART_VIEW_STAGE).odb \
+		$(if $(TMR_TOP_PART_ROUTED),VIEW_SPEF=$(TMR_TOP_PART_SPEF)) MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \
 		VIEW_FILE=$(TMR_TOP_PART_LIB_TYPICAL) \
 		$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/part_typical.log,flow/tmr_top/partition_view.tcl)
 

@@ -76,494 +76,496 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The top feeds the partition through via stacks where its M7 straps, a pair every 21.6 um,
-# cross the M6 straps. Each crossing is a source point (flow/tmr_part/power_sources.tcl).
-# VDD: 240 source points
-# VSS: 240 source points
+# The top feeds each copy through via stacks where its M7 straps, a pair every 21.6 um, cross
+# the M6 supply pins, and each crossing is a source point (flow/tmr_part/power_sources.tcl on
+# the top's grid database). The mirrored copies P1 and P3 see the straps 9.3 um further west
+# than P0 and P2, and their points give the larger drop, so they stand here.
+# VDD: 240 source points, M7 straps at x = 9.816, 31.416, 53.016, 74.616, 96.216, 117.816 um in u_part1 (MY)
+# VSS: 240 source points, M7 straps at x = 10.744, 32.344, 53.944, 75.544, 97.144, 118.744 um in u_part1 (MY)
 [power]
 sources.VDD = [
-    ["M6", 10.800, 1.437],
-    ["M6", 10.800, 101.337],
-    ["M6", 10.800, 104.037],
-    ["M6", 10.800, 106.737],
-    ["M6", 10.800, 12.237],
-    ["M6", 10.800, 14.937],
-    ["M6", 10.800, 17.637],
-    ["M6", 10.800, 20.337],
-    ["M6", 10.800, 23.037],
-    ["M6", 10.800, 25.737],
-    ["M6", 10.800, 28.437],
-    ["M6", 10.800, 31.137],
-    ["M6", 10.800, 33.837],
-    ["M6", 10.800, 36.537],
-    ["M6", 10.800, 39.237],
-    ["M6", 10.800, 4.137],
-    ["M6", 10.800, 41.937],
-    ["M6", 10.800, 44.637],
-    ["M6", 10.800, 47.337],
-    ["M6", 10.800, 50.037],
-    ["M6", 10.800, 52.737],
-    ["M6", 10.800, 55.437],
-    ["M6", 10.800, 58.137],
-    ["M6", 10.800, 6.837],
-    ["M6", 10.800, 60.837],
-    ["M6", 10.800, 63.537],
-    ["M6", 10.800, 66.237],
-    ["M6", 10.800, 68.937],
-    ["M6", 10.800, 71.637],
-    ["M6", 10.800, 74.337],
-    ["M6", 10.800, 77.037],
-    ["M6", 10.800, 79.737],
-    ["M6", 10.800, 82.437],
-    ["M6", 10.800, 85.137],
-    ["M6", 10.800, 87.837],
-    ["M6", 10.800, 9.537],
-    ["M6", 10.800, 90.537],
-    ["M6", 10.800, 93.237],
-    ["M6", 10.800, 95.937],
-    ["M6", 10.800, 98.637],
-    ["M6", 118.800, 1.437],
-    ["M6", 118.800, 101.337],
-    ["M6", 118.800, 104.037],
-    ["M6", 118.800, 106.737],
-    ["M6", 118.800, 12.237],
-    ["M6", 118.800, 14.937],
-    ["M6", 118.800, 17.637],
-    ["M6", 118.800, 20.337],
-    ["M6", 118.800, 23.037],
-    ["M6", 118.800, 25.737],
-    ["M6", 118.800, 28.437],
-    ["M6", 118.800, 31.137],
-    ["M6", 118.800, 33.837],
-    ["M6", 118.800, 36.537],
-    ["M6", 118.800, 39.237],
-    ["M6", 118.800, 4.137],
-    ["M6", 118.800, 41.937],
-    ["M6", 118.800, 44.637],
-    ["M6", 118.800, 47.337],
-    ["M6", 118.800, 50.037],
-    ["M6", 118.800, 52.737],
-    ["M6", 118.800, 55.437],
-    ["M6", 118.800, 58.137],
-    ["M6", 118.800, 6.837],
-    ["M6", 118.800, 60.837],
-    ["M6", 118.800, 63.537],
-    ["M6", 118.800, 66.237],
-    ["M6", 118.800, 68.937],
-    ["M6", 118.800, 71.637],
-    ["M6", 118.800, 74.337],
-    ["M6", 118.800, 77.037],
-    ["M6", 118.800, 79.737],
-    ["M6", 118.800, 82.437],
-    ["M6", 118.800, 85.137],
-    ["M6", 118.800, 87.837],
-    ["M6", 118.800, 9.537],
-    ["M6", 118.800, 90.537],
-    ["M6", 118.800, 93.237],
-    ["M6", 118.800, 95.937],
-    ["M6", 118.800, 98.637],
-    ["M6", 32.400, 1.437],
-    ["M6", 32.400, 101.337],
-    ["M6", 32.400, 104.037],
-    ["M6", 32.400, 106.737],
-    ["M6", 32.400, 12.237],
-    ["M6", 32.400, 14.937],
-    ["M6", 32.400, 17.637],
-    ["M6", 32.400, 20.337],
-    ["M6", 32.400, 23.037],
-    ["M6", 32.400, 25.737],
-    ["M6", 32.400, 28.437],
-    ["M6", 32.400, 31.137],
-    ["M6", 32.400, 33.837],
-    ["M6", 32.400, 36.537],
-    ["M6", 32.400, 39.237],
-    ["M6", 32.400, 4.137],
-    ["M6", 32.400, 41.937],
-    ["M6", 32.400, 44.637],
-    ["M6", 32.400, 47.337],
-    ["M6", 32.400, 50.037],
-    ["M6", 32.400, 52.737],
-    ["M6", 32.400, 55.437],
-    ["M6", 32.400, 58.137],
-    ["M6", 32.400, 6.837],
-    ["M6", 32.400, 60.837],
-    ["M6", 32.400, 63.537],
-    ["M6", 32.400, 66.237],
-    ["M6", 32.400, 68.937],
-    ["M6", 32.400, 71.637],
-    ["M6", 32.400, 74.337],
-    ["M6", 32.400, 77.037],
-    ["M6", 32.400, 79.737],
-    ["M6", 32.400, 82.437],
-    ["M6", 32.400, 85.137],
-    ["M6", 32.400, 87.837],
-    ["M6", 32.400, 9.537],
-    ["M6", 32.400, 90.537],
-    ["M6", 32.400, 93.237],
-    ["M6", 32.400, 95.937],
-    ["M6", 32.400, 98.637],
-    ["M6", 54.000, 1.437],
-    ["M6", 54.000, 101.337],
-    ["M6", 54.000, 104.037],
-    ["M6", 54.000, 106.737],
-    ["M6", 54.000, 12.237],
-    ["M6", 54.000, 14.937],
-    ["M6", 54.000, 17.637],
-    ["M6", 54.000, 20.337],
-    ["M6", 54.000, 23.037],
-    ["M6", 54.000, 25.737],
-    ["M6", 54.000, 28.437],
-    ["M6", 54.000, 31.137],
-    ["M6", 54.000, 33.837],
-    ["M6", 54.000, 36.537],
-    ["M6", 54.000, 39.237],
-    ["M6", 54.000, 4.137],
-    ["M6", 54.000, 41.937],
-    ["M6", 54.000, 44.637],
-    ["M6", 54.000, 47.337],
-    ["M6", 54.000, 50.037],
-    ["M6", 54.000, 52.737],
-    ["M6", 54.000, 55.437],
-    ["M6", 54.000, 58.137],
-    ["M6", 54.000, 6.837],
-    ["M6", 54.000, 60.837],
-    ["M6", 54.000, 63.537],
-    ["M6", 54.000, 66.237],
-    ["M6", 54.000, 68.937],
-    ["M6", 54.000, 71.637],
-    ["M6", 54.000, 74.337],
-    ["M6", 54.000, 77.037],
-    ["M6", 54.000, 79.737],
-    ["M6", 54.000, 82.437],
-    ["M6", 54.000, 85.137],
-    ["M6", 54.000, 87.837],
-    ["M6", 54.000, 9.537],
-    ["M6", 54.000, 90.537],
-    ["M6", 54.000, 93.237],
-    ["M6", 54.000, 95.937],
-    ["M6", 54.000, 98.637],
-    ["M6", 75.600, 1.437],
-    ["M6", 75.600, 101.337],
-    ["M6", 75.600, 104.037],
-    ["M6", 75.600, 106.737],
-    ["M6", 75.600, 12.237],
-    ["M6", 75.600, 14.937],
-    ["M6", 75.600, 17.637],
-    ["M6", 75.600, 20.337],
-    ["M6", 75.600, 23.037],
-    ["M6", 75.600, 25.737],
-    ["M6", 75.600, 28.437],
-    ["M6", 75.600, 31.137],
-    ["M6", 75.600, 33.837],
-    ["M6", 75.600, 36.537],
-    ["M6", 75.600, 39.237],
-    ["M6", 75.600, 4.137],
-    ["M6", 75.600, 41.937],
-    ["M6", 75.600, 44.637],
-    ["M6", 75.600, 47.337],
-    ["M6", 75.600, 50.037],
-    ["M6", 75.600, 52.737],
-    ["M6", 75.600, 55.437],
-    ["M6", 75.600, 58.137],
-    ["M6", 75.600, 6.837],
-    ["M6", 75.600, 60.837],
-    ["M6", 75.600, 63.537],
-    ["M6", 75.600, 66.237],
-    ["M6", 75.600, 68.937],
-    ["M6", 75.600, 71.637],
-    ["M6", 75.600, 74.337],
-    ["M6", 75.600, 77.037],
-    ["M6", 75.600, 79.737],
-    ["M6", 75.600, 82.437],
-    ["M6", 75.600, 85.137],
-    ["M6", 75.600, 87.837],
-    ["M6", 75.600, 9.537],
-    ["M6", 75.600, 90.537],
-    ["M6", 75.600, 93.237],
-    ["M6", 75.600, 95.937],
-    ["M6", 75.600, 98.637],
-    ["M6", 97.200, 1.437],
-    ["M6", 97.200, 101.337],
-    ["M6", 97.200, 104.037],
-    ["M6", 97.200, 106.737],
-    ["M6", 97.200, 12.237],
-    ["M6", 97.200, 14.937],
-    ["M6", 97.200, 17.637],
-    ["M6", 97.200, 20.337],
-    ["M6", 97.200, 23.037],
-    ["M6", 97.200, 25.737],
-    ["M6", 97.200, 28.437],
-    ["M6", 97.200, 31.137],
-    ["M6", 97.200, 33.837],
-    ["M6", 97.200, 36.537],
-    ["M6", 97.200, 39.237],
-    ["M6", 97.200, 4.137],
-    ["M6", 97.200, 41.937],
-    ["M6", 97.200, 44.637],
-    ["M6", 97.200, 47.337],
-    ["M6", 97.200, 50.037],
-    ["M6", 97.200, 52.737],
-    ["M6", 97.200, 55.437],
-    ["M6", 97.200, 58.137],
-    ["M6", 97.200, 6.837],
-    ["M6", 97.200, 60.837],
-    ["M6", 97.200, 63.537],
-    ["M6", 97.200, 66.237],
-    ["M6", 97.200, 68.937],
-    ["M6", 97.200, 71.637],
-    ["M6", 97.200, 74.337],
-    ["M6", 97.200, 77.037],
-    ["M6", 97.200, 79.737],
-    ["M6", 97.200, 82.437],
-    ["M6", 97.200, 85.137],
-    ["M6", 97.200, 87.837],
-    ["M6", 97.200, 9.537],
-    ["M6", 97.200, 90.537],
-    ["M6", 97.200, 93.237],
-    ["M6", 97.200, 95.937],
-    ["M6", 97.200, 98.637],
+    ["M6", 117.816, 1.437],
+    ["M6", 117.816, 101.337],
+    ["M6", 117.816, 104.037],
+    ["M6", 117.816, 106.737],
+    ["M6", 117.816, 12.237],
+    ["M6", 117.816, 14.937],
+    ["M6", 117.816, 17.637],
+    ["M6", 117.816, 20.337],
+    ["M6", 117.816, 23.037],
+    ["M6", 117.816, 25.737],
+    ["M6", 117.816, 28.437],
+    ["M6", 117.816, 31.137],
+    ["M6", 117.816, 33.837],
+    ["M6", 117.816, 36.537],
+    ["M6", 117.816, 39.237],
+    ["M6", 117.816, 4.137],
+    ["M6", 117.816, 41.937],
+    ["M6", 117.816, 44.637],
+    ["M6", 117.816, 47.337],
+    ["M6", 117.816, 50.037],
+    ["M6", 117.816, 52.737],
+    ["M6", 117.816, 55.437],
+    ["M6", 117.816, 58.137],
+    ["M6", 117.816, 6.837],
+    ["M6", 117.816, 60.837],
+    ["M6", 117.816, 63.537],
+    ["M6", 117.816, 66.237],
+    ["M6", 117.816, 68.937],
+    ["M6", 117.816, 71.637],
+    ["M6", 117.816, 74.337],
+    ["M6", 117.816, 77.037],
+    ["M6", 117.816, 79.737],
+    ["M6", 117.816, 82.437],
+    ["M6", 117.816, 85.137],
+    ["M6", 117.816, 87.837],
+    ["M6", 117.816, 9.537],
+    ["M6", 117.816, 90.537],
+    ["M6", 117.816, 93.237],
+    ["M6", 117.816, 95.937],
+    ["M6", 117.816, 98.637],
+    ["M6", 31.416, 1.437],
+    ["M6", 31.416, 101.337],
+    ["M6", 31.416, 104.037],
+    ["M6", 31.416, 106.737],
+    ["M6", 31.416, 12.237],
+    ["M6", 31.416, 14.937],
+    ["M6", 31.416, 17.637],
+    ["M6", 31.416, 20.337],
+    ["M6", 31.416, 23.037],
+    ["M6", 31.416, 25.737],
+    ["M6", 31.416, 28.437],
+    ["M6", 31.416, 31.137],
+    ["M6", 31.416, 33.837],
+    ["M6", 31.416, 36.537],
+    ["M6", 31.416, 39.237],
+    ["M6", 31.416, 4.137],
+    ["M6", 31.416, 41.937],
+    ["M6", 31.416, 44.637],
+    ["M6", 31.416, 47.337],
+    ["M6", 31.416, 50.037],
+    ["M6", 31.416, 52.737],
+    ["M6", 31.416, 55.437],
+    ["M6", 31.416, 58.137],
+    ["M6", 31.416, 6.837],
+    ["M6", 31.416, 60.837],
+    ["M6", 31.416, 63.537],
+    ["M6", 31.416, 66.237],
+    ["M6", 31.416, 68.937],
+    ["M6", 31.416, 71.637],
+    ["M6", 31.416, 74.337],
+    ["M6", 31.416, 77.037],
+    ["M6", 31.416, 79.737],
+    ["M6", 31.416, 82.437],
+    ["M6", 31.416, 85.137],
+    ["M6", 31.416, 87.837],
+    ["M6", 31.416, 9.537],
+    ["M6", 31.416, 90.537],
+    ["M6", 31.416, 93.237],
+    ["M6", 31.416, 95.937],
+    ["M6", 31.416, 98.637],
+    ["M6", 53.016, 1.437],
+    ["M6", 53.016, 101.337],
+    ["M6", 53.016, 104.037],
+    ["M6", 53.016, 106.737],
+    ["M6", 53.016, 12.237],
+    ["M6", 53.016, 14.937],
+    ["M6", 53.016, 17.637],
+    ["M6", 53.016, 20.337],
+    ["M6", 53.016, 23.037],
+    ["M6", 53.016, 25.737],
+    ["M6", 53.016, 28.437],
+    ["M6", 53.016, 31.137],
+    ["M6", 53.016, 33.837],
+    ["M6", 53.016, 36.537],
+    ["M6", 53.016, 39.237],
+    ["M6", 53.016, 4.137],
+    ["M6", 53.016, 41.937],
+    ["M6", 53.016, 44.637],
+    ["M6", 53.016, 47.337],
+    ["M6", 53.016, 50.037],
+    ["M6", 53.016, 52.737],
+    ["M6", 53.016, 55.437],
+    ["M6", 53.016, 58.137],
+    ["M6", 53.016, 6.837],
+    ["M6", 53.016, 60.837],
+    ["M6", 53.016, 63.537],
+    ["M6", 53.016, 66.237],
+    ["M6", 53.016, 68.937],
+    ["M6", 53.016, 71.637],
+    ["M6", 53.016, 74.337],
+    ["M6", 53.016, 77.037],
+    ["M6", 53.016, 79.737],
+    ["M6", 53.016, 82.437],
+    ["M6", 53.016, 85.137],
+    ["M6", 53.016, 87.837],
+    ["M6", 53.016, 9.537],
+    ["M6", 53.016, 90.537],
+    ["M6", 53.016, 93.237],
+    ["M6", 53.016, 95.937],
+    ["M6", 53.016, 98.637],
+    ["M6", 74.616, 1.437],
+    ["M6", 74.616, 101.337],
+    ["M6", 74.616, 104.037],
+    ["M6", 74.616, 106.737],
+    ["M6", 74.616, 12.237],
+    ["M6", 74.616, 14.937],
+    ["M6", 74.616, 17.637],
+    ["M6", 74.616, 20.337],
+    ["M6", 74.616, 23.037],
+    ["M6", 74.616, 25.737],
+    ["M6", 74.616, 28.437],
+    ["M6", 74.616, 31.137],
+    ["M6", 74.616, 33.837],
+    ["M6", 74.616, 36.537],
+    ["M6", 74.616, 39.237],
+    ["M6", 74.616, 4.137],
+    ["M6", 74.616, 41.937],
+    ["M6", 74.616, 44.637],
+    ["M6", 74.616, 47.337],
+    ["M6", 74.616, 50.037],
+    ["M6", 74.616, 52.737],
+    ["M6", 74.616, 55.437],
+    ["M6", 74.616, 58.137],
+    ["M6", 74.616, 6.837],
+    ["M6", 74.616, 60.837],
+    ["M6", 74.616, 63.537],
+    ["M6", 74.616, 66.237],
+    ["M6", 74.616, 68.937],
+    ["M6", 74.616, 71.637],
+    ["M6", 74.616, 74.337],
+    ["M6", 74.616, 77.037],
+    ["M6", 74.616, 79.737],
+    ["M6", 74.616, 82.437],
+    ["M6", 74.616, 85.137],
+    ["M6", 74.616, 87.837],
+    ["M6", 74.616, 9.537],
+    ["M6", 74.616, 90.537],
+    ["M6", 74.616, 93.237],
+    ["M6", 74.616, 95.937],
+    ["M6", 74.616, 98.637],
+    ["M6", 9.816, 1.437],
+    ["M6", 9.816, 101.337],
+    ["M6", 9.816, 104.037],
+    ["M6", 9.816, 106.737],
+    ["M6", 9.816, 12.237],
+    ["M6", 9.816, 14.937],
+    ["M6", 9.816, 17.637],
+    ["M6", 9.816, 20.337],
+    ["M6", 9.816, 23.037],
+    ["M6", 9.816, 25.737],
+    ["M6", 9.816, 28.437],
+    ["M6", 9.816, 31.137],
+    ["M6", 9.816, 33.837],
+    ["M6", 9.816, 36.537],
+    ["M6", 9.816, 39.237],
+    ["M6", 9.816, 4.137],
+    ["M6", 9.816, 41.937],
+    ["M6", 9.816, 44.637],
+    ["M6", 9.816, 47.337],
+    ["M6", 9.816, 50.037],
+    ["M6", 9.816, 52.737],
+    ["M6", 9.816, 55.437],
+    ["M6", 9.816, 58.137],
+    ["M6", 9.816, 6.837],
+    ["M6", 9.816, 60.837],
+    ["M6", 9.816, 63.537],
+    ["M6", 9.816, 66.237],
+    ["M6", 9.816, 68.937],
+    ["M6", 9.816, 71.637],
+    ["M6", 9.816, 74.337],
+    ["M6", 9.816, 77.037],
+    ["M6", 9.816, 79.737],
+    ["M6", 9.816, 82.437],
+    ["M6", 9.816, 85.137],
+    ["M6", 9.816, 87.837],
+    ["M6", 9.816, 9.537],
+    ["M6", 9.816, 90.537],
+    ["M6", 9.816, 93.237],
+    ["M6", 9.816, 95.937],
+    ["M6", 9.816, 98.637],
+    ["M6", 96.216, 1.437],
+    ["M6", 96.216, 101.337],
+    ["M6", 96.216, 104.037],
+    ["M6", 96.216, 106.737],
+    ["M6", 96.216, 12.237],
+    ["M6", 96.216, 14.937],
+    ["M6", 96.216, 17.637],
+    ["M6", 96.216, 20.337],
+    ["M6", 96.216, 23.037],
+    ["M6", 96.216, 25.737],
+    ["M6", 96.216, 28.437],
+    ["M6", 96.216, 31.137],
+    ["M6", 96.216, 33.837],
+    ["M6", 96.216, 36.537],
+    ["M6", 96.216, 39.237],
+    ["M6", 96.216, 4.137],
+    ["M6", 96.216, 41.937],
+    ["M6", 96.216, 44.637],
+    ["M6", 96.216, 47.337],
+    ["M6", 96.216, 50.037],
+    ["M6", 96.216, 52.737],
+    ["M6", 96.216, 55.437],
+    ["M6", 96.216, 58.137],
+    ["M6", 96.216, 6.837],
+    ["M6", 96.216, 60.837],
+    ["M6", 96.216, 63.537],
+    ["M6", 96.216, 66.237],
+    ["M6", 96.216, 68.937],
+    ["M6", 96.216, 71.637],
+    ["M6", 96.216, 74.337],
+    ["M6", 96.216, 77.037],
+    ["M6", 96.216, 79.737],
+    ["M6", 96.216, 82.437],
+    ["M6", 96.216, 85.137],
+    ["M6", 96.216, 87.837],
+    ["M6", 96.216, 9.537],
+    ["M6", 96.216, 90.537],
+    ["M6", 96.216, 93.237],
+    ["M6", 96.216, 95.937],
+    ["M6", 96.216, 98.637],
 ]
 sources.VSS = [
-    ["M6", 11.728, 1.053],
-    ["M6", 11.728, 100.953],
-    ["M6", 11.728, 103.653],
-    ["M6", 11.728, 106.353],
-    ["M6", 11.728, 11.853],
-    ["M6", 11.728, 14.553],
-    ["M6", 11.728, 17.253],
-    ["M6", 11.728, 19.953],
-    ["M6", 11.728, 22.653],
-    ["M6", 11.728, 25.353],
-    ["M6", 11.728, 28.053],
-    ["M6", 11.728, 3.753],
-    ["M6", 11.728, 30.753],
-    ["M6", 11.728, 33.453],
-    ["M6", 11.728, 36.153],
-    ["M6", 11.728, 38.853],
-    ["M6", 11.728, 41.553],
-    ["M6", 11.728, 44.253],
-    ["M6", 11.728, 46.953],
-    ["M6", 11.728, 49.653],
-    ["M6", 11.728, 52.353],
-    ["M6", 11.728, 55.053],
-    ["M6", 11.728, 57.753],
-    ["M6", 11.728, 6.453],
-    ["M6", 11.728, 60.453],
-    ["M6", 11.728, 63.153],
-    ["M6", 11.728, 65.853],
-    ["M6", 11.728, 68.553],
-    ["M6", 11.728, 71.253],
-    ["M6", 11.728, 73.953],
-    ["M6", 11.728, 76.653],
-    ["M6", 11.728, 79.353],
-    ["M6", 11.728, 82.053],
-    ["M6", 11.728, 84.753],
-    ["M6", 11.728, 87.453],
-    ["M6", 11.728, 9.153],
-    ["M6", 11.728, 90.153],
-    ["M6", 11.728, 92.853],
-    ["M6", 11.728, 95.553],
-    ["M6", 11.728, 98.253],
-    ["M6", 119.728, 1.053],
-    ["M6", 119.728, 100.953],
-    ["M6", 119.728, 103.653],
-    ["M6", 119.728, 106.353],
-    ["M6", 119.728, 11.853],
-    ["M6", 119.728, 14.553],
-    ["M6", 119.728, 17.253],
-    ["M6", 119.728, 19.953],
-    ["M6", 119.728, 22.653],
-    ["M6", 119.728, 25.353],
-    ["M6", 119.728, 28.053],
-    ["M6", 119.728, 3.753],
-    ["M6", 119.728, 30.753],
-    ["M6", 119.728, 33.453],
-    ["M6", 119.728, 36.153],
-    ["M6", 119.728, 38.853],
-    ["M6", 119.728, 41.553],
-    ["M6", 119.728, 44.253],
-    ["M6", 119.728, 46.953],
-    ["M6", 119.728, 49.653],
-    ["M6", 119.728, 52.353],
-    ["M6", 119.728, 55.053],
-    ["M6", 119.728, 57.753],
-    ["M6", 119.728, 6.453],
-    ["M6", 119.728, 60.453],
-    ["M6", 119.728, 63.153],
-    ["M6", 119.728, 65.853],
-    ["M6", 119.728, 68.553],
-    ["M6", 119.728, 71.253],
-    ["M6", 119.728, 73.953],
-    ["M6", 119.728, 76.653],
-    ["M6", 119.728, 79.353],
-    ["M6", 119.728, 82.053],
-    ["M6", 119.728, 84.753],
-    ["M6", 119.728, 87.453],
-    ["M6", 119.728, 9.153],
-    ["M6", 119.728, 90.153],
-    ["M6", 119.728, 92.853],
-    ["M6", 119.728, 95.553],
-    ["M6", 119.728, 98.253],
-    ["M6", 33.328, 1.053],
-    ["M6", 33.328, 100.953],
-    ["M6", 33.328, 103.653],
-    ["M6", 33.328, 106.353],
-    ["M6", 33.328, 11.853],
-    ["M6", 33.328, 14.553],
-    ["M6", 33.328, 17.253],
-    ["M6", 33.328, 19.953],
-    ["M6", 33.328, 22.653],
-    ["M6", 33.328, 25.353],
-    ["M6", 33.328, 28.053],
-    ["M6", 33.328, 3.753],
-    ["M6", 33.328, 30.753],
-    ["M6", 33.328, 33.453],
-    ["M6", 33.328, 36.153],
-    ["M6", 33.328, 38.853],
-    ["M6", 33.328, 41.553],
-    ["M6", 33.328, 44.253],
-    ["M6", 33.328, 46.953],
-    ["M6", 33.328, 49.653],
-    ["M6", 33.328, 52.353],
-    ["M6", 33.328, 55.053],
-    ["M6", 33.328, 57.753],
-    ["M6", 33.328, 6.453],
-    ["M6", 33.328, 60.453],
-    ["M6", 33.328, 63.153],
-    ["M6", 33.328, 65.853],
-    ["M6", 33.328, 68.553],
-    ["M6", 33.328, 71.253],
-    ["M6", 33.328, 73.953],
-    ["M6", 33.328, 76.653],
-    ["M6", 33.328, 79.353],
-    ["M6", 33.328, 82.053],
-    ["M6", 33.328, 84.753],
-    ["M6", 33.328, 87.453],
-    ["M6", 33.328, 9.153],
-    ["M6", 33.328, 90.153],
-    ["M6", 33.328, 92.853],
-    ["M6", 33.328, 95.553],
-    ["M6", 33.328, 98.253],
-    ["M6", 54.928, 1.053],
-    ["M6", 54.928, 100.953],
-    ["M6", 54.928, 103.653],
-    ["M6", 54.928, 106.353],
-    ["M6", 54.928, 11.853],
-    ["M6", 54.928, 14.553],
-    ["M6", 54.928, 17.253],
-    ["M6", 54.928, 19.953],
-    ["M6", 54.928, 22.653],
-    ["M6", 54.928, 25.353],
-    ["M6", 54.928, 28.053],
-    ["M6", 54.928, 3.753],
-    ["M6", 54.928, 30.753],
-    ["M6", 54.928, 33.453],
-    ["M6", 54.928, 36.153],
-    ["M6", 54.928, 38.853],
-    ["M6", 54.928, 41.553],
-    ["M6", 54.928, 44.253],
-    ["M6", 54.928, 46.953],
-    ["M6", 54.928, 49.653],
-    ["M6", 54.928, 52.353],
-    ["M6", 54.928, 55.053],
-    ["M6", 54.928, 57.753],
-    ["M6", 54.928, 6.453],
-    ["M6", 54.928, 60.453],
-    ["M6", 54.928, 63.153],
-    ["M6", 54.928, 65.853],
-    ["M6", 54.928, 68.553],
-    ["M6", 54.928, 71.253],
-    ["M6", 54.928, 73.953],
-    ["M6", 54.928, 76.653],
-    ["M6", 54.928, 79.353],
-    ["M6", 54.928, 82.053],
-    ["M6", 54.928, 84.753],
-    ["M6", 54.928, 87.453],
-    ["M6", 54.928, 9.153],
-    ["M6", 54.928, 90.153],
-    ["M6", 54.928, 92.853],
-    ["M6", 54.928, 95.553],
-    ["M6", 54.928, 98.253],
-    ["M6", 76.528, 1.053],
-    ["M6", 76.528, 100.953],
-    ["M6", 76.528, 103.653],
-    ["M6", 76.528, 106.353],
-    ["M6", 76.528, 11.853],
-    ["M6", 76.528, 14.553],
-    ["M6", 76.528, 17.253],
-    ["M6", 76.528, 19.953],
-    ["M6", 76.528, 22.653],
-    ["M6", 76.528, 25.353],
-    ["M6", 76.528, 28.053],
-    ["M6", 76.528, 3.753],
-    ["M6", 76.528, 30.753],
-    ["M6", 76.528, 33.453],
-    ["M6", 76.528, 36.153],
-    ["M6", 76.528, 38.853],
-    ["M6", 76.528, 41.553],
-    ["M6", 76.528, 44.253],
-    ["M6", 76.528, 46.953],
-    ["M6", 76.528, 49.653],
-    ["M6", 76.528, 52.353],
-    ["M6", 76.528, 55.053],
-    ["M6", 76.528, 57.753],
-    ["M6", 76.528, 6.453],
-    ["M6", 76.528, 60.453],
-    ["M6", 76.528, 63.153],
-    ["M6", 76.528, 65.853],
-    ["M6", 76.528, 68.553],
-    ["M6", 76.528, 71.253],
-    ["M6", 76.528, 73.953],
-    ["M6", 76.528, 76.653],
-    ["M6", 76.528, 79.353],
-    ["M6", 76.528, 82.053],
-    ["M6", 76.528, 84.753],
-    ["M6", 76.528, 87.453],
-    ["M6", 76.528, 9.153],
-    ["M6", 76.528, 90.153],
-    ["M6", 76.528, 92.853],
-    ["M6", 76.528, 95.553],
-    ["M6", 76.528, 98.253],
-    ["M6", 98.128, 1.053],
-    ["M6", 98.128, 100.953],
-    ["M6", 98.128, 103.653],
-    ["M6", 98.128, 106.353],
-    ["M6", 98.128, 11.853],
-    ["M6", 98.128, 14.553],
-    ["M6", 98.128, 17.253],
-    ["M6", 98.128, 19.953],
-    ["M6", 98.128, 22.653],
-    ["M6", 98.128, 25.353],
-    ["M6", 98.128, 28.053],
-    ["M6", 98.128, 3.753],
-    ["M6", 98.128, 30.753],
-    ["M6", 98.128, 33.453],
-    ["M6", 98.128, 36.153],
-    ["M6", 98.128, 38.853],
-    ["M6", 98.128, 41.553],
-    ["M6", 98.128, 44.253],
-    ["M6", 98.128, 46.953],
-    ["M6", 98.128, 49.653],
-    ["M6", 98.128, 52.353],
-    ["M6", 98.128, 55.053],
-    ["M6", 98.128, 57.753],
-    ["M6", 98.128, 6.453],
-    ["M6", 98.128, 60.453],
-    ["M6", 98.128, 63.153],
-    ["M6", 98.128, 65.853],
-    ["M6", 98.128, 68.553],
-    ["M6", 98.128, 71.253],
-    ["M6", 98.128, 73.953],
-    ["M6", 98.128, 76.653],
-    ["M6", 98.128, 79.353],
-    ["M6", 98.128, 82.053],
-    ["M6", 98.128, 84.753],
-    ["M6", 98.128, 87.453],
-    ["M6", 98.128, 9.153],
-    ["M6", 98.128, 90.153],
-    ["M6", 98.128, 92.853],
-    ["M6", 98.128, 95.553],
-    ["M6", 98.128, 98.253],
+    ["M6", 10.744, 1.053],
+    ["M6", 10.744, 100.953],
+    ["M6", 10.744, 103.653],
+    ["M6", 10.744, 106.353],
+    ["M6", 10.744, 11.853],
+    ["M6", 10.744, 14.553],
+    ["M6", 10.744, 17.253],
+    ["M6", 10.744, 19.953],
+    ["M6", 10.744, 22.653],
+    ["M6", 10.744, 25.353],
+    ["M6", 10.744, 28.053],
+    ["M6", 10.744, 3.753],
+    ["M6", 10.744, 30.753],
+    ["M6", 10.744, 33.453],
+    ["M6", 10.744, 36.153],
+    ["M6", 10.744, 38.853],
+    ["M6", 10.744, 41.553],
+    ["M6", 10.744, 44.253],
+    ["M6", 10.744, 46.953],
+    ["M6", 10.744, 49.653],
+    ["M6", 10.744, 52.353],
+    ["M6", 10.744, 55.053],
+    ["M6", 10.744, 57.753],
+    ["M6", 10.744, 6.453],
+    ["M6", 10.744, 60.453],
+    ["M6", 10.744, 63.153],
+    ["M6", 10.744, 65.853],
+    ["M6", 10.744, 68.553],
+    ["M6", 10.744, 71.253],
+    ["M6", 10.744, 73.953],
+    ["M6", 10.744, 76.653],
+    ["M6", 10.744, 79.353],
+    ["M6", 10.744, 82.053],
+    ["M6", 10.744, 84.753],
+    ["M6", 10.744, 87.453],
+    ["M6", 10.744, 9.153],
+    ["M6", 10.744, 90.153],
+    ["M6", 10.744, 92.853],
+    ["M6", 10.744, 95.553],
+    ["M6", 10.744, 98.253],
+    ["M6", 118.744, 1.053],
+    ["M6", 118.744, 100.953],
+    ["M6", 118.744, 103.653],
+    ["M6", 118.744, 106.353],
+    ["M6", 118.744, 11.853],
+    ["M6", 118.744, 14.553],
+    ["M6", 118.744, 17.253],
+    ["M6", 118.744, 19.953],
+    ["M6", 118.744, 22.653],
+    ["M6", 118.744, 25.353],
+    ["M6", 118.744, 28.053],
+    ["M6", 118.744, 3.753],
+    ["M6", 118.744, 30.753],
+    ["M6", 118.744, 33.453],
+    ["M6", 118.744, 36.153],
+    ["M6", 118.744, 38.853],
+    ["M6", 118.744, 41.553],
+    ["M6", 118.744, 44.253],
+    ["M6", 118.744, 46.953],
+    ["M6", 118.744, 49.653],
+    ["M6", 118.744, 52.353],
+    ["M6", 118.744, 55.053],
+    ["M6", 118.744, 57.753],
+    ["M6", 118.744, 6.453],
+    ["M6", 118.744, 60.453],
+    ["M6", 118.744, 63.153],
+    ["M6", 118.744, 65.853],
+    ["M6", 118.744, 68.553],
+    ["M6", 118.744, 71.253],
+    ["M6", 118.744, 73.953],
+    ["M6", 118.744, 76.653],
+    ["M6", 118.744, 79.353],
+    ["M6", 118.744, 82.053],
+    ["M6", 118.744, 84.753],
+    ["M6", 118.744, 87.453],
+    ["M6", 118.744, 9.153],
+    ["M6", 118.744, 90.153],
+    ["M6", 118.744, 92.853],
+    ["M6", 118.744, 95.553],
+    ["M6", 118.744, 98.253],
+    ["M6", 32.344, 1.053],
+    ["M6", 32.344, 100.953],
+    ["M6", 32.344, 103.653],
+    ["M6", 32.344, 106.353],
+    ["M6", 32.344, 11.853],
+    ["M6", 32.344, 14.553],
+    ["M6", 32.344, 17.253],
+    ["M6", 32.344, 19.953],
+    ["M6", 32.344, 22.653],
+    ["M6", 32.344, 25.353],
+    ["M6", 32.344, 28.053],
+    ["M6", 32.344, 3.753],
+    ["M6", 32.344, 30.753],
+    ["M6", 32.344, 33.453],
+    ["M6", 32.344, 36.153],
+    ["M6", 32.344, 38.853],
+    ["M6", 32.344, 41.553],
+    ["M6", 32.344, 44.253],
+    ["M6", 32.344, 46.953],
+    ["M6", 32.344, 49.653],
+    ["M6", 32.344, 52.353],
+    ["M6", 32.344, 55.053],
+    ["M6", 32.344, 57.753],
+    ["M6", 32.344, 6.453],
+    ["M6", 32.344, 60.453],
+    ["M6", 32.344, 63.153],
+    ["M6", 32.344, 65.853],
+    ["M6", 32.344, 68.553],
+    ["M6", 32.344, 71.253],
+    ["M6", 32.344, 73.953],
+    ["M6", 32.344, 76.653],
+    ["M6", 32.344, 79.353],
+    ["M6", 32.344, 82.053],
+    ["M6", 32.344, 84.753],
+    ["M6", 32.344, 87.453],
+    ["M6", 32.344, 9.153],
+    ["M6", 32.344, 90.153],
+    ["M6", 32.344, 92.853],
+    ["M6", 32.344, 95.553],
+    ["M6", 32.344, 98.253],
+    ["M6", 53.944, 1.053],
+    ["M6", 53.944, 100.953],
+    ["M6", 53.944, 103.653],
+    ["M6", 53.944, 106.353],
+    ["M6", 53.944, 11.853],
+    ["M6", 53.944, 14.553],
+    ["M6", 53.944, 17.253],
+    ["M6", 53.944, 19.953],
+    ["M6", 53.944, 22.653],
+    ["M6", 53.944, 25.353],
+    ["M6", 53.944, 28.053],
+    ["M6", 53.944, 3.753],
+    ["M6", 53.944, 30.753],
+    ["M6", 53.944, 33.453],
+    ["M6", 53.944, 36.153],
+    ["M6", 53.944, 38.853],
+    ["M6", 53.944, 41.553],
+    ["M6", 53.944, 44.253],
+    ["M6", 53.944, 46.953],
+    ["M6", 53.944, 49.653],
+    ["M6", 53.944, 52.353],
+    ["M6", 53.944, 55.053],
+    ["M6", 53.944, 57.753],
+    ["M6", 53.944, 6.453],
+    ["M6", 53.944, 60.453],
+    ["M6", 53.944, 63.153],
+    ["M6", 53.944, 65.853],
+    ["M6", 53.944, 68.553],
+    ["M6", 53.944, 71.253],
+    ["M6", 53.944, 73.953],
+    ["M6", 53.944, 76.653],
+    ["M6", 53.944, 79.353],
+    ["M6", 53.944, 82.053],
+    ["M6", 53.944, 84.753],
+    ["M6", 53.944, 87.453],
+    ["M6", 53.944, 9.153],
+    ["M6", 53.944, 90.153],
+    ["M6", 53.944, 92.853],
+    ["M6", 53.944, 95.553],
+    ["M6", 53.944, 98.253],
+    ["M6", 75.544, 1.053],
+    ["M6", 75.544, 100.953],
+    ["M6", 75.544, 103.653],
+    ["M6", 75.544, 106.353],
+    ["M6", 75.544, 11.853],
+    ["M6", 75.544, 14.553],
+    ["M6", 75.544, 17.253],
+    ["M6", 75.544, 19.953],
+    ["M6", 75.544, 22.653],
+    ["M6", 75.544, 25.353],
+    ["M6", 75.544, 28.053],
+    ["M6", 75.544, 3.753],
+    ["M6", 75.544, 30.753],
+    ["M6", 75.544, 33.453],
+    ["M6", 75.544, 36.153],
+    ["M6", 75.544, 38.853],
+    ["M6", 75.544, 41.553],
+    ["M6", 75.544, 44.253],
+    ["M6", 75.544, 46.953],
+    ["M6", 75.544, 49.653],
+    ["M6", 75.544, 52.353],
+    ["M6", 75.544, 55.053],
+    ["M6", 75.544, 57.753],
+    ["M6", 75.544, 6.453],
+    ["M6", 75.544, 60.453],
+    ["M6", 75.544, 63.153],
+    ["M6", 75.544, 65.853],
+    ["M6", 75.544, 68.553],
+    ["M6", 75.544, 71.253],
+    ["M6", 75.544, 73.953],
+    ["M6", 75.544, 76.653],
+    ["M6", 75.544, 79.353],
+    ["M6", 75.544, 82.053],
+    ["M6", 75.544, 84.753],
+    ["M6", 75.544, 87.453],
+    ["M6", 75.544, 9.153],
+    ["M6", 75.544, 90.153],
+    ["M6", 75.544, 92.853],
+    ["M6", 75.544, 95.553],
+    ["M6", 75.544, 98.253],
+    ["M6", 97.144, 1.053],
+    ["M6", 97.144, 100.953],
+    ["M6", 97.144, 103.653],
+    ["M6", 97.144, 106.353],
+    ["M6", 97.144, 11.853],
+    ["M6", 97.144, 14.553],
+    ["M6", 97.144, 17.253],
+    ["M6", 97.144, 19.953],
+    ["M6", 97.144, 22.653],
+    ["M6", 97.144, 25.353],
+    ["M6", 97.144, 28.053],
+    ["M6", 97.144, 3.753],
+    ["M6", 97.144, 30.753],
+    ["M6", 97.144, 33.453],
+    ["M6", 97.144, 36.153],
+    ["M6", 97.144, 38.853],
+    ["M6", 97.144, 41.553],
+    ["M6", 97.144, 44.253],
+    ["M6", 97.144, 46.953],
+    ["M6", 97.144, 49.653],
+    ["M6", 97.144, 52.353],
+    ["M6", 97.144, 55.053],
+    ["M6", 97.144, 57.753],
+    ["M6", 97.144, 6.453],
+    ["M6", 97.144, 60.453],
+    ["M6", 97.144, 63.153],
+    ["M6", 97.144, 65.853],
+    ["M6", 97.144, 68.553],
+    ["M6", 97.144, 71.253],
+    ["M6", 97.144, 73.953],
+    ["M6", 97.144, 76.653],
+    ["M6", 97.144, 79.353],
+    ["M6", 97.144, 82.053],
+    ["M6", 97.144, 84.753],
+    ["M6", 97.144, 87.453],
+    ["M6", 97.144, 9.153],
+    ["M6", 97.144, 90.153],
+    ["M6", 97.144, 92.853],
+    ["M6", 97.144, 95.553],
+    ["M6", 97.144, 98.253],
 ]
 
 # The partition's own testbench drives operation sequences that the top cannot order at will,

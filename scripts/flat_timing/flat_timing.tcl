@@ -166,12 +166,19 @@ step constraints {
 # clock tree's dummy loads and the SRAM read bits that nothing reads have none.
 proc loaded {name} {
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} { return 1 }
-    set net [get_nets -quiet -of_objects $pin]
+    set port [get_ports -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength $port]} {
+        set net [get_nets -quiet $name]    ;# a port's net carries its name
+    } else {
+        return 1
+    }
     if {![llength $net]} { return 0 }
     foreach other [get_pins -quiet -of_objects $net] {
         if {[get_full_name $other] ne $name && [get_property $other direction] in {input bidirect}} { return 1 }
     }
+    if {[llength $port]} { return 0 }
     return [llength [get_ports -quiet -of_objects $net]]
 }
 

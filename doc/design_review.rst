@@ -253,7 +253,10 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        and crosses the spine into the FIFO reservation count of the grant stage, under
        600 ps for 150 um and the count.
      - medium
-     - None so far. A register on the taken strobe in the east strip would give the count
-       its own cycle.
-     - Runs ``tmr_top_place`` (+25.5 ps) and ``tmr_top_route_estimate`` (-27.0 ps, the
-       worst path of the top). Open.
+     - The grant stage frees a FIFO place on a registered release strobe from the east
+       strip, so the count has a cycle of its own. The reservation still covers every
+       event in flight, since a place is freed one cycle later than before.
+     - Runs ``tmr_top_route_estimate`` (-27.0 ps, the worst path of the top, before the
+       register) and ``tmr_top_cts`` (+55.2 ps at detailed placement after it, and the path
+       gone from the list). ``+test=workload`` and ``+test=heap`` (FIFO full with
+       ``evt_ready`` low, nothing lost, 2.000 cycles per event).

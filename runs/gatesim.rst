@@ -1,0 +1,109 @@
+Netlist simulation and the latency bounds
+=========================================
+
+The requirement asks that both latency bounds hold in netlist simulation. The bench measures
+them in ``+test=latency`` and prints ``FIGURE arm_latency_max`` and
+``FIGURE expiry_latency_max``. Sign-off's gatesim check reads only the verdict of each run,
+so the figures below come from the run logs.
+
+How each level is simulated
+---------------------------
+
+Sign-off's gatesim check runs every bench run on ``files.synth`` and on the netlist of
+``files.odb``, from three random starts and from all ones.
+
+* At the partition, the top bench runs with the four copies of ``tmr_part`` replaced by the
+  partition's netlist, and the rest of the top as RTL.
+* At the top, the top's netlist runs with ``tmr_part`` as its RTL, as sign-off treats a
+  hardened block at the level above.
+
+We tried the partition's netlist as the ``model`` of ``[[macro]] tmr_part`` in a scratch copy
+of the top's configuration. The model file is only included as source, so its kit cells have
+no model and the build stops::
+
+    %Error-MODMISSING: build/tmr_part/final/tmr_part.v:33413:2: Cannot find file containing
+    module: 'DECAPx10_ASAP7_75t_L'
+
+The top's configuration therefore gives ``tmr_part`` no model. To see both netlists in one
+simulation, we built the top bench once by hand on the two flattened netlists that the
+gatesim checks had written (the top's ``1_synth.v`` and the partition's final netlist), with
+no RTL besides ``tmr_pkg``, and ran all twelve runs from the same four starts. That build is
+a one-off measurement and is not part of sign-off or CI.
+
+Results
+-------
+
+The partition's database is ``build/tmr_part/14_final.odb`` as rebuilt with the denser grid.
+The top is not routed yet, so only its synthesized netlist exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 12 12 12
+
+   * - netlists
+     - runs passed
+     - arm latency
+     - expiry latency
+     - cycles per command
+     - cycles per event
+   * - partition ``1_synth.v``, top RTL
+     - 48 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+   * - partition final, top RTL
+     - 48 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+   * - top ``1_synth.v``, partition RTL
+     - 36 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+   * - top ``1_synth.v``, partition final (own build)
+     - 48 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+   * - RTL, for comparison
+     - 12 of 12
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+
+The bounds are 10 cycles for an arm and 20 for an expiry. Every start gives the same figures,
+since the runs without contention are cycle-exact. The commands were::
+
+    signoff run -j 3 signoff/tmr_part.toml --only gatesim --out build/verif/part_gatesim
+    signoff run -j 3 signoff/tmr_top.toml --only gatesim --out build/verif/top_gatesim
+
+Top netlist from all ones
+-------------------------
+
+Every run of the top's netlist fails from the all-ones start, and passes from the three random
+starts. The partition RTL's own assertion stops the simulation at the first clock edge::
+
+    [1000] %Error: tmr_part_ctrl.sv:516: Assertion failed in tmr_tb.dut.u_u_part1.u_ctrl: 'assert' failed.
+
+Each partition takes its reset from ``part_rst_n`` (``tmr_top.sv``, line 73), a register with no
+reset that copies the core reset synchronizer's output. From all ones it holds 1 until the
+first edge of ``clk``, so the partition's checks run for that one edge on a state that reset
+has not cleared yet. With ``+watchdog=2`` the assertion still comes first, so it fires
+before the second cycle. The same start passes wherever the partition is a netlist, which has
+no assertions. The fault is in the RTL's checks and not in the
+function, but the check is still failed. It stands in ``signoff/pending`` until the RTL gives
+``part_rst_n`` an asynchronous clear from the core reset, or holds those assertions off until
+a reset has been seen.
+
+Not checked
+-----------
+
+* The top's final netlist, since ``build/tmr_top/14_final.odb`` does not exist yet. Sign-off
+  reports ``files.odb: there is no file build/tmr_top/14_final.odb`` for it.
+* Delays: the cells are simulated without timing, as sign-off does.

@@ -23,3 +23,4 @@ tmr_top_cts_placed_views,tmr_top,clock tree,-133.9,-4512.1,7.3,,,6065,46904
 tmr_top_place_routed_views,tmr_top,detailed placement,-321.3,-321.3,-19.5,,,5850,44144
 tmr_top_cts,tmr_top,clock tree,20.8,0.0,9.4,,,5992,45551
 tmr_part_grid_2p7,tmr_part,sign-off layout checks,8.4,0.0,5.6,0,3,4408,33206
+tmr_part_signoff_2p7,tmr_part,sign-off,2.5,0.0,0.6,0,3,4408,33206

@@ -1,14 +1,16 @@
 Partition sign-off run
 ======================
 
-The routed partition (``build/tmr_part/14_final.odb`` and its GDS, after the threshold-swap
-ECO) went through the whole sign-off run::
+The partition was rebuilt to GDS on the grid with M5 and M6 straps every 2.7 um (``make
+tmr_part-final tmr_part-handoff``, 8 threads, 68 minutes, of which detailed route took 50),
+and the routed database went through the whole sign-off run::
 
-    signoff run -j 8 signoff/tmr_part.toml --record --out build/tmr_part/signoff_full
+    signoff run -j 6 signoff/tmr_part.toml --record --out build/tmr_part/signoff_full
 
-It took 35 minutes and ended ``SIGNOFF OPEN``: 24 checks pass, and structure, routing and ir
-stand on the pending list. A first run of the same database without ``--record`` gave the
-same checks, and record failed there for want of a recorded row.
+It took 25 minutes and ended ``SIGNOFF OPEN``: 25 checks pass, and routing and ir stand on
+the pending list. ``--record`` wrote the run's figures to ``runs/signoff.csv``. Before the
+run, the feed points of the configuration were taken from the top's grid (see below), so
+its drop is read where the top really feeds the partition.
 
 Results
 -------
@@ -22,19 +24,25 @@ Results
      - TT
      - FF
    * - setup, functional mode
-     - +7.1
-     - +119.7
-     - +170.9
+     - +2.5
+     - +95.6
+     - +137.1
    * - hold, functional mode
-     - +8.6
-     - +8.3
-     - +3.1
+     - +9.7
+     - +10.0
+     - +0.6
    * - setup, shift mode
-     - +4,422
-     - +4,532
-     - +4,583
+     - +4,414.5
+     - +4,507.6
+     - +4,549.1
+   * - hold, shift mode
+     - +9.7
+     - +10.0
+     - +0.6
 
-TNS is zero at every corner. The other figures of the run:
+TNS is zero in both modes at every corner. The worst setup path is the reset input to a
+free-handle flop of the handle state, and the worst hold path runs between two level 5
+registers. The other figures of the run:
 
 .. list-table::
    :header-rows: 1
@@ -43,21 +51,25 @@ TNS is zero at every corner. The other figures of the run:
    * - figure
      - value
    * - clock latency / skew at SS, ps
-     - 278 / 56
-   * - port register skew, ps
-     - 27
-   * - worst clock-pin slew, ps
-     - 41.7
+     - 280 / 47
+   * - port register skew at SS, ps
+     - 23
+   * - worst clock-pin slew at TT, ps
+     - 47.4
    * - placed cells / logic cells
-     - 33,235 / 27,007
+     - 33,206 / 27,007
    * - utilization
      - 51.6%
+   * - SLVT share of cells (flow's count on the final database)
+     - 17.1%
    * - power (workload, TT), mW
-     - 41.1, of which SRAMs 37.3
+     - 41.1, of which SRAMs 37.3 (estimate)
    * - static IR drop, VDD / VSS
-     - 5.02% / 4.53%
+     - 1.84% / 1.73%
    * - DRC markers beyond a stock block's
-     - 0 (12,604 stock markers)
+     - 0 (20,428 stock markers in 36 of 154 windows)
+   * - LVS opens / shorts / ports
+     - 0 / 0 / 0
    * - router markers
      - 3
    * - bench arm / expiry latency, cycles
@@ -68,76 +80,66 @@ Open items
 
 The run prints::
 
-    OPEN  structure    5 of 6 items passed, 37 s
-            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
-    OPEN  routing      5 of 6 items passed, 1104 s
+    OPEN  routing      5 of 6 items passed, 1231 s
             fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: inst:g_stage[4].u_stage/g_level.g_macros.g_bank[0].g_ram.u_ram/u_macro_low and read_left[212] at 67.060 102.552 um, ...
-    OPEN  ir           0 of 2 items passed, 1422 s
-            fail drop/VDD: 5.0224 % (at most 0.5), 35.2 mV at g_stage[3].u_stage/g_level.g_macros.g_bank[1].g_ram.u_ram/u_macro (128.72, 102.72)
-            fail drop/VSS: 4.5346 % (at most 0.5), 31.7 mV at g_stage[3].u_stage/g_level.g_macros.g_bank[1].g_ram.u_ram/u_macro (128.72, 102.72)
+    OPEN  ir           0 of 2 items passed, 1306 s
+            fail drop/VDD: 1.8426 % (at most 0.5), 12.9 mV at g_stage[3].u_stage/g_level.g_macros.g_bank[1].g_ram.u_ram/u_macro (128.72, 102.72)
+            fail drop/VSS: 1.7317 % (at most 0.5), 12.1 mV at g_stage[3].u_stage/g_level.g_macros.g_bank[1].g_ram.u_ram/u_macro (128.72, 102.72)
 
-* ``scan_mode`` is a partition pin by the interface, and only the top's reset synchronizers
-  read it. The configuration needs an allow entry for it.
-* The three markers sit at SRAM read-data pins, 48 nm apart on the macro edge. The detailed
-  router left them after 64 passes, and rerouting those nets in the ECO did not converge.
-* The drop is worst at the SRAMs, which draw 37.3 mW of the 41.1 mW by their typical Liberty
-  and the estimates of the specification, so it is an estimate too. Each macro takes its
-  supply through the few V4 cuts where an M5 strap crosses its M4 bars, and the top feeds
-  the M6 straps only where its M7 straps cross them, every 21.6 um.
+* Each of the three M4 markers lies on the line where two stacked SRAMs abut (level 4 at
+  y = 102.528 um, level 6 at y = 42.576 um). The first read-data pin of the upper macro is
+  48 nm above that line, and the lower macro's M4 obstruction counts as wide metal, which
+  wants 72 nm. The pin shape itself breaks the rule, so no route can mend it.
+* The drop is worst at the small SRAMs (32x46 and 64x28), which draw about 3 mW each by
+  their typical Liberty and the estimates of the specification, so it is an estimate too.
+  A 32x46 macro takes its supply through 8 V5 vias of 2 cuts and 28 V4 vias of 2 cuts per
+  rail, and the M6 straps carry its current up to 14 um from the nearest M7 strap of the top.
 
-Grid trials
+Feed points
 -----------
 
-Sign-off's own IR script was run again in scratch sessions on the placed database with the
-grid rebuilt, and the same powers and source points:
+The configuration had put the top's M7 straps at x = 10.8 + 21.6k um (VDD) in partition
+coordinates, with VSS 0.928 um east of them. The top's grid database places them elsewhere,
+and differently for the two columns of partitions, because the east column is mirrored:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15
+   :widths: 30 35 35
 
-   * - grid
-     - VDD drop
-   * - M5 and M6 straps every 5.4 um (signed off)
-     - 5.02%
-   * - M5 and M6 straps every 2.7 um
-     - 2.10%
-   * - M5 every 2.7 um, M6 every 1.35 um
-     - 1.57%
-   * - M5 every 1.08 um over the macros only
-     - 5.77%
+   * - copies
+     - VDD straps, um
+     - VSS straps, um
+   * - P0 (R0), P2 (MX)
+     - 19.128 + 21.6k
+     - 18.200 + 21.6k
+   * - P1 (MY), P3 (R180)
+     - 9.816 + 21.6k
+     - 10.744 + 21.6k
 
-No grid tried meets 0.5%, so the limit needs more feed points from the top or a smaller SRAM
-power. The macro-only straps made it worse, because the macro grid took the place of the
-core straps over the macros.
+``flow/tmr_part/power_sources.tcl`` now reads the straps from the top's grid database and
+crosses them with the partition's own M6 straps. A scratch solve of the routed database with
+sign-off's powers and layer resistances gave 1.60% and 1.73% (VDD, VSS) for P0's points and
+1.83% and 1.61% for P1's, so the configuration takes P1's.
 
-The grid with M5 and M6 straps every 2.7 um was then taken through the whole flow in a scratch
-build (6 threads, beside other jobs), and sign-off's slack, routing and ir checks were run on
-it from a scratch copy of the configuration. The source points follow the grid, since the
-top's M7 straps cross every M6 strap: 240 a net instead of 120.
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
    :widths: 44 18 18
 
    * - figure
-     - straps every 5.4 um
-     - straps every 2.7 um
-   * - global route usage, overflow
-     - 20.3%, 0
-     - 21.2%, 0
-   * - WNS at global route, ps
-     - -8.0
-     - -10.1
+     - straps every 5.4 um, assumed feed points
+     - straps every 2.7 um, the top's feed points
    * - detailed route
      - 37.6 min, 3 markers
-     - 65 min, 3 markers
-   * - sign-off setup / hold slack, ps
+     - 50 min, 3 markers
+   * - setup / hold slack, ps
      - +7.1 / +3.1
      - +2.5 / +0.6
    * - static drop VDD / VSS
      - 5.02% / 4.53%
-     - 1.78% / 1.61%
+     - 1.84% / 1.73%
 
-The flow now builds the denser grid. The three router markers are the same in both, at the
-same SRAM pins. The whole sign-off run above is of the 5.4 um grid, and the denser one has
-not had a whole run yet. Its placement, grid, drc and lvs checks pass as well.
+Not checked here: the drop of the top, which comes on top of the partition's, and the hold of
+the top against these views.

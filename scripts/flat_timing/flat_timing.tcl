@@ -153,12 +153,28 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) $role
 set clock_tree_built 1
+
+# Port budgets count from the mean clock arrival at the top's own registers, as in the
+# top's sign-off, which sees the partition as a timing model and leaves the SRAMs out. The
+# clock pins of the partitions' registers and of every SRAM are therefore held still while the
+# SDC picks its reference pins, and released at once. A constant does that where
+# set_disable_timing does not: a disabled clock pin still receives the clock.
+set hidden {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match u_part* [get_full_name $pin]] || $cell in $::env(MACROS)} { lappend hidden $pin }
+}
 step constraints {
+    set_case_analysis 0 $hidden
     read_sdc [dict get $inputs sdc]
+    unset_case_analysis $hidden
     foreach macro $::env(MACROS) {
         set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
         set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
     }
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    note "FLAT FIGURE reference_pin [lindex [split $key ,] 0] $corner [lindex [split $key ,] 1]"
 }
 
 # ANNOTATION

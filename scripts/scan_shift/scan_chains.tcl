@@ -157,12 +157,12 @@ if {$chain_count == 0} {
 }
 
 # NETLIST
-# Taps have no function and no model, so they are left out.
-set taps {}
+# Taps, fill and decap have no function and no model, so they are left out.
+set physical_only {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    if {[string match TAPCELL* $master]} { lappend taps $master }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { lappend physical_only $master }
 }
-write_verilog -remove_cells $taps $out_dir/netlist.v
+write_verilog -remove_cells $physical_only $out_dir/netlist.v
 
 # BENCH PORTS
 # Every input but the clocks is held at 0 unless the bench drives it.

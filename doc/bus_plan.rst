@@ -25,7 +25,7 @@ Buses
      - layers
      - feed-throughs
      - stages per leg
-     - worst flat slack
+     - worst flat slack, ps
    * - command in
      - 98
      - west edge pins to the input register in the west strip (``cmd_valid``, ``cmd_ready``
@@ -33,7 +33,7 @@ Buses
      - M4
      - none
      - 0
-     - not yet measured
+     - +110.6 / -11.8
    * - command
      - 84
      - west input register to the centre register through the spine's west half, about
@@ -41,7 +41,7 @@ Buses
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +547.5 / +13.7
    * - ready control
      - 2
      - centre column to the ready register in the west strip (all partitions' ``init_done``,
@@ -49,7 +49,7 @@ Buses
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +286.0 / +65.2
    * - operation and release, each partition
      - 57
      - op registers in the centre column to the partition's pin edge, under 20 um
@@ -57,7 +57,7 @@ Buses
      - M4
      - none
      - 1
-     - not yet measured
+     - +340.2 / +42.1
    * - root, each partition
      - 182
      - partition pin edge to the min-tree, under 20 um (``root_*``, ``purge_req``,
@@ -65,14 +65,14 @@ Buses
      - M4
      - none
      - 1
-     - not yet measured
+     - +147.9 / +26.9
    * - result, each partition
      - 46
      - partition pin edge to the centre result registers, under 20 um (``res_*``)
      - M4
      - none
      - 1
-     - not yet measured
+     - +304.6 / +15.3
    * - response
      - 17
      - centre result register to the response register in the west strip through the
@@ -80,14 +80,14 @@ Buses
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +646.7 / +53.4
    * - response out
      - 17
      - response register in the west strip to the west edge pins
      - M4
      - none
      - 0
-     - not yet measured
+     - +272.6 / +121.4
    * - expiry
      - 31
      - centre result register to the cookie read register in the east logic column through
@@ -95,7 +95,7 @@ Buses
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +643.0 / +32.6
    * - cookie write
      - 45
      - centre result register to the first cookie write register in the east logic column
@@ -103,7 +103,7 @@ Buses
      - M4, M6
      - none
      - 1, then 1 in the strip
-     - not yet measured
+     - +526.0 / +25.9
    * - release
      - 13
      - release register in the east logic column through two spine registers to the op
@@ -111,7 +111,7 @@ Buses
      - M4, M6
      - none
      - 3 legs
-     - not yet measured
+     - +792.4 / +19.1
    * - ECC and FIFO status
      - 11
      - east logic column to the status counters at the north end of the centre column
@@ -119,15 +119,15 @@ Buses
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +318.9 / +231.8
    * - event taken
      - 1
-     - ``evt_ready`` port through the output stage's handshake to the FIFO reservation count
-       in the centre column
-     - M4, M6
+     - ``evt_ready`` port through the output stage's handshake to the release strobe
+       register in the east logic column, which frees the FIFO place a cycle later
+     - M4
      - none
      - 0, port to register
-     - not yet measured
+     - +321.6 / +20.0
    * - event out
      - 66
      - output register in the east logic column to the east edge pins, about 56 um, over
@@ -135,49 +135,49 @@ Buses
      - M6
      - none
      - 0
-     - not yet measured
+     - +137.0 / +142.9
    * - AHB
      - 86
      - north edge pins to the AHB registers at the north end of the centre column
      - M5
      - none
      - 0
-     - not yet measured
+     - +218.1 / +10.3
    * - configuration image
      - 289
      - AHB registers to the tick, credit gate and intake, inside the centre column
      - any
      - none
      - handshake
-     - not yet measured
+     - not reported by bus
    * - status image
      - 261
      - tick and counters to the AHB registers, inside the centre column
      - any
      - none
      - handshake
-     - not yet measured
+     - not reported by bus
    * - key
      - 928
      - key registers of the min-tree to the command checks, inside the centre column
      - any
      - none
      - 1
-     - not yet measured
+     - +591.7 / +73.2
    * - core reset, each partition
      - 1
      - reset register beside the synchronizer to the partition's pin edge
      - M4, M6
      - none
      - 1
-     - not yet measured
+     - +47.2 / +142.8
    * - scan, partitions
      - 32
      - south edge pins up the centre column to the partitions' pin edges
      - M5, M7
      - none
      - 0, shift only
-     - not yet measured
+     - +7501.0 / +48.2 (shift)
 
 Spine use
 =========
@@ -195,9 +195,9 @@ Spine use
      - 28%
      - command, ready control, response
    * - east
-     - 101
-     - 28%
-     - expiry, cookie write, release, ECC and FIFO status, event taken
+     - 100
+     - 27%
+     - expiry, cookie write, release, ECC and FIFO status
 
 Notes
 =====
@@ -213,15 +213,17 @@ Notes
   its event is taken. An arm accepted 2 or more cycles after that event then sees the index
   free, and one accepted earlier never does.
 * The event taken pulse and the ready control are the two legs that start or end in logic
-  rather than a register. The first runs on the 611 ps that the east port budget leaves
-  inside, across the east half of the spine, and it is the worst path of the placed top:
-  +25.5 ps after detailed placement and -27.0 ps after a global route (runs
-  ``tmr_top_place`` and ``tmr_top_route_estimate``, on the partition's timing model). A
-  register on the strobe in the east strip would give this leg a cycle of its own.
+  rather than a register. The event taken leg was the worst path of the placed top, at
+  -27.0 ps after a global route (run ``tmr_top_route_estimate``), until the grant stage took
+  the release strobe from a register in the east strip. It now has a cycle of its own.
 * The expiry path has 8 or 9 spare cycles and the arm path 1. A leg whose flat slack calls
   for it gets one more stage, and the latency tables of the specification change with it.
 * The two images cross between ``clk`` and ``hclk`` through their handshakes. Their data
   bits are bounded to one period of the receiving clock, so their slack is read against that
   bound and not against a register stage.
-* Worst flat slack is read from flat timing of both levels with extracted parasitics, at SS
-  for setup and at FF for hold, once the top is routed. None of it has been run yet.
+* Worst flat slack is setup at SS and hold at FF in the functional mode (the scan bus in
+  the shift mode), from the flat timing of both levels with extracted parasitics on the
+  routed top of 14:02 and the routed partition of 12:45 (``make checks-flat-timing``, record
+  *Flat timing of both levels*, table ``runs/flat_timing.csv``). The image buses are bounded
+  by their handshakes and are not reported by bus. The command in leg misses hold at FF by
+  11.8 ps, one of the top's open hold misses.

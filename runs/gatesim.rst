@@ -27,8 +27,11 @@ no model and the build stops::
 The top's configuration therefore gives ``tmr_part`` no model. To see both netlists in one
 simulation, we built the top bench once by hand on the two flattened netlists that the
 gatesim checks had written (the top's ``1_synth.v`` and the partition's final netlist), with
-no RTL besides ``tmr_pkg``, and ran all twelve runs from the same four starts. That build is
-a one-off measurement and is not part of sign-off or CI.
+no RTL besides ``tmr_pkg``, and ran all twelve runs from the same four starts. The build
+took the Verilator options of the gatesim build, with
+``build/verif/top_gatesim/gatesim/synth/flat.sv`` and
+``build/verif/part_gatesim/gatesim/final/flat.sv`` in place of the RTL. It is a one-off
+measurement and is not part of sign-off or CI.
 
 Results
 -------

@@ -222,3 +222,30 @@ partition into its utilization band, and the checks now read the final database 
    * - whole block SLVT share
      - 19.6% of 158,492 cells
      - 17.8% of 177,354 cells
+
+Final databases of both levels
+------------------------------
+
+Scan shift was run on the routed top of 14:02 with the routed partition of 12:45::
+
+    make checks-scan-shift CHECKS_TOP_DB=<routed top> CHECKS_PART_DB=<routed partition>
+
+The final partition netlist first failed to compile, since it holds fill and decap cells that
+have no model (``Unknown module type: DECAPx10_ASAP7_75t_L``). The chain tracer now leaves
+them out of the netlist it writes, as it did taps. The top's chains are now grouped by clock,
+and chain 16 passes from its ``hclk`` flops to its ``clk`` flops through the lockup latch
+``scan_lockup_16``, which both chain tracers follow from D to Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - result
+     - time
+   * - partition, 16 chains (4 a copy)
+     - pass, 1,160 flops the longest
+     - 4.4 min
+   * - top, 20 chains through the four copies
+     - pass, 1,315 flops the longest, 0 mismatches
+     - 33.8 min

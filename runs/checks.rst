@@ -243,7 +243,7 @@ and chain 16 passes from its ``hclk`` flops to its ``clk`` flops through the loc
    * - run
      - result
      - time
-   * - partition, 16 chains (4 a copy)
+   * - partition, 4 chains
      - pass, 1,160 flops the longest
      - 4.4 min
    * - top, 20 chains through the four copies

@@ -59,3 +59,14 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # relation.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# CLOCK CROSSINGS
+# In shift every scan flop captures SI, so the data pins of the registers that take the
+# configuration and status images and of the handshake synchronizers capture nothing. Their
+# hold from the other clock, which the functional mode leaves to the handshakes, is left out
+# here too. The chains keep their checks: the one chain that passes from hclk to clk does so
+# through a lockup latch and SI pins.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set fabric_data_pins [get_pins -of_objects [all_registers -clock hclk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks hclk] -to $core_data_pins
+set_false_path -hold -from [get_clocks clk] -to $fabric_data_pins

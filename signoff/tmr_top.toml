@@ -96,6 +96,65 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# STRUCTURE
+# The specification answers every transfer with OKAY, supports only 32-bit word accesses and
+# ignores the reserved command bits. No register is wider than 16 bits.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "only 32-bit word accesses are supported, so the byte address and size are not read, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register holds more than 16 writable bits"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[83]", "cmd_data[84]", "cmd_data[85]", "cmd_data[86]", "cmd_data[87]", "cmd_data[88]", "cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]"]
+reason = "the command's reserved field is ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack_core"]
+reason = "request and acknowledge of the configuration and status handshakes, one tmr_sync each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.image"]
+to = ["u_credit.credit", "u_regs.credit_period", "u_regs.tick_div", "u_regs.tick_enable", "u_regs.weight_flat"]
+reason = "the configuration image is held from its capture until the acknowledge, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status"]
+to = ["u_regs.status_fabric"]
+reason = "the status image is held until its acknowledge, and the fabric side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset pin, through its own tmr_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.stage"]
+reason = "the fabric reset pin, through its own tmr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.cap_valid"]
+reason = "the raw fabric reset pin clears a captured AHB transfer, since ahb_hready may be this block's own ahb_hreadyout, low in reset; around the pin's release the master drives IDLE, so either value of the sample leaves no transfer captured"
+
 # The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
 # at that change, so that shift hold does not rest on the skew between the two trees.
 [[allow]]
@@ -118,7 +177,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# VDD: 50 bumps, 450 source points
+# VDD: 36 bumps, 324 source points
 # VSS: 45 bumps, 405 source points
 [power]
 sources.VDD = [
@@ -158,15 +217,6 @@ sources.VDD = [
     ["M9", 8.280, 187.600],
     ["M9", 8.280, 189.600],
     ["M9", 8.280, 191.600],
-    ["M9", 8.280, 218.800],
-    ["M9", 8.280, 220.800],
-    ["M9", 8.280, 222.800],
-    ["M9", 8.280, 224.800],
-    ["M9", 8.280, 226.800],
-    ["M9", 8.280, 228.800],
-    ["M9", 8.280, 230.800],
-    ["M9", 8.280, 232.800],
-    ["M9", 8.280, 234.800],
     ["M9", 51.480, 46.000],
     ["M9", 51.480, 48.000],
     ["M9", 51.480, 50.000],
@@ -203,15 +253,6 @@ sources.VDD = [
     ["M9", 51.480, 187.600],
     ["M9", 51.480, 189.600],
     ["M9", 51.480, 191.600],
-    ["M9", 51.480, 218.800],
-    ["M9", 51.480, 220.800],
-    ["M9", 51.480, 222.800],
-    ["M9", 51.480, 224.800],
-    ["M9", 51.480, 226.800],
-    ["M9", 51.480, 228.800],
-    ["M9", 51.480, 230.800],
-    ["M9", 51.480, 232.800],
-    ["M9", 51.480, 234.800],
     ["M9", 94.680, 46.000],
     ["M9", 94.680, 48.000],
     ["M9", 94.680, 50.000],
@@ -248,15 +289,6 @@ sources.VDD = [
     ["M9", 94.680, 187.600],
     ["M9", 94.680, 189.600],
     ["M9", 94.680, 191.600],
-    ["M9", 94.680, 218.800],
-    ["M9", 94.680, 220.800],
-    ["M9", 94.680, 222.800],
-    ["M9", 94.680, 224.800],
-    ["M9", 94.680, 226.800],
-    ["M9", 94.680, 228.800],
-    ["M9", 94.680, 230.800],
-    ["M9", 94.680, 232.800],
-    ["M9", 94.680, 234.800],
     ["M9", 137.880, 46.000],
     ["M9", 137.880, 48.000],
     ["M9", 137.880, 50.000],
@@ -293,15 +325,6 @@ sources.VDD = [
     ["M9", 137.880, 187.600],
     ["M9", 137.880, 189.600],
     ["M9", 137.880, 191.600],
-    ["M9", 137.880, 218.800],
-    ["M9", 137.880, 220.800],
-    ["M9", 137.880, 222.800],
-    ["M9", 137.880, 224.800],
-    ["M9", 137.880, 226.800],
-    ["M9", 137.880, 228.800],
-    ["M9", 137.880, 230.800],
-    ["M9", 137.880, 232.800],
-    ["M9", 137.880, 234.800],
     ["M9", 181.080, 46.000],
     ["M9", 181.080, 48.000],
     ["M9", 181.080, 50.000],
@@ -338,15 +361,6 @@ sources.VDD = [
     ["M9", 181.080, 187.600],
     ["M9", 181.080, 189.600],
     ["M9", 181.080, 191.600],
-    ["M9", 181.080, 218.800],
-    ["M9", 181.080, 220.800],
-    ["M9", 181.080, 222.800],
-    ["M9", 181.080, 224.800],
-    ["M9", 181.080, 226.800],
-    ["M9", 181.080, 228.800],
-    ["M9", 181.080, 230.800],
-    ["M9", 181.080, 232.800],
-    ["M9", 181.080, 234.800],
     ["M9", 224.280, 46.000],
     ["M9", 224.280, 48.000],
     ["M9", 224.280, 50.000],
@@ -383,15 +397,6 @@ sources.VDD = [
     ["M9", 224.280, 187.600],
     ["M9", 224.280, 189.600],
     ["M9", 224.280, 191.600],
-    ["M9", 224.280, 218.800],
-    ["M9", 224.280, 220.800],
-    ["M9", 224.280, 222.800],
-    ["M9", 224.280, 224.800],
-    ["M9", 224.280, 226.800],
-    ["M9", 224.280, 228.800],
-    ["M9", 224.280, 230.800],
-    ["M9", 224.280, 232.800],
-    ["M9", 224.280, 234.800],
     ["M9", 267.480, 46.000],
     ["M9", 267.480, 48.000],
     ["M9", 267.480, 50.000],
@@ -428,15 +433,6 @@ sources.VDD = [
     ["M9", 267.480, 187.600],
     ["M9", 267.480, 189.600],
     ["M9", 267.480, 191.600],
-    ["M9", 267.480, 218.800],
-    ["M9", 267.480, 220.800],
-    ["M9", 267.480, 222.800],
-    ["M9", 267.480, 224.800],
-    ["M9", 267.480, 226.800],
-    ["M9", 267.480, 228.800],
-    ["M9", 267.480, 230.800],
-    ["M9", 267.480, 232.800],
-    ["M9", 267.480, 234.800],
     ["M9", 310.680, 46.000],
     ["M9", 310.680, 48.000],
     ["M9", 310.680, 50.000],
@@ -473,15 +469,6 @@ sources.VDD = [
     ["M9", 310.680, 187.600],
     ["M9", 310.680, 189.600],
     ["M9", 310.680, 191.600],
-    ["M9", 310.680, 218.800],
-    ["M9", 310.680, 220.800],
-    ["M9", 310.680, 222.800],
-    ["M9", 310.680, 224.800],
-    ["M9", 310.680, 226.800],
-    ["M9", 310.680, 228.800],
-    ["M9", 310.680, 230.800],
-    ["M9", 310.680, 232.800],
-    ["M9", 310.680, 234.800],
     ["M9", 353.880, 46.000],
     ["M9", 353.880, 48.000],
     ["M9", 353.880, 50.000],
@@ -518,60 +505,6 @@ sources.VDD = [
     ["M9", 353.880, 187.600],
     ["M9", 353.880, 189.600],
     ["M9", 353.880, 191.600],
-    ["M9", 353.880, 218.800],
-    ["M9", 353.880, 220.800],
-    ["M9", 353.880, 222.800],
-    ["M9", 353.880, 224.800],
-    ["M9", 353.880, 226.800],
-    ["M9", 353.880, 228.800],
-    ["M9", 353.880, 230.800],
-    ["M9", 353.880, 232.800],
-    ["M9", 353.880, 234.800],
-    ["M9", 397.080, 46.000],
-    ["M9", 397.080, 48.000],
-    ["M9", 397.080, 50.000],
-    ["M9", 397.080, 52.000],
-    ["M9", 397.080, 54.000],
-    ["M9", 397.080, 56.000],
-    ["M9", 397.080, 58.000],
-    ["M9", 397.080, 60.000],
-    ["M9", 397.080, 62.000],
-    ["M9", 397.080, 89.200],
-    ["M9", 397.080, 91.200],
-    ["M9", 397.080, 93.200],
-    ["M9", 397.080, 95.200],
-    ["M9", 397.080, 97.200],
-    ["M9", 397.080, 99.200],
-    ["M9", 397.080, 101.200],
-    ["M9", 397.080, 103.200],
-    ["M9", 397.080, 105.200],
-    ["M9", 397.080, 132.400],
-    ["M9", 397.080, 134.400],
-    ["M9", 397.080, 136.400],
-    ["M9", 397.080, 138.400],
-    ["M9", 397.080, 140.400],
-    ["M9", 397.080, 142.400],
-    ["M9", 397.080, 144.400],
-    ["M9", 397.080, 146.400],
-    ["M9", 397.080, 148.400],
-    ["M9", 397.080, 175.600],
-    ["M9", 397.080, 177.600],
-    ["M9", 397.080, 179.600],
-    ["M9", 397.080, 181.600],
-    ["M9", 397.080, 183.600],
-    ["M9", 397.080, 185.600],
-    ["M9", 397.080, 187.600],
-    ["M9", 397.080, 189.600],
-    ["M9", 397.080, 191.600],
-    ["M9", 397.080, 218.800],
-    ["M9", 397.080, 220.800],
-    ["M9", 397.080, 222.800],
-    ["M9", 397.080, 224.800],
-    ["M9", 397.080, 226.800],
-    ["M9", 397.080, 228.800],
-    ["M9", 397.080, 230.800],
-    ["M9", 397.080, 232.800],
-    ["M9", 397.080, 234.800],
 ]
 sources.VSS = [
     ["M9", 26.680, 24.400],

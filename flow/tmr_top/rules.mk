@@ -120,10 +120,12 @@ tmr_top-route: tmr_top-global-route
 		$(call tmr_top_stage,11_route,12_fill,fill)
 
 # ECO
-# A script on the routed database. It repairs only what misses on extracted parasitics.
+# A script on the routed database. It swaps threshold flavours where extracted slack is short
+# and routes again only the nets with router markers.
 tmr_top-eco: tmr_top-route
 	$(STAGE) $(TMR_TOP_BUILD)/13_eco.stamp $(TMR_TOP_BUILD)/13_eco.odb -- \
-		$(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.spef flow/tmr_top/eco.tcl $(TMR_TOP_COMMON) -- \
+		$(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.spef flow/tmr_top/eco.tcl \
+		flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,12_fill,13_eco,eco)
 
 # FINAL DATABASE AND GDS

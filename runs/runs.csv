@@ -24,3 +24,11 @@ tmr_top_place_routed_views,tmr_top,detailed placement,-321.3,-321.3,-19.5,,,5850
 tmr_top_cts,tmr_top,clock tree,20.8,0.0,9.4,,,5992,45551
 tmr_part_grid_2p7,tmr_part,sign-off layout checks,8.4,0.0,5.6,0,3,4408,33206
 tmr_part_signoff_2p7,tmr_part,sign-off,2.5,0.0,0.6,0,3,4408,33206
+tmr_top_route_reset_chain,tmr_top,global route,-193.8,-18787.5,-6.4,0,,5992,45551
+tmr_top_route_first_views,tmr_top,global route,5.5,0.0,8.7,0,,6070,45892
+tmr_top_place_final_views,tmr_top,detailed placement,40.5,0.0,-14.2,,,5842,44526
+tmr_top_cts_final_views,tmr_top,clock tree,14.9,0.0,6.8,,,5989,46021
+tmr_top_global_route,tmr_top,global route,12.2,0.0,10.0,0,,6008,46178
+tmr_top_route,tmr_top,detailed route,-10.1,,-28.7,0,0,6008,46178
+tmr_top_eco_swaps,tmr_top,final,9.0,0.0,-24.9,0,0,6008,46178
+tmr_top_eco_repair,tmr_top,ECO detailed route stopped,,,,,2853,,

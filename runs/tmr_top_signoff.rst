@@ -1,0 +1,155 @@
+Top sign-off run
+================
+
+The routed top (``build/tmr_top/14_final.odb`` and its GDS merged with the partition's, after
+the threshold-swap ECO) went through the whole sign-off run on four cores. The database was
+copied first, so that the flow could go on beside the run::
+
+    signoff run -j 4 signoff/tmr_top.toml -D top_build=build/top_s2/snap --out build/tmr_top/signoff_full
+
+The partition entered as its final views and its own whole run of the same GDS, which ended
+``SIGNOFF OPEN``. Paths through a partition pin are timed on its Liberty models and paths
+through an SRAM on its typical-only view, so those figures are estimates.
+
+Results of the whole run
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - slack, ps
+     - setup SS
+     - hold SS
+     - hold TT
+     - hold FF
+   * - functional mode
+     - +9.0
+     - +15.5
+     - +4.2
+     - -19.0 (141 endpoints, TNS -847.2)
+   * - shift mode
+     - +4,884.5
+     - -115.9 (387, TNS -25,026.3)
+     - -98.1 (476)
+     - -88.2 (670)
+
+Setup at TT and FF reads +175.3 and +244.4 ps in the functional mode, and TNS of setup is
+zero everywhere.
+
+It ended ``SIGNOFF FAIL`` after 74 minutes, with 20 checks passed::
+
+    SIGNOFF FAIL tmr_top (not signed off): 20 passed; failed: structure, crossings, ir, slack,
+    clocks, electrical, exceptions, record; open: gatesim, levels; not applicable: frozen,
+    antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - figure
+     - value
+   * - DRC markers beyond a stock block's
+     - 0 (91,981 stock markers)
+   * - LVS
+     - 7 of 7 items pass
+   * - router markers
+     - 0
+   * - static IR drop, VSS
+     - 3.17% (22.2 mV in partition P3, limit 1.5%)
+   * - static IR drop, VDD
+     - not measured: a feed point lay on no VDD wire
+   * - port register skew at SS
+     - 69.5 ps (limit 58.8 ps), 118 of 176 port registers over
+   * - clock latency / skew at SS
+     - 378 / 106 ps
+   * - worst clock-pin slew
+     - 32.5 ps
+   * - placed cells / logic cells
+     - 46,178 / 41,438
+   * - whole block, all levels
+     - 149,466 cells
+   * - utilization
+     - 82.7% (the partitions count as macros)
+   * - SLVT share of the top's cells (flow's count)
+     - 19.5%
+   * - power (workload, TT)
+     - 186.8 mW, of which 176.2 mW in macros and the partitions
+   * - bench figures
+     - arm latency 9, expiry latency 13, 2.0 cycles per command and per event
+
+Failures and their causes
+-------------------------
+
+* ``structure``: ``ahb_hresp`` is a constant output and 35 inputs are unread (the byte address
+  and size, ``htrans[0]``, ``hwdata[31:16]`` and the 13 reserved command bits), as the
+  specification has them. They are now listed under ``[[allow]]`` with their reasons.
+* ``crossings``: the configuration had no ``[[crossing]]`` entry. The two handshake
+  synchronizers, the two reset synchronizers, the two image buses (qualified by the
+  handshakes) and the raw ``hresetn`` read by the AHB capture are now listed.
+* ``electrical``: 431 pins over the 320 ps slew limit at SS, the worst 592 ps at
+  ``u_cookie/rd1_tenant[3]``. These are the spine legs, which no buffer can stand in, and the
+  reset tree's trunk, which global routing's estimate had within the limit.
+* ``slack``: functional hold at FF misses by up to 19.0 ps on scan hops between the east
+  strip's units and on the command port registers. In shift mode 387 to 670 endpoints miss
+  hold, all data pins of registers that take the configuration and status images and of the
+  handshake synchronizers, timed from the other clock (-115.9 ps at SS on
+  ``u_regs/req`` to ``u_regs/u_sync_req/meta``).
+* ``clocks``: the command port registers in the west strip and the event port registers in
+  the east strip are clocked 70 to 90 ps after the top's mean register arrival at SS. Their
+  branches run about 140 um from the centre column along the spine, and the tree builder
+  balanced them on the clock wire estimate.
+* ``ir``: the feed points of the configuration were those of an earlier, wider die, and the
+  one at x = 8.28 um, y = 226.8 um lay on no VDD strap. VSS read 3.17% at partition P3.
+* ``exceptions``: the two shift-mode false paths that were added while the run was going
+  matched no path in their first form (``-through`` the data pins). They now name the data
+  pins as endpoints.
+* ``record``: this run was not recorded. ``gatesim`` is open on its own row, and ``levels``
+  is open because the partition's own run is ``SIGNOFF OPEN``.
+
+Fixes and the checks run again
+------------------------------
+
+The configuration and the shift constraints were mended, and the failing groups run again on
+the same database::
+
+    signoff run -j 4 signoff/tmr_top.toml -D top_build=build/top_s2/snap \
+        --only structure,crossings,slack,exceptions,clocks,electrical,ir --out build/tmr_top/signoff_fix_snap
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - whole run
+     - run again
+   * - structure
+     - fail, 1 constant output and 35 unread inputs
+     - pass, all listed
+   * - crossings
+     - fail, 2,605 crossings unlisted
+     - pass, 8 of 8
+   * - exceptions
+     - fail, 2 false paths match nothing
+     - pass
+   * - slack, shift hold at SS / TT
+     - -115.9 / -98.1 ps
+     - pass
+   * - slack, hold at FF (both modes)
+     - -19.0 ps, 141 endpoints
+     - -19.0 ps, 141 endpoints
+   * - electrical
+     - 431 slew pins over at SS
+     - unchanged
+   * - clocks, port skew at SS
+     - 69.5 ps
+     - unchanged
+   * - ir, VDD / VSS
+     - not measured / 3.17%
+     - 4.05% / 3.17%
+
+The repair of slew and hold on the routed database did not finish in time (record *Top
+routing, ECO and final database*), so slack, electrical, clocks and ir stay on the pending
+list with their figures. DRC, LVS, the bench, coverage, mutants, equivalence and the goals
+passed in the whole run. Not run again after the fixes: the whole run, and so the record check,
+which needs a recorded run.

@@ -10,6 +10,7 @@ patience = 3
 part_views = "build/tmr_part/views"
 part_typical = "build/tmr_top/part_views"
 top_build = "build/tmr_top"
+part_run = "build/tmr_part/signoff_full"
 
 [[macro]]
 name = "fakeram_32x46"
@@ -52,7 +53,7 @@ model = ["tb/models/fakeram7_2048x39.v"]
 name = "tmr_part"
 lef = "$part_views/tmr_part.lef"
 gds = "$part_views/tmr_part.gds"
-report = "build/tmr_part/signoff_full/report.json"
+report = "$part_run/report.json"
 lib = { slow = "$part_views/tmr_part_slow.lib", typical = "$part_typical/tmr_part_typical.lib", fast = "$part_views/tmr_part_fast.lib" }
 
 # COVERAGE

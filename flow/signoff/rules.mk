@@ -58,8 +58,9 @@ signoff-build:
 signoff-tmr_part:
 	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_part.toml --out $(SIGNOFF_RUNS)/tmr_part
 
+# The top's levels check reads the partition's verdict from the run just made.
 signoff-tmr_top:
-	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_top.toml --out $(SIGNOFF_RUNS)/tmr_top
+	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_top.toml -D part_run=$(SIGNOFF_RUNS)/tmr_part --out $(SIGNOFF_RUNS)/tmr_top
 
 # OWN CHECKS ALONE
 # The project's checks on the final databases, as the sign-off target runs them, without the

@@ -8,35 +8,37 @@ seven-level heap. The top (`tmr_top`) holds the min-tree over the tenant roots, 
 the grant stage, the SEC-DED cookie table, the expiry FIFO and the AHB-Lite registers. The
 target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-![Top level after detailed placement](runs/tmr_top_place.png)
+![Routed top level](runs/tmr_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and its whole sign-off run
-fails only on the items in `signoff/pending`; the top has a clock tree and its routing stages
-are scripted but not yet run through. See "Status" below.
+The design is **not signed off**. Both levels are routed to GDS and have had a whole sign-off
+run. The partition's run ends `SIGNOFF OPEN` and the top's fails on the items listed in
+`signoff/pending`. See "Status" below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.176 ns | partition WNS +35.8 ps, top WNS +25.5 ps at detailed placement (ideal clocks) | `runs/tmr_part_pins_m4.rst`, `runs/tmr_top_place.rst` |
-| top after global route | | WNS -27.0 ps, no overflow (before the `evt_ready` register) | `runs/tmr_top_place.rst` |
-| partition, routed, extracted | no violation at SS and FF | WNS +12.8 ps at SS, hold +5.1 ps at FF (flow's extraction) | `runs/tmr_part_route.rst` |
-| top after the clock tree | | WNS +20.8 ps at SS, hold +9.4 ps at FF, on the routed partition views | `runs/tmr_top_cts.rst` |
-| arm latency | at most 10 cycles | 9 | bench `+test=latency` (sign-off bench item) |
-| expiry latency | at most 20 cycles | 13 | bench `+test=latency` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +2.5 ps at SS, hold +0.6 ps at FF, TNS 0, both modes | `runs/tmr_part_signoff.rst` |
+| core clock, top | 1.176 ns at SS, hold at FF | setup +9.0 ps at SS, hold -19.0 ps at FF (141 endpoints), a miss | `runs/tmr_top_signoff.rst` |
+| flat timing, both levels | no violation at SS and FF | setup +6.1 ps at SS, hold -19.0 ps at FF in the top and -3.0 ps inside the partitions, a miss | `runs/flat_timing.rst` |
+| arm latency | at most 10 cycles | 9, on RTL and on the partition and top netlists | bench `+test=latency`, `runs/gatesim.rst` |
+| expiry latency | at most 20 cycles | 13, on RTL and on the netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| SLVT share | at most 28% of cells | 17.8% of the whole block (routed partition 17.0%, placed top 20.2%) | `runs/checks.rst` |
-| partition utilization | 52% | 51.6% routed (48.6% at placement) | `runs/checks.rst` |
-| plain channels | at most 10 um | spine 9.96 um | `runs/tmr_top_place.rst` |
+| SLVT share | at most 28% of cells | 17.7% of the whole block (partition 17.1%, top 19.5%) | `runs/flat_timing.rst`, checks on the final databases |
+| partition utilization | 52% | 51.6% routed | `runs/tmr_part_signoff.rst` |
+| plain channels | at most 10 um | spine 9.96 um | `runs/flat_timing.rst` (`make checks-channels`) |
 | die aspect | about 1.6:1 | 379.73 x 230.58 um, 1.65:1 | `runs/tmr_top_place.rst` |
-| cells | about 113,000 | 177,354 (4 x 33,235 routed, 44,414 placed top), over the estimate | `runs/checks.rst` |
+| cells | about 113,000 | 179,002 placed (4 x 33,206 and 46,178), over the estimate | checks on the final databases |
 | macros | 47 | 47 (11 a partition, 3 at the top) | |
-| static IR drop | 1.5% top, 0.5% partition | partition 5.0% (VDD) and 4.5% (VSS) in the whole run, 1.78% with the denser grid now in the flow, a miss; top not yet measured | partition sign-off run, `signoff/pending` |
-| DRC, LVS | clean | partition: DRC and LVS pass, 3 router spacing markers at SRAM pins | partition sign-off run |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 1.84% (VDD), 1.73% (VSS); top 4.05% and 3.17% with the partition's own drop inside, a miss | both sign-off runs |
+| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock and LVS clean at both levels; partition 3 router markers | both sign-off runs |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, six points of the top excluded | `runs/coverage.rst` |
+| mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
 
-Figures that rest on the typical-only SRAM Liberty or on the partition's placed timing model
-are estimates.
+Figures that rest on the typical-only SRAM Liberty or on the partition's timing models are
+estimates, and so are the IR figures, whose SRAM currents come from the specification's
+estimates.
 
 ## Repository
 
@@ -64,29 +66,56 @@ folder.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off bench on both
-levels and the top's mutants, the partition through global placement (failing on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
-detailed placement of both levels, `signoff run --early` on both placed levels, and the
-floorplan check with its damaged case.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off bench, coverage and
+mutants on both levels, the key unit proof and the four-state reset check, the partition
+through global placement (failing on an unconstrained endpoint, an unmatched constraint, an
+illegal macro or an unconnected supply), detailed placement of both levels, `signoff run
+--early` on both placed levels, and the floorplan check with its damaged case.
 
-Other targets: `make synth`, `make place`, `make tmr_part-route`, `make tmr_part-final`,
-`make tmr_part-handoff`, `make views`, `make checks` and `make checks-negative` (the project's
-own checks and their failing cases).
+`make signoff` rebuilds both levels to GDS (`make tmr_part-handoff tmr_top-final`), runs the
+whole `signoff run` of each level, and then the project's own checks on the final databases:
+flat timing across both levels (`make checks-flat-timing`), scan shift through every chain of
+both levels, the four-state reset check, the SLVT share, the partition utilization, the
+channel widths and the key unit proof. It takes several hours and fails unless every step
+passes. `make checks-negative` runs each own check on its damaged case in `tests/cases/`,
+where it must fail.
+
+The sign-off command `signoff` judges every check that it names, and only its `SIGNOFF PASS`
+counts as signed off. The project's scripts cover what it does not measure. Nothing in the
+repository wraps or repeats its checks.
+
+## RTL freeze
+
+The RTL is frozen at commit `048f718`, the last change to `rtl/`. Later RTL changes need a
+reason from a report, a review finding or a failing test, given in the commit message.
+
+| item | value |
+|---|---|
+| tenants | 6 a partition (`TENANTS_PER_PART`), 24 in all |
+| partition outline | 132.192 x 109.104 um (core 131.328 x 108.000 um at 51.6% utilization) |
+| top outline (die) | 379.728 x 230.580 um, 87,558 um2 |
+| centre column, spine | 45.36 um, 9.96 um |
+
+The partition core is sized for 52% utilization from its synthesized area, and the die
+follows from four partitions, the strips that the top's units need and the two cookie macros
+(*CLOVERDALE-TMR specification*, section Floorplan).
 
 ## Status
 
-- `tmr_part`: routed, GDS written, whole sign-off run gives SIGNOFF OPEN (setup +7.1 ps at SS,
-  hold +3.1 ps at FF, `runs/tmr_part_signoff.rst`). Open: static IR drop (the SRAMs are fed
-  through too few V4 cuts under the M5 straps). The flow now draws the M5 and M6 straps every
-  2.7 um, which read 1.78% in a scratch rebuild against the 0.5% limit, and that grid has not had
-  a whole run. Three M4 spacing markers at SRAM read-data pins also stay open.
-- `tmr_top`: placed and clock tree built; global route, detailed route, fill, ECO and GDS are
-  scripted (`make tmr_top-final`) but have not completed, so the top has had no whole sign-off
-  run and no IR figure.
-- Not yet written: the flat timing script across both levels, and the netlist simulations of
-  the latency bounds (gatesim runs inside the partition's sign-off run and passes there).
-- The RTL is not frozen and coverage is not in CI yet.
-- Bench weaknesses: ECC correction cannot be injected; the root-window refusal and the key's
-  2^27-tick wrap are covered by the key unit proof only; the partition's mutants meet the bar only
-  with its unit bench (`runs/mutants.rst`).
+Open items, each with its figure and cause, are in `signoff/pending`.
+
+- `tmr_part`: whole sign-off run `SIGNOFF OPEN` (`runs/tmr_part_signoff.rst`). Open: static IR
+  drop of 1.84% and 1.73% against the partition's 0.5% share, and three M4 spacing markers
+  where stacked SRAMs abut.
+- `tmr_top`: whole sign-off run `SIGNOFF FAIL` (`runs/tmr_top_signoff.rst`). Open: hold at FF
+  (-19.0 ps), slew on the unbuffered spine legs (431 pins over 320 ps at SS), port register
+  skew (69.5 ps against 58.8 ps), static IR drop (4.05% against 1.5%), and the gate
+  simulations from the all-ones start, in which a partition assertion fires in the first cycle
+  before the core reset reaches the partitions.
+- Flat timing (`runs/flat_timing.rst`) misses hold at FF: the top's misses above, and -3.0 ps
+  inside each partition, where the partition alone has +0.6 ps. The partition needs about
+  5 ps more hold margin in its own flow.
+- The cell count is well over the plan's estimate of about 113,000.
+- Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the key
+  unit proof only, and the partition's mutants meet the bar only with its unit bench
+  (`runs/mutants.rst`).

@@ -74,8 +74,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        stage k+1's decision picks the result. One comparator stays in the loop, built as a
        five-level tree.
      - Run ``tmr_part_place``: worst path in the heap at +37.8 ps at SS after detailed
-       placement with scan flops, OCV and uncertainty (an estimate on the typical-only SRAM
-       Liberty, before the clock tree).
+       placement. The partition's sign-off run on the routed database: setup +2.5 ps at SS
+       with every heap path met (an estimate on the typical-only SRAM Liberty).
    * - R6
      - An engine that cancels and re-arms T every 8 cycles kept T masked while T held a
        due timer. Refused arms masked T too.
@@ -115,9 +115,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - medium
      - Outline from (synthesized area without ABC fanout buffers x 1.2 + hold buffers +
        taps + macros) / 0.52, which is 131.3 x 108.0 um at six tenants.
-     - Run ``tmr_part_place`` (48.7% at detailed placement, within the floorplan check's
-       52% +/- 4 before the tree). ``make checks-utilization`` (52% +/- 2) fails at 48.6% on
-       the placed database, which is open until the final database is measured.
+     - Run ``tmr_part_place`` (48.7% at detailed placement). ``make checks-utilization``
+       (52% +/- 2): 51.6% on the routed database, which also holds the hold buffers.
    * - R10
      - The 16 um spine held only wires, so it was a plain channel over the 10 um limit.
        With the cookie macros in the centre column it also crossed 41 um of macro, where
@@ -222,11 +221,11 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        4,600 flops and the clock-gate enables in the 588 ps that the partition budget
        leaves, and it was the worst path at -1.0 ps on the 135.4 x 111.5 um outline.
      - medium
-     - None so far. It meets with 51.1 ps on the 131.3 x 108.0 um outline before the clock
-       tree. A boundary register, duplicated as the fanout needs, would give the tree a
-       whole cycle.
-     - Runs ``tmr_part_place_outline_135`` and ``tmr_part_place``. Partition timing after
-       the clock tree is open.
+     - None. It meets on the 131.3 x 108.0 um outline, and after routing it is the worst
+       setup path of the partition at +2.5 ps. A boundary register, duplicated as the
+       fanout needs, would give it a whole cycle and is the first change if it misses.
+     - Runs ``tmr_part_place_outline_135`` and ``tmr_part_place``, and the partition's
+       sign-off run (reset input to a free-handle flop, +2.5 ps at SS).
    * - I4
      - The flow reads the functional constraints with ``scan_en`` free, so every SE pin was
        a single-cycle endpoint. Placement buffered the 5,900-pin net as a chain of 33

@@ -5,8 +5,8 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I6 are faults that the
-first implementation runs showed, recorded the same way. No fix relaxes a requirement, and
+second round on the revised plan, and every one of them held. I1 to I9 are faults that the
+implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
 The last column names runs of the top-level testbench (``+test=...``, all in the sign-off
@@ -259,3 +259,29 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        register) and ``tmr_top_cts`` (+55.2 ps at detailed placement after it, and the path
        gone from the list). ``+test=workload`` and ``+test=heap`` (FIFO full with
        ``evt_ready`` low, nothing lost, 2.000 cycles per event).
+   * - I7
+     - The top's chains were cut from one order of all its flops by place, so they passed
+       between ``hclk`` and ``clk`` flops 765 times. In shift mode both clocks come from the
+       tester in phase, and the ``clk`` tree reaches its flops over 200 ps after the ``hclk``
+       tree, so the hops missed hold by up to 88.6 ps at SS in flat timing.
+     - high
+     - The ``hclk`` flops lead the first top chain, so a chain changes clock at most once,
+       and a lockup latch open while ``hclk`` is low stands at that change.
+     - ``make checks-scan-shift`` on the routed top (chain 16 through ``scan_lockup_16``),
+       and the shift-mode hold of the top's sign-off run, in which no path between the two
+       clocks misses hold.
+   * - I8
+     - Timed alone, the partition's gated and free clock branches part at its clock port,
+       whose driving cell gives them 5.2 ps in favour of hold. Flat, both share the top's
+       clock buffer, and a level 5 heap path that meets hold by 0.6 ps alone misses by
+       3.0 ps at FF in all four copies.
+     - medium
+     - None yet. The partition's hold repair needs about 5 ps more margin.
+     - Flat timing, record *Flat timing of both levels*. Open.
+   * - I9
+     - ``part_rst_n`` is a register without reset, so a netlist started from all ones
+       runs the partitions out of reset for the first ``clk`` cycle, and a partition
+       assertion on its own state fires then. The hardware is reset long after that cycle.
+     - low
+     - None yet. The assertions should wait for the first reset.
+     - The top's sign-off run, gatesim from the all-ones start. Open.

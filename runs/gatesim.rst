@@ -25,19 +25,20 @@ no model and the build stops::
     module: 'DECAPx10_ASAP7_75t_L'
 
 The top's configuration therefore gives ``tmr_part`` no model. To see both netlists in one
-simulation, we built the top bench once by hand on the two flattened netlists that the
-gatesim checks had written (the top's ``1_synth.v`` and the partition's final netlist), with
+simulation, we built the top bench by hand on the flattened netlists that the gatesim checks
+had written (the top's ``1_synth.v`` or final netlist and the partition's final netlist), with
 no RTL besides ``tmr_pkg``, and ran all twelve runs from the same four starts. The build
 took the Verilator options of the gatesim build, with
-``build/verif/top_gatesim/gatesim/synth/flat.sv`` and
+``build/verif/top_gatesim/gatesim/synth/flat.sv`` or
+``build/verif/top_gatesim2/gatesim/final/flat.sv`` and
 ``build/verif/part_gatesim/gatesim/final/flat.sv`` in place of the RTL. It is a one-off
 measurement and is not part of sign-off or CI.
 
 Results
 -------
 
-The partition's database is ``build/tmr_part/14_final.odb`` as rebuilt with the denser grid.
-The top is not routed yet, so only its synthesized netlist exists.
+The partition's database is ``build/tmr_part/14_final.odb`` as rebuilt with the denser grid,
+and the top's is its first routed ``build/tmr_top/14_final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,19 @@ The top is not routed yet, so only its synthesized netlist exists.
      - 13
      - 2.000
      - 2.000
+   * - top final, partition RTL
+     - 24 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
    * - top ``1_synth.v``, partition final (own build)
+     - 48 of 48
+     - 9
+     - 13
+     - 2.000
+     - 2.000
+   * - top final, partition final (own build)
      - 48 of 48
      - 9
      - 13
@@ -85,28 +98,31 @@ since the runs without contention are cycle-exact. The commands were::
 
     signoff run -j 3 signoff/tmr_part.toml --only gatesim --out build/verif/part_gatesim
     signoff run -j 3 signoff/tmr_top.toml --only gatesim --out build/verif/top_gatesim
+    signoff run -j 3 signoff/tmr_top.toml --only gatesim --out build/verif/top_gatesim2
 
 Top netlist from all ones
 -------------------------
 
-Every run of the top's netlist fails from the all-ones start, and passes from the three random
-starts. The partition RTL's own assertion stops the simulation at the first clock edge::
+Every run of the top's ``1_synth.v`` fails from the all-ones start and passes from the three
+random starts. On the top's final netlist every run also fails from the first random start,
+on the next assertion of the same block (line 519). The partition RTL's own assertions stop
+the simulation in the first clock cycle::
 
     [1000] %Error: tmr_part_ctrl.sv:516: Assertion failed in tmr_tb.dut.u_u_part1.u_ctrl: 'assert' failed.
+    [1000] %Error: tmr_part_ctrl.sv:519: Assertion failed in tmr_tb.dut.u_u_part2.u_ctrl: 'assert' failed.
 
 Each partition takes its reset from ``part_rst_n`` (``tmr_top.sv``, line 73), a register with no
-reset that copies the core reset synchronizer's output. From all ones it holds 1 until the
-first edge of ``clk``, so the partition's checks run for that one edge on a state that reset
-has not cleared yet. With ``+watchdog=2`` the assertion still comes first, so it fires
-before the second cycle. The same start passes wherever the partition is a netlist, which has
-no assertions. The fault is in the RTL's checks and not in the
-function, but the check is still failed. It stands in ``signoff/pending`` until the RTL gives
-``part_rst_n`` an asynchronous clear from the core reset, or holds those assertions off until
-a reset has been seen.
+reset that copies the core reset synchronizer's output. From all ones, or a random start
+that sets it, it holds 1 until the first edge of ``clk``, so the partition's checks run for
+that one edge on a state that reset has not cleared yet. With ``+watchdog=2`` the assertion
+still comes first, so it fires before the second cycle. The same starts pass wherever the
+partition is a netlist, which has no assertions. The fault is in the RTL's checks and not in
+the function, but the check is still failed. It stands in ``signoff/pending`` until the RTL
+gives ``part_rst_n`` an asynchronous clear from the core reset, or holds those assertions off
+until a reset has been seen.
 
 Not checked
 -----------
 
-* The top's final netlist, since ``build/tmr_top/14_final.odb`` does not exist yet. Sign-off
-  reports ``files.odb: there is no file build/tmr_top/14_final.odb`` for it.
 * Delays: the cells are simulated without timing, as sign-off does.
+* The own builds are not repeated by any make target or by CI.

@@ -100,8 +100,8 @@ since the runs without contention are cycle-exact. The commands were::
     signoff run -j 3 signoff/tmr_top.toml --only gatesim --out build/verif/top_gatesim
     signoff run -j 3 signoff/tmr_top.toml --only gatesim --out build/verif/top_gatesim2
 
-Top netlist from all ones
--------------------------
+Top netlists before reset
+------------------------
 
 Every run of the top's ``1_synth.v`` fails from the all-ones start and passes from the three
 random starts. On the top's final netlist every run also fails from the first random start,

@@ -32,3 +32,6 @@ tmr_top_global_route,tmr_top,global route,12.2,0.0,10.0,0,,6008,46178
 tmr_top_route,tmr_top,detailed route,-10.1,,-28.7,0,0,6008,46178
 tmr_top_eco_swaps,tmr_top,final,9.0,0.0,-24.9,0,0,6008,46178
 tmr_top_eco_repair,tmr_top,ECO detailed route stopped,,,,,2853,,
+tmr_part_grid_1p35,tmr_part,global route (stopped),,,,overflow,,4343,32883
+tmr_part_grid_wide,tmr_part,final,13.9,0.0,7.8,0,0,4380,33362
+tmr_part_grid_wide_signoff,tmr_part,sign-off --only,3.0,0.0,7.4,0,0,4380,33362

@@ -79,493 +79,493 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top feeds each copy through via stacks where its M7 straps, a pair every 21.6 um, cross
 # the M6 supply pins, and each crossing is a source point (flow/tmr_part/power_sources.tcl on
 # the top's grid database). The mirrored copies P1 and P3 see the straps 9.3 um further west
-# than P0 and P2, and their points give the larger drop, so they stand here.
-# VDD: 240 source points, M7 straps at x = 9.816, 31.416, 53.016, 74.616, 96.216, 117.816 um in u_part1 (MY)
-# VSS: 240 source points, M7 straps at x = 10.744, 32.344, 53.944, 75.544, 97.144, 118.744 um in u_part1 (MY)
+# than P0 and P2. With the wide straps, P0's points give the larger drop, so they stand here.
+# VDD: 240 source points, M7 straps at x = 19.128, 40.728, 62.328, 83.928, 105.528, 127.128 um in u_part0 (R0)
+# VSS: 240 source points, M7 straps at x = 18.200, 39.800, 61.400, 83.000, 104.600, 126.200 um in u_part0 (R0)
 [power]
 sources.VDD = [
-    ["M6", 117.816, 1.437],
-    ["M6", 117.816, 101.337],
-    ["M6", 117.816, 104.037],
-    ["M6", 117.816, 106.737],
-    ["M6", 117.816, 12.237],
-    ["M6", 117.816, 14.937],
-    ["M6", 117.816, 17.637],
-    ["M6", 117.816, 20.337],
-    ["M6", 117.816, 23.037],
-    ["M6", 117.816, 25.737],
-    ["M6", 117.816, 28.437],
-    ["M6", 117.816, 31.137],
-    ["M6", 117.816, 33.837],
-    ["M6", 117.816, 36.537],
-    ["M6", 117.816, 39.237],
-    ["M6", 117.816, 4.137],
-    ["M6", 117.816, 41.937],
-    ["M6", 117.816, 44.637],
-    ["M6", 117.816, 47.337],
-    ["M6", 117.816, 50.037],
-    ["M6", 117.816, 52.737],
-    ["M6", 117.816, 55.437],
-    ["M6", 117.816, 58.137],
-    ["M6", 117.816, 6.837],
-    ["M6", 117.816, 60.837],
-    ["M6", 117.816, 63.537],
-    ["M6", 117.816, 66.237],
-    ["M6", 117.816, 68.937],
-    ["M6", 117.816, 71.637],
-    ["M6", 117.816, 74.337],
-    ["M6", 117.816, 77.037],
-    ["M6", 117.816, 79.737],
-    ["M6", 117.816, 82.437],
-    ["M6", 117.816, 85.137],
-    ["M6", 117.816, 87.837],
-    ["M6", 117.816, 9.537],
-    ["M6", 117.816, 90.537],
-    ["M6", 117.816, 93.237],
-    ["M6", 117.816, 95.937],
-    ["M6", 117.816, 98.637],
-    ["M6", 31.416, 1.437],
-    ["M6", 31.416, 101.337],
-    ["M6", 31.416, 104.037],
-    ["M6", 31.416, 106.737],
-    ["M6", 31.416, 12.237],
-    ["M6", 31.416, 14.937],
-    ["M6", 31.416, 17.637],
-    ["M6", 31.416, 20.337],
-    ["M6", 31.416, 23.037],
-    ["M6", 31.416, 25.737],
-    ["M6", 31.416, 28.437],
-    ["M6", 31.416, 31.137],
-    ["M6", 31.416, 33.837],
-    ["M6", 31.416, 36.537],
-    ["M6", 31.416, 39.237],
-    ["M6", 31.416, 4.137],
-    ["M6", 31.416, 41.937],
-    ["M6", 31.416, 44.637],
-    ["M6", 31.416, 47.337],
-    ["M6", 31.416, 50.037],
-    ["M6", 31.416, 52.737],
-    ["M6", 31.416, 55.437],
-    ["M6", 31.416, 58.137],
-    ["M6", 31.416, 6.837],
-    ["M6", 31.416, 60.837],
-    ["M6", 31.416, 63.537],
-    ["M6", 31.416, 66.237],
-    ["M6", 31.416, 68.937],
-    ["M6", 31.416, 71.637],
-    ["M6", 31.416, 74.337],
-    ["M6", 31.416, 77.037],
-    ["M6", 31.416, 79.737],
-    ["M6", 31.416, 82.437],
-    ["M6", 31.416, 85.137],
-    ["M6", 31.416, 87.837],
-    ["M6", 31.416, 9.537],
-    ["M6", 31.416, 90.537],
-    ["M6", 31.416, 93.237],
-    ["M6", 31.416, 95.937],
-    ["M6", 31.416, 98.637],
-    ["M6", 53.016, 1.437],
-    ["M6", 53.016, 101.337],
-    ["M6", 53.016, 104.037],
-    ["M6", 53.016, 106.737],
-    ["M6", 53.016, 12.237],
-    ["M6", 53.016, 14.937],
-    ["M6", 53.016, 17.637],
-    ["M6", 53.016, 20.337],
-    ["M6", 53.016, 23.037],
-    ["M6", 53.016, 25.737],
-    ["M6", 53.016, 28.437],
-    ["M6", 53.016, 31.137],
-    ["M6", 53.016, 33.837],
-    ["M6", 53.016, 36.537],
-    ["M6", 53.016, 39.237],
-    ["M6", 53.016, 4.137],
-    ["M6", 53.016, 41.937],
-    ["M6", 53.016, 44.637],
-    ["M6", 53.016, 47.337],
-    ["M6", 53.016, 50.037],
-    ["M6", 53.016, 52.737],
-    ["M6", 53.016, 55.437],
-    ["M6", 53.016, 58.137],
-    ["M6", 53.016, 6.837],
-    ["M6", 53.016, 60.837],
-    ["M6", 53.016, 63.537],
-    ["M6", 53.016, 66.237],
-    ["M6", 53.016, 68.937],
-    ["M6", 53.016, 71.637],
-    ["M6", 53.016, 74.337],
-    ["M6", 53.016, 77.037],
-    ["M6", 53.016, 79.737],
-    ["M6", 53.016, 82.437],
-    ["M6", 53.016, 85.137],
-    ["M6", 53.016, 87.837],
-    ["M6", 53.016, 9.537],
-    ["M6", 53.016, 90.537],
-    ["M6", 53.016, 93.237],
-    ["M6", 53.016, 95.937],
-    ["M6", 53.016, 98.637],
-    ["M6", 74.616, 1.437],
-    ["M6", 74.616, 101.337],
-    ["M6", 74.616, 104.037],
-    ["M6", 74.616, 106.737],
-    ["M6", 74.616, 12.237],
-    ["M6", 74.616, 14.937],
-    ["M6", 74.616, 17.637],
-    ["M6", 74.616, 20.337],
-    ["M6", 74.616, 23.037],
-    ["M6", 74.616, 25.737],
-    ["M6", 74.616, 28.437],
-    ["M6", 74.616, 31.137],
-    ["M6", 74.616, 33.837],
-    ["M6", 74.616, 36.537],
-    ["M6", 74.616, 39.237],
-    ["M6", 74.616, 4.137],
-    ["M6", 74.616, 41.937],
-    ["M6", 74.616, 44.637],
-    ["M6", 74.616, 47.337],
-    ["M6", 74.616, 50.037],
-    ["M6", 74.616, 52.737],
-    ["M6", 74.616, 55.437],
-    ["M6", 74.616, 58.137],
-    ["M6", 74.616, 6.837],
-    ["M6", 74.616, 60.837],
-    ["M6", 74.616, 63.537],
-    ["M6", 74.616, 66.237],
-    ["M6", 74.616, 68.937],
-    ["M6", 74.616, 71.637],
-    ["M6", 74.616, 74.337],
-    ["M6", 74.616, 77.037],
-    ["M6", 74.616, 79.737],
-    ["M6", 74.616, 82.437],
-    ["M6", 74.616, 85.137],
-    ["M6", 74.616, 87.837],
-    ["M6", 74.616, 9.537],
-    ["M6", 74.616, 90.537],
-    ["M6", 74.616, 93.237],
-    ["M6", 74.616, 95.937],
-    ["M6", 74.616, 98.637],
-    ["M6", 9.816, 1.437],
-    ["M6", 9.816, 101.337],
-    ["M6", 9.816, 104.037],
-    ["M6", 9.816, 106.737],
-    ["M6", 9.816, 12.237],
-    ["M6", 9.816, 14.937],
-    ["M6", 9.816, 17.637],
-    ["M6", 9.816, 20.337],
-    ["M6", 9.816, 23.037],
-    ["M6", 9.816, 25.737],
-    ["M6", 9.816, 28.437],
-    ["M6", 9.816, 31.137],
-    ["M6", 9.816, 33.837],
-    ["M6", 9.816, 36.537],
-    ["M6", 9.816, 39.237],
-    ["M6", 9.816, 4.137],
-    ["M6", 9.816, 41.937],
-    ["M6", 9.816, 44.637],
-    ["M6", 9.816, 47.337],
-    ["M6", 9.816, 50.037],
-    ["M6", 9.816, 52.737],
-    ["M6", 9.816, 55.437],
-    ["M6", 9.816, 58.137],
-    ["M6", 9.816, 6.837],
-    ["M6", 9.816, 60.837],
-    ["M6", 9.816, 63.537],
-    ["M6", 9.816, 66.237],
-    ["M6", 9.816, 68.937],
-    ["M6", 9.816, 71.637],
-    ["M6", 9.816, 74.337],
-    ["M6", 9.816, 77.037],
-    ["M6", 9.816, 79.737],
-    ["M6", 9.816, 82.437],
-    ["M6", 9.816, 85.137],
-    ["M6", 9.816, 87.837],
-    ["M6", 9.816, 9.537],
-    ["M6", 9.816, 90.537],
-    ["M6", 9.816, 93.237],
-    ["M6", 9.816, 95.937],
-    ["M6", 9.816, 98.637],
-    ["M6", 96.216, 1.437],
-    ["M6", 96.216, 101.337],
-    ["M6", 96.216, 104.037],
-    ["M6", 96.216, 106.737],
-    ["M6", 96.216, 12.237],
-    ["M6", 96.216, 14.937],
-    ["M6", 96.216, 17.637],
-    ["M6", 96.216, 20.337],
-    ["M6", 96.216, 23.037],
-    ["M6", 96.216, 25.737],
-    ["M6", 96.216, 28.437],
-    ["M6", 96.216, 31.137],
-    ["M6", 96.216, 33.837],
-    ["M6", 96.216, 36.537],
-    ["M6", 96.216, 39.237],
-    ["M6", 96.216, 4.137],
-    ["M6", 96.216, 41.937],
-    ["M6", 96.216, 44.637],
-    ["M6", 96.216, 47.337],
-    ["M6", 96.216, 50.037],
-    ["M6", 96.216, 52.737],
-    ["M6", 96.216, 55.437],
-    ["M6", 96.216, 58.137],
-    ["M6", 96.216, 6.837],
-    ["M6", 96.216, 60.837],
-    ["M6", 96.216, 63.537],
-    ["M6", 96.216, 66.237],
-    ["M6", 96.216, 68.937],
-    ["M6", 96.216, 71.637],
-    ["M6", 96.216, 74.337],
-    ["M6", 96.216, 77.037],
-    ["M6", 96.216, 79.737],
-    ["M6", 96.216, 82.437],
-    ["M6", 96.216, 85.137],
-    ["M6", 96.216, 87.837],
-    ["M6", 96.216, 9.537],
-    ["M6", 96.216, 90.537],
-    ["M6", 96.216, 93.237],
-    ["M6", 96.216, 95.937],
-    ["M6", 96.216, 98.637],
+    ["M6", 105.528, 1.693],
+    ["M6", 105.528, 101.593],
+    ["M6", 105.528, 104.293],
+    ["M6", 105.528, 106.993],
+    ["M6", 105.528, 12.493],
+    ["M6", 105.528, 15.193],
+    ["M6", 105.528, 17.893],
+    ["M6", 105.528, 20.593],
+    ["M6", 105.528, 23.293],
+    ["M6", 105.528, 25.993],
+    ["M6", 105.528, 28.693],
+    ["M6", 105.528, 31.393],
+    ["M6", 105.528, 34.093],
+    ["M6", 105.528, 36.793],
+    ["M6", 105.528, 39.493],
+    ["M6", 105.528, 4.393],
+    ["M6", 105.528, 42.193],
+    ["M6", 105.528, 44.893],
+    ["M6", 105.528, 47.593],
+    ["M6", 105.528, 50.293],
+    ["M6", 105.528, 52.993],
+    ["M6", 105.528, 55.693],
+    ["M6", 105.528, 58.393],
+    ["M6", 105.528, 61.093],
+    ["M6", 105.528, 63.793],
+    ["M6", 105.528, 66.493],
+    ["M6", 105.528, 69.193],
+    ["M6", 105.528, 7.093],
+    ["M6", 105.528, 71.893],
+    ["M6", 105.528, 74.593],
+    ["M6", 105.528, 77.293],
+    ["M6", 105.528, 79.993],
+    ["M6", 105.528, 82.693],
+    ["M6", 105.528, 85.393],
+    ["M6", 105.528, 88.093],
+    ["M6", 105.528, 9.793],
+    ["M6", 105.528, 90.793],
+    ["M6", 105.528, 93.493],
+    ["M6", 105.528, 96.193],
+    ["M6", 105.528, 98.893],
+    ["M6", 127.128, 1.693],
+    ["M6", 127.128, 101.593],
+    ["M6", 127.128, 104.293],
+    ["M6", 127.128, 106.993],
+    ["M6", 127.128, 12.493],
+    ["M6", 127.128, 15.193],
+    ["M6", 127.128, 17.893],
+    ["M6", 127.128, 20.593],
+    ["M6", 127.128, 23.293],
+    ["M6", 127.128, 25.993],
+    ["M6", 127.128, 28.693],
+    ["M6", 127.128, 31.393],
+    ["M6", 127.128, 34.093],
+    ["M6", 127.128, 36.793],
+    ["M6", 127.128, 39.493],
+    ["M6", 127.128, 4.393],
+    ["M6", 127.128, 42.193],
+    ["M6", 127.128, 44.893],
+    ["M6", 127.128, 47.593],
+    ["M6", 127.128, 50.293],
+    ["M6", 127.128, 52.993],
+    ["M6", 127.128, 55.693],
+    ["M6", 127.128, 58.393],
+    ["M6", 127.128, 61.093],
+    ["M6", 127.128, 63.793],
+    ["M6", 127.128, 66.493],
+    ["M6", 127.128, 69.193],
+    ["M6", 127.128, 7.093],
+    ["M6", 127.128, 71.893],
+    ["M6", 127.128, 74.593],
+    ["M6", 127.128, 77.293],
+    ["M6", 127.128, 79.993],
+    ["M6", 127.128, 82.693],
+    ["M6", 127.128, 85.393],
+    ["M6", 127.128, 88.093],
+    ["M6", 127.128, 9.793],
+    ["M6", 127.128, 90.793],
+    ["M6", 127.128, 93.493],
+    ["M6", 127.128, 96.193],
+    ["M6", 127.128, 98.893],
+    ["M6", 19.128, 1.693],
+    ["M6", 19.128, 101.593],
+    ["M6", 19.128, 104.293],
+    ["M6", 19.128, 106.993],
+    ["M6", 19.128, 12.493],
+    ["M6", 19.128, 15.193],
+    ["M6", 19.128, 17.893],
+    ["M6", 19.128, 20.593],
+    ["M6", 19.128, 23.293],
+    ["M6", 19.128, 25.993],
+    ["M6", 19.128, 28.693],
+    ["M6", 19.128, 31.393],
+    ["M6", 19.128, 34.093],
+    ["M6", 19.128, 36.793],
+    ["M6", 19.128, 39.493],
+    ["M6", 19.128, 4.393],
+    ["M6", 19.128, 42.193],
+    ["M6", 19.128, 44.893],
+    ["M6", 19.128, 47.593],
+    ["M6", 19.128, 50.293],
+    ["M6", 19.128, 52.993],
+    ["M6", 19.128, 55.693],
+    ["M6", 19.128, 58.393],
+    ["M6", 19.128, 61.093],
+    ["M6", 19.128, 63.793],
+    ["M6", 19.128, 66.493],
+    ["M6", 19.128, 69.193],
+    ["M6", 19.128, 7.093],
+    ["M6", 19.128, 71.893],
+    ["M6", 19.128, 74.593],
+    ["M6", 19.128, 77.293],
+    ["M6", 19.128, 79.993],
+    ["M6", 19.128, 82.693],
+    ["M6", 19.128, 85.393],
+    ["M6", 19.128, 88.093],
+    ["M6", 19.128, 9.793],
+    ["M6", 19.128, 90.793],
+    ["M6", 19.128, 93.493],
+    ["M6", 19.128, 96.193],
+    ["M6", 19.128, 98.893],
+    ["M6", 40.728, 1.693],
+    ["M6", 40.728, 101.593],
+    ["M6", 40.728, 104.293],
+    ["M6", 40.728, 106.993],
+    ["M6", 40.728, 12.493],
+    ["M6", 40.728, 15.193],
+    ["M6", 40.728, 17.893],
+    ["M6", 40.728, 20.593],
+    ["M6", 40.728, 23.293],
+    ["M6", 40.728, 25.993],
+    ["M6", 40.728, 28.693],
+    ["M6", 40.728, 31.393],
+    ["M6", 40.728, 34.093],
+    ["M6", 40.728, 36.793],
+    ["M6", 40.728, 39.493],
+    ["M6", 40.728, 4.393],
+    ["M6", 40.728, 42.193],
+    ["M6", 40.728, 44.893],
+    ["M6", 40.728, 47.593],
+    ["M6", 40.728, 50.293],
+    ["M6", 40.728, 52.993],
+    ["M6", 40.728, 55.693],
+    ["M6", 40.728, 58.393],
+    ["M6", 40.728, 61.093],
+    ["M6", 40.728, 63.793],
+    ["M6", 40.728, 66.493],
+    ["M6", 40.728, 69.193],
+    ["M6", 40.728, 7.093],
+    ["M6", 40.728, 71.893],
+    ["M6", 40.728, 74.593],
+    ["M6", 40.728, 77.293],
+    ["M6", 40.728, 79.993],
+    ["M6", 40.728, 82.693],
+    ["M6", 40.728, 85.393],
+    ["M6", 40.728, 88.093],
+    ["M6", 40.728, 9.793],
+    ["M6", 40.728, 90.793],
+    ["M6", 40.728, 93.493],
+    ["M6", 40.728, 96.193],
+    ["M6", 40.728, 98.893],
+    ["M6", 62.328, 1.693],
+    ["M6", 62.328, 101.593],
+    ["M6", 62.328, 104.293],
+    ["M6", 62.328, 106.993],
+    ["M6", 62.328, 12.493],
+    ["M6", 62.328, 15.193],
+    ["M6", 62.328, 17.893],
+    ["M6", 62.328, 20.593],
+    ["M6", 62.328, 23.293],
+    ["M6", 62.328, 25.993],
+    ["M6", 62.328, 28.693],
+    ["M6", 62.328, 31.393],
+    ["M6", 62.328, 34.093],
+    ["M6", 62.328, 36.793],
+    ["M6", 62.328, 39.493],
+    ["M6", 62.328, 4.393],
+    ["M6", 62.328, 42.193],
+    ["M6", 62.328, 44.893],
+    ["M6", 62.328, 47.593],
+    ["M6", 62.328, 50.293],
+    ["M6", 62.328, 52.993],
+    ["M6", 62.328, 55.693],
+    ["M6", 62.328, 58.393],
+    ["M6", 62.328, 61.093],
+    ["M6", 62.328, 63.793],
+    ["M6", 62.328, 66.493],
+    ["M6", 62.328, 69.193],
+    ["M6", 62.328, 7.093],
+    ["M6", 62.328, 71.893],
+    ["M6", 62.328, 74.593],
+    ["M6", 62.328, 77.293],
+    ["M6", 62.328, 79.993],
+    ["M6", 62.328, 82.693],
+    ["M6", 62.328, 85.393],
+    ["M6", 62.328, 88.093],
+    ["M6", 62.328, 9.793],
+    ["M6", 62.328, 90.793],
+    ["M6", 62.328, 93.493],
+    ["M6", 62.328, 96.193],
+    ["M6", 62.328, 98.893],
+    ["M6", 83.928, 1.693],
+    ["M6", 83.928, 101.593],
+    ["M6", 83.928, 104.293],
+    ["M6", 83.928, 106.993],
+    ["M6", 83.928, 12.493],
+    ["M6", 83.928, 15.193],
+    ["M6", 83.928, 17.893],
+    ["M6", 83.928, 20.593],
+    ["M6", 83.928, 23.293],
+    ["M6", 83.928, 25.993],
+    ["M6", 83.928, 28.693],
+    ["M6", 83.928, 31.393],
+    ["M6", 83.928, 34.093],
+    ["M6", 83.928, 36.793],
+    ["M6", 83.928, 39.493],
+    ["M6", 83.928, 4.393],
+    ["M6", 83.928, 42.193],
+    ["M6", 83.928, 44.893],
+    ["M6", 83.928, 47.593],
+    ["M6", 83.928, 50.293],
+    ["M6", 83.928, 52.993],
+    ["M6", 83.928, 55.693],
+    ["M6", 83.928, 58.393],
+    ["M6", 83.928, 61.093],
+    ["M6", 83.928, 63.793],
+    ["M6", 83.928, 66.493],
+    ["M6", 83.928, 69.193],
+    ["M6", 83.928, 7.093],
+    ["M6", 83.928, 71.893],
+    ["M6", 83.928, 74.593],
+    ["M6", 83.928, 77.293],
+    ["M6", 83.928, 79.993],
+    ["M6", 83.928, 82.693],
+    ["M6", 83.928, 85.393],
+    ["M6", 83.928, 88.093],
+    ["M6", 83.928, 9.793],
+    ["M6", 83.928, 90.793],
+    ["M6", 83.928, 93.493],
+    ["M6", 83.928, 96.193],
+    ["M6", 83.928, 98.893],
 ]
 sources.VSS = [
-    ["M6", 10.744, 1.053],
-    ["M6", 10.744, 100.953],
-    ["M6", 10.744, 103.653],
-    ["M6", 10.744, 106.353],
-    ["M6", 10.744, 11.853],
-    ["M6", 10.744, 14.553],
-    ["M6", 10.744, 17.253],
-    ["M6", 10.744, 19.953],
-    ["M6", 10.744, 22.653],
-    ["M6", 10.744, 25.353],
-    ["M6", 10.744, 28.053],
-    ["M6", 10.744, 3.753],
-    ["M6", 10.744, 30.753],
-    ["M6", 10.744, 33.453],
-    ["M6", 10.744, 36.153],
-    ["M6", 10.744, 38.853],
-    ["M6", 10.744, 41.553],
-    ["M6", 10.744, 44.253],
-    ["M6", 10.744, 46.953],
-    ["M6", 10.744, 49.653],
-    ["M6", 10.744, 52.353],
-    ["M6", 10.744, 55.053],
-    ["M6", 10.744, 57.753],
-    ["M6", 10.744, 6.453],
-    ["M6", 10.744, 60.453],
-    ["M6", 10.744, 63.153],
-    ["M6", 10.744, 65.853],
-    ["M6", 10.744, 68.553],
-    ["M6", 10.744, 71.253],
-    ["M6", 10.744, 73.953],
-    ["M6", 10.744, 76.653],
-    ["M6", 10.744, 79.353],
-    ["M6", 10.744, 82.053],
-    ["M6", 10.744, 84.753],
-    ["M6", 10.744, 87.453],
-    ["M6", 10.744, 9.153],
-    ["M6", 10.744, 90.153],
-    ["M6", 10.744, 92.853],
-    ["M6", 10.744, 95.553],
-    ["M6", 10.744, 98.253],
-    ["M6", 118.744, 1.053],
-    ["M6", 118.744, 100.953],
-    ["M6", 118.744, 103.653],
-    ["M6", 118.744, 106.353],
-    ["M6", 118.744, 11.853],
-    ["M6", 118.744, 14.553],
-    ["M6", 118.744, 17.253],
-    ["M6", 118.744, 19.953],
-    ["M6", 118.744, 22.653],
-    ["M6", 118.744, 25.353],
-    ["M6", 118.744, 28.053],
-    ["M6", 118.744, 3.753],
-    ["M6", 118.744, 30.753],
-    ["M6", 118.744, 33.453],
-    ["M6", 118.744, 36.153],
-    ["M6", 118.744, 38.853],
-    ["M6", 118.744, 41.553],
-    ["M6", 118.744, 44.253],
-    ["M6", 118.744, 46.953],
-    ["M6", 118.744, 49.653],
-    ["M6", 118.744, 52.353],
-    ["M6", 118.744, 55.053],
-    ["M6", 118.744, 57.753],
-    ["M6", 118.744, 6.453],
-    ["M6", 118.744, 60.453],
-    ["M6", 118.744, 63.153],
-    ["M6", 118.744, 65.853],
-    ["M6", 118.744, 68.553],
-    ["M6", 118.744, 71.253],
-    ["M6", 118.744, 73.953],
-    ["M6", 118.744, 76.653],
-    ["M6", 118.744, 79.353],
-    ["M6", 118.744, 82.053],
-    ["M6", 118.744, 84.753],
-    ["M6", 118.744, 87.453],
-    ["M6", 118.744, 9.153],
-    ["M6", 118.744, 90.153],
-    ["M6", 118.744, 92.853],
-    ["M6", 118.744, 95.553],
-    ["M6", 118.744, 98.253],
-    ["M6", 32.344, 1.053],
-    ["M6", 32.344, 100.953],
-    ["M6", 32.344, 103.653],
-    ["M6", 32.344, 106.353],
-    ["M6", 32.344, 11.853],
-    ["M6", 32.344, 14.553],
-    ["M6", 32.344, 17.253],
-    ["M6", 32.344, 19.953],
-    ["M6", 32.344, 22.653],
-    ["M6", 32.344, 25.353],
-    ["M6", 32.344, 28.053],
-    ["M6", 32.344, 3.753],
-    ["M6", 32.344, 30.753],
-    ["M6", 32.344, 33.453],
-    ["M6", 32.344, 36.153],
-    ["M6", 32.344, 38.853],
-    ["M6", 32.344, 41.553],
-    ["M6", 32.344, 44.253],
-    ["M6", 32.344, 46.953],
-    ["M6", 32.344, 49.653],
-    ["M6", 32.344, 52.353],
-    ["M6", 32.344, 55.053],
-    ["M6", 32.344, 57.753],
-    ["M6", 32.344, 6.453],
-    ["M6", 32.344, 60.453],
-    ["M6", 32.344, 63.153],
-    ["M6", 32.344, 65.853],
-    ["M6", 32.344, 68.553],
-    ["M6", 32.344, 71.253],
-    ["M6", 32.344, 73.953],
-    ["M6", 32.344, 76.653],
-    ["M6", 32.344, 79.353],
-    ["M6", 32.344, 82.053],
-    ["M6", 32.344, 84.753],
-    ["M6", 32.344, 87.453],
-    ["M6", 32.344, 9.153],
-    ["M6", 32.344, 90.153],
-    ["M6", 32.344, 92.853],
-    ["M6", 32.344, 95.553],
-    ["M6", 32.344, 98.253],
-    ["M6", 53.944, 1.053],
-    ["M6", 53.944, 100.953],
-    ["M6", 53.944, 103.653],
-    ["M6", 53.944, 106.353],
-    ["M6", 53.944, 11.853],
-    ["M6", 53.944, 14.553],
-    ["M6", 53.944, 17.253],
-    ["M6", 53.944, 19.953],
-    ["M6", 53.944, 22.653],
-    ["M6", 53.944, 25.353],
-    ["M6", 53.944, 28.053],
-    ["M6", 53.944, 3.753],
-    ["M6", 53.944, 30.753],
-    ["M6", 53.944, 33.453],
-    ["M6", 53.944, 36.153],
-    ["M6", 53.944, 38.853],
-    ["M6", 53.944, 41.553],
-    ["M6", 53.944, 44.253],
-    ["M6", 53.944, 46.953],
-    ["M6", 53.944, 49.653],
-    ["M6", 53.944, 52.353],
-    ["M6", 53.944, 55.053],
-    ["M6", 53.944, 57.753],
-    ["M6", 53.944, 6.453],
-    ["M6", 53.944, 60.453],
-    ["M6", 53.944, 63.153],
-    ["M6", 53.944, 65.853],
-    ["M6", 53.944, 68.553],
-    ["M6", 53.944, 71.253],
-    ["M6", 53.944, 73.953],
-    ["M6", 53.944, 76.653],
-    ["M6", 53.944, 79.353],
-    ["M6", 53.944, 82.053],
-    ["M6", 53.944, 84.753],
-    ["M6", 53.944, 87.453],
-    ["M6", 53.944, 9.153],
-    ["M6", 53.944, 90.153],
-    ["M6", 53.944, 92.853],
-    ["M6", 53.944, 95.553],
-    ["M6", 53.944, 98.253],
-    ["M6", 75.544, 1.053],
-    ["M6", 75.544, 100.953],
-    ["M6", 75.544, 103.653],
-    ["M6", 75.544, 106.353],
-    ["M6", 75.544, 11.853],
-    ["M6", 75.544, 14.553],
-    ["M6", 75.544, 17.253],
-    ["M6", 75.544, 19.953],
-    ["M6", 75.544, 22.653],
-    ["M6", 75.544, 25.353],
-    ["M6", 75.544, 28.053],
-    ["M6", 75.544, 3.753],
-    ["M6", 75.544, 30.753],
-    ["M6", 75.544, 33.453],
-    ["M6", 75.544, 36.153],
-    ["M6", 75.544, 38.853],
-    ["M6", 75.544, 41.553],
-    ["M6", 75.544, 44.253],
-    ["M6", 75.544, 46.953],
-    ["M6", 75.544, 49.653],
-    ["M6", 75.544, 52.353],
-    ["M6", 75.544, 55.053],
-    ["M6", 75.544, 57.753],
-    ["M6", 75.544, 6.453],
-    ["M6", 75.544, 60.453],
-    ["M6", 75.544, 63.153],
-    ["M6", 75.544, 65.853],
-    ["M6", 75.544, 68.553],
-    ["M6", 75.544, 71.253],
-    ["M6", 75.544, 73.953],
-    ["M6", 75.544, 76.653],
-    ["M6", 75.544, 79.353],
-    ["M6", 75.544, 82.053],
-    ["M6", 75.544, 84.753],
-    ["M6", 75.544, 87.453],
-    ["M6", 75.544, 9.153],
-    ["M6", 75.544, 90.153],
-    ["M6", 75.544, 92.853],
-    ["M6", 75.544, 95.553],
-    ["M6", 75.544, 98.253],
-    ["M6", 97.144, 1.053],
-    ["M6", 97.144, 100.953],
-    ["M6", 97.144, 103.653],
-    ["M6", 97.144, 106.353],
-    ["M6", 97.144, 11.853],
-    ["M6", 97.144, 14.553],
-    ["M6", 97.144, 17.253],
-    ["M6", 97.144, 19.953],
-    ["M6", 97.144, 22.653],
-    ["M6", 97.144, 25.353],
-    ["M6", 97.144, 28.053],
-    ["M6", 97.144, 3.753],
-    ["M6", 97.144, 30.753],
-    ["M6", 97.144, 33.453],
-    ["M6", 97.144, 36.153],
-    ["M6", 97.144, 38.853],
-    ["M6", 97.144, 41.553],
-    ["M6", 97.144, 44.253],
-    ["M6", 97.144, 46.953],
-    ["M6", 97.144, 49.653],
-    ["M6", 97.144, 52.353],
-    ["M6", 97.144, 55.053],
-    ["M6", 97.144, 57.753],
-    ["M6", 97.144, 6.453],
-    ["M6", 97.144, 60.453],
-    ["M6", 97.144, 63.153],
-    ["M6", 97.144, 65.853],
-    ["M6", 97.144, 68.553],
-    ["M6", 97.144, 71.253],
-    ["M6", 97.144, 73.953],
-    ["M6", 97.144, 76.653],
-    ["M6", 97.144, 79.353],
-    ["M6", 97.144, 82.053],
-    ["M6", 97.144, 84.753],
-    ["M6", 97.144, 87.453],
-    ["M6", 97.144, 9.153],
-    ["M6", 97.144, 90.153],
-    ["M6", 97.144, 92.853],
-    ["M6", 97.144, 95.553],
-    ["M6", 97.144, 98.253],
+    ["M6", 104.600, 1.053],
+    ["M6", 104.600, 100.953],
+    ["M6", 104.600, 103.653],
+    ["M6", 104.600, 106.353],
+    ["M6", 104.600, 11.853],
+    ["M6", 104.600, 14.553],
+    ["M6", 104.600, 17.253],
+    ["M6", 104.600, 19.953],
+    ["M6", 104.600, 22.653],
+    ["M6", 104.600, 25.353],
+    ["M6", 104.600, 28.053],
+    ["M6", 104.600, 3.753],
+    ["M6", 104.600, 30.753],
+    ["M6", 104.600, 33.453],
+    ["M6", 104.600, 36.153],
+    ["M6", 104.600, 38.853],
+    ["M6", 104.600, 41.553],
+    ["M6", 104.600, 44.253],
+    ["M6", 104.600, 46.953],
+    ["M6", 104.600, 49.653],
+    ["M6", 104.600, 52.353],
+    ["M6", 104.600, 55.053],
+    ["M6", 104.600, 57.753],
+    ["M6", 104.600, 6.453],
+    ["M6", 104.600, 60.453],
+    ["M6", 104.600, 63.153],
+    ["M6", 104.600, 65.853],
+    ["M6", 104.600, 68.553],
+    ["M6", 104.600, 71.253],
+    ["M6", 104.600, 73.953],
+    ["M6", 104.600, 76.653],
+    ["M6", 104.600, 79.353],
+    ["M6", 104.600, 82.053],
+    ["M6", 104.600, 84.753],
+    ["M6", 104.600, 87.453],
+    ["M6", 104.600, 9.153],
+    ["M6", 104.600, 90.153],
+    ["M6", 104.600, 92.853],
+    ["M6", 104.600, 95.553],
+    ["M6", 104.600, 98.253],
+    ["M6", 126.200, 1.053],
+    ["M6", 126.200, 100.953],
+    ["M6", 126.200, 103.653],
+    ["M6", 126.200, 106.353],
+    ["M6", 126.200, 11.853],
+    ["M6", 126.200, 14.553],
+    ["M6", 126.200, 17.253],
+    ["M6", 126.200, 19.953],
+    ["M6", 126.200, 22.653],
+    ["M6", 126.200, 25.353],
+    ["M6", 126.200, 28.053],
+    ["M6", 126.200, 3.753],
+    ["M6", 126.200, 30.753],
+    ["M6", 126.200, 33.453],
+    ["M6", 126.200, 36.153],
+    ["M6", 126.200, 38.853],
+    ["M6", 126.200, 41.553],
+    ["M6", 126.200, 44.253],
+    ["M6", 126.200, 46.953],
+    ["M6", 126.200, 49.653],
+    ["M6", 126.200, 52.353],
+    ["M6", 126.200, 55.053],
+    ["M6", 126.200, 57.753],
+    ["M6", 126.200, 6.453],
+    ["M6", 126.200, 60.453],
+    ["M6", 126.200, 63.153],
+    ["M6", 126.200, 65.853],
+    ["M6", 126.200, 68.553],
+    ["M6", 126.200, 71.253],
+    ["M6", 126.200, 73.953],
+    ["M6", 126.200, 76.653],
+    ["M6", 126.200, 79.353],
+    ["M6", 126.200, 82.053],
+    ["M6", 126.200, 84.753],
+    ["M6", 126.200, 87.453],
+    ["M6", 126.200, 9.153],
+    ["M6", 126.200, 90.153],
+    ["M6", 126.200, 92.853],
+    ["M6", 126.200, 95.553],
+    ["M6", 126.200, 98.253],
+    ["M6", 18.200, 1.053],
+    ["M6", 18.200, 100.953],
+    ["M6", 18.200, 103.653],
+    ["M6", 18.200, 106.353],
+    ["M6", 18.200, 11.853],
+    ["M6", 18.200, 14.553],
+    ["M6", 18.200, 17.253],
+    ["M6", 18.200, 19.953],
+    ["M6", 18.200, 22.653],
+    ["M6", 18.200, 25.353],
+    ["M6", 18.200, 28.053],
+    ["M6", 18.200, 3.753],
+    ["M6", 18.200, 30.753],
+    ["M6", 18.200, 33.453],
+    ["M6", 18.200, 36.153],
+    ["M6", 18.200, 38.853],
+    ["M6", 18.200, 41.553],
+    ["M6", 18.200, 44.253],
+    ["M6", 18.200, 46.953],
+    ["M6", 18.200, 49.653],
+    ["M6", 18.200, 52.353],
+    ["M6", 18.200, 55.053],
+    ["M6", 18.200, 57.753],
+    ["M6", 18.200, 6.453],
+    ["M6", 18.200, 60.453],
+    ["M6", 18.200, 63.153],
+    ["M6", 18.200, 65.853],
+    ["M6", 18.200, 68.553],
+    ["M6", 18.200, 71.253],
+    ["M6", 18.200, 73.953],
+    ["M6", 18.200, 76.653],
+    ["M6", 18.200, 79.353],
+    ["M6", 18.200, 82.053],
+    ["M6", 18.200, 84.753],
+    ["M6", 18.200, 87.453],
+    ["M6", 18.200, 9.153],
+    ["M6", 18.200, 90.153],
+    ["M6", 18.200, 92.853],
+    ["M6", 18.200, 95.553],
+    ["M6", 18.200, 98.253],
+    ["M6", 39.800, 1.053],
+    ["M6", 39.800, 100.953],
+    ["M6", 39.800, 103.653],
+    ["M6", 39.800, 106.353],
+    ["M6", 39.800, 11.853],
+    ["M6", 39.800, 14.553],
+    ["M6", 39.800, 17.253],
+    ["M6", 39.800, 19.953],
+    ["M6", 39.800, 22.653],
+    ["M6", 39.800, 25.353],
+    ["M6", 39.800, 28.053],
+    ["M6", 39.800, 3.753],
+    ["M6", 39.800, 30.753],
+    ["M6", 39.800, 33.453],
+    ["M6", 39.800, 36.153],
+    ["M6", 39.800, 38.853],
+    ["M6", 39.800, 41.553],
+    ["M6", 39.800, 44.253],
+    ["M6", 39.800, 46.953],
+    ["M6", 39.800, 49.653],
+    ["M6", 39.800, 52.353],
+    ["M6", 39.800, 55.053],
+    ["M6", 39.800, 57.753],
+    ["M6", 39.800, 6.453],
+    ["M6", 39.800, 60.453],
+    ["M6", 39.800, 63.153],
+    ["M6", 39.800, 65.853],
+    ["M6", 39.800, 68.553],
+    ["M6", 39.800, 71.253],
+    ["M6", 39.800, 73.953],
+    ["M6", 39.800, 76.653],
+    ["M6", 39.800, 79.353],
+    ["M6", 39.800, 82.053],
+    ["M6", 39.800, 84.753],
+    ["M6", 39.800, 87.453],
+    ["M6", 39.800, 9.153],
+    ["M6", 39.800, 90.153],
+    ["M6", 39.800, 92.853],
+    ["M6", 39.800, 95.553],
+    ["M6", 39.800, 98.253],
+    ["M6", 61.400, 1.053],
+    ["M6", 61.400, 100.953],
+    ["M6", 61.400, 103.653],
+    ["M6", 61.400, 106.353],
+    ["M6", 61.400, 11.853],
+    ["M6", 61.400, 14.553],
+    ["M6", 61.400, 17.253],
+    ["M6", 61.400, 19.953],
+    ["M6", 61.400, 22.653],
+    ["M6", 61.400, 25.353],
+    ["M6", 61.400, 28.053],
+    ["M6", 61.400, 3.753],
+    ["M6", 61.400, 30.753],
+    ["M6", 61.400, 33.453],
+    ["M6", 61.400, 36.153],
+    ["M6", 61.400, 38.853],
+    ["M6", 61.400, 41.553],
+    ["M6", 61.400, 44.253],
+    ["M6", 61.400, 46.953],
+    ["M6", 61.400, 49.653],
+    ["M6", 61.400, 52.353],
+    ["M6", 61.400, 55.053],
+    ["M6", 61.400, 57.753],
+    ["M6", 61.400, 6.453],
+    ["M6", 61.400, 60.453],
+    ["M6", 61.400, 63.153],
+    ["M6", 61.400, 65.853],
+    ["M6", 61.400, 68.553],
+    ["M6", 61.400, 71.253],
+    ["M6", 61.400, 73.953],
+    ["M6", 61.400, 76.653],
+    ["M6", 61.400, 79.353],
+    ["M6", 61.400, 82.053],
+    ["M6", 61.400, 84.753],
+    ["M6", 61.400, 87.453],
+    ["M6", 61.400, 9.153],
+    ["M6", 61.400, 90.153],
+    ["M6", 61.400, 92.853],
+    ["M6", 61.400, 95.553],
+    ["M6", 61.400, 98.253],
+    ["M6", 83.000, 1.053],
+    ["M6", 83.000, 100.953],
+    ["M6", 83.000, 103.653],
+    ["M6", 83.000, 106.353],
+    ["M6", 83.000, 11.853],
+    ["M6", 83.000, 14.553],
+    ["M6", 83.000, 17.253],
+    ["M6", 83.000, 19.953],
+    ["M6", 83.000, 22.653],
+    ["M6", 83.000, 25.353],
+    ["M6", 83.000, 28.053],
+    ["M6", 83.000, 3.753],
+    ["M6", 83.000, 30.753],
+    ["M6", 83.000, 33.453],
+    ["M6", 83.000, 36.153],
+    ["M6", 83.000, 38.853],
+    ["M6", 83.000, 41.553],
+    ["M6", 83.000, 44.253],
+    ["M6", 83.000, 46.953],
+    ["M6", 83.000, 49.653],
+    ["M6", 83.000, 52.353],
+    ["M6", 83.000, 55.053],
+    ["M6", 83.000, 57.753],
+    ["M6", 83.000, 6.453],
+    ["M6", 83.000, 60.453],
+    ["M6", 83.000, 63.153],
+    ["M6", 83.000, 65.853],
+    ["M6", 83.000, 68.553],
+    ["M6", 83.000, 71.253],
+    ["M6", 83.000, 73.953],
+    ["M6", 83.000, 76.653],
+    ["M6", 83.000, 79.353],
+    ["M6", 83.000, 82.053],
+    ["M6", 83.000, 84.753],
+    ["M6", 83.000, 87.453],
+    ["M6", 83.000, 9.153],
+    ["M6", 83.000, 90.153],
+    ["M6", 83.000, 92.853],
+    ["M6", 83.000, 95.553],
+    ["M6", 83.000, 98.253],
 ]
 
 # The partition's own testbench drives operation sequences that the top cannot order at will,

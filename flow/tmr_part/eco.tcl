@@ -15,11 +15,11 @@ puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, over both cor
 
 # THRESHOLD SWAPS
 # The ECO changes only threshold flavours, which share footprints and pins, so no wire moves
-# and the GDS is streamed again. Endpoints within 5 ps of a miss are mended, since sign-off's
-# extraction reads a few ps worse. A rebuffering repair needs global routes that a routed
+# and the GDS is streamed again. Endpoints within 15 ps of a miss are mended, since sign-off's
+# extraction read up to 11 ps worse on the reset input. A rebuffering repair needs global routes that a routed
 # database lacks (RSZ-0074), and rerouting two hold buffers and three nets still had 412
 # markers after two passes of the detailed router, ten minutes each.
-set margin 5.0
+set margin 15.0
 set slower {SL L L R}
 set faster {R L L SL}
 set swaps 0

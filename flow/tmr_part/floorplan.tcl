@@ -108,12 +108,17 @@ if {[llength $level3] != 2 || [llength $level4] != 4 || [llength $level5] != 2 |
     error "expected 2, 4, 2, 2 and 1 macros of levels 3 to 6 and the handle state, found [llength $level3], [llength $level4], [llength $level5], [llength $level6] and [llength $handle_state]"
 }
 
+# Stacked macros stand two M4 pitches apart. Each one's first read-data pin lies 48 nm inside
+# its edge, and the M4 obstruction of an abutting macro counts as wide metal, which wants
+# 72 nm: abutted, those pins broke M4 spacing with no route able to mend it.
+set stack_gap 0.096
+
 # Sorted names put bank 0 (left children) first.
 set y [snap_up $core_y0 0.048]
 foreach name $level6 {
     place $name $core_x0 $y MY
     lassign [macro_size $name] macro_width macro_height
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $stack_gap}]
 }
 
 set north_width 0.0
@@ -130,20 +135,20 @@ set pairs [list \
 set x $core_x0
 foreach pair $pairs {
     lassign $pair left right
-    set y $core_y1
+    set y [expr {$core_y1 + $stack_gap}]
     foreach name $left {
         lassign [macro_size $name] macro_width macro_height
-        set y [snap [expr {$y - $macro_height}] 0.048]
+        set y [snap [expr {$y - $stack_gap - $macro_height}] 0.048]
         place $name $x $y MY
     }
     set x [expr {$x + $macro_width + $channel}]
     if {$pair eq [lindex $pairs end]} {
         set x [expr {$core_x1 - [lindex [macro_size [lindex $right 0]] 0]}]
     }
-    set y $core_y1
+    set y [expr {$core_y1 + $stack_gap}]
     foreach name $right {
         lassign [macro_size $name] macro_width macro_height
-        set y [snap [expr {$y - $macro_height}] 0.048]
+        set y [snap [expr {$y - $stack_gap - $macro_height}] 0.048]
         place $name $x $y R0
     }
     set x [expr {$x + $macro_width}]

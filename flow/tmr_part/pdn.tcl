@@ -10,16 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails under every row, M5 and M6 straps over the whole partition. The M6 straps
-# are the supply pins that the top reaches through M7. The straps stand 2.7 um apart, half
-# the first pitch, because the SRAMs draw their current through the few V4 cuts where an M5
-# strap crosses their M4 bars: at 5.4 um the static drop at a level 3 macro read 5.0%.
+# are the supply pins that the top reaches through M7, whose straps stand 21.6 um apart.
+# The small SRAMs draw about 4 mA each through the V5 and V4 cuts right above them, and the
+# M6 straps carry it up to 14 um from the nearest M7 strap. With 0.12 and 0.288 um straps,
+# a 32x46 macro had 16 V5 and 56 V4 cuts a rail and the static drop read 1.8%. The straps
+# are now 0.408 um on M5 and 0.544 um on M6, the widest width in M6's table. At a pitch of
+# 1.35 um the drop fell further, but the M6 pair then left no signal track, and global
+# routing overflowed around the level 2 flops.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Each rail reaches M5 through a via stack, which pdngen would draw as wide as the strap on
+# M3 and M4. Two columns of cuts keep those shapes under 0.07 um, where full width took
+# more than half of M3 at the finer pitch.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID

@@ -153,3 +153,51 @@ routing, ECO and final database*), so slack, electrical, clocks and ir stay on t
 list with their figures. DRC, LVS, the bench, coverage, mutants, equivalence and the goals
 passed in the whole run. Not run again after the fixes: the whole run, and so the record check,
 which needs a recorded run.
+
+Second whole run
+----------------
+
+With the configuration mended, the routed top went through a second whole run, recorded, on
+copies of its final database and of the partition views it was built on (the partition's
+views and run of 12:47, before its grid was widened)::
+
+    signoff run -j 6 signoff/tmr_top.toml --record -D top_build=<copy of build/tmr_top> \
+        -D part_views=<copy of the 12:47 views> -D part_typical=<same> -D part_run=<that run> \
+        --out build/s2signoff/tmr_top
+
+It took 50 minutes::
+
+    SIGNOFF FAIL tmr_top (not signed off): 23 passed; failed: record; open: gatesim, ir,
+    slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Structure, crossings and exceptions now pass with the rest, and every other failure is on
+the pending list with the same figures as above: hold -19.0 ps at FF in both modes, 431 slew
+pins over at SS, port skew 69.5 ps, static drop 4.05% (VDD) and 3.17% (VSS), and the gate
+simulations from the all-ones start. ``levels`` is open because the partition's run is
+``SIGNOFF OPEN``. The one failure, ``record``, was the pending row that had stood for the
+unrecorded first run: this run wrote the top's figures to ``runs/signoff.csv``, so nothing
+failed under that row any more, and the row has been removed. The run was not repeated after
+that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - figure
+     - value
+   * - setup / hold, functional, SS
+     - +9.0 / +15.5 ps
+   * - setup / hold, functional, FF
+     - +244.4 / -19.0 ps
+   * - setup / hold, shift, SS
+     - +4,862.3 / +15.5 ps
+   * - hold, shift, FF
+     - -19.0 ps
+   * - DRC beyond stock / router markers / LVS
+     - 0 / 0 / pass
+   * - clock latency / skew / port skew at SS
+     - 378 / 106 / 69.5 ps
+   * - placed / logic cells, all levels
+     - 46,178 / 41,438, 149,466
+   * - power at TT (workload)
+     - 186.8 mW (estimate, SRAMs from the specification)

@@ -143,3 +143,45 @@ Before and after
 
 Not checked here: the drop of the top, which comes on top of the partition's, and the hold of
 the top against these views.
+
+Whole run on the wide-strap grid
+--------------------------------
+
+The partition was then rebuilt with the stacked SRAMs 0.096 um apart and with 0.408 um M5
+and 0.544 um M6 straps every 2.7 um (record *Partition grid and stacked SRAMs*), and the new
+final database went through a whole run of its own::
+
+    signoff run -j 6 signoff/tmr_part.toml --record --out build/tmr_part/signoff_full
+
+It ended ``SIGNOFF OPEN`` with 26 checks passed and only ir open::
+
+    SIGNOFF OPEN tmr_part (not signed off): 26 passed; open: ir; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - figure
+     - 2.7 um grid, 12:45
+     - wide straps, 15:58
+   * - setup at SS / hold at FF, ps
+     - +2.5 / +0.6
+     - +3.0 / +7.4
+   * - router markers / DRC beyond stock
+     - 3 / 0
+     - 0 / 0
+   * - static drop VDD / VSS
+     - 1.84% / 1.73%
+     - 0.88% / 0.96%
+   * - placed cells / utilization
+     - 33,206 / 51.6%
+     - 33,362 / 51.4%
+   * - port register skew at SS, ps
+     - 23
+     - 20.9
+
+LVS, equivalence, the bench, coverage, mutants and gate simulation pass on the new netlist
+too. The top was routed and signed off on the views of the 12:45 database, and the views of
+this one have not been written yet (``make tmr_part-handoff``), so the top and flat timing
+have not seen it.

@@ -11,14 +11,14 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 ![Routed top level](runs/tmr_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a whole sign-off
-run. The partition's run ends `SIGNOFF OPEN` and the top's fails on the items listed in
-`signoff/pending`. See "Status" below.
+run. The partition's run ends `SIGNOFF OPEN` on its static IR drop, and every failure of the
+top's run is listed in `signoff/pending`. See "Status" below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.176 ns at SS, hold at FF | setup +2.5 ps at SS, hold +0.6 ps at FF, TNS 0, both modes | `runs/tmr_part_signoff.rst` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +3.0 ps at SS, hold +7.4 ps at FF, TNS 0, both modes | `runs/tmr_part_signoff.rst` |
 | core clock, top | 1.176 ns at SS, hold at FF | setup +9.0 ps at SS, hold -19.0 ps at FF (141 endpoints), a miss | `runs/tmr_top_signoff.rst` |
 | flat timing, both levels | no violation at SS and FF | setup +6.1 ps at SS, hold -19.0 ps at FF in the top and -3.0 ps inside the partitions, a miss | `runs/flat_timing.rst` |
 | arm latency | at most 10 cycles | 9, on RTL and on the partition and top netlists | bench `+test=latency`, `runs/gatesim.rst` |
@@ -26,13 +26,13 @@ run. The partition's run ends `SIGNOFF OPEN` and the top's fails on the items li
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
 | SLVT share | at most 28% of cells | 17.7% of the whole block (partition 17.1%, top 19.5%) | `runs/flat_timing.rst`, checks on the final databases |
-| partition utilization | 52% | 51.6% routed | `runs/tmr_part_signoff.rst` |
+| partition utilization | 52% | 51.4% routed | `runs/tmr_part_signoff.rst` |
 | plain channels | at most 10 um | spine 9.96 um | `runs/flat_timing.rst` (`make checks-channels`) |
 | die aspect | about 1.6:1 | 379.73 x 230.58 um, 1.65:1 | `runs/tmr_top_place.rst` |
-| cells | about 113,000 | 179,002 placed (4 x 33,206 and 46,178), over the estimate | checks on the final databases |
+| cells | about 113,000 | 179,002 placed (4 x 33,206 and 46,178) as the top was built, over the estimate | checks on the final databases |
 | macros | 47 | 47 (11 a partition, 3 at the top) | |
-| static IR drop | 0.5% a partition, 1.5% the top | partition 1.84% (VDD), 1.73% (VSS); top 4.05% and 3.17% with the partition's own drop inside, a miss | both sign-off runs |
-| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock and LVS clean at both levels; partition 3 router markers | both sign-off runs |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 0.88% (VDD), 0.96% (VSS); top 4.05% and 3.17%, peaking inside a partition, a miss | both sign-off runs |
+| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock, 0 router markers and LVS clean at both levels | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, six points of the top excluded | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
 
@@ -104,10 +104,14 @@ follows from four partitions, the strips that the top's units need and the two c
 
 Open items, each with its figure and cause, are in `signoff/pending`.
 
-- `tmr_part`: whole sign-off run `SIGNOFF OPEN` (`runs/tmr_part_signoff.rst`). Open: static IR
-  drop of 1.84% and 1.73% against the partition's 0.5% share, and three M4 spacing markers
-  where stacked SRAMs abut.
-- `tmr_top`: whole sign-off run `SIGNOFF FAIL` (`runs/tmr_top_signoff.rst`). Open: hold at FF
+- `tmr_part`: whole sign-off run `SIGNOFF OPEN` (`runs/tmr_part_signoff.rst`) with 26 checks
+  passed. Open: static IR drop of 0.88% and 0.96% against the partition's 0.5% share, after
+  three grid attempts. The rest of the drop sits between the top's M7 straps, 21.6 um apart.
+- The top was built and signed off on the views of the partition's previous build (3 router
+  markers, drop 1.84%). The views of the current partition are not yet written
+  (`make tmr_part-handoff`), and the top must then be built again from its floorplan.
+- `tmr_top`: whole sign-off run `SIGNOFF FAIL` on a pending row that no longer applied, which
+  is removed, and open on the rest (`runs/tmr_top_signoff.rst`). Open: hold at FF
   (-19.0 ps), slew on the unbuffered spine legs (431 pins over 320 ps at SS), port register
   skew (69.5 ps against 58.8 ps), static IR drop (4.05% against 1.5%), and the gate
   simulations from the all-ones start, in which a partition assertion fires in the first cycle

@@ -92,7 +92,8 @@ tmr_part-route: tmr_part-cts
 # A script on the routed database. It repairs only what misses on extracted parasitics.
 tmr_part-eco: tmr_part-route
 	$(STAGE) $(TMR_PART_BUILD)/13_eco.stamp $(TMR_PART_BUILD)/13_eco.odb -- \
-		$(TMR_PART_BUILD)/12_fill.stamp $(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl $(TMR_PART_COMMON) -- \
+		$(TMR_PART_BUILD)/12_fill.stamp $(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl \
+		flow/common/threshold_swap.tcl $(TMR_PART_COMMON) -- \
 		$(call tmr_part_stage,12_fill,13_eco,eco)
 
 # FINAL DATABASE AND GDS

@@ -35,3 +35,5 @@ tmr_top_eco_repair,tmr_top,ECO detailed route stopped,,,,,2853,,
 tmr_part_grid_1p35,tmr_part,global route (stopped),,,,overflow,,4343,32883
 tmr_part_grid_wide,tmr_part,final,13.9,0.0,7.8,0,0,4380,33362
 tmr_part_grid_wide_signoff,tmr_part,sign-off --only,3.0,0.0,7.4,0,0,4380,33362
+tmr_part_signoff_wide,tmr_part,sign-off,3.0,0.0,7.4,0,0,4380,33362
+tmr_top_signoff_second,tmr_top,sign-off,9.0,0.0,-19.0,0,0,6008,46178

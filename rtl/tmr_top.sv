@@ -67,10 +67,17 @@ module tmr_top
     .rst_out_n (fabric_sync_n)
   );
 
-  // One register stage carries the reset to the top logic and to each partition
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_sync_n;
-    part_rst_n <= {PARTS{core_sync_n}};
+  // One register stage carries the reset to the top logic and to each partition. The
+  // synchronizer's output clears it without a clock edge, so the partitions enter reset
+  // with the pin, and it is released one cycle after the synchronizer.
+  always_ff @(posedge clk or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      core_rst_n <= 1'b0;
+      part_rst_n <= '0;
+    end else begin
+      core_rst_n <= 1'b1;
+      part_rst_n <= '1;
+    end
   end
 
   // PARTITION PINS

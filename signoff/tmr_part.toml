@@ -582,3 +582,21 @@ plusargs = ["+test=random +seed=1 +slots=20000", "+test=ties +seed=2 +slots=1200
 what = "unread_input"
 names = ["scan_mode"]
 reason = "interface test pin; only the top's reset synchronizers use scan_mode"
+
+# HAND-OFF VIEWS
+# The views committed in handoff/ against those that make handoff-copy writes from the final
+# databases. A check of views built elsewhere names their folder with -D handoff_build.
+[vars]
+handoff_build = "build/handoff"
+
+[[rebuilt]]
+committed = "handoff/tmr_part/*.lef"
+built = "$handoff_build/tmr_part/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tmr_part/*.lib"
+built = "$handoff_build/tmr_part/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tmr_part/*.sdc"
+built = "$handoff_build/tmr_part/*.sdc"

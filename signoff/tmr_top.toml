@@ -11,6 +11,7 @@ part_views = "build/tmr_part/views"
 part_typical = "build/tmr_top/part_views"
 top_build = "build/tmr_top"
 part_run = "build/tmr_part/signoff_full"
+handoff_build = "build/handoff"
 
 [[macro]]
 name = "fakeram_32x46"
@@ -922,3 +923,18 @@ sdc = ["constraints/tmr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tmr_top_shift.sdc"]
+
+# HAND-OFF VIEWS
+# The views committed in handoff/ against those that make handoff-copy writes from the final
+# databases. A check of views built elsewhere names their folder with -D handoff_build.
+[[rebuilt]]
+committed = "handoff/tmr_top/*.lef"
+built = "$handoff_build/tmr_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tmr_top/*.lib"
+built = "$handoff_build/tmr_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tmr_top/*.sdc"
+built = "$handoff_build/tmr_top/*.sdc"

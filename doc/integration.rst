@@ -10,13 +10,15 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - item
      - value
    * - outline
-     - 379.73 x 230.58 um, following the partition outline and the strip contents (see the
+     - 379.728 x 230.580 um, following the partition outline and the strip contents (see the
        specification, section Die)
+   * - partition outline
+     - 132.192 x 109.104 um, placed R0, MY, MX and R180
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
@@ -24,10 +26,10 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - supply nets
      - ``VDD``, ``VSS``, one domain, always on
    * - corners
-     - setup at SS (0.63 V, 100 C), hold at SS and FF
+     - setup at SS (0.63 V, 100 C), hold at SS, TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - cells and macros
-     - 4 x 28,546 cells in the placed partitions and 44,428 in the placed top, and 47 SRAM
-       macros
+     - 46,178 placed cells at the top (run ``tmr_top_signoff_second``) and 33,362 in each
+       partition (run ``tmr_part_signoff_wide``), and 47 SRAM macros
    * - tenants
      - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
        and 7 are refused
@@ -55,9 +57,15 @@ Clocks
      - fabric clock, asynchronous to ``clk``, south edge
 
 Uncertainty is 35 ps for setup and 8 ps for hold on both clocks. The two clocks need no
-phase relation, since every crossing between them is synchronized inside. The insertion
-delay of each clock and the skew at the port registers are taken from the routed block and
-are not yet measured.
+phase relation, since every crossing between them is synchronized inside. In shift mode
+both come from the tester in phase, and the one chain that passes from ``hclk`` flops to
+``clk`` flops does so through a lockup latch.
+
+The routed top has a ``clk`` insertion delay of 378 ps and a skew of 106 ps at SS, and its
+port registers lie within 69.5 ps of their mean arrival (run ``tmr_top_signoff_second``).
+The partition's own tree, seen from its ``clk`` pin, has 287 ps and 76 ps, with its port
+registers within 20.9 ps (run ``tmr_part_signoff_wide``). The timing models carry these
+latencies, so the chip's tree balances against the models' clock pins.
 
 Resets
 ======
@@ -79,6 +87,11 @@ asserted at any time and released in any order. Each is synchronized inside the 
      - 16 ``hclk`` cycles
      - ``ahb_hreadyout`` low at once while no transfer is captured
 
+Each pin reaches only the asynchronous pins of its own synchronizer. The constraints bound
+that path to one period of the reset's own clock (1,176 ps for ``rst_n``, 2,000 ps for
+``hresetn``) and give it no hold check, so the chip needs no timing relation between a reset
+and either clock.
+
 After ``rst_n`` rises the block clears its memories for about 260 ``clk`` cycles before
 ``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle.
 
@@ -86,8 +99,57 @@ Note that ``ahb_hreadyout`` is low in fabric reset, unlike the usual AHB-Lite co
 interconnect that muxes ``ahb_hready`` from the selected slave will see the bus wait until
 the block leaves reset, which is harmless because the master is held in reset too.
 
-Port timing budgets
-===================
+Pins
+====
+
+The positions are the pin centres in the abstract of the routed top, written from the
+database of run ``tmr_top_signoff_second``. West and east pins are given by their y
+coordinate, north and south pins by their x coordinate, from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 10 28
+
+   * - interface, edge
+     - ports
+     - layer
+     - place, um
+   * - commands, west
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[95:0]``
+     - M4
+     - y = 68.124 to 114.684, every 0.48, south of the spine line
+   * - responses, west
+     - ``rsp_data[15:0]``, ``rsp_valid``
+     - M4
+     - y = 115.644 to 123.324, every 0.48, north of the spine line
+   * - events, east
+     - ``evt_data[63:0]``, ``evt_ready``, ``evt_valid``
+     - M6
+     - y = 122.128 to 142.928, every 0.32, over the cookie macros
+   * - AHB-Lite, north
+     - ``ahb_*``
+     - M5
+     - x = 149.100 to 173.580, every 0.288, over the centre column
+   * - core clock, south
+     - ``clk``
+     - M5
+     - x = 161.340
+   * - fabric clock and resets, south
+     - ``hclk``, ``hresetn``, ``rst_n``
+     - M5
+     - x = 160.860, 160.380 and 161.820
+   * - test, south
+     - ``scan_in[19:0]``, ``scan_en``, ``scan_mode``, ``scan_out[19:0]``
+     - M5
+     - ``scan_in`` x = 150.780 to 159.900, ``scan_en`` 162.300, ``scan_mode`` 162.780,
+       ``scan_out`` 163.260 to 172.380, every 0.48
+
+Every partition pin is on M4 on the partition's east edge (in R0), between y = 2.028 um
+(``clk``) and 30.444 um, on the top's 48 nm M4 grid in every orientation. Its supply pins
+are on M6.
+
+Port budgets
+============
 
 The budgets are the delays outside the block, counted from the mean clock arrival at the
 block's port registers. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
@@ -136,101 +198,128 @@ block's port registers. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded
      - asynchronous
      -
      - no timing relation to either clock
-   * - ``scan_*``
-     - shift
-     - timed at 10 ns
-     - timed at 10 ns
-     - shift mode only
+   * - every port, shift mode
+     - both
+     - 0 to 2,000
+     - 0 to 2,000
+     - a fifth of the 10 ns tester period
 
 The block's own share of each path is derived in the specification, section Port budgets.
 Every port is registered inside, except that ``cmd_ready`` and ``evt_valid`` pass the reset
 gate after their registers. No port is combinational to another port.
 
-Pin sides
-=========
+Inside the block, each partition pin faces a register of the centre column through one leg,
+so the partition's budget splits the period evenly. The top takes 588 ps of every
+functional path to or from a partition pin and the partition the other 588 ps, and in shift
+mode each side takes 5,000 ps. ``make handoff`` writes these budgets, as the partition's
+input and output delays, to an SDC file a mode, derived from the partition's own
+constraints. The generated budget tables of both levels follow.
+
+.. include:: port_budgets.rst
+
+Power grid
+==========
+
+The partitions have M1 and M2 rails under M5 and M6 straps and their supply pins on M6. The
+top's straps on M7, M8 and M9 run over the whole die, and where an M7 strap crosses a
+partition's M6 supply pin, a via stack joins them. The chip feeds the mesh from bumps over
+the block, and the top's sign-off reads its feed points at those bumps. The drops of the two
+levels add, so the 2% static IR limit per rail is split into 1.5% at the top and 0.5% in the
+partitions. Powers are at TT with the workload bench, and currents are at the 0.70 V TT
+supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 14 30
+   :widths: 12 30 20 14 12 12
 
-   * - edge
-     - ports
-     - layer
-     - place
-   * - west
-     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
-     - M4
-     - south of the spine line
-   * - west
-     - ``rsp_valid``, ``rsp_data``
-     - M4
-     - north of the spine line
-   * - east
-     - ``evt_valid``, ``evt_ready``, ``evt_data``
-     - M6
-     - from just north of the spine, over the cookie macros
-   * - north
-     - ``ahb_*``
-     - M5
-     - over the centre column
-   * - south
-     - ``clk``
-     - M5
-     - centre of the edge
-   * - south
-     - ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``scan_mode``, ``scan_in``,
-       ``scan_out``
-     - M5
-     - on both sides of ``clk``
+   * - level
+     - grid and feed points
+     - power, current
+     - drop VDD / VSS
+     - limit
+     - run
+   * - ``tmr_part``
+     - M5 0.408 um and M6 0.544 um straps every 2.7 um. Fed at 240 points a rail where the
+       top's M7 straps cross its M6 pins (those of P0)
+     - 41.1 mW, 58.8 mA, of which SRAMs 37.3 mW
+     - 0.88% / 0.96%
+     - 0.5%
+     - ``tmr_part_signoff_wide``
+   * - ``tmr_top``
+     - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every
+       21.6 um. 36 VDD and 45 VSS bumps of 16 um, 43.2 um apart, 324 and 405 points
+     - 186.8 mW, 266.9 mA, of which 176.2 mW in the partitions and SRAMs
+     - 4.05% / 3.17%
+     - 1.5%
+     - ``tmr_top_signoff_second``
 
-Power
-=====
-
-* The top's straps on M7, M8 and M9 run over the whole die, and the M7 straps reach the
-  partitions' M6 supply pins through via stacks. The chip feeds the mesh from bumps over
-  the block. The feed points of the block's own sign-off are the bump positions given in
-  its configuration.
-* The static IR limit is 2% of the supply per rail inside the block, split into 1.5% for
-  the top and 0.5% for the partitions. A drop outside the block comes on top.
-* The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
-  and 0.6 mW per smaller one, 38.1 mW for the 47 macros (estimates). The logic power comes
-  from the workload run on the final netlist and is not yet measured.
+The top's drop peaks inside partition P3, where its current passes the via stacks of M7
+straps 21.6 um apart. The top's run read the partition views of the narrower partition grid
+(1.84% alone). The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or
+2048x39 macro and 0.6 mW per smaller one (estimates from the specification), so every figure
+here is an estimate.
 
 Hand-off views
 ==============
 
-The Makefile's ``views`` target builds the views of both levels from the routed
-databases.
+``make handoff`` builds both levels to GDS through their own targets, which keep every
+stage whose inputs are unchanged, and then writes the views of both levels into
+``build/handoff``. ``make handoff-copy`` writes the views from the final databases as they
+stand, without building the levels, and copies the small ones into ``handoff/`` in the
+repository. Sign-off's rebuilt check then compares ``handoff/`` with ``build/handoff``. The
+file ``MANIFEST`` lists every file with the target that wrote it, the commit of the tree and
+its checksum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 30 44 26
 
-   * - view
+   * - file, for each of ``tmr_part`` and ``tmr_top``
      - contents
-   * - GDS
-     - each level's layout, the top merged with its four partitions
-   * - LEF
+     - target
+   * - ``NAME.gds``
+     - layout, the top merged with its four partitions
+     - ``tmr_part-handoff``, ``tmr_top-final``
+   * - ``NAME.lef``, committed
      - abstract with pins and obstructions (the top over M1 to M9, the partition over M1 to
        M6)
-   * - Liberty
-     - slow and fast views of each level, each written in a session with its one corner
-       loaded and from constraints without a driving cell on the clock port, so that no
-       fixed input driver is counted into the arcs
-   * - netlist
-     - Verilog of each level after routing, with the scan cells
-   * - SPEF
-     - each level at each corner
-   * - SDC
-     - ``func`` and ``shift`` constraints of each level
-   * - bus plan
-     - the *Bus plan*, with each bus's route, stages and worst flat slack
+     - ``tmr_part-handoff``, ``handoff-views``
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``, committed
+     - timing models at SS, TT and FF
+     - ``tmr_part-handoff`` and ``tmr_top-part-typical``, ``handoff-views``
+   * - ``NAME.v``
+     - netlist after routing, with the scan cells and fill
+     - ``tmr_part-handoff``, ``tmr_top-final``
+   * - ``NAME.spef``
+     - parasitics of the routed level, one file for every corner
+     - ``tmr_part-handoff``, ``tmr_top-final``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, committed
+     - constraints of the two modes
+     - ``tmr_part-handoff``, ``handoff-views``
+   * - ``tmr_part_budget_func.sdc``, ``tmr_part_budget_shift.sdc``, committed
+     - the partition's port budgets (see Port budgets)
+     - ``handoff-views``
 
-Timing views that include the SRAMs rest on their typical-only Liberty, derated by 10%, and
-are estimates for those paths.
+Each timing model is written in an OpenROAD session with only its own corner loaded, since
+with several corners loaded the fast model takes the slow clock-to-output. The constraints
+that the models are written from leave the clock ports without a driving cell, because
+``write_timing_model`` would count that driver into every arc. The partition's flow
+constraints already do so. The top's functional constraints drive every input, so its views
+read a copy whose driving cell leaves out ``clk`` and ``hclk``. The top's models read the
+partition's model of the same corner.
 
-Scan
-====
+The kit's extraction rules hold a single model, so each level has one SPEF, extracted with
+those rules and read at every corner. The SRAMs have typical Liberty only, derated by 10% in
+the constraints, so models whose paths pass an SRAM are estimates for those paths. The SDC
+files source the sign-off tool's clock arrival procedures for their ``-reference_pin``
+budgets, so a reader needs them too.
+
+The views in ``handoff/`` must come from the final databases of both levels. After the
+final builds, ``make handoff-copy`` refreshes them, and the sign-off runs of both levels
+then show them equal to the build.
+
+Scan and test mode
+==================
 
 * 20 chains: ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` serve partition p, and bits
   [19:16] are the top's own. Shift runs at 100 MHz on both clocks.
@@ -241,8 +330,59 @@ Scan
   times its paths as an eight-cycle multicycle path, and the scan shift check asserts the
   rule.
 * The reset synchronizers' flops are asynchronous and are kept out of the chains.
+* The top's chains are ordered by clock, ``hclk`` flops first. Chain 16 changes clock once,
+  through the lockup latch ``scan_lockup_16``, and every other chain stays in one clock.
 * ASAP7's scan flop has only QN, so each chain inverts along its length. The chain list
-  (order, length, inversions) is traced from the placed database. Each partition chain holds
-  1,159 or 1,160 flops and each of the top's own four holds 1,314 or 1,315, 23,810 flops in
-  all. The chains change with every placement, and the scan shift check traces the list
-  again from each placed database.
+  (order, length, inversions) is traced from the database. On the routed levels each
+  partition chain holds up to 1,160 flops and each of the top's own four up to 1,315, and
+  the scan shift check passes through all 20 chains (record *Project checks beside
+  sign-off*). The chains change with every placement, and the check traces the list again
+  from each database.
+
+Known limits and open items
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - item
+     - figure
+     - run
+   * - static IR drop, partition
+     - 0.88% (VDD) and 0.96% (VSS) against 0.5%, at the small SRAMs about 10 um from the
+       nearest M7 strap
+     - ``tmr_part_signoff_wide``
+   * - static IR drop, top
+     - 4.05% (VDD) and 3.17% (VSS) against 1.5%, peaking inside P3
+     - ``tmr_top_signoff_second``
+   * - hold at FF, top
+     - -19.0 ps, 141 endpoints, TNS -847.2 ps, on scan hops between the east strip's units
+       and the command port registers
+     - ``tmr_top_signoff_second``
+   * - slew, top
+     - 431 pins over 320 ps at SS, the worst 592 ps, on the unbuffered spine legs and the
+       reset trunk
+     - ``tmr_top_signoff_second``
+   * - port register skew, top
+     - 69.5 ps against 58.8 ps at SS, the command and event port registers late
+     - ``tmr_top_signoff_second``
+   * - hold in flat timing
+     - -19.0 ps at FF in the top and -3.0 ps inside each partition, where the partition
+       alone has +0.6 ps
+     - record *Flat timing of both levels*
+   * - gate simulation from an all-ones start
+     - a partition assertion fires in the first cycle, before the core reset reaches the
+       partitions
+     - record *Netlist simulation and the latency bounds*
+   * - partition views at the top
+     - the top was routed and signed off on the views of the partition before its grid was
+       widened, and is being built again on the current ones
+     - ``tmr_top_signoff_second``
+   * - SRAM views
+     - typical Liberty only and estimated power, so timing through an SRAM and every IR
+       figure are estimates
+     -
+
+The open items are listed with their causes in the sign-off pending list, and the block is
+not signed off.

@@ -19,7 +19,9 @@ include $(sort $(wildcard flow/*/rules.mk))
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 place: $(LEVELS:%=%-place)
-views: $(LEVELS:%=%-views)
+
+# Only the partition has placed views. The top's views come from its final database (make handoff).
+views: tmr_part-views
 
 # CI
 # The main partition through global placement, failing on an unconstrained endpoint, a

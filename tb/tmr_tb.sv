@@ -23,6 +23,7 @@ module tmr_tb;
   localparam int ARM_LATENCY_LIMIT = 10;
   localparam int EXPIRY_LATENCY_LIMIT = 20;
   localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_RELEASE_READY = 261;  // edges from a release to the first cmd_ready
   localparam int FABRIC_RESET_MIN = 16;
   localparam int INIT_LIMIT = 400;
   localparam int FIFO_DEPTH = 256;
@@ -331,6 +332,8 @@ module tmr_tb;
   bit latency_on;
   int expiry_latency_max;
   longint core_reset_cycle;
+  longint core_release_cycle;
+  bit core_release_scan;
 
   // CORE-SIDE MONITORS AND DRIVERS
   always @(posedge clk) begin
@@ -351,7 +354,17 @@ module tmr_tb;
         expect_true(cmd_ready === 1'b0, "cmd_ready is high while rst_n is low");
         expect_true(evt_valid === 1'b0, "evt_valid is high while rst_n is low");
       end
+
+      // The reset reaches the core and the partitions between edges, so the first edge in
+      // reset already clears them. Only the response that edge samples was made before.
+      if (cycle > 2 && cycle > core_reset_cycle)
+        expect_true(rsp_valid === 1'b0, "rsp_valid is high after the first edge in reset");
+      core_release_cycle = -1;
     end else begin
+      if (core_reset_cycle >= 0) begin
+        core_release_cycle = cycle;
+        core_release_scan = scan_mode;
+      end
       core_reset_cycle = -1;
       if (!tick_started && cmd_ready === 1'b1) begin
         tick_started = 1;
@@ -363,6 +376,27 @@ module tmr_tb;
         model.epoch_cycle = cycle;
       end
     end
+
+    // Release
+    // The core and the partitions leave reset one edge after the synchronizer, and the
+    // memories are cleared next, so cmd_ready first rises a fixed count of edges after the
+    // release. scan_mode hands the pin straight through and saves the two synchronizer edges.
+    if (rst_n && core_release_cycle >= 0) begin
+      longint expected;
+      expected = CORE_RELEASE_READY - (core_release_scan ? 2 : 0);
+      if (cmd_ready === 1'b1 || cycle - core_release_cycle >= expected) begin
+        if (cmd_ready !== 1'b1)
+          fail($sformatf("cmd_ready is still low %0d edges after the core reset release", expected));
+        else if (cycle - core_release_cycle != expected)
+          fail($sformatf("cmd_ready rose %0d edges after the core reset release, must be %0d",
+                         cycle - core_release_cycle, expected));
+        core_release_cycle = -1;
+      end else begin
+        expect_true(rsp_valid === 1'b0, "rsp_valid is high before cmd_ready after a core reset");
+        expect_true(evt_valid === 1'b0, "evt_valid is high before cmd_ready after a core reset");
+      end
+    end
+
     if (candidates.size() > 1 && cycle >= candidates_until) begin
       image_t last;
       last = candidates[$];
@@ -2009,6 +2043,18 @@ module tmr_tb;
       check_counters("after a core reset");
     end
 
+    // A reset between edges while arms stream, in either slot phase, so that a response is
+    // due at the first edge in reset.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 24; k++)
+        void'(send_arm(tenant_of(k % PARTS, k / PARTS), ahead(300 + k)));
+      wait_cycles(30 + phase);
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ready_after_reset();
+      drain(1000);
+      check_counters("a reset in a stream of arms");
+    end
+
     // The core takes the current image again after a reset at any point of a transfer.
     ahb_write(ADDR_CREDIT_PERIOD, 32'd120);
     ahb_write(ADDR_WEIGHT + 12'(4 * 5), 32'd1);
@@ -2515,6 +2561,8 @@ module tmr_tb;
     expiry_latency_max = 0;
     ignore_rsp_until = -1;
     core_reset_cycle = -1;
+    core_release_cycle = -1;
+    core_release_scan = 0;
     ready_policy = READY_HIGH;
     ready_percent = 100;
     measure_on = 0;

@@ -838,10 +838,13 @@ Resets
 * ``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each passes a
   ``tmr_reset_sync`` in the top (asynchronous assertion, release after two flops). One
   register stage then carries the synchronized core reset to the top logic and, one copy per
-  partition, to the partitions' ``rst_n`` pins. The partitions use it synchronously.
-* Every flop has a synchronous reset or none. Only the reset synchronizers' own flops are
-  asynchronous, and they stay out of the scan chains because no ASAP7 scan flop has an
-  asynchronous reset.
+  partition, to the partitions' ``rst_n`` pins. The synchronizer's output clears this stage
+  asynchronously, so the top logic and the partitions are in reset at the first ``clk`` edge
+  after ``rst_n`` falls, and the stage is released one cycle after the synchronizer. The
+  partitions and the top logic use it synchronously.
+* Every other flop has a synchronous reset or none. The reset synchronizers' flops and the
+  core reset stage are the only asynchronous flops, and they stay out of the scan chains
+  because no ASAP7 scan flop has an asynchronous reset.
 * ``rst_n`` is the one partition input without a boundary register. It drives about 4,600
   flops and the clock-gate enables in the 588 ps that the partition budget leaves, and it
   meets with 51.1 ps to spare before the clock tree (run ``tmr_part_place``). A boundary
@@ -853,7 +856,9 @@ Resets
   block's own ``ahb_hreadyout``, which stays low through reset.
 * ``cmd_ready``, ``evt_valid`` and ``ahb_hreadyout`` are gated by their domain's
   synchronized reset, which asserts without a clock edge, so no port completes a transfer
-  at the edge that clears the logic behind it.
+  at the edge that clears the logic behind it. ``rsp_valid`` is not gated. It may still
+  carry, at that first edge, a response made before the reset, and is low from the second
+  edge on.
 * ``scan_mode`` only selects, inside ``tmr_reset_sync``, the raw reset pin in place of the
   synchronized one, so that ATPG controls reset. It has no other use.
 
@@ -863,6 +868,12 @@ distribution stage and one edge at every synchronously reset flop, about 5 cycle
 to spare. The heap pass-down registers have no reset, because during reset every cycle counts
 as a slot end and the cleared valid drains them. The 256-cycle clearing of the partition
 memories comes after the release and is not part of the reset length.
+
+After ``rst_n`` rises, ``cmd_ready`` is first sampled high 261 ``clk`` edges after the first
+edge that sees ``rst_n`` high (two synchronizer flops, the reset stage, 256 cycles of
+clearing, the registered ``init_done`` of the four partitions and the ready register). With
+``scan_mode`` high the synchronizer is bypassed and the count is 259. Until then
+``rsp_valid`` and ``evt_valid`` stay low.
 
 Test
 ----

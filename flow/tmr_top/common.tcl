@@ -66,6 +66,9 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set figures [dict merge [design_figures] [timing_figures]]
     dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
+    lassign [port_register_skew slow] count worst over
+    dict set figures port_skew_ps [format %.1f [expr {abs($worst)}]]
+    dict set figures port_registers_over $over
     write_figures $stage $figures
 }
 
@@ -151,6 +154,62 @@ proc strip_assignment {} {
     foreach inst [port_cone {cmd_valid cmd_data[*]} input 3] { dict set strip_of [$inst getName] west }
     foreach inst [port_cone {cmd_ready rsp_valid rsp_data[*]} output 3] { dict set strip_of [$inst getName] west }
     return $strip_of
+}
+
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK BRANCHES
+# Each standard cell by its column: west of the centre column, east of it, or in it (core).
+proc register_strips {} {
+    set block [ord::get_db_block]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tmr_part"} { lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
+    }
+    set centre_left [lindex [lsort -integer $edges] 1]
+    set centre_right [lindex [lsort -integer $edges] end-1]
+    set strip_of [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set x [lindex [$inst getLocation] 0]
+        dict set strip_of [$inst getName] [expr {$x < $centre_left ? "west" : $x >= $centre_right ? "east" : "core"}]
+    }
+    return $strip_of
+}
+
+# PORT REGISTERS
+# The core clock's registers that a west or east port or a scan port reaches or is fed from, and
+# their largest distance from the mean register arrival at one corner, in ps.
+proc port_register_skew {corner} {
+    set registers [dict create]
+    foreach {ports direction} {{cmd_valid cmd_data* evt_ready scan_in*} input
+                               {cmd_ready rsp_valid rsp_data* evt_valid evt_data* scan_out*} output} {
+        foreach inst [port_cone $ports $direction 16] {
+            if {[is_register $inst]} { dict set registers [$inst getName] 1 }
+        }
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means $corner]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+    dict for {pin corners} $pins {
+        if {![dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+        incr count
+        set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+        if {abs($offset) > $limit} { incr over }
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "port registers at %s: %d, worst %+.1f ps at %s, %d over %.1f ps" $corner $count $worst $worst_pin $over $limit]
+    return [list $count $worst $over]
 }
 
 # SCAN CHAINS

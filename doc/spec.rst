@@ -783,15 +783,129 @@ release, root and result pin and on ``rst_n``.
 Power
 -----
 
-* Partitions have M1 and M2 rails with M5 and M6 straps and their supply pins on M6. The top
-  has M7, M8 and M9 straps over the whole die and reaches the partitions with via stacks from
-  M7 to their M6 pins, fed at the bump positions of its sign-off configuration.
-* The drops of the two levels add, so the 2% static IR limit per rail is split into 1.5% at
-  the top and 0.5% in the partitions. At the 0.70 V typical supply that is 10.5 mV and
-  3.5 mV.
-* The SRAMs have no power model. We take 1.5 mW per 256x64 or 2048x39 macro and 0.6 mW per
-  smaller one, which is 8.4 mW per partition, 4.5 mW at the top and 38.1 mW in all
-  (estimates).
+Partitions have M1 and M2 rails with M5 and M6 straps, and their M6 straps are their supply
+pins. The top has rails and M5, M6 and M7 straps in its strips, M8 and M9 meshes over the
+whole die, and M7 straps of its own over each partition, which reach every M6 pin through a
+via stack at each crossing. Each rail has a bump every 43.2 um both ways. Both rails share
+the bump rows, and along a row VDD and VSS bumps alternate every 21.6 um. A bump is a 16 um
+pad joined to the M9 straps of its own rail under it. ``make power-sources`` writes the feed
+points of both sign-off runs from the top's grid database.
+
+.. list-table:: Supply grid, each rail
+   :header-rows: 1
+   :widths: 24 14 16 14 32
+
+   * - level
+     - layer
+     - width, um
+     - pitch, um
+     - use
+   * - partition
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - partition
+     - M5
+     - 0.408
+     - 2.7
+     - straps, over the SRAMs' M4 bars
+   * - partition
+     - M6
+     - 0.544
+     - 2.7
+     - straps and supply pins
+   * - top, strips
+     - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - straps
+   * - top, strips
+     - M7
+     - 0.544
+     - 21.6
+     - straps
+   * - top, partitions
+     - M7
+     - 0.544
+     - 5.4
+     - straps to the M6 pins
+   * - top
+     - M8, M9
+     - 1.6
+     - 5.4
+     - mesh
+
+M8 and M9 carry no signals. Their straps take 59% of each layer, with the 1.0 um spacing
+that wide metal needs there. The M7 pairs over a partition block about 30% of its M7
+tracks, which leaves 70% to signals, and no top wire is planned to cross a partition (*Bus
+plan*).
+
+The drops of the two levels add, so the 2% static IR limit per rail is split into 1.5% at the
+top and 0.5% in the partitions. At the 0.70 V typical supply that is 10.5 mV and 3.5 mV.
+
+The kit's SRAM views carry only a generic internal power table, so sign-off adds 1.5 mW per
+256x64 or 2048x39 macro and 0.6 mW per smaller one. A small SRAM then draws 3.0 mW (4.3 mA)
+on the workload (estimates). A partition draws 41.1 mW,
+58.7 mA a rail, most of it in its 11 macros (run ``tmr_part_signoff_wide``), and the top's
+own cells and macros 22.4 mW of the block's 186.8 mW (run ``tmr_top_signoff_second``). Over a
+partition that is 4.1 uA/um2 on average, or 7.6 mA for each bump's 43.2 um square.
+
+Drop budget
+^^^^^^^^^^^
+
+The budget follows one rail from a bump to an SRAM in a partition. Resistances are those
+that sign-off uses: 0.38 ohm a square on M6, 0.401 on M7 to M9, and 11.8, 8.2, 8.2 and
+6.3 ohm a cut for V4 and V5, V6, V7 and V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - segment
+     - resistance
+     - budget, mV
+   * - M9 and M8 mesh, from a bump to the farthest crossing
+     - 0.25 ohm/um a strap, 1.35 ohm a square as a mesh
+     - 6.0
+   * - V8 and V7 stacks at an M8 crossing
+     - 0.032 ohm (196 cuts), 0.056 ohm (147 cuts)
+     - 0.5
+   * - M7 strap between two M8 straps, 5.4 um
+     - 0.74 ohm/um
+     - 1.5
+   * - V6 stack onto a partition's M6 pin
+     - 0.59 ohm (14 cuts)
+     - 1.0
+   * - reserve for the load map of the rebuilt top
+     -
+     - 1.5
+   * - top
+     -
+     - 10.5
+   * - M6 strap from the nearest stack, at most 2.7 um
+     - 0.70 ohm/um
+     - 1.0
+   * - V5 and the M5 strap down to an SRAM's bars
+     - 11.8 ohm a cut, 1.13 ohm/um
+     - 1.0
+   * - V4 into the SRAM's M4 bars
+     - 11.8 ohm a cut
+     - 1.0
+   * - rails and their stacks to M5, for cells
+     -
+     - 0.5
+   * - partition
+     -
+     - 3.5
+
+Over a partition, with the mean load, a resistor model of the mesh drops 2.4 mV on VDD and
+4.0 mV on VSS, whose bump columns stop 38.6 um short of the east and west edges. An SRAM
+draws its 4.3 mA through two or three M7 straps and six to nine V6 stacks, for about 0.6 mV
+in M7 and 0.4 mV in the stacks. Solved whole, the routed top with this grid drops 0.92% on
+VDD and 0.66% on VSS, and the partition at its new feed points 0.41% and 0.33%, so the block
+comes to 1.33% and 0.99% (record *Power grid of both levels*). The top figure is an
+estimate until the top is rebuilt on this grid.
 
 Threshold voltages
 ------------------

@@ -20,6 +20,8 @@ SIGNOFF_STEPS := \
 	signoff_tmr_part:signoff-tmr_part \
 	signoff_tmr_top:signoff-tmr_top \
 	flat_timing:checks-flat-timing \
+	bus_plan:checks-bus-plan \
+	port_budgets:checks-port-budgets \
 	scan_shift:checks-scan-shift \
 	four_state_reset:checks-xcheck \
 	slvt_share:checks-slvt-share \
@@ -49,10 +51,12 @@ signoff:
 # LEVELS TO GDS
 # The partition's final database, GDS and hand-off views come first, since the top is placed
 # on those views. The typical model that the top's sign-off reads is written beside them.
+# The feed points of both runs are then read again from the top's grid.
 signoff-build:
 	$(MAKE) --no-print-directory tmr_part-handoff
 	$(MAKE) --no-print-directory tmr_top-part-typical
 	$(MAKE) --no-print-directory tmr_top-final
+	$(MAKE) --no-print-directory power-sources
 
 # WHOLE SIGN-OFF RUNS
 signoff-tmr_part:

@@ -4,7 +4,9 @@ source flow/common/threshold_swap.tcl
 set clock_tree_built 1
 source flow/tmr_top/common.tcl
 open_top_stage
+set_dont_use $::env(DONT_USE)
 set reports $::env(LEVEL_BUILD)/reports
+set block [ord::get_db_block]
 set placed_views [hold_into_placed_partitions]
 
 # TIMING ON EXTRACTED PARASITICS
@@ -19,8 +21,7 @@ puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, over both cor
 # THRESHOLD SWAPS
 # Endpoints within 5 ps of a miss are mended at both corners, since sign-off's extraction reads
 # a few ps worse. On the placed partition views the top's misses are the model's, so the
-# database is then kept as it is. A repair with buffers on the routed database needs the
-# detailed router over the whole die again (run record of the top's routing).
+# database is then kept as it is.
 set margin 5.0
 if {$placed_views} {
     puts "eco: placed partition views, no swaps"
@@ -30,31 +31,164 @@ if {$placed_views} {
         [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# NETS WITH ROUTING MARKERS
-# The detailed router can leave a few markers at the dense SRAM and partition pins. Those
-# nets are ripped up and routed again, and nothing else moves.
-set marked_nets {}
-set report [open $reports/11_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend marked_nets [string map {\\ {}} $name]
+# SLEW AND HOLD REPAIR
+# The last slew and hold misses are repaired with buffers, and only the new and resized cells
+# move: every other cell is locked around legalization. The fillers leave first and return
+# once the new cells stand.
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Cells by 5 um bins, to find a cell's neighbours.
+proc bin_instances {} {
+    global bins bin_size
+    set bin_size [ord::microns_to_dbu 5.0]
+    set bins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+            dict lappend bins "$x [expr {[$box yMin] / $bin_size}]" $inst
+        }
     }
 }
-close $report
-set marked_nets [lsort -unique $marked_nets]
-puts "eco: [llength $marked_nets] nets with routing markers: $marked_nets"
 
-if {[llength $marked_nets]} {
-    set block [ord::get_db_block]
+proc neighbour_instances {x1 y1 x2 y2} {
+    global bins bin_size
+    set found {}
+    for {set x [expr {$x1 / $bin_size}]} {$x <= $x2 / $bin_size} {incr x} {
+        for {set y [expr {$y1 / $bin_size}]} {$y <= $y2 / $bin_size} {incr y} {
+            if {![dict exists $bins "$x $y"]} continue
+            foreach inst [dict get $bins "$x $y"] {
+                set box [$inst getBBox]
+                if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    lappend found $inst
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set misses [expr {!$placed_views && ([sta::worst_slack -min] < 0 || [sta::max_slew_violation_count] > 0)}]
+set touched {}
+if {$misses} {
+    remove_fillers
+    set before [instance_state]
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
-    foreach name $marked_nets {
+    repair_design -slew_margin 10
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Wires of every net on a new, resized or moved cell are destroyed, and so are those of the
+    # cells beside them, whose pins a new cell can leave without an access point (DRT-1231).
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    }
+    bin_instances
+    set halo [ord::microns_to_dbu 0.5]
+    set nets [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set neighbours [neighbour_instances [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+        foreach neighbour [concat $inst $neighbours] {
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set touched [dict keys $nets]
+    puts "eco: [llength $changed] new or changed cells, wires of [llength $touched] nets destroyed"
+    global_route -end_incremental
+}
+
+# NETS WITH ROUTING MARKERS
+# The router's markers of the last pass, and the nets of pins that it finds without an access
+# point, are ripped up and routed again, until none is left.
+proc marked_nets {report} {
+    set names {}
+    if {![file exists $report]} { return $names }
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend names [string map {\\ {}} $name]
+        }
+    }
+    close $in
+    return [lsort -unique $names]
+}
+
+proc release_nets {names} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
+}
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set log $::env(LEVEL_BUILD)/logs/13_eco.log
+set pending [marked_nets $reports/11_route_drc.rpt]
+if {[llength $pending]} { release_nets $pending }
+set routed [expr {!$misses && ![llength $pending]}]
+for {set round 1} {!$routed && $round <= 4} {incr round} {
+    file delete $reports/13_eco_drc.rpt
+    set log_start [file size $log]
+    if {[catch {detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1} message]} {
+        # The error carries only its code, and the pins are in the log.
+        set in [open $log]
+        seek $in $log_start
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
+        close $in
+        if {![llength $pins]} { error "eco: detailed_route: $message" }
+        set names {}
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL"} { lappend names [$net getName] }
+        }
+        puts "eco: round $round, pins without access: $names"
+        release_nets $names
+        continue
+    }
+    set pending [marked_nets $reports/13_eco_drc.rpt]
+    puts "eco: round $round, [llength $pending] nets with routing markers"
+    if {![llength $pending]} {
+        set routed 1
+    } else {
+        release_nets $pending
+    }
+}
+if {!$routed} { error "eco: routing markers left after four rounds" }
+
+if {$misses} {
+    fill_rows
 }
 close_stage

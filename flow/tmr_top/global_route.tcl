@@ -13,8 +13,10 @@ hold_into_placed_partitions
 # placement buffered that net as a chain in which each buffer feeds its neighbours and the
 # next one. After global routing the chain read 1,180 ps from the register to the AHB counters.
 # Its buffers are removed, and the gates are fed again by a tree: one buffer for every 20 um
-# tile of loads, and one for every 80 um tile of those, each standing on the load nearest the
-# centre of its tile.
+# tile of loads, one for every 80 um tile of those and one for every 200 um tile of the
+# trunk buffers, each standing on the load nearest the centre of its tile. With the inverter
+# driving the dozen trunk buffers directly, their net ran 597 um and its far pins read 470 ps of
+# slew at SS once extracted. The root level splits it at the die's middle.
 proc buffered_loads {net} {
     set buffers {}
     set loads {}
@@ -31,11 +33,6 @@ proc buffered_loads {net} {
         }
     }
     return [list $buffers $loads]
-}
-
-proc iterm_centre {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Each tile of the given size gets one buffer on the load nearest its centre. The buffers'
@@ -86,7 +83,7 @@ proc feed_tiles {loads tile master prefix} {
 proc rebuild_reset_tree {} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match {part_rst_n*} [$inst getName]]} { lappend registers $inst }
+        if {[string match {part_rst_n*} [$inst getName]] && [is_register $inst]} { lappend registers $inst }
     }
     if {[llength $registers] != 1} { error "reset tree: [llength $registers] core reset registers" }
     set root_net [[[lindex $registers 0] findITerm QN] getNet]
@@ -108,12 +105,135 @@ proc rebuild_reset_tree {} {
     set db [ord::get_db]
     set level1 [feed_tiles $loads 20.0 [$db findMaster BUFx4f_ASAP7_75t_L] reset_leaf]
     set level2 [feed_tiles $level1 80.0 [$db findMaster BUFx12f_ASAP7_75t_L] reset_trunk]
+    set level3 [feed_tiles $level2 200.0 [$db findMaster BUFx12f_ASAP7_75t_L] reset_root]
     set net [$driver getNet]
-    foreach iterm $level2 { $iterm connect $net }
-    puts "reset tree: [llength $names] chain buffers removed, [llength $loads] loads on [llength $level1] leaf and [llength $level2] trunk buffers"
+    foreach iterm $level3 { $iterm connect $net }
+    puts "reset tree: [llength $names] chain buffers removed, [llength $loads] loads on [llength $level1] leaf,\
+        [llength $level2] trunk and [llength $level3] root buffers"
+}
+
+# SPINE LEGS
+# The legs between the strips and the centre column cross the spine, which holds no rows, so
+# no buffer can stand on them. They were driven by the placer's BUFx2 and BUFx3 or by a register
+# of the strip, and their far pins read up to 592 ps of slew at SS once extracted, against
+# 261 ps at global route. The driver of every net that spans over 100 um in x is made a BUFx12f,
+# by swapping a buffer or by a BUFx12f beside any other driver, so that the wire's own RC sets
+# the slew.
+proc strengthen_spine_legs {} {
+    set block [ord::get_db_block]
+    set span [ord::microns_to_dbu 100.0]
+    set swapped 0
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]]} continue
+        set driver ""
+        set x_min 1e12
+        set x_max -1e12
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set x_min [expr {min($x_min, $x)}]
+            set x_max [expr {max($x_max, $x)}]
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] || $x_max - $x_min < $span} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
+        set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
+        if {[string match BUF* [$master getName]]} {
+            if {![string match BUFx1?f_* [$master getName]]} {
+                $inst swapMaster $strong
+                incr swapped
+            }
+            continue
+        }
+        insert_leg_buffer $net $driver $strong spine_drive_$inserted [$inst getLocation]
+        incr inserted
+    }
+    puts "spine legs: $swapped drivers made BUFx12f, $inserted BUFx12f inserted"
+}
+
+# A new buffer takes every load of the net, at the given location.
+proc insert_leg_buffer {net driver master name location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set leg [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        $iterm disconnect
+        $iterm connect $leg
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leg
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
+
+# SPINE MOUTHS
+# Even from a BUFx12f, a leg of 240 um (105 um of spine and the rest in the columns) read 350 to
+# 380 ps of slew at SS after global route. A leg whose loads all stand in one column, across the
+# spine from its driver, gets a second BUFx12f where the spine meets that column, so that
+# neither piece is much over 120 um.
+proc repeat_at_spine_mouths {} {
+    set block [ord::get_db_block]
+    set part_left {}
+    set part_right {}
+    set part_bottom {}
+    set part_top {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tmr_part"} continue
+        set box [$inst getBBox]
+        lappend part_left [$box xMin]
+        lappend part_right [$box xMax]
+        lappend part_bottom [$box yMin]
+        lappend part_top [$box yMax]
+    }
+    lassign [lsort -integer -unique $part_left] west_edge centre_right
+    lassign [lsort -integer -unique $part_right] centre_left east_edge
+    set spine_y [expr {([lindex [lsort -integer $part_top] 0] + [lindex [lsort -integer $part_bottom] end]) / 2}]
+    set mouths [dict create {core west} $west_edge {west core} $centre_left {east core} $centre_right \
+        {core east} $east_edge {west east} $east_edge {east west} $west_edge]
+    set span [ord::microns_to_dbu 100.0]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[string match clk* [$net getName]]} continue
+        set driver ""
+        set columns {}
+        set x_min 1e12
+        set x_max -1e12
+        set mixed 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { set mixed 1; break }
+            lassign [$inst getLocation] x
+            set x_min [expr {min($x_min, $x)}]
+            set x_max [expr {max($x_max, $x)}]
+            set column [expr {$x < $centre_left ? "west" : $x >= $centre_right ? "east" : "core"}]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_column $column
+            } else {
+                lappend columns $column
+            }
+        }
+        if {$mixed || $driver eq "" || $x_max - $x_min < $span} continue
+        set columns [lsort -unique $columns]
+        if {[llength $columns] != 1 || $columns eq $driver_column} continue
+        regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> flavor
+        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
+        set x [dict get $mouths [list $driver_column $columns]]
+        insert_leg_buffer $net $driver $master spine_mouth_$count [list $x $spine_y]
+        incr count
+    }
+    puts "spine legs: $count BUFx12f at the spine's mouths"
 }
 
 rebuild_reset_tree
+strengthen_spine_legs
+repeat_at_spine_mouths
 detailed_placement -max_displacement {140 60}
 global_connect
 
@@ -134,13 +254,19 @@ global_route -start_incremental
 # north margin, which holds no rows, and the buffer that repair puts on its middle can't be
 # legalized there (DPL-0036). Each such buffer is legalized from further away, into the
 # nearest strip, and the nets are repaired again.
-for {set round 1} {[catch {repair_design} message]} {incr round} {
+# Repair aims 20% under the slew limit, since extraction read the long nets slower than this
+# estimate (median 1.11 times on the pins over the limit).
+for {set round 1} {[catch {repair_design -slew_margin 20} message]} {incr round} {
     if {$round == 4} { error "repair_design: $message" }
     puts "repair_design, round $round: $message"
     detailed_placement -max_displacement {140 60}
 }
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# Endpoint by endpoint at FF, the routed and extracted top read hold up to 19.4 ps worse than
+# this estimate outside the strips (7.8 ps at the 1st percentile). The strips' 40 ps were their
+# late clock branches, which the tree now balances.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement -max_displacement {140 60}
 global_connect
 global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt

@@ -95,7 +95,8 @@ if {$misses} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Wires of every net on a new, resized or moved cell are destroyed, and so are those of the
-    # cells beside them, whose pins a new cell can leave without an access point (DRT-1231).
+    # cells beside them and in the rows above and below, whose pins a new cell can leave without
+    # an access point (DRT-1231).
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -104,10 +105,12 @@ if {$misses} {
     }
     bin_instances
     set halo [ord::microns_to_dbu 0.5]
+    set row [ord::microns_to_dbu 0.27]
     set nets [dict create]
     foreach inst $changed {
         set box [$inst getBBox]
-        set neighbours [neighbour_instances [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+        set neighbours [neighbour_instances [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $row}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $row}]]
         foreach neighbour [concat $inst $neighbours] {
             foreach iterm [$neighbour getITerms] {
                 set net [$iterm getNet]
@@ -160,7 +163,9 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
     file delete $reports/13_eco_drc.rpt
     set log_start [file size $log]
     if {[catch {detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1} message]} {
-        # The error carries only its code, and the pins are in the log.
+        # The error carries only its code, and the pins are in the log, which is written a little
+        # later.
+        after 5000
         set in [open $log]
         seek $in $log_start
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]

@@ -7,7 +7,7 @@ slew (431 pins over 320 ps at SS, the worst 592 ps) and hold at FF (-19.0 ps on 
 Each was traced on the old routed top (the database of that run, its global route database and
 the fill stage's and sign-off's extractions) and mended in the clock tree, global route and ECO
 stages. The new stages were then run on the rebuilt top's placement (new partition views, the
-reset stage with its asynchronous clear) on four threads, up to global route. No detailed route
+reset stage with its asynchronous clear) on two threads each, up to global route. No detailed route
 was run with the new scripts.
 
 Figures are the flow's own, both corners loaded, with the partitions as their Liberty models.
@@ -202,8 +202,8 @@ ECO on the routed database
 The ECO stage keeps the threshold swaps and then, if extracted hold or slew still misses,
 repairs with buffers on the routed database: the fillers are removed, unchanged cells locked
 around legalization, and the wires of every net on a new, resized or moved cell, and of every
-cell within 0.5 um of one, are destroyed before an incremental global route and the detailed
-router. Nets with markers after a pass, and the nets of pins that the router finds without an
+cell within 0.5 um of one or in the rows above and below, are destroyed before an incremental
+global route and the detailed router. Nets with markers after a pass, and the nets of pins that the router finds without an
 access point (DRT-1231), are ripped up and routed again, up to four rounds, and the stage fails
 if markers are left.
 
@@ -214,8 +214,10 @@ through its first pass on the same two pins as the earlier repair by hand::
     [ERROR DRT-1231] Pin u_credit/period_count\[13\]$_SDFFE_PP0P_/SE does not have access point
     [ERROR DRT-1231] Pin pres_gen\[1\]$_DFF_P_/SE does not have access point
 
-The error carries only its code, so the stage now reads the pins from its log. The second try
-had not passed that point by the deadline, so no end with 0 markers has been seen yet.
+The error carries only its code. A second try read no pins from the log, which is written a
+little after the error, and stopped the same way. The stage now waits for the log before it reads
+it, and also releases the nets of the cells in the rows above and below a changed cell. A third
+try was started at the deadline, so no ECO has yet been seen to end with 0 markers.
 
 Results
 -------
@@ -256,4 +258,6 @@ setup miss at the tree is ``scan_in[16]``, mended by repair at global route. Eac
 two threads: the tree in about 6 minutes, global route in about 25.
 
 Not run or not checked here: detailed routing, extraction and sign-off of the new top with these
-stages; the ECO stage on the new top.
+stages, so none of the new figures has met extraction yet; whether the 2,328 hold buffers and
+the 430 spine buffers route as cleanly as the old top; the ECO stage on the new top, and an ECO
+on the old one that ends with 0 markers.

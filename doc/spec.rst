@@ -951,8 +951,9 @@ Resets
 
 * ``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each passes a
   ``tmr_reset_sync`` in the top (asynchronous assertion, release after two flops). One
-  register stage then carries the synchronized core reset to the top logic and, one copy per
-  partition, to the partitions' ``rst_n`` pins. The synchronizer's output clears this stage
+  register stage then carries the synchronized core reset to the top logic and to the
+  partitions' ``rst_n`` pins. Synthesis merges its copies into one flop, which drives the
+  core reset tree. The synchronizer's output clears this stage
   asynchronously, so the top logic and the partitions are in reset at the first ``clk`` edge
   after ``rst_n`` falls, and the stage is released one cycle after the synchronizer. The
   partitions and the top logic use it synchronously.
@@ -997,8 +998,8 @@ There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
 runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
 global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
 placed partition's four chains hold 1,159 or 1,160 flops each, and the top's own four hold
-1,314 or 1,315 (run ``tmr_top_place``). The 4 asynchronous synchronizer flops of the top stay
-out of its chains. The scan shift check passes on both levels, 23,810 flops in 20 chains
+1,314 or 1,315 (run ``tmr_top_place``). The top's asynchronous flops (the 4 synchronizer flops and the
+core reset stage) stay out of its chains. The scan shift check passes on both levels, 23,810 flops in 20 chains
 through the whole block (record *Project checks beside sign-off*).
 
 Verification
@@ -1037,8 +1038,10 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
      - a tick of 24 cycles, so a grant one tick early is seen, root changes by one deadline
        bit, root cancels around the deadline
    * - ``+test=core_reset``
-     - core reset in mid-traffic at its minimum length, a command in the first cycle after
-       it, the image taken again after a reset at each point of a transfer
+     - core reset in mid-traffic at its minimum length, also asserted between two edges in
+       each slot phase, with ``rsp_valid`` low from the second edge in reset and
+       ``cmd_ready`` first high exactly 261 edges after the release, a command in the first
+       cycle after it, the image taken again after a reset at each point of a transfer
    * - ``+test=fabric_reset``
      - register map, read-only and unmapped addresses, pipelined transfers, ``IMAGE_STATUS``,
        the first transfer after a fabric reset with ``ahb_hready`` from another slave,

@@ -214,10 +214,11 @@ through its first pass on the same two pins as the earlier repair by hand::
     [ERROR DRT-1231] Pin u_credit/period_count\[13\]$_SDFFE_PP0P_/SE does not have access point
     [ERROR DRT-1231] Pin pres_gen\[1\]$_DFF_P_/SE does not have access point
 
-The error carries only its code. A second try read no pins from the log, which is written a
-little after the error, and stopped the same way. The stage now waits for the log before it reads
-it, and also releases the nets of the cells in the rows above and below a changed cell. A third
-try was started at the deadline, so no ECO has yet been seen to end with 0 markers.
+The error carries only its code. The stage reads the pins from its own log after the error,
+but in two more tries (the second also releasing the nets of the rows above and below each
+changed cell, 2,562 nets) the router stopped on the same two pins, and the log held no pin
+when the stage read it, 5 s after the error. The ECO stage therefore still stops at this point
+on the old top, and no ECO has yet been seen to end with 0 markers.
 
 Results
 -------

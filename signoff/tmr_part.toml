@@ -33,7 +33,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["rtl/models/fakeram7_2048x39.v", "tb/models/fakeram7_2048x39_upset.sv"]
 
 # LAYOUT
 [files]

@@ -47,7 +47,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeram7_2048x39"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["rtl/models/fakeram7_2048x39.v", "tb/models/fakeram7_2048x39_upset.sv"]
 
 # The partition's GDS passed drc and lvs in its own whole run, which the levels check reads too.
 [[macro]]

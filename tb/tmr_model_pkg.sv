@@ -170,18 +170,18 @@ package tmr_model_pkg;
       return tick_hi_at[cycle];
     endfunction
 
-    // First cycle of this core epoch whose upper tick bound reaches the value.
-    function longint first_cycle_hi(longint value);
+    // First cycle of this core epoch whose tick bound reaches the value.
+    function longint first_cycle_reaching(const ref longint bound_at[$], longint value);
       longint low;
       longint high;
       low = epoch_cycle;
       high = current_cycle;
-      if (tick_hi_at[high] < value)
+      if (bound_at[high] < value)
         return high + 1;
       while (low < high) begin
         longint middle;
         middle = (low + high) / 2;
-        if (tick_hi_at[middle] >= value)
+        if (bound_at[middle] >= value)
           high = middle;
         else
           low = middle + 1;
@@ -189,23 +189,12 @@ package tmr_model_pkg;
       return low;
     endfunction
 
-    // First cycle of this core epoch whose lower tick bound reaches the value.
+    function longint first_cycle_hi(longint value);
+      return first_cycle_reaching(tick_hi_at, value);
+    endfunction
+
     function longint first_cycle_lo(longint value);
-      longint low;
-      longint high;
-      low = epoch_cycle;
-      high = current_cycle;
-      if (tick_lo_at[high] < value)
-        return high + 1;
-      while (low < high) begin
-        longint middle;
-        middle = (low + high) / 2;
-        if (tick_lo_at[middle] >= value)
-          high = middle;
-        else
-          low = middle + 1;
-      end
-      return low;
+      return first_cycle_reaching(tick_lo_at, value);
     endfunction
 
     // QUERIES

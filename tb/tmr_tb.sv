@@ -237,26 +237,22 @@ module tmr_tb;
       tick_fuzzy = 1;
     if (!tick_started)
       return;
-    if (div_min != divider_fast) begin
-      divider_fast = div_min;
-      prescale_fast = 0;
+    bound_step(enable_any, div_min, divider_fast, prescale_fast, tick_fast);
+    bound_step(enable_all, div_max, divider_slow, prescale_slow, tick_slow);
+  endfunction
+
+  // A new divider restarts the bound's prescaler.
+  function automatic void bound_step(bit enable, int divider, ref int bound_divider, ref int prescale,
+                                     ref longint tick);
+    if (divider != bound_divider) begin
+      bound_divider = divider;
+      prescale = 0;
     end
-    if (div_max != divider_slow) begin
-      divider_slow = div_max;
-      prescale_slow = 0;
-    end
-    if (enable_any) begin
-      prescale_fast++;
-      if (prescale_fast >= divider_fast) begin
-        prescale_fast = 0;
-        tick_fast++;
-      end
-    end
-    if (enable_all) begin
-      prescale_slow++;
-      if (prescale_slow >= divider_slow) begin
-        prescale_slow = 0;
-        tick_slow++;
+    if (enable) begin
+      prescale++;
+      if (prescale >= bound_divider) begin
+        prescale = 0;
+        tick++;
       end
     end
   endfunction
@@ -367,12 +363,8 @@ module tmr_tb;
       end
       core_reset_cycle = -1;
       if (!tick_started && cmd_ready === 1'b1) begin
+        tick_restart();
         tick_started = 1;
-        tick_fuzzy = tick_ambiguous();
-        tick_fast = 0;
-        tick_slow = 0;
-        prescale_fast = 0;
-        prescale_slow = 0;
         model.epoch_cycle = cycle;
       end
     end
@@ -762,6 +754,31 @@ module tmr_tb;
     candidates_until = cycle + 2 + image_settle;
   endtask
 
+  // CONFIGURATION AND CORE RESET
+  // A core reset after the image has arrived starts the tick and the credit periods afresh.
+  task automatic restart_with_divider(logic [31:0] divider);
+    ahb_write(ADDR_TICK_DIV, divider);
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+  endtask
+
+  task automatic credit_restart(longint period, int tenants[$], int weight);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'(weight));
+    wait_image();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ready_after_reset();
+  endtask
+
+  task automatic credit_defaults(int tenants[$]);
+    foreach (tenants[j])
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+  endtask
+
   // STATUS COUNTERS
   // After a quiet spell every counter equals the model's count.
   // Every tombstone comes from one successful cancel, so the count of dropped tombstones
@@ -906,6 +923,24 @@ module tmr_tb;
     end
   endtask
 
+  // The stream runs from ten ticks past the given one until the count of events is reached,
+  // and every handshake in between is stamped.
+  task automatic measure_stream(longint start_tick, int event_count);
+    stream_on = 1;
+    fork
+      stream_run();
+    join_none
+    while (tick_now_hi() < start_tick + 10)
+      @(negedge clk);
+    measure_events.delete();
+    measure_commands.delete();
+    measure_on = 1;
+    while (measure_events.size() < event_count)
+      @(negedge clk);
+    measure_on = 0;
+    stream_on = 0;
+  endtask
+
   // Cancels that are always refused, one per slot, to one tenant.
   bit stale_stream_on;
   int stale_stream_tenant;
@@ -936,19 +971,7 @@ module tmr_tb;
         void'(send_arm(due_tenants[j], base + 28'(k % 8)));
     stream_tenants = '{1, 2, 10, 11, 19, 20, 25, 26};
     stream_period = 0;
-    stream_on = 1;
-    fork
-      stream_run();
-    join_none
-    while (tick_now_hi() < longint'(base) + 10)
-      @(negedge clk);
-    measure_events.delete();
-    measure_commands.delete();
-    measure_on = 1;
-    while (measure_events.size() < 8 * per_tenant - 40)
-      @(negedge clk);
-    measure_on = 0;
-    stream_on = 0;
+    measure_stream(longint'(base), 8 * per_tenant - 40);
 
     // The window starts once every due tenant has expired twice, and ends well before
     // the backlog runs dry, so at least five tenants stay due throughout.
@@ -1147,7 +1170,7 @@ module tmr_tb;
   // reloads fall at known cycles. Four capped tenants with a backlog each get exactly their
   // weight in every period.
   task automatic credit_exact();
-    int tenants[4] = '{1, 10, 19, 28};
+    int tenants[$] = '{1, 10, 19, 28};
     int weights[4] = '{5, 6, 7, 8};
     int backlog;
     longint period;
@@ -1232,10 +1255,7 @@ module tmr_tb;
                   $sformatf("credit: tenant %0d with weight 1 and a reload every tick took %0d cycles for %0d events",
                             tenants[j], last - first, backlog));
     end
-    foreach (tenants[j])
-      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
-    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
-    wait_image();
+    credit_defaults(tenants);
   endtask
 
   // Arms into tenants that are expiring, so pops and arms of one tenant meet in adjacent
@@ -1273,12 +1293,7 @@ module tmr_tb;
     foreach (tenants[j])
       order.push_back(j);
     order.shuffle();
-    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
-    foreach (tenants[j])
-      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd1);
-    wait_image();
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_ready_after_reset();
+    credit_restart(period, tenants, 1);
     foreach (tenants[j]) begin
       tmr_timer timer;
       arm_expect(tenants[j], 28'(100 + 40 * order[j] + $urandom_range(0, 30)), handle, timer, "grant order");
@@ -1293,10 +1308,7 @@ module tmr_tb;
           expect_true(timers[j].end_cycle < timers[k].end_cycle,
                       $sformatf("grant order at a reload: %s left after %s", model.describe(timers[j]),
                                 model.describe(timers[k])));
-    foreach (tenants[j])
-      ahb_write(ADDR_WEIGHT + 12'(4 * tenants[j]), 32'd0);
-    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
-    wait_image();
+    credit_defaults(tenants);
   endtask
 
   // Five tenants of one partition become eligible at one reload with a backlog each, so that
@@ -1316,12 +1328,7 @@ module tmr_tb;
     for (int local_tenant = 0; local_tenant < TENANTS_PER_PART - 1; local_tenant++)
       busy.push_back(tenant_of(partition, local_tenant));
     quiet = tenant_of(partition, TENANTS_PER_PART - 1);
-    ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
-    foreach (busy[j])
-      ahb_write(ADDR_WEIGHT + 12'(4 * busy[j]), 32'd80);
-    wait_image();
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_ready_after_reset();
+    credit_restart(period, busy, 80);
     arm_expect(quiet, ahead(30000), handle, far, "purge under pops");
     for (int k = 0; k < 60; k++)
       foreach (busy[j])
@@ -1338,10 +1345,7 @@ module tmr_tb;
                 $sformatf("purge under pops: the arm after the cancelled root got index %0d, not %0d",
                           probe.index, far.index));
     drain(4000);
-    foreach (busy[j])
-      ahb_write(ADDR_WEIGHT + 12'(4 * busy[j]), 32'd0);
-    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
-    wait_image();
+    credit_defaults(busy);
   endtask
 
   // Live timers and tombstones alternate in deadline order and come due together, so each
@@ -1427,19 +1431,7 @@ module tmr_tb;
     stream_tenants = '{0, 1, 2, 3, 4, 5};
     stream_period = 0;
     stream_stale = 1;
-    stream_on = 1;
-    fork
-      stream_run();
-    join_none
-    while (tick_now_hi() < longint'(deadline) + 10)
-      @(negedge clk);
-    measure_events.delete();
-    measure_commands.delete();
-    measure_on = 1;
-    while (measure_events.size() < 200)
-      @(negedge clk);
-    measure_on = 0;
-    stream_on = 0;
+    measure_stream(longint'(deadline), 200);
     stream_stale = 0;
     begin
       real per_event;
@@ -2278,10 +2270,7 @@ module tmr_tb;
       wait_image();
       wait_timer_end(timers[0], 100, "tick restarted");
     end
-    ahb_write(ADDR_TICK_DIV, 32'd1);
-    wait_image();
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_ready_after_reset();
+    restart_with_divider(1);
 
     for (int offset = 0; offset < 12; offset++) begin
       ahb_write(ADDR_WEIGHT + 12'(4 * 24), 32'd1);
@@ -2321,10 +2310,7 @@ module tmr_tb;
     bit hit;
     tmr_timer timer;
     int existing[$];
-    ahb_write(ADDR_TICK_DIV, 32'd24);
-    wait_image();
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_ready_after_reset();
+    restart_with_divider(24);
     expect_true(!tick_fuzzy, "slow: the divider was not in force when the tick started");
     for (int t = 0; t < TENANTS; t++)
       if (tenant_exists(t))
@@ -2381,10 +2367,7 @@ module tmr_tb;
       if (hit)
         expect_true(latency_of(next) >= 0, "slow: successor before its deadline");
     end
-    ahb_write(ADDR_TICK_DIV, 32'd1);
-    wait_image();
-    core_reset_pulse(CORE_RESET_MIN);
-    wait_ready_after_reset();
+    restart_with_divider(1);
     drain(1000);
     check_counters("slow");
   endtask

@@ -256,17 +256,24 @@ global_route -start_incremental
 # nearest strip, and the nets are repaired again.
 # Repair aims 20% under the slew limit, since extraction read the long nets slower than this
 # estimate (median 1.11 times on the pins over the limit).
-for {set round 1} {[catch {repair_design -slew_margin 20} message]} {incr round} {
-    if {$round == 4} { error "repair_design: $message" }
-    puts "repair_design, round $round: $message"
-    detailed_placement -max_displacement {140 60}
+proc repair_slew {} {
+    for {set round 1} {[catch {repair_design -slew_margin 20} message]} {incr round} {
+        if {$round == 4} { error "repair_design: $message" }
+        puts "repair_design, round $round: $message"
+        detailed_placement -max_displacement {140 60}
+    }
 }
+repair_slew
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Endpoint by endpoint at FF, the routed and extracted top read hold up to 19.4 ps worse than
 # this estimate outside the strips (7.8 ps at the 1st percentile). The strips' 40 ps were their
 # late clock branches, which the tree now balances.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+
+# Hold buffers split nets and add load, and after them 30 pins read over the slew limit, the
+# scan enables of the command input registers at 444 ps among them. Slew is repaired again.
+repair_slew
 detailed_placement -max_displacement {140 60}
 global_connect
 global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt

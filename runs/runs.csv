@@ -37,3 +37,6 @@ tmr_part_grid_wide,tmr_part,final,13.9,0.0,7.8,0,0,4380,33362
 tmr_part_grid_wide_signoff,tmr_part,sign-off --only,3.0,0.0,7.4,0,0,4380,33362
 tmr_part_signoff_wide,tmr_part,sign-off,3.0,0.0,7.4,0,0,4380,33362
 tmr_top_signoff_second,tmr_top,sign-off,9.0,0.0,-19.0,0,0,6008,46178
+tmr_top_cts_branches,tmr_top,clock tree,-11.4,-11.4,9.0,,,5952,44724
+tmr_top_global_route_legs,tmr_top,global route,0.9,0.0,16.3,0,,6290,47598
+tmr_top_global_route_slew,tmr_top,global route,-0.1,-0.1,16.3,0,,6293,47607

@@ -315,3 +315,41 @@ checks-channels-negative: $(CHECKS_TOP_DB) scripts/check_floorplan.tcl tests/cas
 
 checks: checks-flat-timing checks-channels
 checks-negative: checks-flat-timing-negative checks-channels-negative
+
+# CORE RESET STAGE
+# The sign-off bench is built as sign-off builds it, with the macro models that the top's
+# configuration names and the unit bench's clock gate, on a copy of the RTL whose top reset
+# stage is the registered one. Its core reset run must fail on the response that the stage
+# leaves high after the first edge in reset.
+RESET_NEGATIVE := $(CHECKS_BUILD)/reset_registered
+RESET_CASE := tests/cases/top_reset_stage_registered.sed
+RESET_MODELS = $(shell python3 -c 'import tomllib; print(" ".join(m for macro in tomllib.load(open("signoff/tmr_top.toml", "rb"))["macro"] for m in macro.get("model", [])))')
+RESET_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmr_top.json"))["bench"]["files"]))')
+RESET_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/tmr_top.json"))["clocks"][0]["period_ns"])')
+RESET_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
+	--prefix Vbench --top-module tmr_tb -o bench --x-initial unique --x-assign unique
+
+.PHONY: checks-reset-negative
+checks-reset-negative: $(RESET_CASE) tests/unit/ICGx1_ASAP7_75t_R.sv
+	rm -rf $(RESET_NEGATIVE) && mkdir -p $(RESET_NEGATIVE)
+	cp -r rtl $(RESET_NEGATIVE)/rtl
+	sed -f $(RESET_CASE) rtl/tmr_top.sv > $(RESET_NEGATIVE)/rtl/tmr_top.sv
+	@if cmp -s rtl/tmr_top.sv $(RESET_NEGATIVE)/rtl/tmr_top.sv; then \
+		echo "CHECK FAIL: the registered reset stage changes nothing in the top"; exit 1; fi
+	$(RESET_VERILATOR) --Mdir $(RESET_NEGATIVE)/obj -Itb -I$(RESET_NEGATIVE)/rtl -I. \
+		$(RESET_NEGATIVE)/rtl/tmr_pkg.sv $(filter %_pkg.sv,$(RESET_BENCH_FILES)) $(RESET_MODELS) tests/unit/ICGx1_ASAP7_75t_R.sv \
+		$(patsubst rtl/%,$(RESET_NEGATIVE)/rtl/%,$(filter-out rtl/tmr_pkg.sv,$(TMR_TOP_FILES))) \
+		$(filter-out %_pkg.sv,$(RESET_BENCH_FILES)) > $(RESET_NEGATIVE)/build.log 2>&1 && \
+		$(MAKE) -s -C $(RESET_NEGATIVE)/obj -f Vbench.mk -j $(CHECKS_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(RESET_NEGATIVE)/compile.log 2>&1 || \
+		{ grep -h '%Error\|error:' $(RESET_NEGATIVE)/build.log $(RESET_NEGATIVE)/compile.log | head -20; \
+		echo "CHECK FAIL: the bench did not build"; exit 1; }
+	$(CHECKS_TIMEOUT) $(RESET_NEGATIVE)/obj/bench +verilator+seed+1 +test=core_reset +period_ns=$(RESET_PERIOD_NS) \
+		> $(RESET_NEGATIVE)/run.log 2>&1; echo "bench exit $$?" >> $(RESET_NEGATIVE)/run.log
+	grep '^BENCH' $(RESET_NEGATIVE)/run.log | head -3
+	grep -q '^BENCH FAIL core_reset cycle [0-9]*: rsp_valid is high after the first edge in reset$$' $(RESET_NEGATIVE)/run.log
+	! grep -q '^BENCH PASS' $(RESET_NEGATIVE)/run.log
+	@echo "CHECK PASS: the core reset run failed the registered reset stage, as expected"
+
+checks-negative: checks-reset-negative

@@ -155,26 +155,25 @@ proc release_nets {names} {
 }
 
 set_routing_layers -signal M2-M7 -clock M5-M7
-set log $::env(LEVEL_BUILD)/logs/13_eco.log
 set pending [marked_nets $reports/11_route_drc.rpt]
 if {[llength $pending]} { release_nets $pending }
 set routed [expr {!$misses && ![llength $pending]}]
 for {set round 1} {!$routed && $round <= 4} {incr round} {
     file delete $reports/13_eco_drc.rpt
-    set log_start [file size $log]
-    if {[catch {detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1} message]} {
-        # The error carries only its code, and the pins are in the log, which is written a little
-        # later.
-        after 5000
-        set in [open $log]
-        seek $in $log_start
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $in]]
-        close $in
+    # The router names a pin without an access point only in its messages, and the log file
+    # is written late, so the messages are captured as they are printed.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
         if {![llength $pins]} { error "eco: detailed_route: $message" }
         set names {}
         foreach {match pin} $pins {
             set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
             if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
             set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
             if {$net ne "NULL"} { lappend names [$net getName] }

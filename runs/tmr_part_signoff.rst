@@ -185,3 +185,38 @@ LVS, equivalence, the bench, coverage, mutants and gate simulation pass on the n
 too. The top was routed and signed off on the views of the 12:45 database, and the views of
 this one have not been written yet (``make tmr_part-handoff``), so the top and flat timing
 have not seen it.
+
+Third whole run: the top's new grid
+-----------------------------------
+
+The layout is the wide-strap build of 15:58, unchanged. Only the feed points moved: the top
+now has its own M7 straps every 5.4 um over each partition, so the crossings with the
+partition's M6 pins are four times denser (record *Power grid from a drop budget*). The
+views were written from this database first (``make tmr_part-handoff``), and the hand-off
+copies in ``handoff/tmr_part`` compare equal to them.
+
+::
+
+    signoff run -j 6 signoff/tmr_part.toml --record --out build/tmr_part/signoff_full
+    SIGNOFF PASS tmr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - figure
+     - feed every 21.6 um
+     - feed every 5.4 um
+   * - static drop VDD / VSS
+     - 0.88% / 0.96%
+     - 0.41% / 0.33%
+   * - worst node
+     - bank 1 upper level 4 SRAM, 6.15 mV
+     - bank 0 upper level 4 SRAM, 2.86 mV
+   * - setup at SS / hold at FF, ps
+     - +3.0 / +7.4
+     - +3.0 / +7.4
+
+An earlier try of this run failed only on the two pending drop rows, which nothing failed
+under any more, and one more stopped on a bench that was being edited at the time. Both
+are left out of the table.

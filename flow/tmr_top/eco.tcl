@@ -27,8 +27,14 @@ if {$placed_views} {
     puts "eco: placed partition views, no swaps"
 } else {
     set swaps [swap_thresholds $margin]
+    # After a batch of swaps the incremental update read -1480.5 ps, where the same swaps one at
+    # a time gave -19.8 ps, so the parasitics are read again before the slack is trusted.
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(LEVEL_BUILD)/12_fill.spef
+    }
     puts [format "eco: %d threshold swaps, worst setup %.1f ps, worst hold %.1f ps" $swaps \
         [sta::worst_slack -max] [sta::worst_slack -min]]
+    report_checks -path_delay max -format end -group_path_count 5
 }
 
 # SLEW AND HOLD REPAIR
@@ -73,7 +79,10 @@ proc neighbour_instances {x1 y1 x2 y2} {
     return $found
 }
 
-set misses [expr {!$placed_views && ([sta::worst_slack -min] < 0 || [sta::max_slew_violation_count] > 0)}]
+# Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
+# whose buffers drive 29 and 44 loads, which only resizing mends.
+set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+    || [sta::max_slew_violation_count] > 0)}]
 set touched {}
 if {$misses} {
     remove_fillers
@@ -81,6 +90,7 @@ if {$misses} {
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
     repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 5 -skip_pin_swap
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
     set locked {}
     foreach inst [$block getInsts] {

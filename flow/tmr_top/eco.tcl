@@ -26,14 +26,19 @@ set margin 5.0
 if {$placed_views} {
     puts "eco: placed partition views, no swaps"
 } else {
-    set swaps [swap_thresholds $margin]
-    # After a batch of swaps the incremental update read -1480.5 ps, where the same swaps one at
-    # a time gave -19.8 ps, so the parasitics are read again before the slack is trusted.
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(LEVEL_BUILD)/12_fill.spef
+    # Each pass swaps at most four cells a path. Three passes took the routed top from -36.7 ps
+    # to -19.8, -15.6 and -11.9 ps. After a batch of swaps the incremental update read
+    # -1480.5 ps where the same swaps one at a time gave -19.8 ps, so the parasitics are read
+    # again before the slack is trusted.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set swaps [swap_thresholds $margin]
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(LEVEL_BUILD)/12_fill.spef
+        }
+        puts [format "eco: pass %d, %d threshold swaps, worst setup %.1f ps, worst hold %.1f ps" $pass \
+            $swaps [sta::worst_slack -max] [sta::worst_slack -min]]
+        if {!$swaps || [sta::worst_slack -max] >= 0} break
     }
-    puts [format "eco: %d threshold swaps, worst setup %.1f ps, worst hold %.1f ps" $swaps \
-        [sta::worst_slack -max] [sta::worst_slack -min]]
     report_checks -path_delay max -format end -group_path_count 5
 }
 
@@ -49,36 +54,6 @@ proc instance_state {} {
     return $state
 }
 
-# Cells by 5 um bins, to find a cell's neighbours.
-proc bin_instances {} {
-    global bins bin_size
-    set bin_size [ord::microns_to_dbu 5.0]
-    set bins [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-            dict lappend bins "$x [expr {[$box yMin] / $bin_size}]" $inst
-        }
-    }
-}
-
-proc neighbour_instances {x1 y1 x2 y2} {
-    global bins bin_size
-    set found {}
-    for {set x [expr {$x1 / $bin_size}]} {$x <= $x2 / $bin_size} {incr x} {
-        for {set y [expr {$y1 / $bin_size}]} {$y <= $y2 / $bin_size} {incr y} {
-            if {![dict exists $bins "$x $y"]} continue
-            foreach inst [dict get $bins "$x $y"] {
-                set box [$inst getBBox]
-                if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-                    lappend found $inst
-                }
-            }
-        }
-    }
-    return $found
-}
-
 # Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
 # whose buffers drive 29 and 44 loads, which only resizing mends.
 set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
@@ -90,7 +65,9 @@ if {$misses} {
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
     repair_design -slew_margin 10
-    repair_timing -setup -setup_margin 5 -skip_pin_swap
+    # Setup is mended by sizing alone. A clone that repair added as a NAND2x1 with ten loads, and
+    # the detours of rerouted neighbours, left the routed result 43 ps worse than its estimate.
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
     set locked {}
     foreach inst [$block getInsts] {
@@ -104,28 +81,19 @@ if {$misses} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Wires of every net on a new, resized or moved cell are destroyed, and so are those of the
-    # cells beside them and in the rows above and below, whose pins a new cell can leave without
-    # an access point (DRT-1231).
+    # Wires of every net on a new, resized or moved cell are destroyed. A neighbour's pin that
+    # this leaves without an access point (DRT-1231) is released by the routing rounds below.
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
     }
-    bin_instances
-    set halo [ord::microns_to_dbu 0.5]
-    set row [ord::microns_to_dbu 0.27]
     set nets [dict create]
     foreach inst $changed {
-        set box [$inst getBBox]
-        set neighbours [neighbour_instances [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $row}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $row}]]
-        foreach neighbour [concat $inst $neighbours] {
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-            }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
         }
     }
     dict for {name net} $nets {

@@ -56,7 +56,10 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # RESETS
 # With scan_mode high the raw reset pins drive the synchronous resets of the whole design. They
 # stay asynchronous to the tester clocks, so each keeps a bound of one shift period and no hold
-# relation.
+# relation. Each pin also gets its own clock's input delay, because the core reset stage and
+# ahb_hreadyout are reached from these pins alone and would otherwise count as unconstrained.
+set_input_delay {*}$core_outside -max 2000 [get_ports rst_n]
+set_input_delay {*}$fabric_outside -max 2000 [get_ports hresetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -40,3 +40,6 @@ tmr_top_signoff_second,tmr_top,sign-off,9.0,0.0,-19.0,0,0,6008,46178
 tmr_top_cts_branches,tmr_top,clock tree,-11.4,-11.4,9.0,,,5952,44724
 tmr_top_global_route_legs,tmr_top,global route,0.9,0.0,16.3,0,,6290,47598
 tmr_top_global_route_slew,tmr_top,global route,-0.1,-0.1,16.3,0,,6293,47607
+tmr_top_route_branches,tmr_top,detailed route,-36.7,,12.8,0,0,6293,47607
+tmr_top_eco_clone,tmr_top,final,-62.8,-639.9,12.8,0,0,6295,47614
+tmr_top_eco_sizing,tmr_top,final,-1.3,-1.3,12.8,0,0,6294,47611

@@ -190,3 +190,63 @@ and extraction 39 s, ECO 56 s, final database 80 s, GDS 13 s.
 
 The routed layout is in ``runs/tmr_top_route.png``. Not checked here: flat timing of both
 levels, which the project's own flat timing script covers.
+
+Rebuilt on the wide-strap partition
+-----------------------------------
+
+The top was built again from synthesis on the hand-off views of the wide-strap partition
+(15:58), with the core reset stage cleared by the synchronizer, the denser grid (record
+*Power grid from a drop budget*) and the new tree, global route and ECO stages (record *Top
+clock branches, slew and hold ahead of routing*). Figures are the flow's own, as above.
+
+Global route added a second slew repair after the hold repair, since the hold buffers left
+30 pins over the limit, the command registers' scan enables at 444 ps among them. Detailed
+routing then converged to no marker in 2,025 s on eight threads, and the fill stage's
+extraction read -36.7 ps at SS against -0.1 ps at global route. The misses lie on min-tree
+paths in the centre column whose placement buffers drive 29 to 75 loads.
+
+The ECO went through three versions:
+
+* Threshold swaps, then slew and hold repair and the reroute of every changed cell's nets
+  and its neighbours'. The stage failed at its very end, because its script was edited while
+  it ran, and OpenROAD reads a script as it goes.
+* The same, with ``repair_timing -setup`` before the hold repair. It cloned a NAND2x1 onto ten
+  loads, and the 1,265 rerouted neighbour nets detoured (74 ps on one wire), so the result
+  read -62.8 ps where the repair had estimated +5.2 ps.
+* Three passes of swaps (-19.8, -15.6 and -11.9 ps), sizing alone (13 cells, 4 up), and the
+  reroute of the 54 nets of the 16 changed cells. The router's messages are now captured as
+  they print, so a pin without an access point (DRT-1231) names the net to release. None
+  came up, and the first round ended with no marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - global route
+     - routed
+     - final (third ECO)
+   * - setup WNS at SS, ps
+     - -0.1
+     - -36.7
+     - -1.3 (1 endpoint)
+   * - hold WNS at FF, ps
+     - +16.3
+     - +12.8
+     - +12.8
+   * - pins over 320 ps at SS
+     - 12
+     - 8 after the first ECO
+     - 8
+   * - router markers
+     -
+     - 0
+     - 0
+   * - cells
+     - 47,607
+     - 47,607
+     - 47,611
+
+The eight slew misses are the ``scan_mode`` port net, which runs from its pin across the die
+to the fabric reset synchronizer and which ``repair_design`` does not buffer, four
+spine-mouth repeaters whose legs were routed again, and two scan inputs of command registers.

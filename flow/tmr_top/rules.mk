@@ -133,16 +133,19 @@ tmr_top-eco: tmr_top-route
 # from its own GDS when one exists, and is otherwise an empty cell too.
 TMR_TOP_FINAL := $(TMR_TOP_BUILD)/final
 TMR_TOP_PART_GDS ?= $(dir $(TMR_TOP_PART_LEF))tmr_part.gds
+TMR_TOP_PART_GDS_MERGED := $(TMR_TOP_FINAL)/tmr_part_merged.gds
 TMR_TOP_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
-	$(wildcard $(abspath $(TMR_TOP_PART_GDS)))
+	$(if $(wildcard $(TMR_TOP_PART_GDS)),$(abspath $(TMR_TOP_PART_GDS_MERGED)))
 TMR_TOP_GDS_EMPTY = $(if $(wildcard $(TMR_TOP_PART_GDS)),fake.*,fake.*|tmr_part)
 tmr_top-final: tmr_top-eco
 	$(STAGE) $(TMR_TOP_BUILD)/14_final.stamp $(TMR_TOP_BUILD)/14_final.odb -- \
 		$(TMR_TOP_BUILD)/13_eco.stamp flow/tmr_top/final.tcl $(TMR_TOP_COMMON) -- \
 		$(call tmr_top_stage,13_eco,14_final,final)
 	$(STAGE) $(TMR_TOP_BUILD)/15_gds.stamp $(TMR_TOP_FINAL)/tmr_top.gds -- \
-		$(TMR_TOP_BUILD)/14_final.stamp $(wildcard $(TMR_TOP_PART_GDS)) -- \
-		sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		$(TMR_TOP_BUILD)/14_final.stamp $(wildcard $(TMR_TOP_PART_GDS)) flow/tmr_top/part_gds_vias.py -- \
+		sh -c '$(if $(wildcard $(TMR_TOP_PART_GDS)),klayout -zz -rd source=$(TMR_TOP_PART_GDS) \
+			-rd target=$(TMR_TOP_PART_GDS_MERGED) -r flow/tmr_top/part_gds_vias.py && )\
+		$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 			--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TMR_TOP_FINAL)/tmr_top.lyt \
 			--lef-files $(subst $(comma),$(space),$(TMR_TOP_PICTURE_LEFS)) --reference-dir $(TMR_TOP_FINAL) && \
 		env GDS_ALLOW_EMPTY="$(TMR_TOP_GDS_EMPTY)" klayout -zz -rd design_name=tmr_top \

@@ -106,14 +106,38 @@ under it, it gives 8.1 and 8.3 mV at the SRAM rows by the north and south edges.
 is not what sign-off sees at either level, and it leaves out the M7, M6 and M5 straps,
 which share the sideways current, so it is an upper bound for a flat solve.
 
-Open
-----
+Rebuilt top
+-----------
 
-* The top is not rebuilt on this grid. Its next whole run needs the grid stage and every
-  stage after it, then ``make power-sources`` on the new ``3_pdn.odb`` (the committed files
-  came from ``build/grid_s3/3_pdn.odb``, and they name M9 straps that the old routed top
-  lacks).
-* The partition's pending ir rows are to be removed, and the top's after its rebuilt run if
-  that run passes.
-* DRC of the new M7, M8 and M9 shapes and of the V6 to V8 stacks is first seen in the
-  rebuilt top's sign-off run.
+The top was built again from synthesis on this grid (grid stage at 18:36, final database at
+21:42), and ``make power-sources`` on its own ``3_pdn.odb`` wrote feed point files equal to the
+committed ones. Its whole run (``signoff run -j 12 signoff/tmr_top.toml --record``) measured
+the static drop with the partitions at the 41.13 mW of their own run::
+
+    Worstcase IR drop: 4.62e-03 V      Percentage drop  : 0.66 %      (VDD)
+    Worstcase IR drop: 4.53e-03 V      Percentage drop  : 0.65 %      (VSS)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20 10
+
+   * - rail
+     - partition
+     - top
+     - sum
+     - limit
+   * - VDD
+     - 0.41%
+     - 0.66%
+     - 1.07%
+     - 2%
+   * - VSS
+     - 0.33%
+     - 0.65%
+     - 0.98%
+     - 2%
+
+The estimate above read 0.92% and 0.66% for the top on the earlier routed top with the new
+grid pasted in, so the budget holds with 0.84% of the top's 1.5% unused on VDD. The partition
+rows were removed from the pending list and the partition's third whole run passes; the top's
+rows were removed before its third whole run, in which ``ir`` passes.

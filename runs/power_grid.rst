@@ -141,3 +141,10 @@ The estimate above read 0.92% and 0.66% for the top on the earlier routed top wi
 grid pasted in, so the budget holds with 0.84% of the top's 1.5% unused on VDD. The partition
 rows were removed from the pending list and the partition's third whole run passes; the top's
 rows were removed before its third whole run, in which ``ir`` passes.
+
+Open
+----
+
+* DRC of the new M7, M8 and M9 shapes and of the V6 to V8 stacks is judged in the top's third
+  whole run (record *Top sign-off*).
+* The SRAM currents are the specification's estimates, so every drop here is an estimate.

@@ -201,3 +201,68 @@ that.
      - 46,178 / 41,438, 149,466
    * - power at TT (workload)
      - 186.8 mW (estimate, SRAMs from the specification)
+
+Third whole run: the rebuilt top
+--------------------------------
+
+The top was built again from synthesis on the wide-strap partition's hand-off views, with
+the core reset stage cleared by its synchronizer, the denser grid, the strip clock taps and
+the new global route and ECO stages (records *Top routing, ECO and final database*, *Top
+clock branches, slew and hold ahead of routing* and *Power grid from a drop budget*). The
+partition's third whole run had passed just before, so the levels check read a passed run.
+
+::
+
+    signoff run -j 12 signoff/tmr_top.toml --record --out build/tmr_top/signoff_full
+    SIGNOFF FAIL tmr_top (not signed off): 27 passed; failed: drc; open: slack, electrical;
+    not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - second run (old top)
+     - third run (rebuilt top)
+   * - setup at SS / TT / FF, ps
+     - +9.0 / +175.3 / +244.4
+     - -1.3 (1 endpoint) / +161.9 / +237.6
+   * - hold at SS / TT / FF, ps
+     - +15.5 / +4.2 / -19.0
+     - +13.5 / +16.3 / +12.8
+   * - port register skew at SS, ps
+     - 69.5, 118 of 176 over
+     - 30.2, none over
+   * - pins over 320 ps at SS
+     - 431
+     - 8
+   * - static drop VDD / VSS
+     - 4.05% / 3.17%
+     - 0.66% / 0.65%
+   * - gatesim from all-ones
+     - fails (partition assertion)
+     - passes, 24 of 24 items
+   * - LVS / router markers
+     - clean / 0
+     - clean / 0
+   * - DRC beyond stock
+     - 0
+     - 1,961 (M4.W.3 and M4.S.2, inside the partitions)
+   * - placed cells / power
+     - 46,178 / 186.8 mW
+     - 47,611 / 187.4 mW
+
+The DRC markers lie in the partitions' M4-M5 via arrays over their SRAM supply pins, whose
+M4 enclosures are 0.096 um tall, four times the minimum width (rule M4.W.3). They were in
+the partition before. Until this build the top's GDS merge replaced the partition's via
+cells by the top's own cells of the same name (0.024 um tall), which hid them. The new
+merge gives the partition's via cells a prefix, because the wide-strap partition's
+``VIA45_1_2_58_58`` (M5 0.408 um) had replaced the top's in turn and shorted the top's VDD
+and VSS straps. A first try of this run found that short in LVS and was stopped. The
+partition's own run sampled 36 of its 154 windows and drew none of these vias, so its
+``drc`` passed. The fix is a via of another height in the partition's macro grid, and then a
+partition rebuild.
+
+The one setup miss is a min-tree path left after the ECO (record *Top routing, ECO and final
+database*). The eight slew misses are the ``scan_mode`` port net, four spine-mouth
+repeaters and two scan inputs (pending list).

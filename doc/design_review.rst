@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I9 are faults that the
+second round on the revised plan, and every one of them held. I1 to I17 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -276,12 +276,100 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        clock buffer, and a level 5 heap path that meets hold by 0.6 ps alone misses by
        3.0 ps at FF in all four copies.
      - medium
-     - None yet. The partition's hold repair needs about 5 ps more margin.
-     - Flat timing, record *Flat timing of both levels*. Open.
+     - The partition's routed ECO mends hold within 15 ps of a miss (was 5 ps). Its views
+       are written one corner a session from the SDC without the clock port's driving cell.
+     - Flat timing of the 15:58 partition under the earlier top (``build/s3/flat``): no
+       endpoint inside a partition misses hold at FF. Flat timing of the top rebuilt at 21:42
+       on that partition: hold +5.1 ps at FF, none inside the partitions (record *Flat
+       timing of both levels*).
    * - I9
      - ``part_rst_n`` is a register without reset, so a netlist started from all ones
        runs the partitions out of reset for the first ``clk`` cycle, and a partition
        assertion on its own state fires then. The hardware is reset long after that cycle.
      - low
-     - None yet. The assertions should wait for the first reset.
-     - The top's sign-off run, gatesim from the all-ones start. Open.
+     - The reset stage is cleared without a clock edge by the synchronizer's output and
+       released one cycle after it (commit 96baefd), so the partitions enter reset with
+       ``rst_n`` and no port accepts a transfer while the logic behind it is in reset.
+     - ``+test=core_reset`` (``rsp_valid`` low from the second edge in reset,
+       ``cmd_ready`` first high 261 edges after the release) and ``make
+       checks-reset-negative``, which fails the registered stage. The top's third whole
+       run: gatesim passes from every start, all ones included.
+   * - I10
+     - The top fed each partition through M7 straps 21.6 um apart, with M8 and M9 at the
+       same pitch, so the partitions' current ran sideways in their M6 straps and in the
+       top's M7. Static drop read 0.88% (VDD) in the partition against its 0.5% share and
+       4.05% at the top against 1.5%.
+     - high
+     - A drop budget per segment (specification, *Power*). M7 straps every 5.4 um over each
+       partition, M8 and M9 every 5.4 um, and bump rows centred on the die. About 70% of M7
+       over a partition stays free for signals.
+     - Partition whole run on the new feed points: 0.41% and 0.33% (record *Partition
+       sign-off*). The top's third whole run: 0.66% and
+       0.65% (record *Power grid from a drop budget*).
+   * - I11
+     - The top's hold at FF read -19.0 ps at 141 endpoints after routing. Global route had
+       repaired with a 10 ps margin, and 169 of the 170 extracted misses were in the strips,
+       whose clock branches came 37 to 46 ps later on the routed top than at global route.
+     - high
+     - The strips' port registers hang on taps of their own, fed from the clock pin and
+       balanced to the mean register arrival, and global route repairs hold 20 ps past
+       zero, the worst loss measured elsewhere (19.4 ps).
+     - The top's third whole run: hold +12.8 ps at FF in both modes.
+   * - I12
+     - 431 pins of the routed top were over the 320 ps slew limit at SS, on unbuffered spine
+       legs up to 250 um long and on the core reset tree's 597 um top net, which global
+       route's estimate read within the limit.
+     - medium
+     - Every net over 100 um gets a BUFx12f driver, each leg into a strip a second one
+       where the spine meets it, the reset tree a root level, and slew is repaired 20%
+       under the limit before and after the hold repair. No buffer stands in the spine.
+     - Global route: 12 pins over, worst 398 ps (run ``tmr_top_global_route_slew``).
+       The top's third whole run: 8 pins
+       over, worst 381 ps, open (pending list).
+   * - I13
+     - The top's port registers in the west and east strips were clocked up to 69.5 ps
+       from the mean register arrival at SS, against 58.8 ps, on branches that the tree
+       builder balanced on its wire estimate.
+     - medium
+     - As I11: one tap for each strip, fed ahead of the register tree and balanced with
+       the partitions.
+     - Tree stage 14.0 ps, global route 21.1 ps (runs ``tmr_top_cts_branches``,
+       ``tmr_top_global_route_slew``). The top's third whole run: 30.2 ps at SS, none over.
+   * - I14
+     - The top was placed on the views of the 12:45 partition while the partition was
+       built again, so the top's run, the levels check and flat timing read different
+       partition databases.
+     - medium
+     - ``make tmr_part-handoff`` writes the views from the final partition, the top is built
+       from its floorplan on them, and the committed hand-off views are compared with a
+       fresh build by sign-off's ``rebuilt`` check.
+     - Rebuilt check of both whole runs, which read the same partition GDS.
+   * - I15
+     - On the root and result buses the top's share of the path, from the partition pin to
+       the min-tree and result registers, is 705.7 to 751.5 ps on the root bus and 596.1 to
+       625.8 ps on the result bus against the 588 ps that the partition's constraints leave
+       to the top, in all four copies of the top rebuilt at 21:42. Three pins miss their
+       hold share by up to 0.8 ps. The whole paths meet hold in flat timing, and setup but
+       for one min-tree endpoint, because the partition uses little of its half.
+     - medium
+     - None yet. Either the budget split moves for these two buses, which needs the
+       partition built again on the new constraints, or the top's paths shorten.
+     - ``make checks-port-budgets`` (generated tables in the integration notes). Open.
+   * - I16
+     - The top's GDS merge took every cell of the partition's GDS by name, and both levels
+       name their DEF vias alike. The wide-strap partition's ``VIA45_1_2_58_58`` (M5
+       0.408 um) replaced the top's (0.12 um) and shorted the top's VDD and VSS straps at
+       (1.476, 115.290), and earlier the top's vias had replaced the partition's.
+     - high
+     - The partition's via cells get a prefix before the merge
+       (``flow/tmr_top/part_gds_vias.py``).
+     - LVS of the top's third whole run: clean.
+   * - I17
+     - The partition's M4-M5 via arrays over its SRAM supply pins have M4 enclosures
+       0.096 um tall, four times the minimum width, which rule M4.W.3 forbids (1,927
+       markers, and 34 of M4.S.2 beside them, in the top's sampled windows). The partition's
+       own run drew none of them in 36 of 154 windows, and the old merge hid them.
+     - medium
+     - None yet. The partition's macro grid needs vias of another height, and the partition
+       a rebuild.
+     - DRC of the top's third whole run. Open.

@@ -121,6 +121,22 @@ the function, but the check is still failed. It stands in ``signoff/pending`` un
 gives ``part_rst_n`` an asynchronous clear from the core reset, or holds those assertions off
 until a reset has been seen.
 
+Rebuilt top
+-----------
+
+The core reset stage is now cleared by its synchronizer's output (commit ``96baefd``), so
+the partitions are in reset from the first ``clk`` edge after ``rst_n`` falls. The top's
+third whole run (``signoff run -j 12 signoff/tmr_top.toml --record``) ran the bench on the
+synthesized and the final netlists, with the partitions' final netlists inside::
+
+    PASS  gatesim      24 of 24 items passed
+        synth/test=workload: passes from seed1, seed2, seed3, ones
+        synth/test=latency: passes from seed1, seed2, seed3, ones
+
+Every item passes from every start, all ones included. The run's bench figures on the
+netlists are an arm latency of 9 cycles and an expiry latency of 13 cycles (at most 10 and
+20), with 2.000 cycles a command and an event.
+
 Not checked
 -----------
 

@@ -133,9 +133,9 @@ synthesized and the final netlists, with the partitions' final netlists inside::
         synth/test=workload: passes from seed1, seed2, seed3, ones
         synth/test=latency: passes from seed1, seed2, seed3, ones
 
-Every item passes from every start, all ones included. The run's bench figures on the
-netlists are an arm latency of 9 cycles and an expiry latency of 13 cycles (at most 10 and
-20), with 2.000 cycles a command and an event.
+Every item passes from every start, all ones included, and ``+test=latency`` checks the
+bounds of 10 and 20 cycles on each netlist. The run's bench figures are an arm latency of
+9 cycles and an expiry latency of 13 cycles, with 2.000 cycles a command and an event.
 
 Not checked
 -----------

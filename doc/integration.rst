@@ -28,8 +28,8 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - corners
      - setup at SS (0.63 V, 100 C), hold at SS, TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - cells and macros
-     - 46,178 placed cells at the top (run ``tmr_top_signoff_second``) and 33,362 in each
-       partition (run ``tmr_part_signoff_wide``), and 47 SRAM macros
+     - 47,611 placed cells at the top (run ``tmr_top_signoff_third``) and 33,362 in each
+       partition (run ``tmr_part_signoff_feed``), and 47 SRAM macros
    * - tenants
      - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
        and 7 are refused
@@ -61,10 +61,10 @@ phase relation, since every crossing between them is synchronized inside. In shi
 both come from the tester in phase, and the one chain that passes from ``hclk`` flops to
 ``clk`` flops does so through a lockup latch.
 
-The routed top has a ``clk`` insertion delay of 378 ps and a skew of 106 ps at SS, and its
-port registers lie within 69.5 ps of their mean arrival (run ``tmr_top_signoff_second``).
-The partition's own tree, seen from its ``clk`` pin, has 287 ps and 76 ps, with its port
-registers within 20.9 ps (run ``tmr_part_signoff_wide``). The timing models carry these
+The routed top has a mean ``clk`` register arrival of 404 ps at SS and a skew of 44 ps, and
+its port registers lie within 30.2 ps of that mean (run ``tmr_top_signoff_third``). The
+partition's own tree, seen from its ``clk`` pin, has 287 ps and 76 ps, with its port
+registers within 20.9 ps (run ``tmr_part_signoff_feed``). The timing models carry these
 latencies, so the chip's tree balances against the models' clock pins.
 
 Resets
@@ -103,7 +103,7 @@ Pins
 ====
 
 The positions are the pin centres in the abstract of the routed top, written from the
-database of run ``tmr_top_signoff_second``. West and east pins are given by their y
+database of run ``tmr_top_signoff_third``. West and east pins are given by their y
 coordinate, north and south pins by their x coordinate, from the die's lower left corner.
 
 .. list-table::
@@ -221,12 +221,14 @@ Power grid
 ==========
 
 The partitions have M1 and M2 rails under M5 and M6 straps and their supply pins on M6. The
-top's straps on M7, M8 and M9 run over the whole die, and where an M7 strap crosses a
-partition's M6 supply pin, a via stack joins them. The chip feeds the mesh from bumps over
-the block, and the top's sign-off reads its feed points at those bumps. The drops of the two
-levels add, so the 2% static IR limit per rail is split into 1.5% at the top and 0.5% in the
-partitions. Powers are at TT with the workload bench, and currents are at the 0.70 V TT
-supply.
+top's M8 and M9 straps run over the whole die, 1.6 um wide with a strap of each rail every
+5.4 um. Its M7 straps stand every 21.6 um over the strips and every 5.4 um over each
+partition, and where an M7 strap crosses a partition's M6 supply pin, a via stack joins them.
+The chip feeds the mesh from bumps over the block, 43.2 um apart for each rail in rows
+centred on the die, and the top's sign-off reads its feed points at those bumps. The drops of
+the two levels add, so the 2% static IR limit per rail is split into 1.5% at the top and 0.5%
+in the partitions. Powers are at TT with the workload bench, and currents are at the 0.70 V
+TT supply.
 
 .. list-table::
    :header-rows: 1
@@ -239,25 +241,23 @@ supply.
      - limit
      - run
    * - ``tmr_part``
-     - M5 0.408 um and M6 0.544 um straps every 2.7 um. Fed at 240 points a rail where the
-       top's M7 straps cross its M6 pins (those of P0)
+     - M5 0.408 um and M6 0.544 um straps every 2.7 um. Fed at 960 (VDD) and 1,000 (VSS)
+       points where the top's M7 straps cross the M6 pins of P0
      - 41.1 mW, 58.8 mA, of which SRAMs 37.3 mW
-     - 0.88% / 0.96%
+     - 0.41% / 0.33%
      - 0.5%
-     - ``tmr_part_signoff_wide``
+     - ``tmr_part_signoff_feed``
    * - ``tmr_top``
-     - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every
-       21.6 um. 36 VDD and 45 VSS bumps of 16 um, 43.2 um apart, 324 and 405 points
-     - 186.8 mW, 266.9 mA, of which 176.2 mW in the partitions and SRAMs
-     - 4.05% / 3.17%
+     - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every 5.4 um.
+       45 VDD and 40 VSS bumps of 16 um, 1,215 and 1,080 points
+     - 187.4 mW, 267.7 mA, of which 176.3 mW in the partitions and SRAMs
+     - 0.66% / 0.65%
      - 1.5%
-     - ``tmr_top_signoff_second``
+     - ``tmr_top_signoff_third``
 
-The top's drop peaks inside partition P3, where its current passes the via stacks of M7
-straps 21.6 um apart. The top's run read the partition views of the narrower partition grid
-(1.84% alone). The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or
-2048x39 macro and 0.6 mW per smaller one (estimates from the specification), so every figure
-here is an estimate.
+The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
+and 0.6 mW per smaller one (estimates from the specification), so every figure here is an
+estimate. The drop budget per segment is in the specification, section *Power*.
 
 Hand-off views
 ==============
@@ -349,40 +349,24 @@ Known limits and open items
    * - item
      - figure
      - run
-   * - static IR drop, partition
-     - 0.88% (VDD) and 0.96% (VSS) against 0.5%, at the small SRAMs about 10 um from the
-       nearest M7 strap
-     - ``tmr_part_signoff_wide``
-   * - static IR drop, top
-     - 4.05% (VDD) and 3.17% (VSS) against 1.5%, peaking inside P3
-     - ``tmr_top_signoff_second``
-   * - hold at FF, top
-     - -19.0 ps, 141 endpoints, TNS -847.2 ps, on scan hops between the east strip's units
-       and the command port registers
-     - ``tmr_top_signoff_second``
+   * - setup at SS, top
+     - -1.3 ps at one min-tree endpoint
+     - ``tmr_top_signoff_third``
    * - slew, top
-     - 431 pins over 320 ps at SS, the worst 592 ps, on the unbuffered spine legs and the
-       reset trunk
-     - ``tmr_top_signoff_second``
-   * - port register skew, top
-     - 69.5 ps against 58.8 ps at SS, the command and event port registers late
-     - ``tmr_top_signoff_second``
-   * - hold in flat timing
-     - -19.0 ps at FF in the top and -3.0 ps inside each partition, where the partition
-       alone has +0.6 ps
+     - 8 pins over 320 ps at SS, the worst 381 ps: the ``scan_mode`` port net, four
+       spine-mouth repeaters and two scan inputs of command registers
+     - ``tmr_top_signoff_third``
+   * - port budgets, root and result buses
+     - the top's setup share is 705.7 to 751.5 ps on the root bus and 596.1 to 625.8 ps on
+       the result bus, against 588 ps, in every copy
+     - ``make checks-port-budgets``
+   * - flat timing
+     - setup -1.3 ps at SS on the same endpoint as the top's own miss, hold +5.1 ps at FF
      - record *Flat timing of both levels*
-   * - gate simulation from an all-ones start
-     - a partition assertion fires in the first cycle, before the core reset reaches the
-       partitions
-     - record *Netlist simulation and the latency bounds*
-   * - partition views at the top
-     - the top was routed and signed off on the views of the partition before its grid was
-       widened, and is being built again on the current ones
-     - ``tmr_top_signoff_second``
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR
        figure are estimates
      -
 
-The open items are listed with their causes in the sign-off pending list, and the block is
-not signed off.
+The open items are listed with their causes in the sign-off pending list. The partition is
+signed off, and the top is not.

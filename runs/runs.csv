@@ -43,3 +43,5 @@ tmr_top_global_route_slew,tmr_top,global route,-0.1,-0.1,16.3,0,,6293,47607
 tmr_top_route_branches,tmr_top,detailed route,-36.7,,12.8,0,0,6293,47607
 tmr_top_eco_clone,tmr_top,final,-62.8,-639.9,12.8,0,0,6295,47614
 tmr_top_eco_sizing,tmr_top,final,-1.3,-1.3,12.8,0,0,6294,47611
+tmr_part_signoff_feed,tmr_part,sign-off,3.0,0.0,7.4,0,0,4380,33362
+tmr_top_signoff_third,tmr_top,sign-off,-1.3,-1.3,12.8,0,0,6294,47611

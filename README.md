@@ -10,35 +10,53 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had a whole sign-off
-run. The partition's run ends `SIGNOFF OPEN` on its static IR drop, and every failure of the
-top's run is listed in `signoff/pending`. See "Status" below.
+Status at commit `89a0af1` (the build that both whole runs judged): the partition is signed off (`SIGNOFF PASS`, 29 checks passed).
+The top is not: its third whole run ends `SIGNOFF FAIL` on DRC markers inside the
+partitions' SRAM via arrays, and is open on one setup endpoint (-1.3 ps) and 8 slew pins.
+See "Status" below.
 
 ## Targets and results
 
+Figures come from the partition's third whole run (`runs/tmr_part_signoff.rst`), the top's
+third whole run (`runs/tmr_top_signoff.rst`) and the project's checks on the same final
+databases, all built from commit `89a0af1`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.176 ns at SS, hold at FF | setup +3.0 ps at SS, hold +7.4 ps at FF, TNS 0, both modes | `runs/tmr_part_signoff.rst` |
-| core clock, top | 1.176 ns at SS, hold at FF | setup +9.0 ps at SS, hold -19.0 ps at FF (141 endpoints), a miss | `runs/tmr_top_signoff.rst` |
-| flat timing, both levels | no violation at SS and FF | setup +6.1 ps at SS, hold -19.0 ps at FF in the top and -3.0 ps inside the partitions, a miss | `runs/flat_timing.rst` |
-| arm latency | at most 10 cycles | 9, on RTL and on the partition and top netlists | bench `+test=latency`, `runs/gatesim.rst` |
-| expiry latency | at most 20 cycles | 13, on RTL and on the netlists | bench `+test=latency`, `runs/gatesim.rst` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +3.0 ps at SS, hold +7.4 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
+| core clock, top | 1.176 ns at SS, hold at FF | setup -1.3 ps at SS (1 endpoint), hold +12.8 ps at FF, both modes, a miss | `runs/tmr_top_signoff.rst` |
+| flat timing, both levels | no violation at SS and FF | setup -1.3 ps at SS (1 endpoint, the top's own), hold +5.1 ps at FF, a miss | `runs/flat_timing.rst` |
+| arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
+| expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| SLVT share | at most 28% of cells | 17.7% of the whole block (partition 17.1%, top 19.5%) | `runs/flat_timing.rst`, checks on the final databases |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
+| slew | 320 ps | partition passes; top 8 pins over at SS (worst 381 ps), a miss | both whole runs |
+| gate simulation | every start, all ones included | passes at both levels | both whole runs, `runs/gatesim.rst` |
+| port register skew | 58.8 ps at SS | partition 20.9 ps; top 30.2 ps | both whole runs |
+| DRC, LVS | no error beyond a stock block's | partition 0 markers beyond stock; top 1,961 beyond stock (M4.W.3 and M4.S.2 in the partitions' SRAM via arrays), a miss. LVS clean and 0 router markers at both levels | both whole runs |
+| SLVT share | at most 28% of cells | partition 16.8%, top 18.7%, whole block 17.3% of 181,059 | `make checks-slvt-share` on the final databases |
 | partition utilization | 52% | 51.4% routed | `runs/tmr_part_signoff.rst` |
-| plain channels | at most 10 um | spine 9.96 um | `runs/flat_timing.rst` (`make checks-channels`) |
-| die aspect | about 1.6:1 | 379.73 x 230.58 um, 1.65:1 | `runs/tmr_top_place.rst` |
-| cells | about 113,000 | 179,002 placed (4 x 33,206 and 46,178) as the top was built, over the estimate | checks on the final databases |
-| macros | 47 | 47 (11 a partition, 3 at the top) | |
-| static IR drop | 0.5% a partition, 1.5% the top | partition 0.88% (VDD), 0.96% (VSS); top 4.05% and 3.17%, peaking inside a partition, a miss | both sign-off runs |
-| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock, 0 router markers and LVS clean at both levels | both sign-off runs |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, six points of the top excluded | `runs/coverage.rst` |
+| plain channels | at most 10 um | spine 9.96 um | `make checks-channels` on the final top |
+| die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,557.7 um2 | both whole runs |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
 
-Figures that rest on the typical-only SRAM Liberty or on the partition's timing models are
-estimates, and so are the IR figures, whose SRAM currents come from the specification's
-estimates.
+Figures that rest on the typical-only SRAM Liberty, on the partition's timing models or on
+the specification's SRAM currents are estimates.
+
+## Size
+
+The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
+built block has 4 x 33,362 cells in the partitions and 47,611 at the top, 181,059 in all.
+
+| level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
+|---|---|---|---|---|
+| partition | about 24,000 | 32,432 | 33,362 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
+| top | about 17,000 | 45,341 | 47,611 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
+
+The routed top adds about 2,300 hold buffers and 270 long-net drivers to its synthesized
+cells (record *Top routing, ECO and final database*).
 
 ## Repository
 
@@ -50,10 +68,11 @@ estimates.
 | `formal/` | proof of the saturating due key |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis (ORFS) and own Tcl stages per level, project checks |
-| `scripts/` | floorplan check, four-state reset check, scan shift, SLVT and utilization |
+| `scripts/` | floorplan check, four-state reset check, scan shift, SLVT and utilization, bus plan and port budget checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, integration notes, bus plan |
+| `handoff/` | the small hand-off views of both levels and their manifest (generated by `make handoff-copy`) |
 | `runs/` | run table and records |
 
 ## Tools
@@ -72,13 +91,20 @@ through global placement (failing on an unconstrained endpoint, an unmatched con
 illegal macro or an unconnected supply), detailed placement of both levels, `signoff run
 --early` on both placed levels, and the floorplan check with its damaged case.
 
-`make signoff` rebuilds both levels to GDS (`make tmr_part-handoff tmr_top-final`), runs the
-whole `signoff run` of each level, and then the project's own checks on the final databases:
-flat timing across both levels (`make checks-flat-timing`), scan shift through every chain of
-both levels, the four-state reset check, the SLVT share, the partition utilization, the
-channel widths and the key unit proof. It takes several hours and fails unless every step
-passes. `make checks-negative` runs each own check on its damaged case in `tests/cases/`,
-where it must fail.
+`make signoff` rebuilds both levels to GDS (`make tmr_part-handoff tmr_top-final`), reads
+the feed points of both runs again from the top's grid (`make power-sources`), runs the whole
+`signoff run` of each level, and then the project's own checks on the final databases: flat
+timing across both levels (`make checks-flat-timing`), the bus plan against the routed top
+(`make checks-bus-plan`), the partition's port budgets in all four placements (`make
+checks-port-budgets`), scan shift through every chain of both levels, the four-state reset
+check, the SLVT share, the partition utilization, the channel widths and the key unit proof.
+It takes several hours and fails unless every step passes. `make checks-negative` runs each
+own check on its damaged case in `tests/cases/`, where it must fail.
+
+`make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC by mode, the partition's port budgets and a manifest) into
+`build/handoff`. `make handoff-copy` copies the small views into `handoff/`, where sign-off's
+`rebuilt` check compares them with a fresh build.
 
 The sign-off command `signoff` judges every check that it names, and only its `SIGNOFF PASS`
 counts as signed off. The project's scripts cover what it does not measure. Nothing in the
@@ -86,8 +112,12 @@ repository wraps or repeats its checks.
 
 ## RTL freeze
 
-The RTL is frozen at commit `048f718`, the last change to `rtl/`. Later RTL changes need a
-reason from a report, a review finding or a failing test, given in the commit message.
+The RTL was frozen at commit `048f718`. One change has been made since, at commit `96baefd`:
+the core reset stage is cleared by the reset synchronizer's output, so the partitions enter
+reset with `rst_n`. Its reason is a failing test, the top's gate simulation from the all-ones
+start in the second whole run, where the partitions left reset in the first cycle. Later RTL
+changes need a reason from a report, a review finding or a failing test, given in the commit
+message.
 
 | item | value |
 |---|---|
@@ -102,24 +132,20 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-Open items, each with its figure and cause, are in `signoff/pending`.
+Open items, each with its figure and cause, are in `signoff/pending`. The partition's third
+whole run passes. The top's third whole run (`runs/tmr_top_signoff.rst`) leaves these open:
 
-- `tmr_part`: whole sign-off run `SIGNOFF OPEN` (`runs/tmr_part_signoff.rst`) with 26 checks
-  passed. Open: static IR drop of 0.88% and 0.96% against the partition's 0.5% share, after
-  three grid attempts. The rest of the drop sits between the top's M7 straps, 21.6 um apart.
-- The top was built and signed off on the views of the partition's previous build (3 router
-  markers, drop 1.84%). The views of the current partition are not yet written
-  (`make tmr_part-handoff`), and the top must then be built again from its floorplan.
-- `tmr_top`: whole sign-off run `SIGNOFF FAIL` on a pending row that no longer applied, which
-  is removed, and open on the rest (`runs/tmr_top_signoff.rst`). Open: hold at FF
-  (-19.0 ps), slew on the unbuffered spine legs (431 pins over 320 ps at SS), port register
-  skew (69.5 ps against 58.8 ps), static IR drop (4.05% against 1.5%), and the gate
-  simulations from the all-ones start, in which a partition assertion fires in the first cycle
-  before the core reset reaches the partitions.
-- Flat timing (`runs/flat_timing.rst`) misses hold at FF: the top's misses above, and -3.0 ps
-  inside each partition, where the partition alone has +0.6 ps. The partition needs about
-  5 ps more hold margin in its own flow.
-- The cell count is well over the plan's estimate of about 113,000.
-- Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the key
-  unit proof only, and the partition's mutants meet the bar only with its unit bench
+- DRC: 1,961 markers of M4.W.3 and M4.S.2 inside the partitions. The M4 enclosures of the
+  partition's via arrays over its SRAM supply pins are 0.096 um tall. The partition's macro
+  grid needs vias of another height, and the partition must then be rebuilt.
+- Setup: -1.3 ps at SS on one min-tree endpoint, left after the ECO's swaps and sizing.
+- Slew: 8 pins over 320 ps at SS. These are the `scan_mode` port net, which needs a buffer
+  near its pin, four spine-mouth repeaters and two scan inputs.
+- Port budgets (`make checks-port-budgets`): the top's share of the root and result buses
+  exceeds the 588 ps that the partition's constraints leave it, although the whole paths
+  meet in flat timing. The split of these buses must move.
+- Flat timing misses setup by the same 1.3 ps. Hold passes at FF (+5.1 ps).
+- `make signoff` has not been run whole from an empty `build/`, and release 1.0 is not made.
+- Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the
+  key unit proof only, and the partition's mutants meet the bar only with its unit bench
   (`runs/mutants.rst`).

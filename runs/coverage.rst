@@ -83,12 +83,12 @@ ECC upsets
 ----------
 
 The register map has no error-injection register, and a bench may not reach inside the
-design. The cookie macro's simulation model (``tb/models/fakeram7_2048x39.v``) therefore
-takes a one-shot upset from a bench package (``tb/tmr_fault_pkg.sv``): the next write to the
-named word stores its code with the mask's bits inverted. With the upset disarmed the model
-is the plain model of ``rtl/models/``, which the scan shift simulation keeps using. Both
-configurations name the new model under ``[[macro]] fakeram7_2048x39``, so bench, coverage,
-mutants and the netlist runs all see it.
+design. A small module bound into every cookie macro (``tb/models/fakeram7_2048x39_upset.sv``)
+therefore takes a one-shot upset from a bench package (``tb/tmr_fault_pkg.sv``): after the
+next write to the named word it stores that word's code with the mask's bits inverted. The
+macro itself is the plain model of ``rtl/models/``, which the scan shift simulation uses
+too. Both configurations name the plain model and the bound module under ``[[macro]]
+fakeram7_2048x39``, so bench, coverage, mutants and the netlist runs all see the upset.
 
 ``+test=latency`` ends with ``test_ecc``. Each case arms one timer into a tenant whose next
 index is known, with the upset aimed at that word, and checks the event:

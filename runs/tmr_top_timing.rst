@@ -262,3 +262,12 @@ Not run or not checked here: detailed routing, extraction and sign-off of the ne
 stages, so none of the new figures has met extraction yet; whether the 2,328 hold buffers and
 the 430 spine buffers route as cleanly as the old top; the ECO stage on the new top, and an ECO
 on the old one that ends with 0 markers.
+
+After routing
+-------------
+
+The rebuilt top was routed and signed off with these stages (records *Top routing, ECO and
+final database* and *Top sign-off*, third whole run). The ECO's routing rounds now capture
+the router's messages, so the DRT-1231 stop above names its pins. In the whole run, port
+register skew read 30.2 ps at SS with no register over, hold +12.8 ps at FF in both modes,
+and 8 pins over the slew limit at SS.

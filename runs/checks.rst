@@ -249,3 +249,36 @@ and chain 16 passes from its ``hclk`` flops to its ``clk`` flops through the loc
    * - top, 20 chains through the four copies
      - pass, 1,315 flops the longest, 0 mismatches
      - 33.8 min
+
+On the final databases of the rebuilt top
+-----------------------------------------
+
+The checks were run again on the partition's final database (15:58) and the top's rebuilt
+final database (21:42, commit ``89a0af1``), with ``CHECKS_TOP_DB`` set to the top's
+``14_final.odb`` as ``make signoff`` sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - scan shift (``make checks-scan-shift``)
+     - pass: the partition's 4 chains, longest 1,160 flops, and the top's 20 chains through
+       the top netlist and four partition netlists (5,257 top scan flops)
+   * - SLVT share
+     - pass: partition 16.8%, top 18.7%, whole block 17.3% of 181,059 cells
+   * - partition utilization
+     - pass: 51.4%
+   * - channels
+     - pass: spine 9.96 um
+   * - flat timing
+     - fail: setup -1.3 ps at SS on one min-tree endpoint; hold +5.1 ps at FF
+   * - bus plan (``make checks-bus-plan``)
+     - pass: 20 buses as the plan's generated table gives them
+   * - port budgets (``make checks-port-budgets``)
+     - fail: 11 misses on the root and result buses (pending list)
+   * - key unit proof, four-state reset check
+     - pass, in CI at commit ``184da94``
+   * - reset stage negative case (``make checks-reset-negative``)
+     - the registered stage fails ``+test=core_reset`` as expected

@@ -33,6 +33,7 @@ databases, all built from commit `89a0af1`.
 | static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
 | slew | 320 ps | partition passes; top 8 pins over at SS (worst 381 ps), a miss | both whole runs |
 | gate simulation | every start, all ones included | passes at both levels | both whole runs, `runs/gatesim.rst` |
+| scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift`, `runs/checks.rst` |
 | port register skew | 58.8 ps at SS | partition 20.9 ps; top 30.2 ps | both whole runs |
 | DRC, LVS | no error beyond a stock block's | partition 0 markers beyond stock; top 1,961 beyond stock (M4.W.3 and M4.S.2 in the partitions' SRAM via arrays), a miss. LVS clean and 0 router markers at both levels | both whole runs |
 | SLVT share | at most 28% of cells | partition 16.8%, top 18.7%, whole block 17.3% of 181,059 | `make checks-slvt-share` on the final databases |

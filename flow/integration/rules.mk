@@ -62,7 +62,8 @@ PORT_BUDGET_BUILD := $(INTEGRATION_BUILD)/port_budgets
 PORT_BUDGET_TABLE ?= doc/port_budgets.rst
 PORT_BUDGET_SESSIONS := func_SS func_FF shift_SS shift_FF
 PORT_BUDGET_SCRIPTS := scripts/port_budgets/partition_budgets.tcl scripts/port_budgets/pin_shares.tcl \
-	scripts/port_budgets/placements.tcl scripts/port_budgets/budget_table.tcl scripts/port_budgets/ungated.tcl
+	scripts/port_budgets/placements.tcl scripts/port_budgets/budget_table.tcl scripts/port_budgets/ungated.tcl \
+	scripts/port_budgets/inputs.tcl
 INTEGRATION_PART_LIB_SS ?= $(TMR_TOP_PART_LIB_SLOW)
 INTEGRATION_PART_LIB_FF ?= $(TMR_TOP_PART_LIB_FAST)
 

@@ -3,15 +3,8 @@ set mode $::env(BUDGET_MODE)
 set corner $::env(BUDGET_CORNER)
 file mkdir [file dirname $out]
 
-proc stop {message} {
-    puts "BUDGET FAIL: $message"
-    exit 1
-}
-
-foreach name {PART_NETLIST PART_SPEF SDC} {
-    if {![file readable $::env($name)] || ![file size $::env($name)]} { stop "missing $name: $::env($name)" }
-    puts "BUDGET INPUT $name $::env($name) [clock format [file mtime $::env($name)] -format {%Y-%m-%d %H:%M}]"
-}
+source scripts/port_budgets/inputs.tcl
+check_inputs {PART_NETLIST PART_SPEF SDC}
 
 # PARTITION ALONE
 # The partition is timed on its own netlist and parasitics with its own constraints, as its

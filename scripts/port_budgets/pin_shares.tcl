@@ -4,15 +4,8 @@ set corner $::env(BUDGET_CORNER)
 set side [dict get {SS max FF min} $corner]
 file mkdir [file dirname $out]
 
-proc stop {message} {
-    puts "BUDGET FAIL: $message"
-    exit 1
-}
-
-foreach name {TOP_NETLIST TOP_SPEF PART_LIB SDC BUDGETS} {
-    if {![file readable $::env($name)] || ![file size $::env($name)]} { stop "missing $name: $::env($name)" }
-    puts "BUDGET INPUT $name $::env($name) [clock format [file mtime $::env($name)] -format {%Y-%m-%d %H:%M}]"
-}
+source scripts/port_budgets/inputs.tcl
+check_inputs {TOP_NETLIST TOP_SPEF PART_LIB SDC BUDGETS}
 
 # TOP WITH THE PARTITION'S MODELS
 # The top's own timing sees each partition as its timing model, so every partition pin is a

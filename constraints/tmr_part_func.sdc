@@ -50,11 +50,15 @@ set_input_delay {*}$core_outside -max 588 [concat $op_inputs $release_inputs]
 set_input_delay {*}$core_outside -min 0 [concat $op_inputs $release_inputs]
 
 # ROOT BUS AND RESULT PORTS
-# Outputs leave from registers and end at a register of the centre column, split as the inputs.
+# Outputs leave a register through at most two gates, about 220 ps at SS from the mean clock
+# arrival, and cross to the min tree and the result registers of the centre column over the
+# top's longest legs, 706 to 752 ps on the root bus and 596 to 626 ps on the result bus in the
+# top's routed timing. So the top takes 820 ps and the partition the other 321 ps. For hold,
+# the partition holds its outputs 20 ps past the hold time, which the top's shortest legs use.
 set root_outputs [get_ports {init_done root_deadline[*] root_live[*] root_held[*] purge_req}]
 set result_outputs [get_ports {res_valid res_code[*] res_tenant[*] res_index[*] res_gen[*] res_deadline[*]}]
-set_output_delay {*}$core_outside -max 588 [concat $root_outputs $result_outputs]
-set_output_delay {*}$core_outside -min 0 [concat $root_outputs $result_outputs]
+set_output_delay {*}$core_outside -max 820 [concat $root_outputs $result_outputs]
+set_output_delay {*}$core_outside -min -20 [concat $root_outputs $result_outputs]
 
 # SCAN PORTS
 # Scan data only moves in shift mode. The ports keep half a core period each way here, so

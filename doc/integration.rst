@@ -208,10 +208,12 @@ The block's own share of each path is derived in the specification, section Port
 Every port is registered inside, except that ``cmd_ready`` and ``evt_valid`` pass the reset
 gate after their registers. No port is combinational to another port.
 
-Inside the block, each partition pin faces a register of the centre column through one leg,
-so the partition's budget splits the period evenly. The top takes 588 ps of every
-functional path to or from a partition pin and the partition the other 588 ps, and in shift
-mode each side takes 5,000 ps. ``make handoff`` writes these budgets, as the partition's
+Inside the block, each partition pin faces a register of the centre column through one leg.
+The top takes 588 ps of every functional path to a partition input and the partition the
+other 588 ps. On the root bus and the result outputs, which leave registers and cross the
+top's longest legs, the top takes 820 ps and the partition 321 ps, and the top's hold share
+may fall to -20 ps (the specification, section Port budgets). In shift mode each side takes
+5,000 ps. ``make handoff`` writes these budgets, as the partition's
 input and output delays, to an SDC file a mode, derived from the partition's own
 constraints. The generated budget tables of both levels follow.
 

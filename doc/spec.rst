@@ -776,9 +776,14 @@ SRAM Liberty). A register on the taken strobe in the east strip would give the c
 cycle. Port registers stay within the sign-off skew window around the mean arrival, so they
 sit in the strips next to their pins.
 
-Each partition pin faces a register of the centre column through one leg, so the partition's
-budget splits the period evenly: 588 ps outside and 588 ps inside, on every operation,
-release, root and result pin and on ``rst_n``.
+Each partition pin faces a register of the centre column through one leg. On the operation
+and release inputs and on ``rst_n`` the partition's budget splits the period evenly: 588 ps
+outside and 588 ps inside. The root bus (``root_*``, ``init_done``, ``purge_req``) and the
+result outputs (``res_*``) leave registers through at most two gates, about 220 ps at SS from
+the mean clock arrival, and run over the top's longest legs to the min tree and the result
+registers: 706 to 752 ps and 596 to 626 ps in the routed top of the third build. On those
+outputs the top takes 820 ps and the partition the other 321 ps, and the partition holds its
+outputs 20 ps past the hold time, so the top's hold share may fall to -20 ps.
 
 Power
 -----

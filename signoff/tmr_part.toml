@@ -60,6 +60,41 @@ output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The root bus and result outputs leave registers through at most two gates and cross the top's
+# longest legs to the centre column: the top takes 820 ps of them, and 20 ps of hold below
+# zero (the specification, section Port budgets).
+[[timing.port]]
+name = "root_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [-0.020, 0.820]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [-0.020, 0.820]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "purge_req"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [-0.020, 0.820]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [-0.020, 0.820]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

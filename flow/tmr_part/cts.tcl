@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/clock_tree.tcl
 open_stage
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
@@ -29,68 +30,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -balance_levels -repair_clock_nets
 
-# An SRAM clock pin loads 25 fF, as much as about forty flops, so no leaf can take one. Each
-# macro gets a BUFx12 leaf of its own instead, fed from the net of the nearest leaf buffer of
-# the ungated register tree. The macro is then clocked at the depth of
-# the flops that feed it and read it. The walk from the clock port passes only through tree
-# buffers, never through a clock gate.
-proc ungated_leaf_buffers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        # Dummy loads that balance the tree drive nothing.
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL"} continue
-        foreach load [$out getITerms] {
-            if {![$load isOutputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-        lappend found {*}[ungated_leaf_buffers $out]
-    }
-    return [lsort -unique $found]
-}
-
-set leaf_buffers [ungated_leaf_buffers $clock_net]
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_macros {}
-foreach iterm $sram_clocks {
-    dict lappend sram_macros [[$iterm getInst] getName] $iterm
-}
-set index 0
-dict for {macro pins} $sram_macros {
-    set box [[lindex $pins 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best_distance 1e12
-    foreach leaf $leaf_buffers {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set nearest $leaf
-        }
-    }
-    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    # Halfway between the leaf buffer and the clock pin, the long wire is shared out.
-    lassign [$nearest getLocation] x y
-    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts [format "tree: %s clocked by %s, fed beside %s, %.1f um from its clock pin" $macro \
-        [$buffer getName] [$nearest getName] [expr {$best_distance / 1e3}]]
-    incr index
-}
+# Each SRAM then gets a leaf of its own (flow/common/clock_tree.tcl).
+clock_srams $clock_net $sram_clocks
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again with the tree built, so that clocks are propagated and the port

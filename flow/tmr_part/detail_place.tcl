@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/stages.tcl
 open_stage
 set_dont_use $::env(DONT_USE)
 
@@ -19,18 +20,5 @@ repair_timing -setup -setup_margin 40 -skip_pin_swap
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-set reports $::env(LEVEL_BUILD)/reports
-file mkdir $reports
-report_worst_paths $reports/8_place_setup.txt 20
-report_tns
-report_wns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_figures 8_place [dict merge [design_figures] [timing_figures]]
+legalize_and_report 8_place
 close_stage

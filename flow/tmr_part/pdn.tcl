@@ -36,6 +36,120 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# SRAM SUPPLY VIAS
+# pdngen encloses its V4 cuts on an SRAM's M4 supply bar with the bar's whole height, 0.096 um.
+# M4 may not be an even multiple of its 0.024 um minimum width tall (rule M4.W.3), and the SRAMs
+# are black boxes, so that enclosure stands alone. Each such via is drawn again with an M4 one
+# track tall, as the kit's VIA45 has, and it ends 0.024 um short of the bar's ends, where an
+# SRAM's signal pins sit on the same track: a wire on such a pin then keeps the 0.040 um tip
+# spacing of rule M4.S.2. The connect options -max_rows, -max_columns, -fixed_vias and
+# -split_cuts leave the enclosure as tall as the bar.
+proc sram_supply_bars {block} {
+    set bars {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "M4"} continue
+                    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                    if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                    if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                    if {$orient ni {R0 MY MX R180}} { error "SRAM [$inst getName] in orientation $orient" }
+                    lappend bars [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                                       [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+                }
+            }
+        }
+    }
+    return $bars
+}
+
+proc narrow_sram_supply_vias {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set m4 [$tech findLayer M4]
+    set v4 [$tech findLayer V4]
+    set m5 [$tech findLayer M5]
+    set end_clearance 24
+    set enclosure 11
+    # Bars indexed by their lower edge; a via sits on the bar whose height it spans.
+    set bars [dict create]
+    foreach bar [sram_supply_bars $block] {
+        dict lappend bars [lindex $bar 1] $bar
+    }
+    set made [dict create]
+    set replaced 0
+    set cuts_before 0
+    set cuts_after 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} continue
+                set lower ""
+                set upper ""
+                set cuts {}
+                foreach box [$via getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    switch $layer { M4 { set lower $rect } M5 { set upper $rect } V4 { lappend cuts $rect } }
+                }
+                if {$lower eq "" || $upper eq "" || ![llength $cuts]} continue
+                if {[lindex $lower 3] - [lindex $lower 1] <= 24} continue
+                lassign [$sbox getViaXY] x y
+                set bottom [expr {$y + [lindex $lower 1]}]
+                if {![dict exists $bars $bottom]} { error "M4-M5 via at ($x, $y) on no SRAM supply bar" }
+                set bar ""
+                foreach candidate [dict get $bars $bottom] {
+                    if {$x >= [lindex $candidate 0] && $x <= [lindex $candidate 2]} { set bar $candidate }
+                }
+                if {$bar eq ""} { error "M4-M5 via at ($x, $y) on no SRAM supply bar" }
+                set left [expr {[lindex $bar 0] + $end_clearance - $x}]
+                set right [expr {[lindex $bar 2] - $end_clearance - $x}]
+                set kept {}
+                foreach cut $cuts {
+                    if {[lindex $cut 0] - $enclosure >= $left && [lindex $cut 2] + $enclosure <= $right} { lappend kept $cut }
+                }
+                incr cuts_before [llength $cuts]
+                if {![llength $kept]} { error "M4-M5 via at ($x, $y) keeps no cut" }
+                incr cuts_after [llength $kept]
+                set xs [concat {*}[lmap cut $kept { list [lindex $cut 0] [lindex $cut 2] }]]
+                set ys [concat {*}[lmap cut $kept { list [lindex $cut 1] [lindex $cut 3] }]]
+                set new_lower [list [expr {[tcl::mathfunc::min {*}$xs] - $enclosure}] [tcl::mathfunc::min {*}$ys] \
+                                    [expr {[tcl::mathfunc::max {*}$xs] + $enclosure}] [tcl::mathfunc::max {*}$ys]]
+                set key [join [concat $new_lower $upper {*}$kept] _]
+                if {![dict exists $made $key]} {
+                    set new [odb::dbVia_create $block "SRAM_VIA45_[dict size $made]"]
+                    odb::dbBox_create $new $m4 {*}$new_lower
+                    odb::dbBox_create $new $m5 {*}$upper
+                    foreach cut $kept { odb::dbBox_create $new $v4 {*}$cut }
+                    dict set made $key $new
+                }
+                lappend swaps [list $swire $sbox [dict get $made $key] $x $y [$sbox getWireShapeType]]
+            }
+        }
+    }
+    foreach swap $swaps {
+        lassign $swap swire sbox new x y shape
+        odb::dbSBox_create $swire $new $x $y $shape
+        odb::dbSBox_destroy $sbox
+        incr replaced
+    }
+    puts [format "SRAM supply vias: %d drawn again in %d shapes, %d of %d V4 cuts kept" \
+        $replaced [dict size $made] $cuts_after $cuts_before]
+}
+
+narrow_sram_supply_vias
+
 # PINS
 # Every signal pin sits on the east edge next to the south-east corner, where the spine meets
 # the centre column. All of them are on M4, on every second track, and each bus keeps its bit

@@ -25,7 +25,7 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 	STAGE_INPUT=$(TMR_PART_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_PART_BUILD)/$(2).odb \
 	$(OPENROAD) -log $(TMR_PART_BUILD)/logs/$(2).log flow/tmr_part/$(3).tcl
 
-TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl $(TMR_PART_SDC)
+TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl $(TMR_PART_SDC)
 
 .PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views tmr_part-cts \
 	tmr_part-route tmr_part-eco tmr_part-final tmr_part-handoff \
@@ -124,17 +124,17 @@ TMR_PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,$(TMR_PART_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-runs/tmr_part_place.png: $(TMR_PART_BUILD)/8_place.odb flow/tmr_part/picture.py
+runs/tmr_part_place.png: $(TMR_PART_BUILD)/8_place.odb flow/common/picture.py
 	echo 'read_db $<; write_def $(TMR_PART_BUILD)/8_place.def' > $(TMR_PART_BUILD)/write_def.tcl
 	$(OPENROAD) $(TMR_PART_BUILD)/write_def.tcl
 	klayout -zz -rd def_file=$(TMR_PART_BUILD)/8_place.def -rd png_file=$@ \
 		-rd lefs=$(subst $(space),$(comma),$(strip $(TMR_PART_LEFS))) -rd width=1000 -rd height=830 \
-		-r flow/tmr_part/picture.py
+		-r flow/common/picture.py
 
-runs/tmr_part_route.png: $(TMR_PART_FINAL)/tmr_part.def flow/tmr_part/picture.py
+runs/tmr_part_route.png: $(TMR_PART_FINAL)/tmr_part.def flow/common/picture.py
 	klayout -zz -rd def_file=$< -rd png_file=$@ -rd wires=1 \
 		-rd lefs=$(subst $(space),$(comma),$(strip $(TMR_PART_LEFS))) -rd width=1000 -rd height=830 \
-		-r flow/tmr_part/picture.py
+		-r flow/common/picture.py
 
 # VIEWS
 # Abstract, netlist and a timing model a corner, from the placed database, for CI and for a

@@ -38,21 +38,6 @@ proc hold_into_placed_partitions {} {
     return 0
 }
 
-# FILL
-# Decaps and plain fillers of all three flavours, since a gap takes the implant of the cells
-# beside it. Every row is filled.
-proc fill_rows {} {
-    set fill_cells {}
-    foreach flavor {L R SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${cell}_ASAP7_75t_$flavor
-        }
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-}
-
 # REPORTS
 # Setup at the slow corner, hold at the fast one, electrical limits and the stage's figures.
 proc report_stage {stage} {
@@ -72,7 +57,47 @@ proc report_stage {stage} {
     write_figures $stage $figures
 }
 
+# BUFFERS
+# A new buffer at the given location, fed from the source net, takes the given loads onto a
+# net of its own, which is returned with it as the buffer's output.
+proc insert_buffer {master name location source loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # QUERIES
+# The partitions' distinct left and right edges, each list in increasing order, the middle of
+# the spine between the lower and the upper row of partitions, and the spine's lower and upper
+# edges.
+proc partition_edges {} {
+    set left {}
+    set right {}
+    set bottom {}
+    set top {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "tmr_part"} continue
+        set box [$inst getBBox]
+        lappend left [$box xMin]
+        lappend right [$box xMax]
+        lappend bottom [$box yMin]
+        lappend top [$box yMax]
+    }
+    set spine_bottom [lindex [lsort -integer $top] 0]
+    set spine_top [lindex [lsort -integer $bottom] end]
+    set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+    return [list [lsort -integer -unique $left] [lsort -integer -unique $right] $spine_y $spine_bottom $spine_top]
+}
+
 proc master_width {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} { error "no master $name in the libraries read" }

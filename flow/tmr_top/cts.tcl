@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/clock_tree.tcl
 source flow/tmr_top/common.tcl
 open_top_stage
 set_dont_use $::env(DONT_USE)
@@ -89,59 +90,8 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
-# Each SRAM gets a BUFx12 leaf of its own, fed from the net of the nearest leaf buffer of the
-# ungated register tree, and is then clocked at the depth of the flops that feed and read it.
-proc ungated_leaf_buffers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        # Dummy loads that balance the tree drive nothing.
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL"} continue
-        foreach load [$out getITerms] {
-            if {![$load isOutputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-        lappend found {*}[ungated_leaf_buffers $out]
-    }
-    return [lsort -unique $found]
-}
-
-set leaf_buffers [ungated_leaf_buffers $clock_net]
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach iterm $sram_clocks {
-    set macro [[$iterm getInst] getName]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best_distance 1e12
-    foreach leaf $leaf_buffers {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set nearest $leaf
-        }
-    }
-    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lassign [$nearest getLocation] x y
-    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts [format "tree: %s clocked by %s, fed beside %s, %.1f um from its clock pin" $macro \
-        [$buffer getName] [$nearest getName] [expr {$best_distance / 1e3}]]
-    incr index
-}
+# Each SRAM then gets a leaf of its own (flow/common/clock_tree.tcl).
+clock_srams $clock_net $sram_clocks
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again with the tree built, so that clocks are propagated and the port
@@ -216,16 +166,9 @@ proc delay_branch {branch name {master ""} {location ""}} {
     global block clock_net delay_master chain_x chain_y heads
     if {$master eq ""} { set master $delay_master }
     if {$location eq ""} { set location [list $chain_x $chain_y] }
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
     set input [[$block findInst [dict get $heads $branch]] findITerm A]
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
+    set buffer [insert_buffer $master $name $location $clock_net [list $input]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     dict set heads $branch $name
 }
 
@@ -234,21 +177,7 @@ set heads [dict create core clkbuf_tap_core part clkbuf_part west clkbuf_tap_wes
 # Each strip's trunk runs up the centre column to the spine and along it, with a BUFx12 at the
 # centre column's edge and one at the strip's edge. Driven from the clock pin in one piece, the
 # east trunk (57 fF) alone took 218 ps.
-set part_left {}
-set part_right {}
-set part_bottom {}
-set part_top {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tmr_part"} continue
-    set box [$inst getBBox]
-    lappend part_left [$box xMin]
-    lappend part_right [$box xMax]
-    lappend part_bottom [$box yMin]
-    lappend part_top [$box yMax]
-}
-set part_left [lsort -integer -unique $part_left]
-set part_right [lsort -integer -unique $part_right]
-set spine_y [expr {([lindex [lsort -integer $part_top] 0] + [lindex [lsort -integer $part_bottom] end]) / 2}]
+lassign [partition_edges] part_left part_right spine_y
 set trunk_points [dict create \
     west [list [lindex $part_right 0] [lindex $part_left 0]] \
     east [list [lindex $part_left end] [lindex $part_right end]]]

@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/stages.tcl
 source flow/tmr_top/common.tcl
 open_top_stage
 set_dont_use $::env(DONT_USE)
@@ -34,18 +35,5 @@ repair_timing -setup -setup_margin 40 -skip_pin_swap
 # LEGALIZATION
 # Global placement leaves a few cells that tie the west strip to the centre column on top of a
 # partition, up to 60 um from either edge, so the legalizer may move a cell that far.
-detailed_placement -max_displacement {140 60}
-optimize_mirroring
-global_connect
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-set reports $::env(LEVEL_BUILD)/reports
-file mkdir $reports
-report_worst_paths $reports/7_place_setup.txt 20
-report_tns
-report_wns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_figures 7_place [dict merge [design_figures] [timing_figures]]
+legalize_and_report 7_place -max_displacement {140 60}
 close_stage

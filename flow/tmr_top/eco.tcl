@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/stages.tcl
 source flow/common/threshold_swap.tcl
 set clock_tree_built 1
 source flow/tmr_top/common.tcl
@@ -10,9 +11,13 @@ set block [ord::get_db_block]
 set placed_views [hold_into_placed_partitions]
 
 # TIMING ON EXTRACTED PARASITICS
-# The fill stage extracted the routed database.
+# The ECO runs twice, each time on the parasitics extracted after the stage before it: the fill
+# stage's, then the first round's. A repair reads the new and changed nets with no parasitics,
+# and in one round the sizing that the repair counted +5.1 ps for read -1.3 ps once routed and
+# extracted, and slew repair left eight pins over, so the second round judges the first.
+set spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(LEVEL_BUILD)/12_fill.spef
+    read_spef -corner $corner $spef
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -33,7 +38,7 @@ if {$placed_views} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         set swaps [swap_thresholds $margin]
         foreach corner {slow fast} {
-            read_spef -corner $corner $::env(LEVEL_BUILD)/12_fill.spef
+            read_spef -corner $corner $spef
         }
         puts [format "eco: pass %d, %d threshold swaps, worst setup %.1f ps, worst hold %.1f ps" $pass \
             $swaps [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -133,15 +138,16 @@ proc release_nets {names} {
 }
 
 set_routing_layers -signal M2-M7 -clock M5-M7
-set pending [marked_nets $reports/11_route_drc.rpt]
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set pending [marked_nets $::env(ECO_DRC)]
 if {[llength $pending]} { release_nets $pending }
 set routed [expr {!$misses && ![llength $pending]}]
 for {set round 1} {!$routed && $round <= 4} {incr round} {
-    file delete $reports/13_eco_drc.rpt
+    file delete $reports/${stage}_drc.rpt
     # The router names a pin without an access point only in its messages, and the log file
     # is written late, so the messages are captured as they are printed.
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -160,7 +166,7 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
         release_nets $names
         continue
     }
-    set pending [marked_nets $reports/13_eco_drc.rpt]
+    set pending [marked_nets $reports/${stage}_drc.rpt]
     puts "eco: round $round, [llength $pending] nets with routing markers"
     if {![llength $pending]} {
         set routed 1
@@ -174,3 +180,10 @@ if {$misses} {
     fill_rows
 }
 close_stage
+
+# EXTRACTION
+# As in the fill stage, once the database is written, since extraction drops the router's
+# patches from the session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LEVEL_BUILD)/$stage.spef

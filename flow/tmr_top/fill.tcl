@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/stages.tcl
 source flow/tmr_top/common.tcl
 set clock_tree_built 1
 open_top_stage

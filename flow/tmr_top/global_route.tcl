@@ -157,18 +157,11 @@ proc strengthen_spine_legs {} {
 
 # A new buffer takes every load of the net, at the given location.
 proc insert_leg_buffer {net driver master name location} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
-    set leg [odb::dbNet_create $block ${name}_net]
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {$iterm eq $driver} continue
-        $iterm disconnect
-        $iterm connect $leg
+        if {$iterm ne $driver} { lappend loads $iterm }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leg
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
+    insert_buffer $master $name $location $net $loads
 }
 
 # SPINE MOUTHS
@@ -178,21 +171,9 @@ proc insert_leg_buffer {net driver master name location} {
 # neither piece is much over 120 um.
 proc repeat_at_spine_mouths {} {
     set block [ord::get_db_block]
-    set part_left {}
-    set part_right {}
-    set part_bottom {}
-    set part_top {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "tmr_part"} continue
-        set box [$inst getBBox]
-        lappend part_left [$box xMin]
-        lappend part_right [$box xMax]
-        lappend part_bottom [$box yMin]
-        lappend part_top [$box yMax]
-    }
-    lassign [lsort -integer -unique $part_left] west_edge centre_right
-    lassign [lsort -integer -unique $part_right] centre_left east_edge
-    set spine_y [expr {([lindex [lsort -integer $part_top] 0] + [lindex [lsort -integer $part_bottom] end]) / 2}]
+    lassign [partition_edges] part_left part_right spine_y
+    lassign $part_left west_edge centre_right
+    lassign $part_right centre_left east_edge
     set mouths [dict create {core west} $west_edge {west core} $centre_left {east core} $centre_right \
         {core east} $east_edge {west east} $east_edge {east west} $west_edge]
     set span [ord::microns_to_dbu 100.0]
@@ -231,9 +212,55 @@ proc repeat_at_spine_mouths {} {
     puts "spine legs: $count BUFx12f at the spine's mouths"
 }
 
+# STATIC TEST PORT
+# scan_mode is held constant in both of the flow's modes, and repair leaves constant nets as
+# they are, so the port pin drove its eight loads unbuffered: the reset gates at both ends of
+# the centre column and the four partition pins beside the spine. Its far pins read 365 ps of
+# slew at SS. The loads are grouped by 100 um tiles, and each group gets a BUFx12f on the load
+# nearest its centre. A BUFx12f at the port pin starts a chain that feeds each group's buffer
+# from the nearest buffer already fed, so that no leg runs much over 100 um.
+proc buffer_static_port {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set inputs [feed_tiles $loads 100.0 $master ${port}_group]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set root_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set root_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set root [insert_buffer $master ${port}_root [list $root_x $root_y] $net {}]
+    set root_net [[$root findITerm Y] getNet]
+    set fed [list [list $root_net $root_x $root_y]]
+    set waiting {}
+    foreach input $inputs {
+        lassign [[$input getInst] getLocation] x y
+        lappend waiting [list $input $x $y [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    }
+    foreach entry [lsort -real -index 3 $waiting] {
+        lassign $entry input x y
+        set best 1e18
+        foreach source $fed {
+            set distance [expr {abs($x - [lindex $source 1]) + abs($y - [lindex $source 2])}]
+            if {$distance < $best} {
+                set best $distance
+                set feeder [lindex $source 0]
+            }
+        }
+        $input connect $feeder
+        lappend fed [list [[[$input getInst] findITerm Y] getNet] $x $y]
+        puts [format "static port: %s fed %.1f um from its source" [[$input getInst] getName] [expr {$best / 1e3}]]
+    }
+    puts "static port: $port drives [llength $loads] loads through [expr {[llength $inputs] + 1}] BUFx12f"
+}
+
 rebuild_reset_tree
 strengthen_spine_legs
 repeat_at_spine_mouths
+buffer_static_port scan_mode
 detailed_placement -max_displacement {140 60}
 global_connect
 
@@ -242,6 +269,18 @@ global_connect
 # quarter of each layer is held back for the detailed router, as the kit's own setting does.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# The legs across the spine have no rows to stand a repeater on over the 132 um of a
+# partition's width. Routed on M2 (46 ohm/um in the kit's estimates) and M4, the far pins of
+# such legs read 322 to 381 ps of slew at SS against 320 ps, from BUFx12f drivers whose own
+# output slew was 11 ps. Over the two spine segments, where no cell stands, M2 is closed, so
+# the legs take M4 (20 ohm/um) and M6 (12 ohm/um). Across the 10 um spine the routed top had
+# 86 wires on M2, 51 on M4 and 18 on M6 at the busier segment, and M4 and M6 offer about 270
+# tracks after the quarter held back.
+lassign [partition_edges] part_left part_right spine_y spine_bottom spine_top
+foreach left [list [lindex $part_left 0] [lindex $part_left end]] right [list [lindex $part_right 0] [lindex $part_right end]] {
+    set_global_routing_region_adjustment [list [um $left] [um $spine_bottom] [um $right] [um $spine_top]] \
+        -layer M2 -adjustment 1.0
+}
 pin_access
 global_route -congestion_report_file $reports/10_congestion.rpt -verbose
 estimate_parasitics -global_routing

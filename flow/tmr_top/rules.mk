@@ -45,7 +45,7 @@ tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=
 	STAGE_INPUT=$(TMR_TOP_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_TOP_BUILD)/$(2).odb \
 	$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/$(2).log,flow/tmr_top/$(3).tcl)
 
-TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/scan.tcl \
+TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl flow/common/scan.tcl \
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \
@@ -120,13 +120,20 @@ tmr_top-route: tmr_top-global-route
 		$(call tmr_top_stage,11_route,12_fill,fill)
 
 # ECO
-# A script on the routed database. It swaps threshold flavours where extracted slack is short
-# and routes again only the nets with router markers.
+# A script on the routed database. It swaps threshold flavours where extracted slack is short,
+# repairs what still misses, routes again only the changed nets and those with router markers,
+# and extracts its result. It runs twice, the second time on the first round's extraction.
 tmr_top-eco: tmr_top-route
-	$(STAGE) $(TMR_TOP_BUILD)/13_eco.stamp $(TMR_TOP_BUILD)/13_eco.odb -- \
+	$(STAGE) $(TMR_TOP_BUILD)/13_eco_1.stamp $(TMR_TOP_BUILD)/13_eco_1.odb -- \
 		$(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.spef flow/tmr_top/eco.tcl \
 		flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,12_fill,13_eco,eco)
+		env ECO_SPEF=$(TMR_TOP_BUILD)/12_fill.spef ECO_DRC=$(TMR_TOP_BUILD)/reports/11_route_drc.rpt \
+		$(call tmr_top_stage,12_fill,13_eco_1,eco)
+	$(STAGE) $(TMR_TOP_BUILD)/13_eco.stamp $(TMR_TOP_BUILD)/13_eco.odb -- \
+		$(TMR_TOP_BUILD)/13_eco_1.stamp flow/tmr_top/eco.tcl \
+		flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
+		env ECO_SPEF=$(TMR_TOP_BUILD)/13_eco_1.spef ECO_DRC=$(TMR_TOP_BUILD)/reports/13_eco_1_drc.rpt \
+		$(call tmr_top_stage,13_eco_1,13_eco,eco)
 
 # FINAL DATABASE AND GDS
 # The SRAM macros have no layout in the kit and stay empty cells. The partition is streamed
@@ -232,7 +239,7 @@ comma := ,
 
 tmr_top_picture = env STAGE_INPUT=$(1) PICTURE_DEF=$(2) \
 		openroad -no_init -no_splash -exit flow/tmr_top/picture_def.tcl && \
-	klayout -zz -r flow/tmr_top/picture.py -rd def_file=$(2) \
+	klayout -zz -r flow/common/picture.py -rd layers=all -rd def_file=$(2) \
 		-rd lefs=$(TMR_TOP_PICTURE_LEFS) -rd png_file=$(3) -rd width=1600 -rd height=1000
 
 .PHONY: tmr_top-picture tmr_top-route-picture

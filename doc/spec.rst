@@ -526,7 +526,8 @@ Floorplan
 
 The partitions sit in the four quadrants, each mirrored so that its pin edge faces the
 centre column and its pin corner faces the spine. The top owns a west strip, a centre
-column, an east strip and a plain spine between the north and south partitions.
+column, an east strip and a spine between the north and south partitions, which holds only a
+band of repeater rows in its middle.
 
 Partition outline
 -----------------
@@ -710,9 +711,13 @@ Spine
 -----
 
 ASAP7's M7 is vertical, so only north-south top wires may cross a partition, and M8 and M9
-carry power. All west-east traffic runs in the spine, a plain 10 um channel with no cells,
-on the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch). The 364 tracks are 208
-on M4 and 156 on M6.
+carry power. All west-east traffic runs in the spine, a 10 um channel, on the horizontal
+layers M4 (0.048 um pitch) and M6 (0.064 um pitch). The 364 tracks are 208 on M4 and 156 on
+M6. Four rows in the middle of the spine (1.08 um, over 4 um from either partition row) hold
+taps and repeaters only: a leg that crosses a spine segment gets a BUFx12f halfway along it,
+since a 132 um leg from one BUFx12f read up to 381 ps of slew at SS against 320 ps. The
+spine's placement blockages keep every other cell out, and the global route stage lifts them
+before it places the repeaters.
 
 .. list-table::
    :header-rows: 1

@@ -162,7 +162,9 @@ foreach inst $macros {
 }
 
 # PLAIN CHANNELS
-# A gap between two facing macros that holds no standard cell is a plain channel.
+# A gap between two facing macros that holds no standard cell is a plain channel. In the top, a
+# gap that holds only buffers is one too: the spine keeps a band of repeater rows (taps and
+# buffers only) and is still measured.
 set widest 0.0
 foreach a $macros {
     foreach b $macros {
@@ -192,6 +194,7 @@ foreach a $macros {
         if {$between} continue
         set occupied 0
         foreach inst $cells {
+            if {$level eq "tmr_top" && [string match BUF* [[$inst getMaster] getName]]} continue
             if {[overlaps $gap [bounds [$inst getBBox]]]} { set occupied 1; break }
         }
         if {$occupied} continue

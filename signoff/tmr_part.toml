@@ -51,22 +51,44 @@ sdc = ["constraints/tmr_part_shift.sdc"]
 
 # Every pin faces a register of the top's centre column a few microns away: half a core period
 # each way in functional mode and half the tester period in shift mode, with the top's port
-# driver and load.
+# driver and load. The core reset input leaves the top 440 ps, and the root bus and result
+# outputs 820 ps and 20 ps of hold below zero (the specification, section Port budgets).
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "op_*"
 modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The root bus and result outputs leave registers through at most two gates and cross the top's
-# longest legs to the centre column: the top takes 820 ps of them, and 20 ps of hold below
-# zero (the specification, section Port budgets).
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "root_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.440]
 output_ns = [-0.020, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -74,7 +96,7 @@ load_ff = 10
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.440]
 output_ns = [-0.020, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -82,7 +104,7 @@ load_ff = 10
 [[timing.port]]
 name = "purge_req"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.440]
 output_ns = [-0.020, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -90,7 +112,7 @@ load_ff = 10
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.0, 0.440]
 output_ns = [-0.020, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

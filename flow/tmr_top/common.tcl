@@ -181,8 +181,10 @@ proc strip_assignment {} {
     return $strip_of
 }
 
+# A standard cell's pin counts at the cell's centre, a macro's or a partition's at the pin.
 proc iterm_centre {iterm} {
     set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -379,6 +381,77 @@ proc add_blockage {x1 y1 x2 y2} {
     set block [ord::get_db_block]
     odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
         [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+}
+
+# SPINE REPEATER BAND
+# The legs between the strips and the centre column cross the spine over a partition's width,
+# 132 um, and with no row there, no buffer could stand on them. Driven by BUFx12f, such legs
+# read 322 to 381 ps of slew at SS once routed and extracted (limit 320 ps), and the command
+# registers' scan enables 456 ps at global route. Four rows in the middle of the spine, 1.08 um,
+# hold repeaters. The spine's placement blockages stay over them through placement, so that no
+# other cell goes there, and the rows get their rails with the grid but no taps, since the
+# placement check takes a tap under a blockage for one off its row. The global route stage
+# lifts the blockages, taps the band and then puts a repeater halfway along each leg. The band
+# is the four rows nearest the spine's middle, over 4 um from either partition row.
+proc spine_band {} {
+    set block [ord::get_db_block]
+    lassign [partition_edges] - - spine_y
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set middle_row [expr {([$core yMin] + (($spine_y - [$core yMin]) / $row_height) * $row_height)}]
+    return [list [expr {$middle_row - $row_height}] [expr {$middle_row + 3 * $row_height}]]
+}
+
+# The band's rows over each spine segment, made after the taps and before the grid, in line
+# with the rows that the strips and the centre column keep at the same height.
+proc add_spine_band_rows {} {
+    set block [ord::get_db_block]
+    lassign [spine_band] band_bottom band_top
+    set count 0
+    foreach blockage [$block getBlockages] {
+        if {![is_spine_blockage $blockage]} continue
+        set area [$blockage getBBox]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] < $band_bottom || [$box yMax] > $band_top || [$box xMax] != [$area xMin]} continue
+            set site [$row getSite]
+            set step [$site getWidth]
+            set sites [expr {([$area xMax] - [$area xMin]) / $step}]
+            odb::dbRow_create $block SPINE_BAND_$count $site [$area xMin] [$box yMin] [$row getOrient] HORIZONTAL $sites $step
+            incr count
+        }
+    }
+    if {$count != 8} { error "spine band: $count rows made, 8 expected" }
+}
+
+# Taps in the band's rows every 25 um, as tapcell spaces them elsewhere.
+proc tap_spine_band {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+    set pitch [ord::microns_to_dbu 25.0]
+    set count 0
+    foreach row [$block getRows] {
+        if {![string match SPINE_BAND_* [$row getName]]} continue
+        set box [$row getBBox]
+        set step [[$row getSite] getWidth]
+        for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
+            set x [expr {[$box xMin] + (($x - [$box xMin]) / $step) * $step}]
+            set tap [odb::dbInst_create $block $master TAP_SPINE_BAND_$count]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$box yMin]
+            $tap setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "spine band: $count taps"
+}
+
+# A blockage of the spine spans it from one partition row to the other.
+proc is_spine_blockage {blockage} {
+    lassign [partition_edges] - - - spine_bottom spine_top
+    set box [$blockage getBBox]
+    set tolerance [ord::microns_to_dbu 0.1]
+    return [expr {abs([$box yMin] - $spine_bottom) <= $tolerance && abs([$box yMax] - $spine_top) <= $tolerance}]
 }
 
 # cut_rows leaves rows through placement blockages, where they would only hold taps and end

@@ -161,55 +161,72 @@ proc insert_leg_buffer {net driver master name location} {
     foreach iterm [$net getITerms] {
         if {$iterm ne $driver} { lappend loads $iterm }
     }
-    insert_buffer $master $name $location $net $loads
+    return [insert_buffer $master $name $location $net $loads]
 }
 
-# SPINE MOUTHS
+# SPINE REPEATERS
 # Even from a BUFx12f, a leg of 240 um (105 um of spine and the rest in the columns) read 350 to
-# 380 ps of slew at SS after global route. A leg whose loads all stand in one column, across the
-# spine from its driver, gets a second BUFx12f where the spine meets that column, so that
-# neither piece is much over 120 um.
-proc repeat_at_spine_mouths {} {
+# 380 ps of slew at SS after global route, and a repeater where the spine meets the column
+# still left 132 um of spine ahead of it: 322 to 340 ps once extracted. The loads of a net that
+# stand in another column than its driver, across the spine, move to a BUFx12f in the spine's
+# repeater band halfway along each spine segment that they cross (flow/tmr_top/common.tcl,
+# spine_band), one chain for each such column. The loads in the driver's own column stay. A
+# scan hop from the west strip to the centre column, with two loads beside its driver, read
+# 333 ps at global route when only nets with all their loads across the spine were repeated.
+# The spine's placement blockages are lifted first, so that the legalizer can stand the
+# repeaters in the band.
+proc repeat_in_spine {} {
     set block [ord::get_db_block]
-    lassign [partition_edges] part_left part_right spine_y
+    foreach blockage [$block getBlockages] {
+        if {[is_spine_blockage $blockage]} { odb::dbBlockage_destroy $blockage }
+    }
+    tap_spine_band
+    lassign [partition_edges] part_left part_right
     lassign $part_left west_edge centre_right
     lassign $part_right centre_left east_edge
-    set mouths [dict create {core west} $west_edge {west core} $centre_left {east core} $centre_right \
-        {core east} $east_edge {west east} $east_edge {east west} $west_edge]
-    set span [ord::microns_to_dbu 100.0]
+    lassign [spine_band] band_bottom band_top
+    set band_y [expr {($band_bottom + $band_top) / 2}]
+    set west_middle [expr {($west_edge + $centre_left) / 2}]
+    set east_middle [expr {($centre_right + $east_edge) / 2}]
+    set crossings [dict create {core west} [list $west_middle] {west core} [list $west_middle] \
+        {core east} [list $east_middle] {east core} [list $east_middle] \
+        {west east} [list $west_middle $east_middle] {east west} [list $east_middle $west_middle]]
     set count 0
+    set chains 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
         if {[string match clk* [$net getName]]} continue
         set driver ""
-        set columns {}
-        set x_min 1e12
-        set x_max -1e12
+        set groups [dict create]
         set mixed 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} { set mixed 1; break }
             lassign [$inst getLocation] x
-            set x_min [expr {min($x_min, $x)}]
-            set x_max [expr {max($x_max, $x)}]
             set column [expr {$x < $centre_left ? "west" : $x >= $centre_right ? "east" : "core"}]
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
                 set driver_column $column
             } else {
-                lappend columns $column
+                dict lappend groups $column $iterm
             }
         }
-        if {$mixed || $driver eq "" || $x_max - $x_min < $span} continue
-        set columns [lsort -unique $columns]
-        if {[llength $columns] != 1 || $columns eq $driver_column} continue
+        if {$mixed || $driver eq ""} continue
         regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> flavor
         set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
-        set x [dict get $mouths [list $driver_column $columns]]
-        insert_leg_buffer $net $driver $master spine_mouth_$count [list $x $spine_y]
-        incr count
+        dict for {column loads} $groups {
+            if {$column eq $driver_column} continue
+            # Each repeater takes the group's loads from the one before it, from the driver outward.
+            set source $net
+            foreach x [dict get $crossings [list $driver_column $column]] {
+                set buffer [insert_buffer $master spine_repeater_$count [list $x $band_y] $source $loads]
+                set source [[$buffer findITerm Y] getNet]
+                incr count
+            }
+            incr chains
+        }
     }
-    puts "spine legs: $count BUFx12f at the spine's mouths"
+    puts "spine legs: $count BUFx12f repeaters in the spine's band on $chains legs"
 }
 
 # STATIC TEST PORT
@@ -218,7 +235,9 @@ proc repeat_at_spine_mouths {} {
 # the centre column and the four partition pins beside the spine. Its far pins read 365 ps of
 # slew at SS. The loads are grouped by 100 um tiles, and each group gets a BUFx12f on the load
 # nearest its centre. A BUFx12f at the port pin starts a chain that feeds each group's buffer
-# from the nearest buffer already fed, so that no leg runs much over 100 um.
+# from the nearest buffer already fed, with a relay BUFx12f every 60 um on the way, so that no
+# leg runs over 60 um. The relays stand on the straight line between the two, which for these
+# loads runs inside the centre column.
 proc buffer_static_port {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -240,6 +259,8 @@ proc buffer_static_port {port} {
         lassign [[$input getInst] getLocation] x y
         lappend waiting [list $input $x $y [expr {abs($x - $root_x) + abs($y - $root_y)}]]
     }
+    set step [ord::microns_to_dbu 60.0]
+    set relays 0
     foreach entry [lsort -real -index 3 $waiting] {
         lassign $entry input x y
         set best 1e18
@@ -247,19 +268,29 @@ proc buffer_static_port {port} {
             set distance [expr {abs($x - [lindex $source 1]) + abs($y - [lindex $source 2])}]
             if {$distance < $best} {
                 set best $distance
-                set feeder [lindex $source 0]
+                set feeder $source
             }
         }
-        $input connect $feeder
+        lassign $feeder feeder_net feeder_x feeder_y
+        set hops [expr {int(ceil($best / double($step)))}]
+        for {set hop 1} {$hop < $hops} {incr hop} {
+            set relay_x [expr {round($feeder_x + ($x - $feeder_x) * $hop / double($hops))}]
+            set relay_y [expr {round($feeder_y + ($y - $feeder_y) * $hop / double($hops))}]
+            set relay [insert_buffer $master ${port}_relay_$relays [list $relay_x $relay_y] $feeder_net {}]
+            set feeder_net [[$relay findITerm Y] getNet]
+            incr relays
+        }
+        $input connect $feeder_net
         lappend fed [list [[[$input getInst] findITerm Y] getNet] $x $y]
-        puts [format "static port: %s fed %.1f um from its source" [[$input getInst] getName] [expr {$best / 1e3}]]
+        puts [format "static port: %s fed from %.1f um away in %d legs" [[$input getInst] getName] \
+            [expr {$best / 1e3}] [expr {max($hops, 1)}]]
     }
-    puts "static port: $port drives [llength $loads] loads through [expr {[llength $inputs] + 1}] BUFx12f"
+    puts "static port: $port drives [llength $loads] loads through [expr {[llength $inputs] + 1}] BUFx12f and $relays relays"
 }
 
 rebuild_reset_tree
 strengthen_spine_legs
-repeat_at_spine_mouths
+repeat_in_spine
 buffer_static_port scan_mode
 detailed_placement -max_displacement {140 60}
 global_connect
@@ -269,18 +300,6 @@ global_connect
 # quarter of each layer is held back for the detailed router, as the kit's own setting does.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-# The legs across the spine have no rows to stand a repeater on over the 132 um of a
-# partition's width. Routed on M2 (46 ohm/um in the kit's estimates) and M4, the far pins of
-# such legs read 322 to 381 ps of slew at SS against 320 ps, from BUFx12f drivers whose own
-# output slew was 11 ps. Over the two spine segments, where no cell stands, M2 is closed, so
-# the legs take M4 (20 ohm/um) and M6 (12 ohm/um). Across the 10 um spine the routed top had
-# 86 wires on M2, 51 on M4 and 18 on M6 at the busier segment, and M4 and M6 offer about 270
-# tracks after the quarter held back.
-lassign [partition_edges] part_left part_right spine_y spine_bottom spine_top
-foreach left [list [lindex $part_left 0] [lindex $part_left end]] right [list [lindex $part_right 0] [lindex $part_right end]] {
-    set_global_routing_region_adjustment [list [um $left] [um $spine_bottom] [um $right] [um $spine_top]] \
-        -layer M2 -adjustment 1.0
-}
 pin_access
 global_route -congestion_report_file $reports/10_congestion.rpt -verbose
 estimate_parasitics -global_routing

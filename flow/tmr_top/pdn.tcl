@@ -14,6 +14,7 @@ cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 cut_rows_at_blockages
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0
+add_spine_band_rows
 global_connect
 
 # TOP GRID

@@ -209,8 +209,9 @@ Every port is registered inside, except that ``cmd_ready`` and ``evt_valid`` pas
 gate after their registers. No port is combinational to another port.
 
 Inside the block, each partition pin faces a register of the centre column through one leg.
-The top takes 588 ps of every functional path to a partition input and the partition the
-other 588 ps. On the root bus and the result outputs, which leave registers and cross the
+The top takes 588 ps of every functional path to an operation or release input and the
+partition the other 588 ps, and 440 ps of the core reset ``rst_n``, which leaves the
+partition 701 ps for its reset tree. On the root bus and the result outputs, which leave registers and cross the
 top's longest legs, the top takes 820 ps and the partition 321 ps, and the top's hold share
 may fall to -20 ps (the specification, section Port budgets). In shift mode each side takes
 5,000 ps. ``make handoff`` writes these budgets, as the partition's

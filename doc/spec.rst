@@ -782,8 +782,11 @@ cycle. Port registers stay within the sign-off skew window around the mean arriv
 sit in the strips next to their pins.
 
 Each partition pin faces a register of the centre column through one leg. On the operation
-and release inputs and on ``rst_n`` the partition's budget splits the period evenly: 588 ps
-outside and 588 ps inside. The root bus (``root_*``, ``init_done``, ``purge_req``) and the
+and release inputs the partition's budget splits the period evenly: 588 ps outside and
+588 ps inside. ``rst_n`` comes from the top's reset register beside the partitions' pin
+corners, 317 to 373 ps in the routed top of the third build, and inside it reaches about
+2,000 synchronous reset gates through a buffer tree of up to 450 ps at SS, so the top takes
+440 ps and the partition 701 ps. The root bus (``root_*``, ``init_done``, ``purge_req``) and the
 result outputs (``res_*``) leave registers through at most two gates, about 220 ps at SS from
 the mean clock arrival, and run over the top's longest legs to the min tree and the result
 registers: 706 to 752 ps and 596 to 626 ps in the routed top of the third build. On those

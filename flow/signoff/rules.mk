@@ -14,10 +14,11 @@ SIGNOFF_PART_DB ?= $(TMR_PART_BUILD)/14_final.odb
 SIGNOFF_TOP_DB ?= $(TMR_TOP_BUILD)/14_final.odb
 SIGNOFF_FINAL_DBS = CHECKS_PART_DB=$(SIGNOFF_PART_DB) CHECKS_TOP_DB=$(SIGNOFF_TOP_DB)
 
-# Step and the target that runs it
+# Step and the target that runs it. Steps joined by + run side by side: the partition's whole
+# run needs only the partition, so it goes on while the top is built (8 and 4 threads).
 SIGNOFF_STEPS := \
-	build:signoff-build \
-	signoff_tmr_part:signoff-tmr_part \
+	build_part:signoff-build-part \
+	signoff_tmr_part:signoff-tmr_part+build_top:signoff-build-top \
 	signoff_tmr_top:signoff-tmr_top \
 	flat_timing:checks-flat-timing \
 	bus_plan:checks-bus-plan \
@@ -29,19 +30,27 @@ SIGNOFF_STEPS := \
 	channels:checks-channels \
 	key_unit:checks-key-unit
 
-.PHONY: signoff signoff-build signoff-tmr_part signoff-tmr_top signoff-checks
+.PHONY: signoff signoff-build signoff-build-part signoff-build-top signoff-tmr_part signoff-tmr_top signoff-checks
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@rm -f $(SIGNOFF_RUNS)/summary.txt
-	@for entry in $(SIGNOFF_STEPS); do \
-		step=$${entry%%:*}; target=$${entry#*:}; log=$(SIGNOFF_RUNS)/$$step.log; \
-		echo "signoff: $$step (make $$target, log $$log)"; \
-		$(SIGNOFF_MAKE) $$target $(SIGNOFF_FINAL_DBS) > $$log 2>&1; status=$$?; \
-		verdict=$$(grep '^SIGNOFF ' $$log | tail -1 | cut -d' ' -f2); \
-		if [ -n "$$verdict" ]; then result=$$verdict; \
-		elif [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-		if [ $$status -ne 0 ] && [ "$$result" = PASS ]; then result=FAIL; fi; \
-		printf '%-20s %-6s %s\n' $$step $$result $$log >> $(SIGNOFF_RUNS)/summary.txt; \
+	@for group in $(SIGNOFF_STEPS); do \
+		for entry in $$(echo $$group | tr '+' ' '); do \
+			step=$${entry%%:*}; target=$${entry#*:}; log=$(SIGNOFF_RUNS)/$$step.log; \
+			echo "signoff: $$step (make $$target, log $$log)"; \
+			rm -f $$log.status; \
+			( $(SIGNOFF_MAKE) $$target $(SIGNOFF_FINAL_DBS) > $$log 2>&1; echo $$? > $$log.status ) & \
+		done; \
+		wait; \
+		for entry in $$(echo $$group | tr '+' ' '); do \
+			step=$${entry%%:*}; log=$(SIGNOFF_RUNS)/$$step.log; \
+			status=$$(cat $$log.status 2>/dev/null || echo 1); \
+			verdict=$$(grep '^SIGNOFF ' $$log | tail -1 | cut -d' ' -f2); \
+			if [ -n "$$verdict" ]; then result=$$verdict; \
+			elif [ "$$status" = 0 ]; then result=PASS; else result=FAIL; fi; \
+			if [ "$$status" != 0 ] && [ "$$result" = PASS ]; then result=FAIL; fi; \
+			printf '%-20s %-6s %s\n' $$step $$result $$log >> $(SIGNOFF_RUNS)/summary.txt; \
+		done; \
 	done
 	@echo; printf '%-20s %-6s %s\n' step result log; cat $(SIGNOFF_RUNS)/summary.txt
 	@if grep -qv ' PASS ' $(SIGNOFF_RUNS)/summary.txt; then \
@@ -51,12 +60,20 @@ signoff:
 # LEVELS TO GDS
 # The partition's final database, GDS and hand-off views come first, since the top is placed
 # on those views. The typical model that the top's sign-off reads is written beside them.
-# The feed points of both runs are then read again from the top's grid.
+# The top's floorplan and grid follow, and the feed points of both runs are read from that
+# grid, so that the partition's whole run can start while the rest of the top is built.
 signoff-build:
+	$(MAKE) --no-print-directory signoff-build-part
+	$(MAKE) --no-print-directory signoff-build-top
+
+signoff-build-part:
 	$(MAKE) --no-print-directory tmr_part-handoff
 	$(MAKE) --no-print-directory tmr_top-part-typical
-	$(MAKE) --no-print-directory tmr_top-final
+	$(MAKE) --no-print-directory tmr_top-floorplan
 	$(MAKE) --no-print-directory power-sources
+
+signoff-build-top:
+	$(MAKE) --no-print-directory tmr_top-final
 
 # WHOLE SIGN-OFF RUNS
 signoff-tmr_part:
@@ -70,4 +87,4 @@ signoff-tmr_top:
 # The project's checks on the final databases, as the sign-off target runs them, without the
 # rebuild and the whole runs.
 signoff-checks:
-	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out build:% signoff_%,$(SIGNOFF_STEPS))"
+	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(filter-out build_% signoff_%,$(SIGNOFF_STEPS))"

@@ -92,9 +92,11 @@ through global placement (failing on an unconstrained endpoint, an unmatched con
 illegal macro or an unconnected supply), detailed placement of both levels, `signoff run
 --early` on both placed levels, and the floorplan check with its damaged case.
 
-`make signoff` rebuilds both levels to GDS (`make tmr_part-handoff tmr_top-final`), reads
-the feed points of both runs again from the top's grid (`make power-sources`), runs the whole
-`signoff run` of each level, and then the project's own checks on the final databases: flat
+`make signoff` rebuilds the partition to GDS and its views (`make tmr_part-handoff`), the
+top's floorplan and grid, and the feed points of both runs from that grid (`make
+power-sources`). The partition's whole `signoff run` then goes on while the rest of the top
+is built (`make tmr_top-final`), and the top's whole run follows. The project's own checks
+come last, on the final databases: flat
 timing across both levels (`make checks-flat-timing`), the bus plan against the routed top
 (`make checks-bus-plan`), the partition's port budgets in all four placements (`make
 checks-port-budgets`), scan shift through every chain of both levels, the four-state reset

@@ -12,7 +12,7 @@ HANDOFF_PART_SMALL := tmr_part.lef tmr_part_slow.lib tmr_part_typical.lib tmr_pa
 HANDOFF_TOP_SMALL := tmr_top.lef tmr_top_slow.lib tmr_top_typical.lib tmr_top_fast.lib \
 	tmr_top_func.sdc tmr_top_shift.sdc
 
-.PHONY: handoff handoff-views handoff-copy
+.PHONY: handoff handoff-views handoff-views-part handoff-views-top handoff-copy
 
 # HAND-OFF
 # Both levels to GDS with the partition's routed views, then the views of both levels.
@@ -42,9 +42,13 @@ handoff_top_view = $(STAGE) $(HANDOFF_WORK)/top_$(1).stamp $(HANDOFF_BUILD)/tmr_
 
 # VIEWS OF BOTH LEVELS
 # Read from the final databases as they stand, without building them. The partition's folder
-# also takes the placed views of tmr_part-views, so its routed stamps must be there.
-handoff-views:
-	@mkdir -p $(HANDOFF_BUILD)/tmr_part $(HANDOFF_BUILD)/tmr_top $(HANDOFF_BUILD)/logs $(HANDOFF_WORK)
+# also takes the placed views of tmr_part-views, so its routed stamps must be there. The
+# partition's views are written apart, so that sign-off can compare them while the top is
+# built.
+handoff-views: handoff-views-part handoff-views-top
+
+handoff-views-part:
+	@mkdir -p $(HANDOFF_BUILD)/tmr_part $(HANDOFF_BUILD)/logs $(HANDOFF_WORK)
 	@test -f $(TMR_PART_BUILD)/handoff_slow.stamp -a -f $(TMR_PART_BUILD)/handoff_fast.stamp || \
 		{ echo "handoff: $(HANDOFF_PART_VIEWS) does not hold the routed views, run make tmr_part-handoff"; exit 1; }
 	cp $(foreach file,tmr_part.gds tmr_part.lef tmr_part.v tmr_part.spef tmr_part_slow.lib tmr_part_fast.lib \
@@ -52,6 +56,9 @@ handoff-views:
 	cp $(HANDOFF_PART_TYPICAL) $(HANDOFF_BUILD)/tmr_part/tmr_part_typical.lib
 	$(call handoff_budget,func)
 	$(call handoff_budget,shift)
+
+handoff-views-top: handoff-views-part
+	@mkdir -p $(HANDOFF_BUILD)/tmr_top $(HANDOFF_BUILD)/logs $(HANDOFF_WORK)
 	$(call handoff_top_view,slow,$(TMR_TOP_PART_LIB_SLOW))
 	$(call handoff_top_view,typical,$(HANDOFF_PART_TYPICAL))
 	$(call handoff_top_view,fast,$(TMR_TOP_PART_LIB_FAST))

@@ -59,7 +59,9 @@ signoff:
 
 # LEVELS TO GDS
 # The partition's final database, GDS and hand-off views come first, since the top is placed
-# on those views. The typical model that the top's sign-off reads is written beside them.
+# on those views. The typical model that the top's sign-off reads is written beside them, and
+# the views that sign-off compares with the committed ones (rebuilt) are written for each
+# level as soon as it is built.
 # The top's floorplan and grid follow, and the feed points of both runs are read from that
 # grid, so that the partition's whole run can start while the rest of the top is built.
 signoff-build:
@@ -69,11 +71,13 @@ signoff-build:
 signoff-build-part:
 	$(MAKE) --no-print-directory tmr_part-handoff
 	$(MAKE) --no-print-directory tmr_top-part-typical
+	$(MAKE) --no-print-directory handoff-views-part
 	$(MAKE) --no-print-directory tmr_top-floorplan
 	$(MAKE) --no-print-directory power-sources
 
 signoff-build-top:
 	$(MAKE) --no-print-directory tmr_top-final
+	$(MAKE) --no-print-directory handoff-views-top
 
 # WHOLE SIGN-OFF RUNS
 signoff-tmr_part:

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I17 are faults that the
+second round on the revised plan, and every one of them held. I1 to I19 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -320,12 +320,15 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        legs up to 250 um long and on the core reset tree's 597 um top net, which global
        route's estimate read within the limit.
      - medium
-     - Every net over 100 um gets a BUFx12f driver, each leg into a strip a second one
-       where the spine meets it, the reset tree a root level, and slew is repaired 20%
-       under the limit before and after the hold repair. No buffer stands in the spine.
-     - Global route: 12 pins over, worst 398 ps (run ``tmr_top_global_route_slew``).
-       The top's third whole run: 8 pins
-       over, worst 381 ps, open (pending list).
+     - Every net over 100 um gets a BUFx12f driver, the reset tree a root level, and slew
+       is repaired 20% under the limit before and after the hold repair. The third run
+       still read 8 pins over: legs of 132 um and more across the spine, which held no
+       row, and ``scan_mode``, which repair leaves alone as a constant. The spine now
+       keeps a band of four repeater rows with taps; every leg across a spine segment gets
+       a BUFx12f halfway along it, and ``scan_mode`` a chain of BUFx12f with a relay every
+       60 um.
+     - Global route on the third build's views: 0 pins over (record *Spine legs and the
+       repeater band*, three attempts). TOP_SLEW_FOURTH
    * - I13
      - The top's port registers in the west and east strips were clocked up to 69.5 ps
        from the mean register arrival at SS, against 58.8 ps, on branches that the tree
@@ -352,9 +355,12 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        hold share by up to 0.8 ps. The whole paths meet hold in flat timing, and setup but
        for one min-tree endpoint, because the partition uses little of its half.
      - medium
-     - None yet. Either the budget split moves for these two buses, which needs the
-       partition built again on the new constraints, or the top's paths shorten.
-     - ``make checks-port-budgets`` (generated tables in the integration notes). Open.
+     - The split moves: the partition's root and result outputs leave from registers
+       through at most two gates (+337.8 and +366.5 ps of slack at 588 ps), so the top takes
+       820 ps of them and the partition 321 ps, and the partition holds its outputs 20 ps
+       past the hold time (specification, *Port budgets*). The partition was built again
+       on the new constraints.
+     - ``make checks-port-budgets`` on the fourth build. TOP_BUDGETS_FOURTH
    * - I16
      - The top's GDS merge took every cell of the partition's GDS by name, and both levels
        name their DEF vias alike. The wide-strap partition's ``VIA45_1_2_58_58`` (M5
@@ -370,6 +376,28 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        markers, and 34 of M4.S.2 beside them, in the top's sampled windows). The partition's
        own run drew none of them in 36 of 154 windows, and the old merge hid them.
      - medium
-     - None yet. The partition's macro grid needs vias of another height, and the partition
-       a rebuild.
-     - DRC of the top's third whole run. Open.
+     - After pdngen, each such via is drawn again one track tall (0.024 um), as the kit's
+       VIA45 is, and 0.024 um short of the bar's ends, where the SRAM's signal pins sit on
+       the same track (``flow/tmr_part/pdn.tcl``). pdngen's connect options leave the
+       enclosure as tall as the bar.
+     - DRC of the partition's fourth whole run (36 windows, and 36 more drawn with
+       ``--seed 7``) and of the top's fourth whole run. TOP_DRC_FOURTH
+   * - I18
+     - The partition's ``rst_n`` reaches about 2,000 synchronous reset gates through a chain
+       of BUFx16f, up to 450 ps at SS, after the 588 ps that its constraints left to the top.
+       A build on the new output budgets ended its ECO at -4.0 ps on that chain (-29.3 ps
+       routed), while the top's share of the same input is 317 to 373 ps.
+     - medium
+     - The core reset input leaves the top 440 ps and the partition 701 ps (specification,
+       *Port budgets*).
+     - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input.
+       ``make checks-port-budgets``: the core reset row.
+   * - I19
+     - The top's ECO repaired setup and slew on the parasitics of the routed database before
+       it, and the new and changed nets had none. Sizing that the repair counted +5.1 ps for
+       read -1.3 ps once routed and extracted, and 8 pins stayed over the slew limit.
+     - medium
+     - The ECO runs twice (``13_eco_1`` and ``13_eco``), each on the extraction of the stage
+       before it, and each round writes its own extraction.
+     - On the third build's views: the second round read +3.8 ps after the first and ended
+       at +5.0 ps, hold +7.7 ps, no slew pin over. TOP_ECO_FOURTH

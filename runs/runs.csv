@@ -45,3 +45,9 @@ tmr_top_eco_clone,tmr_top,final,-62.8,-639.9,12.8,0,0,6295,47614
 tmr_top_eco_sizing,tmr_top,final,-1.3,-1.3,12.8,0,0,6294,47611
 tmr_part_signoff_feed,tmr_part,sign-off,3.0,0.0,7.4,0,0,4380,33362
 tmr_top_signoff_third,tmr_top,sign-off,-1.3,-1.3,12.8,0,0,6294,47611
+tmr_top_global_route_m2_closed,tmr_top,global route,-7.9,-7.9,18.5,0,,6282,47575
+tmr_top_global_route_spine_band,tmr_top,global route,-0.7,-0.7,15.8,0,,6276,47563
+tmr_top_global_route_spine_chains,tmr_top,global route,-0.5,-0.5,15.4,0,,6284,47604
+tmr_top_trial_eco_rounds,tmr_top,final,5.0,0.0,7.7,0,0,6285,47606
+tmr_part_fourth_reset_588,tmr_part,final,-4.0,-10.1,11.3,0,0,4372,33253
+tmr_part_signoff_fourth,tmr_part,sign-off,11.4,0.0,3.8,0,0,4364,33209

@@ -220,3 +220,65 @@ copies in ``handoff/tmr_part`` compare equal to them.
 An earlier try of this run failed only on the two pending drop rows, which nothing failed
 under any more, and one more stopped on a bench that was being edited at the time. Both
 are left out of the table.
+
+Fourth whole run: SRAM supply vias, budgets and ECO passes
+----------------------------------------------------------
+
+The partition was built again from synthesis (``make tmr_part-handoff``, 8 threads, 49
+minutes, of which detailed route took about 35) with three changes:
+
+* The M4-M5 vias on the SRAM supply bars are drawn one track tall and end 0.024 um short of
+  the bars' ends (``flow/tmr_part/pdn.tcl``): 2,736 vias in 4 shapes, 18,684 of 18,866 V4
+  cuts kept. Their 0.096 um M4 enclosures had drawn 1,927 markers of M4.W.3 and 34 of M4.S.2
+  in the top's third run.
+* The root bus and result outputs leave the top 820 ps and the partition 321 ps, and ``rst_n``
+  leaves the top 440 ps and the partition 701 ps (the specification, section Port budgets).
+  A first build with ``rst_n`` at 588 ps ended its ECO at -4.0 ps on the reset input's buffer
+  chain (-29.3 ps routed) and was not used.
+* The ECO repeats its swap passes until setup and hold are both 5 ps clear and undoes a pass
+  that leaves the worse of them worse. Routed: setup +0.1 ps, hold -2.6 ps; after the first
+  pass of 796 swaps +15.3 ps and +4.3 ps; three more passes (234, 4 and 2 swaps) left both
+  as they were.
+
+The run is the partition step of ``make signoff`` on this build (``signoff run -j 8
+signoff/tmr_part.toml --out build/signoff_runs/tmr_part``, 17 minutes)::
+
+    SIGNOFF PASS tmr_part: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - figure
+     - third run, 15:58
+     - fourth run
+   * - setup at SS / hold at FF, ps
+     - +3.0 / +7.4
+     - +11.4 / +3.8
+   * - worst setup / hold path
+     - ``rst_n`` reset tree / not recorded
+     - ``rst_n`` to ``free_q[109]`` / ``carry_kept`` to ``out_entry[27]`` (scan input)
+   * - output setup at SS (``init_done``), ps
+     - not recorded (588 ps outside)
+     - +84.6 against 820 ps outside
+   * - static drop VDD / VSS
+     - 0.41% / 0.33%
+     - 0.41% / 0.33%
+   * - DRC beyond stock, windows
+     - 0, 36 of 154
+     - 0, 36 of 154
+   * - placed cells / utilization
+     - 33,362 / 51.4%
+     - 33,209 / 51.2%
+   * - port register skew at SS, ps
+     - 20.9
+     - 21.2
+   * - power (workload at TT), mW
+     - 41.1
+     - 41.1
+
+LVS (0 shorts, 0 of 33,616 nets open), equivalence, the bench, coverage (100% and 100%),
+mutants (29 of 30, 19 of 20 with the unit bench) and gate simulation from every start pass.
+The run's ``rebuilt`` item compared the hand-off copies with the views of the build before,
+since it started before this build's views were written; it is read again below once the
+copies are taken from this build.

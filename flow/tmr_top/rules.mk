@@ -2,8 +2,9 @@ LEVELS += tmr_top
 
 TMR_TOP_BUILD ?= $(BUILD)/tmr_top
 # The thread count reaches the tools through the environment, so that it stays out of the
-# stage keys and a run on more threads keeps the stages already built.
-TMR_TOP_THREADS := 4
+# stage keys and a run on more threads keeps the stages already built. Detailed route took
+# 65 minutes on 4 threads.
+TMR_TOP_THREADS := 8
 export TMR_TOP_THREADS
 TMR_TOP_MACROS := fakeram7_2048x39 fakeram_256x64
 TMR_TOP_SDC := constraints/tmr_top_func.sdc

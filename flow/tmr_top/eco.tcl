@@ -141,7 +141,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set pending [marked_nets $::env(ECO_DRC)]
 if {[llength $pending]} { release_nets $pending }
-set routed [expr {!$misses && ![llength $pending]}]
+# A round whose repair changed no cell and that finds no marker routes nothing: the router's
+# set-up alone takes about 20 minutes on the top.
+set routed [expr {![llength $touched] && ![llength $pending]}]
 for {set round 1} {!$routed && $round <= 4} {incr round} {
     file delete $reports/${stage}_drc.rpt
     # The router names a pin without an access point only in its messages, and the log file

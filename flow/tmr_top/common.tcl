@@ -403,7 +403,11 @@ proc spine_band {} {
 }
 
 # The band's rows over each spine segment, made after the taps and before the grid, in line
-# with the rows that the strips and the centre column keep at the same height.
+# with the rows that the strips and the centre column keep at the same height. Each stops ten
+# sites short of those rows: where the rows abutted, pdngen gave the joined M1 and M2 rails a
+# via array over the band's piece only, and the strip's and the centre column's pieces of the
+# band's five rails had none. The centre column's cells there then hung on M1 fed from its
+# ends, and the fourth build's top read 8.3% of static drop at SS (58 mV at clkbuf_part).
 proc add_spine_band_rows {} {
     set block [ord::get_db_block]
     lassign [spine_band] band_bottom band_top
@@ -416,8 +420,10 @@ proc add_spine_band_rows {} {
             if {[$box yMin] < $band_bottom || [$box yMax] > $band_top || [$box xMax] != [$area xMin]} continue
             set site [$row getSite]
             set step [$site getWidth]
-            set sites [expr {([$area xMax] - [$area xMin]) / $step}]
-            odb::dbRow_create $block SPINE_BAND_$count $site [$area xMin] [$box yMin] [$row getOrient] HORIZONTAL $sites $step
+            set inset [expr {10 * $step}]
+            set sites [expr {([$area xMax] - [$area xMin] - 2 * $inset) / $step}]
+            odb::dbRow_create $block SPINE_BAND_$count $site [expr {[$area xMin] + $inset}] [$box yMin] \
+                [$row getOrient] HORIZONTAL $sites $step
             incr count
         }
     }

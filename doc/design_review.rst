@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I19 are faults that the
+second round on the revised plan, and every one of them held. I1 to I21 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -328,7 +328,7 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        a BUFx12f halfway along it, and ``scan_mode`` a chain of BUFx12f with a relay every
        60 um.
      - Global route on the third build's views: 0 pins over (record *Spine legs and the
-       repeater band*, three attempts). TOP_SLEW_FOURTH
+       repeater band*, three attempts). The top's fourth whole run: 0 pins over at SS.
    * - I13
      - The top's port registers in the west and east strips were clocked up to 69.5 ps
        from the mean register arrival at SS, against 58.8 ps, on branches that the tree
@@ -360,7 +360,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        820 ps of them and the partition 321 ps, and the partition holds its outputs 20 ps
        past the hold time (specification, *Port budgets*). The partition was built again
        on the new constraints.
-     - ``make checks-port-budgets`` on the fourth build. TOP_BUDGETS_FOURTH
+     - ``make checks-port-budgets`` on the fourth build: the root and result buses pass in
+       all four copies; the core reset misses by 2.1 ps in two copies (I18, pending list).
    * - I16
      - The top's GDS merge took every cell of the partition's GDS by name, and both levels
        name their DEF vias alike. The wide-strap partition's ``VIA45_1_2_58_58`` (M5
@@ -390,8 +391,10 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - medium
      - The core reset input leaves the top 440 ps and the partition 701 ps (specification,
        *Port budgets*).
-     - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input.
-       ``make checks-port-budgets``: the core reset row.
+     - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input. The
+       top's share in the fourth build is up to 442.1 ps, 2.1 ps over (``make
+       checks-port-budgets``), so the reset remains open: the partition's own chain is the
+       cause, and a reset tree in its global route stage, as the top has, is the next step.
    * - I19
      - The top's ECO repaired setup and slew on the parasitics of the routed database before
        it, and the new and changed nets had none. Sizing that the repair counted +5.1 ps for
@@ -400,4 +403,27 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - The ECO runs twice (``13_eco_1`` and ``13_eco``), each on the extraction of the stage
        before it, and each round writes its own extraction.
      - On the third build's views: the second round read +3.8 ps after the first and ended
-       at +5.0 ps, hold +7.7 ps, no slew pin over. TOP_ECO_FOURTH
+       at +5.0 ps, hold +7.7 ps, no slew pin over. On the fourth build the first round took
+       the top from -36.6 to -16.6 ps, and the second found nothing that sizing mends: the
+       remaining miss is a scan hop (pending list).
+   * - I20
+     - The spine band's rows abutted the rows of the strips and the centre column at the
+       same height. pdngen gave each of the five joined M1 and M2 rails a V1 array over the
+       band's piece only, so the centre column's cells on those rails hung on M1 fed from
+       its ends: static drop 8.34% (VDD) and 7.98% (VSS) at ``clkbuf_part`` in the top's
+       fourth whole run, against 1.5%.
+     - high
+     - The band's rows start and end ten sites short of the rows beside them (commit
+       ``04ab9d3``); the grid stage then draws an array on every piece of those rails.
+     - Grid stage on the floorplan of the third build's views: V1 arrays on all five pieces
+       of each band rail. Open until the top is built again (pending list).
+   * - I21
+     - The top's stitcher puts the fabric clock's registers at the head of the first scan
+       chains. The head of chain 16, an AHB status register at the north end of the centre
+       column, is about 230 um from its ``scan_in`` pin on the south edge, and the
+       functional mode times that hop against the 1,176 ps bound from ``clk`` to ``hclk``
+       from the pin's input delay: -17.2 ps at SS in the top's fourth whole run and in flat
+       timing (+30.2 ps in the third).
+     - medium
+     - None yet. Each chain should start in the core clock's domain near its pin.
+     - The top's fourth whole run and ``make checks-flat-timing``. Open.

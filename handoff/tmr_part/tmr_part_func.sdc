@@ -44,17 +44,29 @@ set core_outside [at_mean_arrival clk]
 # OPERATION AND RELEASE PORTS
 # Each input is launched by a register in the centre column and reaches a boundary register
 # here through one top leg, so the cycle is split evenly: 588 ps outside, 588 ps inside.
-set op_inputs [get_ports {rst_n op_slot op_valid op_code[*] op_tenant[*] op_deadline[*] op_index[*] op_gen[*]}]
+set op_inputs [get_ports {op_slot op_valid op_code[*] op_tenant[*] op_deadline[*] op_index[*] op_gen[*]}]
 set release_inputs [get_ports {rel_valid rel_tenant[*] rel_index[*]}]
 set_input_delay {*}$core_outside -max 588 [concat $op_inputs $release_inputs]
 set_input_delay {*}$core_outside -min 0 [concat $op_inputs $release_inputs]
 
+# CORE RESET
+# rst_n comes from the top's reset register beside the partitions' pin corners, 317 to 373 ps
+# in the top's routed timing, and inside it reaches the synchronous reset gates of every
+# register, about 2,000, through a buffer tree that alone takes up to 450 ps at SS. The top
+# takes 440 ps and the partition the other 701 ps.
+set_input_delay {*}$core_outside -max 440 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
 # ROOT BUS AND RESULT PORTS
-# Outputs leave from registers and end at a register of the centre column, split as the inputs.
+# Outputs leave a register through at most two gates, about 220 ps at SS from the mean clock
+# arrival, and cross to the min tree and the result registers of the centre column over the
+# top's longest legs, 706 to 752 ps on the root bus and 596 to 626 ps on the result bus in the
+# top's routed timing. So the top takes 820 ps and the partition the other 321 ps. For hold,
+# the partition holds its outputs 20 ps past the hold time, which the top's shortest legs use.
 set root_outputs [get_ports {init_done root_deadline[*] root_live[*] root_held[*] purge_req}]
 set result_outputs [get_ports {res_valid res_code[*] res_tenant[*] res_index[*] res_gen[*] res_deadline[*]}]
-set_output_delay {*}$core_outside -max 588 [concat $root_outputs $result_outputs]
-set_output_delay {*}$core_outside -min 0 [concat $root_outputs $result_outputs]
+set_output_delay {*}$core_outside -max 820 [concat $root_outputs $result_outputs]
+set_output_delay {*}$core_outside -min -20 [concat $root_outputs $result_outputs]
 
 # SCAN PORTS
 # Scan data only moves in shift mode. The ports keep half a core period each way here, so

@@ -382,7 +382,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        the same track (``flow/tmr_part/pdn.tcl``). pdngen's connect options leave the
        enclosure as tall as the bar.
      - DRC of the partition's fourth whole run (36 windows, and 36 more drawn with
-       ``--seed 7``) and of the top's fourth whole run. TOP_DRC_FOURTH
+       ``--seed 7``): 0 markers beyond stock. The top's fourth whole run: 0 markers beyond
+       stock in 183 of 912 windows, where the third drew 1,961.
    * - I18
      - The partition's ``rst_n`` reaches about 2,000 synchronous reset gates through a chain
        of BUFx16f, up to 450 ps at SS, after the 588 ps that its constraints left to the top.

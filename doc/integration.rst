@@ -249,14 +249,16 @@ TT supply.
      - 41.1 mW, 58.8 mA, of which SRAMs 37.3 mW
      - 0.41% / 0.33%
      - 0.5%
-     - ``tmr_part_signoff_feed``
+     - ``tmr_part_signoff_feed``, ``tmr_part_signoff_fourth``
    * - ``tmr_top``
      - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every 5.4 um.
        45 VDD and 40 VSS bumps of 16 um, 1,215 and 1,080 points
-     - 187.4 mW, 267.7 mA, of which 176.3 mW in the partitions and SRAMs
-     - 0.66% / 0.65%
+     - 187.4 mW, 267.7 mA, of which 176.3 mW in the partitions and SRAMs (third run);
+       187.2 mW (fourth run)
+     - 0.66% / 0.65% (third run); 8.34% / 7.98% (fourth run, the spine band's rails,
+       see Known limits)
      - 1.5%
-     - ``tmr_top_signoff_third``
+     - ``tmr_top_signoff_third``, ``tmr_top_signoff_fourth``
 
 The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
 and 0.6 mW per smaller one (estimates from the specification), so every figure here is an
@@ -353,18 +355,19 @@ Known limits and open items
      - figure
      - run
    * - setup at SS, top
-     - -1.3 ps at one min-tree endpoint
-     - ``tmr_top_signoff_third``
-   * - slew, top
-     - 8 pins over 320 ps at SS, the worst 381 ps: the ``scan_mode`` port net, four
-       spine-mouth repeaters and two scan inputs of command registers
-     - ``tmr_top_signoff_third``
-   * - port budgets, root and result buses
-     - the top's setup share is 705.7 to 751.5 ps on the root bus and 596.1 to 625.8 ps on
-       the result bus, against 588 ps, in every copy
+     - -17.2 ps on the scan hop from ``scan_in[16]`` to the head of chain 16, an AHB
+       register of the fabric clock
+     - ``tmr_top_signoff_fourth``
+   * - static drop, top
+     - 8.34% (VDD) and 7.98% (VSS) at ``clkbuf_part``, on the spine band's rails; fixed in
+       the grid stage, not yet built
+     - ``tmr_top_signoff_fourth``
+   * - port budgets, core reset
+     - the top's setup share is 442.1 and 441.7 ps against 440 ps in two copies; the root
+       and result buses pass
      - ``make checks-port-budgets``
    * - flat timing
-     - setup -1.3 ps at SS on the same endpoint as the top's own miss, hold +5.1 ps at FF
+     - setup -17.2 ps at SS on the same scan hop, hold +2.8 ps at FF
      - record *Flat timing of both levels*
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR

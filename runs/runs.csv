@@ -51,3 +51,5 @@ tmr_top_global_route_spine_chains,tmr_top,global route,-0.5,-0.5,15.4,0,,6284,47
 tmr_top_trial_eco_rounds,tmr_top,final,5.0,0.0,7.7,0,0,6285,47606
 tmr_part_fourth_reset_588,tmr_part,final,-4.0,-10.1,11.3,0,0,4372,33253
 tmr_part_signoff_fourth,tmr_part,sign-off,11.4,0.0,3.8,0,0,4364,33209
+tmr_top_fourth_eco_round_1,tmr_top,final,-16.6,-16.6,8.5,0,0,6279,47584
+tmr_top_signoff_fourth,tmr_top,sign-off,-17.2,-17.2,8.5,0,0,6279,47584

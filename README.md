@@ -10,36 +10,40 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status at commit `89a0af1` (the build that both whole runs judged): the partition is signed off (`SIGNOFF PASS`, 29 checks passed).
-The top is not: its third whole run ends `SIGNOFF FAIL` on DRC markers inside the
-partitions' SRAM via arrays, and is open on one setup endpoint (-1.3 ps) and 8 slew pins.
-See "Status" below.
+Status: the fourth build (partition built at commit `b3b68da`, top at `a352c1d`; later
+commits change records, documents, the make orchestration and, at `04ab9d3`, the top's grid
+stage). The partition is signed off (`SIGNOFF PASS`, 30 checks passed). The top is not: its
+fourth whole run ends `SIGNOFF FAIL` on static drop from the spine band's rails, whose fix is
+in the grid stage and needs a new top build, and is open on one scan-hop setup endpoint
+(-17.2 ps). See "Status" below.
 
 ## Targets and results
 
-Figures come from the partition's third whole run (`runs/tmr_part_signoff.rst`), the top's
-third whole run (`runs/tmr_top_signoff.rst`) and the project's checks on the same final
-databases, all built from commit `89a0af1`.
+Figures come from the partition's fourth whole run and the top's fourth whole run (records
+*Partition sign-off run* and *Top sign-off run* in `runs/`) and the project's checks on the
+same final databases (`make signoff-checks`). Both whole runs are the steps of `make
+signoff` on this build, which reused stages built earlier, not a run from an empty `build/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.176 ns at SS, hold at FF | setup +3.0 ps at SS, hold +7.4 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
-| core clock, top | 1.176 ns at SS, hold at FF | setup -1.3 ps at SS (1 endpoint), hold +12.8 ps at FF, both modes, a miss | `runs/tmr_top_signoff.rst` |
-| flat timing, both levels | no violation at SS and FF | setup -1.3 ps at SS (1 endpoint, the top's own), hold +5.1 ps at FF, a miss | `runs/flat_timing.rst` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +11.4 ps at SS, hold +3.8 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
+| core clock, top | 1.176 ns at SS, hold at FF | setup -17.2 ps at SS (1 endpoint, a scan hop), hold +8.5 ps at FF, both modes, a miss | `runs/tmr_top_signoff.rst` |
+| flat timing, both levels | no violation at SS and FF | setup -17.2 ps at SS (the same scan hop), hold +2.8 ps at FF, a miss | `runs/flat_timing.rst` |
 | arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
-| slew | 320 ps | partition passes; top 8 pins over at SS (worst 381 ps), a miss | both whole runs |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 8.34% and 7.98% at the spine band's rails, a miss | both whole runs |
+| slew | 320 ps | 0 pins over at both levels | both whole runs |
 | gate simulation | every start, all ones included | passes at both levels | both whole runs, `runs/gatesim.rst` |
 | scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift`, `runs/checks.rst` |
-| port register skew | 58.8 ps at SS | partition 20.9 ps; top 30.2 ps | both whole runs |
-| DRC, LVS | no error beyond a stock block's | partition 0 markers beyond stock; top 1,961 beyond stock (M4.W.3 and M4.S.2 in the partitions' SRAM via arrays), a miss. LVS clean and 0 router markers at both levels | both whole runs |
-| SLVT share | at most 28% of cells | partition 16.8%, top 18.7%, whole block 17.3% of 181,059 | `make checks-slvt-share` on the final databases |
-| partition utilization | 52% | 51.4% routed | `runs/tmr_part_signoff.rst` |
+| port register skew | 58.8 ps at SS | partition 21.2 ps; top 43.2 ps | both whole runs |
+| port budgets | each partition in all four copies | root and result buses pass; core reset 2.1 ps over in two copies, a miss | `make checks-port-budgets` |
+| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
+| SLVT share | at most 28% of cells | partition 16.7%, top 20.1%, whole block 17.5% of 176,539 cells | `make checks-slvt-share` on the final databases |
+| partition utilization | 52% | 51.2% routed | `runs/tmr_part_signoff.rst` |
 | plain channels | at most 10 um | spine 9.96 um | `make checks-channels` on the final top |
-| die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,557.7 um2 | both whole runs |
+| die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,532.8 um2 | both whole runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
 
@@ -49,12 +53,13 @@ the specification's SRAM currents are estimates.
 ## Size
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
-built block has 4 x 33,362 cells in the partitions and 47,611 at the top, 181,059 in all.
+built block has 4 x 33,209 cells in the partitions and 47,584 at the top, 180,420 in all
+(fourth build).
 
 | level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
 |---|---|---|---|---|
-| partition | about 24,000 | 32,432 | 33,362 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
-| top | about 17,000 | 45,341 | 47,611 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
+| partition | about 24,000 | 32,421 | 33,209 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
+| top | about 17,000 | 45,334 | 47,584 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
 
 The routed top adds about 2,300 hold buffers and 270 long-net drivers to its synthesized
 cells (record *Top routing, ECO and final database*).
@@ -135,19 +140,18 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-Open items, each with its figure and cause, are in `signoff/pending`. The partition's third
-whole run passes. The top's third whole run (`runs/tmr_top_signoff.rst`) leaves these open:
+Open items, each with its figure and cause, are in `signoff/pending`. The partition's fourth
+whole run passes. The top's fourth whole run (`runs/tmr_top_signoff.rst`) leaves these open:
 
-- DRC: 1,961 markers of M4.W.3 and M4.S.2 inside the partitions. The M4 enclosures of the
-  partition's via arrays over its SRAM supply pins are 0.096 um tall. The partition's macro
-  grid needs vias of another height, and the partition must then be rebuilt.
-- Setup: -1.3 ps at SS on one min-tree endpoint, left after the ECO's swaps and sizing.
-- Slew: 8 pins over 320 ps at SS. These are the `scan_mode` port net, which needs a buffer
-  near its pin, four spine-mouth repeaters and two scan inputs.
-- Port budgets (`make checks-port-budgets`): the top's share of the root and result buses
-  exceeds the 588 ps that the partition's constraints leave it, although the whole paths
-  meet in flat timing. The split of these buses must move.
-- Flat timing misses setup by the same 1.3 ps. Hold passes at FF (+5.1 ps).
+- Static drop: 8.34% (VDD) and 7.98% (VSS) at `clkbuf_part`. The spine band's rows abutted
+  the rows of the strips and the centre column, and pdngen drew V1 arrays on the band's
+  pieces of those rails only. The grid stage now stops the band rows ten sites short
+  (`04ab9d3`), and every piece then gets its array; the top must be built again.
+- Setup: -17.2 ps at SS on the scan hop from `scan_in[16]` to the head of chain 16, an AHB
+  register of the fabric clock about 230 um away. The same hop fails flat timing. The chains
+  should start in the core clock's domain near their pins.
+- Port budgets: the core reset input misses its 440 ps by 2.1 ps in two copies. The
+  partition's reset still fans out through a buffer chain.
 - `make signoff` has not been run whole from an empty `build/`, and release 1.0 is not made.
 - Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the
   key unit proof only, and the partition's mutants meet the bar only with its unit bench

@@ -426,5 +426,9 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        from the pin's input delay: -17.2 ps at SS in the top's fourth whole run and in flat
        timing (+30.2 ps in the third).
      - medium
-     - None yet. Each chain should start in the core clock's domain near its pin.
-     - The top's fourth whole run and ``make checks-flat-timing``. Open.
+     - The core clock's flops come first in the stitch order, so every chain starts in the
+       core clock's domain, and the fabric clock's flops end the last chain after a lockup
+       latch, where the hop to ``scan_out`` starts at the fabric clock's edge.
+     - Stitch stage on the third build's views: chains 16 to 18 start and end in the core
+       clock's domain, and chain 19 ends at ``u_regs/image[131]`` after one lockup latch.
+       Open until the top is built again (pending list).

@@ -265,9 +265,13 @@ proc clock_port {net} {
 
 # The top's flops lie in three columns apart: the west strip, the centre column and the east
 # strip. Within each clock the order runs up the west strip, down the centre column and up the
-# east strip, so that no chain link crosses a partition more than twice. The fabric clock's
+# east strip, so that no chain link crosses a partition more than twice. The core clock's
 # flops come first, and the order is cut into equal chains, so that a chain changes clock at
-# most once. A lockup latch, open while the launching clock is low, stands at that change and
+# most once. With the fabric clock's first, chain 16 began at an AHB register at the north end
+# of the centre column, 230 um from its scan_in pin, and the functional mode times that hop
+# against the 1,176 ps bound from clk to hclk after the pin's input delay: -17.2 ps in the
+# fourth build. The fabric clock's flops now end the last chain, where the hop to scan_out
+# starts at the fabric clock's edge. A lockup latch, open while the launching clock is low, stands at that change and
 # gives the shift path half a period of hold margin across the two trees. A chain that would
 # end on the first stage of a synchronizer takes one flop more.
 proc stitch_top_chains {first_chain chain_count report_file} {
@@ -278,7 +282,7 @@ proc stitch_top_chains {first_chain chain_count report_file} {
     }
     set centre_left [lindex [lsort -integer $parts] 1]
     set centre_right [lindex [lsort -integer $parts] end-1]
-    set domain_order {hclk clk}
+    set domain_order {clk hclk}
 
     set flops {}
     foreach inst [$block getInsts] {

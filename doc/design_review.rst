@@ -394,8 +394,12 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        *Port budgets*).
      - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input. The
        top's share in the fourth build is up to 442.1 ps, 2.1 ps over (``make
-       checks-port-budgets``), so the reset remains open: the partition's own chain is the
-       cause, and a reset tree in its global route stage, as the top has, is the next step.
+       checks-port-budgets``), so the reset remains open. The partition's global route stage
+       now rebuilds the chain as a tree of 20 um leaves, 80 um trunks and one root, as the
+       top's does (``flow/common/trees.tcl``): on the fourth build's clock tree database,
+       global route then read +10.3 ps and hold +9.8 ps after repair (+2.2 and -2.6 ps with
+       the chain), and no reset path among its 20 worst. Open until the partition is built
+       again.
    * - I19
      - The top's ECO repaired setup and slew on the parasitics of the routed database before
        it, and the new and changed nets had none. Sizing that the repair counted +5.1 ps for

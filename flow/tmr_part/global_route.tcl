@@ -1,9 +1,19 @@
 source flow/common/libraries.tcl
 source flow/common/reports.tcl
+source flow/common/trees.tcl
 set clock_tree_built 1
 open_stage
 set_dont_use $::env(DONT_USE)
 set reports $::env(LEVEL_BUILD)/reports
+
+# RESET INPUT
+# rst_n reaches about 2,000 synchronous reset gates. Placement buffered it as a chain of
+# BUFx16f, up to 450 ps at SS after the input buffer, which left the reset input at -4.0 ps
+# after the ECO with 588 ps outside and took 689.6 of the 701 ps that the top now leaves
+# (flow/common/trees.tcl).
+rebuild_input_tree rst_n
+detailed_placement
+global_connect
 
 # GLOBAL ROUTE
 # The partition routes on M2 to M6, the clock on M4 to M6. A quarter of each layer is held

@@ -25,7 +25,8 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 	STAGE_INPUT=$(TMR_PART_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_PART_BUILD)/$(2).odb \
 	$(OPENROAD) -log $(TMR_PART_BUILD)/logs/$(2).log flow/tmr_part/$(3).tcl
 
-TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl $(TMR_PART_SDC)
+TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl \
+	flow/common/trees.tcl $(TMR_PART_SDC)
 
 .PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views tmr_part-cts \
 	tmr_part-route tmr_part-eco tmr_part-final tmr_part-handoff \

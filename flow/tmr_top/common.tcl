@@ -1,3 +1,5 @@
+source flow/common/trees.tcl
+
 # PARTITION VIEWS
 # One Liberty file a corner, each written in a session of its own.
 proc read_partition_libraries {} {
@@ -179,13 +181,6 @@ proc strip_assignment {} {
     foreach inst [port_cone {cmd_valid cmd_data[*]} input 3] { dict set strip_of [$inst getName] west }
     foreach inst [port_cone {cmd_ready rsp_valid rsp_data[*]} output 3] { dict set strip_of [$inst getName] west }
     return $strip_of
-}
-
-# A standard cell's pin counts at the cell's centre, a macro's or a partition's at the pin.
-proc iterm_centre {iterm} {
-    set box [[$iterm getInst] getBBox]
-    if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # CLOCK BRANCHES

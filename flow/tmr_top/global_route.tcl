@@ -17,69 +17,6 @@ hold_into_placed_partitions
 # trunk buffers, each standing on the load nearest the centre of its tile. With the inverter
 # driving the dozen trunk buffers directly, their net ran 597 um and its far pins read 470 ps of
 # slew at SS once extracted. The root level splits it at the die's middle.
-proc buffered_loads {net} {
-    set buffers {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend buffers $inst
-            lassign [buffered_loads [[$inst findITerm Y] getNet]] more_buffers more_loads
-            lappend buffers {*}$more_buffers
-            lappend loads {*}$more_loads
-        } else {
-            lappend loads $iterm
-        }
-    }
-    return [list $buffers $loads]
-}
-
-# Each tile of the given size gets one buffer on the load nearest its centre. The buffers'
-# input pins are returned as the loads of the next level.
-proc feed_tiles {loads tile master prefix} {
-    set block [ord::get_db_block]
-    set size [ord::microns_to_dbu $tile]
-    set tiles [dict create]
-    foreach iterm $loads {
-        lassign [iterm_centre $iterm] x y
-        dict lappend tiles "[expr {$x / $size}] [expr {$y / $size}]" [list $iterm $x $y]
-    }
-    set inputs {}
-    set index 0
-    dict for {key members} $tiles {
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
-        }
-        set centre_x [expr {$sum_x / [llength $members]}]
-        set centre_y [expr {$sum_y / [llength $members]}]
-        set best 1e18
-        foreach member $members {
-            set distance [expr {abs([lindex $member 1] - $centre_x) + abs([lindex $member 2] - $centre_y)}]
-            if {$distance < $best} {
-                set best $distance
-                set site [lrange $member 1 2]
-            }
-        }
-        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-        set net [odb::dbNet_create $block ${prefix}_net_$index]
-        [$buffer findITerm Y] connect $net
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $buffer setLocation {*}$site
-        $buffer setPlacementStatus PLACED
-        lappend inputs [$buffer findITerm A]
-        incr index
-    }
-    return $inputs
-}
-
 proc rebuild_reset_tree {} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -47,6 +47,7 @@ tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=
 	$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/$(2).log,flow/tmr_top/$(3).tcl)
 
 TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl flow/common/scan.tcl \
+	flow/common/trees.tcl \
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \

@@ -163,8 +163,8 @@ foreach inst $macros {
 
 # PLAIN CHANNELS
 # A gap between two facing macros that holds no standard cell is a plain channel. In the top, a
-# gap that holds only buffers is one too: the spine keeps a band of repeater rows (taps and
-# buffers only) and is still measured.
+# gap that holds only buffers, fillers and decaps is one too: the spine keeps a band of
+# repeater rows and is still measured.
 set widest 0.0
 foreach a $macros {
     foreach b $macros {
@@ -194,7 +194,7 @@ foreach a $macros {
         if {$between} continue
         set occupied 0
         foreach inst $cells {
-            if {$level eq "tmr_top" && [string match BUF* [[$inst getMaster] getName]]} continue
+            if {$level eq "tmr_top" && [regexp {^(BUF|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
             if {[overlaps $gap [bounds [$inst getBBox]]]} { set occupied 1; break }
         }
         if {$occupied} continue
@@ -276,13 +276,24 @@ if {$level eq "tmr_top"} {
 }
 
 # ROUTING LAYERS OF WIRES
+# A routed net's wire is read with the database's decoder, path by path; vias and pins carry
+# no layer of their own here.
 set high_wires {}
+set decoder [odb::dbWireDecoder]
+set layerless [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_ITERM \
+    $::odb::dbWireDecoder_BTERM $::odb::dbWireDecoder_RULE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} { lappend high_wires [$net getName] }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $layerless} continue
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_layer} {
+            lappend high_wires [$net getName]
+            break
+        }
     }
 }
 verdict routing_layers/wires [expr {![llength $high_wires]}] "[llength [lsort -unique $high_wires]] signal nets above $top_signal_layer"

@@ -295,6 +295,7 @@ CHANNEL_BUILD := $(CHECKS_BUILD)/channels
 CHANNEL_OPENROAD := $(CHECKS_TIMEOUT) openroad -no_init -no_splash -exit -threads 1
 channel_check = env LEVEL=tmr_top DB=$(1) $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl > $(2) 2>&1; \
 	grep '^[A-Z]* channel/' $(2); \
+	if grep -q '^Error' $(2); then echo "CHECK FAIL: the floorplan check stopped: $$(grep -m1 '^Error' $(2))"; exit 1; fi; \
 	if grep -q '^FAIL channel/' $(2); then echo "CHECK FAIL: a plain channel is wider than 10 um"; exit 1; fi; \
 	if [ $$(grep -c '^PASS channel/u_part[0-3]/u_part[0-3]:' $(2)) -lt 2 ]; then \
 		echo "CHECK FAIL: the spine between the partitions was not measured"; exit 1; fi

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I21 are faults that the
+second round on the revised plan, and every one of them held. I1 to I22 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -436,3 +436,16 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Stitch stage on the third build's views: chains 16 to 18 start and end in the core
        clock's domain, and chain 19 ends at ``u_regs/image[131]`` after one lockup latch.
        Open until the top is built again (pending list).
+   * - I22
+     - The floorplan check read a routed net's wire shapes by a method that the database
+       has not got, and stopped after its channel lines. ``make checks-channels`` read only
+       those lines, so on a routed top it passed a script that had stopped. On the fourth
+       build the spine band's fillers also made the spine an occupied gap, which was then
+       not measured.
+     - medium
+     - The rule fails when the script stops; the wires are read with the database's wire
+       decoder; at the top, a gap holding only buffers, fillers and decaps is a plain
+       channel.
+     - ``make checks-channels`` on the fourth build's final top: both spine halves 9.96 um,
+       routing layers pass; ``make checks-channels-negative`` still fails the widened
+       spine.

@@ -282,3 +282,37 @@ final database (21:42, commit ``89a0af1``), with ``CHECKS_TOP_DB`` set to the to
      - pass, in CI at commit ``184da94``
    * - reset stage negative case (``make checks-reset-negative``)
      - the registered stage fails ``+test=core_reset`` as expected
+
+Fourth build
+------------
+
+``make signoff-checks`` ran on the fourth build's final databases (partition of 01:50, top of
+04:02; logs in ``build/signoff_runs/checks``), after the two whole runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - scan shift
+     - pass: the partition's 4 chains and the top's 20 chains (5,257 top scan flops)
+   * - four-state reset check, key unit proof
+     - pass
+   * - SLVT share
+     - pass: partition 16.7%, top 20.1%, whole block 17.5% of 176,539 cells
+   * - partition utilization
+     - pass: 51.2%
+   * - channels
+     - failed in that run: the spine band's fillers made the spine an occupied gap, and the
+       floorplan check stopped on the routed wires (finding I22). After the fix, ``make
+       checks-channels`` on the same database: pass, both spine halves 9.96 um; the
+       widened-spine case still fails
+   * - flat timing
+     - fail: setup -17.2 ps at SS on the top's scan hop to chain 16's head; hold +2.8 ps at FF
+   * - bus plan
+     - failed against the table of the third build; after ``make bus-plan-table`` wrote the
+       table from this top, ``make checks-bus-plan`` passes (20 buses)
+   * - port budgets
+     - fail: the core reset of ``u_part0`` and ``u_part2``, 442.1 and 441.7 ps against
+       440 ps; the root and result buses pass in all four copies

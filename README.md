@@ -12,7 +12,8 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 Status: the fourth build (partition built at commit `b3b68da`, top at `a352c1d`; later
 commits change records, documents, the make orchestration and, at `04ab9d3`, the top's grid
-stage). The partition is signed off (`SIGNOFF PASS`, 30 checks passed). The top is not: its
+stage; later fixes to the top's stitch order, the partition's reset tree and the channel
+check are described under "Status"). The partition is signed off (`SIGNOFF PASS`, 30 checks passed). The top is not: its
 fourth whole run ends `SIGNOFF FAIL` on static drop from the spine band's rails, whose fix is
 in the grid stage and needs a new top build, and is open on one scan-hop setup endpoint
 (-17.2 ps). See "Status" below.
@@ -148,10 +149,15 @@ whole run passes. The top's fourth whole run (`runs/tmr_top_signoff.rst`) leaves
   pieces of those rails only. The grid stage now stops the band rows ten sites short
   (`04ab9d3`), and every piece then gets its array; the top must be built again.
 - Setup: -17.2 ps at SS on the scan hop from `scan_in[16]` to the head of chain 16, an AHB
-  register of the fabric clock about 230 um away. The same hop fails flat timing. The chains
-  should start in the core clock's domain near their pins.
+  register of the fabric clock about 230 um away. The same hop fails flat timing. The stitch
+  order now starts every chain in the core clock's domain (`989bf2b`, checked at the stitch
+  stage); the top must be built again.
 - Port budgets: the core reset input misses its 440 ps by 2.1 ps in two copies. The
-  partition's reset still fans out through a buffer chain.
+  partition's reset fanned out through a buffer chain; its global route stage now builds a
+  tree (`17bebfd`, +10.3 ps at global route against +2.2 ps), and the partition must be built
+  again.
+- The hand-off views in `handoff/` are this build's, so a build of the current code differs
+  from them until they are copied again.
 - `make signoff` has not been run whole from an empty `build/`, and release 1.0 is not made.
 - Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the
   key unit proof only, and the partition's mutants meet the bar only with its unit bench

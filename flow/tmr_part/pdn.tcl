@@ -71,67 +71,77 @@ proc sram_supply_bars {block} {
     return $bars
 }
 
+# An M4-M5 via of the supply grid as its M4 rect, M5 rect and V4 cuts, relative to its
+# origin, or nothing where it is another via or already one track tall.
+proc tall_m4_via {via} {
+    set lower ""
+    set upper ""
+    set cuts {}
+    foreach box [$via getBoxes] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        switch [[$box getTechLayer] getName] { M4 { set lower $rect } M5 { set upper $rect } V4 { lappend cuts $rect } }
+    }
+    if {$lower eq "" || $upper eq "" || ![llength $cuts]} { return "" }
+    if {[lindex $lower 3] - [lindex $lower 1] <= 24} { return "" }
+    return [list $lower $upper $cuts]
+}
+
+# The cuts that keep 11 nm of end enclosure and stay 24 nm inside the ends of the SRAM bar
+# under the via at (x, y), and the one-track M4 rect over them.
+proc narrowed_cuts {bars x y lower cuts} {
+    set bottom [expr {$y + [lindex $lower 1]}]
+    set bar ""
+    if {[dict exists $bars $bottom]} {
+        foreach candidate [dict get $bars $bottom] {
+            if {$x >= [lindex $candidate 0] && $x <= [lindex $candidate 2]} { set bar $candidate }
+        }
+    }
+    if {$bar eq ""} { error "M4-M5 via at ($x, $y) on no SRAM supply bar" }
+    set left [expr {[lindex $bar 0] + 24 - $x}]
+    set right [expr {[lindex $bar 2] - 24 - $x}]
+    set kept {}
+    foreach cut $cuts {
+        if {[lindex $cut 0] - 11 >= $left && [lindex $cut 2] + 11 <= $right} { lappend kept $cut }
+    }
+    if {![llength $kept]} { error "M4-M5 via at ($x, $y) keeps no cut" }
+    set xs [concat {*}[lmap cut $kept { list [lindex $cut 0] [lindex $cut 2] }]]
+    set ys [concat {*}[lmap cut $kept { list [lindex $cut 1] [lindex $cut 3] }]]
+    set rect [list [expr {[tcl::mathfunc::min {*}$xs] - 11}] [tcl::mathfunc::min {*}$ys] \
+                   [expr {[tcl::mathfunc::max {*}$xs] + 11}] [tcl::mathfunc::max {*}$ys]]
+    return [list $kept $rect]
+}
+
 proc narrow_sram_supply_vias {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set m4 [$tech findLayer M4]
-    set v4 [$tech findLayer V4]
-    set m5 [$tech findLayer M5]
-    set end_clearance 24
-    set enclosure 11
     # Bars indexed by their lower edge; a via sits on the bar whose height it spans.
     set bars [dict create]
     foreach bar [sram_supply_bars $block] {
         dict lappend bars [lindex $bar 1] $bar
     }
     set made [dict create]
-    set replaced 0
+    set swaps {}
     set cuts_before 0
     set cuts_after 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
-                if {![$sbox isVia]} continue
-                set via [$sbox getBlockVia]
-                if {$via eq "NULL"} continue
-                set lower ""
-                set upper ""
-                set cuts {}
-                foreach box [$via getBoxes] {
-                    set layer [[$box getTechLayer] getName]
-                    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    switch $layer { M4 { set lower $rect } M5 { set upper $rect } V4 { lappend cuts $rect } }
-                }
-                if {$lower eq "" || $upper eq "" || ![llength $cuts]} continue
-                if {[lindex $lower 3] - [lindex $lower 1] <= 24} continue
+                if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+                set shape [tall_m4_via [$sbox getBlockVia]]
+                if {$shape eq ""} continue
+                lassign $shape lower upper cuts
                 lassign [$sbox getViaXY] x y
-                set bottom [expr {$y + [lindex $lower 1]}]
-                if {![dict exists $bars $bottom]} { error "M4-M5 via at ($x, $y) on no SRAM supply bar" }
-                set bar ""
-                foreach candidate [dict get $bars $bottom] {
-                    if {$x >= [lindex $candidate 0] && $x <= [lindex $candidate 2]} { set bar $candidate }
-                }
-                if {$bar eq ""} { error "M4-M5 via at ($x, $y) on no SRAM supply bar" }
-                set left [expr {[lindex $bar 0] + $end_clearance - $x}]
-                set right [expr {[lindex $bar 2] - $end_clearance - $x}]
-                set kept {}
-                foreach cut $cuts {
-                    if {[lindex $cut 0] - $enclosure >= $left && [lindex $cut 2] + $enclosure <= $right} { lappend kept $cut }
-                }
+                lassign [narrowed_cuts $bars $x $y $lower $cuts] kept new_lower
                 incr cuts_before [llength $cuts]
-                if {![llength $kept]} { error "M4-M5 via at ($x, $y) keeps no cut" }
                 incr cuts_after [llength $kept]
-                set xs [concat {*}[lmap cut $kept { list [lindex $cut 0] [lindex $cut 2] }]]
-                set ys [concat {*}[lmap cut $kept { list [lindex $cut 1] [lindex $cut 3] }]]
-                set new_lower [list [expr {[tcl::mathfunc::min {*}$xs] - $enclosure}] [tcl::mathfunc::min {*}$ys] \
-                                    [expr {[tcl::mathfunc::max {*}$xs] + $enclosure}] [tcl::mathfunc::max {*}$ys]]
+                # One via definition for each shape.
                 set key [join [concat $new_lower $upper {*}$kept] _]
                 if {![dict exists $made $key]} {
                     set new [odb::dbVia_create $block "SRAM_VIA45_[dict size $made]"]
-                    odb::dbBox_create $new $m4 {*}$new_lower
-                    odb::dbBox_create $new $m5 {*}$upper
-                    foreach cut $kept { odb::dbBox_create $new $v4 {*}$cut }
+                    odb::dbBox_create $new [$tech findLayer M4] {*}$new_lower
+                    odb::dbBox_create $new [$tech findLayer M5] {*}$upper
+                    foreach cut $kept { odb::dbBox_create $new [$tech findLayer V4] {*}$cut }
                     dict set made $key $new
                 }
                 lappend swaps [list $swire $sbox [dict get $made $key] $x $y [$sbox getWireShapeType]]
@@ -139,13 +149,12 @@ proc narrow_sram_supply_vias {} {
         }
     }
     foreach swap $swaps {
-        lassign $swap swire sbox new x y shape
-        odb::dbSBox_create $swire $new $x $y $shape
+        lassign $swap swire sbox new x y wire_shape
+        odb::dbSBox_create $swire $new $x $y $wire_shape
         odb::dbSBox_destroy $sbox
-        incr replaced
     }
     puts [format "SRAM supply vias: %d drawn again in %d shapes, %d of %d V4 cuts kept" \
-        $replaced [dict size $made] $cuts_after $cuts_before]
+        [llength $swaps] [dict size $made] $cuts_after $cuts_before]
 }
 
 narrow_sram_supply_vias

@@ -41,6 +41,49 @@ proc swap_scan_flops {enable_port} {
     return $swapped
 }
 
+# CHAIN LINKS
+# Shared by both levels' stitching. The net on the chain's scan_in pin, made if the pin has
+# none.
+proc chain_head {port} {
+    set block [ord::get_db_block]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    if {$scan_in eq "NULL" || [$block findBTerm "scan_out\[$port\]"] eq "NULL"} {
+        error "scan ports of chain $port are missing"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$port"]
+        $scan_in connect $net
+    }
+    return $net
+}
+
+# The flop's scan input joins the previous net, and its QN net, made if it has none, is the
+# next link.
+proc link_scan_flop {inst previous} {
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_qn"]
+        $qn connect $net
+    }
+    return $net
+}
+
+# The tie that held scan_out low in the netlist is cut loose and removed, and the pin takes
+# the chain's last net.
+proc close_chain {port last} {
+    set scan_out [[ord::get_db_block] findBTerm "scan_out\[$port\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+        remove_dangling_drivers $tied
+    }
+    $scan_out connect $last
+}
+
+
 # SCAN STITCHING
 # The flops are ordered along a serpentine of horizontal strips from the south-east corner,
 # where the scan pins are, and the order is cut into equal chains. SDFH has only QN, so every
@@ -76,36 +119,13 @@ proc stitch_scan_chains {chain_count strip_height report_file} {
         set members [lrange $flops $first $last]
         set first [expr {$last + 1}]
 
-        set scan_in [$block findBTerm "scan_in\[$chain\]"]
-        set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-            error "scan ports of chain $chain are missing"
-        }
-        set previous [$scan_in getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in_$chain"]
-            $scan_in connect $previous
-        }
-
+        set previous [chain_head $chain]
         foreach member $members {
             set inst [lindex $member 3]
-            [$inst findITerm SI] connect $previous
-            set qn [$inst findITerm QN]
-            set previous [$qn getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_[$inst getId]_qn"]
-                $qn connect $previous
-            }
+            set previous [link_scan_flop $inst $previous]
             puts $out "$chain [$inst getName]"
         }
-
-        # The tie that held scan_out low in the netlist is cut loose and removed.
-        set tied [$scan_out getNet]
-        $scan_out disconnect
-        if {$tied ne "NULL"} {
-            remove_dangling_drivers $tied
-        }
-        $scan_out connect $previous
+        close_chain $chain $previous
         puts "scan chain $chain: [llength $members] flops"
     }
     close $out

@@ -269,7 +269,7 @@ proc clock_port {net} {
 # starts at the fabric clock's edge. A lockup latch, open while the launching clock is low, stands at that change and
 # gives the shift path half a period of hold margin across the two trees. A chain that would
 # end on the first stage of a synchronizer takes one flop more.
-proc stitch_top_chains {first_chain chain_count report_file} {
+proc ordered_top_flops {} {
     set block [ord::get_db_block]
     set parts {}
     foreach inst [$block getInsts] {
@@ -278,7 +278,6 @@ proc stitch_top_chains {first_chain chain_count report_file} {
     set centre_left [lindex [lsort -integer $parts] 1]
     set centre_right [lindex [lsort -integer $parts] end-1]
     set domain_order {clk hclk}
-
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -296,11 +295,13 @@ proc stitch_top_chains {first_chain chain_count report_file} {
     }
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
+    return [lsort -integer -index 0 $flops]
+}
+
+proc stitch_top_chains {first_chain chain_count report_file} {
+    set flops [ordered_top_flops]
     set total [llength $flops]
     if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
-
-    set db [ord::get_db]
     set out [open $report_file w]
     set first 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -310,14 +311,7 @@ proc stitch_top_chains {first_chain chain_count report_file} {
         set members [lrange $flops $first $last]
         set first [expr {$last + 1}]
 
-        set scan_in [$block findBTerm "scan_in\[$port\]"]
-        set scan_out [$block findBTerm "scan_out\[$port\]"]
-        if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan ports of chain $port are missing" }
-        set previous [$scan_in getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in_$port"]
-            $scan_in connect $previous
-        }
+        set previous [chain_head $port]
         set previous_inst NULL
         set previous_domain ""
         foreach member $members {
@@ -326,23 +320,12 @@ proc stitch_top_chains {first_chain chain_count report_file} {
                 set previous [insert_lockup_latch $previous_inst $previous "scan_lockup_$port"]
                 puts "scan chain $port: lockup latch after [$previous_inst getName]"
             }
-            [$inst findITerm SI] connect $previous
-            set qn [$inst findITerm QN]
-            set previous [$qn getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_[$inst getId]_qn"]
-                $qn connect $previous
-            }
+            set previous [link_scan_flop $inst $previous]
             set previous_inst $inst
             set previous_domain $domain
             puts $out "$port [$inst getName]"
         }
-
-        # The tie that held scan_out low in the netlist is cut loose and removed.
-        set tied [$scan_out getNet]
-        $scan_out disconnect
-        if {$tied ne "NULL"} { remove_dangling_drivers $tied }
-        $scan_out connect $previous
+        close_chain $port $previous
         puts "scan chain $port: [llength $members] flops"
     }
     close $out

@@ -350,3 +350,17 @@ column's cells on them hung on M1 fed from its ends. The drop profile along the 
 stage now starts and ends the band rows ten sites short of the rows beside them. The top's
 grid stage on the third build's floorplan then drew an array on every piece (commit
 ``04ab9d3``). Both items are on the pending list.
+
+Run again on the new pending list (``signoff run -j 12 signoff/tmr_top.toml -D
+part_run=build/signoff_runs/tmr_part --only rebuilt,electrical,slack,ir,drc --out
+build/signoff_runs/tmr_top_pending``)::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        44 of 45 items passed
+    OPEN  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed (183 of 912 windows)
+    SIGNOFF PARTIAL tmr_top (not signed off): 3 passed; open: ir, slack
+
+``rebuilt`` compared the hand-off copies taken from this build. The partition's ``--only
+rebuilt`` on its copies passed 8 of 8.

@@ -13,18 +13,7 @@ check_inputs {PART_NETLIST PART_SPEF SDC}
 source flow/common/libraries.tcl
 source scripts/port_budgets/ungated.tcl
 suppress_msg 1212
-if {[catch {
-    read_cell_libraries $corner [file rootname $out]_liberty
-    foreach file [macro_libraries] { read_liberty $file }
-    read_verilog $::env(PART_NETLIST)
-    link_design tmr_part
-    read_spef $::env(PART_SPEF)
-} message]} { stop "partition not read: $message" }
-
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
-set clock_tree_built 1
+read_level tmr_part $::env(PART_NETLIST) $::env(PART_SPEF) [macro_libraries]
 if {[catch {read_sdc $::env(SDC)} message]} { stop "$::env(SDC) not read: $message" }
 
 # MEAN ARRIVAL

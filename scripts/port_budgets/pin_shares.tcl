@@ -15,18 +15,7 @@ check_inputs {TOP_NETLIST TOP_SPEF PART_LIB SDC BUDGETS}
 source flow/common/libraries.tcl
 source scripts/port_budgets/ungated.tcl
 suppress_msg 1212
-if {[catch {
-    read_cell_libraries $corner [file rootname $out]_liberty
-    foreach file [concat [macro_libraries] [list $::env(PART_LIB)]] { read_liberty $file }
-    read_verilog $::env(TOP_NETLIST)
-    link_design tmr_top
-    read_spef $::env(TOP_SPEF)
-} message]} { stop "top not read: $message" }
-
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
-set clock_tree_built 1
+read_level tmr_top $::env(TOP_NETLIST) $::env(TOP_SPEF) [concat [macro_libraries] [list $::env(PART_LIB)]]
 
 # The top's port budgets count from the mean arrival at its own registers, and its sign-off
 # leaves the SRAMs out, so their clock pins are held still while the SDC picks its reference

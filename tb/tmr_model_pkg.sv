@@ -48,6 +48,12 @@ package tmr_model_pkg;
     return {g, t, i};
   endfunction
 
+  function automatic void split_handle(logic [15:0] handle, output int tenant, output int index, output int gen);
+    tenant = handle[11:7];
+    index = handle[6:0];
+    gen = handle[15:12];
+  endfunction
+
   function automatic logic [15:0] make_refusal(logic [3:0] reason, int tenant);
     logic [4:0] t;
     t = tenant[4:0];
@@ -289,6 +295,18 @@ package tmr_model_pkg;
       tombstones_freed++;
     endfunction
 
+    // A cancel or an event ends a live timer and moves its index to the next generation.
+    function void end_timer(tmr_timer timer, timer_state_e state, longint cycle);
+      timer.state = state;
+      timer.end_cycle = cycle;
+      foreach (live[timer.tenant][k])
+        if (live[timer.tenant][k] == timer) begin
+          live[timer.tenant].delete(k);
+          break;
+        end
+      gen_state[timer.tenant][timer.index] = (gen_state[timer.tenant][timer.index] + 1) % 16;
+    endfunction
+
     // Settle indices whose release or purge is overdue.
     function void step(longint cycle);
       current_cycle = cycle;
@@ -399,13 +417,8 @@ package tmr_model_pkg;
       now_lo = tick_lo(accept_cycle);
       now_hi = tick_hi(accept_cycle + CHECK_DELAY_MAX);
 
-      if (!tenant_exists(tenant)) begin
-        refusals++;
-        if (response !== make_refusal(REFUSE_NO_TENANT, tenant))
-          return $sformatf("arm to missing tenant %0d answered %h, expected %h", tenant, response,
-                           make_refusal(REFUSE_NO_TENANT, tenant));
-        return "";
-      end
+      if (!tenant_exists(tenant))
+        return check_refusal(REFUSE_NO_TENANT, tenant, response, "arm to missing tenant");
 
       may_refuse_window = 0;
       may_accept_window = 0;
@@ -518,9 +531,7 @@ package tmr_model_pkg;
       tmr_timer target;
       bit may_hit;
       bit may_refuse;
-      tenant = handle[11:7];
-      index = handle[6:0];
-      gen = handle[15:12];
+      split_handle(handle, tenant, index, gen);
       hit = 0;
 
       if (!tenant_exists(tenant)) begin
@@ -540,19 +551,12 @@ package tmr_model_pkg;
 
       if (response === handle && may_hit) begin
         hit = 1;
-        target.state = TIMER_CANCELLED;
-        target.end_cycle = response_cycle;
-        foreach (live[tenant][k])
-          if (live[tenant][k] == target) begin
-            live[tenant].delete(k);
-            break;
-          end
+        end_timer(target, TIMER_CANCELLED, response_cycle);
         target.in_heap = 1;
         target.clear_since = -1;
         tombs[tenant].push_back(target);
         tomb_count[tenant / 8]++;
         index_state[tenant][index] = INDEX_TOMB;
-        gen_state[tenant][index] = (gen_state[tenant][index] + 1) % 16;
         cancel_hits++;
         return "";
       end
@@ -571,10 +575,14 @@ package tmr_model_pkg;
 
     // BAD OPCODE RESPONSE
     function string check_bad_opcode(int tenant, logic [15:0] response);
+      return check_refusal(REFUSE_OPCODE, tenant, response, "bad opcode for tenant");
+    endfunction
+
+    // A refusal counts whether or not its reason is the expected one.
+    function string check_refusal(logic [3:0] reason, int tenant, logic [15:0] response, string what);
       refusals++;
-      if (response !== make_refusal(REFUSE_OPCODE, tenant))
-        return $sformatf("bad opcode for tenant %0d answered %h, expected %h", tenant, response,
-                         make_refusal(REFUSE_OPCODE, tenant));
+      if (response !== make_refusal(reason, tenant))
+        return $sformatf("%s %0d answered %h, expected %h", what, tenant, response, make_refusal(reason, tenant));
       return "";
     endfunction
 
@@ -594,9 +602,7 @@ package tmr_model_pkg;
       deadline_bits = data[61:48];
       handle = data[47:32];
       cookie = data[31:0];
-      tenant = handle[11:7];
-      index = handle[6:0];
-      gen = handle[15:12];
+      split_handle(handle, tenant, index, gen);
 
       if (index >= INDEX_COUNT)
         return $sformatf("event %h carries index %0d", data, index);
@@ -643,16 +649,9 @@ package tmr_model_pkg;
         end
       end
 
-      timer.state = TIMER_EXPIRED;
-      timer.end_cycle = cycle;
-      foreach (live[tenant][k])
-        if (live[tenant][k] == timer) begin
-          live[tenant].delete(k);
-          break;
-        end
+      end_timer(timer, TIMER_EXPIRED, cycle);
       index_state[tenant][index] = INDEX_RELEASE;
       release_cycle[tenant][index] = cycle;
-      gen_state[tenant][index] = (gen_state[tenant][index] + 1) % 16;
       expiries++;
       if (ecc == ECC_CORRECTED)
         ecc_corrected++;

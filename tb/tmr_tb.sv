@@ -331,6 +331,11 @@ module tmr_tb;
   longint core_release_cycle;
   bit core_release_scan;
 
+  function automatic void ready_at_random(int percent);
+    ready_policy = READY_RANDOM;
+    ready_percent = percent;
+  endfunction
+
   // CORE-SIDE MONITORS AND DRIVERS
   always @(posedge clk) begin
     command_t command;
@@ -496,54 +501,47 @@ module tmr_tb;
   end
 
   // WAITING
+  // A macro rather than a task, because the condition must be read again at every edge.
+  // The limit is taken once, before the first poll, and the text only on a failure.
+  `define TMR_WAIT_WHILE(condition, limit_cycles, text) \
+    begin \
+      longint limit; \
+      limit = cycle + (limit_cycles); \
+      while (condition) begin \
+        if (cycle > limit) \
+          fail(text); \
+        @(negedge clk); \
+      end \
+    end
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_response(int serial, output logic [15:0] response);
-    longint limit;
-    limit = cycle + 400 + 2 * cmd_queue.size();
-    while (!response_of.exists(serial)) begin
-      if (cycle > limit)
-        fail($sformatf("command %0d was never answered", serial));
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(!response_of.exists(serial), 400 + 2 * cmd_queue.size(),
+                    $sformatf("command %0d was never answered", serial))
     response = response_of[serial];
   endtask
 
   task automatic wait_quiet();
-    longint limit;
-    limit = cycle + 1000 + 4 * cmd_queue.size();
-    while (cmd_queue.size() > 0 || pending.size() > 0) begin
-      if (cycle > limit)
-        fail("commands are not taken");
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(cmd_queue.size() > 0 || pending.size() > 0, 1000 + 4 * cmd_queue.size(),
+                    "commands are not taken")
   endtask
 
   task automatic wait_ready_after_reset();
-    longint limit;
-    limit = cycle + INIT_LIMIT;
-    while (!(rst_n && tick_started)) begin
-      if (cycle > limit)
-        fail("cmd_ready did not rise after the core reset");
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(!(rst_n && tick_started), INIT_LIMIT, "cmd_ready did not rise after the core reset")
   endtask
 
   // Every live timer whose deadline is near expires. Timers far ahead are cancelled first.
   task automatic drain(int limit_cycles);
-    longint limit;
     wait_quiet();
     cancel_far_timers(4000);
     wait_quiet();
-    limit = cycle + limit_cycles + (model.latest_deadline() - model.tick_lo(cycle)) * divider_slow;
-    while (model.live_count() > 0) begin
-      if (cycle > limit)
-        fail($sformatf("%0d live timers did not expire by tick %0d:%s", model.live_count(),
-                       model.tick_lo(cycle), model.list_live()));
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(model.live_count() > 0,
+                    limit_cycles + (model.latest_deadline() - model.tick_lo(cycle)) * divider_slow,
+                    $sformatf("%0d live timers did not expire by tick %0d:%s", model.live_count(),
+                              model.tick_lo(cycle), model.list_live()))
   endtask
 
   task automatic cancel_far_timers(longint beyond);
@@ -569,13 +567,7 @@ module tmr_tb;
   endtask
 
   task automatic wait_image();
-    longint limit;
-    limit = cycle + 4 * image_settle;
-    while (!image_settled()) begin
-      if (cycle > limit)
-        fail("bench image bookkeeping stuck");
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(!image_settled(), 4 * image_settle, "bench image bookkeeping stuck")
   endtask
 
   // AHB-LITE MASTER
@@ -714,30 +706,50 @@ module tmr_tb;
   // Each reset edge falls inside a clock period, at a random point of it.
   // The release point is never earlier in its period than the assertion, so the pulse is
   // never shorter than the length asked for.
-  task automatic core_reset_pulse(int length);
+  task automatic reset_clock_edge(bit fabric);
+    if (fabric)
+      @(posedge hclk);
+    else
+      @(posedge clk);
+  endtask
+
+  task automatic reset_pulse(bit fabric, int length);
     int fall;
-    @(posedge clk);
+    real period;
+    period = fabric ? hclk_period_ns : period_ns;
+    reset_clock_edge(fabric);
     fall = $urandom_range(10, 80);
-    #(period_ns * (fall / 100.0));
+    #(period * (fall / 100.0));
+    if (fabric)
+      fabric_reset_assert();
+    else
+      core_reset_assert();
+    repeat (length) reset_clock_edge(fabric);
+    #(period * ($urandom_range(fall + 5, 90) / 100.0));
+    if (fabric)
+      fabric_reset_release();
+    else
+      core_reset_release();
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    reset_pulse(0, length);
+  endtask
+
+  task automatic fabric_reset_pulse(int length);
+    reset_pulse(1, length);
+  endtask
+
+  task automatic core_reset_assert();
     rst_n = 1'b0;
     candidates.delete();
     image_offer(reset_image, 64'h7FFF_FFFF_FFFF_FFFF);
     image_offer(registers, 64'h7FFF_FFFF_FFFF_FFFF);
-    repeat (length) @(posedge clk);
-    #(period_ns * ($urandom_range(fall + 5, 90) / 100.0));
-    rst_n = 1'b1;
-    candidates_until = cycle + 2 + image_settle;
   endtask
 
-  task automatic fabric_reset_pulse(int length);
-    int fall;
-    @(posedge hclk);
-    fall = $urandom_range(10, 80);
-    #(hclk_period_ns * (fall / 100.0));
-    fabric_reset_assert();
-    repeat (length) @(posedge hclk);
-    #(hclk_period_ns * ($urandom_range(fall + 5, 90) / 100.0));
-    fabric_reset_release();
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    candidates_until = cycle + 2 + image_settle;
   endtask
 
   task automatic fabric_reset_assert();
@@ -818,6 +830,11 @@ module tmr_tb;
     ahb_expect(ADDR_FIFO_LEVEL, 32'h1FF, 32'h0, {what, ": FIFO_LEVEL"});
   endtask
 
+  task automatic drain_and_check(int limit_cycles, string what);
+    drain(limit_cycles);
+    check_counters(what);
+  endtask
+
   // One due timer into every tenant, after every release and purge is over: each must get
   // its tenant's lowest free index with that index's generation.
   task automatic probe_indices();
@@ -854,13 +871,8 @@ module tmr_tb;
   endtask
 
   task automatic wait_timer_end(tmr_timer timer, int limit_cycles, string what);
-    longint limit;
-    limit = cycle + limit_cycles;
-    while (timer.state == TIMER_LIVE) begin
-      if (cycle > limit)
-        fail($sformatf("%s: %s did not expire in %0d cycles", what, model.describe(timer), limit_cycles));
-      @(negedge clk);
-    end
+    `TMR_WAIT_WHILE(timer.state == TIMER_LIVE, limit_cycles,
+                    $sformatf("%s: %s did not expire in %0d cycles", what, model.describe(timer), limit_cycles))
   endtask
 
   // Expiry latency of one timer as the specification counts it.
@@ -995,8 +1007,7 @@ module tmr_tb;
     end
     $display("FIGURE cycles_per_command %0.3f", per_command);
     $display("FIGURE cycles_per_event %0.3f", per_event);
-    drain(3000);
-    check_counters("workload");
+    drain_and_check(3000, "workload");
   endtask
 
   // Latency without contention, one timer at a time over every tenant and both slot phases.
@@ -1044,8 +1055,7 @@ module tmr_tb;
                 $sformatf("arm latency %0d is over %0d", arm_latency_max, ARM_LATENCY_LIMIT));
     expect_true(expiry_latency_max <= EXPIRY_LATENCY_LIMIT,
                 $sformatf("expiry latency %0d is over %0d", expiry_latency_max, EXPIRY_LATENCY_LIMIT));
-    drain(500);
-    check_counters("latency");
+    drain_and_check(500, "latency");
   endtask
 
   // Lowest index that the next arm of a quiet tenant must get, or -1 while a release or
@@ -1414,8 +1424,7 @@ module tmr_tb;
     ahb_read(ADDR_FIFO_LEVEL, level);
     expect_true(level[8:0] == FIFO_DEPTH, $sformatf("FIFO_LEVEL reads %0d with evt_ready low, expected 256", level[8:0]));
     expect_true(model.expiries == expiries_before, "events left with evt_ready low");
-    ready_policy = READY_RANDOM;
-    ready_percent = 30;
+    ready_at_random(30);
     wait_cycles(200);
     ready_policy = READY_HIGH;
     drain(2000);
@@ -1443,16 +1452,13 @@ module tmr_tb;
       expect_true(per_command <= 2.0, $sformatf("commands every %0.3f cycles to one partition", per_command));
       expect_true(arm_latency_max <= ARM_LATENCY_LIMIT, "arm latency over its bound");
     end
-    drain(2000);
-    check_counters("one partition");
+    drain_and_check(2000, "one partition");
 
     heap_stress(110);
-    drain(4000);
-    check_counters("dense heaps");
+    drain_and_check(4000, "dense heaps");
     heap_churn(60, 300);
     heap_churn(60, 3000);
-    drain(4000);
-    check_counters("arms into expiring tenants");
+    drain_and_check(4000, "arms into expiring tenants");
     grant_order(0);
     grant_order(1);
     grant_order(1);
@@ -1462,15 +1468,13 @@ module tmr_tb;
       purge_under_pops(partition);
     tomb_weave(100, 300);
     tomb_weave(100, 3000);
-    drain(4000);
-    check_counters("tombstones between live timers");
+    drain_and_check(4000, "tombstones between live timers");
 
     // Deadlines spread over 2^16 ticks, so the heap compares deadlines that differ in their
     // upper bits too, with arms into the expiring tenants all along.
     tomb_weave(100, 65000);
     heap_churn(40, 65000);
-    drain(70000);
-    check_counters("deadlines far apart");
+    drain_and_check(70000, "deadlines far apart");
     credit_exact();
     check_counters("heap");
   endtask
@@ -1727,8 +1731,7 @@ module tmr_tb;
       wait_cycles(12);
       wait_quiet();
     end
-    drain(3000);
-    check_counters("tombstone");
+    drain_and_check(3000, "tombstone");
   endtask
 
   // Window rules, handles and generations, refusals.
@@ -1854,8 +1857,7 @@ module tmr_tb;
       wait_quiet();
     end
     wide_heaps(50, 60);
-    drain(1000);
-    check_counters("window");
+    drain_and_check(1000, "window");
   endtask
 
   // Command streams to one partition against purges and due timers there, and a tenant
@@ -1925,8 +1927,7 @@ module tmr_tb;
       ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
       wait_image();
     end
-    drain(1000);
-    check_counters("fairness");
+    drain_and_check(1000, "fairness");
   endtask
 
   // Random traffic: arms near, far and past, cancels of live, ended and made-up handles,
@@ -1963,11 +1964,9 @@ module tmr_tb;
   endtask
 
   task automatic test_random();
-    ready_policy = READY_RANDOM;
-    ready_percent = 70;
+    ready_at_random(70);
     random_traffic(1500);
-    ready_policy = READY_RANDOM;
-    ready_percent = 15;
+    ready_at_random(15);
     random_traffic(800);
     ahb_write(ADDR_WEIGHT + 12'(4 * $urandom_range(0, 31)), $urandom_range(1, 3));
     ahb_write(ADDR_CREDIT_PERIOD, $urandom_range(30, 200));
@@ -1977,8 +1976,7 @@ module tmr_tb;
       if (registers.weight[t] != 0)
         ahb_write(ADDR_WEIGHT + 12'(4 * t), 0);
     ready_policy = READY_HIGH;
-    drain(5000);
-    check_counters("random");
+    drain_and_check(5000, "random");
   endtask
 
   // Core reset alone, mid-traffic, at its minimum length, with a command offered in the
@@ -2009,8 +2007,7 @@ module tmr_tb;
     tmr_timer timer;
 
     for (int round = 0; round < 4; round++) begin
-      ready_policy = READY_RANDOM;
-      ready_percent = 60;
+      ready_at_random(60);
       fork
         random_traffic(150 + 40 * round);
       join_none
@@ -2043,8 +2040,7 @@ module tmr_tb;
       wait_cycles(30 + phase);
       core_reset_pulse(CORE_RESET_MIN);
       wait_ready_after_reset();
-      drain(1000);
-      check_counters("a reset in a stream of arms");
+      drain_and_check(1000, "a reset in a stream of arms");
     end
 
     // The core takes the current image again after a reset at any point of a transfer.
@@ -2063,8 +2059,7 @@ module tmr_tb;
     ahb_write(ADDR_WEIGHT + 12'(4 * 4), 32'd0);
     ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
     wait_image();
-    drain(1000);
-    check_counters("core reset");
+    drain_and_check(1000, "core reset");
   endtask
 
   // Fabric reset alone: registers, the first access after it, mid-traffic, minimum length.
@@ -2175,8 +2170,7 @@ module tmr_tb;
 
     // Fabric reset in mid-traffic: AHB traffic is cut, the core carries on.
     for (int round = 0; round < 3; round++) begin
-      ready_policy = READY_RANDOM;
-      ready_percent = 70;
+      ready_at_random(70);
       fork
         random_traffic(200);
       join_none
@@ -2297,8 +2291,7 @@ module tmr_tb;
       wait_ready_after_reset();
       wait_image();
     end
-    drain(1000);
-    check_counters("image");
+    drain_and_check(1000, "image");
   endtask
 
   // A slow tick, 24 cycles each, makes a grant one tick early visible at the east edge.
@@ -2368,8 +2361,7 @@ module tmr_tb;
         expect_true(latency_of(next) >= 0, "slow: successor before its deadline");
     end
     restart_with_divider(1);
-    drain(1000);
-    check_counters("slow");
+    drain_and_check(1000, "slow");
   endtask
 
   // Both resets together at their minimum lengths, from random states, in either order.
@@ -2379,8 +2371,7 @@ module tmr_tb;
     bit hit;
     tmr_timer timer;
     for (int round = 0; round < 4; round++) begin
-      ready_policy = READY_RANDOM;
-      ready_percent = 50;
+      ready_at_random(50);
       ahb_write(ADDR_WEIGHT + 12'(4 * (round + 8)), 32'd2);
       fork
         random_traffic(200);
@@ -2400,8 +2391,7 @@ module tmr_tb;
       cancel_now(make_handle(0, 0, 126), response, hit);
       expect_true(!hit, "a handle from before both resets hit");
       credit_signature(round + 8, 256, 0, "image after both resets");
-      drain(5000);
-      check_counters("both resets");
+      drain_and_check(5000, "both resets");
     end
 
     // With scan_mode high the reset synchronizers pass the reset pins straight through, so
@@ -2425,103 +2415,27 @@ module tmr_tb;
   bit started = 1'b0;
   bit finished = 1'b0;
 
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      finished = 1;
+  `define TMR_TEST(name, steps) \
+    initial begin \
+      wait (started); \
+      if (test_name == name) begin \
+        steps \
+        finished = 1; \
+      end \
     end
-  end
 
-  initial begin
-    wait (started);
-    if (test_name == "latency") begin
-      test_latency();
-      test_ecc();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "heap") begin
-      test_heap();
-      test_fairness();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "tombstone") begin
-      test_tombstone();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "window") begin
-      test_window();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "fairness") begin
-      test_fairness();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "random") begin
-      test_random();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "fabric_reset") begin
-      test_fabric_reset();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "image") begin
-      test_image();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "slow") begin
-      test_slow();
-      finished = 1;
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "both_resets") begin
-      test_both_resets();
-      finished = 1;
-    end
-  end
+  `TMR_TEST("workload", test_workload();)
+  `TMR_TEST("latency", test_latency(); test_ecc();)
+  `TMR_TEST("heap", test_heap(); test_fairness();)
+  `TMR_TEST("tombstone", test_tombstone();)
+  `TMR_TEST("window", test_window();)
+  `TMR_TEST("fairness", test_fairness();)
+  `TMR_TEST("random", test_random();)
+  `TMR_TEST("core_reset", test_core_reset();)
+  `TMR_TEST("fabric_reset", test_fabric_reset();)
+  `TMR_TEST("image", test_image();)
+  `TMR_TEST("slow", test_slow();)
+  `TMR_TEST("both_resets", test_both_resets();)
 
   // MAIN
   initial begin

@@ -88,20 +88,23 @@ module tmr_xcheck_tb;
   int responses = 0;
   int events = 0;
 
-  function automatic void report_unknown(string name, logic [31:0] value);
-    unknown_samples++;
-    if (unknown_samples <= 20) begin
-      $display("XCHECK UNKNOWN %s = %b at %0.3f ns", name, value, $realtime);
+  // The value is widened with zeros, so an X or Z bit is still seen after the cast.
+  function automatic void check_known(string name, logic [31:0] value);
+    if ($isunknown(value)) begin
+      unknown_samples++;
+      if (unknown_samples <= 20) begin
+        $display("XCHECK UNKNOWN %s = %b at %0.3f ns", name, value, $realtime);
+      end
     end
   endfunction
 
   always @(negedge clk) begin
     if (checking) begin
       core_samples++;
-      if ($isunknown(cmd_ready)) report_unknown("cmd_ready", 32'(cmd_ready));
-      if ($isunknown(rsp_valid)) report_unknown("rsp_valid", 32'(rsp_valid));
-      if ($isunknown(evt_valid)) report_unknown("evt_valid", 32'(evt_valid));
-      if ($isunknown(scan_out)) report_unknown("scan_out", 32'(scan_out));
+      check_known("cmd_ready", 32'(cmd_ready));
+      check_known("rsp_valid", 32'(rsp_valid));
+      check_known("evt_valid", 32'(evt_valid));
+      check_known("scan_out", 32'(scan_out));
       if (rsp_valid === 1'b1) responses++;
       if (evt_valid === 1'b1 && evt_ready) events++;
     end
@@ -110,9 +113,9 @@ module tmr_xcheck_tb;
   always @(negedge hclk) begin
     if (checking) begin
       fabric_samples++;
-      if ($isunknown(ahb_hreadyout)) report_unknown("ahb_hreadyout", 32'(ahb_hreadyout));
-      if ($isunknown(ahb_hresp)) report_unknown("ahb_hresp", 32'(ahb_hresp));
-      if ($isunknown(scan_out)) report_unknown("scan_out", 32'(scan_out));
+      check_known("ahb_hreadyout", 32'(ahb_hreadyout));
+      check_known("ahb_hresp", 32'(ahb_hresp));
+      check_known("scan_out", 32'(scan_out));
     end
   end
 

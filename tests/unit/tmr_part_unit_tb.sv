@@ -703,16 +703,7 @@ module tmr_part_unit_tb;
     end
     ties = test == "ties";
     void'($urandom(seed));
-    for (int t = 0; t < TPP; t++) begin
-      heap_count[t] = 0;
-      for (int i = 0; i < MAX_ENTRIES; i++) begin
-        state[t][i] = INDEX_FREE;
-        generation[t][i] = '0;
-      end
-    end
-    shown.held = '0;
-    shown.live = '0;
-    shown.purge = 1'b0;
+    reset_model();
 
     repeat (20) @(posedge clk);
     @(negedge clk);

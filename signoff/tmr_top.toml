@@ -157,6 +157,14 @@ from = ["hresetn"]
 to = ["u_regs.cap_valid"]
 reason = "the raw fabric reset pin clears a captured AHB transfer, since ahb_hready may be this block's own ahb_hreadyout, low in reset; around the pin's release the master drives IDLE, so either value of the sample leaves no transfer captured"
 
+# Chain 19 ends at the fabric clock's last flop, so its scan_out pin is driven from hclk. The pin
+# is read only in shift mode, and in functional mode it carries no data.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.image[131]"]
+to = ["scan_out"]
+reason = "end of scan chain 19, an AHB image register of the fabric clock; scan_out is read only in shift mode, where the tester drives both clocks and the hop is timed, and it carries no data in functional mode"
+
 # The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
 # at that change, so that shift hold does not rest on the skew between the two trees.
 [[allow]]

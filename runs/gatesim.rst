@@ -137,8 +137,32 @@ Every item passes from every start, all ones included, and ``+test=latency`` che
 bounds of 10 and 20 cycles on each netlist. The run's bench figures are an arm latency of
 9 cycles and an expiry latency of 13 cycles, with 2.000 cycles a command and an event.
 
+Both levels as netlists
+-----------------------
+
+``make checks-gatesim-levels`` now makes the measurement above a step of ``make signoff``.
+It builds the top bench on the two flattened final netlists that the whole runs wrote for
+their gatesim checks (``gatesim/final/flat.sv`` in each run's folder), with the package,
+the bench and the macro models of the top's configuration and no other RTL. Then it runs
+``+test=latency`` from the bench's four starts and fails where a run has no ``BENCH PASS``,
+no latency figure, or a figure over 10 or 20 cycles. The netlists print their marker line
+five times in each run, once for the top and once for each partition.
+``make checks-gatesim-levels-negative`` judges the same logs against 8 and 12 cycles and
+must fail.
+
+On the build of ``make signoff`` from an empty ``build/`` at ``303ff3b`` (``make
+checks-gatesim-levels CHECKS_THREADS=3``, 5.5 minutes)::
+
+    PASS latency seed1: arm 9 cycles (at most 10), expiry 13 cycles (at most 20)
+    PASS latency seed2: arm 9 cycles (at most 10), expiry 13 cycles (at most 20)
+    PASS latency seed3: arm 9 cycles (at most 10), expiry 13 cycles (at most 20)
+    PASS latency ones: arm 9 cycles (at most 10), expiry 13 cycles (at most 20)
+
+Each run passed 150 commands and 122 events in 4,547 cycles.
+
 Not checked
 -----------
 
 * Delays: the cells are simulated without timing, as sign-off does.
-* The own builds are not repeated by any make target or by CI.
+* The step reads the flattened netlists from the whole runs' folders, so it depends on where
+  sign-off writes them, and it runs only ``+test=latency``.

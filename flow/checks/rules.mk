@@ -354,3 +354,62 @@ checks-reset-negative: $(RESET_CASE) tests/unit/ICGx1_ASAP7_75t_R.sv
 	@echo "CHECK PASS: the core reset run failed the registered reset stage, as expected"
 
 checks-negative: checks-reset-negative
+
+# LATENCY ON THE NETLISTS OF BOTH LEVELS
+# Each whole run simulates its own level's netlist with the other level as RTL. Here the top
+# bench runs on the final netlists of both levels together, as the two whole runs flattened
+# them for their gatesim checks, with no design RTL but the package, and +test=latency runs
+# from the bench's four starts. The whole runs' folders are read, so this comes after them.
+# The negative case judges the same logs against bounds one cycle below the measured ones.
+LEVELS_BUILD := $(CHECKS_BUILD)/gatesim_levels
+LEVELS_TOP_FLAT ?= $(SIGNOFF_RUNS)/tmr_top/gatesim/final/flat.sv
+LEVELS_PART_FLAT ?= $(SIGNOFF_RUNS)/tmr_part/gatesim/final/flat.sv
+LEVELS_STARTS := seed1 seed2 seed3 ones
+LEVELS_ARM_MAX := 10
+LEVELS_EXPIRY_MAX := 20
+levels_start_args = $(if $(filter ones,$(1)),+verilator+rand+reset+1,+verilator+rand+reset+2 +verilator+seed+$(subst seed,,$(1)))
+
+# Arguments: arm bound, expiry bound, log of the verdict
+define levels_verdict
+	status=0; \
+	for start in $(LEVELS_STARTS); do \
+		log=$(LEVELS_BUILD)/latency.$$start.log; \
+		arm=$$(awk '$$1 == "FIGURE" && $$2 == "arm_latency_max" { print $$3 }' $$log); \
+		expiry=$$(awk '$$1 == "FIGURE" && $$2 == "expiry_latency_max" { print $$3 }' $$log); \
+		if ! grep -q '^BENCH PASS$$' $$log || [ -z "$$arm" ] || [ -z "$$expiry" ]; then \
+			echo "FAIL latency $$start: no BENCH PASS or no latency figure in $$log"; status=1; \
+		elif [ $$arm -gt $(1) ] || [ $$expiry -gt $(2) ]; then \
+			echo "FAIL latency $$start: arm $$arm cycles (at most $(1)), expiry $$expiry cycles (at most $(2))"; status=1; \
+		else \
+			echo "PASS latency $$start: arm $$arm cycles (at most $(1)), expiry $$expiry cycles (at most $(2))"; \
+		fi; \
+	done > $(3); cat $(3); exit $$status
+endef
+
+.PHONY: checks-gatesim-levels checks-gatesim-levels-negative
+checks-gatesim-levels:
+	rm -rf $(LEVELS_BUILD) && mkdir -p $(LEVELS_BUILD)
+	@test -s $(LEVELS_TOP_FLAT) -a -s $(LEVELS_PART_FLAT) || \
+		{ echo "CHECK FAIL: no flattened netlist in the whole runs ($(LEVELS_TOP_FLAT), $(LEVELS_PART_FLAT))"; exit 1; }
+	$(RESET_VERILATOR) --Mdir $(LEVELS_BUILD)/obj -Itb -Irtl -I. \
+		$(LEVELS_TOP_FLAT) $(LEVELS_PART_FLAT) rtl/tmr_pkg.sv $(filter %_pkg.sv,$(RESET_BENCH_FILES)) $(RESET_MODELS) \
+		$(filter-out %_pkg.sv,$(RESET_BENCH_FILES)) > $(LEVELS_BUILD)/build.log 2>&1 && \
+		$(MAKE) -s -C $(LEVELS_BUILD)/obj -f Vbench.mk -j $(CHECKS_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+		> $(LEVELS_BUILD)/compile.log 2>&1 || \
+		{ grep -h '%Error\|error:' $(LEVELS_BUILD)/build.log $(LEVELS_BUILD)/compile.log | head -20; \
+		echo "CHECK FAIL: the bench did not build on the netlists"; exit 1; }
+	$(foreach start,$(LEVELS_STARTS),$(CHECKS_TIMEOUT) $(LEVELS_BUILD)/obj/bench +test=latency \
+		+period_ns=$(RESET_PERIOD_NS) $(call levels_start_args,$(start)) > $(LEVELS_BUILD)/latency.$(start).log 2>&1; \
+		echo "bench exit $$?" >> $(LEVELS_BUILD)/latency.$(start).log;)
+	@$(call levels_verdict,$(LEVELS_ARM_MAX),$(LEVELS_EXPIRY_MAX),$(LEVELS_BUILD)/verdict.txt) || \
+		{ echo "CHECK FAIL: latency on the netlists of both levels"; exit 1; }
+	@echo "CHECK PASS: arm and expiry latency within bounds on the netlists of both levels, from every start"
+
+checks-gatesim-levels-negative:
+	@test -s $(LEVELS_BUILD)/latency.ones.log || { echo "CHECK FAIL: run make checks-gatesim-levels first"; exit 1; }
+	@if ( $(call levels_verdict,8,12,$(LEVELS_BUILD)/negative.txt) ); then \
+		echo "CHECK FAIL: the latency verdict passed bounds below the measured latency"; exit 1; fi
+	grep -q '^FAIL latency ones: arm 9 cycles (at most 8), expiry 13 cycles (at most 12)$$' $(LEVELS_BUILD)/negative.txt
+	@echo "CHECK PASS: the latency verdict failed the lowered bounds, as expected"
+
+checks-negative: checks-gatesim-levels-negative

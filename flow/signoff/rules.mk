@@ -22,6 +22,7 @@ SIGNOFF_STEPS := \
 	build_part:signoff-build-part \
 	signoff_tmr_part:signoff-tmr_part+build_top:signoff-build-top \
 	signoff_tmr_top:signoff-tmr_top \
+	gatesim_levels:checks-gatesim-levels \
 	flat_timing:checks-flat-timing \
 	bus_plan:checks-bus-plan \
 	port_budgets:checks-port-budgets \

@@ -360,8 +360,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        820 ps of them and the partition 321 ps, and the partition holds its outputs 20 ps
        past the hold time (specification, *Port budgets*). The partition was built again
        on the new constraints.
-     - ``make checks-port-budgets`` on the fourth build: the root and result buses pass in
-       all four copies; the core reset misses by 2.1 ps in two copies (I18, pending list).
+     - ``make checks-port-budgets`` in ``make signoff`` from an empty ``build/`` at
+       ``303ff3b``: every group passes in all four copies (root bus 731.2 ps of 820 at worst).
    * - I16
      - The top's GDS merge took every cell of the partition's GDS by name, and both levels
        name their DEF vias alike. The wide-strap partition's ``VIA45_1_2_58_58`` (M5
@@ -392,14 +392,13 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - medium
      - The core reset input leaves the top 440 ps and the partition 701 ps (specification,
        *Port budgets*).
-     - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input. The
-       top's share in the fourth build is up to 442.1 ps, 2.1 ps over (``make
-       checks-port-budgets``), so the reset remains open. The partition's global route stage
-       now rebuilds the chain as a tree of 20 um leaves, 80 um trunks and one root, as the
-       top's does (``flow/common/trees.tcl``): on the fourth build's clock tree database,
-       global route then read +10.3 ps and hold +9.8 ps after repair (+2.2 and -2.6 ps with
-       the chain), and no reset path among its 20 worst. Open until the partition is built
-       again.
+     - The partition's fourth whole run: setup +11.4 ps at SS, on the same reset input, and
+       the top's share up to 442.1 ps, 2.1 ps over. The partition's global route stage now
+       rebuilds the chain as a tree of 20 um leaves, 80 um trunks and one root, as the top's
+       does (``flow/common/trees.tcl``). In ``make signoff`` from an empty ``build/`` at
+       ``303ff3b``: global route +10.3 ps, the partition's run +14.7 ps at SS with no reset
+       path among the worst, and the top's share of the reset 369.4 ps of 440 at worst
+       (``make checks-port-budgets``).
    * - I19
      - The top's ECO repaired setup and slew on the parasitics of the routed database before
        it, and the new and changed nets had none. Sizing that the repair counted +5.1 ps for
@@ -420,8 +419,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - high
      - The band's rows start and end ten sites short of the rows beside them (commit
        ``04ab9d3``); the grid stage then draws an array on every piece of those rails.
-     - Grid stage on the floorplan of the third build's views: V1 arrays on all five pieces
-       of each band rail. Open until the top is built again (pending list).
+     - The top's run in ``make signoff`` from an empty ``build/`` at ``303ff3b``: drop 0.66%
+       (VDD) and 0.65% (VSS).
    * - I21
      - The top's stitcher puts the fabric clock's registers at the head of the first scan
        chains. The head of chain 16, an AHB status register at the north end of the centre
@@ -433,9 +432,11 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - The core clock's flops come first in the stitch order, so every chain starts in the
        core clock's domain, and the fabric clock's flops end the last chain after a lockup
        latch, where the hop to ``scan_out`` starts at the fabric clock's edge.
-     - Stitch stage on the third build's views: chains 16 to 18 start and end in the core
-       clock's domain, and chain 19 ends at ``u_regs/image[131]`` after one lockup latch.
-       Open until the top is built again (pending list).
+     - ``make signoff`` from an empty ``build/`` at ``303ff3b``: chains 16 to 18 hold only
+       core clock flops, and chain 19 ends at ``u_regs/image[131]`` after one lockup latch.
+       The top's run and flat timing read setup +6.1 ps at SS. The chain's end drives
+       ``scan_out[19]`` from the fabric clock, a crossing that sign-off listed; it is entered
+       as a test-only crossing, and its shift-mode hold reads +4.4 ps at FF.
    * - I22
      - The floorplan check read a routed net's wire shapes by a method that the database
        has not got, and stopped after its channel lines. ``make checks-channels`` read only

@@ -249,16 +249,14 @@ TT supply.
      - 41.1 mW, 58.8 mA, of which SRAMs 37.3 mW
      - 0.41% / 0.33%
      - 0.5%
-     - ``tmr_part_signoff_feed``, ``tmr_part_signoff_fourth``
+     - ``tmr_part_signoff_feed``, ``tmr_part_signoff_clean``
    * - ``tmr_top``
      - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every 5.4 um.
        45 VDD and 40 VSS bumps of 16 um, 1,215 and 1,080 points
-     - 187.4 mW, 267.7 mA, of which 176.3 mW in the partitions and SRAMs (third run);
-       187.2 mW (fourth run)
-     - 0.66% / 0.65% (third run); 8.34% / 7.98% (fourth run, the spine band's rails,
-       see Known limits)
+     - 187.3 mW, 267.6 mA, of which 176.2 mW in the partitions and SRAMs
+     - 0.66% / 0.65%
      - 1.5%
-     - ``tmr_top_signoff_third``, ``tmr_top_signoff_fourth``
+     - ``tmr_top_signoff_clean``
 
 The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
 and 0.6 mW per smaller one (estimates from the specification), so every figure here is an
@@ -354,25 +352,20 @@ Known limits and open items
    * - item
      - figure
      - run
-   * - setup at SS, top
-     - -17.2 ps on the scan hop from ``scan_in[16]`` to the head of chain 16, an AHB
-       register of the fabric clock
-     - ``tmr_top_signoff_fourth``
-   * - static drop, top
-     - 8.34% (VDD) and 7.98% (VSS) at ``clkbuf_part``, on the spine band's rails; fixed in
-       the grid stage, not yet built
-     - ``tmr_top_signoff_fourth``
-   * - port budgets, core reset
-     - the top's setup share is 442.1 and 441.7 ps against 440 ps in two copies; the root
-       and result buses pass
-     - ``make checks-port-budgets``
-   * - flat timing
-     - setup -17.2 ps at SS on the same scan hop, hold +2.8 ps at FF
-     - record *Flat timing of both levels*
+   * - setup and hold margins
+     - setup +6.1 ps at SS (top) and +14.7 ps (partition); hold +4.4 ps at FF on the
+       ``scan_out[19]`` output in shift mode, +7.1 ps inside a partition in flat timing
+     - ``tmr_top_signoff_clean``, ``tmr_part_signoff_clean``, record *Flat timing of both
+       levels*
+   * - test-only crossing
+     - ``scan_out[19]`` is driven by ``u_regs/image[131]`` of the fabric clock, the last flop
+       of chain 19, and is timed against the core clock; it carries no data in functional
+       mode
+     - ``tmr_top_signoff_clean``
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR
        figure are estimates
      -
 
-The open items are listed with their causes in the sign-off pending list. The partition is
-signed off, and the top is not.
+The sign-off pending list is empty. Both levels pass their whole runs on the build of
+``make signoff`` from an empty ``build/`` at ``303ff3b``, read again at ``5bf7219``.

@@ -53,3 +53,7 @@ tmr_part_fourth_reset_588,tmr_part,final,-4.0,-10.1,11.3,0,0,4372,33253
 tmr_part_signoff_fourth,tmr_part,sign-off,11.4,0.0,3.8,0,0,4364,33209
 tmr_top_fourth_eco_round_1,tmr_top,final,-16.6,-16.6,8.5,0,0,6279,47584
 tmr_top_signoff_fourth,tmr_top,sign-off,-17.2,-17.2,8.5,0,0,6279,47584
+tmr_part_global_route_reset_tree,tmr_part,global route,10.3,0.0,9.8,0,,4366,33297
+tmr_part_signoff_clean,tmr_part,sign-off,14.7,0.0,10.6,0,0,4366,33297
+tmr_top_global_route_clean,tmr_top,global route,1.9,0.0,16.9,0,,6284,47681
+tmr_top_signoff_clean,tmr_top,sign-off,6.1,0.0,4.4,0,0,6284,47681

@@ -282,3 +282,84 @@ mutants (29 of 30, 19 of 20 with the unit bench) and gate simulation from every 
 The run's ``rebuilt`` item compared the hand-off copies with the views of the build before,
 since it started before this build's views were written; it is read again below once the
 copies are taken from this build.
+
+Fifth whole run: reset tree, from an empty build
+------------------------------------------------
+
+The partition's ``rst_n`` input had reached about 2,000 reset gates through a chain of
+BUFx16f. Its global route stage now takes the chain apart and builds a tree of 20 um leaves,
+80 um trunks and one root, with the procedures that the top's reset tree uses
+(``flow/common/trees.tcl``). The input pin then drives one buffer, so the top's share of the
+path shrinks as well (record *Project checks*, port budgets).
+
+The build is the first step of ``make signoff`` run at ``303ff3b`` in a clean checkout with
+``build/`` empty. The partition took 51 minutes on 8 threads, 39 of them in detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - stage figure
+     - fourth build
+     - fifth build
+   * - global route setup / hold after repair, ps
+     - +2.2 / -2.6
+     - +10.3 / +9.8
+   * - routed, before the ECO, setup / hold, ps
+     - +0.1 / -2.6
+     - +16.4 / +6.7
+   * - after the ECO (795 swaps in one pass), ps
+     - +15.3 / +4.3
+     - +16.4 / +11.5
+
+The partition's step of that ``make signoff`` (``signoff run -j 8 signoff/tmr_part.toml --out
+build/signoff_runs/tmr_part``, 17 minutes) failed only on ``rebuilt``, because the committed
+Liberty views were still the fourth build's (769 entries differed, the clock pin's
+capacitance among them). The views of this build were then committed, and the same run at
+``5bf7219`` on the same build with ``--record`` (``signoff run -j 6 signoff/tmr_part.toml
+--record --out build/signoff_runs/verify_part``, 22 minutes) ends::
+
+    PASS  rebuilt      8 of 8 items passed
+    SIGNOFF PASS tmr_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - figure
+     - fourth run
+     - fifth run
+   * - setup at SS / TT / FF, ps
+     - +11.4 / +147.3 / +208.9
+     - +14.7 / +160.2 / +199.5
+   * - hold at SS / TT / FF, ps
+     - +18.5 / +10.5 / +3.8
+     - +26.5 / +19.4 / +10.6
+   * - worst setup path
+     - ``rst_n`` to ``free_q[109]``
+     - SRAM ``rd_out[44]`` of level 6 to ``out_entry[25]`` of level 4
+   * - static drop VDD / VSS
+     - 0.41% / 0.33%
+     - 0.41% / 0.33%
+   * - slew, worst pin at SS
+     - under 320 ps
+     - 282.2 ps, 0 pins over
+   * - DRC beyond stock, windows
+     - 0, 36 of 154
+     - 0, 36 of 154
+   * - placed cells / utilization
+     - 33,209 / 51.2%
+     - 33,297 / 51.3%
+   * - port register skew at SS, ps
+     - 21.2
+     - 23.0
+   * - power (workload at TT), mW
+     - 41.1
+     - 41.1
+
+No reset path is among the worst any more. LVS, equivalence, the bench, coverage (100% and
+100%), mutants (29 of 30, 19 of 20) and gate simulation from every start pass. The pending
+list is empty. The run was not made from an empty ``build/`` at ``5bf7219``; that is the
+release run's task.
+
+.. image:: tmr_part_route.png

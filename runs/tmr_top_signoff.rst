@@ -364,3 +364,91 @@ build/signoff_runs/tmr_top_pending``)::
 
 ``rebuilt`` compared the hand-off copies taken from this build. The partition's ``--only
 rebuilt`` on its copies passed 8 of 8.
+
+Fifth whole run: from an empty build
+------------------------------------
+
+``make signoff`` ran at ``303ff3b`` in a clean checkout with ``build/`` empty, and built both
+levels with three fixes from the fourth run:
+
+* The spine band's rows start and end ten sites short of the rows beside them, so pdngen
+  draws a V1 array on every piece of the band's rails (I20).
+* The stitch order puts the core clock's flops first. Chains 16 to 18 hold only core clock
+  flops, and chain 19 passes to the fabric clock after a lockup latch behind
+  ``u_fifo/rd_ptr[6]`` and ends at ``u_regs/image[131]`` (I21).
+* The partition's reset input feeds a tree instead of a buffer chain (record *Partition
+  sign-off run*).
+
+The top took 67 minutes on 8 threads, 35 of them in detailed route. Routed, it read -29.1 ps.
+The first ECO round took it to +4.0 ps in three passes of 26, 16 and 6 threshold swaps, and
+the second round to +6.1 ps with one more swap. Hold stayed at +14.2 ps.
+
+The top's step of that ``make signoff`` (``signoff run -j 12 signoff/tmr_top.toml -D
+part_run=build/signoff_runs/tmr_part --out build/signoff_runs/tmr_top``, 24 minutes) ended::
+
+    SIGNOFF FAIL tmr_top (not signed off): 25 passed; failed: crossings, ir, slack, rebuilt,
+    levels; not applicable: lock, frozen, antenna, faults
+
+* ``ir`` and ``slack`` failed on their pending rows, under which nothing failed any more.
+* ``rebuilt`` compared the fourth build's hand-off views, and ``levels`` read the partition's
+  run, which had failed on the same check.
+* ``crossings`` found one path that the new stitch order made. ``u_regs/image[131]``, a
+  register of the fabric clock, now drives ``scan_out[19]``, which the functional mode times
+  against the core clock. The pin is read only in shift mode, so the path is listed as a
+  test-only crossing with its reason in the top's sign-off configuration.
+
+The views of this build were committed, the rows removed and the crossing listed. The same
+run at ``5bf7219`` on the same build, with ``--record``, then read the partition's passing
+run (``signoff run -j 10 signoff/tmr_top.toml -D part_run=build/signoff_runs/verify_part
+--record --out build/signoff_runs/verify_top``, 35 minutes beside the next build)::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    SIGNOFF PASS tmr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fourth run
+     - fifth run
+   * - setup at SS / TT / FF, ps
+     - -17.2 (1 endpoint) / +118.7 / +197.3
+     - +6.1 / +196.0 / +275.3
+   * - worst setup path at SS
+     - ``scan_in[16]`` to ``u_regs/status_fabric[187]`` SI
+     - ``u_min_tree/g_key[11].key_q[9]`` to ``quad_second[68]``
+   * - hold at SS / TT / FF, ps
+     - +27.4 / +19.8 / +8.5
+     - +26.2 / +24.1 / +14.2
+   * - output hold in shift mode at FF, ps
+     - not recorded
+     - +4.4 (``u_regs/image[131]`` to ``scan_out[19]``)
+   * - port register skew at SS, ps
+     - 43.2
+     - 15.2
+   * - slew, worst pin at SS
+     - 0 pins over
+     - 312.0 ps, 0 pins over
+   * - static drop VDD / VSS
+     - 8.34% / 7.98% at ``clkbuf_part``
+     - 0.66% at ``u_part3`` / 0.65% at the FIFO SRAM
+   * - DRC beyond stock
+     - 0, 183 of 912 windows
+     - 0, 183 of 912 windows
+   * - LVS / router markers / gatesim
+     - clean / 0 / 24 of 24
+     - clean / 0 / 24 of 24
+   * - mutants, all / control
+     - 27 of 30 / 15 of 20
+     - 27 of 30 / 15 of 20
+   * - placed cells / power
+     - 47,584 / 187.2 mW
+     - 47,681 / 187.3 mW
+
+The drop is back at the third run's 0.66% and 0.65%, now with the band's repeaters on rails
+that carry their arrays. The scan hop that failed setup is gone, since no chain starts in the
+fabric clock's domain. The new chain end passes hold at +4.4 ps in shift mode.
+
+.. image:: tmr_top_route.png

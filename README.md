@@ -10,40 +10,38 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: the fourth build (partition built at commit `b3b68da`, top at `a352c1d`; later
-commits change records, documents, the make orchestration and, at `04ab9d3`, the top's grid
-stage; later fixes to the top's stitch order, the partition's reset tree and the channel
-check are described under "Status"). The partition is signed off (`SIGNOFF PASS`, 30 checks passed). The top is not: its
-fourth whole run ends `SIGNOFF FAIL` on static drop from the spine band's rails, whose fix is
-in the grid stage and needs a new top build, and is open on one scan-hop setup endpoint
-(-17.2 ps). See "Status" below.
+Status: the fifth build, made by `make signoff` from an empty `build/` at commit `303ff3b`.
+In that run every project check passed and each level failed only on what the committed
+files still held from the fourth build (hand-off views, pending rows, the bus plan table) and
+on one test-only crossing that the new scan stitch order made. Those files were then written
+from that build and the crossing listed (commits up to `2fd5747`). On the same build, both
+whole runs at `5bf7219` end `SIGNOFF PASS`. See "Status" below.
 
 ## Targets and results
 
-Figures come from the partition's fourth whole run and the top's fourth whole run (records
-*Partition sign-off run* and *Top sign-off run* in `runs/`) and the project's checks on the
-same final databases (`make signoff-checks`). Both whole runs are the steps of `make
-signoff` on this build, which reused stages built earlier, not a run from an empty `build/`.
+Figures come from the whole runs of both levels and the project's checks in `make signoff`
+from an empty `build/` at `303ff3b` (records *Partition sign-off run* and *Top sign-off run*,
+fifth run, *Flat timing of both levels* and *Project checks beside sign-off* in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.176 ns at SS, hold at FF | setup +11.4 ps at SS, hold +3.8 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
-| core clock, top | 1.176 ns at SS, hold at FF | setup -17.2 ps at SS (1 endpoint, a scan hop), hold +8.5 ps at FF, both modes, a miss | `runs/tmr_top_signoff.rst` |
-| flat timing, both levels | no violation at SS and FF | setup -17.2 ps at SS (the same scan hop), hold +2.8 ps at FF, a miss | `runs/flat_timing.rst` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +14.7 ps at SS, hold +10.6 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
+| core clock, top | 1.176 ns at SS, hold at FF | setup +6.1 ps at SS, hold +14.2 ps at FF; output hold +4.4 ps at FF in shift mode | `runs/tmr_top_signoff.rst` |
+| flat timing, both levels | no violation at SS and FF | setup +6.1 ps at SS, hold +4.4 ps at FF, no endpoint unconstrained | `runs/flat_timing.rst` |
 | arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 8.34% and 7.98% at the spine band's rails, a miss | both whole runs |
-| slew | 320 ps | 0 pins over at both levels | both whole runs |
-| gate simulation | every start, all ones included | passes at both levels | both whole runs, `runs/gatesim.rst` |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
+| slew | 320 ps | 0 pins over at both levels (worst 282.2 and 312.0 ps) | both whole runs |
+| gate simulation | every start, all ones included | passes at both levels, 24 of 24 | both whole runs, `runs/gatesim.rst` |
 | scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift`, `runs/checks.rst` |
-| port register skew | 58.8 ps at SS | partition 21.2 ps; top 43.2 ps | both whole runs |
-| port budgets | each partition in all four copies | root and result buses pass; core reset 2.1 ps over in two copies, a miss | `make checks-port-budgets` |
+| port register skew | 58.8 ps at SS | partition 23.0 ps; top 15.2 ps | both whole runs |
+| port budgets | each partition in all four copies | every group passes; core reset 369.4 ps of 440 at worst | `make checks-port-budgets` |
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
-| SLVT share | at most 28% of cells | partition 16.7%, top 20.1%, whole block 17.5% of 176,539 cells | `make checks-slvt-share` on the final databases |
-| partition utilization | 52% | 51.2% routed | `runs/tmr_part_signoff.rst` |
-| plain channels | at most 10 um | spine 9.96 um | `make checks-channels` on the final top |
+| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% of 180,869 cells | `make checks-slvt-share` |
+| partition utilization | 52% | 51.3% routed | `make checks-utilization` |
+| plain channels | at most 10 um | spine 9.96 um | `make checks-channels` |
 | die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,532.8 um2 | both whole runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
@@ -54,16 +52,17 @@ the specification's SRAM currents are estimates.
 ## Size
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
-built block has 4 x 33,209 cells in the partitions and 47,584 at the top, 180,420 in all
-(fourth build).
+built block has 4 x 33,297 cells in the partitions and 47,681 at the top, 180,869 in all
+(fifth build).
 
 | level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
 |---|---|---|---|---|
-| partition | about 24,000 | 32,421 | 33,209 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
-| top | about 17,000 | 45,334 | 47,584 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
+| partition | about 24,000 | 32,421 | 33,297 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
+| top | about 17,000 | 45,334 | 47,681 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
 
-The routed top adds about 2,300 hold buffers and 270 long-net drivers to its synthesized
-cells (record *Top routing, ECO and final database*).
+The routed top holds 2,347 cells more than synthesis gave it: the clock trees, the repair of
+hold and long nets, and the spine's 257 repeaters (record *Top routing, ECO and final
+database*).
 
 ## Repository
 
@@ -102,8 +101,9 @@ illegal macro or an unconnected supply), detailed placement of both levels, `sig
 top's floorplan and grid, and the feed points of both runs from that grid (`make
 power-sources`). The partition's whole `signoff run` then goes on while the rest of the top
 is built (`make tmr_top-final`), and the top's whole run follows. The project's own checks
-come last, on the final databases: flat
-timing across both levels (`make checks-flat-timing`), the bus plan against the routed top
+come last, on the final databases: the latency bounds on the final netlists of both levels
+together (`make checks-gatesim-levels`), flat timing across both levels (`make
+checks-flat-timing`), the bus plan against the routed top
 (`make checks-bus-plan`), the partition's port budgets in all four placements (`make
 checks-port-budgets`), scan shift through every chain of both levels, the four-state reset
 check, the SLVT share, the partition utilization, the channel widths and the key unit proof.
@@ -141,24 +141,23 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-Open items, each with its figure and cause, are in `signoff/pending`. The partition's fourth
-whole run passes. The top's fourth whole run (`runs/tmr_top_signoff.rst`) leaves these open:
+`signoff/pending` is empty. `make signoff` from an empty `build/` at `303ff3b` built both
+levels and ran every step (3 h 5 min on this machine). All project checks passed but the
+bus plan, whose committed table still held the fourth build's slacks and layers. Each
+level's whole run failed only on items of the same kind:
 
-- Static drop: 8.34% (VDD) and 7.98% (VSS) at `clkbuf_part`. The spine band's rows abutted
-  the rows of the strips and the centre column, and pdngen drew V1 arrays on the band's
-  pieces of those rails only. The grid stage now stops the band rows ten sites short
-  (`04ab9d3`), and every piece then gets its array; the top must be built again.
-- Setup: -17.2 ps at SS on the scan hop from `scan_in[16]` to the head of chain 16, an AHB
-  register of the fabric clock about 230 um away. The same hop fails flat timing. The stitch
-  order now starts every chain in the core clock's domain (`989bf2b`, checked at the stitch
-  stage); the top must be built again.
-- Port budgets: the core reset input misses its 440 ps by 2.1 ps in two copies. The
-  partition's reset fanned out through a buffer chain; its global route stage now builds a
-  tree (`17bebfd`, +10.3 ps at global route against +2.2 ps), and the partition must be built
-  again.
-- The hand-off views in `handoff/` are this build's, so a build of the current code differs
-  from them until they are copied again.
-- `make signoff` has not been run whole from an empty `build/`, and release 1.0 is not made.
-- Bench weaknesses: the root-window refusal and the key's 2^27-tick wrap are covered by the
-  key unit proof only, and the partition's mutants meet the bar only with its unit bench
-  (`runs/mutants.rst`).
+- `rebuilt`: the committed hand-off views were the fourth build's.
+- `levels` (top): the partition's run had failed on `rebuilt`.
+- `ir` and `slack` (top): their pending rows, under which nothing failed any more.
+- `crossings` (top): the new stitch order ends chain 19 at `u_regs/image[131]`, a fabric
+  clock register that drives `scan_out[19]`. The pin is read only in shift mode, and the
+  path is now listed as a test-only crossing.
+
+The views, the bus plan table and the record were written from that build and committed, and
+the rows and the crossing were updated. On the same build, `signoff run` of both levels at
+`5bf7219` ends `SIGNOFF PASS`. `make signoff` has not yet passed whole from an empty
+`build/`, and release 1.0 is not made.
+
+Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
+covered by the key unit proof only, and the partition's mutants meet the bar only with its
+unit bench (`runs/mutants.rst`).

@@ -281,7 +281,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Flat timing of the 15:58 partition under the earlier top (``build/s3/flat``): no
        endpoint inside a partition misses hold at FF. Flat timing of the top rebuilt at 21:42
        on that partition: hold +5.1 ps at FF, none inside the partitions (record *Flat
-       timing of both levels*).
+       timing of both levels*). Flat timing in ``make signoff`` from an empty ``build/`` at ``303ff3b``: hold +7.1 ps at FF inside the
+       partitions.
    * - I9
      - ``part_rst_n`` is a register without reset, so a netlist started from all ones
        runs the partitions out of reset for the first ``clk`` cycle, and a partition
@@ -293,7 +294,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - ``+test=core_reset`` (``rsp_valid`` low from the second edge in reset,
        ``cmd_ready`` first high 261 edges after the release) and ``make
        checks-reset-negative``, which fails the registered stage. The top's third whole
-       run: gatesim passes from every start, all ones included.
+       run and both whole runs in ``make signoff`` from an empty ``build/`` at ``303ff3b``: gatesim passes from every start, all ones
+       included.
    * - I10
      - The top fed each partition through M7 straps 21.6 um apart, with M8 and M9 at the
        same pitch, so the partitions' current ran sideways in their M6 straps and in the
@@ -305,7 +307,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        over a partition stays free for signals.
      - Partition whole run on the new feed points: 0.41% and 0.33% (record *Partition
        sign-off*). The top's third whole run: 0.66% and
-       0.65% (record *Power grid from a drop budget*).
+       0.65% (record *Power grid from a drop budget*). In ``make signoff`` from an empty ``build/`` at ``303ff3b``: partition
+       0.41% and 0.33%, top 0.66% and 0.65%.
    * - I11
      - The top's hold at FF read -19.0 ps at 141 endpoints after routing. Global route had
        repaired with a 10 ps margin, and 169 of the 170 extracted misses were in the strips,
@@ -314,7 +317,9 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - The strips' port registers hang on taps of their own, fed from the clock pin and
        balanced to the mean register arrival, and global route repairs hold 20 ps past
        zero, the worst loss measured elsewhere (19.4 ps).
-     - The top's third whole run: hold +12.8 ps at FF in both modes.
+     - The top's third whole run: hold +12.8 ps at FF in both modes. The top's run in
+       ``make signoff`` from an empty ``build/`` at ``303ff3b``: +14.2 ps at FF for registers, +4.4 ps on the ``scan_out[19]`` output in shift
+       mode.
    * - I12
      - 431 pins of the routed top were over the 320 ps slew limit at SS, on unbuffered spine
        legs up to 250 um long and on the core reset tree's 597 um top net, which global
@@ -328,7 +333,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        a BUFx12f halfway along it, and ``scan_mode`` a chain of BUFx12f with a relay every
        60 um.
      - Global route on the third build's views: 0 pins over (record *Spine legs and the
-       repeater band*, three attempts). The top's fourth whole run: 0 pins over at SS.
+       repeater band*, three attempts). The top's fourth whole run: 0 pins over at SS, and
+       its run in ``make signoff`` from an empty ``build/`` at ``303ff3b``: 0 pins over, worst 312.0 ps.
    * - I13
      - The top's port registers in the west and east strips were clocked up to 69.5 ps
        from the mean register arrival at SS, against 58.8 ps, on branches that the tree
@@ -337,7 +343,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - As I11: one tap for each strip, fed ahead of the register tree and balanced with
        the partitions.
      - Tree stage 14.0 ps, global route 21.1 ps (runs ``tmr_top_cts_branches``,
-       ``tmr_top_global_route_slew``). The top's third whole run: 30.2 ps at SS, none over.
+       ``tmr_top_global_route_slew``). The top's third whole run: 30.2 ps at SS, none over;
+       its run in ``make signoff`` from an empty ``build/`` at ``303ff3b``: 15.2 ps.
    * - I14
      - The top was placed on the views of the 12:45 partition while the partition was
        built again, so the top's run, the levels check and flat timing read different

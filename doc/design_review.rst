@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I22 are faults that the
+second round on the revised plan, and every one of them held. I1 to I23 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -457,3 +457,16 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - ``make checks-channels`` on the fourth build's final top: both spine halves 9.96 um,
        routing layers pass; ``make checks-channels-negative`` still fails the widened
        spine.
+   * - I23
+     - At a release only the design's own bench counts for mutants. The top bench alone
+       caught 25 of the partition's 30 overall mutants, one short of the bar. The stage 2
+       ``take_right_short`` equal group over deadline bits 18 and 19, stuck at 1, was caught
+       by the partition's unit bench only, since the tick would have to pass 2^18.
+     - medium
+     - ``+test=boundary`` arms near timers among far ones a few ticks past a multiple of
+       2^b, whose low bits are smaller, so a compare that reads bit b and above as equal
+       promotes a far timer. It runs at the end of ``+test=heap``, since sign-off takes
+       twelve runs at most.
+     - Mutants of the partition by the top bench alone: 26 of 30 and 14 of 20 (record
+       *Mutants*, boundary test). The heap run with the group stuck at 1 by hand fails at
+       cycle 76,035.

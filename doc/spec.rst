@@ -1038,7 +1038,7 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
      - a second grant of a popped tenant, a full FIFO with ``evt_ready`` low, commands to one
        partition while two others are due, dense and churning heaps, grant order at a credit
        reload, purges under pops, alternating tombstones, deadlines spread over 2^16 ticks,
-       exact credit counts per period
+       exact credit counts per period, then the ``fairness`` and ``boundary`` tests
    * - ``+test=tombstone``
      - tombstones ahead of a live timer, root cancels before the deadline, the race of a pop in
        flight with a purge (also on deep heaps), weight 2 and weight 1 with tombstones,
@@ -1069,8 +1069,11 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
      - random arms, cancels, bad opcodes, weights and ``evt_ready``, seeds 1 and 2
 
 The bench also has ``+test=fairness`` (purges and due timers under a command stream to
-their partition, credit starvation), which passes on the RTL but is not in the sign-off
-list. The project's own checks are:
+their partition, credit starvation) and ``+test=boundary``. The boundary test fills every
+tenant with near timers among far ones that lie a few ticks past a multiple of 2^b, for b from
+14 to 25. A far timer there has the smaller low bits, so only the compare of bit b and above
+puts the near timer first. Sign-off takes at most twelve runs, so both tests are run at the
+end of the heap run rather than on their own. The project's own checks are:
 
 * ``make checks-key-unit``, the k-induction proof of the saturating key (review cases R4
   and C2), with two mutants that must fail it,

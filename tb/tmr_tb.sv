@@ -1393,6 +1393,74 @@ module tmr_tb;
     expect_true(tick_now_hi() < longint'(base), $sformatf("tombstone weave: cancels done at tick %0d, deadlines from %0d", tick_now_hi(), base));
   endtask
 
+  // Near timers share their heaps with far ones that lie a few ticks past a multiple of 2^b.
+  // The far timer has the smaller low bits, so only bits b and up put the near one first. A
+  // compare that reads those bits as equal leaves a near timer under a far one, and the near
+  // timers of that tenant then leave out of order. The far timers stay from round to round
+  // and are cancelled at the end.
+  task automatic boundary_heaps(int rounds, int far_count, int near_count, int spread);
+    int tenants[$];
+    tenants.delete();
+    for (int t = 0; t < TENANTS; t++)
+      if (tenant_exists(t))
+        tenants.push_back(t);
+
+    for (int round = 0; round < rounds; round++) begin
+      longint base;
+      longint deadlines[TENANTS][$];
+      bit is_near[TENANTS][$];
+      int near_serials[$];
+      near_serials.delete();
+      base = tick_now_hi() + 2 * (far_count + near_count) * tenants.size() + 100;
+
+      // Shuffled arms
+      foreach (tenants[j]) begin
+        int order[$];
+        int tenant;
+        tenant = tenants[j];
+        order.delete();
+        for (int k = 0; k < far_count + near_count; k++)
+          order.push_back(k);
+        order.shuffle();
+        deadlines[tenant].delete();
+        is_near[tenant].delete();
+        foreach (order[k]) begin
+          if (order[k] < far_count) begin
+            int b;
+            b = $urandom_range(14, 25);
+            deadlines[tenant].push_back(((((base + 16384) >> b) + 1) << b) + longint'($urandom_range(0, 7)));
+            is_near[tenant].push_back(0);
+          end else begin
+            deadlines[tenant].push_back(base + longint'($urandom_range(0, spread)));
+            is_near[tenant].push_back(1);
+          end
+        end
+      end
+      for (int k = 0; k < far_count + near_count; k++)
+        foreach (tenants[j]) begin
+          int serial;
+          serial = send_arm(tenants[j], 28'(deadlines[tenants[j]][k]));
+          if (is_near[tenants[j]][k])
+            near_serials.push_back(serial);
+        end
+      wait_quiet();
+      expect_true(tick_now_hi() < base, $sformatf("boundary: arms done at tick %0d, near deadlines from %0d",
+                                                  tick_now_hi(), base));
+
+      foreach (near_serials[k]) begin
+        tmr_timer timer;
+        timer = timer_of[near_serials[k]];
+        expect_true(timer != null, $sformatf("boundary: arm refused with %h", response_of[near_serials[k]]));
+        wait_timer_end(timer, spread + 4000, "boundary");
+      end
+    end
+  endtask
+
+  task automatic test_boundary();
+    boundary_heaps(8, 12, 20, 200);
+    drain_and_check(5000, "boundary");
+  endtask
+
   // Grants in flight, a full FIFO, and commands to one partition while two others are due.
   task automatic test_heap();
     int tenants[6] = '{0, 9, 18, 27, 4, 13};
@@ -2426,10 +2494,11 @@ module tmr_tb;
 
   `TMR_TEST("workload", test_workload();)
   `TMR_TEST("latency", test_latency(); test_ecc();)
-  `TMR_TEST("heap", test_heap(); test_fairness();)
+  `TMR_TEST("heap", test_heap(); test_fairness(); test_boundary();)
   `TMR_TEST("tombstone", test_tombstone();)
   `TMR_TEST("window", test_window();)
   `TMR_TEST("fairness", test_fairness();)
+  `TMR_TEST("boundary", test_boundary();)
   `TMR_TEST("random", test_random();)
   `TMR_TEST("core_reset", test_core_reset();)
   `TMR_TEST("fabric_reset", test_fabric_reset();)
@@ -2511,7 +2580,7 @@ module tmr_tb;
     wait_cycles(4);
 
     if (!(test_name inside {"workload", "latency", "heap", "tombstone", "window", "fairness", "random",
-                            "core_reset", "fabric_reset", "image", "both_resets", "slow"}))
+                            "core_reset", "fabric_reset", "image", "both_resets", "slow", "boundary"}))
       fail($sformatf("unknown test %s", test_name));
     started = 1;
     wait (finished);

@@ -11,11 +11,11 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 ![Routed top level](runs/tmr_top_route.png)
 
 Status: the fifth build, made by `make signoff` from an empty `build/` at commit `303ff3b`.
-In that run every project check passed and each level failed only on what the committed
-files still held from the fourth build (hand-off views, pending rows, the bus plan table) and
-on one test-only crossing that the new scan stitch order made. Those files were then written
-from that build and the crossing listed (commits up to `2fd5747`). On the same build, both
-whole runs at `5bf7219` end `SIGNOFF PASS`. See "Status" below.
+Its figures are below. Both whole runs at `5bf7219` on that build end `SIGNOFF PASS`, and so
+do trial release runs of both levels. A second `make signoff` from an empty `build/` at
+`2fd5747` built the partition again bit for bit, but not the top, whose global route stage
+inserts its hold buffers in an order that varies between runs, so a fresh top's Liberty
+views differ from the committed ones. Release 1.0 is not made. See "Status" below.
 
 ## Targets and results
 
@@ -155,9 +155,22 @@ level's whole run failed only on items of the same kind:
 
 The views, the bus plan table and the record were written from that build and committed, and
 the rows and the crossing were updated. On the same build, `signoff run` of both levels at
-`5bf7219` ends `SIGNOFF PASS`. `make signoff` has not yet passed whole from an empty
-`build/`, and release 1.0 is not made.
+`5bf7219` ends `SIGNOFF PASS`. Trial release runs on that build passed at both levels
+(record *Release runs*). The partition's trial read the testbench while the boundary test was
+being written into it, so it counts as a trial only.
+
+A second `make signoff` from an empty `build/` at `2fd5747` is the open item. Its partition
+is identical to the first run's (netlist, views and figures), and its partition run passes.
+Its top is identical up to the clock tree, and differs after global route. That stage's log
+reads the same repair counts (176 buffers for slew, 7 for setup, 2,453 hold buffers), but the
+hold buffers come in another order and so carry other names. The routed top then reads
++5.2 ps at SS against +6.1 ps, and the top's Liberty views differ from the committed ones by
+up to about 2.5 ps on the AHB input constraints, so its `rebuilt` check fails. The top's
+global route must become repeatable before release 1.0 (`make signoff` from an empty `build/`
+and `signoff run --release`) can pass.
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
-covered by the key unit proof only, and the partition's mutants meet the bar only with its
-unit bench (`runs/mutants.rst`).
+covered by the key unit proof only. The partition's mutants meet the release bars with the top
+bench alone exactly at the bars (26 of 30 and 14 of 20, since the boundary test at `a57f41b`),
+and three forward-compare terms are caught only by the partition's unit bench
+(`runs/mutants.rst`).

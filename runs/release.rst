@@ -77,10 +77,18 @@ Second run from an empty build
   the hold buffers are inserted in another order and carry other names (``hold6454`` drives
   ``u_min_tree/net6449`` in the first run and ``u_intake/net6449`` in the second). Global
   route then reads +2.2 ps against +1.9 ps, and the final top +5.2 ps against +6.1 ps.
-* The top's whole run fails ``rebuilt`` on its three Liberty views: 190 to 216 entries
-  differ, by up to about 2.5 ps on the AHB input constraints (``ahb_hready`` setup 51.67
-  against 49.16 ps at FF), beyond the check's 1% or 0.5 ps.
+* The top's whole run (24 minutes) ends ``SIGNOFF FAIL``, 29 passed, failed ``rebuilt`` on
+  its three Liberty views: 190 to 216 entries differ, by up to about 2.5 ps on the AHB input
+  constraints (``ahb_hready`` setup 51.67 against 49.16 ps at FF), beyond the check's 1% or
+  0.5 ps. Every other check passes: setup +5.2 ps at SS, hold +15.4 ps at FF for registers
+  and +4.8 ps on the shift-mode output, drop 0.66%, port skew 14.0 ps, 47,681 cells.
+* Of the project's checks, flat timing passes (setup +5.2 ps at SS, hold +4.8 ps at FF) and
+  so do the port budgets. The bus plan fails on seven rows, because the committed table holds
+  the first top's slacks and layers (``ready control`` +315.7 against +308.1 ps, the core
+  reset's layers M2 and M5 against M2, M5 and M6). The run was stopped at the scan shift step,
+  and the later checks did not run.
 
-The top's global route must give the same netlist in every run before the release can pass.
-The next step is to find where two runs from the same clock tree database part (after slew
-repair, setup repair or hold repair), and to make that step repeatable.
+The top's global route must give the same netlist in every run before the release can pass,
+since both the top's hand-off views and the bus plan table are compared exactly with a fresh
+build. The next step is to find where two runs from the same clock tree database part (after
+slew repair, setup repair or hold repair), and to make that step repeatable.

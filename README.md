@@ -15,7 +15,7 @@ Its figures are below. Both whole runs at `5bf7219` on that build end `SIGNOFF P
 do trial release runs of both levels. A second `make signoff` from an empty `build/` at
 `2fd5747` built the partition again bit for bit, but not the top, whose global route stage
 inserts its hold buffers in an order that varies between runs, so a fresh top's Liberty
-views differ from the committed ones. Release 1.0 is not made. See "Status" below.
+views and bus slacks differ from the committed ones. Release 1.0 is not made. See "Status" below.
 
 ## Targets and results
 
@@ -165,7 +165,8 @@ Its top is identical up to the clock tree, and differs after global route. That 
 reads the same repair counts (176 buffers for slew, 7 for setup, 2,453 hold buffers), but the
 hold buffers come in another order and so carry other names. The routed top then reads
 +5.2 ps at SS against +6.1 ps, and the top's Liberty views differ from the committed ones by
-up to about 2.5 ps on the AHB input constraints, so its `rebuilt` check fails. The top's
+up to about 2.5 ps on the AHB input constraints, so its `rebuilt` check fails, and the bus
+plan check fails on seven rows of slacks and layers (`runs/release.rst`). The top's
 global route must become repeatable before release 1.0 (`make signoff` from an empty `build/`
 and `signoff run --release`) can pass.
 

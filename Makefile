@@ -3,11 +3,24 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE := flow/common/stage.sh
 LEVELS :=
 comma := ,
 empty :=
 space := $(empty) $(empty)
+tab := $(empty)	$(empty)
+define newline
+
+
+endef
+
+# A stage is keyed on its command line and on the ordered list of its inputs, so a change
+# to either rebuilds that stage and every stage after it.
+STAGE := flow/common/stage.sh
+
+# A backslash, a newline and two tabs, of which make drops the first as it does in a written
+# recipe. The functions that write stage commands put it where a written recipe would break
+# its line, so that make echoes each stage over the same lines.
+line_continuation := \$(newline)$(tab)$(tab)
 
 .PHONY: all
 all: place

@@ -28,6 +28,12 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl \
 	flow/common/trees.tcl $(TMR_PART_SDC)
 
+# Arguments: input stage, output stage, script, inputs between the input stamp and the common
+# files (the script if empty), environment, output file (the database if empty)
+tmr_part_step = $(STAGE) $(TMR_PART_BUILD)/$(2).stamp $(or $(6),$(TMR_PART_BUILD)/$(2).odb) -- \
+	$(line_continuation)$(TMR_PART_BUILD)/$(1).stamp $(or $(4),flow/tmr_part/$(3).tcl) $(TMR_PART_COMMON) -- \
+	$(line_continuation)$(if $(5),$(5) )$(call tmr_part_stage,$(1),$(2),$(3))
+
 .PHONY: tmr_part-synth tmr_part-floorplan tmr_part-global-place tmr_part-place tmr_part-views tmr_part-cts \
 	tmr_part-route tmr_part-eco tmr_part-final tmr_part-handoff \
 	tmr_part-ci-place tmr_part-ci-place-negative tmr_part-check-mirror-negative
@@ -44,67 +50,41 @@ tmr_part-synth:
 
 # FLOORPLAN
 tmr_part-floorplan: tmr_part-synth
-	$(STAGE) $(TMR_PART_BUILD)/2_floorplan.stamp $(TMR_PART_BUILD)/2_floorplan.odb -- \
-		$(TMR_PART_BUILD)/1_synth.stamp flow/tmr_part/floorplan.tcl $(TMR_PART_COMMON) -- \
-		env NETLIST=$(TMR_PART_BUILD)/1_synth.v $(call tmr_part_stage,1_synth,2_floorplan,floorplan)
-	$(STAGE) $(TMR_PART_BUILD)/3_tapcell.stamp $(TMR_PART_BUILD)/3_tapcell.odb -- \
-		$(TMR_PART_BUILD)/2_floorplan.stamp flow/tmr_part/tapcell.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,2_floorplan,3_tapcell,tapcell)
-	$(STAGE) $(TMR_PART_BUILD)/4_pdn.stamp $(TMR_PART_BUILD)/4_pdn.odb -- \
-		$(TMR_PART_BUILD)/3_tapcell.stamp flow/tmr_part/pdn.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,3_tapcell,4_pdn,pdn)
-	$(STAGE) $(TMR_PART_BUILD)/5_scan.stamp $(TMR_PART_BUILD)/5_scan.odb -- \
-		$(TMR_PART_BUILD)/4_pdn.stamp flow/tmr_part/scan_swap.tcl flow/common/scan.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,4_pdn,5_scan,scan_swap)
+	$(call tmr_part_step,1_synth,2_floorplan,floorplan,,env NETLIST=$(TMR_PART_BUILD)/1_synth.v)
+	$(call tmr_part_step,2_floorplan,3_tapcell,tapcell)
+	$(call tmr_part_step,3_tapcell,4_pdn,pdn)
+	$(call tmr_part_step,4_pdn,5_scan,scan_swap,flow/tmr_part/scan_swap.tcl flow/common/scan.tcl)
 
 # PLACEMENT
 tmr_part-global-place: tmr_part-floorplan
-	$(STAGE) $(TMR_PART_BUILD)/6_global_place.stamp $(TMR_PART_BUILD)/6_global_place.odb -- \
-		$(TMR_PART_BUILD)/5_scan.stamp flow/tmr_part/global_place.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,5_scan,6_global_place,global_place)
-	$(STAGE) $(TMR_PART_BUILD)/7_stitch.stamp $(TMR_PART_BUILD)/7_stitch.odb -- \
-		$(TMR_PART_BUILD)/6_global_place.stamp flow/tmr_part/scan_stitch.tcl flow/common/scan.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,6_global_place,7_stitch,scan_stitch)
+	$(call tmr_part_step,5_scan,6_global_place,global_place)
+	$(call tmr_part_step,6_global_place,7_stitch,scan_stitch,flow/tmr_part/scan_stitch.tcl flow/common/scan.tcl)
 
 tmr_part-place: tmr_part-global-place
-	$(STAGE) $(TMR_PART_BUILD)/8_place.stamp $(TMR_PART_BUILD)/8_place.odb -- \
-		$(TMR_PART_BUILD)/7_stitch.stamp flow/tmr_part/detail_place.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,7_stitch,8_place,detail_place)
+	$(call tmr_part_step,7_stitch,8_place,detail_place)
 
 # CLOCK TREE
 tmr_part-cts: tmr_part-place
-	$(STAGE) $(TMR_PART_BUILD)/9_cts.stamp $(TMR_PART_BUILD)/9_cts.odb -- \
-		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/cts.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,8_place,9_cts,cts)
+	$(call tmr_part_step,8_place,9_cts,cts)
 
 # ROUTING
 tmr_part-route: tmr_part-cts
-	$(STAGE) $(TMR_PART_BUILD)/10_global_route.stamp $(TMR_PART_BUILD)/10_global_route.odb -- \
-		$(TMR_PART_BUILD)/9_cts.stamp flow/tmr_part/global_route.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,9_cts,10_global_route,global_route)
-	$(STAGE) $(TMR_PART_BUILD)/11_route.stamp $(TMR_PART_BUILD)/11_route.odb -- \
-		$(TMR_PART_BUILD)/10_global_route.stamp flow/tmr_part/detail_route.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,10_global_route,11_route,detail_route)
-	$(STAGE) $(TMR_PART_BUILD)/12_fill.stamp $(TMR_PART_BUILD)/12_fill.odb -- \
-		$(TMR_PART_BUILD)/11_route.stamp flow/tmr_part/fill.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,11_route,12_fill,fill)
+	$(call tmr_part_step,9_cts,10_global_route,global_route)
+	$(call tmr_part_step,10_global_route,11_route,detail_route)
+	$(call tmr_part_step,11_route,12_fill,fill)
 
 # ECO
 # A script on the routed database. It repairs only what misses on extracted parasitics.
 tmr_part-eco: tmr_part-route
-	$(STAGE) $(TMR_PART_BUILD)/13_eco.stamp $(TMR_PART_BUILD)/13_eco.odb -- \
-		$(TMR_PART_BUILD)/12_fill.stamp $(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl \
-		flow/common/threshold_swap.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,12_fill,13_eco,eco)
+	$(call tmr_part_step,12_fill,13_eco,eco,$(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl \
+		$(line_continuation)flow/common/threshold_swap.tcl)
 
 # FINAL DATABASE AND GDS
 # The fakeram and fakeregfile macros have no layout in the kit, so they stay empty cells.
 TMR_PART_FINAL := $(TMR_PART_BUILD)/final
 TMR_PART_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 tmr_part-final: tmr_part-eco
-	$(STAGE) $(TMR_PART_BUILD)/14_final.stamp $(TMR_PART_BUILD)/14_final.odb -- \
-		$(TMR_PART_BUILD)/13_eco.stamp flow/tmr_part/final.tcl $(TMR_PART_COMMON) -- \
-		$(call tmr_part_stage,13_eco,14_final,final)
+	$(call tmr_part_step,13_eco,14_final,final)
 	$(STAGE) $(TMR_PART_BUILD)/15_gds.stamp $(TMR_PART_FINAL)/tmr_part.gds -- \
 		$(TMR_PART_BUILD)/14_final.stamp -- \
 		sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -142,14 +122,14 @@ runs/tmr_part_route.png: $(TMR_PART_FINAL)/tmr_part.def flow/common/picture.py
 # top that starts early. The abstract is then placed in every orientation that the top uses
 # and its pins held to the M4 grid. The placed and the routed views share one folder, so each
 # target drops the other's stamps.
+
+# Arguments: input stage, stamp prefix, corner, parasitics
+tmr_part_view = $(call tmr_part_step,$(1),$(2)_$(3),views,,env VIEW_CORNER=$(3)$(if $(4), VIEW_SPEF=$(4)),$(TMR_PART_BUILD)/views/tmr_part_$(3).lib)
+
 tmr_part-views: tmr_part-place
 	rm -f $(TMR_PART_BUILD)/handoff_slow.stamp $(TMR_PART_BUILD)/handoff_fast.stamp
-	$(STAGE) $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
-		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
-		env VIEW_CORNER=slow $(call tmr_part_stage,8_place,views_slow,views)
-	$(STAGE) $(TMR_PART_BUILD)/views_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
-		$(TMR_PART_BUILD)/8_place.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
-		env VIEW_CORNER=fast $(call tmr_part_stage,8_place,views_fast,views)
+	$(call tmr_part_view,8_place,views,slow)
+	$(call tmr_part_view,8_place,views,fast)
 	env ABSTRACT=$(TMR_PART_BUILD)/views/tmr_part.lef \
 		$(OPENROAD) -log $(TMR_PART_BUILD)/logs/check_mirror.log flow/tmr_part/check_mirror.tcl
 
@@ -176,12 +156,8 @@ tmr_part-ci-place-negative: tmr_part-global-place
 # the netlist and the constraints of both modes beside them.
 tmr_part-handoff: tmr_part-final
 	rm -f $(TMR_PART_BUILD)/views_slow.stamp $(TMR_PART_BUILD)/views_fast.stamp
-	$(STAGE) $(TMR_PART_BUILD)/handoff_slow.stamp $(TMR_PART_BUILD)/views/tmr_part_slow.lib -- \
-		$(TMR_PART_BUILD)/14_final.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
-		env VIEW_CORNER=slow VIEW_SPEF=$(TMR_PART_FINAL)/tmr_part.spef $(call tmr_part_stage,14_final,handoff_slow,views)
-	$(STAGE) $(TMR_PART_BUILD)/handoff_fast.stamp $(TMR_PART_BUILD)/views/tmr_part_fast.lib -- \
-		$(TMR_PART_BUILD)/14_final.stamp flow/tmr_part/views.tcl $(TMR_PART_COMMON) -- \
-		env VIEW_CORNER=fast VIEW_SPEF=$(TMR_PART_FINAL)/tmr_part.spef $(call tmr_part_stage,14_final,handoff_fast,views)
+	$(call tmr_part_view,14_final,handoff,slow,$(TMR_PART_FINAL)/tmr_part.spef)
+	$(call tmr_part_view,14_final,handoff,fast,$(TMR_PART_FINAL)/tmr_part.spef)
 	cp $(TMR_PART_FINAL)/tmr_part.spef $(TMR_PART_FINAL)/tmr_part.gds $(TMR_PART_BUILD)/views/
 	cp constraints/tmr_part_func.sdc constraints/tmr_part_shift.sdc $(TMR_PART_BUILD)/views/
 	env ABSTRACT=$(TMR_PART_BUILD)/views/tmr_part.lef \

@@ -50,6 +50,12 @@ TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/
 	flow/common/trees.tcl \
 	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
+# Arguments: input stage, output stage, script, inputs between the input stamp and the common
+# files (the script if empty), environment, output file (the database if empty)
+tmr_top_step = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(or $(6),$(TMR_TOP_BUILD)/$(2).odb) -- \
+	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(or $(4),flow/tmr_top/$(3).tcl) $(TMR_TOP_COMMON) -- \
+	$(line_continuation)$(if $(5),$(5) )$(call tmr_top_stage,$(1),$(2),$(3))
+
 .PHONY: tmr_top-synth tmr_top-floorplan tmr_top-global-place tmr_top-place tmr_top-route-estimate \
 	tmr_top-part-typical tmr_top-cts tmr_top-global-route tmr_top-route tmr_top-eco tmr_top-final
 
@@ -68,74 +74,53 @@ tmr_top-synth:
 
 # FLOORPLAN, TAPS AND POWER GRID, SCAN SWAP
 tmr_top-floorplan: tmr_top-synth
-	$(STAGE) $(TMR_TOP_BUILD)/2_floorplan.stamp $(TMR_TOP_BUILD)/2_floorplan.odb -- \
-		$(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_PART_VIEWS) flow/tmr_top/floorplan.tcl $(TMR_TOP_COMMON) -- \
-		env NETLIST=$(TMR_TOP_BUILD)/1_synth.v $(call tmr_top_stage,1_synth,2_floorplan,floorplan)
-	$(STAGE) $(TMR_TOP_BUILD)/3_pdn.stamp $(TMR_TOP_BUILD)/3_pdn.odb -- \
-		$(TMR_TOP_BUILD)/2_floorplan.stamp flow/tmr_top/pdn.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,2_floorplan,3_pdn,pdn)
-	$(STAGE) $(TMR_TOP_BUILD)/4_scan.stamp $(TMR_TOP_BUILD)/4_scan.odb -- \
-		$(TMR_TOP_BUILD)/3_pdn.stamp flow/tmr_top/scan_swap.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,3_pdn,4_scan,scan_swap)
+	$(call tmr_top_step,1_synth,2_floorplan,floorplan,$(TMR_TOP_PART_VIEWS) flow/tmr_top/floorplan.tcl,env NETLIST=$(TMR_TOP_BUILD)/1_synth.v)
+	$(call tmr_top_step,2_floorplan,3_pdn,pdn)
+	$(call tmr_top_step,3_pdn,4_scan,scan_swap)
 
 # PLACEMENT
 tmr_top-global-place: tmr_top-floorplan
-	$(STAGE) $(TMR_TOP_BUILD)/5_global_place.stamp $(TMR_TOP_BUILD)/5_global_place.odb -- \
-		$(TMR_TOP_BUILD)/4_scan.stamp flow/tmr_top/global_place.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,4_scan,5_global_place,global_place)
-	$(STAGE) $(TMR_TOP_BUILD)/6_stitch.stamp $(TMR_TOP_BUILD)/6_stitch.odb -- \
-		$(TMR_TOP_BUILD)/5_global_place.stamp flow/tmr_top/scan_stitch.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,5_global_place,6_stitch,scan_stitch)
+	$(call tmr_top_step,4_scan,5_global_place,global_place)
+	$(call tmr_top_step,5_global_place,6_stitch,scan_stitch)
 
 tmr_top-place: tmr_top-global-place
-	$(STAGE) $(TMR_TOP_BUILD)/7_place.stamp $(TMR_TOP_BUILD)/7_place.odb -- \
-		$(TMR_TOP_BUILD)/6_stitch.stamp flow/tmr_top/detail_place.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,6_stitch,7_place,detail_place)
+	$(call tmr_top_step,6_stitch,7_place,detail_place)
 
 # GLOBAL ROUTE ESTIMATE
 # Congestion and timing of the placed top after global routing, which writes no database.
 tmr_top-route-estimate: tmr_top-place
-	$(STAGE) $(TMR_TOP_BUILD)/8_route_estimate.stamp $(TMR_TOP_BUILD)/figures/8_route_estimate.txt -- \
-		$(TMR_TOP_BUILD)/7_place.stamp flow/tmr_top/route_estimate.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,7_place,8_route_estimate,route_estimate)
+	$(call tmr_top_step,7_place,8_route_estimate,route_estimate,,,$(TMR_TOP_BUILD)/figures/8_route_estimate.txt)
 
 # CLOCK TREE
 tmr_top-cts: tmr_top-place
-	$(STAGE) $(TMR_TOP_BUILD)/9_cts.stamp $(TMR_TOP_BUILD)/9_cts.odb -- \
-		$(TMR_TOP_BUILD)/7_place.stamp $(TMR_TOP_PART_LIB_SLOW) flow/tmr_top/cts.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,7_place,9_cts,cts)
+	$(call tmr_top_step,7_place,9_cts,cts,$(TMR_TOP_PART_LIB_SLOW) flow/tmr_top/cts.tcl)
 
 # ROUTING
 # Global route stops on its own, so that its slack after repair can be read before the
 # detailed router starts.
 tmr_top-global-route: tmr_top-cts
-	$(STAGE) $(TMR_TOP_BUILD)/10_global_route.stamp $(TMR_TOP_BUILD)/10_global_route.odb -- \
-		$(TMR_TOP_BUILD)/9_cts.stamp flow/tmr_top/global_route.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,9_cts,10_global_route,global_route)
+	$(call tmr_top_step,9_cts,10_global_route,global_route)
 
 tmr_top-route: tmr_top-global-route
-	$(STAGE) $(TMR_TOP_BUILD)/11_route.stamp $(TMR_TOP_BUILD)/11_route.odb -- \
-		$(TMR_TOP_BUILD)/10_global_route.stamp flow/tmr_top/detail_route.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,10_global_route,11_route,detail_route)
-	$(STAGE) $(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.odb -- \
-		$(TMR_TOP_BUILD)/11_route.stamp flow/tmr_top/fill.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,11_route,12_fill,fill)
+	$(call tmr_top_step,10_global_route,11_route,detail_route)
+	$(call tmr_top_step,11_route,12_fill,fill)
 
 # ECO
 # A script on the routed database. It swaps threshold flavours where extracted slack is short,
 # repairs what still misses, routes again only the changed nets and those with router markers,
 # and extracts its result. It runs twice, the second time on the first round's extraction.
+
+# Arguments: input stage, output stage, stage whose router markers are read, inputs between
+# the input stamp and the script
+tmr_top_eco = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(TMR_TOP_BUILD)/$(2).odb -- \
+	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(if $(4),$(4) )flow/tmr_top/eco.tcl \
+	$(line_continuation)flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
+	$(line_continuation)env ECO_SPEF=$(TMR_TOP_BUILD)/$(1).spef ECO_DRC=$(TMR_TOP_BUILD)/reports/$(3)_drc.rpt \
+	$(line_continuation)$(call tmr_top_stage,$(1),$(2),eco)
+
 tmr_top-eco: tmr_top-route
-	$(STAGE) $(TMR_TOP_BUILD)/13_eco_1.stamp $(TMR_TOP_BUILD)/13_eco_1.odb -- \
-		$(TMR_TOP_BUILD)/12_fill.stamp $(TMR_TOP_BUILD)/12_fill.spef flow/tmr_top/eco.tcl \
-		flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
-		env ECO_SPEF=$(TMR_TOP_BUILD)/12_fill.spef ECO_DRC=$(TMR_TOP_BUILD)/reports/11_route_drc.rpt \
-		$(call tmr_top_stage,12_fill,13_eco_1,eco)
-	$(STAGE) $(TMR_TOP_BUILD)/13_eco.stamp $(TMR_TOP_BUILD)/13_eco.odb -- \
-		$(TMR_TOP_BUILD)/13_eco_1.stamp flow/tmr_top/eco.tcl \
-		flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
-		env ECO_SPEF=$(TMR_TOP_BUILD)/13_eco_1.spef ECO_DRC=$(TMR_TOP_BUILD)/reports/13_eco_1_drc.rpt \
-		$(call tmr_top_stage,13_eco_1,13_eco,eco)
+	$(call tmr_top_eco,12_fill,13_eco_1,11_route,$(TMR_TOP_BUILD)/12_fill.spef)
+	$(call tmr_top_eco,13_eco_1,13_eco,13_eco_1)
 
 # FINAL DATABASE AND GDS
 # The SRAM macros have no layout in the kit and stay empty cells. The partition is streamed
@@ -147,9 +132,7 @@ TMR_TOP_GDS_FILES = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asa
 	$(if $(wildcard $(TMR_TOP_PART_GDS)),$(abspath $(TMR_TOP_PART_GDS_MERGED)))
 TMR_TOP_GDS_EMPTY = $(if $(wildcard $(TMR_TOP_PART_GDS)),fake.*,fake.*|tmr_part)
 tmr_top-final: tmr_top-eco
-	$(STAGE) $(TMR_TOP_BUILD)/14_final.stamp $(TMR_TOP_BUILD)/14_final.odb -- \
-		$(TMR_TOP_BUILD)/13_eco.stamp flow/tmr_top/final.tcl $(TMR_TOP_COMMON) -- \
-		$(call tmr_top_stage,13_eco,14_final,final)
+	$(call tmr_top_step,13_eco,14_final,final)
 	$(STAGE) $(TMR_TOP_BUILD)/15_gds.stamp $(TMR_TOP_FINAL)/tmr_top.gds -- \
 		$(TMR_TOP_BUILD)/14_final.stamp $(wildcard $(TMR_TOP_PART_GDS)) flow/tmr_top/part_gds_vias.py -- \
 		sh -c '$(if $(wildcard $(TMR_TOP_PART_GDS)),klayout -zz -rd source=$(TMR_TOP_PART_GDS) \
@@ -235,9 +218,6 @@ ci-flow:
 TMR_TOP_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(foreach macro,$(TMR_TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(abspath $(TMR_TOP_PART_LEF))))
-empty :=
-space := $(empty) $(empty)
-comma := ,
 
 tmr_top_picture = env STAGE_INPUT=$(1) PICTURE_DEF=$(2) \
 		openroad -no_init -no_splash -exit flow/tmr_top/picture_def.tcl && \

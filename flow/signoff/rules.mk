@@ -2,6 +2,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_THREADS := $(THREADS)
 # The top's whole run is alone on the machine, so it takes more threads.
 SIGNOFF_TOP_THREADS := 12
+# Flags for both whole runs: make signoff SIGNOFF_FLAGS=--release judges the release bars.
+SIGNOFF_FLAGS ?=
 
 # The steps are called through a variable of their own, so that make -n lists them without
 # running any: make runs a line that names $(MAKE) even under -n.
@@ -84,11 +86,11 @@ signoff-build-top:
 
 # WHOLE SIGN-OFF RUNS
 signoff-tmr_part:
-	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_part.toml --out $(SIGNOFF_RUNS)/tmr_part
+	signoff run -j $(SIGNOFF_THREADS) signoff/tmr_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tmr_part
 
 # The top's levels check reads the partition's verdict from the run just made.
 signoff-tmr_top:
-	signoff run -j $(SIGNOFF_TOP_THREADS) signoff/tmr_top.toml -D part_run=$(SIGNOFF_RUNS)/tmr_part --out $(SIGNOFF_RUNS)/tmr_top
+	signoff run -j $(SIGNOFF_TOP_THREADS) signoff/tmr_top.toml $(SIGNOFF_FLAGS) -D part_run=$(SIGNOFF_RUNS)/tmr_part --out $(SIGNOFF_RUNS)/tmr_top
 
 # OWN CHECKS ALONE
 # The project's checks on the final databases, as the sign-off target runs them, without the

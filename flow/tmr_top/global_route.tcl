@@ -264,7 +264,12 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # Endpoint by endpoint at FF, the routed and extracted top read hold up to 19.4 ps worse than
 # this estimate outside the strips (7.8 ps at the 1st percentile). The strips' 40 ps were their
 # late clock branches, which the tree now balances.
+# Hold repair runs on one thread. On eight, two builds from the same clock tree database
+# inserted the same 2,453 buffers at the same places, but one of the last 17 in another
+# order, so that buffers and nets took other names and the routers differed from there on.
+set_thread_count 1
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+set_thread_count $::env(THREADS)
 
 # Hold buffers split nets and add load, and after them 30 pins read over the slew limit, the
 # scan enables of the command input registers at 444 ps among them. Slew is repaired again.

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I23 are faults that the
+second round on the revised plan, and every one of them held. I1 to I24 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -470,3 +470,19 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Mutants of the partition by the top bench alone: 26 of 30 and 14 of 20 (record
        *Mutants*, boundary test). The heap run with the group stuck at 1 by hand fails at
        cycle 76,035.
+   * - I24
+     - A second ``make signoff`` from an empty ``build/`` (at ``2fd5747``) built a top that
+       differed from the first after global route. Hold repair on eight threads placed the
+       same 2,453 buffers but inserted one of the last 17 in another order, so buffers and
+       nets took other names, the routers differed, and the top's Liberty views and bus
+       slacks no longer matched the committed ones (``rebuilt`` and the bus plan check
+       failed).
+     - medium
+     - Hold repair runs on one thread (``5591ebf``). Builds then gave one of two tops: in two
+       checkouts, the routed top equals the first run's, while four runs from the main
+       checkout gave two cells other pin access points and one clock net another route.
+       With repair from the incremental route's start to hold on one thread (``04e2f51``),
+       two checkouts give the same global route (scratch runs of the stage).
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` at ``5591ebf``:
+       routed top identical to the first run's, ``rebuilt`` passes (record *Release
+       runs*). A release at ``04e2f51`` is open.

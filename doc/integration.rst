@@ -362,10 +362,16 @@ Known limits and open items
        of chain 19, and is timed against the core clock; it carries no data in functional
        mode
      - ``tmr_top_signoff_clean``
+   * - repeatable top build
+     - the top's global route gave one of two tops that differ in two cells' pin access
+       points and one clock net's route; the committed views are the first top's, and the
+       stage now repairs on one thread, which gave the same result from two checkouts
+     - record *Release runs*, design review I24
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR
        figure are estimates
      -
 
-The sign-off pending list is empty. Both levels pass their whole runs on the build of
-``make signoff`` from an empty ``build/`` at ``303ff3b``, read again at ``5bf7219``.
+The sign-off pending list is empty. Release 1.0 is commit ``5591ebf``: ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` passed both levels at the release bars
+and every project check (record *Release runs*).

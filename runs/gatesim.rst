@@ -160,6 +160,10 @@ checks-gatesim-levels CHECKS_THREADS=3``, 5.5 minutes)::
 
 Each run passed 150 commands and 122 events in 4,547 cycles.
 
+In the release run at ``5591ebf`` (``make signoff SIGNOFF_FLAGS=--release`` from an empty
+``build/``, record *Release runs*) the step took 5 minutes and gave the same four lines, with
+both levels identical to the run above.
+
 Not checked
 -----------
 

@@ -10,18 +10,18 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: the fifth build, made by `make signoff` from an empty `build/` at commit `303ff3b`.
-Its figures are below. Both whole runs at `5bf7219` on that build end `SIGNOFF PASS`, and so
-do trial release runs of both levels. A second `make signoff` from an empty `build/` at
-`2fd5747` built the partition again bit for bit, but not the top, whose global route stage
-inserts its hold buffers in an order that varies between runs, so a fresh top's Liberty
-views and bus slacks differ from the committed ones. Release 1.0 is not made. See "Status" below.
+Status: release 1.0 is commit `5591ebf`. From a clean checkout with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--release` built both levels, passed both whole runs at the
+release bars and passed every project check in one run (`runs/release.rst`). Its figures are
+below. They are the same as those of the first run from an empty `build/` at `303ff3b`, since
+both levels came out identical. See "Status" below for what is open.
 
 ## Targets and results
 
-Figures come from the whole runs of both levels and the project's checks in `make signoff`
-from an empty `build/` at `303ff3b` (records *Partition sign-off run* and *Top sign-off run*,
-fifth run, *Flat timing of both levels* and *Project checks beside sign-off* in `runs/`).
+Figures come from the release run at `5591ebf` (record *Release runs*). Both levels built
+there are identical to those of the run at `303ff3b`, whose records give the reports
+(*Partition sign-off run* and *Top sign-off run*, fifth run, *Flat timing of both levels* and
+*Project checks beside sign-off* in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -107,8 +107,9 @@ checks-flat-timing`), the bus plan against the routed top
 (`make checks-bus-plan`), the partition's port budgets in all four placements (`make
 checks-port-budgets`), scan shift through every chain of both levels, the four-state reset
 check, the SLVT share, the partition utilization, the channel widths and the key unit proof.
-It takes several hours and fails unless every step passes. `make checks-negative` runs each
-own check on its damaged case in `tests/cases/`, where it must fail.
+It takes several hours and fails unless every step passes. `make signoff
+SIGNOFF_FLAGS=--release` judges both whole runs at the release bars. `make checks-negative`
+runs each own check on its damaged case in `tests/cases/`, where it must fail.
 
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC by mode, the partition's port budgets and a manifest) into
@@ -141,34 +142,21 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-`signoff/pending` is empty. `make signoff` from an empty `build/` at `303ff3b` built both
-levels and ran every step (3 h 5 min on this machine). All project checks passed but the
-bus plan, whose committed table still held the fourth build's slacks and layers. Each
-level's whole run failed only on items of the same kind:
+`signoff/pending` is empty. Release 1.0 (`5591ebf`) was made by `make signoff
+SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 28 min. The
+partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the lock
+compared, and every project check passes (`runs/release.rst`).
 
-- `rebuilt`: the committed hand-off views were the fourth build's.
-- `levels` (top): the partition's run had failed on `rebuilt`.
-- `ir` and `slack` (top): their pending rows, under which nothing failed any more.
-- `crossings` (top): the new stitch order ends chain 19 at `u_regs/image[131]`, a fabric
-  clock register that drives `scan_out[19]`. The pin is read only in shift mode, and the
-  path is now listed as a test-only crossing.
-
-The views, the bus plan table and the record were written from that build and committed, and
-the rows and the crossing were updated. On the same build, `signoff run` of both levels at
-`5bf7219` ends `SIGNOFF PASS`. Trial release runs on that build passed at both levels
-(record *Release runs*). The partition's trial read the testbench while the boundary test was
-being written into it, so it counts as a trial only.
-
-A second `make signoff` from an empty `build/` at `2fd5747` is the open item. Its partition
-is identical to the first run's (netlist, views and figures), and its partition run passes.
-Its top is identical up to the clock tree, and differs after global route. That stage's log
-reads the same repair counts (176 buffers for slew, 7 for setup, 2,453 hold buffers), but the
-hold buffers come in another order and so carry other names. The routed top then reads
-+5.2 ps at SS against +6.1 ps, and the top's Liberty views differ from the committed ones by
-up to about 2.5 ps on the AHB input constraints, so its `rebuilt` check fails, and the bus
-plan check fails on seven rows of slacks and layers (`runs/release.rst`). The top's
-global route must become repeatable before release 1.0 (`make signoff` from an empty `build/`
-and `signoff run --release`) can pass.
+The top's build is repeatable only in part. Hold repair at global route on eight threads
+inserted its buffers in an order that varied between runs, and it now runs on one thread. The
+stage still gives one of two tops: the release run and the first run from an empty `build/`
+give the same one, while builds in the main checkout give two cells other pin access points
+and one clock net another route. Only the first matches the committed hand-off views and
+bus plan table. Scratch runs with the repair at global route on one thread up to hold repair
+gave the same result from two checkouts. That change is committed at `04e2f51`, after the
+release, and builds the second top, so the views, the bus plan table and the record must be
+written again from its build before a release at that commit (`runs/release.rst`, design
+review I24).
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The partition's mutants meet the release bars with the top

@@ -482,7 +482,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        checkouts, the routed top equals the first run's, while four runs from the main
        checkout gave two cells other pin access points and one clock net another route.
        With repair from the incremental route's start to hold on one thread (``04e2f51``),
-       two checkouts give the same global route (scratch runs of the stage).
+       two checkouts gave the same global route, but that top's ECO stopped on 114 router
+       markers, and the change was taken back (``5a6cee2``).
      - ``make signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` at ``5591ebf``:
        routed top identical to the first run's, ``rebuilt`` passes (record *Release
-       runs*). A release at ``04e2f51`` is open.
+       runs*). A top that builds the same from every checkout is open.

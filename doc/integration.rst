@@ -363,9 +363,9 @@ Known limits and open items
        mode
      - ``tmr_top_signoff_clean``
    * - repeatable top build
-     - the top's global route gave one of two tops that differ in two cells' pin access
-       points and one clock net's route; the committed views are the first top's, and the
-       stage now repairs on one thread, which gave the same result from two checkouts
+     - the top's global route gives one of two tops that differ in two cells' pin access
+       points and one clock net's route, depending on the checkout; the committed views are
+       those of the release's top
      - record *Release runs*, design review I24
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR

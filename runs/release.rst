@@ -115,12 +115,34 @@ difference is held in the databases, and the access points are the part of it th
 found. Pin access at the start of the stage, before any repair, is the same from three
 checkouts on one thread and from two on eight.
 
-With repair on one thread from the incremental route's start through hold repair, scratch
-runs of the stage from the main checkout and from the release worktree gave the same
-database (top M: netlist, placement, access points and routing guides). That change is
-committed at ``04e2f51``, after the release. It builds top M, so the hand-off views, the bus
-plan table and the record, which are top A's, must be written again from its build, and a
-release run made at that commit.
+With repair on one thread from the incremental route's start through hold repair
+(``04e2f51``), the stage gave the same database from the main checkout and from the release
+worktree (top M: netlist, placement, access points and routing guides), so the stage is
+then repeatable. Top M does not build through, though. Its ECO stage read worse setup slack
+than top A's, and its routing rounds stopped on markers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - ECO, first round
+     - top A (release)
+     - top M (``04e2f51``, main checkout)
+   * - routed worst setup at SS
+     - -29.1 ps
+     - -41.5 ps
+   * - after three threshold-swap passes
+     - +4.0 ps
+     - -2.4 ps
+   * - repair and routing rounds
+     - none, the threshold swaps keep every footprint
+     - 9 cells repaired and 30 nets unrouted; a pin without access (``net1848``) in the
+       first round, 114 markers after 64 iterations of the second, still 114 in the third
+
+That change was taken back (``5a6cee2``), so the flow is the release's again. Top M is also
+what the release's flow builds in the main checkout. The next step is to make the ECO's
+routing close on top M, and then to take the single-thread repair back in, write the views,
+the bus plan table and the record again from its build, and make a release at that commit.
 
 First run from an empty build
 -----------------------------

@@ -149,14 +149,12 @@ compared, and every project check passes (`runs/release.rst`).
 
 The top's build is repeatable only in part. Hold repair at global route on eight threads
 inserted its buffers in an order that varied between runs, and it now runs on one thread. The
-stage still gives one of two tops: the release run and the first run from an empty `build/`
-give the same one, while builds in the main checkout give two cells other pin access points
-and one clock net another route. Only the first matches the committed hand-off views and
-bus plan table. Scratch runs with the repair at global route on one thread up to hold repair
-gave the same result from two checkouts. That change is committed at `04e2f51`, after the
-release, and builds the second top, so the views, the bus plan table and the record must be
-written again from its build before a release at that commit (`runs/release.rst`, design
-review I24).
+stage still gives one of two tops. The release run and the first run from an empty `build/`
+give the same one (top A), whose views and bus plan table are committed. Builds in the main
+checkout give two cells other pin access points and one clock net another route (top M).
+With repair on one thread up to hold repair, both checkouts gave top M, but top M's ECO stage
+stopped on 114 router markers, so that change was taken back. Making the ECO close on top M
+is the next step (`runs/release.rst`, design review I24).
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The partition's mutants meet the release bars with the top

@@ -156,6 +156,12 @@ With repair on one thread up to hold repair, both checkouts gave top M, but top 
 stopped on 114 router markers, so that change was taken back. Making the ECO close on top M
 is the next step (`runs/release.rst`, design review I24).
 
+The stage recipes of both levels' make files are folded into one function a level. Repeats
+left in the flow are the heads of both levels' global route, detailed route and fill scripts
+and of their view scripts. They are stage inputs, so folding them rebuilds both levels, and
+they are left until the next rebuild. The SRAM wrappers and models repeat each other too,
+and stay as they are under the RTL freeze.
+
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The partition's mutants meet the release bars with the top
 bench alone exactly at the bars (26 of 30 and 14 of 20, since the boundary test at `a57f41b`),

@@ -87,7 +87,7 @@ if {$misses} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Wires of every net on a new, resized or moved cell are destroyed. A neighbour's pin that
-    # this leaves without an access point (DRT-1231) is released by the routing rounds below.
+    # this leaves without an access point (DRT-1231) ends the attempt, as described below.
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -110,8 +110,7 @@ if {$misses} {
 }
 
 # NETS WITH ROUTING MARKERS
-# The router's markers of the last pass, and the nets of pins that it finds without an access
-# point, are ripped up and routed again, until none is left.
+# The router's markers of the last pass are ripped up and routed again, until none is left.
 proc marked_nets {report} {
     set names {}
     if {![file exists $report]} { return $names }
@@ -137,9 +136,24 @@ proc release_nets {names} {
     global_route -end_incremental
 }
 
+# PINS WITHOUT ACCESS FROM EARLIER ATTEMPTS
+# A detailed route that stops on a pin without an access point (DRT-1231) leaves the session's
+# wires unusable: on the top, the next call in the same session routed every net again from
+# its guides and stopped on 114 markers for 64 iterations. Such a stop therefore ends the
+# attempt. Its nets are added to the access list and the stage starts again from its input
+# (flow/tmr_top/eco_attempts.sh), repeating the same edits and destroying these nets' wires too.
+set access_list $::env(ECO_ACCESS)
+set earlier {}
+if {[file exists $access_list]} {
+    set in [open $access_list]
+    set earlier [lsort -unique [split [string trim [read $in]]]]
+    close $in
+}
+
 set_routing_layers -signal M2-M7 -clock M5-M7
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
-set pending [marked_nets $::env(ECO_DRC)]
+set pending [lsort -unique [concat [marked_nets $::env(ECO_DRC)] $earlier]]
+if {[llength $earlier]} { puts "eco: nets whose pins had no access point in earlier attempts: $earlier" }
 if {[llength $pending]} { release_nets $pending }
 # A round whose repair changed no cell and that finds no marker routes nothing: the router's
 # set-up alone takes about 20 minutes on the top.
@@ -164,9 +178,11 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
             set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
             if {$net ne "NULL"} { lappend names [$net getName] }
         }
-        puts "eco: round $round, pins without access: $names"
-        release_nets $names
-        continue
+        puts "eco: round $round, pins without access: $names; the attempt ends"
+        set out [open $access_list a]
+        puts $out [join $names "\n"]
+        close $out
+        exit 75
     }
     set pending [marked_nets $reports/${stage}_drc.rpt]
     puts "eco: round $round, [llength $pending] nets with routing markers"

@@ -243,6 +243,11 @@ estimate_parasitics -global_routing
 write_figures 10_global_route_first [dict merge [design_figures] [timing_figures]]
 
 # REPAIR ON ROUTED PARASITICS
+# Repair up to hold runs on one thread. On eight, builds from the same clock tree database
+# inserted one of the last 17 hold buffers in another order, renaming buffers and nets, or
+# gave two cells other pin access points and a clock net another route, and the detailed
+# router differed from there on.
+set_thread_count 1
 global_route -start_incremental
 
 # A long net from the east strip to the AHB registers runs round partition P1 through the die's
@@ -264,10 +269,6 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # Endpoint by endpoint at FF, the routed and extracted top read hold up to 19.4 ps worse than
 # this estimate outside the strips (7.8 ps at the 1st percentile). The strips' 40 ps were their
 # late clock branches, which the tree now balances.
-# Hold repair runs on one thread. On eight, two builds from the same clock tree database
-# inserted the same 2,453 buffers at the same places, but one of the last 17 in another
-# order, so that buffers and nets took other names and the routers differed from there on.
-set_thread_count 1
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 set_thread_count $::env(THREADS)
 

@@ -59,6 +59,64 @@ proc instance_state {} {
     return $state
 }
 
+# SLEW ON EXTRACTED PARASITICS
+# repair_design judges slew on its own wire estimate, and on one routed top it changed nothing
+# where the extracted nets read 19 pins over the limit at FF: loads of u_credit/net3010, 75 in
+# all, driven by a BUFx16f from 35 um away, up to 343 ps. The pins over the limit are listed
+# here, on the extracted parasitics, and each net's group is moved behind a buffer of its own
+# at the group's centre.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc find_iterm {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
+proc buffer_slow_pins {pins} {
+    set groups [dict create]
+    foreach pin $pins {
+        set iterm [find_iterm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict lappend groups [$net getName] $iterm }
+    }
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set index 0
+    dict for {name iterms} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [iterm_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $iterms]
+        set source [[ord::get_db_block] findNet $name]
+        insert_buffer $master eco_slew_$index [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+            $source $iterms
+        puts "eco: eco_slew_$index takes $count loads of $name"
+        incr index
+    }
+}
+
+set slow_pins [expr {$placed_views ? {} : [slew_violators]}]
+puts "eco: [llength $slow_pins] pins over the slew limit on the extracted nets"
+
 # Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
 # whose buffers drive 29 and 44 loads, which only resizing mends.
 set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
@@ -74,6 +132,7 @@ if {$misses} {
     # the detours of rerouted neighbours, left the routed result 43 ps worse than its estimate.
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    buffer_slow_pins $slow_pins
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -170,12 +229,7 @@ for {set round 1} {!$routed && $round <= 4} {incr round} {
         if {![llength $pins]} { error "eco: detailed_route: $message" }
         set names {}
         foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst_name [string range $pin 0 [expr {$slash - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            set net [[find_iterm $pin] getNet]
             if {$net ne "NULL"} { lappend names [$net getName] }
         }
         puts "eco: round $round, pins without access: $names; the attempt ends"

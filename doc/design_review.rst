@@ -481,9 +481,11 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - Hold repair runs on one thread (``5591ebf``). Builds then gave one of two tops: in two
        checkouts, the routed top equals the first run's, while four runs from the main
        checkout gave two cells other pin access points and one clock net another route.
-       With repair from the incremental route's start to hold on one thread (``04e2f51``),
-       two checkouts gave the same global route, but that top's ECO stopped on 114 router
-       markers, and the change was taken back (``5a6cee2``).
-     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` at ``5591ebf``:
-       routed top identical to the first run's, ``rebuilt`` passes (record *Release
-       runs*). A top that builds the same from every checkout is open.
+       Repair from the incremental route's start to hold now runs on one thread, and two
+       checkouts gave the same global route. That top's ECO needed repair, and its router
+       stopped on a pin without access, after which the same session rerouted every net and
+       stopped on 114 markers. The ECO now starts a new attempt from its input with those
+       nets' wires destroyed too, and moves pins that the extracted nets read over the slew
+       limit behind a buffer of their own.
+     - Release run at the commit of these changes, from an empty ``build/`` in a third
+       checkout (record *Release runs*).

@@ -139,10 +139,38 @@ than top A's, and its routing rounds stopped on markers:
      - 9 cells repaired and 30 nets unrouted; a pin without access (``net1848``) in the
        first round, 114 markers after 64 iterations of the second, still 114 in the third
 
-That change was taken back (``5a6cee2``), so the flow is the release's again. Top M is also
-what the release's flow builds in the main checkout. The next step is to make the ECO's
-routing close on top M, and then to take the single-thread repair back in, write the views,
-the bus plan table and the record again from its build, and make a release at that commit.
+That change was taken back (``5a6cee2``) while the ECO's routing was looked at. The second
+round had started from a session whose first detailed route had stopped on the pin without
+access (``u_regs/counter[166]/SE``, net ``net1848``). Its first iteration read 20,029
+violations, as many as the route stage's first pass, so the stopped router had left the
+session's wires unusable and every net was routed again from its guides.
+
+The ECO now ends an attempt on such a stop. The nets of the pins without access go into a
+list, and the stage starts again from its input (``flow/tmr_top/eco_attempts.sh``, at most
+three attempts). The next attempt repeats the same threshold swaps and repair and destroys
+those nets' wires with the touched ones. With that and the single-thread repair back in
+(``a0c5b64``), top M built through in the main checkout, but its whole run failed
+``electrical``: 19 pins over the slew limit at FF and 8 at TT, all loads of
+``u_credit/net3010`` (75 loads on a BUFx16f, up to 343.2 ps at FF). The ECO's
+``repair_design`` had been called for them and changed nothing, since it judges slew on its
+own wire estimate. The ECO now lists the pins over the limit on the extracted nets and moves
+each net's group behind a BUFx4f of its own at the group's centre (``0f33b31``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - ECO stage of top M (``0f33b31``)
+     - result
+   * - first round, first attempt
+     - 3 threshold-swap passes (-41.5 to -2.4 ps); 37 pins over the slew limit, whose nets
+       ``u_credit/net3010`` and ``u_fifo/net6478`` get a buffer for 19 and 18 loads; 11 cells
+       new or changed, 33 nets unrouted; the router stopped on ``net1848``
+   * - first round, second attempt
+     - the same edits; the router reached 0 markers; 33 minutes for both attempts
+   * - second round, on the first round's extraction
+     - routed worst setup -2.2 ps, 4 threshold swaps to +8.1 ps, 0 pins over the slew limit,
+       no repair and no routing
 
 First run from an empty build
 -----------------------------

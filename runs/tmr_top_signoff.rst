@@ -452,3 +452,62 @@ that carry their arrays. The scan hop that failed setup is gone, since no chain 
 fabric clock's domain. The new chain end passes hold at +4.4 ps in shift mode.
 
 .. image:: tmr_top_route.png
+
+Sixth whole run: single-thread repair and the ECO's restarts
+------------------------------------------------------------
+
+The global route stage now repairs on one thread from the incremental route's start through
+hold repair, so that the stage gives the same top from every checkout (design review I24,
+record *Release runs*). That top reads -41.5 ps once routed, against -29.1 ps for the fifth
+build's, and after three passes of threshold swaps it still missed by 2.4 ps, so the ECO
+repaired 9 cells. Two ECO changes made it build through (``a0c5b64``, ``0f33b31``):
+
+* An attempt whose detailed route stops on a pin without an access point ends, and the stage
+  starts again from its input with that pin's net unrouted too.
+* Pins that the extracted nets read over the slew limit move behind a buffer of their own.
+  The first build of this top failed ``electrical`` on 19 pins at FF (``u_credit/net3010``,
+  up to 343.2 ps), which ``repair_design`` had left, since it reads its own wire estimate.
+
+The run on this build (``signoff run -j 10 signoff/tmr_top.toml -D
+part_run=build/signoff_runs/verify_part --record --out build/signoff_runs/s7_top``, 38
+minutes beside the flat timing and bus checks)::
+
+    PASS  electrical   13 of 13 items passed, 240 s
+    PASS  slack        45 of 45 items passed, 250 s
+    PASS  mutants      2 of 2 items passed, 1820 s
+    SIGNOFF PASS tmr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fifth run
+     - sixth run
+   * - setup at SS / TT / FF, ps
+     - +6.1 / +196.0 / +275.3
+     - +8.1 / +192.9 / +272.8
+   * - hold at SS / TT / FF, ps
+     - +26.2 / +24.1 / +14.2
+     - +23.5 / +23.8 / +15.3
+   * - output hold in shift mode at FF, ps
+     - +4.4 (``scan_out[19]``)
+     - +3.8 (``scan_out[19]``)
+   * - port register skew at SS, ps
+     - 15.2
+     - 16.3
+   * - slew, worst pin at SS
+     - 312.0 ps, 0 pins over
+     - 284.6 ps, 0 pins over (280.8 ps at FF)
+   * - static drop VDD / VSS
+     - 0.66% / 0.65%
+     - 0.66% / 0.65%
+   * - DRC beyond stock, LVS, gatesim
+     - 0, clean, 24 of 24
+     - 0, clean, 24 of 24
+   * - mutants, all / control
+     - 27 of 30 / 15 of 20
+     - 27 of 30 / 15 of 20
+   * - placed cells / power
+     - 47,681 / 187.3 mW
+     - 47,686 / 187.3 mW

@@ -10,34 +10,35 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: release 1.0 is commit `5591ebf`. From a clean checkout with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--release` built both levels, passed both whole runs at the
-release bars and passed every project check in one run (`runs/release.rst`). Its figures are
-below. They are the same as those of the first run from an empty `build/` at `303ff3b`, since
-both levels came out identical. See "Status" below for what is open.
+Status: release 1.0 is commit `5591ebf` (`runs/release.rst`). Since then the top's global
+route repairs on one thread and its ECO closes on the top that this gives, so that the top
+builds the same from every checkout (design review I24). The figures below are those of that
+top, built at `0f33b31`, and of the release's partition, which did not change. See "Status"
+below for what is open.
 
 ## Targets and results
 
-Figures come from the release run at `5591ebf` (record *Release runs*). Both levels built
-there are identical to those of the run at `303ff3b`, whose records give the reports
-(*Partition sign-off run* and *Top sign-off run*, fifth run, *Flat timing of both levels* and
-*Project checks beside sign-off* in `runs/`).
+The partition's figures come from the release run at `5591ebf` (record *Release runs*),
+whose partition is identical to that of the run at `303ff3b` (*Partition sign-off run*). The
+top's figures come from the top's whole run on the build at `0f33b31`, `signoff run -j 10
+signoff/tmr_top.toml -D part_run=... --record` (*Top sign-off run*, sixth run), and flat
+timing, bus plan and port budgets from the project checks on that build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.176 ns at SS, hold at FF | setup +14.7 ps at SS, hold +10.6 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
-| core clock, top | 1.176 ns at SS, hold at FF | setup +6.1 ps at SS, hold +14.2 ps at FF; output hold +4.4 ps at FF in shift mode | `runs/tmr_top_signoff.rst` |
-| flat timing, both levels | no violation at SS and FF | setup +6.1 ps at SS, hold +4.4 ps at FF, no endpoint unconstrained | `runs/flat_timing.rst` |
+| core clock, top | 1.176 ns at SS, hold at FF | setup +8.1 ps at SS, hold +15.3 ps at FF; output hold +3.8 ps at FF in shift mode | `runs/tmr_top_signoff.rst` |
+| flat timing, both levels | no violation at SS and FF | setup +8.1 ps at SS, hold +3.8 ps at FF, no endpoint unconstrained | `runs/flat_timing.rst` |
 | arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
 | static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
-| slew | 320 ps | 0 pins over at both levels (worst 282.2 and 312.0 ps) | both whole runs |
+| slew | 320 ps | 0 pins over at both levels (worst 282.2 and 284.6 ps) | both whole runs |
 | gate simulation | every start, all ones included | passes at both levels, 24 of 24 | both whole runs, `runs/gatesim.rst` |
 | scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift`, `runs/checks.rst` |
-| port register skew | 58.8 ps at SS | partition 23.0 ps; top 15.2 ps | both whole runs |
-| port budgets | each partition in all four copies | every group passes; core reset 369.4 ps of 440 at worst | `make checks-port-budgets` |
+| port register skew | 58.8 ps at SS | partition 23.0 ps; top 16.3 ps | both whole runs |
+| port budgets | each partition in all four copies | every group passes; core reset 370.4 ps of 440 at worst | `make checks-port-budgets` |
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
 | SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% of 180,869 cells | `make checks-slvt-share` |
 | partition utilization | 52% | 51.3% routed | `make checks-utilization` |

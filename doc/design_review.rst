@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I24 are faults that the
+second round on the revised plan, and every one of them held. I1 to I25 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -487,5 +487,17 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        stopped on 114 markers. The ECO now starts a new attempt from its input with those
        nets' wires destroyed too, and moves pins that the extracted nets read over the slew
        limit behind a buffer of their own.
-     - Release run at the commit of these changes, from an empty ``build/`` in a third
-       checkout (record *Release runs*).
+     - Release run at ``74cad5d``, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+       ``build/`` in a third checkout: global route database, routed SPEF, netlist and views
+       equal those of the main checkout's build, and ``rebuilt`` passes (record *Release
+       runs*).
+   * - I25
+     - The first build of the top with single-thread repair failed ``electrical``: 19 pins
+       over the slew limit at FF and 8 at TT, all loads of ``u_credit/net3010`` (75 loads on a
+       BUFx16f, up to 343.2 ps at FF). The ECO had called ``repair_design`` for them, and it
+       changed nothing, since it reads slew on its own wire estimate.
+     - medium
+     - The ECO lists the pins over the limit on the extracted parasitics and moves each
+       net's group behind a BUFx4f at the group's centre (``0f33b31``): 37 pins on two nets.
+     - Top's sixth whole run: ``electrical`` passes, worst 284.6 ps at SS and 280.8 ps at FF
+       (record *Top sign-off run*) and the release run at ``74cad5d``.

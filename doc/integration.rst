@@ -353,19 +353,19 @@ Known limits and open items
      - figure
      - run
    * - setup and hold margins
-     - setup +6.1 ps at SS (top) and +14.7 ps (partition); hold +4.4 ps at FF on the
-       ``scan_out[19]`` output in shift mode, +7.1 ps inside a partition in flat timing
-     - ``tmr_top_signoff_clean``, ``tmr_part_signoff_clean``, record *Flat timing of both
-       levels*
+     - setup +8.1 ps at SS (top) and +14.7 ps (partition); hold +3.8 ps at FF on the
+       ``scan_out[19]`` output in shift mode, +7.2 ps inside a partition in flat timing
+     - record *Top sign-off run* (sixth run), ``tmr_part_signoff_clean``, record *Flat
+       timing of both levels*
    * - test-only crossing
      - ``scan_out[19]`` is driven by ``u_regs/image[131]`` of the fabric clock, the last flop
        of chain 19, and is timed against the core clock; it carries no data in functional
        mode
      - ``tmr_top_signoff_clean``
    * - repeatable top build
-     - the top's global route gives one of two tops that differ in two cells' pin access
-       points and one clock net's route, depending on the checkout; the committed views are
-       those of the release's top
+     - three checkouts gave the same top (global route database, routed SPEF, netlist and
+       views); the top's ECO may restart once on a pin without an access point, which adds
+       about 15 minutes to its build
      - record *Release runs*, design review I24
    * - SRAM views
      - typical Liberty only and estimated power, so timing through an SRAM and every IR
@@ -374,4 +374,5 @@ Known limits and open items
 
 The sign-off pending list is empty. Release 1.0 is commit ``5591ebf``: ``make signoff
 SIGNOFF_FLAGS=--release`` from an empty ``build/`` passed both levels at the release bars
-and every project check (record *Release runs*).
+and every project check. At ``74cad5d`` the same command passed both levels at the release
+bars (record *Release runs*).

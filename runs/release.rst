@@ -4,7 +4,69 @@ Release runs
 Release 1.0 is commit ``5591ebf``. In a clean worktree beside the project's own, with
 ``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` built both
 levels, judged both whole runs at the release bars (``signoff run --release``) and ran every
-project check, in one run of 3 h 28 min that ended "every level and every check passed".
+project check in one run that ended "every level and every check passed". The same command at
+``74cad5d`` (release 1.1 once every step passes) built the same top as the main checkout's
+build, and both of its whole runs pass at the release bars (*Repeatable top* below).
+
+Release run at 74cad5d
+----------------------
+
+The run was made in a third checkout (``/work/rel11``) and started at 20:22. This record was
+written while its last project checks ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - step (``build/signoff_runs/summary.txt``)
+     - time
+     - verdict
+   * - partition to GDS, views, top floorplan and grid
+     - 50 min
+     - pass; the partition's views and netlist equal release 1.0's
+   * - ``signoff run -j 8 signoff/tmr_part.toml --release``, beside the top build
+     - 19 min
+     - ``SIGNOFF PASS``, 30 passed; mutants 26 of 30 and 14 of 20 by the top bench alone,
+       coverage 100% of lines and branches
+   * - top to GDS and its views
+     - 93 min
+     - pass; global route database, routed SPEF, netlist and views equal those of the
+       main checkout's build at ``0f33b31``
+   * - ``signoff run -j 12 signoff/tmr_top.toml --release -D part_run=...``
+     - 25 min
+     - ``SIGNOFF PASS``, 31 passed, lock compared, ``rebuilt`` and ``record`` pass; mutants
+       27 of 30 and 15 of 20
+   * - latency on the netlists of both levels
+     - 5 min
+     - pass, arm 9 and expiry 13 cycles from all four starts
+   * - the other project checks
+     - running
+     - flat timing (setup +8.1 ps at SS, hold +3.8 ps at FF), bus plan and port budgets (core
+       reset 370.4 of 440 ps) pass; scan shift, four-state reset, SLVT share, utilization,
+       channels and the key unit proof had not ended when this record was written
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - setup at SS
+     - +14.7 ps
+     - +8.1 ps
+   * - hold at FF, registers and shift-mode output
+     - +10.6 ps
+     - +15.3 ps, +3.8 ps
+   * - static IR drop, VDD and VSS
+     - 0.41%, 0.33%
+     - 0.66%, 0.65%
+   * - worst slew at SS
+     - 282.2 ps
+     - 284.6 ps
+   * - cells, power
+     - 33,297, 41.1 mW
+     - 47,686, 187.3 mW
 
 Release 1.0
 -----------
@@ -171,6 +233,11 @@ each net's group behind a BUFx4f of its own at the group's centre (``0f33b31``):
    * - second round, on the first round's extraction
      - routed worst setup -2.2 ps, 4 threshold swaps to +8.1 ps, 0 pins over the slew limit,
        no repair and no routing
+
+The release run at ``74cad5d`` built top M again from an empty ``build/`` in a third checkout. Its
+global route database (written out as DEF with every net's guides), its routed and extracted
+SPEF (all but the date line), its final netlist and its hand-off views equal those of the
+main checkout's build. The ECO there took the same two attempts with the same edits.
 
 First run from an empty build
 -----------------------------

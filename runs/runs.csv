@@ -57,3 +57,5 @@ tmr_part_global_route_reset_tree,tmr_part,global route,10.3,0.0,9.8,0,,4366,3329
 tmr_part_signoff_clean,tmr_part,sign-off,14.7,0.0,10.6,0,0,4366,33297
 tmr_top_global_route_clean,tmr_top,global route,1.9,0.0,16.9,0,,6284,47681
 tmr_top_signoff_clean,tmr_top,sign-off,6.1,0.0,4.4,0,0,6284,47681
+tmr_top_global_route_single_thread,tmr_top,global route,1.9,0.0,16.9,0,,6284,47681
+tmr_top_signoff_sixth,tmr_top,sign-off,8.1,0.0,3.8,0,0,6285,47686

@@ -10,19 +10,19 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: release 1.0 is commit `5591ebf` (`runs/release.rst`). Since then the top's global
-route repairs on one thread and its ECO closes on the top that this gives, so that the top
-builds the same from every checkout (design review I24). The figures below are those of that
-top, built at `0f33b31`, and of the release's partition, which did not change. See "Status"
-below for what is open.
+Status: release 1.0 is commit `5591ebf`, and `74cad5d` is the candidate for release 1.1.
+From a clean checkout with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` at
+`74cad5d` built both levels and passed both whole runs at the release bars; its last project
+checks were still running when this was written (`runs/release.rst`). Its figures are
+below. Three checkouts built the same top (design review I24). See "Status" below for what
+is open.
 
 ## Targets and results
 
-The partition's figures come from the release run at `5591ebf` (record *Release runs*),
-whose partition is identical to that of the run at `303ff3b` (*Partition sign-off run*). The
-top's figures come from the top's whole run on the build at `0f33b31`, `signoff run -j 10
-signoff/tmr_top.toml -D part_run=... --record` (*Top sign-off run*, sixth run), and flat
-timing, bus plan and port budgets from the project checks on that build.
+Figures come from the release run at `74cad5d` (record *Release runs*). Its partition is
+identical to release 1.0's and to that of the run at `303ff3b` (*Partition sign-off run*), and
+its top is identical to the main checkout's build at `0f33b31` (*Top sign-off run*, sixth
+run). Flat timing, bus plan and port budgets come from the project checks of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,15 +53,15 @@ the specification's SRAM currents are estimates.
 ## Size
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
-built block has 4 x 33,297 cells in the partitions and 47,681 at the top, 180,869 in all
-(fifth build).
+built block has 4 x 33,297 cells in the partitions and 47,686 at the top, 180,874 in all
+(release run at `74cad5d`).
 
 | level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
 |---|---|---|---|---|
 | partition | about 24,000 | 32,421 | 33,297 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
-| top | about 17,000 | 45,334 | 47,681 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
+| top | about 17,000 | 45,334 | 47,686 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
 
-The routed top holds 2,347 cells more than synthesis gave it: the clock trees, the repair of
+The routed top holds 2,352 cells more than synthesis gave it: the clock trees, the repair of
 hold and long nets, and the spine's 257 repeaters (record *Top routing, ECO and final
 database*).
 
@@ -148,20 +148,18 @@ SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 28 m
 partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the lock
 compared, and every project check passes (`runs/release.rst`).
 
-The top's build is repeatable only in part. Hold repair at global route on eight threads
-inserted its buffers in an order that varied between runs, and it now runs on one thread. The
-stage still gives one of two tops. The release run and the first run from an empty `build/`
-give the same one (top A), whose views and bus plan table are committed. Builds in the main
-checkout give two cells other pin access points and one clock net another route (top M).
-With repair on one thread up to hold repair, both checkouts gave top M, but top M's ECO stage
-stopped on 114 router markers, so that change was taken back. Making the ECO close on top M
-is the next step (`runs/release.rst`, design review I24).
+The top's global route now repairs on one thread from the incremental route's start through
+hold repair, and its ECO restarts an attempt that stops on a pin without an access point and
+buffers pins that the extracted nets read over the slew limit (design review I24). The top
+built from the main checkout at `0f33b31` and from a third checkout in the release run at
+`74cad5d` gave the same global route database, routed parasitics, netlist and views, and
+these views, the bus plan table and the record are committed (`74cad5d`).
 
 The stage recipes of both levels' make files are folded into one function a level. Repeats
 left in the flow are the heads of both levels' global route, detailed route and fill scripts
 and of their view scripts. They are stage inputs, so folding them rebuilds both levels, and
-they are left until the next rebuild. The SRAM wrappers and models repeat each other too,
-and stay as they are under the RTL freeze.
+the rebuild after release 1.0 changed only the top's global route and ECO scripts. The SRAM
+wrappers and models repeat each other too, and stay as they are under the RTL freeze.
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The partition's mutants meet the release bars with the top

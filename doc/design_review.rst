@@ -487,7 +487,7 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        stopped on 114 markers. The ECO now starts a new attempt from its input with those
        nets' wires destroyed too, and moves pins that the extracted nets read over the slew
        limit behind a buffer of their own.
-     - Release run at ``74cad5d``, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+     - Release 1.1 (``74cad5d``), ``make signoff SIGNOFF_FLAGS=--release`` from an empty
        ``build/`` in a third checkout: global route database, routed SPEF, netlist and views
        equal those of the main checkout's build, and ``rebuilt`` passes (record *Release
        runs*).
@@ -500,4 +500,4 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - The ECO lists the pins over the limit on the extracted parasitics and moves each
        net's group behind a BUFx4f at the group's centre (``0f33b31``): 37 pins on two nets.
      - Top's sixth whole run: ``electrical`` passes, worst 284.6 ps at SS and 280.8 ps at FF
-       (record *Top sign-off run*) and the release run at ``74cad5d``.
+       (record *Top sign-off run*) and release 1.1.

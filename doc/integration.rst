@@ -372,7 +372,6 @@ Known limits and open items
        figure are estimates
      -
 
-The sign-off pending list is empty. Release 1.0 is commit ``5591ebf``: ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty ``build/`` passed both levels at the release bars
-and every project check. At ``74cad5d`` the same command passed both levels at the release
-bars (record *Release runs*).
+The sign-off pending list is empty. Release 1.1 is commit ``74cad5d`` (release 1.0 was
+``5591ebf``): ``make signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` passed both
+levels at the release bars and every project check (record *Release runs*).

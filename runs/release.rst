@@ -4,15 +4,15 @@ Release runs
 Release 1.0 is commit ``5591ebf``. In a clean worktree beside the project's own, with
 ``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` built both
 levels, judged both whole runs at the release bars (``signoff run --release``) and ran every
-project check in one run that ended "every level and every check passed". The same command at
-``74cad5d`` (release 1.1 once every step passes) built the same top as the main checkout's
-build, and both of its whole runs pass at the release bars (*Repeatable top* below).
+project check in one run that ended "every level and every check passed". Release 1.1 is
+commit ``74cad5d``, made the same way, and its top is the same as the main checkout's build
+(*Repeatable top* below).
 
-Release run at 74cad5d
-----------------------
+Release 1.1
+-----------
 
-The run was made in a third checkout (``/work/rel11``) and started at 20:22. This record was
-written while its last project checks ran.
+The run was made in a third checkout (``/work/rel11``) and took 3 h 38 min. It ended "every
+level and every check passed".
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +40,11 @@ written while its last project checks ran.
      - 5 min
      - pass, arm 9 and expiry 13 cycles from all four starts
    * - the other project checks
-     - running
-     - flat timing (setup +8.1 ps at SS, hold +3.8 ps at FF), bus plan and port budgets (core
-       reset 370.4 of 440 ps) pass; scan shift, four-state reset, SLVT share, utilization,
-       channels and the key unit proof had not ended when this record was written
+     - 45 min
+     - every one passes: flat timing (setup +8.1 ps at SS, hold +3.8 ps at FF), bus plan,
+       port budgets (core reset 370.4 of 440 ps), scan shift (4 and 20 chains), four-state
+       reset, SLVT share (16.6%, 18.6%, 17.2% of 180,874 cells), utilization (51.3%),
+       channels (9.96 um) and the key unit proof
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ each net's group behind a BUFx4f of its own at the group's centre (``0f33b31``):
      - routed worst setup -2.2 ps, 4 threshold swaps to +8.1 ps, 0 pins over the slew limit,
        no repair and no routing
 
-The release run at ``74cad5d`` built top M again from an empty ``build/`` in a third checkout. Its
+The release 1.1 run built top M again from an empty ``build/`` in a third checkout. Its
 global route database (written out as DEF with every net's guides), its routed and extracted
 SPEF (all but the date line), its final netlist and its hand-off views equal those of the
 main checkout's build. The ECO there took the same two attempts with the same edits.

@@ -10,16 +10,15 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: release 1.0 is commit `5591ebf`, and `74cad5d` is the candidate for release 1.1.
-From a clean checkout with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` at
-`74cad5d` built both levels and passed both whole runs at the release bars; its last project
-checks were still running when this was written (`runs/release.rst`). Its figures are
-below. Three checkouts built the same top (design review I24). See "Status" below for what
-is open.
+Status: release 1.1 is commit `74cad5d`. From a clean checkout with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--release` built both levels, passed both whole runs at the
+release bars and passed every project check in one run of 3 h 38 min (`runs/release.rst`).
+Its figures are below. Three checkouts built the same top (design review I24). See "Status"
+below for what is open.
 
 ## Targets and results
 
-Figures come from the release run at `74cad5d` (record *Release runs*). Its partition is
+Figures come from the release 1.1 run at `74cad5d` (record *Release runs*). Its partition is
 identical to release 1.0's and to that of the run at `303ff3b` (*Partition sign-off run*), and
 its top is identical to the main checkout's build at `0f33b31` (*Top sign-off run*, sixth
 run). Flat timing, bus plan and port budgets come from the project checks of that run.
@@ -40,7 +39,7 @@ run). Flat timing, bus plan and port budgets come from the project checks of tha
 | port register skew | 58.8 ps at SS | partition 23.0 ps; top 16.3 ps | both whole runs |
 | port budgets | each partition in all four copies | every group passes; core reset 370.4 ps of 440 at worst | `make checks-port-budgets` |
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
-| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% of 180,869 cells | `make checks-slvt-share` |
+| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% of 180,874 cells | `make checks-slvt-share` |
 | partition utilization | 52% | 51.3% routed | `make checks-utilization` |
 | plain channels | at most 10 um | spine 9.96 um | `make checks-channels` |
 | die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,532.8 um2 | both whole runs |
@@ -54,7 +53,7 @@ the specification's SRAM currents are estimates.
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
 built block has 4 x 33,297 cells in the partitions and 47,686 at the top, 180,874 in all
-(release run at `74cad5d`).
+(release 1.1).
 
 | level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
 |---|---|---|---|---|
@@ -143,10 +142,11 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-`signoff/pending` is empty. Release 1.0 (`5591ebf`) was made by `make signoff
-SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 28 min. The
-partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the lock
-compared, and every project check passes (`runs/release.rst`).
+`signoff/pending` is empty. Release 1.1 (`74cad5d`) was made by `make signoff
+SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min, and
+release 1.0 (`5591ebf`) the same way in 3 h 28 min. In both, the partition's whole run ends
+`SIGNOFF PASS` with 30 checks passed, the top's with 31 and the lock compared, and every
+project check passes (`runs/release.rst`).
 
 The top's global route now repairs on one thread from the incremental route's start through
 hold repair, and its ECO restarts an attempt that stops on a pin without an access point and

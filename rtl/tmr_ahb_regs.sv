@@ -24,7 +24,7 @@ module tmr_ahb_regs
   output logic [15:0]          tick_div,
   output logic [15:0]          credit_period,
   output logic [TENANTS*8-1:0] weight_flat,
-  output logic [TENANTS-1:0]   weight_load,   // weight changed by the image taken this cycle
+  output logic [TENANTS-1:0]   weight_load,   // weight changed by the image taken last cycle
 
   // CORE STATUS
   input  logic [DEADLINE_W-1:0] now,
@@ -235,9 +235,15 @@ module tmr_ahb_regs
 
   assign weight_flat = core_weight;
 
-  always_comb begin
+  // A changed weight reloads its credit counter in the cycle after the take, when
+  // core_weight already holds the new value.
+  always_ff @(posedge clk) begin
     for (int t = 0; t < TENANTS; t++) begin
-      weight_load[t] = take && (image[t*8 +: 8] != core_weight[t]);
+      if (!rst_n) begin
+        weight_load[t] <= 1'b0;
+      end else begin
+        weight_load[t] <= take && (image[t*8 +: 8] != core_weight[t]);
+      end
     end
   end
 
@@ -258,9 +264,11 @@ module tmr_ahb_regs
     end
   end
 
-  // The status copy is taken with the image and read on hclk after the acknowledge
+  // The status copy is taken with the image and read on hclk after the acknowledge. A core
+  // reset clears the acknowledge while the request is still high, so the copy is held in reset
+  // and the fabric keeps the one it may be sampling.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst_n && take) begin
       status_core <= {now, fifo_level, counter};
     end
   end

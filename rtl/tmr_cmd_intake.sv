@@ -4,7 +4,7 @@ module tmr_cmd_intake
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     rst_sync_n,    // reset synchronizer output, asserts at once
+  input  logic                     rst_sync_n,    // port reset, asserts at a clk edge
   input  logic                     init_done,
   input  logic                     bubble,
 

@@ -8,7 +8,7 @@ module tmr_credit_gate
 
   // CONFIGURATION
   input  logic [TENANTS*8-1:0] weight_flat,
-  input  logic [TENANTS-1:0]   weight_load,   // weight changed by the image applied this cycle
+  input  logic [TENANTS-1:0]   weight_load,   // weight changed by the image taken last cycle
   input  logic [15:0]          credit_period,
 
   // GRANTS AND RETURNS

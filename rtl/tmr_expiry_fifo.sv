@@ -4,7 +4,7 @@ module tmr_expiry_fifo
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                rst_sync_n,    // reset synchronizer output, asserts at once
+  input  logic                rst_sync_n,    // port reset, asserts at a clk edge
 
   input  logic                in_valid,
   input  logic [63:0]         in_data,

@@ -374,11 +374,35 @@ module tmr_part_ctrl
     assign purge_candidates[t] = stale_next[t] && !(own && next_blocked);
   end
 
+  // Round robin: the lowest candidate above the last purged tenant, else the lowest of all, so
+  // that renewed stale roots of one tenant cannot keep another's purge waiting.
+  logic [TPP-1:0] purge_above_q;
+  logic [TPP-1:0] purge_upper;
+
+  assign purge_upper = purge_candidates & purge_above_q;
+
   always_comb begin
     purge_next_tenant = '0;
     for (int t = TPP - 1; t >= 0; t--) begin
       if (purge_candidates[t]) begin
         purge_next_tenant = LOCAL_W'(t);
+      end
+    end
+    if (purge_upper != '0) begin
+      for (int t = TPP - 1; t >= 0; t--) begin
+        if (purge_upper[t]) begin
+          purge_next_tenant = LOCAL_W'(t);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TPP; t++) begin
+      if (!rst_n) begin
+        purge_above_q[t] <= 1'b0;
+      end else if (!phase_a && kind_q == KIND_PURGE) begin
+        purge_above_q[t] <= LOCAL_W'(t) > decided_tenant_q;
       end
     end
   end

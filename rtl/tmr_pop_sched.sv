@@ -55,12 +55,15 @@ module tmr_pop_sched
   logic [PARTS-1:0][KEY_W-1:0]    pick_key;
   logic [PARTS-1:0][DEADLINE_W-1:0] pick_deadline;
   logic [PARTS-1:0]               has_candidate;
+  logic [PARTS-1:0]               eligible;
+  logic [PARTS-1:0]               first;
   logic [PARTS-1:0]               offered;
   logic [PARTS-1:0]               winner;
   logic [PARTS-1:0]               purge_q;
   logic [PARTS-1:0][AGE_W-1:0]    purge_age;
   logic [PARTS-1:0][AGE_W-1:0]    starve_age;
   logic [PARTS-1:0]               purge_block;
+  logic [PARTS-1:0]               pop_turn;
   logic [PARTS-1:0]               cmd_here;
   logic [1:0]                     guard;
   logic [TENANT_W-1:0]            grant_tenant;
@@ -107,21 +110,25 @@ module tmr_pop_sched
       pick_key[p] = ok0 ? cand_key[(2*p)*KEY_W +: KEY_W] : cand_key[(2*p + 1)*KEY_W +: KEY_W];
       pick_deadline[p] = (pick_key[p] == KEY_FLOOR) ? root_flat[{2'(p), pick_tenant[p]}*DEADLINE_W +: DEADLINE_W] : (ok0 ? cand_root[2*p] : cand_root[2*p + 1]);
       cmd_here[p] = cmd_busy && (cmd_part == 2'(p));
-      pick_ok[p] = has_candidate[p] && !cmd_here[p] && !purge_block[p];
+      eligible[p] = has_candidate[p] && (!purge_block[p] || pop_turn[p]);
+      pick_ok[p] = eligible[p] && !cmd_here[p];
     end
   end
 
   // EARLIEST OF THE FOUR, lower partition on equal keys
+  // A partition's candidate is first when no other pick comes before it. It wins the slot
+  // unless a command holds its partition, and then it counts towards that partition's age.
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      winner[p] = pick_ok[p];
+      first[p] = eligible[p];
       for (int q = 0; q < PARTS; q++) begin
         if (q < p) begin
-          winner[p] = winner[p] && !(pick_ok[q] && ($signed(pick_key[q]) <= $signed(pick_key[p])));
+          first[p] = first[p] && !(pick_ok[q] && ($signed(pick_key[q]) <= $signed(pick_key[p])));
         end else if (q > p) begin
-          winner[p] = winner[p] && !(pick_ok[q] && ($signed(pick_key[q]) < $signed(pick_key[p])));
+          first[p] = first[p] && !(pick_ok[q] && ($signed(pick_key[q]) < $signed(pick_key[p])));
         end
       end
+      winner[p] = first[p] && !cmd_here[p];
     end
   end
 
@@ -198,17 +205,17 @@ module tmr_pop_sched
   end
 
   // AGING
-  // A partition whose purge waits through PURGE_WAIT slots with operations
-  // gets no pops until it has had an idle slot. A partition whose purge, or
-  // whose due candidate, is held back by commands for PURGE_WAIT slots in a
-  // row gets the next slot with no command. The empty slot reaches this
-  // stage two slots after its request, so the request goes out when the
-  // count, this slot included, reaches PURGE_WAIT - 1, and the guard keeps
-  // a second request back until the empty slot has passed.
+  // A partition whose purge waits through PURGE_WAIT slots with operations gets no pops until
+  // it has had an idle slot, except that an idle slot taken by the purge while a candidate was
+  // kept out gives the partition's next slot to a pop. A partition whose purge, or whose first
+  // candidate, is held back by commands for PURGE_WAIT - 1 slots in a row requests a slot with
+  // no command. The empty slot reaches this stage two slots after its request, and the guard
+  // keeps a second request back until it has passed.
   logic [PARTS-1:0][AGE_W-1:0] purge_age_next;
   logic [PARTS-1:0][AGE_W-1:0] held_age;
   logic [PARTS-1:0][AGE_W-1:0] held_age_next;
   logic [PARTS-1:0][AGE_W-1:0] starve_age_next;
+  logic [PARTS-1:0]            pop_turn_next;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
@@ -220,6 +227,13 @@ module tmr_pop_sched
       end else begin
         purge_age_next[p] = purge_age[p];
       end
+      if (offered[p]) begin
+        pop_turn_next[p] = 1'b0;
+      end else if (purge_block[p] && has_candidate[p] && !cmd_here[p]) begin
+        pop_turn_next[p] = 1'b1;
+      end else begin
+        pop_turn_next[p] = pop_turn[p];
+      end
       if (!(purge_q[p] && cmd_here[p])) begin
         held_age_next[p] = '0;
       end else if (held_age[p] < AGE_W'(PURGE_WAIT)) begin
@@ -227,7 +241,7 @@ module tmr_pop_sched
       end else begin
         held_age_next[p] = held_age[p];
       end
-      if (!(cmd_here[p] && has_candidate[p] && !purge_block[p] && (pick_ok == '0) && fifo_space)) begin
+      if (!(cmd_here[p] && first[p] && fifo_space)) begin
         starve_age_next[p] = '0;
       end else if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin
         starve_age_next[p] = starve_age[p] + AGE_W'(1);
@@ -252,6 +266,7 @@ module tmr_pop_sched
       purge_age <= '0;
       held_age <= '0;
       starve_age <= '0;
+      pop_turn <= '0;
       guard <= 2'd0;
     end else begin
       purge_q <= purge_req;
@@ -259,6 +274,7 @@ module tmr_pop_sched
         purge_age <= purge_age_next;
         held_age <= held_age_next;
         starve_age <= starve_age_next;
+        pop_turn <= pop_turn_next;
         if (bubble) begin
           guard <= 2'd2;
         end else if (guard != 2'd0) begin

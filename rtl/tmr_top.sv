@@ -49,6 +49,7 @@ module tmr_top
 
   // RESETS
   logic             core_sync_n;
+  logic             core_port_n;
   logic             fabric_sync_n;
   logic             core_rst_n;
   logic [PARTS-1:0] part_rst_n;
@@ -60,24 +61,34 @@ module tmr_top
     .rst_out_n (core_sync_n)
   );
 
-  tmr_reset_sync u_fabric_reset (
+  tmr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_port_reset (
+    .clk       (clk),
+    .rst_in_n  (core_sync_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_port_n)
+  );
+
+  tmr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_fabric_reset (
     .clk       (hclk),
     .rst_in_n  (hresetn),
     .scan_mode (scan_mode),
     .rst_out_n (fabric_sync_n)
   );
 
-  // One register stage carries the reset to the top logic and to each partition. The
-  // synchronizer's output clears it without a clock edge, so the partitions enter reset
-  // with the pin, and it is released one cycle after the synchronizer.
+  // The partitions' reset register is cleared without a clock edge, so they enter reset with
+  // the pin. cmd_ready and evt_valid fall with the port reset, at a clock edge, and the top
+  // logic's reset register follows it a cycle later, so that no transfer completes at the edge
+  // that clears the registers behind those ports.
   always_ff @(posedge clk or negedge core_sync_n) begin
     if (!core_sync_n) begin
-      core_rst_n <= 1'b0;
       part_rst_n <= '0;
     end else begin
-      core_rst_n <= 1'b1;
       part_rst_n <= '1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_port_n;
   end
 
   // PARTITION PINS
@@ -400,7 +411,7 @@ module tmr_top
   tmr_cmd_intake u_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .rst_sync_n    (core_sync_n),
+    .rst_sync_n    (core_port_n),
     .init_done     (init_all),
     .bubble        (bubble),
     .cmd_valid     (cmd_valid),
@@ -637,7 +648,7 @@ module tmr_top
   tmr_expiry_fifo u_fifo (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .rst_sync_n (core_sync_n),
+    .rst_sync_n (core_port_n),
     .in_valid   (ev_valid),
     .in_data    (ev_data),
     .evt_valid  (evt_valid),

@@ -20,7 +20,7 @@ hold_into_placed_partitions
 proc rebuild_reset_tree {} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match {part_rst_n*} [$inst getName]] && [is_register $inst]} { lappend registers $inst }
+        if {[string match {core_rst_n*} [$inst getName]] && [is_register $inst]} { lappend registers $inst }
     }
     if {[llength $registers] != 1} { error "reset tree: [llength $registers] core reset registers" }
     set root_net [[[lindex $registers 0] findITerm QN] getNet]

@@ -142,14 +142,14 @@ reason = "the status image is held until its acknowledge, and the fabric side ta
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage"]
-reason = "the core reset pin, through its own tmr_reset_sync"
+to = ["u_core_reset.meta", "u_core_reset.stable"]
+reason = "the core reset pin, through its own tmr_reset_sync, which asserts at once and releases after two flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_fabric_reset.stage"]
-reason = "the fabric reset pin, through its own tmr_reset_sync"
+to = ["u_fabric_reset.meta"]
+reason = "the fabric reset pin, through its own tmr_reset_sync, whose two flops assert and release it at hclk edges"
 
 [[crossing]]
 scheme = "other"

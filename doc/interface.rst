@@ -35,8 +35,9 @@ Clocks and resets
      - async, low
      - Fabric reset. Asserts at once, releases on ``hclk`` after synchronization.
 
-In shift mode both clocks run at 10 ns. Reset behaviour, minimum lengths and the ports'
-state in reset are given under Resets below.
+Either clock may run slower than its rated period, at any ratio to the other. In shift mode
+both clocks run at 10 ns. Reset behaviour, minimum lengths and the ports' state in reset are
+given under Resets below.
 
 Ports
 =====
@@ -249,8 +250,8 @@ The tick counter is 28 bits wide. It is held at 0 while the core is in reset or 
 memories. It is 0 in the cycle in which ``cmd_ready`` first rises after a core reset and in
 the ``TICK_DIV`` cycles after it, and from then on it increments at the end of every
 ``TICK_DIV``-th cycle (``TICK_DIV`` 0 acts as 1). A change of ``TICK_DIV`` restarts the
-prescaler. While ``CTRL.tick_enable`` is 0 the counter holds, and once it is set again the
-next increment comes within ``TICK_DIV`` cycles.
+prescaler, even one from 1 to 0 or back. While ``CTRL.tick_enable`` is 0 the counter holds,
+and once it is set again the next increment comes within ``TICK_DIV`` cycles.
 
 All deadline arithmetic is serial, modulo 2^28. ``now`` is the tick counter in the cycle in
 which the command is checked, the second cycle after its acceptance. The root-window test
@@ -393,7 +394,7 @@ ignore writes, as do writes to read-only registers. Bits not listed read 0.
      - ``IMAGE_STATUS``
      - RO
      - 0x0
-     - [0] image transfer in flight, [1] core has taken the current image
+     - [0] image transfer in flight, [1] current image acknowledged
    * - 0x080 + 4t
      - ``WEIGHT[t]``, t = 0 to 31
      - RW
@@ -446,7 +447,10 @@ ignore writes, as do writes to read-only registers. Bits not listed read 0.
      - [8:0] events written and not yet accepted, 0 to 256
 
 The status registers from 0x100 on are kept in the core, cleared by a core reset, and wrap
-at 2^32. A weight of a tenant that does not exist can be written and has no effect.
+at 2^32. ``ARMS``, ``CANCELS`` and ``REFUSALS`` count a command from the cycle of its
+response. ``EXPIRIES`` and ``FIFO_LEVEL`` count an event from the cycle in which an empty
+FIFO would first offer it. A weight of a tenant that does not exist can be written and has
+no effect.
 
 Configuration transfer
 ----------------------
@@ -464,7 +468,8 @@ the same way, as a copy taken in one ``clk`` cycle.
 * ``IMAGE_STATUS[0]`` is high while a transfer is in flight, from its request until its
   acknowledge has fallen. Because transfers repeat, it is high most of the time.
   ``IMAGE_STATUS[1]`` is set when the core acknowledges an image taken after the last write
-  to a configuration register, and is cleared by any such write.
+  to a configuration register, or after the fabric reset when there was no write since. Any
+  such write clears it, and a core reset does not change it.
 
 Resets
 ======
@@ -499,9 +504,10 @@ Core reset alone
 * After ``rst_n`` rises the partitions clear their memories, which takes about 260
   cycles, and ``cmd_ready`` rises when they are done. A command offered in that first cycle
   is accepted normally.
-* The core then takes the current register contents with the next image transfer. The AHB
-  side and its registers are not disturbed, and status reads return the last copy taken
-  before the reset until a new one arrives.
+* The core takes the current register contents with the next image transfer, within 40
+  ``clk`` cycles plus 20 ``hclk`` cycles after ``rst_n`` rises. The AHB side and its
+  registers are not disturbed, and status reads return the last copy taken before the reset
+  until a new one arrives.
 
 Fabric reset alone
 ------------------

@@ -27,9 +27,8 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
      - ``VDD``, ``VSS``, one domain, always on
    * - corners
      - setup at SS (0.63 V, 100 C), hold at SS, TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - cells and macros
-     - 47,611 placed cells at the top (run ``tmr_top_signoff_third``) and 33,362 in each
-       partition (run ``tmr_part_signoff_feed``), and 47 SRAM macros
+   * - macros
+     - 47 SRAM macros, 11 in each partition and 3 at the top
    * - tenants
      - 24, numbered ``{partition[1:0], local[2:0]}`` with local 0 to 5. Commands to local 6
        and 7 are refused
@@ -58,8 +57,8 @@ Clocks
 
 Uncertainty is 35 ps for setup and 8 ps for hold on both clocks. The two clocks need no
 phase relation, since every crossing between them is synchronized inside. In shift mode
-both come from the tester in phase, and the one chain that passes from ``hclk`` flops to
-``clk`` flops does so through a lockup latch.
+both come from the tester in phase, and the one scan chain that changes clock does so
+through a lockup latch (see Scan and test mode).
 
 The routed top has a mean ``clk`` register arrival of 404 ps at SS and a skew of 44 ps, and
 its port registers lie within 30.2 ps of that mean (run ``tmr_top_signoff_third``). The
@@ -102,9 +101,9 @@ the block leaves reset, which is harmless because the master is held in reset to
 Pins
 ====
 
-The positions are the pin centres in the abstract of the routed top, written from the
-database of run ``tmr_top_signoff_third``. West and east pins are given by their y
-coordinate, north and south pins by their x coordinate, from the die's lower left corner.
+The positions are the pin centres in the abstract of the routed top of release 1.1. West and
+east pins are given by their y coordinate, north and south pins by their x coordinate, from
+the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -129,20 +128,20 @@ coordinate, north and south pins by their x coordinate, from the die's lower lef
    * - AHB-Lite, north
      - ``ahb_*``
      - M5
-     - x = 149.100 to 173.580, every 0.288, over the centre column
+     - x = 149.052 to 173.532, every 0.288, over the centre column
    * - core clock, south
      - ``clk``
      - M5
-     - x = 161.340
+     - x = 161.292
    * - fabric clock and resets, south
      - ``hclk``, ``hresetn``, ``rst_n``
      - M5
-     - x = 160.860, 160.380 and 161.820
+     - x = 160.812, 160.332 and 161.772
    * - test, south
      - ``scan_in[19:0]``, ``scan_en``, ``scan_mode``, ``scan_out[19:0]``
      - M5
-     - ``scan_in`` x = 150.780 to 159.900, ``scan_en`` 162.300, ``scan_mode`` 162.780,
-       ``scan_out`` 163.260 to 172.380, every 0.48
+     - ``scan_in`` x = 150.732 to 159.852, ``scan_en`` 162.252, ``scan_mode`` 162.732,
+       ``scan_out`` 163.212 to 172.332, every 0.48
 
 Every partition pin is on M4 on the partition's east edge (in R0), between y = 2.028 um
 (``clk``) and 30.444 um, on the top's 48 nm M4 grid in every orientation. Its supply pins
@@ -209,14 +208,10 @@ Every port is registered inside, except that ``cmd_ready`` and ``evt_valid`` pas
 gate after their registers. No port is combinational to another port.
 
 Inside the block, each partition pin faces a register of the centre column through one leg.
-The top takes 588 ps of every functional path to an operation or release input and the
-partition the other 588 ps, and 440 ps of the core reset ``rst_n``, which leaves the
-partition 701 ps for its reset tree. On the root bus and the result outputs, which leave registers and cross the
-top's longest legs, the top takes 820 ps and the partition 321 ps, and the top's hold share
-may fall to -20 ps (the specification, section Port budgets). In shift mode each side takes
-5,000 ps. ``make handoff`` writes these budgets, as the partition's
-input and output delays, to an SDC file a mode, derived from the partition's own
-constraints. The generated budget tables of both levels follow.
+The split of those paths between the top and the partition is derived in the specification,
+section Port budgets. In shift mode each side takes 5,000 ps. ``make handoff`` writes the
+budgets, as the partition's input and output delays, to an SDC file a mode, derived from the
+partition's own constraints. The generated budget tables of both levels follow.
 
 .. include:: port_budgets.rst
 
@@ -230,37 +225,27 @@ partition, and where an M7 strap crosses a partition's M6 supply pin, a via stac
 The chip feeds the mesh from bumps over the block, 43.2 um apart for each rail in rows
 centred on the die, and the top's sign-off reads its feed points at those bumps. The drops of
 the two levels add, so the 2% static IR limit per rail is split into 1.5% at the top and 0.5%
-in the partitions. Powers are at TT with the workload bench, and currents are at the 0.70 V
-TT supply.
+in the partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 20 14 12 12
+   :widths: 14 66 20
 
    * - level
      - grid and feed points
-     - power, current
-     - drop VDD / VSS
-     - limit
-     - run
+     - drop limit a rail
    * - ``tmr_part``
      - M5 0.408 um and M6 0.544 um straps every 2.7 um. Fed at 960 (VDD) and 1,000 (VSS)
        points where the top's M7 straps cross the M6 pins of P0
-     - 41.1 mW, 58.8 mA, of which SRAMs 37.3 mW
-     - 0.41% / 0.33%
      - 0.5%
-     - ``tmr_part_signoff_feed``, ``tmr_part_signoff_clean``
    * - ``tmr_top``
      - M5 0.12 um and M6 0.288 um every 5.4 um, M7 0.544 um, M8 and M9 1.6 um every 5.4 um.
        45 VDD and 40 VSS bumps of 16 um, 1,215 and 1,080 points
-     - 187.3 mW, 267.6 mA, of which 176.2 mW in the partitions and SRAMs
-     - 0.66% / 0.65%
      - 1.5%
-     - ``tmr_top_signoff_clean``
 
-The SRAMs have no power model. Their share is taken as 1.5 mW per 256x64 or 2048x39 macro
-and 0.6 mW per smaller one (estimates from the specification), so every figure here is an
-estimate. The drop budget per segment is in the specification, section *Power*.
+The drop budget per segment is derived in the specification, section Power, and the measured
+power and drops are given in its section Measured results. The SRAMs have no power model, so
+those figures are estimates.
 
 Hand-off views
 ==============
@@ -333,14 +318,12 @@ Scan and test mode
   times its paths as an eight-cycle multicycle path, and the scan shift check asserts the
   rule.
 * The reset synchronizers' flops are asynchronous and are kept out of the chains.
-* The top's chains are ordered by clock, ``hclk`` flops first. Chain 16 changes clock once,
-  through the lockup latch ``scan_lockup_16``, and every other chain stays in one clock.
+* The top's own chains are cut from one order of its flops, ``clk`` flops first and ``hclk``
+  flops last. Chain 19 changes clock once, from ``clk`` to ``hclk`` through the lockup latch
+  ``scan_lockup_19``, and ends on ``hclk`` flops. Every other chain stays in one clock.
 * ASAP7's scan flop has only QN, so each chain inverts along its length. The chain list
-  (order, length, inversions) is traced from the database. On the routed levels each
-  partition chain holds up to 1,160 flops and each of the top's own four up to 1,315, and
-  the scan shift check passes through all 20 chains (record *Project checks beside
-  sign-off*). The chains change with every placement, and the check traces the list again
-  from each database.
+  (order, length, inversions) changes with every placement, and the scan shift check traces
+  it again from each database.
 
 Known limits and open items
 ===========================
@@ -352,16 +335,15 @@ Known limits and open items
    * - item
      - figure
      - run
-   * - setup and hold margins
-     - setup +8.1 ps at SS (top) and +14.7 ps (partition); hold +3.8 ps at FF on the
-       ``scan_out[19]`` output in shift mode, +7.2 ps inside a partition in flat timing
-     - record *Top sign-off run* (sixth run), ``tmr_part_signoff_clean``, record *Flat
-       timing of both levels*
+   * - thin margins
+     - the top's setup at SS and the shift-mode hold of ``scan_out[19]`` at FF, each under
+       10 ps
+     - record *Release runs*
    * - test-only crossing
      - ``scan_out[19]`` is driven by ``u_regs/image[131]`` of the fabric clock, the last flop
-       of chain 19, and is timed against the core clock; it carries no data in functional
-       mode
-     - ``tmr_top_signoff_clean``
+       of chain 19, and is timed against the core clock. It carries no data in functional
+       mode.
+     - record *Top sign-off run*
    * - repeatable top build
      - three checkouts gave the same top (global route database, routed SPEF, netlist and
        views); the top's ECO may restart once on a pin without an access point, which adds
@@ -372,6 +354,6 @@ Known limits and open items
        figure are estimates
      -
 
-The sign-off pending list is empty. Release 1.1 is commit ``74cad5d`` (release 1.0 was
-``5591ebf``): ``make signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` passed both
-levels at the release bars and every project check (record *Release runs*).
+The sign-off pending list is empty. Release 1.1 (commit ``74cad5d``) passed ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` at both levels and in every project check
+(record *Release runs*).

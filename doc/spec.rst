@@ -30,30 +30,8 @@ The global tenant number keeps its ``{partition[1:0], local[2:0]}`` form. Local 
 7 of every partition do not exist, and commands to them are refused with reason 2. The root
 bus slots of those tenants read as empty at the top.
 
-.. list-table:: Size, planned and measured
-   :header-rows: 1
-   :widths: 22 18 36 24
-
-   * - level
-     - planned cells
-     - measured
-     - run
-   * - ``tmr_part``
-     - about 24,000
-     - 32,188 cells, 3,902 um2 at synthesis. 28,546 cells, 4,003 um2 after scan swap,
-       repair and detailed placement, without taps
-     - ``tmr_part_synth_six_tenants``, ``tmr_part_place``
-   * - ``tmr_top`` (own logic)
-     - about 17,000
-     - 45,420 cells, 5,516 um2 at synthesis. 44,428 cells, 5,834 um2 after repair and
-       detailed placement
-     - ``tmr_top_synth_sized``, ``tmr_top_place``
-   * - whole block
-     - about 113,000
-     - 157,946 cells, four placed partitions and the top at scan stitching
-     - record *Project checks beside sign-off*
-
-The partition is placed four times and holds 11 macros. The top holds 3, so the block holds 47.
+The partition is placed four times and holds 11 macros. The top holds 3, so the block holds
+47. The cell counts of the built levels stand beside the plan's in the README's Size table.
 
 Names
 =====
@@ -301,13 +279,8 @@ and the operation below is a flop by the second cycle.
      - 41
 
 The SRAM figures come from the typical-only Liberty with the 10% derate that sign-off
-applies, so the whole table is an estimate. After detailed placement at SS, with scan flops,
-ideal clocks and placement parasitics, the worst path of the partition runs from the level 4
-read data of the right bank through stage 3's decision into a level 2 word, with 37.8 ps to
-spare. The macro takes 239.8 ps, stage 3's compare and select 363.6 ps and stage 2's select
-and write 464.6 ps (run ``tmr_part_place``, record *Partition placement at six tenants*).
-That figure also rests on the typical-only SRAM Liberty, so it is an estimate until flat
-timing with extracted parasitics confirms it.
+applies, so the whole table is an estimate. On the routed partition this loop holds the worst
+setup path (section Measured results), and that figure rests on the same Liberty.
 
 Pipeline and latency
 ====================
@@ -411,39 +384,13 @@ Measured latency and rate
 -------------------------
 
 The bench measures the bounds in the ``latency`` run and the rate in the ``workload`` run
-(see Verification). On the RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - figure
-     - measured
-     - bound
-     - run
-   * - arm latency, maximum
-     - 9
-     - 10
-     - ``+test=latency``
-   * - expiry latency, maximum
-     - 13
-     - 20
-     - ``+test=latency``
-   * - cycles per command
-     - 2.000
-     - 2
-     - ``+test=workload``
-   * - cycles per event
-     - 2.000
-     - 2
-     - ``+test=workload``
-
-The latency run covers every tenant in both slot phases, arms whose deadline is already due
-and live timers behind one to three cancelled ones. A popped tenant can be granted again only
+(see Verification), on the RTL and on the final netlists of both levels. The latency run
+covers every tenant in both slot phases, arms whose deadline is already due and live timers
+behind one to three cancelled ones. A popped tenant can be granted again only
 after 8 cycles, so the full rate of one event every other cycle needs five or more due
 tenants spread over at least two partitions. The workload run keeps eight due tenants, two in
-each partition, while the intake takes a command every other cycle. These figures come from
-the RTL and have not yet been taken from a netlist simulation.
+each partition, while the intake takes a command every other cycle. The measured figures are
+in the README's table of targets and results.
 
 Memories
 ========
@@ -576,12 +523,9 @@ inside the die, so the outer rails keep their width and their vias, and the die 
 109.104 um. The die height is rounded up to a whole number of M4 pitches (2,273 x 48 nm), so
 that a copy mirrored about the x axis still has every M4 pin on the top's track grid.
 
-After scan swap, repair and detailed placement the partition holds 28,546 cells (4,003 um2)
-and reaches 48.7% utilization, within the 4 points that the floorplan check allows before the
-clock tree and hold repair add their cells (run ``tmr_part_place``). The final utilization
-check holds the partition to 52% within 2 points. On the current placed database it reads
-48.6% and fails, and that miss stands until the final database is measured (record *Project
-checks beside sign-off*).
+The floorplan check allows 4 points below 52% after detailed placement, before the clock tree
+and hold repair add their cells, and the utilization check holds the final partition to 52%
+within 2 points.
 
 Macros in the partition
 -----------------------
@@ -686,8 +630,7 @@ of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (
 
 The core is 228.42 um high (two partitions and the spine, snapped to rows), so the die is
 379.73 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
-placement on the M4 grid (record *Top placement on sized strips*). The centre column's rows
-are 55.5% full after detailed placement.
+placement on the M4 grid (record *Top placement on sized strips*).
 
 * The west strip holds the command and response port registers.
 * The centre column holds the command checks and issue, the tick, the min-tree, the credit
@@ -772,24 +715,21 @@ registers.
      - pin and the AHB registers at the north end of the centre column
 
 ``cmd_ready`` and ``evt_valid`` pass one gate after their registers (the reset gating).
-``evt_ready`` drives the output stage and the release register in the east strip, and also
-the FIFO reservation count in the centre column. That path leaves under 600 ps for a 150 um
-crossing and the count, and it is the worst path of the top: +25.5 ps after detailed
-placement and -27.0 ps after a global route (runs ``tmr_top_place`` and
-``tmr_top_route_estimate``, estimates on the partition's timing model and the typical-only
-SRAM Liberty). A register on the taken strobe in the east strip would give the count its own
-cycle. Port registers stay within the sign-off skew window around the mean arrival, so they
-sit in the strips next to their pins.
+``evt_ready`` drives the output stage and the release register in the east strip. The FIFO
+reservation count in the centre column, 150 um away, frees a place on the registered release
+strobe instead, so that crossing has a cycle of its own (design review I6). Port registers
+stay within the sign-off skew window around the mean arrival, so they sit in the strips next
+to their pins.
 
 Each partition pin faces a register of the centre column through one leg. On the operation
 and release inputs the partition's budget splits the period evenly: 588 ps outside and
 588 ps inside. ``rst_n`` comes from the top's reset register beside the partitions' pin
-corners, 317 to 373 ps in the routed top of the third build, and inside it reaches about
-2,000 synchronous reset gates through a buffer tree of up to 450 ps at SS, so the top takes
-440 ps and the partition 701 ps. The root bus (``root_*``, ``init_done``, ``purge_req``) and the
-result outputs (``res_*``) leave registers through at most two gates, about 220 ps at SS from
-the mean clock arrival, and run over the top's longest legs to the min tree and the result
-registers: 706 to 752 ps and 596 to 626 ps in the routed top of the third build. On those
+corners, and inside the partition it reaches about 2,000 synchronous reset gates and the
+clock-gate enables through a buffer tree of up to 450 ps at SS, so the top takes 440 ps and
+the partition 701 ps (design review I18). The root bus (``root_*``, ``init_done``,
+``purge_req``) and the result outputs (``res_*``) leave registers through at most two gates,
+about 220 ps at SS from the mean clock arrival, and run over the top's longest legs to the
+min tree and the result registers, which need more than 588 ps (design review I15). On those
 outputs the top takes 820 ps and the partition the other 321 ps, and the partition holds its
 outputs 20 ps past the hold time, so the top's hold share may fall to -20 ps.
 
@@ -859,10 +799,9 @@ top and 0.5% in the partitions. At the 0.70 V typical supply that is 10.5 mV and
 
 The kit's SRAM views carry only a generic internal power table, so sign-off adds 1.5 mW per
 256x64 or 2048x39 macro and 0.6 mW per smaller one. A small SRAM then draws 3.0 mW (4.3 mA)
-on the workload (estimates). A partition draws 41.1 mW,
-58.7 mA a rail, most of it in its 11 macros (run ``tmr_part_signoff_wide``), and the top's
-own cells and macros 22.4 mW of the block's 186.8 mW (run ``tmr_top_signoff_second``). Over a
-partition that is 4.1 uA/um2 on average, or 7.6 mA for each bump's 43.2 um square.
+on the workload. A partition draws most of its power in its 11 macros. At its measured power
+(section Measured results) that is 4.1 uA/um2 on average, or 7.6 mA for each bump's 43.2 um
+square (estimates).
 
 Drop budget
 ^^^^^^^^^^^
@@ -915,19 +854,15 @@ that sign-off uses: 0.38 ohm a square on M6, 0.401 on M7 to M9, and 11.8, 8.2, 8
 Over a partition, with the mean load, a resistor model of the mesh drops 2.4 mV on VDD and
 4.0 mV on VSS, whose bump columns stop 38.6 um short of the east and west edges. An SRAM
 draws its 4.3 mA through two or three M7 straps and six to nine V6 stacks, for about 0.6 mV
-in M7 and 0.4 mV in the stacks. Solved whole, the routed top with this grid drops 0.92% on
-VDD and 0.66% on VSS, and the partition at its new feed points 0.41% and 0.33%, so the block
-comes to 1.33% and 0.99% (record *Power grid of both levels*). The top figure is an
-estimate until the top is rebuilt on this grid.
+in M7 and 0.4 mV in the stacks. The drops that sign-off solves on the routed levels are in
+the README's table of targets and results, and their sum in section Measured results.
 
 Threshold voltages
 ------------------
 
 SLVT cells may make up at most 28% of the cells at each level, and LVT is free. SLVT goes
 first to the heap loop, then to the min-tree compare and the port paths. ``make
-checks-slvt-share`` measures each level and the whole block from the placed databases: 19.3%
-in the partition, 20.7% in the top and 19.7% for the whole block (record *Project checks
-beside sign-off*).
+checks-slvt-share`` measures each level and the whole block from the final databases.
 
 Clocking and resets
 ===================
@@ -973,10 +908,9 @@ Resets
 * Every other flop has a synchronous reset or none. The reset synchronizers' flops and the
   core reset stage are the only asynchronous flops, and they stay out of the scan chains
   because no ASAP7 scan flop has an asynchronous reset.
-* ``rst_n`` is the one partition input without a boundary register. It drives about 4,600
-  flops and the clock-gate enables in the 588 ps that the partition budget leaves, and it
-  meets with 51.1 ps to spare before the clock tree (run ``tmr_part_place``). A boundary
-  register, duplicated as the fanout needs, would give that tree a whole cycle.
+* ``rst_n`` is the one partition input without a boundary register. Its tree and its share
+  of the cycle are derived under Port budgets. A boundary register, duplicated as the fanout
+  needs, would give that tree a whole cycle.
 * The AHB address-phase registers have no reset. They sample every ``hclk`` cycle, and the
   master drives IDLE in reset, so a transfer in the first cycle after reset is captured and
   completed once the registers are out of reset. A capture left from before the reset is
@@ -1010,10 +944,9 @@ There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
 ``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own. Shift
 runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
 global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
-placed partition's four chains hold 1,159 or 1,160 flops each, and the top's own four hold
-1,314 or 1,315 (run ``tmr_top_place``). The top's asynchronous flops (the 4 synchronizer flops and the
-core reset stage) stay out of its chains. The scan shift check passes on both levels, 23,810 flops in 20 chains
-through the whole block (record *Project checks beside sign-off*).
+top's asynchronous flops (the 4 synchronizer flops and the core reset stage) stay out of its
+chains. The order of the top's chains by clock, and its one lockup latch, are given in the
+*Integration notes*, section Scan and test mode.
 
 Verification
 ============
@@ -1079,10 +1012,43 @@ end of the heap run rather than on their own. The project's own checks are:
   and C2), with two mutants that must fail it,
 * ``make checks-xcheck``, a four-state Icarus run of the top RTL from X through each reset
   and traffic, with no control output unknown, and a lost slot-phase reset that must fail it,
-* ``make checks-scan-shift``, a shift through every chain traced in the placed database,
-  with the scan enable's eight-cycle rule asserted,
-* ``make checks-slvt-share`` and ``make checks-utilization``, read from the placed databases,
-* the floorplan and placement checks of the flow, each with a damaged case that must fail.
+* ``make checks-scan-shift``, a shift through every chain traced in the database, with the
+  scan enable's eight-cycle rule asserted,
+* ``make checks-gatesim-levels``, the latency run on the final netlists of both levels
+  together, from every start,
+* ``make checks-flat-timing``, setup and hold across both levels with extracted parasitics
+  at SS and FF in both modes,
+* ``make checks-bus-plan`` and ``make checks-port-budgets``, the *Bus plan* and the
+  partition's budgets against the routed top, in all four copies,
+* ``make checks-slvt-share``, ``make checks-utilization`` and ``make checks-channels``, read
+  from the databases,
+* the floorplan and placement checks of the flow.
 
-Flat timing of both levels, the bus plan's slack figures and netlist simulations of the
-bounds have not yet been run.
+``make signoff`` runs all but the floorplan and placement checks on the final databases of
+both levels. Each check has a negative case that must fail it.
+
+Measured results
+================
+
+The figures of the built block come from release 1.1 (commit ``74cad5d``, record *Release
+runs*). Its partition equals that of the partition's fifth whole run (record *Partition
+sign-off run*). The figures against the targets (timing, flat timing, latency, rate, static
+drop, slew, port budgets, SLVT share, utilization, channels and die area) are given in the
+README's table of targets and results, and the cell counts of both levels in its Size table.
+The other figures that the documents use are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - figure
+     - value
+   * - worst setup path of the partition at SS
+     - level 6 read data to a level 4 entry register, in the heap forward loop
+   * - power on the workload at TT (estimate)
+     - 41.1 mW a partition, 187.3 mW the whole block
+   * - static drop of both levels added, VDD / VSS
+     - 1.07% / 0.98%, against 2%
+
+Each of them rests on the typical-only SRAM Liberty or on the SRAM power estimates.
+

@@ -265,11 +265,12 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        tester in phase, and the ``clk`` tree reaches its flops over 200 ps after the ``hclk``
        tree, so the hops missed hold by up to 88.6 ps at SS in flat timing.
      - high
-     - The ``hclk`` flops lead the first top chain, so a chain changes clock at most once,
-       and a lockup latch open while ``hclk`` is low stands at that change.
-     - ``make checks-scan-shift`` on the routed top (chain 16 through ``scan_lockup_16``),
-       and the shift-mode hold of the top's sign-off run, in which no path between the two
-       clocks misses hold.
+     - The top's flops are ordered by clock, so a chain changes clock at most once, and a
+       lockup latch open while the launching clock is low stands at that change. The
+       ``clk`` flops now come first (I21), so chain 19 changes from ``clk`` to ``hclk``
+       through ``scan_lockup_19``.
+     - ``make checks-scan-shift`` on the routed top, and the shift-mode hold of the top's
+       sign-off run, in which no path between the two clocks misses hold.
    * - I8
      - Timed alone, the partition's gated and free clock branches part at its clock port,
        whose driving cell gives them 5.2 ps in favour of hold. Flat, both share the top's

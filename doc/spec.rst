@@ -1031,11 +1031,10 @@ Measured results
 ================
 
 The figures of the built block come from release 1.1 (commit ``74cad5d``, record *Release
-runs*). Its partition equals that of the partition's fifth whole run (record *Partition
-sign-off run*). The figures against the targets (timing, flat timing, latency, rate, static
-drop, slew, port budgets, SLVT share, utilization, channels and die area) are given in the
-README's table of targets and results, and the cell counts of both levels in its Size table.
-The other figures that the documents use are these:
+runs*). The figures against the targets (timing, flat timing, latency, rate, static drop,
+slew, port budgets, SLVT share, utilization, channels and die area) are given in the README's
+table of targets and results, and the cell counts of both levels in its Size table. The
+other figures that the documents use are these:
 
 .. list-table::
    :header-rows: 1
@@ -1044,7 +1043,8 @@ The other figures that the documents use are these:
    * - figure
      - value
    * - worst setup path of the partition at SS
-     - level 6 read data to a level 4 entry register, in the heap forward loop
+     - level 6 read data to a level 4 entry register, in the heap forward loop (record
+       *Partition sign-off run*)
    * - power on the workload at TT (estimate)
      - 41.1 mW a partition, 187.3 mW the whole block
    * - static drop of both levels added, VDD / VSS

@@ -10,18 +10,15 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: release 1.1 is commit `74cad5d`. From a clean checkout with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--release` built both levels, passed both whole runs at the
-release bars and passed every project check in one run of 3 h 38 min (`runs/release.rst`).
-Its figures are below. Three checkouts built the same top (design review I24). See "Status"
-below for what is open.
+Status: release 1.1 is commit `74cad5d`, signed off at both levels in one run of `make
+signoff SIGNOFF_FLAGS=--release` from an empty `build/`. Its figures are below, and what is
+open is under Status.
 
 ## Targets and results
 
-Figures come from the release 1.1 run at `74cad5d` (record *Release runs*). Its partition is
-identical to release 1.0's and to that of the run at `303ff3b` (*Partition sign-off run*), and
-its top is identical to the main checkout's build at `0f33b31` (*Top sign-off run*, sixth
-run). Flat timing, bus plan and port budgets come from the project checks of that run.
+Figures come from the release 1.1 run (record *Release runs*), and flat timing, bus plan and
+port budgets from its project checks. Its partition and top are the builds whose whole runs
+are recorded in *Partition sign-off run* (fifth run) and *Top sign-off run* (sixth run).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +36,7 @@ run). Flat timing, bus plan and port budgets come from the project checks of tha
 | port register skew | 58.8 ps at SS | partition 23.0 ps; top 16.3 ps | both whole runs |
 | port budgets | each partition in all four copies | every group passes; core reset 370.4 ps of 440 at worst | `make checks-port-budgets` |
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
-| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% of 180,874 cells | `make checks-slvt-share` |
+| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% | `make checks-slvt-share` |
 | partition utilization | 52% | 51.3% routed | `make checks-utilization` |
 | plain channels | at most 10 um | spine 9.96 um | `make checks-channels` |
 | die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,532.8 um2 | both whole runs |
@@ -52,8 +49,7 @@ the specification's SRAM currents are estimates.
 ## Size
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
-built block has 4 x 33,297 cells in the partitions and 47,686 at the top, 180,874 in all
-(release 1.1).
+built block holds 180,874 cells in all (release 1.1).
 
 | level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
 |---|---|---|---|---|
@@ -132,7 +128,7 @@ message.
 | item | value |
 |---|---|
 | tenants | 6 a partition (`TENANTS_PER_PART`), 24 in all |
-| partition outline | 132.192 x 109.104 um (core 131.328 x 108.000 um at 51.6% utilization) |
+| partition outline | 132.192 x 109.104 um (core 131.328 x 108.000 um) |
 | top outline (die) | 379.728 x 230.580 um, 87,558 um2 |
 | centre column, spine | 45.36 um, 9.96 um |
 
@@ -143,26 +139,22 @@ follows from four partitions, the strips that the top's units need and the two c
 ## Status
 
 `signoff/pending` is empty. Release 1.1 (`74cad5d`) was made by `make signoff
-SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min, and
-release 1.0 (`5591ebf`) the same way in 3 h 28 min. In both, the partition's whole run ends
-`SIGNOFF PASS` with 30 checks passed, the top's with 31 and the lock compared, and every
-project check passes (`runs/release.rst`).
+SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The
+partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the
+lock compared, and every project check passes (`runs/release.rst`).
 
-The top's global route now repairs on one thread from the incremental route's start through
-hold repair, and its ECO restarts an attempt that stops on a pin without an access point and
-buffers pins that the extracted nets read over the slew limit (design review I24). The top
-built from the main checkout at `0f33b31` and from a third checkout in the release run at
-`74cad5d` gave the same global route database, routed parasitics, netlist and views, and
-these views, the bus plan table and the record are committed (`74cad5d`).
+The top builds the same from every checkout. Its global route repairs on one thread from the
+incremental route's start through hold repair, and its ECO restarts an attempt that stops on
+a pin without an access point and buffers pins that the extracted nets read over the slew
+limit. Three checkouts gave the same global route database, routed parasitics, netlist and
+views (design review I24).
 
 The stage recipes of both levels' make files are folded into one function a level. Repeats
 left in the flow are the heads of both levels' global route, detailed route and fill scripts
-and of their view scripts. They are stage inputs, so folding them rebuilds both levels, and
-the rebuild after release 1.0 changed only the top's global route and ECO scripts. The SRAM
-wrappers and models repeat each other too, and stay as they are under the RTL freeze.
+and of their view scripts. They are stage inputs, so folding them rebuilds both levels. The
+SRAM wrappers and models repeat each other too, and stay as they are under the RTL freeze.
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
-covered by the key unit proof only. The partition's mutants meet the release bars with the top
-bench alone exactly at the bars (26 of 30 and 14 of 20, since the boundary test at `a57f41b`),
-and three forward-compare terms are caught only by the partition's unit bench
-(`runs/mutants.rst`).
+covered by the key unit proof only. The top bench alone catches the partition's mutants
+exactly at the release bars, and three forward-compare terms are caught only by the
+partition's unit bench (`runs/mutants.rst`).

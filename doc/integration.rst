@@ -81,15 +81,19 @@ asserted at any time and released in any order. Each is synchronized inside the 
      - ports held
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``cmd_ready`` and ``evt_valid`` low at once, until the block is ready again
+     - ``cmd_ready`` and ``evt_valid`` low from the second or third ``clk`` edge, until the
+       block is ready again
    * - ``hresetn``
      - 16 ``hclk`` cycles
-     - ``ahb_hreadyout`` low at once while no transfer is captured
+     - ``ahb_hreadyout`` low from the second or third ``hclk`` edge
 
-Each pin reaches only the asynchronous pins of its own synchronizer. The constraints bound
-that path to one period of the reset's own clock (1,176 ps for ``rst_n``, 2,000 ps for
-``hresetn``) and give it no hold check, so the chip needs no timing relation between a reset
-and either clock.
+Every port changes only in step with its clock, also when a reset asserts. Inside, ``rst_n``
+clears the core reset synchronizer and, through it, the partitions' reset register, and
+``hresetn`` reaches the first flop of the fabric reset synchronizer and the AHB capture
+register. Those flops may take the pin in any cycle, which the minimum low time covers. The
+constraints bound these paths to one period of the reset's own clock (1,176 ps for ``rst_n``,
+2,000 ps for ``hresetn``) and give them no hold check, so the chip needs no timing relation
+between a reset and either clock.
 
 After ``rst_n`` rises the block clears its memories for about 260 ``clk`` cycles before
 ``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle.

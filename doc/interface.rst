@@ -313,9 +313,22 @@ Rate and order
 * Between tenants the block grants the earliest due candidate it sees, but the candidates
   are a few cycles old and a partition that takes a command is passed over for that slot. A
   testbench checks the latency bound below, not the order between tenants.
-* After ``PURGE_WAIT`` slots in a row (``tmr_pkg::PURGE_WAIT``, 4) in which commands hold
-  back a partition's purge or its due timer, the next slot carries no command, and
-  ``cmd_ready`` stays low for that slot. Pops alone never cause an empty command slot.
+* A slot holds back a partition when it carries a command to that partition while the
+  partition has a purge waiting, or has the candidate that would otherwise be granted in that
+  slot (the earliest eligible one of all partitions, with room in the FIFO). When
+  ``PURGE_WAIT`` - 1 slots in a row (``tmr_pkg::PURGE_WAIT`` is 4) hold back a partition, the
+  slot two slots after the last of them carries no command, whatever the slot between
+  carries, and ``cmd_ready`` stays low for it. A second request waits until that empty slot
+  has passed. Pops alone never cause an empty command slot.
+* A partition whose purge has waited through ``PURGE_WAIT`` slots with commands or pops takes
+  no pops until it has had an idle slot, in which the purge runs. If the partition had an
+  eligible candidate when that idle slot went to the purge, its next pop is not held back by
+  a purge, so purges and pops take turns in the empty slots of a command stream. Stale roots
+  are purged round robin: the lowest tenant above the last one purged, else the lowest.
+* Under any command stream, a partition with a purge waiting purges at least once in every
+  10 slots, so a stale root is purged within 60 slots (six tenants). A due candidate that
+  stays the earliest is granted within 10 slots. The bounds count slots in which the FIFO has
+  room.
 
 Latency
 -------
@@ -344,7 +357,7 @@ Each tenant ``t`` has an 8-bit weight ``WEIGHT[t]`` and an 8-bit credit counter.
   0 and no credit is not eligible.
 * Weight 0, the reset value, means not capped.
 * The counters are 0 after a core reset. When an image changes a tenant's weight, that
-  tenant's counter is loaded with the new weight at once.
+  tenant's counter is loaded with the new weight in the cycle after the core takes the image.
 
 A testbench counts a capped tenant's events between reloads. Because a grant precedes its
 event by several cycles, it lets each period's edges move by up to 20 cycles.
@@ -494,10 +507,13 @@ are not supported.
 Core reset alone
 ----------------
 
-* ``cmd_ready`` and ``evt_valid`` fall at once, without waiting for a clock edge.
-* ``rsp_valid`` falls by the second rising ``clk`` edge after ``rst_n`` falls. Responses
-  owed to earlier commands are dropped, and so are undelivered events, including one that
-  was being offered.
+* ``cmd_ready`` and ``evt_valid`` fall from registers just after the second rising ``clk``
+  edge after ``rst_n`` falls, or the third if ``rst_n`` falls within a flop's setup window.
+  Both change only in step with ``clk``. A command taken at an earlier edge gets no
+  response, and an event taken at an earlier edge is a real event.
+* ``rsp_valid`` is low from the fourth rising ``clk`` edge after ``rst_n`` falls (or the
+  fifth). Until then it may carry responses to commands taken before the reset. Other
+  responses owed to earlier commands are dropped, and so are undelivered events.
 * Heaps, generations, free indices, the FIFO, the tick counter, credits and the status
   counters are cleared. The core returns to the reset configuration (``CTRL`` 0x1,
   ``TICK_DIV`` 1, ``CREDIT_PERIOD`` 0x100, weights 0).

@@ -157,10 +157,22 @@ Pops, purges and releases
   tells the top that one waits. A purge reports code 7 with the dropped entry in its idle
   slot's result cycle. The top tells the result of a pop from that of a purge by its own
   record of the pops it sent, and it counts every code 7 in ``TOMBSTONES``.
-* Aging, per partition. After ``PURGE_WAIT`` (4) slots in a row in which commands hold back
-  the partition's purge or its due candidate, the next slot carries no command. A purge that
-  waits through ``PURGE_WAIT`` slots taken by operations of any kind gets no more pops until
-  it has had its idle slot. Pops alone therefore never cause an empty command slot.
+* Aging, per partition, in ``tmr_pop_sched``. The rule and its bounds are those of the
+  interface, section Rate and order. ``held_age`` counts the slots in a row that carry a
+  command to the partition while its ``purge_req`` is high, and ``starve_age`` those that
+  carry one while its pick is first among the eligible picks of all partitions. Either count
+  reaching ``PURGE_WAIT`` - 1 raises ``bubble``, which the command intake turns into an empty
+  slot two slots later, and ``guard`` keeps a second request back until that slot has passed.
+  ``purge_age`` counts the slots in a row with a command or a pop while the purge waits, and
+  from ``PURGE_WAIT`` on it keeps the partition out of the pick. ``pop_turn`` is set when an
+  idle slot goes to the purge while the partition has an eligible candidate, lifts that block
+  for the partition's next grant, and clears with it. ``tmr_part_ctrl`` picks the purge round
+  robin from ``purge_above_q``, the tenants above the last one purged.
+* The bounds follow from these counts. While a partition is held back, at most four slots in
+  a row carry commands, so every fifth slot is empty. A waiting purge gives at most one empty
+  slot to a pop before its own, so it runs within 10 slots, and a first candidate likewise
+  waits at most one empty slot for a purge. Round robin over six tenants takes a given stale
+  root within six purges.
 * The index of an expired timer is freed only when its event is accepted at the east edge.
   The release passes a register in the east strip, two spine registers and the op
   registers of the centre column, so it reaches the partition's ``rel_*`` pins four cycles
@@ -897,16 +909,23 @@ either side leaves the core with the whole old image or the whole new one.
 Resets
 ------
 
-* ``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each passes a
-  ``tmr_reset_sync`` in the top (asynchronous assertion, release after two flops). One
-  register stage then carries the synchronized core reset to the top logic and to the
-  partitions' ``rst_n`` pins. Synthesis merges its copies into one flop, which drives the
-  core reset tree. The synchronizer's output clears this stage
-  asynchronously, so the top logic and the partitions are in reset at the first ``clk`` edge
-  after ``rst_n`` falls, and the stage is released one cycle after the synchronizer. The
-  partitions and the top logic use it synchronously.
-* Every other flop has a synchronous reset or none. The reset synchronizers' flops and the
-  core reset stage are the only asynchronous flops, and they stay out of the scan chains
+* ``rst_n`` and ``hresetn`` are asynchronous active-low inputs. ``rst_n`` passes
+  ``u_core_reset``, a ``tmr_reset_sync`` that asserts at once and releases after two flops.
+  Its output clears the partitions' reset register (``part_rst_n``) asynchronously, so the
+  partitions are in reset at the first ``clk`` edge after ``rst_n`` falls, and the register
+  is released one cycle after the synchronizer.
+* The same output passes ``u_port_reset``, a ``tmr_reset_sync`` whose two flops assert and
+  release at ``clk`` edges. It gates ``cmd_ready`` and ``evt_valid`` after their registers,
+  so both fall just after the second ``clk`` edge after ``rst_n`` falls and change only in
+  step with ``clk``. The top logic's reset register (``core_rst_n``) takes it one cycle later
+  and drives the top's reset tree, so the registers behind the ports are cleared at the fourth
+  edge, after the ports have fallen. The top logic leaves reset two cycles after the
+  partitions.
+* ``hresetn`` passes ``u_fabric_reset``, a ``tmr_reset_sync`` with clocked assertion. Its
+  output drives ``ahb_hreadyout`` and the synchronous reset of the AHB registers, so
+  ``ahb_hreadyout`` falls at an ``hclk`` edge and the registers are cleared one edge later.
+* Every other flop has a synchronous reset or none. The flops of ``u_core_reset`` and
+  ``part_rst_n`` are the only asynchronous flops, and they stay out of the scan chains
   because no ASAP7 scan flop has an asynchronous reset.
 * ``rst_n`` is the one partition input without a boundary register. Its tree and its share
   of the cycle are derived under Port budgets. A boundary register, duplicated as the fanout
@@ -916,18 +935,15 @@ Resets
   completed once the registers are out of reset. A capture left from before the reset is
   cleared by the raw ``hresetn`` pin, read synchronously, because ``ahb_hready`` may be this
   block's own ``ahb_hreadyout``, which stays low through reset.
-* ``cmd_ready``, ``evt_valid`` and ``ahb_hreadyout`` are gated by their domain's
-  synchronized reset, which asserts without a clock edge, so no port completes a transfer
-  at the edge that clears the logic behind it. ``rsp_valid`` is not gated. It may still
-  carry, at that first edge, a response made before the reset, and is low from the second
-  edge on.
+* ``rsp_valid`` is not gated. It may carry responses to commands taken before the reset until
+  the top logic is cleared.
 * ``scan_mode`` only selects, inside ``tmr_reset_sync``, the raw reset pin in place of the
   synchronized one, so that ATPG controls reset. It has no other use.
 
 The minimum reset lengths (16 cycles of each domain's own clock) are given in the
-*CLOVERDALE-TMR interface*, section Resets. They cover the two synchronizer flops, the
-distribution stage and one edge at every synchronously reset flop, about 5 cycles, with room
-to spare. The heap pass-down registers have no reset, because during reset every cycle counts
+*CLOVERDALE-TMR interface*, section Resets. They cover the four synchronizer flops of the
+port reset path, the top's reset register and one edge at every synchronously reset flop,
+about 6 cycles, with room to spare. The heap pass-down registers have no reset, because during reset every cycle counts
 as a slot end and the cleared valid drains them. The 256-cycle clearing of the partition
 memories comes after the release and is not part of the reset length.
 

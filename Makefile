@@ -17,6 +17,10 @@ endef
 # to either rebuilds that stage and every stage after it.
 STAGE := flow/common/stage.sh
 
+# Every stage script sources flow/common/stages.tcl, which sources the other common files.
+FLOW_COMMON := flow/common/stages.tcl flow/common/libraries.tcl flow/common/reports.tcl \
+	flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/trees.tcl flow/common/threshold_swap.tcl
+
 # A backslash, a newline and two tabs, of which make drops the first as it does in a written
 # recipe. The functions that write stage commands put it where a written recipe would break
 # its line, so that make echoes each stage over the same lines.

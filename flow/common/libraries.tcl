@@ -26,6 +26,7 @@ proc macro_libraries {} {
     return $found
 }
 
+# The top's stages also read the partition's timing model of each corner.
 proc read_libraries {} {
     global platform
     source $platform/liberty_suppressions.tcl
@@ -34,6 +35,10 @@ proc read_libraries {} {
         foreach file [concat [cell_libraries $kit_corner] [macro_libraries]] {
             read_liberty -corner $corner $file
         }
+    }
+    if {[info exists ::env(PART_LIB_SLOW)]} {
+        read_liberty -corner slow $::env(PART_LIB_SLOW)
+        read_liberty -corner fast $::env(PART_LIB_FAST)
     }
 }
 
@@ -47,6 +52,9 @@ proc read_physical {} {
     foreach macro $::env(MACROS) {
         read_lef $platform/lef/$macro.lef
     }
+    if {[info exists ::env(PART_LEF)]} {
+        read_lef $::env(PART_LEF)
+    }
 }
 
 # PARASITIC ESTIMATES
@@ -55,17 +63,4 @@ proc set_wire_estimates {} {
     source $platform/setRC.tcl
     # The kit estimates clock wires at 51 ohm/um, while the M5 trunk that the tree uses has 19.
     set_wire_rc -clock -layer M5
-}
-
-# One call at the head of every stage after the floorplan.
-proc open_stage {} {
-    set_thread_count $::env(THREADS)
-    read_libraries
-    read_db $::env(STAGE_INPUT)
-    read_sdc $::env(SDC)
-    set_wire_estimates
-}
-
-proc close_stage {} {
-    write_db $::env(STAGE_OUTPUT)
 }

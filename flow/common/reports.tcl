@@ -9,8 +9,8 @@ proc report_macro_placement {} {
 
 # CELL FIGURES
 # Taps, fill and macros are left out of the cell count and area; macros are reported apart.
-proc design_figures {} {
-    set block [ord::get_db_block]
+# Areas are in um2.
+proc cell_totals {block} {
     set cells 0
     set cell_area 0.0
     set macro_area 0.0
@@ -29,6 +29,13 @@ proc design_figures {} {
             if {[string match *_SL [$master getName]]} { incr slvt }
         }
     }
+    return [dict create cells $cells slvt $slvt cell_area $cell_area macro_area $macro_area tap_area $tap_area]
+}
+
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set totals [cell_totals $block]
+    dict with totals {}
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * [$core dy] / 1e6}]
     return [dict create cells $cells cell_area [format %.1f $cell_area] macro_area [format %.1f $macro_area] \
@@ -59,7 +66,30 @@ proc write_figures {stage figures} {
     puts "figures $stage: $figures"
 }
 
+# PATH REPORTS
+# Setup paths at the slow corner, hold paths at the fast one.
 proc report_worst_paths {file count} {
     report_checks -path_delay max -corner slow -group_path_count $count -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 > $file
+}
+
+proc report_hold_paths {file count} {
+    report_checks -path_delay min -corner fast -group_path_count $count -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $file
+}
+
+# The worst paths, hold paths left out with -setup_only, then slack and electrical limits.
+proc report_stage_timing {stage args} {
+    foreach option $args {
+        if {$option ne "-setup_only"} { error "report_stage_timing: unknown option $option" }
+    }
+    set reports $::env(LEVEL_BUILD)/reports
+    report_worst_paths $reports/${stage}_setup.txt 20
+    if {"-setup_only" ni $args} {
+        report_hold_paths $reports/${stage}_hold.txt 20
+    }
+    report_tns
+    report_wns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -1,8 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/clock_tree.tcl
-open_stage
-set_dont_use $::env(DONT_USE)
+source flow/common/stages.tcl
+open_stage -dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -62,12 +59,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
-report_worst_paths $reports/9_cts_setup.txt 20
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $reports/9_cts_hold.txt
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing 9_cts
 write_figures 9_cts [dict merge [design_figures] [timing_figures]]
 close_stage

@@ -1,8 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
 source flow/common/stages.tcl
-open_stage
-set_dont_use $::env(DONT_USE)
+open_stage -dont_use
 
 # REPAIR
 estimate_parasitics -placement

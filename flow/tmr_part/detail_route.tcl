@@ -1,7 +1,4 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
 source flow/common/stages.tcl
-set clock_tree_built 1
-open_stage
+open_stage -clock_tree_built
 route_in_detail M2-M6 M4-M6
 close_stage

@@ -1,7 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-set clock_tree_built 1
-open_stage
+source flow/common/stages.tcl
+open_stage -clock_tree_built
 set reports $::env(LEVEL_BUILD)/reports
 
 # TIMING ON EXTRACTED PARASITICS
@@ -23,7 +21,6 @@ puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, over both cor
 # alone. A pass that leaves the worse of the two worse is undone: on one build a second pass
 # of 458 swaps took setup from -4.0 to -5.8 ps, since a faster cell loads the stage ahead of
 # it more.
-source flow/common/threshold_swap.tcl
 set block [ord::get_db_block]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set before [expr {min([sta::worst_slack -max], [sta::worst_slack -min])}]

@@ -1,12 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-
-set_thread_count $::env(THREADS)
-read_physical
-read_libraries
-read_verilog $::env(NETLIST)
-link_design tmr_part
-read_sdc $::env(SDC)
+source flow/common/stages.tcl
+open_netlist tmr_part
 set block [ord::get_db_block]
 
 # OUTLINE
@@ -37,17 +30,10 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+# No tap or filler stands yet, so every cell but the macros counts.
+set totals [cell_totals $block]
+set cell_area [dict get $totals cell_area]
+set macro_area [dict get $totals macro_area]
 set tap_area [expr {($height / 0.27) * (2 + $width / 25.0) * 0.108 * 0.27}]
 set hold_area 200.0
 set planned [expr {($cell_area * 1.2 + $hold_area + $tap_area + $macro_area) / ($width * $height)}]

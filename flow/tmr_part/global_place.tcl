@@ -1,7 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-open_stage
-set_dont_use $::env(DONT_USE)
+source flow/common/stages.tcl
+open_stage -dont_use
 
 # ROUTING LAYERS
 # The partition routes on M1 to M6, and the top crosses it on M7.

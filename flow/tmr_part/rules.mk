@@ -25,8 +25,7 @@ tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" S
 	STAGE_INPUT=$(TMR_PART_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_PART_BUILD)/$(2).odb \
 	$(OPENROAD) -log $(TMR_PART_BUILD)/logs/$(2).log flow/tmr_part/$(3).tcl
 
-TMR_PART_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl \
-	flow/common/trees.tcl $(TMR_PART_SDC)
+TMR_PART_COMMON := $(FLOW_COMMON) $(TMR_PART_SDC)
 
 # Arguments: input stage, output stage, script, inputs between the input stamp and the common
 # files (the script if empty), environment, output file (the database if empty)
@@ -42,7 +41,7 @@ tmr_part_step = $(STAGE) $(TMR_PART_BUILD)/$(2).stamp $(or $(6),$(TMR_PART_BUILD
 tmr_part-synth:
 	@mkdir -p $(TMR_PART_BUILD)/logs
 	$(STAGE) $(TMR_PART_BUILD)/1_synth.stamp $(TMR_PART_BUILD)/1_synth.v -- \
-		$(TMR_PART_RTL) flow/tmr_part/config.mk $(TMR_PART_SDC) -- \
+		$(TMR_PART_RTL) flow/tmr_part/config.mk flow/common/synth.mk $(TMR_PART_SDC) -- \
 		sh -c 'rm -rf $(TMR_PART_BUILD)/orfs && \
 		$(tmr_part_orfs) $(abspath $(TMR_PART_BUILD))/orfs/results/asap7/tmr_part/base/1_2_yosys.v > $(TMR_PART_BUILD)/logs/1_synth.log 2>&1 && \
 		cp $(TMR_PART_BUILD)/orfs/results/asap7/tmr_part/base/1_2_yosys.v $(TMR_PART_BUILD)/1_synth.v && \
@@ -53,12 +52,12 @@ tmr_part-floorplan: tmr_part-synth
 	$(call tmr_part_step,1_synth,2_floorplan,floorplan,,env NETLIST=$(TMR_PART_BUILD)/1_synth.v)
 	$(call tmr_part_step,2_floorplan,3_tapcell,tapcell)
 	$(call tmr_part_step,3_tapcell,4_pdn,pdn)
-	$(call tmr_part_step,4_pdn,5_scan,scan_swap,flow/tmr_part/scan_swap.tcl flow/common/scan.tcl)
+	$(call tmr_part_step,4_pdn,5_scan,scan_swap)
 
 # PLACEMENT
 tmr_part-global-place: tmr_part-floorplan
 	$(call tmr_part_step,5_scan,6_global_place,global_place)
-	$(call tmr_part_step,6_global_place,7_stitch,scan_stitch,flow/tmr_part/scan_stitch.tcl flow/common/scan.tcl)
+	$(call tmr_part_step,6_global_place,7_stitch,scan_stitch)
 
 tmr_part-place: tmr_part-global-place
 	$(call tmr_part_step,7_stitch,8_place,detail_place)
@@ -76,8 +75,7 @@ tmr_part-route: tmr_part-cts
 # ECO
 # A script on the routed database. It repairs only what misses on extracted parasitics.
 tmr_part-eco: tmr_part-route
-	$(call tmr_part_step,12_fill,13_eco,eco,$(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl \
-		$(line_continuation)flow/common/threshold_swap.tcl)
+	$(call tmr_part_step,12_fill,13_eco,eco,$(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl)
 
 # FINAL DATABASE AND GDS
 # The fakeram and fakeregfile macros have no layout in the kit, so they stay empty cells.

@@ -1,6 +1,4 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/scan.tcl
+source flow/common/stages.tcl
 open_stage
 
 # Strips of 5.4 um, two M5 strap pitches, keep neighbours in a chain a few microns apart.

@@ -1,6 +1,4 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/scan.tcl
+source flow/common/stages.tcl
 open_stage
 
 swap_scan_flops scan_en

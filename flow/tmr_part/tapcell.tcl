@@ -1,5 +1,4 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
+source flow/common/stages.tcl
 open_stage
 
 # TAPS

@@ -1,22 +1,4 @@
-source flow/common/trees.tcl
-
-# PARTITION VIEWS
-# One Liberty file a corner, each written in a session of its own.
-proc read_partition_libraries {} {
-    read_liberty -corner slow $::env(PART_LIB_SLOW)
-    read_liberty -corner fast $::env(PART_LIB_FAST)
-}
-
-# STAGES
-# As open_stage, with the partition's timing models beside the kit's.
-proc open_top_stage {} {
-    set_thread_count $::env(THREADS)
-    read_libraries
-    read_partition_libraries
-    read_db $::env(STAGE_INPUT)
-    read_sdc $::env(SDC)
-    set_wire_estimates
-}
+source flow/common/stages.tcl
 
 # PLACED PARTITION VIEWS
 # A model written from the placed partition times its clock pin as one unbuffered net (647 fF),

@@ -16,10 +16,4 @@ export SYNTH_BLACKBOXES = tmr_part
 export ADDITIONAL_LEFS = $(foreach macro,$(TMR_TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(sort $(TMR_TOP_MACROS) $(TMR_PART_MACROS)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# SYNTHESIS
-export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+include $(PROJECT_ROOT)/flow/common/synth.mk

@@ -1,9 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/clock_tree.tcl
 source flow/tmr_top/common.tcl
-open_top_stage
-set_dont_use $::env(DONT_USE)
+open_stage -dont_use
 set block [ord::get_db_block]
 set reports $::env(LEVEL_BUILD)/reports
 file mkdir $reports

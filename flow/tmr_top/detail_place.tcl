@@ -1,9 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/stages.tcl
 source flow/tmr_top/common.tcl
-open_top_stage
-set_dont_use $::env(DONT_USE)
+open_stage -dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # REPAIR

@@ -1,11 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
-source flow/common/stages.tcl
-source flow/common/threshold_swap.tcl
-set clock_tree_built 1
 source flow/tmr_top/common.tcl
-open_top_stage
-set_dont_use $::env(DONT_USE)
+open_stage -clock_tree_built -dont_use
 set reports $::env(LEVEL_BUILD)/reports
 set block [ord::get_db_block]
 set placed_views [hold_into_placed_partitions]

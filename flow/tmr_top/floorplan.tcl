@@ -1,14 +1,5 @@
-source flow/common/libraries.tcl
 source flow/tmr_top/common.tcl
-
-set_thread_count $::env(THREADS)
-read_physical
-read_lef $::env(PART_LEF)
-read_libraries
-read_partition_libraries
-read_verilog $::env(NETLIST)
-link_design tmr_top
-read_sdc $::env(SDC)
+open_netlist tmr_top
 
 # NETLIST CLEAN-UP
 # ABC's fanout buffers go before the strips are sized, and placement rebuilds them from real

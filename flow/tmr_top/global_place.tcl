@@ -1,8 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
 source flow/tmr_top/common.tcl
-open_top_stage
-set_dont_use $::env(DONT_USE)
+open_stage -dont_use
 
 # ROUTING LAYERS
 # The top routes on M2 to M7, and only M7 crosses a partition.

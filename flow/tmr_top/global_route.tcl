@@ -1,9 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
 source flow/tmr_top/common.tcl
-set clock_tree_built 1
-open_top_stage
-set_dont_use $::env(DONT_USE)
+open_stage -clock_tree_built -dont_use
 set reports $::env(LEVEL_BUILD)/reports
 
 hold_into_placed_partitions

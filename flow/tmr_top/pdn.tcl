@@ -1,6 +1,5 @@
-source flow/common/libraries.tcl
 source flow/tmr_top/common.tcl
-open_top_stage
+open_stage
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,7 +1,5 @@
-source flow/common/libraries.tcl
-source flow/common/reports.tcl
 source flow/tmr_top/common.tcl
-open_top_stage
+open_stage
 
 # GLOBAL ROUTE
 # The placed top is routed globally on M2 to M7 to judge its congestion. The database is not

@@ -46,9 +46,7 @@ tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=
 	STAGE_INPUT=$(TMR_TOP_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_TOP_BUILD)/$(2).odb \
 	$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/$(2).log,flow/tmr_top/$(3).tcl)
 
-TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl flow/common/scan.tcl \
-	flow/common/trees.tcl \
-	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
+TMR_TOP_COMMON := $(FLOW_COMMON) flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 # Arguments: input stage, output stage, script, inputs between the input stamp and the common
 # files (the script if empty), environment, output file (the database if empty)
@@ -65,7 +63,7 @@ tmr_top_step = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(or $(6),$(TMR_TOP_BUILD)/$
 tmr_top-synth:
 	@mkdir -p $(TMR_TOP_BUILD)/logs
 	$(STAGE) $(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_BUILD)/1_synth.v -- \
-		$(TMR_TOP_RTL) flow/tmr_top/config.mk $(TMR_TOP_SDC) -- \
+		$(TMR_TOP_RTL) flow/tmr_top/config.mk flow/common/synth.mk $(TMR_TOP_SDC) -- \
 		sh -c 'rm -rf $(TMR_TOP_BUILD)/orfs && \
 		$(tmr_top_orfs) $(abspath $(TMR_TOP_BUILD))/orfs/results/asap7/tmr_top/base/1_2_yosys.v > $(TMR_TOP_BUILD)/logs/1_synth.log 2>&1 && \
 		sed -E "/^ *tmr_part #\($$/,/^ *\) /{ s/ #\($$//; /^ *\./d; s/^( *)\) /\1/; }" \
@@ -116,7 +114,7 @@ tmr_top-route: tmr_top-global-route
 # the input stamp and the script
 tmr_top_eco = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(TMR_TOP_BUILD)/$(2).odb -- \
 	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(if $(4),$(4) )flow/tmr_top/eco.tcl \
-	$(line_continuation)flow/tmr_top/eco_attempts.sh flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
+	$(line_continuation)flow/tmr_top/eco_attempts.sh $(TMR_TOP_COMMON) -- \
 	$(line_continuation)env ECO_SPEF=$(TMR_TOP_BUILD)/$(1).spef ECO_DRC=$(TMR_TOP_BUILD)/reports/$(3)_drc.rpt \
 	$(line_continuation)ECO_ACCESS=$(TMR_TOP_BUILD)/reports/$(2)_access.txt flow/tmr_top/eco_attempts.sh 3 \
 	$(line_continuation)$(call tmr_top_stage,$(1),$(2),eco)

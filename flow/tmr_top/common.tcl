@@ -23,16 +23,9 @@ proc hold_into_placed_partitions {} {
 }
 
 # REPORTS
-# Setup at the slow corner, hold at the fast one, electrical limits and the stage's figures.
+# The stage's timing reports, and figures that add hold TNS and the port registers' skew.
 proc report_stage {stage} {
-    set reports $::env(LEVEL_BUILD)/reports
-    report_worst_paths $reports/${stage}_setup.txt 20
-    report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-        -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold.txt
-    report_tns
-    report_wns
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_stage_timing $stage
     set figures [dict merge [design_figures] [timing_figures]]
     dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
     lassign [port_register_skew slow] count worst over
@@ -165,16 +158,22 @@ proc strip_assignment {} {
     return $strip_of
 }
 
-# CLOCK BRANCHES
-# Each standard cell by its column: west of the centre column, east of it, or in it (core).
-proc register_strips {} {
-    set block [ord::get_db_block]
+# The west edge of the western partitions and the east edge of the eastern ones, which bound
+# the west and east strips.
+proc strip_edges {block} {
     set edges {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "tmr_part"} { lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
     }
-    set centre_left [lindex [lsort -integer $edges] 1]
-    set centre_right [lindex [lsort -integer $edges] end-1]
+    set edges [lsort -integer $edges]
+    return [list [lindex $edges 1] [lindex $edges end-1]]
+}
+
+# CLOCK BRANCHES
+# Each standard cell by its column: west of the centre column, east of it, or in it (core).
+proc register_strips {} {
+    set block [ord::get_db_block]
+    lassign [strip_edges $block] centre_left centre_right
     set strip_of [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -253,12 +252,7 @@ proc clock_port {net} {
 # end on the first stage of a synchronizer takes one flop more.
 proc ordered_top_flops {} {
     set block [ord::get_db_block]
-    set parts {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "tmr_part"} { lappend parts [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
-    }
-    set centre_left [lindex [lsort -integer $parts] 1]
-    set centre_right [lindex [lsort -integer $parts] end-1]
+    lassign [strip_edges $block] centre_left centre_right
     set domain_order {clk hclk}
     set flops {}
     foreach inst [$block getInsts] {

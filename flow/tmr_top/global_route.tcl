@@ -1,6 +1,5 @@
 source flow/tmr_top/common.tcl
 open_stage -clock_tree_built -dont_use
-set reports $::env(LEVEL_BUILD)/reports
 
 hold_into_placed_partitions
 
@@ -229,14 +228,8 @@ detailed_placement -max_displacement {140 60}
 global_connect
 
 # GLOBAL ROUTE
-# Signals route on M2 to M7 and the clock on M5 to M7, while M8 and M9 carry only the grid. A
-# quarter of each layer is held back for the detailed router, as the kit's own setting does.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_report_file $reports/10_congestion.rpt -verbose
-estimate_parasitics -global_routing
-write_figures 10_global_route_first [dict merge [design_figures] [timing_figures]]
+# Signals route on M2 to M7 and the clock on M5 to M7, while M8 and M9 carry only the grid.
+route_globally M2-M7 M5-M7
 
 # REPAIR ON ROUTED PARASITICS
 # Repair up to hold runs on one thread. On eight, builds from the same clock tree database
@@ -271,10 +264,7 @@ set_thread_count $::env(THREADS)
 # Hold buffers split nets and add load, and after them 30 pins read over the slew limit, the
 # scan enables of the command input registers at 444 ps among them. Slew is repaired again.
 repair_slew
-detailed_placement -max_displacement {140 60}
-global_connect
-global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
-estimate_parasitics -global_routing
+end_incremental_route -max_displacement {140 60}
 
 report_stage 10_global_route
 close_stage

@@ -17,6 +17,15 @@ endef
 # to either rebuilds that stage and every stage after it.
 STAGE := flow/common/stage.sh
 
+# ORFS synthesis of a level from its config.mk. Arguments: level, build folder, variables that
+# the config.mk reads, cells left out, thread count
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(2))/orfs \
+	$(strip $(3)) \
+	DONT_USE_CELLS="$(strip $(4))" \
+	NUM_CORES=$(strip $(5))
+
 # Every stage script sources flow/common/stages.tcl, which sources the other common files.
 FLOW_COMMON := flow/common/stages.tcl flow/common/libraries.tcl flow/common/reports.tcl \
 	flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/trees.tcl flow/common/threshold_swap.tcl

@@ -11,13 +11,9 @@ ifeq ($(strip $(TMR_PART_RTL)),)
 TMR_PART_RTL := rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-tmr_part_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tmr_part/config.mk \
-	WORK_HOME=$(abspath $(TMR_PART_BUILD))/orfs \
-	TMR_PART_RTL="$(abspath $(TMR_PART_RTL))" \
-	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
-	DONT_USE_CELLS="$(TMR_PART_DONT_USE)" \
-	NUM_CORES=$(THREADS)
+tmr_part_orfs = $(call orfs,tmr_part,$(TMR_PART_BUILD), \
+	TMR_PART_RTL="$(abspath $(TMR_PART_RTL))" TMR_PART_MACROS="$(TMR_PART_MACROS)", \
+	$(TMR_PART_DONT_USE),$(THREADS))
 
 # Every OpenROAD stage reads the previous stage's database and writes its own.
 tmr_part_stage = env LEVEL_BUILD=$(TMR_PART_BUILD) MACROS="$(TMR_PART_MACROS)" SDC=$(TMR_PART_SDC) \

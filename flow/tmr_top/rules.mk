@@ -27,14 +27,9 @@ TMR_TOP_PART_VIEW_STAGE = $(if $(TMR_TOP_PART_ROUTED),14_final,8_place)
 # The partition enters synthesis as a black box, so every RTL file but the macro models is read.
 TMR_TOP_RTL ?= rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-tmr_top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tmr_top/config.mk \
-	WORK_HOME=$(abspath $(TMR_TOP_BUILD))/orfs \
-	TMR_TOP_RTL="$(abspath $(TMR_TOP_RTL))" \
-	TMR_TOP_MACROS="$(TMR_TOP_MACROS)" \
-	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
-	DONT_USE_CELLS="$(TMR_TOP_DONT_USE)" \
-	NUM_CORES=$$TMR_TOP_THREADS
+tmr_top_orfs = $(call orfs,tmr_top,$(TMR_TOP_BUILD), \
+	TMR_TOP_RTL="$(abspath $(TMR_TOP_RTL))" TMR_TOP_MACROS="$(TMR_TOP_MACROS)" TMR_PART_MACROS="$(TMR_PART_MACROS)", \
+	$(TMR_TOP_DONT_USE),$$TMR_TOP_THREADS)
 
 tmr_top_openroad = sh -c 'exec env THREADS=$$TMR_TOP_THREADS openroad -no_init -no_splash -exit \
 	-threads $$TMR_TOP_THREADS -log $(1) $(2)'

@@ -1,6 +1,5 @@
-read_db $::env(DB)
-set block [ord::get_db_block]
-if {$block eq "NULL"} { error "$::env(DB) holds no design" }
+source scripts/cell_kinds.tcl
+set block [open_checked_db]
 set limit_pct 28.0
 
 # CELL COUNT
@@ -13,11 +12,12 @@ set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock]} {
+    set kind [cell_kind $master]
+    if {$kind eq "block"} {
         if {![regexp {^fake(ram|regfile)} $name]} { dict incr blocks $name }
         continue
     }
-    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {$kind ne "cell"} continue
     if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
         error "cell [$inst getName] of $name has no threshold flavour"
     }

@@ -1,6 +1,5 @@
-read_db $::env(DB)
-set block [ord::get_db_block]
-if {$block eq "NULL"} { error "$::env(DB) holds no design" }
+source scripts/cell_kinds.tcl
+set block [open_checked_db]
 
 # TARGET
 # The partition is sized for 52% of its core. The final layout may stray 2 points from it,
@@ -16,15 +15,14 @@ set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller]} continue
+    set kind [cell_kind $master]
+    if {$kind eq "fill"} continue
     if {![$inst isPlaced]} { incr unplaced }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        set tap_area [expr {$tap_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+    switch $kind {
+        block { set macro_area [expr {$macro_area + $area}] }
+        tap { set tap_area [expr {$tap_area + $area}] }
+        default { set cell_area [expr {$cell_area + $area}] }
     }
 }
 set core [$block getCoreArea]

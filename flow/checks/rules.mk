@@ -175,7 +175,7 @@ checks-scan-shift-negative: $(SCAN_BUILD)/tmr_part/sim tests/cases/scan_chain_lo
 # counts to the top's own cells. The negative cases read a damaged copy of the partition's
 # database: every RVT cell swapped to SLVT, and the core cut in half.
 .PHONY: checks-slvt-share checks-utilization checks-slvt-share-negative checks-utilization-negative
-checks-slvt-share: $(CHECKS_PART_DB) $(CHECKS_TOP_DB) scripts/slvt_share.tcl
+checks-slvt-share: $(CHECKS_PART_DB) $(CHECKS_TOP_DB) scripts/slvt_share.tcl scripts/cell_kinds.tcl
 	@mkdir -p $(CHECKS_BUILD)/slvt_share
 	env DB=$(CHECKS_PART_DB) OUT=$(CHECKS_BUILD)/slvt_share/tmr_part.txt \
 		$(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/slvt_share/tmr_part.log scripts/slvt_share.tcl > /dev/null 2>&1 || \
@@ -187,7 +187,7 @@ checks-slvt-share: $(CHECKS_PART_DB) $(CHECKS_TOP_DB) scripts/slvt_share.tcl
 	grep -h 'slvt_share\|flavours' $(CHECKS_BUILD)/slvt_share/tmr_part.log $(CHECKS_BUILD)/slvt_share/tmr_top.log
 	@echo "CHECK PASS: SLVT share within 28% at every level and for the whole block"
 
-checks-utilization: $(CHECKS_PART_DB) scripts/utilization.tcl
+checks-utilization: $(CHECKS_PART_DB) scripts/utilization.tcl scripts/cell_kinds.tcl
 	@mkdir -p $(CHECKS_BUILD)/utilization
 	env DB=$(CHECKS_PART_DB) $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/utilization/tmr_part.log \
 		scripts/utilization.tcl > /dev/null 2>&1 || \
@@ -197,7 +197,7 @@ checks-utilization: $(CHECKS_PART_DB) scripts/utilization.tcl
 	@echo "CHECK PASS: partition utilization on target"
 
 CHECKS_DAMAGED := $(CHECKS_BUILD)/damaged
-checks-slvt-share-negative: $(CHECKS_PART_DB) scripts/slvt_share.tcl tests/cases/slvt_damaged.tcl
+checks-slvt-share-negative: $(CHECKS_PART_DB) scripts/slvt_share.tcl scripts/cell_kinds.tcl tests/cases/slvt_damaged.tcl
 	@mkdir -p $(CHECKS_DAMAGED)
 	env DB=$(CHECKS_PART_DB) BAD_DB=$(CHECKS_DAMAGED)/slvt.odb $(CHECKS_OPENROAD) tests/cases/slvt_damaged.tcl
 	if env DB=$(CHECKS_DAMAGED)/slvt.odb OUT=$(CHECKS_DAMAGED)/slvt.txt \
@@ -206,7 +206,7 @@ checks-slvt-share-negative: $(CHECKS_PART_DB) scripts/slvt_share.tcl tests/cases
 	grep '^FAIL slvt_share' $(CHECKS_DAMAGED)/slvt.log
 	@echo "CHECK PASS: slvt_share failed the damaged database, as expected"
 
-checks-utilization-negative: $(CHECKS_PART_DB) scripts/utilization.tcl tests/cases/utilization_damaged.tcl
+checks-utilization-negative: $(CHECKS_PART_DB) scripts/utilization.tcl scripts/cell_kinds.tcl tests/cases/utilization_damaged.tcl
 	@mkdir -p $(CHECKS_DAMAGED)
 	env DB=$(CHECKS_PART_DB) BAD_DB=$(CHECKS_DAMAGED)/utilization.odb $(CHECKS_OPENROAD) tests/cases/utilization_damaged.tcl
 	if env DB=$(CHECKS_DAMAGED)/utilization.odb $(CHECKS_OPENROAD) scripts/utilization.tcl \

@@ -155,11 +155,15 @@ built from the main checkout at `0f33b31` and from a third checkout in the relea
 `74cad5d` gave the same global route database, routed parasitics, netlist and views, and
 these views, the bus plan table and the record are committed (`74cad5d`).
 
-The stage recipes of both levels' make files are folded into one function a level. Repeats
-left in the flow are the heads of both levels' global route, detailed route and fill scripts
-and of their view scripts. They are stage inputs, so folding them rebuilds both levels, and
-the rebuild after release 1.0 changed only the top's global route and ECO scripts. The SRAM
-wrappers and models repeat each other too, and stay as they are under the RTL freeze.
+The stage recipes of both levels' make files are folded into one function a level, and both
+levels call ORFS synthesis through one. Since release 1.1, every stage script of both levels
+opens through `flow/common/stages.tcl`, which also holds what the levels run alike (opening a
+stage, global and detailed route, extraction and the stage reports). The tool commands and
+their order are unchanged, but every stage has a new key, so the next build reruns both
+levels from synthesis. Repeats left in the flow are the two levels' stage lists in their make
+files, which name different stages, and the partition's view script beside the top's typical
+view script. The SRAM wrappers and models repeat each other too, and stay as they are under
+the RTL freeze.
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The partition's mutants meet the release bars with the top

@@ -27,14 +27,9 @@ TMR_TOP_PART_VIEW_STAGE = $(if $(TMR_TOP_PART_ROUTED),14_final,8_place)
 # The partition enters synthesis as a black box, so every RTL file but the macro models is read.
 TMR_TOP_RTL ?= rtl/tmr_pkg.sv $(filter-out rtl/tmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-tmr_top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tmr_top/config.mk \
-	WORK_HOME=$(abspath $(TMR_TOP_BUILD))/orfs \
-	TMR_TOP_RTL="$(abspath $(TMR_TOP_RTL))" \
-	TMR_TOP_MACROS="$(TMR_TOP_MACROS)" \
-	TMR_PART_MACROS="$(TMR_PART_MACROS)" \
-	DONT_USE_CELLS="$(TMR_TOP_DONT_USE)" \
-	NUM_CORES=$$TMR_TOP_THREADS
+tmr_top_orfs = $(call orfs,tmr_top,$(TMR_TOP_BUILD), \
+	TMR_TOP_RTL="$(abspath $(TMR_TOP_RTL))" TMR_TOP_MACROS="$(TMR_TOP_MACROS)" TMR_PART_MACROS="$(TMR_PART_MACROS)", \
+	$(TMR_TOP_DONT_USE),$$TMR_TOP_THREADS)
 
 tmr_top_openroad = sh -c 'exec env THREADS=$$TMR_TOP_THREADS openroad -no_init -no_splash -exit \
 	-threads $$TMR_TOP_THREADS -log $(1) $(2)'
@@ -46,9 +41,7 @@ tmr_top_stage = env LEVEL_BUILD=$(TMR_TOP_BUILD) MACROS="$(TMR_TOP_MACROS)" SDC=
 	STAGE_INPUT=$(TMR_TOP_BUILD)/$(1).odb STAGE_OUTPUT=$(TMR_TOP_BUILD)/$(2).odb \
 	$(call tmr_top_openroad,$(TMR_TOP_BUILD)/logs/$(2).log,flow/tmr_top/$(3).tcl)
 
-TMR_TOP_COMMON := flow/common/libraries.tcl flow/common/reports.tcl flow/common/stages.tcl flow/common/clock_tree.tcl flow/common/scan.tcl \
-	flow/common/trees.tcl \
-	flow/tmr_top/common.tcl $(TMR_TOP_SDC)
+TMR_TOP_COMMON := $(FLOW_COMMON) flow/tmr_top/common.tcl $(TMR_TOP_SDC)
 
 # Arguments: input stage, output stage, script, inputs between the input stamp and the common
 # files (the script if empty), environment, output file (the database if empty)
@@ -65,7 +58,7 @@ tmr_top_step = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(or $(6),$(TMR_TOP_BUILD)/$
 tmr_top-synth:
 	@mkdir -p $(TMR_TOP_BUILD)/logs
 	$(STAGE) $(TMR_TOP_BUILD)/1_synth.stamp $(TMR_TOP_BUILD)/1_synth.v -- \
-		$(TMR_TOP_RTL) flow/tmr_top/config.mk $(TMR_TOP_SDC) -- \
+		$(TMR_TOP_RTL) flow/tmr_top/config.mk flow/common/synth.mk $(TMR_TOP_SDC) -- \
 		sh -c 'rm -rf $(TMR_TOP_BUILD)/orfs && \
 		$(tmr_top_orfs) $(abspath $(TMR_TOP_BUILD))/orfs/results/asap7/tmr_top/base/1_2_yosys.v > $(TMR_TOP_BUILD)/logs/1_synth.log 2>&1 && \
 		sed -E "/^ *tmr_part #\($$/,/^ *\) /{ s/ #\($$//; /^ *\./d; s/^( *)\) /\1/; }" \
@@ -116,7 +109,7 @@ tmr_top-route: tmr_top-global-route
 # the input stamp and the script
 tmr_top_eco = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(TMR_TOP_BUILD)/$(2).odb -- \
 	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(if $(4),$(4) )flow/tmr_top/eco.tcl \
-	$(line_continuation)flow/tmr_top/eco_attempts.sh flow/common/threshold_swap.tcl $(TMR_TOP_COMMON) -- \
+	$(line_continuation)flow/tmr_top/eco_attempts.sh $(TMR_TOP_COMMON) -- \
 	$(line_continuation)env ECO_SPEF=$(TMR_TOP_BUILD)/$(1).spef ECO_DRC=$(TMR_TOP_BUILD)/reports/$(3)_drc.rpt \
 	$(line_continuation)ECO_ACCESS=$(TMR_TOP_BUILD)/reports/$(2)_access.txt flow/tmr_top/eco_attempts.sh 3 \
 	$(line_continuation)$(call tmr_top_stage,$(1),$(2),eco)

@@ -277,6 +277,15 @@ proc ordered_top_flops {} {
 proc stitch_top_chains {first_chain chain_count report_file} {
     set flops [ordered_top_flops]
     set total [llength $flops]
+
+    # The last chain can take no flop more, so the last flop that is no synchronizer's first
+    # stage moves to the end. With the fabric reset synchronizer in scan, its first stage came
+    # last and would have driven scan_out[19].
+    set index [expr {$total - 1}]
+    while {$index > 0 && [string match *meta* [lindex $flops $index 3]]} { incr index -1 }
+    if {$index < $total - 1} {
+        set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
     if {$total < $chain_count} { error "only $total scan flops for $chain_count chains" }
     set out [open $report_file w]
     set first 0

@@ -1,4 +1,5 @@
 source flow/tmr_top/common.tcl
+source flow/common/eco.tcl
 open_stage -clock_tree_built -dont_use
 set reports $::env(LEVEL_BUILD)/reports
 set block [ord::get_db_block]
@@ -45,69 +46,6 @@ if {$placed_views} {
 # The last slew and hold misses are repaired with buffers, and only the new and resized cells
 # move: every other cell is locked around legalization. The fillers leave first and return
 # once the new cells stand.
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
-# SLEW ON EXTRACTED PARASITICS
-# repair_design judges slew on its own wire estimate, and on one routed top it changed nothing
-# where the extracted nets read 19 pins over the limit at FF: loads of u_credit/net3010, 75 in
-# all, driven by a BUFx16f from 35 um away, up to 343 ps. The pins over the limit are listed
-# here, on the extracted parasitics, and each net's group is moved behind a buffer of its own
-# at the group's centre.
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
-    set report [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $report "\n"] {
-        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-proc find_iterm {pin} {
-    set block [ord::get_db_block]
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-}
-
-proc buffer_slow_pins {pins} {
-    set groups [dict create]
-    foreach pin $pins {
-        set iterm [find_iterm $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} { dict lappend groups [$net getName] $iterm }
-    }
-    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-    set index 0
-    dict for {name iterms} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $iterms {
-            lassign [iterm_centre $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $iterms]
-        set source [[ord::get_db_block] findNet $name]
-        insert_buffer $master eco_slew_$index [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-            $source $iterms
-        puts "eco: eco_slew_$index takes $count loads of $name"
-        incr index
-    }
-}
-
 set slow_pins [expr {$placed_views ? {} : [slew_violators]}]
 puts "eco: [llength $slow_pins] pins over the slew limit on the extracted nets"
 
@@ -162,85 +100,17 @@ if {$misses} {
     global_route -end_incremental
 }
 
-# NETS WITH ROUTING MARKERS
-# The router's markers of the last pass are ripped up and routed again, until none is left.
-proc marked_nets {report} {
-    set names {}
-    if {![file exists $report]} { return $names }
-    set in [open $report]
-    foreach line [split [read $in] "\n"] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            lappend names [string map {\\ {}} $name]
-        }
-    }
-    close $in
-    return [lsort -unique $names]
-}
-
-proc release_nets {names} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-}
-
 # PINS WITHOUT ACCESS FROM EARLIER ATTEMPTS
-# A detailed route that stops on a pin without an access point (DRT-1231) leaves the session's
-# wires unusable: on the top, the next call in the same session routed every net again from
-# its guides and stopped on 114 markers for 64 iterations. Such a stop therefore ends the
-# attempt. Its nets are added to the access list and the stage starts again from its input
-# (flow/tmr_top/eco_attempts.sh), repeating the same edits and destroying these nets' wires too.
-set access_list $::env(ECO_ACCESS)
-set earlier {}
-if {[file exists $access_list]} {
-    set in [open $access_list]
-    set earlier [lsort -unique [split [string trim [read $in]]]]
-    close $in
-}
-
+set earlier [access_list_nets]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set pending [lsort -unique [concat [marked_nets $::env(ECO_DRC)] $earlier]]
-if {[llength $earlier]} { puts "eco: nets whose pins had no access point in earlier attempts: $earlier" }
 if {[llength $pending]} { release_nets $pending }
 # A round whose repair changed no cell and that finds no marker routes nothing: the router's
 # set-up alone takes about 20 minutes on the top.
-set routed [expr {![llength $touched] && ![llength $pending]}]
-for {set round 1} {!$routed && $round <= 4} {incr round} {
-    file delete $reports/${stage}_drc.rpt
-    # The router names a pin without an access point only in its messages, and the log file
-    # is written late, so the messages are captured as they are printed.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} { error "eco: detailed_route: $message" }
-        set names {}
-        foreach {match pin} $pins {
-            set net [[find_iterm $pin] getNet]
-            if {$net ne "NULL"} { lappend names [$net getName] }
-        }
-        puts "eco: round $round, pins without access: $names; the attempt ends"
-        set out [open $access_list a]
-        puts $out [join $names "\n"]
-        close $out
-        exit 75
-    }
-    set pending [marked_nets $reports/${stage}_drc.rpt]
-    puts "eco: round $round, [llength $pending] nets with routing markers"
-    if {![llength $pending]} {
-        set routed 1
-    } else {
-        release_nets $pending
-    }
+if {[llength $touched] || [llength $pending]} {
+    route_eco_rounds $reports/${stage}_drc.rpt
 }
-if {!$routed} { error "eco: routing markers left after four rounds" }
 
 if {$misses} {
     fill_rows

@@ -103,15 +103,15 @@ tmr_top-route: tmr_top-global-route
 # repairs what still misses, routes again only the changed nets and those with router markers,
 # and extracts its result. It runs twice, the second time on the first round's extraction. An
 # attempt whose router stops on a pin without an access point starts the stage again
-# (flow/tmr_top/eco_attempts.sh).
+# (flow/common/eco_attempts.sh).
 
 # Arguments: input stage, output stage, stage whose router markers are read, inputs between
 # the input stamp and the script
 tmr_top_eco = $(STAGE) $(TMR_TOP_BUILD)/$(2).stamp $(TMR_TOP_BUILD)/$(2).odb -- \
-	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(if $(4),$(4) )flow/tmr_top/eco.tcl \
-	$(line_continuation)flow/tmr_top/eco_attempts.sh $(TMR_TOP_COMMON) -- \
+	$(line_continuation)$(TMR_TOP_BUILD)/$(1).stamp $(if $(4),$(4) )flow/tmr_top/eco.tcl flow/common/eco.tcl \
+	$(line_continuation)flow/common/eco_attempts.sh $(TMR_TOP_COMMON) -- \
 	$(line_continuation)env ECO_SPEF=$(TMR_TOP_BUILD)/$(1).spef ECO_DRC=$(TMR_TOP_BUILD)/reports/$(3)_drc.rpt \
-	$(line_continuation)ECO_ACCESS=$(TMR_TOP_BUILD)/reports/$(2)_access.txt flow/tmr_top/eco_attempts.sh 3 \
+	$(line_continuation)ECO_ACCESS=$(TMR_TOP_BUILD)/reports/$(2)_access.txt flow/common/eco_attempts.sh 3 \
 	$(line_continuation)$(call tmr_top_stage,$(1),$(2),eco)
 
 tmr_top-eco: tmr_top-route

@@ -323,8 +323,11 @@ Rate and order
 * A partition whose purge has waited through ``PURGE_WAIT`` slots with commands or pops takes
   no pops until it has had an idle slot, in which the purge runs. If the partition had an
   eligible candidate when that idle slot went to the purge, its next pop is not held back by
-  a purge, so purges and pops take turns in the empty slots of a command stream. Stale roots
-  are purged round robin: the lowest tenant above the last one purged, else the lowest.
+  a purge, so purges and pops take turns in the empty slots of a command stream.
+* Stale roots are purged round robin. The purge of an idle slot takes the lowest stale tenant
+  above the tenant of the last purge before the slot ahead of it, else the lowest stale
+  tenant. A tenant that was popped or purged in the slot ahead is passed over, so after a
+  purge in that slot the choice still counts from the purge before it.
 * Under any command stream, a partition with a purge waiting purges at least once in every
   10 slots, so a stale root is purged within 60 slots (six tenants). A due candidate that
   stays the earliest is granted within 10 slots. The bounds count slots in which the FIFO has

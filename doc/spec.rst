@@ -166,8 +166,11 @@ Pops, purges and releases
   ``purge_age`` counts the slots in a row with a command or a pop while the purge waits, and
   from ``PURGE_WAIT`` on it keeps the partition out of the pick. ``pop_turn`` is set when an
   idle slot goes to the purge while the partition has an eligible candidate, lifts that block
-  for the partition's next grant, and clears with it. ``tmr_part_ctrl`` picks the purge round
-  robin from ``purge_above_q``, the tenants above the last one purged.
+  for the partition's next grant, and clears with it. ``tmr_part_ctrl`` picks the purge of the next slot in
+  the second cycle of each slot, round robin from ``purge_above_q`` (the tenants above the
+  last one purged). That register is loaded at the end of a purge slot, so the choice made
+  during a purge still counts from the purge before it, and the tenant being purged is passed
+  over for the next slot.
 * The bounds follow from these counts. While a partition is held back, at most four slots in
   a row carry commands, so every fifth slot is empty. A waiting purge gives at most one empty
   slot to a pop before its own, so it runs within 10 slots, and a first candidate likewise

@@ -114,7 +114,9 @@ runs each own check on its damaged case in `tests/cases/`, where it must fail.
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC by mode, the partition's port budgets and a manifest) into
 `build/handoff`. `make handoff-copy` copies the small views into `handoff/`, where sign-off's
-`rebuilt` check compares them with a fresh build.
+`rebuilt` check compares them with a fresh build. The hand-off stops unless every timing
+model's clock tree paths agree with its own arcs and the top's `clk` tree covers the
+partition's. `make handoff-clock-tree` runs that check on the committed models.
 
 The sign-off command `signoff` judges every check that it names, and only its `SIGNOFF PASS`
 counts as signed off. The project's scripts cover what it does not measure. Nothing in the

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I25 are faults that the
+second round on the revised plan, and every one of them held. I1 to I30 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -502,3 +502,49 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        net's group behind a BUFx4f at the group's centre (``0f33b31``): 37 pins on two nets.
      - Top's sixth whole run: ``electrical`` passes, worst 284.6 ps at SS and 280.8 ps at FF
        (record *Top sign-off run*) and release 1.1.
+   * - I26
+     - A weight change loaded the tenant's credit counter with the old weight: ``weight_load``
+       came in the cycle of the take, when ``core_weight`` still held the old value. After
+       writes of 3, 7 and 2 with ``CREDIT_PERIOD`` 0xFFFF, tenant 9 gave 1, 3 and 7 events.
+     - high
+     - ``weight_load`` is registered, so the counter loads the new weight in the cycle after
+       the take (``98f0c8f``).
+     - ``+test=image`` (``weight_reload``, and ``credit_exact`` in its first period).
+   * - I27
+     - Under a command in every slot to one partition, a due timer there never expired: each
+       empty slot went to the purge of a renewed stale root, and the aging count of a due
+       candidate stopped while the purge blocked pops. A stale root above a lower tenant whose
+       roots kept going stale was never purged, so a live timer behind it never expired.
+     - high
+     - The purge takes stale roots round robin. A first candidate held back by a command
+       counts towards the empty slot whether or not the purge blocks pops, and an idle slot
+       that went to the purge while a candidate waited gives the next grant to the pop
+       (``98f0c8f``). The bounds are stated in the interface, section Rate and order.
+     - ``+test=heap`` (fairness section: both cases in every partition, and four commands in
+       five slots under a stream).
+   * - I28
+     - A core reset in mid status transfer reloaded ``status_core`` with the cleared counters
+       while the fabric could be sampling it: reads in reset returned ``ARMS`` 0 and ``TICK``
+       0.
+     - medium
+     - ``status_core`` loads only out of reset (``98f0c8f``).
+     - ``+test=core_reset`` (``status_in_reset``, 20 resets).
+   * - I29
+     - ``cmd_ready``, ``evt_valid`` and ``ahb_hreadyout`` were gated by a synchronizer output
+       that the pin cleared without a clock edge, so they could change inside the neighbours'
+       setup and hold window.
+     - high
+     - A clocked port reset gates ``cmd_ready`` and ``evt_valid``, the top logic's reset
+       register follows it a cycle later, and the fabric synchronizer asserts at an ``hclk``
+       edge (``98f0c8f``).
+     - Port timing monitor in every run, ``+test=core_reset`` (``reset_in_transfer``) and
+       ``make checks-reset-negative``.
+   * - I30
+     - The top's timing models gave ``clk`` the latency to the partitions' clock pins without
+       their own insertion (138.1 and 140.4 ps at SS), with the minimum above the maximum at
+       FF. A chip tree balanced to them would put the block's registers about 260 ps late.
+     - high
+     - The views stage measures the latency at every register clock pin, the partitions'
+       insertion included, and writes it into each model.
+     - ``make handoff-views`` stops on models whose clock tree paths disagree with their own
+       arcs, and ``make handoff-clock-tree-negative`` shows it failing on the earlier models.

@@ -120,12 +120,15 @@ repository wraps or repeats its checks.
 
 ## RTL freeze
 
-The RTL was frozen at commit `048f718`. One change has been made since, at commit `96baefd`:
-the core reset stage is cleared by the reset synchronizer's output, so the partitions enter
-reset with `rst_n`. Its reason is a failing test, the top's gate simulation from the all-ones
-start in the second whole run, where the partitions left reset in the first cycle. Later RTL
-changes need a reason from a report, a review finding or a failing test, given in the commit
-message.
+The RTL was frozen at commit `048f718`. Two changes have been made since. At `96baefd` the
+partitions' reset register is cleared by the reset synchronizer's output, so the partitions
+enter reset with `rst_n` (the top's gate simulation from the all-ones start had failed). At
+`98f0c8f` four faults were repaired at their causes (design review I26 to I29): the credit
+reload on a weight change, the waits of purges and due timers under a command stream, the
+status copy in a core reset, and ports that a reset reached without a clock edge. Each has a
+test that failed before the change. The block was then laid out again from synthesis, with no
+ECO patch. Later RTL changes need a reason from a report, a review finding or a failing test,
+given in the commit message.
 
 | item | value |
 |---|---|

@@ -14,10 +14,11 @@ package tmr_model_pkg;
   localparam int CHECK_DELAY_MAX = 4;
   localparam int CANCEL_WIN_LEAD = 4;
 
-  // A tombstone with nothing ahead of it must have left the heap after this many cycles.
-  // The specification bounds the wait for a purge slot to PURGE_WAIT slots, and the rest
-  // is the root bus and the bench's margin.
+  // A tombstone with nothing ahead of it must have left the heap after this many cycles,
+  // plus a purge slot for each tombstone of its partition. Under a command stream the empty
+  // slots come every PURGE_WAIT + 1 slots, and purges take every other one when a pop waits.
   localparam int PURGE_BOUND = 100;
+  localparam int PURGE_CYCLES = 4 * (PURGE_WAIT + 1);
 
   typedef enum int {
     TIMER_LIVE,
@@ -327,7 +328,7 @@ package tmr_model_pkg;
             tomb.clear_since = -1;
         else if (tomb.clear_since < 0)
           tomb.clear_since = cycle;
-          else if (cycle - tomb.clear_since >= PURGE_BOUND + 8 * tomb_count[t / 8])
+          else if (cycle - tomb.clear_since >= PURGE_BOUND + PURGE_CYCLES * tomb_count[t / 8])
             free_tomb(tomb);
         end
       end

@@ -24,7 +24,12 @@ module tmr_tb;
   localparam int EXPIRY_LATENCY_LIMIT = 20;
   localparam int CORE_RESET_MIN = 16;
   localparam int CORE_RELEASE_READY = 261;  // edges from a release to the first cmd_ready
+  localparam int RESET_PORT_EDGES = 2;      // edges in a core reset at which a transfer completes
+  localparam int RESET_RSP_EDGES = 4;       // edges in a core reset that may carry a response
   localparam int FABRIC_RESET_MIN = 16;
+  localparam int GRANT_SLOTS_MAX = 10;      // a first due candidate under a command stream
+  localparam int PURGE_SLOTS_MAX = 60;      // a stale root under a command stream
+  localparam int REGRANT_CYCLES = 8;        // a popped tenant's next grant at the earliest
   localparam int INIT_LIMIT = 400;
   localparam int FIFO_DEPTH = 256;
 
@@ -35,6 +40,8 @@ module tmr_tb;
   int hclk_phase_ps;
   logic clk;
   logic hclk;
+  realtime clk_rise_time;       // set just before each rising edge
+  realtime hclk_rise_time;
 
   // A configuration write is in force after 40 clk cycles and 20 hclk cycles.
   int image_settle;
@@ -54,6 +61,8 @@ module tmr_tb;
     #(0.01);
     forever begin
       #(period_ns / 2.0);
+      if (!clk)
+        clk_rise_time = $realtime;
       clk = ~clk;
     end
   end
@@ -64,6 +73,8 @@ module tmr_tb;
     #(0.005 + hclk_phase_ns);
     forever begin
       #(hclk_period_ns / 2.0);
+      if (!hclk)
+        hclk_rise_time = $realtime;
       hclk = ~hclk;
     end
   end
@@ -135,6 +146,7 @@ module tmr_tb;
   longint hcycle;
   int watchdog_cycles;
   int seed;
+  bit started = 1'b0;           // the initial reset is over and a test runs
 
   // FAILURE
   function automatic void fail(string text);
@@ -283,7 +295,9 @@ module tmr_tb;
   tmr_timer timer_of[int];
   bit cancel_hit_of[int];
   longint accepted_count;
-  longint ignore_rsp_until;
+  longint dropped_count;         // commands taken in a core reset
+  longint reset_event_count;     // events taken in a core reset
+  longint reset_response_count;  // responses in a core reset
   int arm_latency_max;
 
   function automatic logic [95:0] arm_data(int tenant, logic [27:0] deadline, logic [31:0] cookie);
@@ -328,6 +342,7 @@ module tmr_tb;
   bit latency_on;
   int expiry_latency_max;
   longint core_reset_cycle;
+  int reset_edge;               // edges since rst_n fell, 0 outside a core reset
   longint core_release_cycle;
   bit core_release_scan;
 
@@ -343,23 +358,21 @@ module tmr_tb;
     cycle++;
 
     // Reset and tick
+    // Edges in a core reset count from 1, the first rising edge after rst_n falls. The ports
+    // may still complete a transfer at edges 1 and 2, and a response may still come at edges 1
+    // to 4. The top logic is cleared at edge 4, so the model and the tick restart there.
     if (!rst_n) begin
-      if (core_reset_cycle < 0) begin
+      if (core_reset_cycle < 0)
         core_reset_cycle = cycle;
-        model.reset_core(cycle);
-        pending.delete();
-        ignore_rsp_until = cycle + 1;
+      reset_edge = int'(cycle - core_reset_cycle) + 1;
+      if (reset_edge >= RESET_RSP_EDGES)
+        tick_restart();
+      if (cycle > 2 && reset_edge > RESET_PORT_EDGES) begin
+        expect_true(cmd_ready === 1'b0, "cmd_ready is high at the third edge in reset or later");
+        expect_true(evt_valid === 1'b0, "evt_valid is high at the third edge in reset or later");
       end
-      tick_restart();
-      if (cycle > 2) begin
-        expect_true(cmd_ready === 1'b0, "cmd_ready is high while rst_n is low");
-        expect_true(evt_valid === 1'b0, "evt_valid is high while rst_n is low");
-      end
-
-      // The reset reaches the core and the partitions between edges, so the first edge in
-      // reset already clears them. Only the response that edge samples was made before.
-      if (cycle > 2 && cycle > core_reset_cycle)
-        expect_true(rsp_valid === 1'b0, "rsp_valid is high after the first edge in reset");
+      if (cycle > 2 && reset_edge > RESET_RSP_EDGES)
+        expect_true(rsp_valid === 1'b0, "rsp_valid is high at the fifth edge in reset or later");
       core_release_cycle = -1;
     end else begin
       if (core_reset_cycle >= 0) begin
@@ -367,6 +380,7 @@ module tmr_tb;
         core_release_scan = scan_mode;
       end
       core_reset_cycle = -1;
+      reset_edge = 0;
       if (!tick_started && cmd_ready === 1'b1) begin
         tick_restart();
         tick_started = 1;
@@ -407,6 +421,11 @@ module tmr_tb;
     tick_advance();
 
     // Command handshake
+    // A command taken at the first edges of a core reset is dropped without a response.
+    if (!rst_n && started && cmd_valid && cmd_ready === 1'b1) begin
+      void'(cmd_queue.pop_front());
+      dropped_count++;
+    end
     if (rst_n && cmd_valid && cmd_ready === 1'b1) begin
       command = cmd_queue.pop_front();
       command.accept_cycle = cycle;
@@ -417,7 +436,11 @@ module tmr_tb;
     end
 
     // Responses
-    if (rsp_valid === 1'b1 && cycle > ignore_rsp_until) begin
+    // In a core reset the commands whose responses are not out by now are dropped.
+    if (reset_edge > 0 && reset_edge <= RESET_RSP_EDGES)
+      while (pending.size() > 0 && pending[0].accept_cycle + RSP_LATENCY < cycle)
+        void'(pending.pop_front());
+    if (rsp_valid === 1'b1 && (started || reset_edge == 0)) begin
       if (pending.size() == 0)
         fail($sformatf("response %h with no command owed", rsp_data));
       command = pending.pop_front();
@@ -426,6 +449,8 @@ module tmr_tb;
                        rsp_data, cycle, command.accept_cycle, RSP_LATENCY));
       response_of[command.serial] = rsp_data;
       response_cycle_of[command.serial] = cycle;
+      if (!rst_n)
+        reset_response_count++;
       case (command.data[1:0])
         OP_ARM: begin
           tmr_timer made;
@@ -444,7 +469,7 @@ module tmr_tb;
       endcase
       if (error != "")
         fail(error);
-    end else if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1 && rst_n && cycle > ignore_rsp_until) begin
+    end else if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1 && rst_n && cycle > 2) begin
       fail("rsp_valid is unknown");
     end
     if (pending.size() > 0 && cycle > pending[0].accept_cycle + RSP_LATENCY)
@@ -455,10 +480,12 @@ module tmr_tb;
       expect_true(evt_valid === 1'b1, "evt_valid fell before its event was taken");
       expect_true(evt_data === last_evt_data, "evt_data changed before its event was taken");
     end
-    if (rst_n && evt_valid === 1'b1 && evt_ready) begin
+    if ((rst_n || (started && reset_edge <= RESET_PORT_EDGES)) && evt_valid === 1'b1 && evt_ready) begin
       error = model.check_event(cycle, evt_data);
       if (error != "")
         fail(error);
+      if (!rst_n)
+        reset_event_count++;
       if (measure_on)
         measure_events.push_back(cycle);
       if (latency_on) begin
@@ -474,6 +501,10 @@ module tmr_tb;
     last_evt_ready = evt_ready;
     last_evt_data = evt_data;
     model.step(cycle);
+    if (reset_edge == RESET_RSP_EDGES) begin
+      model.reset_core(cycle);
+      pending.delete();
+    end
 
     // Drive the next cycle
     cmd_valid <= (cmd_queue.size() > 0);
@@ -490,15 +521,42 @@ module tmr_tb;
   end
 
   // FABRIC-SIDE MONITOR
+  // ahb_hreadyout may stay high through the first two hclk edges of a fabric reset.
   longint fabric_release_hcycle;
+  longint fabric_reset_hcycle;
   always @(posedge hclk) begin
     hcycle++;
-    if (!hresetn && hcycle > 4) begin
-      expect_true(ahb_hreadyout === 1'b0 || our_data_phase,
-                  "ahb_hreadyout is high while hresetn is low");
+    if (!hresetn) begin
+      if (fabric_reset_hcycle < 0)
+        fabric_reset_hcycle = hcycle;
+      if (hcycle > 4 && hcycle - fabric_reset_hcycle >= 2)
+        expect_true(ahb_hreadyout === 1'b0 || our_data_phase,
+                    "ahb_hreadyout is high at the third hclk edge in reset or later");
+    end else begin
+      fabric_reset_hcycle = -1;
     end
     expect_true(ahb_hresp === 1'b0 || !hresetn, "ahb_hresp is not OKAY");
   end
+
+  // PORT TIMING
+  // Outputs change only at a rising edge of their own clock, also when a reset falls between
+  // edges. With scan_mode high the reset pins pass straight to the ports.
+  function automatic void port_changed(string port, bit fabric);
+    realtime edge_time;
+    string clock;
+    edge_time = fabric ? hclk_rise_time : clk_rise_time;
+    clock = fabric ? "hclk" : "clk";
+    if (started && !scan_mode && $realtime != edge_time)
+      fail($sformatf("%s changed at %0.3f ns, between %s edges", port, $realtime, clock));
+  endfunction
+
+  always @(cmd_ready) port_changed("cmd_ready", 0);
+  always @(evt_valid) port_changed("evt_valid", 0);
+  always @(evt_data) port_changed("evt_data", 0);
+  always @(rsp_valid) port_changed("rsp_valid", 0);
+  always @(rsp_data) port_changed("rsp_data", 0);
+  always @(ahb_hreadyout) port_changed("ahb_hreadyout", 1);
+  always @(ahb_hrdata) port_changed("ahb_hrdata", 1);
 
   // WAITING
   // A macro rather than a task, because the condition must be read again at every edge.
@@ -568,6 +626,20 @@ module tmr_tb;
 
   task automatic wait_image();
     `TMR_WAIT_WHILE(!image_settled(), 4 * image_settle, "bench image bookkeeping stuck")
+  endtask
+
+  // IMAGE_STATUS[1] rises once the core has acknowledged an image taken after the last write.
+  task automatic wait_image_taken();
+    logic [31:0] status;
+    longint limit;
+    limit = cycle + 4 * image_settle;
+    forever begin
+      ahb_read(ADDR_IMAGE_STATUS, status);
+      if (status[1])
+        break;
+      if (cycle > limit)
+        fail("IMAGE_STATUS[1] stays low after a configuration write");
+    end
   endtask
 
   // AHB-LITE MASTER
@@ -953,15 +1025,73 @@ module tmr_tb;
     stream_on = 0;
   endtask
 
-  // Cancels that are always refused, one per slot, to one tenant.
+  function automatic logic [15:0] stale_handle(int tenant);
+    return make_handle((model.gen_state[tenant][INDEX_COUNT - 1] + 8) % 16, tenant, INDEX_COUNT - 1);
+  endfunction
+
+  // Cancels that are always refused, one per slot, to one tenant. They name a real index with
+  // a wrong generation, so each takes the partition's slot.
   bit stale_stream_on;
   int stale_stream_tenant;
   task automatic stale_stream_run();
     while (stale_stream_on) begin
       if (cmd_queue.size() < 2)
-        void'(send_cancel(make_handle(15, stale_stream_tenant, 127)));
+        void'(send_cancel(stale_handle(stale_stream_tenant)));
       @(negedge clk);
     end
+  endtask
+
+  // Commands to one tenant in every slot, alternately a cancel of its earliest live timer
+  // and an arm far ahead, so that its root turns stale again and again. Its arms go in
+  // deadline order. Without a live timer to cancel, a stale cancel keeps the slot.
+  bit root_stream_on;
+  int root_stream_tenant;
+  int root_stream_arms[$];
+
+  task automatic root_stream_run();
+    int turn;
+    turn = 0;
+    while (root_stream_on) begin
+      if (cmd_queue.size() < 2) begin
+        if (turn % 2 == 1) begin
+          root_stream_arms.push_back(send_arm(root_stream_tenant, ahead(64'sd1 <<< 20)));
+        end else begin
+          logic [15:0] target;
+          target = stale_handle(root_stream_tenant);
+          while (root_stream_arms.size() > 0 && response_of.exists(root_stream_arms[0])) begin
+            int serial;
+            serial = root_stream_arms.pop_front();
+            if (timer_of[serial] != null) begin
+              target = response_of[serial];
+              break;
+            end
+          end
+          void'(send_cancel(target));
+        end
+        turn++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic root_stream_start(int tenant, int count);
+    logic [27:0] base;
+    root_stream_arms.delete();
+    base = ahead(64'sd1 <<< 20);
+    for (int k = 0; k < count; k++)
+      root_stream_arms.push_back(send_arm(tenant, base + 28'(k)));
+    wait_quiet();
+    root_stream_tenant = tenant;
+    root_stream_on = 1;
+    fork
+      root_stream_run();
+    join_none
+  endtask
+
+  task automatic root_stream_stop();
+    root_stream_on = 0;
+    wait_quiet();
+    drain(2000);
   endtask
 
   // TESTS
@@ -1178,7 +1308,8 @@ module tmr_tb;
 
   // Exact credit counts: after a core reset the period count starts with the tick, so the
   // reloads fall at known cycles. Four capped tenants with a backlog each get exactly their
-  // weight in every period.
+  // weight in every period. The first period's credit comes with the image that the core
+  // takes after the reset, before cmd_ready rises.
   task automatic credit_exact();
     int tenants[$] = '{1, 10, 19, 28};
     int weights[4] = '{5, 6, 7, 8};
@@ -1222,9 +1353,7 @@ module tmr_tb;
           counts[slot]++;
       end
       left = backlog;
-      expect_true(counts[0] == 0, $sformatf("credit: tenant %0d expired %0d timers before the first reload",
-                                            tenants[j], counts[0]));
-      for (int k = 1; k < 16; k++) begin
+      for (int k = 0; k < 16; k++) begin
         int expected;
         expected = (left < weights[j]) ? left : weights[j];
         expect_true(counts[k] == expected, $sformatf("credit: tenant %0d weight %0d had %0d events in period %0d, expected %0d",
@@ -1284,6 +1413,21 @@ module tmr_tb;
       end
   endtask
 
+  // A new weight loads its credit when the core takes the image. A due timer for each credit
+  // takes it, so that the tenant then waits for a reload.
+  task automatic spend_credit(int tenant, int count, int limit_cycles);
+    int serials[$];
+    serials.delete();
+    for (int k = 0; k < count; k++)
+      serials.push_back(send_arm(tenant, ahead(-1)));
+    foreach (serials[k]) begin
+      logic [15:0] handle;
+      wait_response(serials[k], handle);
+      expect_true(timer_of[serials[k]] != null, $sformatf("spending credit: arm of tenant %0d refused with %h", tenant, handle));
+      wait_timer_end(timer_of[serials[k]], limit_cycles, "spending credit");
+    end
+  endtask
+
   // Tenants held back by credit all become eligible at one reload, each with one overdue
   // timer. The grant stage sees the best two of each partition, so the grants of one
   // partition follow the deadlines, and with one tenant a partition so do all grants.
@@ -1293,6 +1437,7 @@ module tmr_tb;
     tmr_timer timers[$];
     logic [15:0] handle;
     longint period;
+    logic [27:0] base;
     tenants.delete();
     order.delete();
     timers.delete();
@@ -1304,9 +1449,12 @@ module tmr_tb;
       order.push_back(j);
     order.shuffle();
     credit_restart(period, tenants, 1);
+    foreach (tenants[j])
+      spend_credit(tenants[j], 1, 2 * int'(period) + 400);
+    base = ahead(60);
     foreach (tenants[j]) begin
       tmr_timer timer;
-      arm_expect(tenants[j], 28'(100 + 40 * order[j] + $urandom_range(0, 30)), handle, timer, "grant order");
+      arm_expect(tenants[j], base + 28'(30 * order[j] + $urandom_range(0, 20)), handle, timer, "grant order");
       timers.push_back(timer);
     end
     foreach (timers[j])
@@ -1321,7 +1469,7 @@ module tmr_tb;
     credit_defaults(tenants);
   endtask
 
-  // Five tenants of one partition become eligible at one reload with a backlog each, so that
+  // Five tenants of one partition have a backlog each and the credit for it, so that
   // partition takes a pop in nearly every slot. A sixth tenant there has its root cancelled
   // meanwhile: the purge must still get a slot, and a later arm finds the index free.
   task automatic purge_under_pops(int partition);
@@ -1344,11 +1492,11 @@ module tmr_tb;
       foreach (busy[j])
         void'(send_arm(busy[j], ahead(-1)));
     wait_quiet();
-    while (tick_now_hi() < period + 40)
-      @(negedge clk);
+    `TMR_WAIT_WHILE(model.live_count() > 60 * busy.size() + 1 - 20, int'(period) + 400,
+                    "purge under pops: the backlog does not expire")
     cancel_now(handle, response, hit);
     expect_true(hit, "purge under pops: cancel refused");
-    wait_cycles(PURGE_BOUND + 8 * model.tombs_in_partition(partition) + 20);
+    wait_cycles(PURGE_BOUND + PURGE_CYCLES * model.tombs_in_partition(partition) + 20);
     expect_true(model.live_count() > 100, "purge under pops: the backlog ran dry too early");
     arm_expect(quiet, ahead(30000), handle, probe, "purge under pops");
     expect_true(probe.index == far.index,
@@ -1698,10 +1846,11 @@ module tmr_tb;
     end
     check_counters("race storm");
 
-    // Credit with weight 2. Three due timers find a reload edge. Then, every three periods,
-    // two timers ahead of three live ones are cancelled at points up to their deadline. A
-    // pop that meets a tombstone returns its credit and no more, so the period holds
-    // exactly two events, and the rest follow at the next reloads.
+    // Credit with weight 2. Once the credit of the new weight is spent, three due timers find
+    // a reload edge. Then, every three periods, two timers ahead of three live ones are
+    // cancelled at points up to their deadline. A pop that meets a tombstone returns its
+    // credit and no more, so the period holds exactly two events, and the rest follow at the
+    // next reloads.
     begin
       int tenant;
       int leads[5] = '{12, 4, 2, 1, 0};
@@ -1714,6 +1863,7 @@ module tmr_tb;
       ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
       ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd2);
       wait_image();
+      spend_credit(tenant, 2, 3 * int'(period) + 100);
       for (int k = 0; k < 3; k++)
         arm_expect(tenant, ahead(-2), handle, probe[k], "credit probe");
       wait_timer_end(probe[2], 3 * int'(period) + 100, "credit probe");
@@ -1928,6 +2078,96 @@ module tmr_tb;
     drain_and_check(1000, "window");
   endtask
 
+  // Due timers of partition 3 among the stale roots of tenant 28, which takes a command in
+  // every slot. The timers arrive in the stream and must take turns with the purges.
+  task automatic due_under_stale_roots();
+    int due;
+    int serials[$];
+    longint previous;
+    int longest;
+    longint limit;
+    due = tenant_of(3, 2);
+    root_stream_start(tenant_of(3, 4), 100);
+    wait_cycles(200);
+    for (int k = 0; k < 20; k++) begin
+      while (cmd_queue.size() > 1)
+        @(negedge clk);
+      serials.push_back(send_arm(due, ahead(-1)));
+      wait_cycles(4);
+    end
+    limit = cycle + 3000;
+    foreach (serials[k]) begin
+      logic [15:0] handle;
+      wait_response(serials[k], handle);
+      expect_true(timer_of[serials[k]] != null, $sformatf("due under stale roots: arm refused with %h", handle));
+    end
+    previous = -1;
+    longest = 0;
+    foreach (serials[k]) begin
+      tmr_timer timer;
+      timer = timer_of[serials[k]];
+      wait_timer_end(timer, int'(limit - cycle), $sformatf("due timer %0d of 20 under stale roots of tenant 28", k + 1));
+      if (previous >= 0 && timer.end_cycle - previous > longest)
+        longest = int'(timer.end_cycle - previous);
+      previous = timer.end_cycle;
+    end
+    $display("fairness: 20 due timers under stale roots in %0d cycles, at most %0d cycles apart",
+             previous - timer_of[serials[0]].response_cycle, longest);
+    expect_true(longest <= REGRANT_CYCLES + 2 * GRANT_SLOTS_MAX,
+                $sformatf("due timers under stale roots: events %0d cycles apart, over %0d slots after the earliest next grant",
+                          longest, GRANT_SLOTS_MAX));
+    root_stream_stop();
+  endtask
+
+  // A cancelled root of tenant 8p+1 behind the ever stale roots of tenant 8p, which takes a
+  // command in every slot. The purge must reach tenant 8p+1, and its live timer then expire.
+  // Far arms to tenant 8p+1 find the cancelled root's index free once it is purged. They go
+  // out one at a time, so a purge is seen up to PROBE_CYCLES late.
+  localparam int PROBE_CYCLES = 24;
+
+  task automatic purge_beside_stale_roots(int partition);
+    int other;
+    int serial;
+    int live_serial;
+    logic [15:0] handle;
+    logic [15:0] response;
+    tmr_timer root;
+    tmr_timer live_timer;
+    longint cancelled;
+    longint purged;
+    other = tenant_of(partition, 1);
+    root_stream_start(tenant_of(partition, 0), 110);
+    wait_cycles(100);
+    serial = send_arm(other, ahead(100));
+    live_serial = send_arm(other, ahead(160));
+    wait_response(serial, handle);
+    wait_response(live_serial, response);
+    root = timer_of[serial];
+    live_timer = timer_of[live_serial];
+    expect_true(root != null && live_timer != null, "purge beside stale roots: arm refused");
+    serial = send_cancel(handle);
+    wait_response(serial, response);
+    expect_true(cancel_hit_of[serial], "purge beside stale roots: cancel refused");
+    cancelled = response_cycle_of[serial] - RSP_LATENCY;
+    purged = -1;
+    while (purged < 0 && live_timer.state == TIMER_LIVE && cycle < cancelled + 2 * PURGE_SLOTS_MAX + PROBE_CYCLES) begin
+      int probe;
+      probe = send_arm(other, ahead(64'sd1 <<< 20));
+      wait_response(probe, response);
+      if (timer_of[probe] != null && timer_of[probe].index == root.index)
+        purged = timer_of[probe].accept_cycle;
+      wait_cycles(6);
+    end
+    wait_timer_end(live_timer, 160 + 2500,
+                   $sformatf("a timer behind a cancelled root beside the stale roots of tenant %0d", tenant_of(partition, 0)));
+    $display("fairness: partition %0d, a cancelled root purged within %0d cycles and the timer behind it expired %0d cycles after its deadline",
+             partition, purged - cancelled, latency_of(live_timer));
+    expect_true(purged >= 0 && purged - cancelled <= 2 * PURGE_SLOTS_MAX + PROBE_CYCLES,
+                $sformatf("purge beside stale roots: the cancelled root of tenant %0d was not purged within %0d slots",
+                          other, PURGE_SLOTS_MAX));
+    root_stream_stop();
+  endtask
+
   // Command streams to one partition against purges and due timers there, and a tenant
   // starved of credit.
   task automatic test_fairness();
@@ -1970,8 +2210,14 @@ module tmr_tb;
         drain(1000);
       end
 
+    // Stale roots renewed in every slot
+    due_under_stale_roots();
+    for (int partition = 0; partition < PARTS; partition++)
+      purge_beside_stale_roots(partition);
+
     // Credit starvation on a short scale: weight 1 and a long period, a root and its
-    // successor due together. The successor expires at the next reload.
+    // successor due together once the credit of the new weight is spent. The successor
+    // expires at the next reload.
     begin
       tmr_timer first;
       tmr_timer second;
@@ -1981,6 +2227,7 @@ module tmr_tb;
       ahb_write(ADDR_CREDIT_PERIOD, 32'(period));
       ahb_write(ADDR_WEIGHT + 12'(4 * 13), 32'd1);
       wait_image();
+      spend_credit(13, 1, 3 * int'(period) + 100);
       arm_expect(13, ahead(-1), handle, first, "starved");
       arm_expect(13, ahead(-1), handle, second, "starved");
       arm_expect(13, ahead(-1), handle, third, "starved");
@@ -2068,11 +2315,79 @@ module tmr_tb;
     end
   endtask
 
+  // rst_n falls 100 ps before an edge at which an event and a command are both taken. Both
+  // transfers complete, the event is a real one, and the ports fall at an edge.
+  task automatic reset_in_transfer();
+    longint limit;
+    for (int k = 0; k < 12; k++)
+      void'(send_arm(tenant_of(k % PARTS, k % TENANTS_PER_PART), ahead(-1)));
+    for (int k = 0; k < 40; k++)
+      void'(send_cancel(stale_handle(tenant_of(k % PARTS, 5))));
+    limit = cycle + 200;
+    forever begin
+      @(posedge clk);
+      #(period_ns - 0.1);
+      if (evt_valid === 1'b1 && evt_ready === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1)
+        break;
+      if (cycle > limit)
+        fail("reset in a transfer: no cycle with an event and a command taken");
+    end
+    core_reset_assert();
+    repeat (CORE_RESET_MIN) @(posedge clk);
+    #(period_ns * 0.5);
+    core_reset_release();
+    wait_ready_after_reset();
+    wait_quiet();
+    drain(1000);
+  endtask
+
+  // Status reads in a core reset return the last copy taken before it. Each reset falls at
+  // a random point of the status transfer, when every copy of the last two transfer bounds
+  // holds ARMS and TICK above 0. The tick runs on until the top logic is cleared at the
+  // fourth edge.
+  task automatic status_in_reset(int rounds);
+    int reads;
+    reads = 0;
+    for (int round = 0; round < rounds; round++) begin
+      logic [15:0] handle;
+      tmr_timer timer;
+      longint arms;
+      longint tick_high;
+      for (int k = 0; k < 3; k++)
+        arm_expect(tenant_of(k, round % TENANTS_PER_PART), ahead(-1), handle, timer, "status in reset");
+      wait_cycles(2 * image_settle + $urandom_range(0, 24));
+      arms = model.arms_accepted;
+      fork
+        core_reset_pulse($urandom_range(60, 100));
+        begin
+          wait (!rst_n);
+          tick_high = tick_now_hi() + RESET_RSP_EDGES;
+          while (!rst_n) begin
+            logic [31:0] arms_read;
+            logic [31:0] tick_read;
+            ahb_read(ADDR_ARMS, arms_read);
+            ahb_read(ADDR_TICK, tick_read);
+            if (!rst_n) begin
+              reads++;
+              if (arms_read != arms[31:0] || tick_read == 0 || longint'(tick_read) > tick_high)
+                fail($sformatf("status read in core reset %0d: ARMS %0d and TICK %0d, the copies before it hold ARMS %0d and TICK 1 to %0d",
+                               round + 1, arms_read, tick_read, arms, tick_high));
+            end
+          end
+        end
+      join
+      wait_ready_after_reset();
+    end
+    $display("core_reset: %0d status reads in %0d core resets returned the copy from before", reads, rounds);
+  endtask
+
   task automatic test_core_reset();
     logic [15:0] handle;
     logic [15:0] response;
     bit hit;
     tmr_timer timer;
+
+    reset_in_transfer();
 
     for (int round = 0; round < 4; round++) begin
       ready_at_random(60);
@@ -2127,6 +2442,9 @@ module tmr_tb;
     ahb_write(ADDR_WEIGHT + 12'(4 * 4), 32'd0);
     ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
     wait_image();
+    status_in_reset(20);
+    $display("core_reset: %0d commands and %0d events taken and %0d responses given at the first edges of a core reset",
+             dropped_count, reset_event_count, reset_response_count);
     drain_and_check(1000, "core reset");
   endtask
 
@@ -2304,10 +2622,55 @@ module tmr_tb;
     end
   endtask
 
+  // Each weight written to a tenant with a backlog gives exactly that many events, because
+  // the new weight is loaded into its credit when the core takes the image and no credit
+  // period ends for 65,535 ticks. The backlog is armed once weight 1 is in force.
+  task automatic weight_reload();
+    int tenant;
+    int weights[4] = '{1, 3, 7, 2};
+    longint marks[5];
+    int serials[$];
+    tenant = 9;
+    serials.delete();
+    ahb_write(ADDR_CREDIT_PERIOD, 32'hFFFF);
+    wait_image_taken();
+    foreach (weights[j]) begin
+      marks[j] = cycle;
+      ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'(weights[j]));
+      wait_image_taken();
+      if (j == 0) begin
+        for (int k = 0; k < 30; k++)
+          serials.push_back(send_arm(tenant, ahead(-1)));
+        wait_quiet();
+      end
+      wait_cycles(150);
+    end
+    marks[4] = cycle;
+    foreach (weights[j]) begin
+      int count;
+      count = 0;
+      foreach (serials[k]) begin
+        tmr_timer timer;
+        timer = timer_of[serials[k]];
+        expect_true(timer != null, "weight reload: arm refused");
+        if (timer.state == TIMER_EXPIRED && timer.end_cycle > marks[j] && timer.end_cycle <= marks[j + 1])
+          count++;
+      end
+      expect_true(count == weights[j], $sformatf("weight %0d written to tenant %0d gave %0d events before the next write, expected %0d",
+                                                 weights[j], tenant, count, weights[j]));
+    end
+    ahb_write(ADDR_WEIGHT + 12'(4 * tenant), 32'd0);
+    ahb_write(ADDR_CREDIT_PERIOD, 32'h100);
+    wait_image();
+    drain(1000);
+  endtask
+
   task automatic test_image();
     int divider;
     int weight;
     longint period;
+
+    weight_reload();
 
     // TICK_DIV and tick_enable.
     ahb_write(ADDR_TICK_DIV, 32'd3);
@@ -2480,7 +2843,6 @@ module tmr_tb;
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code for each apart.
-  bit started = 1'b0;
   bit finished = 1'b0;
 
   `define TMR_TEST(name, steps) \
@@ -2521,11 +2883,15 @@ module tmr_tb;
     cycle = 0;
     hcycle = 0;
     fabric_release_hcycle = 0;
+    fabric_reset_hcycle = -1;
     command_serial = 0;
     accepted_count = 0;
     arm_latency_max = 0;
     expiry_latency_max = 0;
-    ignore_rsp_until = -1;
+    dropped_count = 0;
+    reset_event_count = 0;
+    reset_response_count = 0;
+    reset_edge = 0;
     core_reset_cycle = -1;
     core_release_cycle = -1;
     core_release_scan = 0;
@@ -2536,6 +2902,7 @@ module tmr_tb;
     stream_on = 0;
     stream_stale = 0;
     stale_stream_on = 0;
+    root_stream_on = 0;
     last_evt_valid = 0;
     last_evt_ready = 0;
     reset_image = make_reset_image();

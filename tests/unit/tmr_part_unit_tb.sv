@@ -313,14 +313,23 @@ module tmr_part_unit_tb;
     expected_queue.push_back(e);
   endtask
 
-  // The partition purges the lowest stale tenant that was not popped or purged in the slot before
+  // The partition purges a stale tenant that was not popped or purged in the slot before,
+  // round robin: the lowest above the last purged tenant, else the lowest
+  int last_purged = -1;
+
   function automatic int model_purge_choice();
-    for (int t = 0; t < TPP; t++) begin
+    int lowest;
+    lowest = -1;
+    for (int t = TPP - 1; t >= 0; t--) begin
       if (root_is_stale(t) && !((last_was_pop || last_was_purge) && last_tenant == t)) begin
-        return t;
+        if (t > last_purged) begin
+          lowest = t;
+        end else if (lowest < 0 || lowest <= last_purged) begin
+          lowest = t;
+        end
       end
     end
-    return -1;
+    return lowest;
   endfunction
 
   // STIMULUS CHOICES
@@ -392,6 +401,7 @@ module tmr_part_unit_tb;
         count_purge++;
         purged = 1'b1;
         t = purge_tenant;
+        last_purged = purge_tenant;
       end
     end else begin
       int arm_share;
@@ -621,6 +631,7 @@ module tmr_part_unit_tb;
     last_tenant = -1;
     last_was_pop = 1'b0;
     last_was_purge = 1'b0;
+    last_purged = -1;
   endtask
 
   task automatic check_quiet();

@@ -317,13 +317,13 @@ checks-channels-negative: $(CHECKS_TOP_DB) scripts/check_floorplan.tcl tests/cas
 checks: checks-flat-timing checks-channels
 checks-negative: checks-flat-timing-negative checks-channels-negative
 
-# CORE RESET STAGE
+# CORE PORT RESET
 # The sign-off bench is built as sign-off builds it, with the macro models that the top's
-# configuration names and the unit bench's clock gate, on a copy of the RTL whose top reset
-# stage is the registered one. Its core reset run must fail on the response that the stage
-# leaves high after the first edge in reset.
-RESET_NEGATIVE := $(CHECKS_BUILD)/reset_registered
-RESET_CASE := tests/cases/top_reset_stage_registered.sed
+# configuration names and the unit bench's clock gate, on a copy of the RTL whose cmd_ready and
+# evt_valid are gated by the core reset synchronizer again, which asserts without a clock edge.
+# Its core reset run must fail on a port that changes between clk edges.
+RESET_NEGATIVE := $(CHECKS_BUILD)/reset_port_async
+RESET_CASE := tests/cases/top_port_reset_async.sed
 RESET_MODELS = $(shell python3 -c 'import tomllib; print(" ".join(m for macro in tomllib.load(open("signoff/tmr_top.toml", "rb"))["macro"] for m in macro.get("model", [])))')
 RESET_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmr_top.json"))["bench"]["files"]))')
 RESET_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/tmr_top.json"))["clocks"][0]["period_ns"])')
@@ -337,7 +337,7 @@ checks-reset-negative: $(RESET_CASE) tests/unit/ICGx1_ASAP7_75t_R.sv
 	cp -r rtl $(RESET_NEGATIVE)/rtl
 	sed -f $(RESET_CASE) rtl/tmr_top.sv > $(RESET_NEGATIVE)/rtl/tmr_top.sv
 	@if cmp -s rtl/tmr_top.sv $(RESET_NEGATIVE)/rtl/tmr_top.sv; then \
-		echo "CHECK FAIL: the registered reset stage changes nothing in the top"; exit 1; fi
+		echo "CHECK FAIL: the asynchronous port reset changes nothing in the top"; exit 1; fi
 	$(RESET_VERILATOR) --Mdir $(RESET_NEGATIVE)/obj -Itb -I$(RESET_NEGATIVE)/rtl -I. \
 		$(RESET_NEGATIVE)/rtl/tmr_pkg.sv $(filter %_pkg.sv,$(RESET_BENCH_FILES)) $(RESET_MODELS) tests/unit/ICGx1_ASAP7_75t_R.sv \
 		$(patsubst rtl/%,$(RESET_NEGATIVE)/rtl/%,$(filter-out rtl/tmr_pkg.sv,$(TMR_TOP_FILES))) \
@@ -349,9 +349,9 @@ checks-reset-negative: $(RESET_CASE) tests/unit/ICGx1_ASAP7_75t_R.sv
 	$(CHECKS_TIMEOUT) $(RESET_NEGATIVE)/obj/bench +verilator+seed+1 +test=core_reset +period_ns=$(RESET_PERIOD_NS) \
 		> $(RESET_NEGATIVE)/run.log 2>&1; echo "bench exit $$?" >> $(RESET_NEGATIVE)/run.log
 	grep '^BENCH' $(RESET_NEGATIVE)/run.log | head -3
-	grep -q '^BENCH FAIL core_reset cycle [0-9]*: rsp_valid is high after the first edge in reset$$' $(RESET_NEGATIVE)/run.log
+	grep -q '^BENCH FAIL core_reset cycle [0-9]*: \(cmd_ready\|evt_valid\) changed at [0-9.]* ns, between clk edges$$' $(RESET_NEGATIVE)/run.log
 	! grep -q '^BENCH PASS' $(RESET_NEGATIVE)/run.log
-	@echo "CHECK PASS: the core reset run failed the registered reset stage, as expected"
+	@echo "CHECK PASS: the core reset run failed the asynchronous port reset, as expected"
 
 checks-negative: checks-reset-negative
 

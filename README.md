@@ -149,10 +149,12 @@ a pin without an access point and buffers pins that the extracted nets read over
 limit. Three checkouts gave the same global route database, routed parasitics, netlist and
 views (design review I24).
 
-The stage recipes of both levels' make files are folded into one function a level. Repeats
-left in the flow are the heads of both levels' global route, detailed route and fill scripts
-and of their view scripts. They are stage inputs, so folding them rebuilds both levels. The
-SRAM wrappers and models repeat each other too, and stay as they are under the RTL freeze.
+Every stage script of both levels opens through `flow/common/stages.tcl`, which also holds
+what the levels run alike (opening a stage, global and detailed route, extraction and the
+stage reports), and both levels call ORFS synthesis and their stage recipes through shared
+make functions. Repeats left in the flow are the two levels' stage lists in their make files,
+which name different stages, and the partition's view script beside the top's typical view
+script. The SRAM wrappers and models repeat each other too.
 
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The top bench alone catches the partition's mutants

@@ -2122,7 +2122,8 @@ module tmr_tb;
   // A cancelled root of tenant 8p+1 behind the ever stale roots of tenant 8p, which takes a
   // command in every slot. The purge must reach tenant 8p+1, and its live timer then expire.
   // Far arms to tenant 8p+1 find the cancelled root's index free once it is purged. They go
-  // out one at a time, so a purge is seen up to PROBE_CYCLES late.
+  // out one at a time, so a purge is seen up to PROBE_CYCLES late. With a purge waiting all
+  // along, every fifth slot carries no command.
   localparam int PROBE_CYCLES = 24;
 
   task automatic purge_beside_stale_roots(int partition);
@@ -2135,9 +2136,13 @@ module tmr_tb;
     tmr_timer live_timer;
     longint cancelled;
     longint purged;
+    real per_command;
     other = tenant_of(partition, 1);
     root_stream_start(tenant_of(partition, 0), 110);
-    wait_cycles(100);
+    wait_cycles(40);
+    measure_commands.delete();
+    measure_on = 1;
+    wait_cycles(60);
     serial = send_arm(other, ahead(100));
     live_serial = send_arm(other, ahead(160));
     wait_response(serial, handle);
@@ -2160,8 +2165,12 @@ module tmr_tb;
     end
     wait_timer_end(live_timer, 160 + 2500,
                    $sformatf("a timer behind a cancelled root beside the stale roots of tenant %0d", tenant_of(partition, 0)));
-    $display("fairness: partition %0d, a cancelled root purged within %0d cycles and the timer behind it expired %0d cycles after its deadline",
-             partition, purged - cancelled, latency_of(live_timer));
+    measure_on = 0;
+    per_command = rate_of(measure_commands, 0, measure_commands.size() - 1);
+    $display("fairness: partition %0d, a cancelled root purged within %0d cycles and the timer behind it expired %0d cycles after its deadline, commands every %0.3f cycles",
+             partition, purged - cancelled, latency_of(live_timer), per_command);
+    expect_true(per_command > 2.45 && per_command < 2.55,
+                $sformatf("purge beside stale roots: commands every %0.3f cycles, where one slot in five is empty", per_command));
     expect_true(purged >= 0 && purged - cancelled <= 2 * PURGE_SLOTS_MAX + PROBE_CYCLES,
                 $sformatf("purge beside stale roots: the cancelled root of tenant %0d was not purged within %0d slots",
                           other, PURGE_SLOTS_MAX));

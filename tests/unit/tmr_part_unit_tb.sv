@@ -313,18 +313,20 @@ module tmr_part_unit_tb;
     expected_queue.push_back(e);
   endtask
 
-  // The partition purges a stale tenant that was not popped or purged in the slot before,
-  // round robin: the lowest above the last purged tenant, else the lowest
+  // The purge of an idle slot is chosen in the slot before it and counts from the last purge
+  // that ended before that slot, so a purge in the slot before does not move the round robin
+  // for this one. A tenant popped or purged in the slot before is passed over.
   int last_purged = -1;
+  int purge_above = -1;
 
   function automatic int model_purge_choice();
     int lowest;
     lowest = -1;
     for (int t = TPP - 1; t >= 0; t--) begin
       if (root_is_stale(t) && !((last_was_pop || last_was_purge) && last_tenant == t)) begin
-        if (t > last_purged) begin
+        if (t > purge_above) begin
           lowest = t;
-        end else if (lowest < 0 || lowest <= last_purged) begin
+        end else if (lowest < 0 || lowest <= purge_above) begin
           lowest = t;
         end
       end
@@ -371,10 +373,12 @@ module tmr_part_unit_tb;
     int roll;
     int t;
     int purge_tenant;
+    int purged_before;
     bit popped;
     bit purged;
 
     apply_releases(at_cycle);
+    purged_before = last_purged;
     op_valid = 1'b0;
     popped = 1'b0;
     purged = 1'b0;
@@ -492,6 +496,7 @@ module tmr_part_unit_tb;
     end
     last_was_pop = popped;
     last_was_purge = purged;
+    purge_above = purged_before;
     take_snapshot(at_cycle);
   endtask
 
@@ -632,6 +637,7 @@ module tmr_part_unit_tb;
     last_was_pop = 1'b0;
     last_was_purge = 1'b0;
     last_purged = -1;
+    purge_above = -1;
   endtask
 
   task automatic check_quiet();
@@ -736,6 +742,11 @@ module tmr_part_unit_tb;
     end
     running = 1'b1;
     wait (slot_count == slots + 12);
+
+    // Idle slots go on purging stale roots after the last command, so wait for every result
+    while (expected_queue.size() != 0) begin
+      @(posedge clk);
+    end
     @(posedge clk);
     running = 1'b0;
 

@@ -291,11 +291,16 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - low
      - The reset stage is cleared without a clock edge by the synchronizer's output and
        released one cycle after it (commit 96baefd), so the partitions enter reset with
-       ``rst_n`` and no port accepts a transfer while the logic behind it is in reset.
-     - ``+test=core_reset`` (``rsp_valid`` low from the second edge in reset,
-       ``cmd_ready`` first high 261 edges after the release) and ``make
-       checks-reset-negative``, which fails the registered stage. The top's third whole
-       run and both whole runs in ``make signoff`` from an empty ``build/`` at ``303ff3b``: gatesim passes from every start, all ones
+       ``rst_n``. ``cmd_ready`` and ``evt_valid`` fall at a ``clk`` edge with a clocked port
+       reset behind the synchronizer, and the top logic is cleared a cycle later (commit
+       98f0c8f), so no port accepts a transfer while the logic behind it is in reset.
+     - ``+test=core_reset`` (transfers at the first two edges in reset at most, responses at
+       the first four, ports that change only at a ``clk`` edge, ``cmd_ready`` first high
+       261 edges after the release). ``make checks-reset-negative`` gates ``cmd_ready`` and
+       ``evt_valid`` with the core synchronizer's output again, which asserts without a
+       clock edge, and the core reset run must then fail on one of them changing between
+       ``clk`` edges. The top's third whole run and both whole runs in ``make signoff``
+       from an empty ``build/`` at ``303ff3b``: gatesim passes from every start, all ones
        included.
    * - I10
      - The top fed each partition through M7 straps 21.6 um apart, with M8 and M9 at the

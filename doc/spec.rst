@@ -971,7 +971,10 @@ Verification
 ============
 
 The top-level testbench checks every response and event against a reference model written
-from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
+from the *CLOVERDALE-TMR interface*. In every run a monitor fails any change of ``cmd_ready``,
+``evt_valid``, ``rsp_valid`` or their data away from a rising ``clk`` edge, and of
+``ahb_hreadyout`` or ``ahb_hrdata`` away from a rising ``hclk`` edge, unless ``scan_mode`` is
+high. Its sign-off runs are:
 
 .. list-table::
    :header-rows: 1
@@ -1003,16 +1006,22 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
      - a tick of 24 cycles, so a grant one tick early is seen, root changes by one deadline
        bit, root cancels around the deadline
    * - ``+test=core_reset``
-     - core reset in mid-traffic at its minimum length, also asserted between two edges in
-       each slot phase, with ``rsp_valid`` low from the second edge in reset and
-       ``cmd_ready`` first high exactly 261 edges after the release, a command in the first
-       cycle after it, the image taken again after a reset at each point of a transfer
+     - core reset 100 ps before an edge that takes an event and a command
+       (``reset_in_transfer``), in mid-traffic at its minimum length and between two edges
+       in each slot phase. Transfers may complete at the first two edges in reset and
+       responses at the first four, and each is checked against the model. ``cmd_ready`` is first
+       high exactly 261 edges after the release, a command is offered in the first cycle
+       after it, and the image is taken again after a reset at each point of a transfer.
+       Status reads during 20 resets at random points of the status transfer return the
+       copy from before the reset (``status_in_reset``)
    * - ``+test=fabric_reset``
      - register map, read-only and unmapped addresses, pipelined transfers, ``IMAGE_STATUS``,
        the first transfer after a fabric reset with ``ahb_hready`` from another slave,
        fabric reset in mid-traffic
    * - ``+test=image``
-     - ``TICK_DIV`` and ``tick_enable``, and a fabric reset in each ``hclk`` cycle of an
+     - weights 1, 3, 7 and 2 written in turn to a tenant with a backlog of 30 due timers, each
+       giving exactly that many events before the next write (``weight_reload``), then
+       ``TICK_DIV`` and ``tick_enable``, and a fabric reset in each ``hclk`` cycle of an
        image transfer, which must leave one whole image
    * - ``+test=both_resets``
      - both resets at their minimum lengths from random states, and both with ``scan_mode``
@@ -1020,12 +1029,22 @@ from the *CLOVERDALE-TMR interface*. Its sign-off runs are:
    * - ``+test=random``
      - random arms, cancels, bad opcodes, weights and ``evt_ready``, seeds 1 and 2
 
-The bench also has ``+test=fairness`` (purges and due timers under a command stream to
-their partition, credit starvation) and ``+test=boundary``. The boundary test fills every
-tenant with near timers among far ones that lie a few ticks past a multiple of 2^b, for b from
-14 to 25. A far timer there has the smaller low bits, so only the compare of bit b and above
-puts the near timer first. Sign-off takes at most twelve runs, so both tests are run at the
-end of the heap run rather than on their own. The project's own checks are:
+The bench also has ``+test=fairness`` and ``+test=boundary``. Sign-off takes at most twelve
+runs, so both tests are run at the end of the heap run rather than on their own. The fairness
+test streams commands to one partition and checks the waits that the stream causes there:
+
+* a cancelled root with a due timer behind it, and a due timer of another tenant, in every
+  partition,
+* 20 due timers of tenant 26 while tenant 28 takes a command in every slot and keeps its
+  root stale, which must expire at most 8 cycles plus 10 slots apart,
+* in each partition p, a cancelled root of tenant 8p+1 beside the renewed stale roots of
+  tenant 8p, which must be purged within 60 slots and the timer behind it expire. The stream
+  must be taken in exactly four slots of five (2.45 to 2.55 cycles a command),
+* a tenant starved of credit at weight 1.
+
+The boundary test fills every tenant with near timers among far ones that lie a few ticks
+past a multiple of 2^b, for b from 14 to 25. A far timer there has the smaller low bits, so
+only the compare of bit b and above puts the near timer first. The project's own checks are:
 
 * ``make checks-key-unit``, the k-induction proof of the saturating key (review cases R4
   and C2), with two mutants that must fail it,

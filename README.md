@@ -118,12 +118,20 @@ repository wraps or repeats its checks.
 
 ## RTL freeze
 
-The RTL was frozen at commit `048f718`. One change has been made since, at commit `96baefd`:
-the core reset stage is cleared by the reset synchronizer's output, so the partitions enter
-reset with `rst_n`. Its reason is a failing test, the top's gate simulation from the all-ones
-start in the second whole run, where the partitions left reset in the first cycle. Later RTL
-changes need a reason from a report, a review finding or a failing test, given in the commit
-message.
+The RTL was frozen at commit `048f718`. Two changes have been made since, each for a failing
+test:
+
+- At commit `96baefd` the core reset stage is cleared by the reset synchronizer's output, so
+  the partitions enter reset with `rst_n`. The top's gate simulation from the all-ones start
+  in the second whole run had failed, because the partitions left reset in the first cycle.
+- At commit `98f0c8f` `cmd_ready` and `evt_valid` fall at a `clk` edge with a clocked port
+  reset behind the synchronizer, and the top logic is cleared a cycle later. The same commit
+  reloads credit from a newly written weight, bounds the waits of pops and purges under a
+  command stream, and holds the status copy through a core reset. The top-level testbench's
+  port timing, weight reload, command stream and status tests failed without them.
+
+Later RTL changes need a reason from a report, a review finding or a failing test, given in
+the commit message.
 
 | item | value |
 |---|---|

@@ -161,9 +161,9 @@ reason = "the raw fabric reset pin clears a captured AHB transfer, since ahb_hre
 # is read only in shift mode, and in functional mode it carries no data.
 [[crossing]]
 scheme = "other"
-from = ["u_regs.image[131]"]
+from = ["u_fabric_reset.stable"]
 to = ["scan_out"]
-reason = "end of scan chain 19, an AHB image register of the fabric clock; scan_out is read only in shift mode, where the tester drives both clocks and the hop is timed, and it carries no data in functional mode"
+reason = "end of scan chain 19, the output flop of the fabric reset synchronizer; scan_out is read only in shift mode, where the tester drives both clocks and the hop is timed, and it carries no data in functional mode"
 
 # The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
 # at that change, so that shift hold does not rest on the skew between the two trees.

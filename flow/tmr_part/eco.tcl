@@ -1,5 +1,4 @@
 source flow/common/stages.tcl
-source flow/common/eco.tcl
 open_stage -clock_tree_built
 set reports $::env(LEVEL_BUILD)/reports
 
@@ -49,48 +48,5 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         break
     }
     if {!$swaps || ($setup >= 5.0 && $hold >= 5.0)} break
-}
-
-# SLEW BUFFERS
-# On one build the extracted wires of a 64-load net in a heap stage put 28 pins up to 354 ps
-# at SS, over the 320 ps limit, after repair_design had passed it on its estimate. Each such
-# net's loads move behind a buffer, only the new buffers are legalized, and only the changed
-# nets are routed again. An attempt whose router stops on a pin without an access point starts
-# the stage again (flow/common/eco_attempts.sh).
-set slow_pins [slew_violators]
-puts "eco: [llength $slow_pins] pins over the slew limit on the extracted nets"
-if {[llength $slow_pins]} {
-    remove_fillers
-    set before [instance_state]
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    global_route -start_incremental
-    buffer_slow_pins $slow_pins
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    foreach name [access_list_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { dict set nets $name $net }
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    route_eco_rounds $reports/13_eco_drc.rpt
-    fill_rows
 }
 close_stage

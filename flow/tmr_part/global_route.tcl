@@ -15,8 +15,11 @@ global_connect
 route_globally M2-M6 M4-M6
 
 # REPAIR ON ROUTED PARASITICS
+# Slew is repaired to 75% of the limit. A 64-load net in heap stage 1 read 263 ps here and
+# 354 ps once routed and extracted, over the 320 ps limit, and rerouting a buffer into the
+# routed partition did not converge (447 markers after three passes of the detailed router).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 end_incremental_route

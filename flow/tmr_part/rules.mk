@@ -71,8 +71,7 @@ tmr_part-route: tmr_part-cts
 # ECO
 # A script on the routed database. It repairs only what misses on extracted parasitics.
 tmr_part-eco: tmr_part-route
-	$(call tmr_part_step,12_fill,13_eco,eco,$(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl flow/common/eco.tcl \
-		flow/common/eco_attempts.sh,env ECO_ACCESS=$(TMR_PART_BUILD)/reports/13_eco_access.txt flow/common/eco_attempts.sh 3)
+	$(call tmr_part_step,12_fill,13_eco,eco,$(TMR_PART_BUILD)/12_fill.spef flow/tmr_part/eco.tcl)
 
 # FINAL DATABASE AND GDS
 # The fakeram and fakeregfile macros have no layout in the kit, so they stay empty cells.

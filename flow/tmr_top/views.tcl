@@ -174,7 +174,9 @@ dict for {port figures} $written {
             if {![dict exists $partition_clocks $clock] && abs($latency - $before) > 0.1} {
                 error "$clock reaches no partition, yet its $edge $side latency of $latency ps differs from write_timing_model's $before ps"
             }
-            dict set replace $port $side $edge $latency
+            if {abs($latency - $before) > 0.001} {
+                dict set replace $port $side $edge $latency
+            }
         }
     }
 }

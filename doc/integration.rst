@@ -60,11 +60,14 @@ phase relation, since every crossing between them is synchronized inside. In shi
 both come from the tester in phase, and the one scan chain that changes clock does so
 through a lockup latch (see Scan and test mode).
 
-The routed top has a mean ``clk`` register arrival of 404 ps at SS and a skew of 44 ps, and
-its port registers lie within 30.2 ps of that mean (run ``tmr_top_signoff_third``). The
-partition's own tree, seen from its ``clk`` pin, has 287 ps and 76 ps, with its port
-registers within 20.9 ps (run ``tmr_part_signoff_feed``). The timing models carry these
-latencies, so the chip's tree balances against the models' clock pins.
+Each timing model gives its clock pins a ``min_clock_tree_path`` and ``max_clock_tree_path``
+equal to the earliest and latest arrival at the block's own registers at that corner. For the
+top, the partitions' registers count with their own insertion, which the partition model
+gives. The chip's tree balances against these figures. ``make handoff-views`` writes them
+from the routed databases and stops unless they agree with each model's own arcs (design
+review I30). The models in ``handoff/tmr_top`` are still those of release 1.1, written before
+that fix: their ``clk`` figures are the latency to the partitions' clock pins, and ``make
+handoff-clock-tree`` fails on them until the next routed top replaces them.
 
 Resets
 ======

@@ -1069,7 +1069,8 @@ Measured results
 ================
 
 The figures of the built block come from release 1.1 (commit ``74cad5d``, record *Release
-runs*). The figures against the targets (timing, flat timing, latency, rate, static drop,
+runs*), built from the RTL before the repair at ``98f0c8f``. The block has not yet been laid
+out again and signed off with the repaired RTL (record *Layout after the RTL repair*). The figures against the targets (timing, flat timing, latency, rate, static drop,
 slew, port budgets, SLVT share, utilization, channels and die area) are given in the README's
 table of targets and results, and the cell counts of both levels in its Size table. The
 other figures that the documents use are these:

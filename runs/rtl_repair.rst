@@ -1,0 +1,108 @@
+Layout after the RTL repair
+===========================
+
+The RTL was repaired at ``98f0c8f`` (design review I26 to I29), so both levels are laid out
+again from synthesis, on the flow whose stage scripts open through ``flow/common/stages.tcl``.
+Every figure here comes from the main checkout's build at 8 threads. The layout is not
+finished, and neither whole run has been made on it.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run signoff/tmr_top.toml --only lock,design,bench,coverage,mutants`` and the same for
+the partition, on the repaired RTL with the new tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - result
+   * - top
+     - bench 12 of 12 runs, 8.6 s together; coverage 100% of lines and branches; mutants 27 of
+       30 and 15 of 20
+   * - partition
+     - bench 12 of 12 and the unit bench 5 of 5; coverage 237 of 237 lines and 167 of 167
+       branches; mutants 28 of 30 and 19 of 20
+
+Each new test failed on ``b63d3b6``, the RTL before the repair:
+
+* ``+test=image``: ``weight 1 written to tenant 9 gave 0 events before the next write,
+  expected 1`` (the counts were 0, 1, 3 and 7).
+* ``+test=heap``, fairness section: ``due timer 1 of 20 under stale roots of tenant 28 ... did
+  not expire in 2989 cycles``, and ``a timer behind a cancelled root beside the stale roots of
+  tenant 0 ... did not expire in 2660 cycles``. With the repair all 20 expire within 405
+  cycles, and the second case expires 29 cycles after its deadline in every partition.
+* ``+test=core_reset``: ``status read in core reset 8: ARMS 0 and TICK 0``, and ``cmd_ready
+  changed at 363.882 ns, between clk edges``. ``+test=fabric_reset``: ``ahb_hreadyout changed
+  at 2510.010 ns, between hclk edges``.
+
+A copy of the bench with monitors on the grant stage and the partitions' roots (not part of
+the project) measured the waits that the interface bounds, on ``+test=random`` seeds 1, 2, 7
+and 11, ``+test=workload`` and ``+test=tombstone``: a partition with a stale root purged at
+least once in every 10 slots, a given stale root waited at most 30 slots, and a first
+candidate held back by commands was granted within 4 slots.
+
+Partition
+---------
+
+The first build on the repaired RTL met timing but failed ``electrical``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - stage
+     - setup
+     - hold
+     - note
+   * - detailed placement
+     - +37.9 ps
+     - 0.0 ps
+     - 27,907 cells
+   * - clock tree
+     - +10.0 ps
+     - +7.8 ps
+     -
+   * - global route
+     - +10.4 ps
+     - +9.8 ps
+     -
+   * - final
+     - +16.8 ps
+     - +11.9 ps
+     - 32,895 cells, flow estimate
+
+``signoff run signoff/tmr_part.toml`` without the bench checks passed 20 checks and failed
+one::
+
+    FAIL  electrical   7 of 13 items passed
+    slew/func/SS: 28 pins over; worst g_stage[1].u_stage/_3673_/A1 0.3537 ns (at most 0.32)
+
+All 28 pins are loads of ``g_stage[1].u_stage/net2674`` (64 loads on a BUFx6f). The
+placement estimate gave 181.7 ps at the worst pin and the global route estimate 262.9 ps, so
+``repair_design`` had left the net. An ECO that moved the far loads behind a BUFx4f and routed
+the changed nets did not finish: its first attempt stopped on a pin without an access point
+(``g_stage[2].u_stage`` ``bank_word[1206]``, SI) and its second stayed at 462, 447 and 447
+markers after three passes of the detailed router. The partition's global route now repairs
+slew to 75% of the limit (``repair_design -slew_margin 25``). On that build global route read
++8.3 ps and 9 cells more, and the detailed router started from 10,866 markers (1,666 and
+1,251 after the next two passes).
+
+Top
+---
+
+The first top build on the repaired RTL read +23.1 ps setup and +9.3 ps hold after the clock
+tree. Its global route report showed ``u_fabric_reset/meta`` driving ``scan_out[19]``: with
+the fabric reset synchronizer now clocked and in scan, its first stage came last in the
+stitch order, which would fail ``crossings``. The stitcher now moves the last flop that is no
+synchronizer's first stage to the end, and chain 19 ends on ``u_fabric_reset/stable``. The
+second build read +23.1 ps after the clock tree and -1.8 ps setup and +17.9 ps hold after
+global route. It was stopped in detailed routing, since the partition's views change with its
+new build.
+
+Not run
+-------
+
+* Both levels' whole runs, the project checks on the final databases, the gate simulations
+  on the final netlists and the hand-off views with the new clock tree figures.

@@ -11,13 +11,14 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 ![Routed top level](runs/tmr_top_route.png)
 
 Status: release 1.1 is commit `74cad5d`, signed off at both levels in one run of `make
-signoff SIGNOFF_FLAGS=--release` from an empty `build/`. Its figures are below, and what is
-open is under Status.
+signoff SIGNOFF_FLAGS=--release` from an empty `build/`. Its figures are below. The RTL has
+since been repaired (`98f0c8f`, design review I26 to I29), and the block is being laid out
+again with it; what is open is under Status.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (record *Release runs*), and flat timing, bus plan and
-port budgets from its project checks. Its partition and top are the builds whose whole runs
+Figures come from the release 1.1 run (record *Release runs*), on the RTL before the repair at
+`98f0c8f`, and flat timing, bus plan and port budgets from its project checks. Its partition and top are the builds whose whole runs
 are recorded in *Partition sign-off run* (fifth run) and *Top sign-off run* (sixth run).
 
 | target | specification | measured | run |
@@ -126,8 +127,8 @@ enter reset with `rst_n` (the top's gate simulation from the all-ones start had 
 `98f0c8f` four faults were repaired at their causes (design review I26 to I29): the credit
 reload on a weight change, the waits of purges and due timers under a command stream, the
 status copy in a core reset, and ports that a reset reached without a clock edge. Each has a
-test that failed before the change. The block was then laid out again from synthesis, with no
-ECO patch. Later RTL changes need a reason from a report, a review finding or a failing test,
+test that failed before the change. The block is laid out again from synthesis for it, with
+no ECO patch. Later RTL changes need a reason from a report, a review finding or a failing test,
 given in the commit message.
 
 | item | value |
@@ -143,7 +144,22 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-`signoff/pending` is empty. Release 1.1 (`74cad5d`) was made by `make signoff
+`signoff/pending` is empty. The repaired RTL (`98f0c8f`) passes the bench, coverage and
+mutants at both levels (top 27 of 30 and 15 of 20, partition 28 of 30 and 19 of 20 with its
+unit bench). Its layout is not finished, so `make signoff` has not yet been run on it (record
+*Layout after the RTL repair*):
+
+* The partition was rebuilt from synthesis. Its first build failed `electrical` on one
+  64-load net (28 pins up to 353.7 ps against 320 ps), and rerouting a buffer into the routed
+  partition did not converge, so its global route now repairs slew to 75% of the limit.
+* The top's first build with the repaired RTL reached detailed routing. It showed that chain
+  19 would have ended on the fabric reset synchronizer's first stage, which the stitcher now
+  avoids. The top is to be built again on the partition's final views.
+* The models in `handoff/tmr_top` are release 1.1's. Their clock tree paths are wrong (design
+  review I30), and `make handoff-clock-tree` fails on them until the next routed top
+  replaces them.
+
+Release 1.1 (`74cad5d`) was made by `make signoff
 SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The
 partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the
 lock compared, and every project check passes (`runs/release.rst`).

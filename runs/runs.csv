@@ -59,3 +59,5 @@ tmr_top_global_route_clean,tmr_top,global route,1.9,0.0,16.9,0,,6284,47681
 tmr_top_signoff_clean,tmr_top,sign-off,6.1,0.0,4.4,0,0,6284,47681
 tmr_top_global_route_single_thread,tmr_top,global route,1.9,0.0,16.9,0,,6284,47681
 tmr_top_signoff_sixth,tmr_top,sign-off,8.1,0.0,3.8,0,0,6285,47686
+tmr_part_route_repaired_rtl,tmr_part,global route,8.3,0.0,9.8,,,4389,32904
+tmr_top_route_repaired_rtl,tmr_top,global route,-1.8,-1.8,17.9,,,6257,47778

@@ -50,10 +50,9 @@ set_input_delay {*}$core_outside -max 588 [concat $op_inputs $release_inputs]
 set_input_delay {*}$core_outside -min 0 [concat $op_inputs $release_inputs]
 
 # CORE RESET
-# rst_n comes from the top's reset register beside the partitions' pin corners, 317 to 373 ps
-# in the top's routed timing, and inside it reaches the synchronous reset gates of every
-# register, about 2,000, through a buffer tree that alone takes up to 450 ps at SS. The top
-# takes 440 ps and the partition the other 701 ps.
+# rst_n comes from the top's partition reset register, and inside it reaches the synchronous
+# reset gates of every register, about 2,000, through a buffer tree that alone takes up to
+# 450 ps at SS. The top takes 440 ps and the partition the other 701 ps.
 set_input_delay {*}$core_outside -max 440 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 

@@ -3,8 +3,8 @@ Layout after the RTL repair
 
 The RTL was repaired at ``98f0c8f`` (design review I26 to I29), so both levels are laid out
 again from synthesis, on the flow whose stage scripts open through ``flow/common/stages.tcl``.
-Every figure here comes from the main checkout's build at 8 threads. The layout is not
-finished, and neither whole run has been made on it.
+Every figure here comes from the main checkout's build at 8 threads. The partition is laid
+out and signed off. The top is not yet laid out on the partition's final views.
 
 Bench, coverage and mutants
 ---------------------------
@@ -89,6 +89,47 @@ slew to 75% of the limit (``repair_design -slew_margin 25``). On that build glob
 +8.3 ps and 9 cells more, and the detailed router started from 10,866 markers (1,666 and
 1,251 after the next two passes).
 
+The partition's whole run on that build, ``signoff run -j 8 signoff/tmr_part.toml --record``,
+ended ``SIGNOFF PASS tmr_part: 29 passed`` (frozen, antenna, levels, faults and record not
+applicable, the record being written):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - repaired RTL
+   * - setup at SS
+     - +14.7 ps
+     - +7.1 ps
+   * - hold at FF
+     - +10.6 ps
+     - +7.6 ps
+   * - static drop
+     - 0.41%
+     - 0.41%
+   * - cells placed and routed
+     - 33,297
+     - 32,904
+   * - power
+     - 41.1 mW
+     - 41.1 mW
+   * - port register skew
+     - 23.0 ps
+     - 28.3 ps
+   * - mutants (with the unit bench)
+     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - cycles a command, workload run
+     - 2.000
+     - 2.013
+
+The command rate falls by 0.7% because a partition whose first candidate is held back by
+commands now asks for an empty slot also while another partition offers a candidate. Flat
+timing read hold inside a partition 4 to 6 ps worse than the partition alone in earlier
+runs, so the 7.6 ps left at FF is the figure to watch at the top.
+
 Top
 ---
 
@@ -104,5 +145,7 @@ new build.
 Not run
 -------
 
-* Both levels' whole runs, the project checks on the final databases, the gate simulations
-  on the final netlists and the hand-off views with the new clock tree figures.
+* The top's layout on the partition's final views, its whole run, the project checks on the
+  final databases (flat timing, latency on both netlists, bus plan, port budgets, scan
+  shift, SLVT share, utilization, channels) and the top's hand-off views with the new clock
+  tree figures. ``make signoff`` has not been run on the repaired RTL.

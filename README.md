@@ -146,12 +146,14 @@ follows from four partitions, the strips that the top's units need and the two c
 
 `signoff/pending` is empty. The repaired RTL (`98f0c8f`) passes the bench, coverage and
 mutants at both levels (top 27 of 30 and 15 of 20, partition 28 of 30 and 19 of 20 with its
-unit bench). Its layout is not finished, so `make signoff` has not yet been run on it (record
+unit bench). The top's layout on it is not finished, so `make signoff` has not yet been run on it (record
 *Layout after the RTL repair*):
 
 * The partition was rebuilt from synthesis. Its first build failed `electrical` on one
   64-load net (28 pins up to 353.7 ps against 320 ps), and rerouting a buffer into the routed
-  partition did not converge, so its global route now repairs slew to 75% of the limit.
+  partition did not converge, so its global route now repairs slew to 75% of the limit. Its
+  whole run on that build ends `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS,
+  hold +7.6 ps at FF, 32,904 cells, and 2.013 cycles a command in the workload run.
 * The top's first build with the repaired RTL reached detailed routing. It showed that chain
   19 would have ended on the fabric reset synchronizer's first stage, which the stitcher now
   avoids. The top is to be built again on the partition's final views.

@@ -75,9 +75,14 @@ set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # RESETS
-# rst_n and hresetn are asynchronous to every clock. Each reaches only the asynchronous pins of its
-# reset synchronizer, so the bound of one period of its own clock keeps the assertion edge inside
-# the synchronizer's settling time, and hold is meaningless against an unrelated edge.
+# rst_n and hresetn are asynchronous to every clock, and no port follows either without a clock
+# edge. rst_n clears the core reset synchronizer, and through its clear arcs the assertion reaches
+# the partitions' reset register, the partitions' synchronous reset gates and the first flop of
+# the port reset synchronizer, in any cycle. hresetn reaches the first flop of the fabric reset
+# synchronizer and the AHB capture register, which reads it only while the master drives IDLE. A
+# flop that goes metastable on the assertion is cleared at a later edge inside the minimum reset
+# length, and the release reaches these flops only through the synchronizers. One period of the
+# reset's own clock bounds each path, and hold is meaningless against an unrelated edge.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]

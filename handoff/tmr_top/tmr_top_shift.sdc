@@ -56,7 +56,7 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # RESETS
 # With scan_mode high the raw reset pins drive the synchronous resets of the whole design. They
 # stay asynchronous to the tester clocks, so each keeps a bound of one shift period and no hold
-# relation. Each pin also gets its own clock's input delay, because the core reset stage and
+# relation. Each pin also gets its own clock's input delay, because the reset registers and
 # ahb_hreadyout are reached from these pins alone and would otherwise count as unconstrained.
 set_input_delay {*}$core_outside -max 2000 [get_ports rst_n]
 set_input_delay {*}$fabric_outside -max 2000 [get_ports hresetn]
@@ -67,8 +67,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # In shift every scan flop captures SI, so the data pins of the registers that take the
 # configuration and status images and of the handshake synchronizers capture nothing. Their
 # hold from the other clock, which the functional mode leaves to the handshakes, is left out
-# here too. The chains keep their checks: the one chain that passes from hclk to clk does so
-# through a lockup latch and SI pins.
+# here too. The chains keep their checks: chain 19, the one chain that changes clock, passes
+# from its clk flops to its hclk flops through a lockup latch and SI pins.
 set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
 set fabric_data_pins [get_pins -of_objects [all_registers -clock hclk -edge_triggered] -filter "name == D"]
 set_false_path -hold -from [get_clocks hclk] -to $core_data_pins

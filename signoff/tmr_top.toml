@@ -130,8 +130,8 @@ reason = "request and acknowledge of the configuration and status handshakes, on
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.image"]
-to = ["u_credit.credit", "u_regs.credit_period", "u_regs.tick_div", "u_regs.tick_enable", "u_regs.weight_flat"]
-reason = "the configuration image is held from its capture until the acknowledge, and the core takes it on the synchronized request"
+to = ["u_regs.credit_period", "u_regs.tick_div", "u_regs.tick_enable", "u_regs.weight_flat", "u_regs.weight_load"]
+reason = "the configuration image is held from its capture until the acknowledge, and the core takes it on the synchronized request; weight_load compares each weight of the image with the core's copy in the cycle that the core takes it"
 
 [[crossing]]
 scheme = "qualified"
@@ -156,14 +156,6 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.cap_valid"]
 reason = "the raw fabric reset pin clears a captured AHB transfer, since ahb_hready may be this block's own ahb_hreadyout, low in reset; around the pin's release the master drives IDLE, so either value of the sample leaves no transfer captured"
-
-# Chain 19 ends at the fabric clock's last flop, so its scan_out pin is driven from hclk. The pin
-# is read only in shift mode, and in functional mode it carries no data.
-[[crossing]]
-scheme = "other"
-from = ["u_fabric_reset.stable"]
-to = ["scan_out"]
-reason = "end of scan chain 19, the output flop of the fabric reset synchronizer; scan_out is read only in shift mode, where the tester drives both clocks and the hop is timed, and it carries no data in functional mode"
 
 # The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
 # at that change, so that shift hold does not rest on the skew between the two trees.

@@ -42,7 +42,9 @@ module tmr_pop_sched
   localparam int HOLD = PART_ROOT_LATENCY + 3;
   localparam int HOLD_W = $clog2(HOLD + 1);
   localparam int FIFO_DEPTH = 256;
+  localparam int DEFER_WAIT = 16;               // slots a first candidate may be passed over for other pops
   localparam int AGE_W = $clog2(PURGE_WAIT + 1);
+  localparam int DEFER_W = $clog2(DEFER_WAIT + 1);
   localparam logic [KEY_W-1:0] KEY_FLOOR = {1'b1, {(KEY_W-1){1'b0}}};
 
   logic [TENANTS-1:0][HOLD_W-1:0] in_flight;
@@ -62,6 +64,7 @@ module tmr_pop_sched
   logic [PARTS-1:0]               purge_q;
   logic [PARTS-1:0][AGE_W-1:0]    purge_age;
   logic [PARTS-1:0][AGE_W-1:0]    starve_age;
+  logic [PARTS-1:0][DEFER_W-1:0]  defer_age;
   logic [PARTS-1:0]               purge_block;
   logic [PARTS-1:0]               pop_turn;
   logic [PARTS-1:0]               cmd_here;
@@ -209,12 +212,15 @@ module tmr_pop_sched
   // it has had an idle slot, except that an idle slot taken by the purge while a candidate was
   // kept out gives the partition's next slot to a pop. A partition whose purge, or whose first
   // candidate, is held back by commands for PURGE_WAIT - 1 slots in a row requests a slot with
-  // no command. The empty slot reaches this stage two slots after its request, and the guard
-  // keeps a second request back until it has passed.
+  // no command. A first candidate passed over for another partition's pop counts only towards
+  // DEFER_WAIT - 1, so that a stream of commands spread over the partitions keeps its rate. The
+  // empty slot reaches this stage two slots after its request, and the guard keeps a second
+  // request back until it has passed.
   logic [PARTS-1:0][AGE_W-1:0] purge_age_next;
   logic [PARTS-1:0][AGE_W-1:0] held_age;
   logic [PARTS-1:0][AGE_W-1:0] held_age_next;
   logic [PARTS-1:0][AGE_W-1:0] starve_age_next;
+  logic [PARTS-1:0][DEFER_W-1:0] defer_age_next;
   logic [PARTS-1:0]            pop_turn_next;
 
   always_comb begin
@@ -243,10 +249,17 @@ module tmr_pop_sched
       end
       if (!(cmd_here[p] && first[p] && fifo_space)) begin
         starve_age_next[p] = '0;
-      end else if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin
+      end else if (!(|offered) && (starve_age[p] < AGE_W'(PURGE_WAIT))) begin
         starve_age_next[p] = starve_age[p] + AGE_W'(1);
       end else begin
         starve_age_next[p] = starve_age[p];
+      end
+      if (!(cmd_here[p] && first[p] && fifo_space)) begin
+        defer_age_next[p] = '0;
+      end else if (defer_age[p] < DEFER_W'(DEFER_WAIT)) begin
+        defer_age_next[p] = defer_age[p] + DEFER_W'(1);
+      end else begin
+        defer_age_next[p] = defer_age[p];
       end
     end
   end
@@ -254,7 +267,8 @@ module tmr_pop_sched
   always_comb begin
     bubble = 1'b0;
     for (int p = 0; p < PARTS; p++) begin
-      if (issue && (guard == 2'd0) && ((held_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) || (starve_age_next[p] >= AGE_W'(PURGE_WAIT - 1)))) begin
+      if (issue && (guard == 2'd0) && ((held_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) || (starve_age_next[p] >= AGE_W'(PURGE_WAIT - 1)) ||
+                                       (defer_age_next[p] >= DEFER_W'(DEFER_WAIT - 1)))) begin
         bubble = 1'b1;
       end
     end
@@ -266,6 +280,7 @@ module tmr_pop_sched
       purge_age <= '0;
       held_age <= '0;
       starve_age <= '0;
+      defer_age <= '0;
       pop_turn <= '0;
       guard <= 2'd0;
     end else begin
@@ -274,6 +289,7 @@ module tmr_pop_sched
         purge_age <= purge_age_next;
         held_age <= held_age_next;
         starve_age <= starve_age_next;
+        defer_age <= defer_age_next;
         pop_turn <= pop_turn_next;
         if (bubble) begin
           guard <= 2'd2;

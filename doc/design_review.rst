@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I30 are faults that the
+second round on the revised plan, and every one of them held. I1 to I33 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -553,3 +553,31 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        insertion included, and writes it into each model.
      - ``make handoff-views`` stops on models whose clock tree paths disagree with their own
        arcs, and ``make handoff-clock-tree-negative`` shows it failing on the earlier models.
+   * - I31
+     - With the aging of I27, a first candidate held back by a command counted towards an
+       empty slot even while another partition's pop took the slot. The workload run, with
+       commands spread over all partitions, then lost three command slots: 2.013 cycles a
+       command, against the goal of 2.
+     - medium
+     - Slots in which another partition's pop is granted count only towards 15 slots
+       (``DEFER_WAIT`` - 1), and slots without a pop still towards 3 (``PURGE_WAIT`` - 1,
+       ``8deeb56``). The bound on a first candidate's wait is stated in the interface, section
+       Rate and order.
+     - ``+test=workload`` (2.000 cycles a command, judged by the goal in the top's whole
+       run); ``+test=heap`` (fairness section, where no other partition pops).
+   * - I32
+     - With the fabric reset synchronizer clocked and scanned (I29), chain 19 ends on
+       ``u_fabric_reset/stable``, early on the ``hclk`` tree. ``scan_out[19]`` was timed
+       against ``clk``, and its shift-mode hold missed by 17 to 19 ps at every corner.
+     - medium
+     - ``scan_out[19]`` is timed against ``hclk``, the clock of the chain's last flop, in
+       both modes, so the flow's hold repair sees it too.
+     - The top's whole run (``slack``, output hold in shift mode) and ``make
+       checks-flat-timing``.
+   * - I33
+     - With the fabric reset synchronizer clocked, ``hresetn`` alone reaches the data pin of
+       its first flop. The pin had a path bound but no input delay, so flat timing counted
+       that data pin as unconstrained in functional mode.
+     - low
+     - ``hresetn`` gets an input delay of zero on ``hclk`` beside its path bound.
+     - ``make checks-flat-timing`` (no unconstrained endpoint).

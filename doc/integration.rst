@@ -324,10 +324,14 @@ Scan and test mode
 * ``scan_en`` may change only 8 or more ``clk`` cycles after its last change. The flow
   times its paths as an eight-cycle multicycle path, and the scan shift check asserts the
   rule.
-* The reset synchronizers' flops are asynchronous and are kept out of the chains.
+* The core reset synchronizer's flops and the partitions' reset register clear
+  asynchronously and are kept out of the chains. The port and fabric reset synchronizers
+  are clocked and scanned.
 * The top's own chains are cut from one order of its flops, ``clk`` flops first and ``hclk``
   flops last. Chain 19 changes clock once, from ``clk`` to ``hclk`` through the lockup latch
-  ``scan_lockup_19``, and ends on ``hclk`` flops. Every other chain stays in one clock.
+  ``scan_lockup_19``, and ends on ``hclk`` flops, so ``scan_out[19]`` is timed against
+  ``hclk`` in both modes and every other ``scan_out`` against ``clk``. Every other chain
+  stays in one clock.
 * ASAP7's scan flop has only QN, so each chain inverts along its length. The chain list
   (order, length, inversions) changes with every placement, and the scan shift check traces
   it again from each database.
@@ -346,11 +350,6 @@ Known limits and open items
      - the top's setup at SS and the shift-mode hold of ``scan_out[19]`` at FF, each under
        10 ps
      - record *Release runs*
-   * - test-only crossing
-     - ``scan_out[19]`` is driven by ``u_regs/image[131]`` of the fabric clock, the last flop
-       of chain 19, and is timed against the core clock. It carries no data in functional
-       mode.
-     - record *Top sign-off run*
    * - repeatable top build
      - three checkouts gave the same top (global route database, routed SPEF, netlist and
        views); the top's ECO may restart once on a pin without an access point, which adds

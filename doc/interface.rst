@@ -315,11 +315,15 @@ Rate and order
   testbench checks the latency bound below, not the order between tenants.
 * A slot holds back a partition when it carries a command to that partition while the
   partition has a purge waiting, or has the candidate that would otherwise be granted in that
-  slot (the earliest eligible one of all partitions, with room in the FIFO). When
-  ``PURGE_WAIT`` - 1 slots in a row (``tmr_pkg::PURGE_WAIT`` is 4) hold back a partition, the
-  slot two slots after the last of them carries no command, whatever the slot between
-  carries, and ``cmd_ready`` stays low for it. A second request waits until that empty slot
-  has passed. Pops alone never cause an empty command slot.
+  slot (the earliest eligible one of all partitions, with room in the FIFO). A partition
+  requests an empty command slot when ``PURGE_WAIT`` - 1 slots in a row
+  (``tmr_pkg::PURGE_WAIT`` is 4) have held back its purge, or when, in one run of slots in a
+  row that hold back its candidate, ``PURGE_WAIT`` - 1 of them granted no pop or
+  ``DEFER_WAIT`` - 1 of them passed in all (``DEFER_WAIT`` is 16). So another partition's pops
+  may pass a held candidate for up to 15 slots, and commands spread over the partitions keep
+  their rate. The slot two slots after the request carries no command, whatever the slot
+  between carries, and ``cmd_ready`` stays low for it. A second request waits until that empty
+  slot has passed. Pops alone never cause an empty command slot.
 * A partition whose purge has waited through ``PURGE_WAIT`` slots with commands or pops takes
   no pops until it has had an idle slot, in which the purge runs. If the partition had an
   eligible candidate when that idle slot went to the purge, its next pop is not held back by
@@ -330,8 +334,8 @@ Rate and order
   purge in that slot the choice still counts from the purge before it.
 * Under any command stream, a partition with a purge waiting purges at least once in every
   10 slots, so a stale root is purged within 60 slots (six tenants). A due candidate that
-  stays the earliest is granted within 10 slots. The bounds count slots in which the FIFO has
-  room.
+  stays the earliest is granted within 34 slots, and within 10 slots if no other partition's
+  pop is granted meanwhile. The bounds count slots in which the FIFO has room.
 
 Latency
 -------
@@ -589,7 +593,8 @@ means that either order may be seen and a testbench must accept both.
        generation already incremented.
    * - command and pop in one partition
      - Never in one slot. A pop goes to a partition that the slot's command does not use.
-       When that partition has waited ``PURGE_WAIT`` slots, one slot carries no command.
+       When commands have held that partition back long enough, one slot carries no command
+       (see Rate and order).
    * - arm with an earlier deadline while a pop of its tenant is in flight
      - The pop carries the deadline that was granted. It expires the tenant's root only if
        that root's deadline is not later than the granted one, so it may expire the new

@@ -159,10 +159,13 @@ Pops, purges and releases
   record of the pops it sent, and it counts every code 7 in ``TOMBSTONES``.
 * Aging, per partition, in ``tmr_pop_sched``. The rule and its bounds are those of the
   interface, section Rate and order. ``held_age`` counts the slots in a row that carry a
-  command to the partition while its ``purge_req`` is high, and ``starve_age`` those that
-  carry one while its pick is first among the eligible picks of all partitions. Either count
-  reaching ``PURGE_WAIT`` - 1 raises ``bubble``, which the command intake turns into an empty
-  slot two slots later, and ``guard`` keeps a second request back until that slot has passed.
+  command to the partition while its ``purge_req`` is high. Over the slots in a row that carry
+  one while its pick is first among the eligible picks of all partitions, ``starve_age``
+  counts those in which no pop is granted and ``defer_age`` counts all of them. ``bubble``
+  rises when ``held_age`` or ``starve_age`` reaches ``PURGE_WAIT`` - 1 or ``defer_age``
+  reaches ``DEFER_WAIT`` - 1 (16 - 1, a local parameter of ``tmr_pop_sched``). The command
+  intake turns it into an empty slot two slots later, and ``guard`` keeps a second request
+  back until that slot has passed.
   ``purge_age`` counts the slots in a row with a command or a pop while the purge waits, and
   from ``PURGE_WAIT`` on it keeps the partition out of the pick. ``pop_turn`` is set when an
   idle slot goes to the purge while the partition has an eligible candidate, lifts that block
@@ -171,11 +174,13 @@ Pops, purges and releases
   last one purged). That register is loaded at the end of a purge slot, so the choice made
   during a purge still counts from the purge before it, and the tenant being purged is passed
   over for the next slot.
-* The bounds follow from these counts. While a partition is held back, at most four slots in
-  a row carry commands, so every fifth slot is empty. A waiting purge gives at most one empty
+* The bounds follow from these counts. While a partition's purge is held back, or its first
+  candidate with no pop granted, at most four slots in a row carry commands, so every fifth
+  slot is empty. A waiting purge gives at most one empty
   slot to a pop before its own, so it runs within 10 slots, and a first candidate likewise
-  waits at most one empty slot for a purge. Round robin over six tenants takes a given stale
-  root within six purges.
+  waits at most one empty slot for a purge. While other partitions' pops pass a first
+  candidate, up to 16 slots in a row carry commands, so it waits at most two runs of 17 slots.
+  Round robin over six tenants takes a given stale root within six purges.
 * The index of an expired timer is freed only when its event is accepted at the east edge.
   The release passes a register in the east strip, two spine registers and the op
   registers of the centre column, so it reaches the partition's ``rel_*`` pins four cycles
@@ -963,8 +968,8 @@ There are 20 scan chains at the top ports. ``scan_in[4p+3:4p]`` and the matching
 ``scan_out`` bits are the four chains of partition p, and ``[19:16]`` are the top's own. Shift
 runs at 100 MHz. Scan flops are swapped in after floorplan and stitched by location after
 global placement. ASAP7's scan flop has only QN, so chains invert along their length. The
-top's asynchronous flops (the 4 synchronizer flops and the core reset stage) stay out of its
-chains. The order of the top's chains by clock, and its one lockup latch, are given in the
+top's asynchronous flops (the core reset synchronizer's two flops and the partitions' reset
+register) stay out of its chains. The order of the top's chains by clock, and its one lockup latch, are given in the
 *Integration notes*, section Scan and test mode.
 
 Verification

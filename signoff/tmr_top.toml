@@ -76,13 +76,15 @@ module = "tmr_cmd_intake"
 text = ["assign k_final = (k_reason == 4'd0 && k_far)"]
 reason = "an arm within the 2^26 window lies 2^27 past the root only when the root has been overdue for 2^26 ticks"
 
-# An age that reaches PURGE_WAIT - 1 requests the bubble, or finds the guard of one already
-# requested, and that empty slot arrives two slots later and clears every age. No age can
-# therefore stand at PURGE_WAIT in a slot that still carries a command.
+# An age that reaches one below its limit (PURGE_WAIT for held_age, DEFER_WAIT for defer_age)
+# requests the bubble, or finds the guard of one already requested, and that empty slot
+# arrives two slots later and clears every age. Neither age can therefore stand at its limit
+# in a slot that still carries a command. starve_age also holds in slots with another pop, so
+# its hold branch is reached.
 [[coverage.exclude]]
 module = "tmr_pop_sched"
-text = ["end else if (held_age[p] < AGE_W'(PURGE_WAIT)) begin", "end else if (starve_age[p] < AGE_W'(PURGE_WAIT)) begin"]
-reason = "the bubble's empty slot clears every age before one can hold at PURGE_WAIT"
+text = ["end else if (held_age[p] < AGE_W'(PURGE_WAIT)) begin", "end else if (defer_age[p] < DEFER_W'(DEFER_WAIT)) begin"]
+reason = "the bubble's empty slot clears held_age and defer_age before either can hold at its limit"
 
 # LAYOUT
 [files]

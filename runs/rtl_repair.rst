@@ -3,8 +3,7 @@ Layout after the RTL repair
 
 The RTL was repaired at ``98f0c8f`` (design review I26 to I29), so both levels are laid out
 again from synthesis, on the flow whose stage scripts open through ``flow/common/stages.tcl``.
-Every figure here comes from the main checkout's build at 8 threads. The partition is laid
-out and signed off. The top is not yet laid out on the partition's final views.
+Every figure here comes from the main checkout's build at 8 threads.
 
 Bench, coverage and mutants
 ---------------------------
@@ -138,14 +137,80 @@ tree. Its global route report showed ``u_fabric_reset/meta`` driving ``scan_out[
 the fabric reset synchronizer now clocked and in scan, its first stage came last in the
 stitch order, which would fail ``crossings``. The stitcher now moves the last flop that is no
 synchronizer's first stage to the end, and chain 19 ends on ``u_fabric_reset/stable``. The
-second build read +23.1 ps after the clock tree and -1.8 ps setup and +17.9 ps hold after
-global route. It was stopped in detailed routing, since the partition's views change with its
-new build.
+second build read -1.8 ps setup and +17.9 ps hold after global route. It was stopped in
+detailed routing, since the partition's views change with its new build.
 
-Not run
--------
+First top on the partition's final views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top's layout on the partition's final views, its whole run, the project checks on the
-  final databases (flat timing, latency on both netlists, bus plan, port budgets, scan
-  shift, SLVT share, utilization, channels) and the top's hand-off views with the new clock
-  tree figures. ``make signoff`` has not been run on the repaired RTL.
+``make signoff-build-part signoff-build-top`` reused the partition and built the top from its
+floorplan in about 112 minutes. Chain 19 ends on ``u_fabric_reset/stable``, as the crossings entry
+expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - stage
+     - setup
+     - hold
+     - note
+   * - clock tree
+     - +21.2 ps
+     - +9.5 ps
+     - 44,867 cells
+   * - global route
+     - +6.8 ps
+     - +12.2 ps
+     - no overflow, 47,748 cells
+   * - ECO, routed
+     - -74.7 ps
+     - +4.8 ps
+     - three passes of threshold swaps (41, 21, 7) to -1.2 ps
+   * - final
+     - +5.3 ps
+     - +8.8 ps
+     - 47,752 cells, flow estimate
+
+The ECO's first attempt routed its 10 changed cells with no marker, so the shared ECO procs
+ran clean on a routed top. The views stage wrote ``clk`` clock tree paths of 364.1 to 440.9 ps
+at SS, 279.1 to 343.1 ps at TT and 226.2 to 288.3 ps at FF, and ``make handoff-clock-tree``
+passed on them.
+
+``signoff run -j 12 signoff/tmr_top.toml --record -D part_run=...`` then ended ``SIGNOFF
+FAIL`` with 26 checks passed::
+
+    FAIL  crossings    fail unlisted/func: 256 crossings with no [[crossing]] entry:
+                       u_regs.image[79] (hclk) to u_regs.weight_load[9] (clk)
+    FAIL  slack        output_hold/shift/FF: -0.019235 ns, u_fabric_reset/stable$_DFF_P_/QN
+                       to scan_out[19] (-17.3 ps at SS, -18.3 ps at TT)
+    FAIL  goals        bench_cycles_per_command: 2.013 (at most 2)
+
+``exceptions`` failed as well, but only because the constraints were edited while the run
+read them, and ``signoff run --only exceptions,constrained,sdc`` passed on the edited files.
+``make checks-flat-timing`` failed on the same output hold and on one unconstrained endpoint,
+``u_fabric_reset/meta`` D in functional mode. Flat hold inside the partitions read +4.9 ps at
+FF, against +7.6 ps for the partition alone.
+
+The causes and fixes:
+
+* ``weight_load`` is now a register that compares the image with the core's weights in the
+  cycle of the take, so it is a qualified crossing like the other image registers. The entry
+  lists it and drops ``u_credit.credit``, which no longer reads the image.
+* ``u_fabric_reset/stable`` sits on the ``hclk`` tree at 122 ps at FF, and ``scan_out[19]`` was
+  timed against the mean ``clk`` arrival of 245.8 ps. It is now timed against ``hclk``, the
+  clock of its last flop, in both modes: +116.6 ps at FF on the same database. The crossings
+  entry for it goes, since no crossing remains.
+* ``hresetn`` alone reaches the first synchronizer flop's data pin and had no input delay. It
+  now has one of zero on ``hclk``, beside its 2,000 ps bound.
+* Every empty command slot of the workload run came from a first candidate held back by a
+  command while another partition's pop took the slot (three, by a monitor in a copy of the
+  bench). The grant stage now lets such slots count only towards 15, with slots without a pop
+  still counting towards 3 (``8deeb56``, design review I31). The workload run reads 2.000
+  cycles a command and 2.000 an event, the 12 bench runs pass, coverage is 100% of lines and
+  branches with the exclusion moved to ``defer_age``, and mutants are 27 of 30 and 15 of 20.
+  The same monitor copy measured a first candidate's longest run of slots without its grant
+  over the 12 runs: 16 slots, in the heap run's fairness section, against the bound of 34 in
+  the interface.
+
+The top is built again from synthesis with these changes.

@@ -41,8 +41,10 @@ dict for {unit area} $unit_area {
 # tree, at 60% of the rows that the halos beside the macros leave. The partition's placer
 # targets the same density, and the centre column can't go higher, because the four root
 # buses and the 928-bit key bus to the command checks meet there. Each strip carries a 1 um
-# halo on every side that faces a macro. The west strip keeps at least 5.4 um, so that each of
-# its rows holds a tap beside a few port registers. The east logic column is at least as wide
+# halo on every side that faces a macro. The west strip keeps at least 7.56 um, since its
+# routing on M2 to M6 ends at the partitions and carries the 114 west port nets with their
+# buffers. At 5.4 um the global route after repair overflowed at the die edge beside the
+# command pins, and the detoured nets read up to 3.2 ns of slew. The east logic column is at least as wide
 # as the FIFO macro with its halos, and its rows run beside the macro over the rest of the height.
 # At six tenants the centre holds 4,951 um2, so (4,951 x 1.2) / (0.60 x 228.42) + 2 = 45.36 um.
 # The west strip's 40 um2 and the east's 253 um2 need under 1 and 3 um, so their minimums hold.
@@ -51,7 +53,7 @@ set fill 0.60
 set halo 1.0
 set spine 10.0
 set core_height [snap_up [expr {2 * $part_height + $spine}] 0.27]
-set west_strip [snap_up [expr {max(5.4, [dict get $content west] * $growth / ($fill * $core_height) + $halo)}] 0.054]
+set west_strip [snap_up [expr {max(7.56, [dict get $content west] * $growth / ($fill * $core_height) + $halo)}] 0.054]
 set centre_column [snap_up [expr {[dict get $content centre] * $growth / ($fill * $core_height) + 2 * $halo}] 0.054]
 set east_rows [expr {$core_height - $fifo_height - 2 * $halo}]
 set logic_column [snap_up [expr {max($fifo_width + 2 * $halo, [dict get $content east] * $growth / ($fill * $east_rows) + 2 * $halo)}] 0.054]

@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I33 are faults that the
+second round on the revised plan, and every one of them held. I1 to I34 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -211,8 +211,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        strips beside it, and repair inserted 2,540 buffers.
      - high
      - Each strip's width is derived from its synthesized cells, grown by a fifth and
-       placed at 60% of its rows, and the die follows: a 45.36 um centre column and a die of
-       379.73 x 230.58 um.
+       placed at 60% of its rows, and the die follows (now a 44.82 um centre column and a
+       die of 381.35 x 230.58 um, with the west strip of I34).
      - Run ``tmr_top_place``: global placement without a revert, detailed placement at
        +25.5 ps, the centre column 55.5% full. The floorplan check of the top holds the
        centre fill.
@@ -581,3 +581,11 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - low
      - ``hresetn`` gets an input delay of zero on ``hclk`` beside its path bound.
      - ``make checks-flat-timing`` (no unconstrained endpoint).
+   * - I34
+     - The top built on ``8deeb56`` overflowed at global route after repair: 39 overflows, and
+       the die-edge column beside the command pins over its vertical capacity at y = 81.5
+       um. The incremental route detoured nets of the 5.4 um west strip, whose routing on M2
+       to M6 ends at the partitions, to 3.2 ns of slew, and the stage read -2,523 ps.
+     - high
+     - The west strip keeps at least 7.56 um (die 381.35 x 230.58 um, 87,931 um2).
+     - The top's global route report (overflow and slack) on the next build.

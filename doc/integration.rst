@@ -15,7 +15,7 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - item
      - value
    * - outline
-     - 379.728 x 230.580 um, following the partition outline and the strip contents (see the
+     - 381.348 x 230.580 um, following the partition outline and the strip contents (see the
        specification, section Die)
    * - partition outline
      - 132.192 x 109.104 um, placed R0, MY, MX and R180
@@ -65,9 +65,10 @@ equal to the earliest and latest arrival at the block's own registers at that co
 top, the partitions' registers count with their own insertion, which the partition model
 gives. The chip's tree balances against these figures. ``make handoff-views`` writes them
 from the routed databases and stops unless they agree with each model's own arcs (design
-review I30). The models in ``handoff/tmr_top`` are still those of release 1.1, written before
-that fix: their ``clk`` figures are the latency to the partitions' clock pins, and ``make
-handoff-clock-tree`` fails on them until the next routed top replaces them.
+review I30). In the committed top models ``clk`` reaches the registers in 364.1 to 440.9 ps
+at SS, 279.1 to 343.1 ps at TT and 226.2 to 288.3 ps at FF. They come from a top routed
+before the grant stage change at ``8deeb56`` and on the narrower floorplan, and the next
+routed top replaces them.
 
 Resets
 ======

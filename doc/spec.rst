@@ -624,14 +624,15 @@ of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (
      - um
      - basis
    * - west strip
-     - 5.400
-     - 40 um2 of port registers need under 1 um, so the 5.4 um minimum for taps holds
+     - 7.560
+     - 40 um2 of port registers need under 1 um, so the 7.56 um minimum holds, which leaves
+       room on M2 to M6 for the 114 west port nets and their buffers
    * - partition P0 or P2
      - 132.192
      - abstract
    * - centre column
-     - 45.360
-     - 4,951 um2 x 1.2 / (0.60 x 228.42 um) + 2 x 1.0
+     - 44.820
+     - 4,887 um2 x 1.2 / (0.60 x 228.42 um) + 2 x 1.0
    * - partition P1 or P3
      - 132.192
      - abstract
@@ -642,14 +643,14 @@ of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (
      - 43.66
      - LEF, 3 um gap
    * - core, after snapping to the site grid
-     - 377.57
+     - 379.19
      -
    * - die
-     - 379.73
+     - 381.35
      - 1.08 um margin each side
 
 The core is 228.42 um high (two partitions and the spine, snapped to rows), so the die is
-379.73 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
+381.35 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
 placement on the M4 grid (record *Top placement on sized strips*).
 
 * The west strip holds the command and response port registers.

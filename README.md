@@ -12,8 +12,8 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 Status: release 1.1 is commit `74cad5d`, signed off at both levels in one run of `make
 signoff SIGNOFF_FLAGS=--release` from an empty `build/`. Its figures are below. The RTL has
-since been repaired (`98f0c8f`, design review I26 to I29), and the block is being laid out
-again with it; what is open is under Status.
+since been repaired (`98f0c8f` and `8deeb56`, design review I26 to I31), and the block is
+being laid out again with it; what is open is under Status.
 
 ## Targets and results
 
@@ -137,8 +137,8 @@ need a reason from a report, a review finding or a failing test, given in the co
 |---|---|
 | tenants | 6 a partition (`TENANTS_PER_PART`), 24 in all |
 | partition outline | 132.192 x 109.104 um (core 131.328 x 108.000 um) |
-| top outline (die) | 379.728 x 230.580 um, 87,558 um2 |
-| centre column, spine | 45.36 um, 9.96 um |
+| top outline (die) | 381.348 x 230.580 um, 87,931 um2 |
+| west strip, centre column, spine | 7.56 um, 44.82 um, 9.96 um |
 
 The partition core is sized for 52% utilization from its synthesized area, and the die
 follows from four partitions, the strips that the top's units need and the two cookie macros
@@ -146,22 +146,28 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-`signoff/pending` is empty. The repaired RTL (`98f0c8f`) passes the bench, coverage and
-mutants at both levels (top 27 of 30 and 15 of 20, partition 28 of 30 and 19 of 20 with its
-unit bench). The top's layout on it is not finished, so `make signoff` has not yet been run on it (record
-*Layout after the RTL repair*):
+`signoff/pending` is empty. The RTL repair (`98f0c8f`) and the grant stage change (`8deeb56`)
+pass the bench, coverage and mutants at both levels (top 27 of 30 and 15 of 20, partition 28
+of 30 and 19 of 20 with its unit bench). The top's layout on them is not finished, so `make
+signoff` has not yet been run on them (record *Layout after the RTL repair*):
 
-* The partition was rebuilt from synthesis. Its first build failed `electrical` on one
-  64-load net (28 pins up to 353.7 ps against 320 ps), and rerouting a buffer into the routed
-  partition did not converge, so its global route now repairs slew to 75% of the limit. Its
-  whole run on that build ends `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS,
-  hold +7.6 ps at FF, 32,904 cells, and 2.013 cycles a command in the workload run.
-* The top's first build with the repaired RTL reached detailed routing. It showed that chain
-  19 would have ended on the fabric reset synchronizer's first stage, which the stitcher now
-  avoids. The top is to be built again on the partition's final views.
-* The models in `handoff/tmr_top` are release 1.1's. Their clock tree paths are wrong (design
-  review I30), and `make handoff-clock-tree` fails on them until the next routed top
-  replaces them.
+* The partition was rebuilt from synthesis. Its global route repairs slew to 75% of the
+  limit, since one 64-load net had read 353.7 ps against 320 ps once extracted. Its whole run
+  ends `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS, hold +7.6 ps at FF and
+  32,904 cells.
+* The first top on the partition's final views (RTL `98f0c8f`) was routed: flow setup +5.3
+  ps and hold +8.8 ps. Its whole run failed three checks, each now mended: the configuration
+  image's crossing to the new `weight_load` register was unlisted, `scan_out[19]` missed
+  shift-mode hold by 19 ps at FF when timed against `clk`, and the workload run read 2.013
+  cycles a command against the goal of 2 (design review I31 and I32). Flat timing also
+  counted one unconstrained data pin (I33).
+* The next top, on `8deeb56`, overflowed at global route in the 5.4 um west strip (I34), so
+  the strip is now 7.56 um and the die 381.35 x 230.58 um. The top is being built on that
+  floorplan.
+* The models in `handoff/tmr_top` come from the first top on the partition's final views.
+  Their clock tree paths are the latency to the block's own registers, and `make
+  handoff-clock-tree` passes on them, but they describe the RTL before `8deeb56` and the
+  narrower floorplan. The next routed top replaces them.
 
 Release 1.1 (`74cad5d`) was made by `make signoff
 SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The

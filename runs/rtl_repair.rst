@@ -214,3 +214,51 @@ The causes and fixes:
   the interface.
 
 The top is built again from synthesis with these changes.
+
+Top on the grant stage change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build on ``8deeb56`` read +25.8 ps setup after the clock tree and -39.4 ps after the first
+global route, but the stage ended at -2,523.3 ps with slew up to 3,202 ps on loads of the
+west strip::
+
+    u_intake/_4087_/A2                    320.00 3202.06 -2882.06 (VIOLATED)
+    ...
+    10_global_route: wns_ps -2523.3 tns_ps -152902.4 hold_ps 16.4
+
+Placement estimates of the same database read no violation. A fresh global route of it
+overflowed 39 times, 37 of them on M6, and its congestion report named the die-edge column
+beside the command pins at y = 81.5 um (capacity 27, usage 29) with ``cmd_data`` nets and the
+repair's buffers. The 5.4 um west strip held its cells at 63% of its rows between y = 80 and
+110 um, and its routing on M2 to M6 ends at the partitions, so the repair's buffers tipped
+it over and the incremental route detoured the nets. The run was stopped in detailed
+routing.
+
+The west strip now keeps at least 7.56 um (design review I34), so the die is 381.35 x 230.58
+um (87,931 um2 against 88,500). On that floorplan the global route ended with no overflow and
+no slew violation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (``8deeb56``)
+     - setup
+     - hold
+     - cells
+   * - clock tree, 5.4 um strip
+     - +25.8 ps
+     - +9.5 ps
+     - 44,896
+   * - global route, 5.4 um strip
+     - -2,523.3 ps
+     - +16.4 ps
+     - 48,048
+   * - clock tree, 7.56 um strip
+     - +25.3 ps
+     - +9.3 ps
+     - 44,875
+   * - global route, 7.56 um strip
+     - +7.7 ps
+     - +11.1 ps
+     - 47,970

@@ -57,16 +57,24 @@ set_output_delay {*}$core_outside -min 0 $east_outputs
 
 # SCAN PORTS
 # Scan data only moves in shift mode. Here the ports get half a core period each way, so that
-# the flow, which leaves scan_en free, still constrains the chain ends.
+# the flow, which leaves scan_en free, still constrains the chain ends. Chain 19 passes from
+# clk to hclk through its lockup latch and ends on hclk flops, so scan_out[19] is timed against
+# hclk, and every other chain end against clk.
+set fabric_outside [at_mean_arrival hclk]
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_fabric_output [get_ports {scan_out[19]}]
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+    if {[get_full_name $port] ne "scan_out\[19\]"} { lappend scan_outputs $port }
+}
 set_input_delay {*}$core_outside -max 588 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 588 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$fabric_outside -max 588 $scan_fabric_output
+set_output_delay {*}$fabric_outside -min 0 $scan_fabric_output
 
 # AHB PORTS
-set fabric_outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$fabric_outside -max 1000 $ahb_inputs
@@ -82,9 +90,12 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # synchronizer and the AHB capture register, which reads it only while the master drives IDLE. A
 # flop that goes metastable on the assertion is cleared at a later edge inside the minimum reset
 # length, and the release reaches these flops only through the synchronizers. One period of the
-# reset's own clock bounds each path, and hold is meaningless against an unrelated edge.
+# reset's own clock bounds each path, and hold is meaningless against an unrelated edge. Only
+# hresetn reaches the data pin of the fabric reset synchronizer's first flop, so it also gets an
+# input delay of zero on hclk, without which that pin would count as unconstrained.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

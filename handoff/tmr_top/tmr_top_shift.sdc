@@ -28,12 +28,22 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# The tester strobes scan_out and drives scan_in within a fifth of the shift period.
+# The tester strobes scan_out and drives scan_in within a fifth of the shift period. Every chain
+# starts on clk flops. Chain 19 ends on hclk flops, behind its lockup latch, so scan_out[19] is
+# timed against hclk, whose tree the chip balances to the block's own as it does clk's.
 set core_outside [at_mean_arrival clk]
+set fabric_outside [at_mean_arrival hclk]
+set scan_fabric_output [get_ports {scan_out[19]}]
+set scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+    if {[get_full_name $port] ne "scan_out\[19\]"} { lappend scan_outputs $port }
+}
 set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 2000 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$fabric_outside -max 2000 $scan_fabric_output
+set_output_delay {*}$fabric_outside -min 0 $scan_fabric_output
 
 # FUNCTIONAL PORTS
 # Held by the tester during shift. They keep the same fifth of the period, so that no input of a
@@ -45,7 +55,6 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-set fabric_outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$fabric_outside -max 2000 $ahb_inputs

@@ -65,10 +65,9 @@ equal to the earliest and latest arrival at the block's own registers at that co
 top, the partitions' registers count with their own insertion, which the partition model
 gives. The chip's tree balances against these figures. ``make handoff-views`` writes them
 from the routed databases and stops unless they agree with each model's own arcs (design
-review I30). In the committed top models ``clk`` reaches the registers in 364.1 to 440.9 ps
-at SS, 279.1 to 343.1 ps at TT and 226.2 to 288.3 ps at FF. They come from a top routed
-before the grant stage change at ``8deeb56`` and on the narrower floorplan, and the next
-routed top replaces them.
+review I30). In the committed top models ``clk`` reaches the registers in 344.0 to 431.9 ps
+at SS, 261.7 to 326.1 ps at TT and 214.9 to 272.5 ps at FF (build on ``8deeb56``, record
+*Layout after the RTL repair*).
 
 Resets
 ======
@@ -109,7 +108,7 @@ the block leaves reset, which is harmless because the master is held in reset to
 Pins
 ====
 
-The positions are the pin centres in the abstract of the routed top of release 1.1. West and
+The positions are the pin centres in the committed abstract of the routed top. West and
 east pins are given by their y coordinate, north and south pins by their x coordinate, from
 the die's lower left corner.
 
@@ -136,20 +135,20 @@ the die's lower left corner.
    * - AHB-Lite, north
      - ``ahb_*``
      - M5
-     - x = 149.052 to 173.532, every 0.288, over the centre column
+     - x = 151.020 to 175.500, every 0.288, over the centre column
    * - core clock, south
      - ``clk``
      - M5
-     - x = 161.292
+     - x = 163.260
    * - fabric clock and resets, south
      - ``hclk``, ``hresetn``, ``rst_n``
      - M5
-     - x = 160.812, 160.332 and 161.772
+     - x = 162.780, 162.300 and 163.740
    * - test, south
      - ``scan_in[19:0]``, ``scan_en``, ``scan_mode``, ``scan_out[19:0]``
      - M5
-     - ``scan_in`` x = 150.732 to 159.852, ``scan_en`` 162.252, ``scan_mode`` 162.732,
-       ``scan_out`` 163.212 to 172.332, every 0.48
+     - ``scan_in`` x = 152.700 to 161.820, ``scan_en`` 164.220, ``scan_mode`` 164.700,
+       ``scan_out`` 165.180 to 174.300, every 0.48
 
 Every partition pin is on M4 on the partition's east edge (in R0), between y = 2.028 um
 (``clk``) and 30.444 um, on the top's 48 nm M4 grid in every orientation. Its supply pins

@@ -262,3 +262,40 @@ no slew violation:
      - +7.7 ps
      - +11.1 ps
      - 47,970
+
+The rest of that build routed clean. The ECO's two rounds swapped the threshold of 33 cells
+and needed no reroute:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (``8deeb56``, 7.56 um strip)
+     - setup
+     - hold
+     - cells
+   * - ECO, routed
+     - -26.0 ps
+     - +10.5 ps
+     - threshold swaps 21, 10 and 2
+   * - final
+     - +5.6 ps
+     - +10.5 ps
+     - 47,970
+
+The views stage wrote ``clk`` clock tree paths of 344.0 to 431.9 ps at SS, 261.7 to 326.1 ps at
+TT and 214.9 to 272.5 ps at FF. ``make checks-flat-timing`` passed on both final databases:
+setup +5.6 ps at SS, hold +5.0 ps at FF in both modes (inside a partition), no endpoint
+unconstrained.
+
+The top's whole run, ``signoff run -j 11 signoff/tmr_top.toml --record -D part_run=...``,
+failed one check::
+
+    FAIL  electrical   11 of 13 items passed
+    capacitance/func/FF: 1 pins over; worst u_min_tree/_34095_/Y 23.24 fF (at most 23.04)
+
+``slack``, ``crossings``, ``bench`` (2.000 cycles a command), ``coverage``, ``gatesim``,
+``lvs`` and the rest passed. The driver is an AOI21x1 with 23 loads, the largest AOI21 of
+the kit. The flow's extraction gives its net 20.3 fF (6.1 fF of wire), so neither the global
+route's repair nor the ECO saw it. The ECO needs a capacitance check with a margin on the
+extracted nets, or the global route's repair a capacitance margin, before the next build.

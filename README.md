@@ -162,12 +162,15 @@ signoff` has not yet been run on them (record *Layout after the RTL repair*):
   cycles a command against the goal of 2 (design review I31 and I32). Flat timing also
   counted one unconstrained data pin (I33).
 * The next top, on `8deeb56`, overflowed at global route in the 5.4 um west strip (I34), so
-  the strip is now 7.56 um and the die 381.35 x 230.58 um. The top is being built on that
-  floorplan.
-* The models in `handoff/tmr_top` come from the first top on the partition's final views.
-  Their clock tree paths are the latency to the block's own registers, and `make
-  handoff-clock-tree` passes on them, but they describe the RTL before `8deeb56` and the
-  narrower floorplan. The next routed top replaces them.
+  the strip is now 7.56 um and the die 381.35 x 230.58 um. On that floorplan the top routed
+  with flow setup +5.6 ps and hold +10.5 ps, and flat timing of both levels passes (setup
+  +5.6 ps at SS, hold +5.0 ps at FF). Its views are in `handoff/tmr_top`, and `make
+  handoff-clock-tree` passes on them.
+* The top's whole run on that build fails `electrical` on one pin: an AOI21x1 of the min-tree
+  drives 23.24 fF at FF against its limit of 23.04 fF. The flow's extraction gives that net
+  20.3 fF, so no repair saw it. Every other check passes, the workload included (2.000 cycles
+  a command). The ECO is to judge capacitance with a margin on the extracted nets, then
+  `make signoff` follows.
 
 Release 1.1 (`74cad5d`) was made by `make signoff
 SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The

@@ -289,13 +289,18 @@ setup +5.6 ps at SS, hold +5.0 ps at FF in both modes (inside a partition), no e
 unconstrained.
 
 The top's whole run, ``signoff run -j 11 signoff/tmr_top.toml --record -D part_run=...``,
-failed one check::
+ended ``SIGNOFF FAIL`` with 28 checks passed and two failed::
 
-    FAIL  electrical   11 of 13 items passed
-    capacitance/func/FF: 1 pins over; worst u_min_tree/_34095_/Y 23.24 fF (at most 23.04)
+    FAIL  electrical   capacitance/func/FF: 1 pins over; worst u_min_tree/_34095_/Y
+                       23.24 fF (at most 23.04)
+    FAIL  levels       tmr_part: build/signoff_runs/tmr_part/report.json says PASS, but
+                       changed since: rtl/tmr_pop_sched.sv
 
-``slack``, ``crossings``, ``bench`` (2.000 cycles a command), ``coverage``, ``gatesim``,
-``lvs`` and the rest passed. The driver is an AOI21x1 with 23 loads, the largest AOI21 of
+``levels`` fails because the partition's whole run was made before ``8deeb56``, and the
+partition's bench runs in the top. ``slack`` (setup +5.6 ps, hold +10.5 ps), ``crossings``,
+``goals`` (2.000 cycles a command and an event), ``coverage``, ``mutants``, ``gatesim``,
+``drc``, ``lvs`` and the rest passed, and power reads 187.6 mW. The record rows that the run
+wrote are not kept. The driver is an AOI21x1 with 23 loads, the largest AOI21 of
 the kit. The flow's extraction gives its net 20.3 fF (6.1 fF of wire), so neither the global
 route's repair nor the ECO saw it. The ECO needs a capacitance check with a margin on the
 extracted nets, or the global route's repair a capacitance margin, before the next build.

@@ -64,3 +64,4 @@ tmr_top_route_repaired_rtl,tmr_top,global route,-1.8,-1.8,17.9,,,6257,47778
 tmr_top_signoff_repaired_first,tmr_top,sign-off,5.3,0.0,-19.2,0,0,6260,47752
 tmr_top_route_defer_narrow_strip,tmr_top,global route,-2523.3,-152902.4,16.4,39,,6280,48048
 tmr_top_route_defer_wide_strip,tmr_top,global route,7.7,0.0,11.1,0,,6257,47970
+tmr_top_signoff_defer_wide_strip,tmr_top,sign-off,5.6,0.0,10.5,0,0,6257,47970

@@ -168,9 +168,10 @@ signoff` has not yet been run on them (record *Layout after the RTL repair*):
   handoff-clock-tree` passes on them.
 * The top's whole run on that build fails `electrical` on one pin: an AOI21x1 of the min-tree
   drives 23.24 fF at FF against its limit of 23.04 fF. The flow's extraction gives that net
-  20.3 fF, so no repair saw it. Every other check passes, the workload included (2.000 cycles
-  a command). The ECO is to judge capacitance with a margin on the extracted nets, then
-  `make signoff` follows.
+  20.3 fF, so no repair saw it. `levels` fails too, since the partition's whole run predates
+  `8deeb56`. Every other check passes, the workload included (2.000 cycles a command). The
+  ECO is to judge capacitance with a margin on the extracted nets, then `make signoff`
+  follows, which runs the partition again.
 
 Release 1.1 (`74cad5d`) was made by `make signoff
 SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The

@@ -1,6 +1,6 @@
 name,figure,value
 tmr_part,bench_arm_latency_max,9
-tmr_part,bench_cycles_per_command,2.013
+tmr_part,bench_cycles_per_command,2
 tmr_part,bench_cycles_per_event,2
 tmr_part,bench_expiry_latency_max,13
 tmr_part,cell_area_um2,4389.25
@@ -10,7 +10,7 @@ tmr_part,excepted_endpoints,0
 tmr_part,exceptions,2
 tmr_part,hold_slack_ns,0.007621
 tmr_part,period_ns,1.176
-tmr_part,power_mw,41.146
+tmr_part,power_mw,41.1464
 tmr_part,setup_slack_ns,0.007131
 tmr_part,synth_cells,31843
 tmr_part,timed_endpoints,20328

@@ -304,3 +304,8 @@ wrote are not kept. The driver is an AOI21x1 with 23 loads, the largest AOI21 of
 the kit. The flow's extraction gives its net 20.3 fF (6.1 fF of wire), so neither the global
 route's repair nor the ECO saw it. The ECO needs a capacitance check with a margin on the
 extracted nets, or the global route's repair a capacitance margin, before the next build.
+
+The partition's whole run was made again on ``8deeb56``, ``signoff run -j 8
+signoff/tmr_part.toml --record``: ``SIGNOFF PASS tmr_part: 29 passed``, with the same setup
+(+7.1 ps) and hold (+7.6 ps), 2.000 cycles a command and an event, and mutants 28 of 30 and
+19 of 20.

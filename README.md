@@ -153,8 +153,8 @@ signoff` has not yet been run on them (record *Layout after the RTL repair*):
 
 * The partition was rebuilt from synthesis. Its global route repairs slew to 75% of the
   limit, since one 64-load net had read 353.7 ps against 320 ps once extracted. Its whole run
-  ends `SIGNOFF PASS` with 29 checks passed: setup +7.1 ps at SS, hold +7.6 ps at FF and
-  32,904 cells.
+  ends `SIGNOFF PASS` with 29 checks passed, also when run again on `8deeb56`: setup +7.1 ps
+  at SS, hold +7.6 ps at FF, 32,904 cells and 2.000 cycles a command.
 * The first top on the partition's final views (RTL `98f0c8f`) was routed: flow setup +5.3
   ps and hold +8.8 ps. Its whole run failed three checks, each now mended: the configuration
   image's crossing to the new `weight_load` register was unlisted, `scan_out[19]` missed

@@ -59,7 +59,7 @@ if {$misses} {
     set before [instance_state]
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
-    repair_design -slew_margin 10
+    repair_design -slew_margin 10 -cap_margin 20
     # Setup is mended by sizing alone. A clone that repair added as a NAND2x1 with ten loads, and
     # the detours of rerouted neighbours, left the routed result 43 ps worse than its estimate.
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering

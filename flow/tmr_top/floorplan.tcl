@@ -46,7 +46,7 @@ dict for {unit area} $unit_area {
 # buffers. At 5.4 um the global route after repair overflowed at the die edge beside the
 # command pins, and the detoured nets read up to 3.2 ns of slew. The east logic column is at least as wide
 # as the FIFO macro with its halos, and its rows run beside the macro over the rest of the height.
-# At six tenants the centre holds 4,951 um2, so (4,951 x 1.2) / (0.60 x 228.42) + 2 = 45.36 um.
+# The centre column is (centre area x 1.2) / (0.60 x core height) + 2 um; the log gives each width.
 # The west strip's 40 um2 and the east's 253 um2 need under 1 and 3 um, so their minimums hold.
 set growth 1.2
 set fill 0.60

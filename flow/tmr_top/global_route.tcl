@@ -244,9 +244,11 @@ global_route -start_incremental
 # legalized there (DPL-0036). Each such buffer is legalized from further away, into the
 # nearest strip, and the nets are repaired again.
 # Repair aims 20% under the slew limit, since extraction read the long nets slower than this
-# estimate (median 1.11 times on the pins over the limit).
+# estimate (median 1.11 times on the pins over the limit), and 20% under the capacitance limit,
+# since sign-off's extraction read a min-tree AOI21x1 with 23 loads at 23.24 fF, against 23.04,
+# where the flow's own read 20.3.
 proc repair_slew {} {
-    for {set round 1} {[catch {repair_design -slew_margin 20} message]} {incr round} {
+    for {set round 1} {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {incr round} {
         if {$round == 4} { error "repair_design: $message" }
         puts "repair_design, round $round: $message"
         detailed_placement -max_displacement {140 60}

@@ -77,8 +77,7 @@ module tmr_ahb_regs
   // DATA PHASE
   // The synchronizer holds hrst_n high for two hclk edges after the pin falls. A write's data
   // phase can end at the first and the image can load at the second, so the pin itself abandons
-  // the write and stops the image load (IMAGE HANDSHAKE below), and the image never holds a
-  // value that only a cut write made.
+  // the write, and the image never holds a value that only a cut write made.
   logic data_write;
 
   assign ahb_hreadyout = hrst_n;
@@ -109,10 +108,9 @@ module tmr_ahb_regs
   end
 
   // IMAGE HANDSHAKE, FABRIC SIDE
-  // The image register has no reset and loads only when a new request
-  // starts out of reset, which waits for the acknowledge to fall. A fabric
-  // reset in mid transfer therefore leaves the core the whole image or none
-  // of it.
+  // The image register has no reset and changes only when a new request
+  // starts, which waits for the acknowledge to fall. A fabric reset in mid
+  // transfer therefore leaves the core the whole image or none of it.
   logic [CFG_W-1:0]  image;
   logic              image_clean;
   logic              image_taken;
@@ -128,7 +126,7 @@ module tmr_ahb_regs
   );
 
   always_ff @(posedge hclk) begin
-    if (hrst_n && hresetn && !req && !ack_fabric) begin
+    if (hrst_n && !req && !ack_fabric) begin
       image <= {reg_enable, reg_div, reg_period, reg_weight};
     end
   end

@@ -159,8 +159,14 @@ from = ["hresetn"]
 to = ["u_regs.cap_valid"]
 reason = "the raw fabric reset pin clears a captured AHB transfer, since ahb_hready may be this block's own ahb_hreadyout, low in reset; around the pin's release the master drives IDLE, so either value of the sample leaves no transfer captured"
 
-# The chain that runs from the fabric clock's flops into the core clock's holds a lockup latch
-# at that change, so that shift hold does not rest on the skew between the two trees.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.reg_enable", "u_regs.reg_div", "u_regs.reg_period", "u_regs.reg_weight", "u_regs.image_clean", "u_regs.image_taken"]
+reason = "the raw fabric reset pin abandons a write in its data phase, which the synchronizer would otherwise let land; only a write whose data phase ends at the edge where the pin falls can land in part, and around the pin's release the synchronizer still holds these enables low"
+
+# Chain 19 runs from the core clock's flops into the fabric clock's through a lockup latch, so
+# that shift hold does not rest on the skew between the two trees.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

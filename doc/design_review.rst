@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I34 are faults that the
+second round on the revised plan, and every one of them held. I1 to I36 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -589,3 +589,22 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - high
      - The west strip keeps at least 7.56 um (die 381.35 x 230.58 um, 87,931 um2).
      - The top's global route report (overflow and slack) on the next build.
+   * - I35
+     - With the fabric reset synchronizer clocked (I29), ``hrst_n`` stays high for two
+       ``hclk`` edges after ``hresetn`` falls. The data phase of a write cut by the reset
+       landed at the first, and the image took it at the second. A cut write of ``CTRL`` 0
+       stopped the tick until the reset values arrived, up to 40 ``clk`` plus 20 ``hclk``
+       cycles after the release.
+     - high
+     - The data-phase write is also gated by the raw pin. Only a write whose data phase ends
+       at the very edge at which the pin falls can still land, and a register can then take
+       it in part (integration notes, Resets).
+     - ``+test=fabric_reset`` (cut writes at random phases of the image handshake) and the
+       crossing entry of ``hresetn`` in the top's whole run.
+   * - I36
+     - In the top's whole run on ``8deeb56``, a min-tree AOI21x1 with 23 loads drove 23.24 fF
+       at FF against its limit of 23.04. The flow's own extraction gave the net 20.3 fF, so no
+       repair saw it.
+     - medium
+     - The top's repairs at global route and in the ECO aim 20% under the capacitance limit.
+     - The top's whole run (``electrical``).

@@ -92,11 +92,15 @@ asserted at any time and released in any order. Each is synchronized inside the 
 
 Every port changes only in step with its clock, also when a reset asserts. Inside, ``rst_n``
 clears the core reset synchronizer and, through it, the partitions' reset register, and
-``hresetn`` reaches the first flop of the fabric reset synchronizer and the AHB capture
-register. Those flops may take the pin in any cycle, which the minimum low time covers. The
-constraints bound these paths to one period of the reset's own clock (1,176 ps for ``rst_n``,
-2,000 ps for ``hresetn``) and give them no hold check, so the chip needs no timing relation
-between a reset and either clock.
+``hresetn`` reaches the first flop of the fabric reset synchronizer, the AHB capture
+register and the register file's write enables. Those flops may take the pin in any cycle,
+which the minimum low time covers. The constraints bound these paths to one period of the
+reset's own clock (1,176 ps for ``rst_n``, 2,000 ps for ``hresetn``) and give them no hold
+check, so the chip needs no timing relation between a reset and either clock. The one
+exception is a write whose data phase ends at the very ``hclk`` edge at which ``hresetn``
+falls: its register can take the new value in part, and the image then carries that value
+until the reset values follow. A chip that asserts ``hresetn`` from an ``hclk`` register, or
+only with the bus idle, never meets it.
 
 After ``rst_n`` rises the block clears its memories for about 260 ``clk`` cycles before
 ``cmd_ready`` rises. From then on ``cmd_ready`` is high at most every other cycle.

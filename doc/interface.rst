@@ -30,10 +30,12 @@ Clocks and resets
      - Fabric clock for ``ahb_*``, asynchronous to ``clk``.
    * - ``rst_n``
      - async, low
-     - Core reset. Asserts at once, releases on ``clk`` after synchronization.
+     - Core reset. The ports follow at ``clk`` edges (see Core reset alone), and it releases
+       on ``clk`` after synchronization.
    * - ``hresetn``
      - async, low
-     - Fabric reset. Asserts at once, releases on ``hclk`` after synchronization.
+     - Fabric reset. It takes effect at ``hclk`` edges (see Fabric reset alone) and releases
+       on ``hclk`` after synchronization.
 
 Either clock may run slower than its rated period, at any ratio to the other. In shift mode
 both clocks run at 10 ns. Reset behaviour, minimum lengths and the ports' state in reset are
@@ -536,10 +538,13 @@ Fabric reset alone
 ------------------
 
 * The registers return to their reset values. A transfer in progress is abandoned (the
-  master is reset with the block).
-* With no transfer captured, ``ahb_hreadyout`` is low while the fabric logic is in reset.
-  This departs from the usual AHB-Lite convention of a high ``HREADYOUT`` in reset, so that no
-  transfer completes while the registers are held.
+  master is reset with the block), so a write whose data phase ends after ``hresetn`` falls
+  does not land.
+* ``ahb_hreadyout`` falls just after the second rising ``hclk`` edge after ``hresetn`` falls
+  (or the third if the pin falls within a flop's setup window), and the registers are cleared
+  at the next edge. It stays low while the fabric logic is in reset. This departs from the
+  usual AHB-Lite convention of a high ``HREADYOUT`` in reset, so that no transfer completes
+  while the registers are held.
 * The image being sent is not cleared while its request is outstanding, so the core takes
   the whole old image or none. The next image carries the reset values, so the core returns
   to the reset configuration within 40 ``clk`` plus 20 ``hclk`` cycles after ``hresetn``

@@ -932,7 +932,10 @@ Resets
   partitions.
 * ``hresetn`` passes ``u_fabric_reset``, a ``tmr_reset_sync`` with clocked assertion. Its
   output drives ``ahb_hreadyout`` and the synchronous reset of the AHB registers, so
-  ``ahb_hreadyout`` falls at an ``hclk`` edge and the registers are cleared one edge later.
+  ``ahb_hreadyout`` falls just after the second ``hclk`` edge after the pin falls and the
+  registers are cleared one edge later. Because that output stays high for two edges after
+  the pin falls, the raw pin also gates the data-phase write, so a write cut by the reset does
+  not land.
 * Every other flop has a synchronous reset or none. The flops of ``u_core_reset`` and
   ``part_rst_n`` are the only asynchronous flops, and they stay out of the scan chains
   because no ASAP7 scan flop has an asynchronous reset.

@@ -211,8 +211,8 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        strips beside it, and repair inserted 2,540 buffers.
      - high
      - Each strip's width is derived from its synthesized cells, grown by a fifth and
-       placed at 60% of its rows, and the die follows (now a 44.82 um centre column and a
-       die of 381.35 x 230.58 um, with the west strip of I34).
+       placed at 60% of its rows, and the die follows (now a 45.04 um centre column and a
+       die of 381.56 x 230.58 um, with the west strip of I34).
      - Run ``tmr_top_place``: global placement without a revert, detailed placement at
        +25.5 ps, the centre column 55.5% full. The floorplan check of the top holds the
        centre fill.
@@ -587,7 +587,7 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
        um. The incremental route detoured nets of the 5.4 um west strip, whose routing on M2
        to M6 ends at the partitions, to 3.2 ns of slew, and the stage read -2,523 ps.
      - high
-     - The west strip keeps at least 7.56 um (die 381.35 x 230.58 um, 87,931 um2).
+     - The west strip keeps at least 7.56 um.
      - The top's global route report (overflow and slack) on the next build.
    * - I35
      - With the fabric reset synchronizer clocked (I29), ``hrst_n`` stays high for two

@@ -15,7 +15,7 @@ floorplan in the *CLOVERDALE-TMR specification*, section Floorplan.
    * - item
      - value
    * - outline
-     - 381.348 x 230.580 um, following the partition outline and the strip contents (see the
+     - 381.564 x 230.580 um, following the partition outline and the strip contents (see the
        specification, section Die)
    * - partition outline
      - 132.192 x 109.104 um, placed R0, MY, MX and R180

@@ -631,8 +631,8 @@ of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (
      - 132.192
      - abstract
    * - centre column
-     - 44.820
-     - 4,887 um2 x 1.2 / (0.60 x 228.42 um) + 2 x 1.0
+     - 45.036
+     - 4,909 um2 x 1.2 / (0.60 x 228.42 um) + 2 x 1.0
    * - partition P1 or P3
      - 132.192
      - abstract
@@ -643,14 +643,14 @@ of cells in 7,400 um2 of rows, and global placement reverted near 25% overflow (
      - 43.66
      - LEF, 3 um gap
    * - core, after snapping to the site grid
-     - 379.19
+     - 379.40
      -
    * - die
-     - 381.35
+     - 381.56
      - 1.08 um margin each side
 
 The core is 228.42 um high (two partitions and the spine, snapped to rows), so the die is
-381.35 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
+381.56 x 230.58 um, 1.65:1 against the required 1.6:1 or so, and the spine is 9.96 um after
 placement on the M4 grid (record *Top placement on sized strips*).
 
 * The west strip holds the command and response port registers.

@@ -137,8 +137,8 @@ need a reason from a report, a review finding or a failing test, given in the co
 |---|---|
 | tenants | 6 a partition (`TENANTS_PER_PART`), 24 in all |
 | partition outline | 132.192 x 109.104 um (core 131.328 x 108.000 um) |
-| top outline (die) | 381.348 x 230.580 um, 87,931 um2 |
-| west strip, centre column, spine | 7.56 um, 44.82 um, 9.96 um |
+| top outline (die) | 381.564 x 230.580 um, 87,981 um2 |
+| west strip, centre column, spine | 7.56 um, 45.04 um, 9.96 um |
 
 The partition core is sized for 52% utilization from its synthesized area, and the die
 follows from four partitions, the strips that the top's units need and the two cookie macros

@@ -49,10 +49,44 @@ if {$placed_views} {
 set slow_pins [expr {$placed_views ? {} : [slew_violators]}]
 puts "eco: [llength $slow_pins] pins over the slew limit on the extracted nets"
 
+# CAPACITANCE MARGIN
+# Sign-off's extraction read a min-tree AOI21x1 with 23 loads at 23.24 fF against 23.04, 14%
+# above this extraction, so the driver nearest its limit, once within 15% of it, has the
+# farther half of its loads moved behind a buffer with the slow pins. The second round takes
+# the next such driver.
+proc heavy_driver_loads {margin} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -digits 4
+    set report [sta::redirect_string_end]
+    set loads {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit cap slack]} continue
+        puts [format "eco: %s drives %.2f fF of %.2f fF" $pin $cap $limit]
+        if {$slack >= $margin * $limit} break
+        set driver [find_iterm $pin]
+        lassign [iterm_centre $driver] x y
+        set distances {}
+        foreach iterm [[$driver getNet] getITerms] {
+            if {$iterm eq $driver} continue
+            lassign [iterm_centre $iterm] load_x load_y
+            lappend distances [list [expr {abs($load_x - $x) + abs($load_y - $y)}] \
+                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set distances [lsort -integer -decreasing -index 0 $distances]
+        foreach entry [lrange $distances 0 [expr {[llength $distances] / 2 - 1}]] {
+            lappend loads [lindex $entry 1]
+        }
+        break
+    }
+    return $loads
+}
+set heavy_loads [expr {$placed_views ? {} : [heavy_driver_loads 0.15]}]
+puts "eco: [llength $heavy_loads] loads leave a driver within 15% of its capacitance limit"
+
 # Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
 # whose buffers drive 29 and 44 loads, which only resizing mends.
 set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-    || [sta::max_slew_violation_count] > 0)}]
+    || [sta::max_slew_violation_count] > 0 || [llength $heavy_loads] > 0)}]
 set touched {}
 if {$misses} {
     remove_fillers
@@ -64,7 +98,7 @@ if {$misses} {
     # the detours of rerouted neighbours, left the routed result 43 ps worse than its estimate.
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-    buffer_slow_pins $slow_pins
+    buffer_slow_pins [concat $slow_pins $heavy_loads]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

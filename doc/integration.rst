@@ -65,9 +65,9 @@ equal to the earliest and latest arrival at the block's own registers at that co
 top, the partitions' registers count with their own insertion, which the partition model
 gives. The chip's tree balances against these figures. ``make handoff-views`` writes them
 from the routed databases and stops unless they agree with each model's own arcs (design
-review I30). In the committed top models ``clk`` reaches the registers in 344.0 to 431.9 ps
-at SS, 261.7 to 326.1 ps at TT and 214.9 to 272.5 ps at FF (build on ``8deeb56``, record
-*Layout after the RTL repair*).
+review I30). In the committed top models ``clk`` reaches the registers in 346.6 to 439.8 ps
+at SS, 260.6 to 334.0 ps at TT and 211.1 to 280.1 ps at FF, rising (build on ``283b1f2``,
+record *Layout after the RTL repair*).
 
 Resets
 ======
@@ -139,20 +139,20 @@ the die's lower left corner.
    * - AHB-Lite, north
      - ``ahb_*``
      - M5
-     - x = 151.020 to 175.500, every 0.288, over the centre column
+     - x = 151.116 to 175.596, every 0.288, over the centre column
    * - core clock, south
      - ``clk``
      - M5
-     - x = 163.260
+     - x = 163.356
    * - fabric clock and resets, south
      - ``hclk``, ``hresetn``, ``rst_n``
      - M5
-     - x = 162.780, 162.300 and 163.740
+     - x = 162.876, 162.396 and 163.836
    * - test, south
      - ``scan_in[19:0]``, ``scan_en``, ``scan_mode``, ``scan_out[19:0]``
      - M5
-     - ``scan_in`` x = 152.700 to 161.820, ``scan_en`` 164.220, ``scan_mode`` 164.700,
-       ``scan_out`` 165.180 to 174.300, every 0.48
+     - ``scan_in`` x = 152.796 to 161.916, ``scan_en`` 164.316, ``scan_mode`` 164.796,
+       ``scan_out`` 165.276 to 174.396, every 0.48
 
 Every partition pin is on M4 on the partition's east edge (in R0), between y = 2.028 um
 (``clk``) and 30.444 um, on the top's 48 nm M4 grid in every orientation. Its supply pins

@@ -87,12 +87,14 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # edge. rst_n clears the core reset synchronizer, and through its clear arcs the assertion reaches
 # the partitions' reset register, the partitions' synchronous reset gates and the first flop of
 # the port reset synchronizer, in any cycle. hresetn reaches the first flop of the fabric reset
-# synchronizer and the AHB capture register, which reads it only while the master drives IDLE. A
-# flop that goes metastable on the assertion is cleared at a later edge inside the minimum reset
-# length, and the release reaches these flops only through the synchronizers. One period of the
-# reset's own clock bounds each path, and hold is meaningless against an unrelated edge. Only
-# hresetn reaches the data pin of the fabric reset synchronizer's first flop, so it also gets an
-# input delay of zero on hclk, without which that pin would count as unconstrained.
+# synchronizer, the AHB capture register, which reads it only while the master drives IDLE, and
+# the write enables of the register file and the image flags, which it closes in the two hclk
+# cycles before the synchronizer clears them. A flop that goes metastable on the assertion is
+# cleared at a later edge inside the minimum reset length, and the release reaches these flops
+# only through the synchronizers. One period of the reset's own clock bounds each path, and hold
+# is meaningless against an unrelated edge. hresetn also reaches data pins, the fabric reset
+# synchronizer's first flop among them, so it gets an input delay of zero on hclk, without which
+# those pins would count as unconstrained.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]

@@ -2467,6 +2467,92 @@ module tmr_tb;
       ahb_expect(ADDR_WEIGHT + 12'(4 * t), 32'hFFFF_FFFF, 32'h0, "WEIGHT reset value");
   endtask
 
+  // Writes to CTRL and TICK_DIV whose data phase a fabric reset cuts. hresetn falls between
+  // the address and data phase edges, while ahb_hreadyout is still high, so the data phase
+  // ends at the next edge and the write must be abandoned. The image handshake restarts at
+  // each release, so each write starts a set count of hclk edges after the last release, and
+  // the count is swept twice over more than one handshake period to meet every phase of it. A
+  // chain of timers 48 ticks apart runs through all rounds: a tick held by CTRL 0 or slowed by
+  // TICK_DIV 64 makes one of them late.
+  string cut_what;
+
+  task automatic cut_write_rounds(int sweep);
+    fabric_reset_pulse(FABRIC_RESET_MIN);
+    for (int round = 0; round < 4 * sweep; round++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] data;
+      bit done;
+      int offset;
+      address = (round % 2 == 0) ? ADDR_CTRL : ADDR_TICK_DIV;
+      value = (round % 2 == 0) ? 32'h0 : 32'd64;
+      offset = 3 + (round / 2) % sweep;
+      cut_what = $sformatf("a write of %h to %h, %0d hclk edges after a release (round %0d)",
+                           value, address, offset, round);
+
+      // Address phase at edge offset after the release
+      repeat (offset - 2) @(posedge hclk);
+      ahb_align();
+      fork
+        ahb_transfer(1, address, value, data, done);
+        fabric_reset_pulse(FABRIC_RESET_MIN + $urandom_range(0, 4));
+      join
+      expect_true(!done, $sformatf("%s: the data phase completed", cut_what));
+    end
+  endtask
+
+  task automatic cut_write();
+    int sweep;
+    int span;
+    int count;
+    int tenant;
+    int serials[$];
+    tmr_timer chain[$];
+    tmr_timer probe;
+    logic [15:0] handle;
+    longint chain_end;
+    expect_true(image_settled() && registers == reset_image, "cut write: registers not at reset values");
+
+    // Timer chain longer than the rounds
+    // One handshake period is under 4 hclk plus 4 clk cycles each way.
+    sweep = 2 * (4 + $rtoi($ceil(4.0 * period_ns / hclk_period_ns)));
+    span = $rtoi(4.0 * sweep * (FABRIC_RESET_MIN + 8 + sweep) * hclk_period_ns / period_ns) + 2 * image_settle;
+    count = span / 48 + 1;
+    expect_true(count < TIMERS_PER_TENANT, $sformatf("cut write: a chain of %0d timers does not fit a tenant", count));
+    tenant = tenant_of(1, 2);
+    serials.delete();
+    for (int k = 0; k < count; k++)
+      serials.push_back(send_arm(tenant, ahead(2 * count + 60 + 48 * k)));
+    wait_quiet();
+    foreach (serials[k]) begin
+      expect_true(timer_of[serials[k]] != null, "cut write: chain arm refused");
+      chain.push_back(timer_of[serials[k]]);
+    end
+    chain_end = chain[count - 1].deadline_lo;
+
+    fork
+      begin
+        cut_write_rounds(sweep);
+        wait_image();
+        expect_true(model.tick_lo(cycle) + 48 < chain_end, "cut write: the timer chain ended before the last image");
+
+        // A lag under 20 cycles passes the chain. A past arm is stored at the core's own tick,
+        // which its event carries, so the event check also sees a lag of two ticks.
+        arm_expect(tenant_of(2, 2), ahead(-1), handle, probe, "cut write");
+        wait_timer_end(probe, 200, "cut write");
+      end
+      foreach (chain[k]) begin
+        wait_timer_end(chain[k], 2000, "cut write");
+        if (latency_of(chain[k]) > EXPIRY_LATENCY_LIMIT)
+          fail($sformatf("%s expired %0d cycles after its deadline, over %0d. %s %s",
+                         model.describe(chain[k]), latency_of(chain[k]), EXPIRY_LATENCY_LIMIT,
+                         "The last write cut by a fabric reset before it was", cut_what));
+      end
+    join
+    $display("fabric_reset: %0d writes cut in their data phase at %0d to %0d hclk edges after a release",
+             4 * sweep, 3, 2 + sweep);
+  endtask
+
   task automatic test_fabric_reset();
     logic [31:0] data;
     bit done;
@@ -2592,6 +2678,10 @@ module tmr_tb;
       ready_policy = READY_HIGH;
       drain(3000);
     end
+
+    // Writes cut in their data phase
+    cut_write();
+    check_register_map();
     check_counters("fabric reset");
   endtask
 

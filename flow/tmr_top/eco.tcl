@@ -18,6 +18,50 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, over both corners" $setup $hold]
 
+# CLOCK BRANCHES
+# The tree stage balances the strips' branches on the placement estimate, and once routed the
+# strips read early: on dd3dcf2 the east strip's registers came 60.0 ps before the mean register
+# arrival at SS on average and its earliest 66.6 ps, against 58.8 ps of port register skew, and
+# the west strip's 24.5 ps. A strip more than 20 ps early on the extracted nets gets BUFx4
+# delays ahead of its branch at the clock pin, one at a time, until it is within 20 ps.
+set strip_of [register_strips]
+proc strip_gap {strip} {
+    global strip_of
+    lassign [::clock_arrival::measure clk] name pins means
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $strip_of [$inst getName]] && [dict get $strip_of [$inst getName]] eq $strip} {
+            set sum [expr {$sum + [dict get $corners slow]}]
+            incr count
+        }
+    }
+    return [sta::time_sta_ui [expr {$sum / $count - [dict get $means slow]}]]
+}
+set early_strips {}
+foreach strip {west east} {
+    set gap [strip_gap $strip]
+    puts [format "eco: %s strip registers %+.1f ps after the mean register arrival at SS" $strip $gap]
+    if {!$placed_views && $gap < -20.0} { lappend early_strips $strip }
+}
+
+proc delay_strip {strip} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm clk] getNet]
+    set head [$block findInst clkbuf_tap_$strip]
+    while {[[[$head findITerm A] getNet] getName] ne [$clock_net getName]} {
+        set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+    }
+    lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [ord::microns_to_dbu 4.0]]
+    set index 0
+    while {[$block findInst clkbuf_eco_${strip}_$index] ne "NULL"} { incr index }
+    set buffer [insert_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_eco_${strip}_$index \
+        $location $clock_net [list [$head findITerm A]]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+}
+
 # THRESHOLD SWAPS
 # Endpoints within 5 ps of a miss are mended at both corners, since sign-off's extraction reads
 # a few ps worse. On the placed partition views the top's misses are the model's, so the
@@ -86,13 +130,21 @@ puts "eco: [llength $heavy_loads] loads leave a driver within 15% of its capacit
 # Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
 # whose buffers drive 29 and 44 loads, which only resizing mends.
 set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-    || [sta::max_slew_violation_count] > 0 || [llength $heavy_loads] > 0)}]
+    || [sta::max_slew_violation_count] > 0 || [llength $heavy_loads] > 0 || [llength $early_strips] > 0)}]
 set touched {}
 if {$misses} {
     remove_fillers
     set before [instance_state]
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
+    foreach strip $early_strips {
+        for {set count 1} {$count <= 6} {incr count} {
+            delay_strip $strip
+            set gap [strip_gap $strip]
+            puts [format "eco: %d delays ahead of the %s strip, %+.1f ps" $count $strip $gap]
+            if {$gap >= -20.0} break
+        }
+    }
     repair_design -slew_margin 10 -cap_margin 20
     # Setup is mended by sizing alone. A clone that repair added as a NAND2x1 with ten loads, and
     # the detours of rerouted neighbours, left the routed result 43 ps worse than its estimate.

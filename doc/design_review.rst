@@ -5,7 +5,7 @@ Design review
 The plan was checked before design work by working concrete cases through it: area and
 pin counts against the floorplan, budgets across boundaries and corners, and the design's
 own hazards. R1 to R10 are the faults found in the first round. C1 to C6 come from a
-second round on the revised plan, and every one of them held. I1 to I36 are faults that the
+second round on the revised plan, and every one of them held. I1 to I37 are faults that the
 implementation runs showed, recorded the same way. No fix relaxes a requirement, and
 each is part of the *CLOVERDALE-TMR specification* and the *CLOVERDALE-TMR interface*.
 
@@ -599,12 +599,24 @@ list unless marked), the project's own checks (``make checks-...``) and run reco
      - The data-phase write is also gated by the raw pin. Only a write whose data phase ends
        at the very edge at which the pin falls can still land, and a register can then take
        it in part (integration notes, Resets).
-     - ``+test=fabric_reset`` (cut writes at random phases of the image handshake) and the
+     - ``+test=fabric_reset`` (56 writes to ``CTRL`` and ``TICK_DIV`` cut at swept phases of
+       the image handshake, each followed by timers that must expire on time) and the
        crossing entry of ``hresetn`` in the top's whole run.
    * - I36
      - In the top's whole run on ``8deeb56``, a min-tree AOI21x1 with 23 loads drove 23.24 fF
        at FF against its limit of 23.04. The flow's own extraction gave the net 20.3 fF, so no
        repair saw it.
      - medium
-     - The top's repairs at global route and in the ECO aim 20% under the capacitance limit.
+     - The top's repairs at global route and in the ECO aim 20% under the capacitance limit,
+       and the ECO moves half the loads of a driver within 15% of it on the extracted nets
+       behind a buffer.
      - The top's whole run (``electrical``).
+   * - I37
+     - The tree stage balances the strips' clock branches on the placement estimate. On the
+       top built at ``283b1f2`` the routed east strip's registers came 60.0 ps before the mean
+       register arrival at SS, and ``u_fifo/evt_data[56]`` 66.6 ps, against 58.8 ps of port
+       register skew (44 of 176 port registers over).
+     - medium
+     - The ECO measures each strip on the extracted nets and puts BUFx4 delays ahead of a
+       strip that is more than 20 ps early, until it is within 20 ps.
+     - The top's whole run (``clocks``, port skew).

@@ -121,7 +121,7 @@ repository wraps or repeats its checks.
 
 ## RTL freeze
 
-The RTL was frozen at commit `048f718`. Three changes have been made since. At `96baefd` the
+The RTL was frozen at commit `048f718`. Four changes have been made since. At `96baefd` the
 partitions' reset register is cleared by the reset synchronizer's output, so the partitions
 enter reset with `rst_n` (the top's gate simulation from the all-ones start had failed). At
 `98f0c8f` four faults were repaired at their causes (design review I26 to I29): the credit
@@ -129,8 +129,10 @@ reload on a weight change, the waits of purges and due timers under a command st
 status copy in a core reset, and ports that a reset reached without a clock edge. Each has a
 test that failed before the change. At `8deeb56` the grant stage lets other partitions' pops
 pass a held first candidate for up to 15 slots before it asks for an empty command slot,
-since the top's whole run had missed its goal of 2 cycles a command (design review I31). The
-block is laid out again from synthesis for these changes, with no ECO patch. Later RTL changes
+since the top's whole run had missed its goal of 2 cycles a command (design review I31). At
+`e8cddd4` and `dd3dcf2` the data-phase write of the AHB registers is also gated by the raw
+`hresetn`, so a write cut by the fabric reset does not land (I35); its test failed before the
+change. The block is laid out again from synthesis for these changes, with no ECO patch. Later RTL changes
 need a reason from a report, a review finding or a failing test, given in the commit message.
 
 | item | value |

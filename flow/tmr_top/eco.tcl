@@ -19,45 +19,65 @@ set hold [sta::worst_slack -min]
 puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, over both corners" $setup $hold]
 
 # CLOCK BRANCHES
-# The tree stage balances the strips' branches on the placement estimate, and once routed the
-# strips read early: on dd3dcf2 the east strip's registers came 60.0 ps before the mean register
+# The tree stage balances the branches on the placement estimate, and once routed they drift.
+# On the build at 283b1f2 the east strip's registers came 60.0 ps before the mean register
 # arrival at SS on average and its earliest 66.6 ps, against 58.8 ps of port register skew, and
-# the west strip's 24.5 ps. A strip more than 20 ps early on the extracted nets gets BUFx4
-# delays ahead of its branch at the clock pin, one at a time, until it is within 20 ps.
+# the west strip's 24.5 ps. A strip more than 20 ps early at SS gets BUFx4 delays ahead of its
+# branch at the clock pin, one at a time, until it is within 20 ps.
+# On the build at 0f9d5a1 the partitions' registers, at their clock pins plus the middle of the
+# fast model's clock tree paths, came 12.7 ps before the mean at FF, and the root and result
+# outputs reached the top's registers up to 32.4 ps under the partition's hold budget of
+# -20 ps. The partitions' branch is delayed in the same way until it is 5 ps after the mean
+# at FF.
 set strip_of [register_strips]
-proc strip_gap {strip} {
-    global strip_of
+set model [open $::env(PART_LIB_FAST)]
+set text [read $model]
+close $model
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early_insertion
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late_insertion
+set part_latency [expr {($early_insertion + $late_insertion) / 2}]
+
+proc branch_gap {branch} {
+    global strip_of part_latency
     lassign [::clock_arrival::measure clk] name pins means
+    if {$branch eq "part"} {
+        set sum 0.0
+        foreach index {0 1 2 3} {
+            set sum [expr {$sum + [get_property [get_pins u_part$index/clk] arrival_min_rise]}]
+        }
+        return [expr {$sum / 4 + $part_latency - [sta::time_sta_ui [dict get $means fast]]}]
+    }
     set sum 0.0
     set count 0
     dict for {pin corners} $pins {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[dict exists $strip_of [$inst getName]] && [dict get $strip_of [$inst getName]] eq $strip} {
+        if {[dict exists $strip_of [$inst getName]] && [dict get $strip_of [$inst getName]] eq $branch} {
             set sum [expr {$sum + [dict get $corners slow]}]
             incr count
         }
     }
     return [sta::time_sta_ui [expr {$sum / $count - [dict get $means slow]}]]
 }
-set early_strips {}
-foreach strip {west east} {
-    set gap [strip_gap $strip]
-    puts [format "eco: %s strip registers %+.1f ps after the mean register arrival at SS" $strip $gap]
-    if {!$placed_views && $gap < -20.0} { lappend early_strips $strip }
+set least_gaps [dict create west -20.0 east -20.0 part 5.0]
+set early_branches {}
+foreach branch {west east part} {
+    set gap [branch_gap $branch]
+    puts [format "eco: %s branch %+.1f ps after the mean register arrival" $branch $gap]
+    if {!$placed_views && $gap < [dict get $least_gaps $branch]} { lappend early_branches $branch }
 }
 
-proc delay_strip {strip} {
+proc delay_branch {branch} {
     set block [ord::get_db_block]
     set clock_net [[$block findBTerm clk] getNet]
-    set head [$block findInst clkbuf_tap_$strip]
+    set head [$block findInst [dict get {west clkbuf_tap_west east clkbuf_tap_east part clkbuf_part} $branch]]
     while {[[[$head findITerm A] getNet] getName] ne [$clock_net getName]} {
         set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
     }
     lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
     set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [ord::microns_to_dbu 4.0]]
     set index 0
-    while {[$block findInst clkbuf_eco_${strip}_$index] ne "NULL"} { incr index }
-    set buffer [insert_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_eco_${strip}_$index \
+    while {[$block findInst clkbuf_eco_${branch}_$index] ne "NULL"} { incr index }
+    set buffer [insert_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_eco_${branch}_$index \
         $location $clock_net [list [$head findITerm A]]]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
@@ -130,19 +150,19 @@ puts "eco: [llength $heavy_loads] loads leave a driver within 15% of its capacit
 # Setup counts too: after the swaps the routed top still missed by 19.8 ps on min-tree paths
 # whose buffers drive 29 and 44 loads, which only resizing mends.
 set misses [expr {!$placed_views && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-    || [sta::max_slew_violation_count] > 0 || [llength $heavy_loads] > 0 || [llength $early_strips] > 0)}]
+    || [sta::max_slew_violation_count] > 0 || [llength $heavy_loads] > 0 || [llength $early_branches] > 0)}]
 set touched {}
 if {$misses} {
     remove_fillers
     set before [instance_state]
     set_routing_layers -signal M2-M7 -clock M5-M7
     global_route -start_incremental
-    foreach strip $early_strips {
+    foreach branch $early_branches {
         for {set count 1} {$count <= 6} {incr count} {
-            delay_strip $strip
-            set gap [strip_gap $strip]
-            puts [format "eco: %d delays ahead of the %s strip, %+.1f ps" $count $strip $gap]
-            if {$gap >= -20.0} break
+            delay_branch $branch
+            set gap [branch_gap $branch]
+            puts [format "eco: %d delays ahead of the %s branch, %+.1f ps" $count $branch $gap]
+            if {$gap >= [dict get $least_gaps $branch]} break
         }
     }
     repair_design -slew_margin 10 -cap_margin 20

@@ -65,8 +65,8 @@ equal to the earliest and latest arrival at the block's own registers at that co
 top, the partitions' registers count with their own insertion, which the partition model
 gives. The chip's tree balances against these figures. ``make handoff-views`` writes them
 from the routed databases and stops unless they agree with each model's own arcs (design
-review I30). In the committed top models ``clk`` reaches the registers in 355.5 to 440.2 ps
-at SS, 273.0 to 334.4 ps at TT and 225.9 to 280.5 ps at FF, rising (build on ``0f9d5a1``,
+review I30). In the committed top models ``clk`` reaches the registers in 398.3 to 483.1 ps
+at SS, 299.7 to 373.0 ps at TT and 242.4 to 311.1 ps at FF, rising (build on ``9a494cd``,
 record *Layout after the RTL repair*).
 
 Resets

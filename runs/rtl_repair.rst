@@ -309,3 +309,141 @@ The partition's whole run was made again on ``8deeb56``, ``signoff run -j 8
 signoff/tmr_part.toml --record``: ``SIGNOFF PASS tmr_part: 29 passed``, with the same setup
 (+7.1 ps) and hold (+7.6 ps), 2.000 cycles a command and an event, and mutants 28 of 30 and
 19 of 20.
+
+Top on the cut-write repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data-phase write is gated by the raw ``hresetn`` since ``e8cddd4`` and ``dd3dcf2`` (design
+review I35), so the top was laid out again from synthesis with ``make signoff-build-top`` on
+8 threads. The same build carries two changes of the flow. Global route and the ECO repair
+20% under the capacitance limit, and the ECO moves half the loads of a driver within 15% of
+its limit behind a buffer (I36). The floorplan gave a centre column of 45.036 um for 4,909
+um2 of synthesized cells, and a die of 381.564 x 230.580 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - stage
+     - setup
+     - hold
+     - note
+   * - clock tree
+     - +46.6 ps
+     - +9.0 ps
+     - 46,186 cells
+   * - global route
+     - +12.7 ps
+     - +14.2 ps
+     - no overflow, 48,982 cells, worst capacitance 16.41 of 23.04 fF
+   * - ECO, routed
+     - -23.3 ps
+     - +1.8 ps
+     - five threshold swaps to +5.9 ps
+   * - final
+     - +5.9 ps
+     - +5.0 ps
+     - 48,982 cells, flow estimate
+
+A whole run of that build (``signoff run -j 11 signoff/tmr_top.toml``, stopped after
+``ir``, before ``drc``, ``mutants``, ``goals`` and ``levels``) passed ``electrical`` (the pending row was then stale) and failed
+``clocks`` on port register skew::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.066551 ns (at most 0.0588),
+                       u_fifo/evt_data[56]$_DFFE_PN_/CLK at 0.3802, mean 0.4468;
+                       44 of 176 port registers over
+
+The tree stage had balanced the strips within 10 ps on the placement estimate (east +6.6 ps,
+west -7.3 ps), but on the routed and extracted nets the east strip's registers came 60.0 ps
+early on average and the west strip's 24.5 ps. The flow's own extraction reads the same
+figures as sign-off's, so the ECO now measures each strip and delays a strip that is more
+than 20 ps early (I37). On the ECO's next build it put one BUFx4 ahead of the west branch and
+two ahead of the east branch, and its first attempt stopped on two pins without access, so
+the second attempt routed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at SS, on the extracted nets
+     - before the delays
+     - after
+   * - west strip registers after the mean
+     - -24.5 ps
+     - -6.6 ps
+   * - east strip registers after the mean
+     - -60.0 ps
+     - -15.6 ps
+   * - worst port register
+     - -66.6 ps
+     - -22.3 ps (sign-off)
+   * - setup, hold (flow)
+     - +5.9 ps, +5.0 ps
+     - +5.9 ps, +9.8 ps
+
+The final database holds 48,989 cells.
+
+``make signoff SIGNOFF_FLAGS=--record`` on that build (started at ``8b63692``, with the
+pending list emptied at ``7755b7b`` before the top's whole run read it) passed both whole runs
+(``SIGNOFF PASS tmr_part: 29 passed``, ``SIGNOFF PASS tmr_top: 30 passed``), the gate-level
+latency check and flat timing (setup +5.9 ps at SS, hold +4.9 ps at FF), and failed two of the
+project's checks:
+
+* ``checks-bus-plan``: the plan's table still came from an earlier database (38 cells
+  differ), so it is generated again (``make bus-plan-table``) on each new top.
+* ``checks-port-budgets``: the root and result outputs of every partition reached the top's
+  registers up to 32.4 ps under the partition's hold budget of -20 ps at FF
+  (``u_part0`` root, ``root_deadline[56]`` to ``u_min_tree/g_key[2].key_q[28]``), where
+  release 1.1 read +3.9 ps.
+
+The tree stage balances the partitions with the slow model's latest clock tree path (301.0
+ps), while their registers sit at 266.7 ps after the pin on average at SS and 156.8 ps at FF.
+On the routed top the partitions' registers came 13.2 ps before the mean register arrival at
+FF, taking the middle of the fast model's clock tree paths. The ECO now delays the partitions'
+branch as it does the strips', until they are 5 ps after the mean at FF (two BUFx4 on the
+final database of that build, hold from the partitions' outputs 9.8 to 35.6 ps, setup into
+the min-tree 115 ps).
+
+On the ECO's next build (``9a494cd``) the first attempt put two BUFx4 ahead of the partitions'
+branch as well (-9.7 to +13.6 ps at FF) and routed with no marker. The second round read the
+partitions +15.5 ps, the east strip -14.4 ps and the west strip -4.7 ps, with setup +5.9 ps
+and hold +15.7 ps, and changed nothing. The final database holds 48,991 cells. Flat timing
+passed (setup +5.9 ps at SS, hold +4.9 ps at FF, inside a partition), and so did the port
+budgets: the worst root hold share is now -1.8 ps against -20 ps, and the core reset takes
+207.0 of its 440 ps.
+
+``make signoff SIGNOFF_FLAGS=--record`` on ``3199a7b`` then passed every step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - verdict
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - setup at SS, hold at FF
+     - +7.1 ps, +7.6 ps
+     - +5.9 ps, +15.3 ps
+   * - port register skew at SS
+     - 28.3 ps
+     - 21.1 ps (``u_fifo/evt_data[56]``)
+   * - worst capacitance at FF
+     - within limits
+     - 17.0 of 23.04 fF
+   * - static drop, VDD / VSS
+     - 0.41% / 0.33%
+     - 1.13% / 1.13%
+   * - mutants, all / control
+     - 28 of 30, 19 of 20 (with the unit bench)
+     - 27 of 30, 15 of 20
+   * - cells, synthesized / routed
+     - 31,843 / 32,904
+     - 45,253 / 48,991
+
+The top's power on the workload at TT is 187.5 mW, the partitions' runs included. Every
+project check of the run passed: gate-level latency (arm 9, expiry 13 cycles), flat timing,
+bus plan, port budgets, scan shift, the four-state reset check, SLVT share, utilization,
+channels and the key unit proof.

@@ -65,3 +65,6 @@ tmr_top_signoff_repaired_first,tmr_top,sign-off,5.3,0.0,-19.2,0,0,6260,47752
 tmr_top_route_defer_narrow_strip,tmr_top,global route,-2523.3,-152902.4,16.4,39,,6280,48048
 tmr_top_route_defer_wide_strip,tmr_top,global route,7.7,0.0,11.1,0,,6257,47970
 tmr_top_signoff_defer_wide_strip,tmr_top,sign-off,5.6,0.0,10.5,0,0,6257,47970
+tmr_top_route_cut_write,tmr_top,global route,12.7,0.0,14.2,0,,6286,48982
+tmr_top_signoff_cut_write_first,tmr_top,sign-off,5.9,0.0,9.8,0,0,6286,48989
+tmr_top_signoff_cut_write,tmr_top,sign-off,5.9,0.0,15.3,0,0,6286,48991

@@ -19,16 +19,16 @@ tmr_top,bench_arm_latency_max,9
 tmr_top,bench_cycles_per_command,2
 tmr_top,bench_cycles_per_event,2
 tmr_top,bench_expiry_latency_max,13
-tmr_top,cell_area_um2,6285.23
-tmr_top,core_area_um2,86219.4
-tmr_top,die_area_um2,87532.8
-tmr_top,excepted_endpoints,4316
+tmr_top,cell_area_um2,6286.4
+tmr_top,core_area_um2,86663.5
+tmr_top,die_area_um2,87981
+tmr_top,excepted_endpoints,4224
 tmr_top,exceptions,15
-tmr_top,hold_slack_ns,0.003824
+tmr_top,hold_slack_ns,0.015263
 tmr_top,max_delays_ns,13.176
 tmr_top,period_ns,1.176
-tmr_top,power_mw,187.279
-tmr_top,setup_slack_ns,0.008065
-tmr_top,synth_cells,45334
-tmr_top,timed_endpoints,21674
-tmr_top,wire_length_um,379192
+tmr_top,power_mw,187.524
+tmr_top,setup_slack_ns,0.005873
+tmr_top,synth_cells,45253
+tmr_top,timed_endpoints,21912
+tmr_top,wire_length_um,394210

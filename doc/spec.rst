@@ -1077,9 +1077,8 @@ both levels. Each check has a negative case that must fail it.
 Measured results
 ================
 
-The figures of the built block come from release 1.1 (commit ``74cad5d``, record *Release
-runs*), built from the RTL before the repair at ``98f0c8f``. The block has not yet been laid
-out again and signed off with the repaired RTL (record *Layout after the RTL repair*). The figures against the targets (timing, flat timing, latency, rate, static drop,
+The figures of the built block come from the ``make signoff`` run on ``3199a7b`` (record
+*Layout after the RTL repair*). The figures against the targets (timing, flat timing, latency, rate, static drop,
 slew, port budgets, SLVT share, utilization, channels and die area) are given in the README's
 table of targets and results, and the cell counts of both levels in its Size table. The
 other figures that the documents use are these:
@@ -1091,12 +1090,11 @@ other figures that the documents use are these:
    * - figure
      - value
    * - worst setup path of the partition at SS
-     - level 6 read data to a level 4 entry register, in the heap forward loop (record
-       *Partition sign-off run*)
+     - level 6 read data to a level 4 SRAM, in the heap forward loop
    * - power on the workload at TT (estimate)
-     - 41.1 mW a partition, 187.3 mW the whole block
+     - 41.1 mW a partition, 187.5 mW the whole block
    * - static drop of both levels added, VDD / VSS
-     - 1.07% / 0.98%, against 2%
+     - 1.54% / 1.47%, against 2%
 
 Each of them rests on the typical-only SRAM Liberty or on the SRAM power estimates.
 

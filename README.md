@@ -10,39 +10,39 @@ target is ASAP7 at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
 ![Routed top level](runs/tmr_top_route.png)
 
-Status: release 1.1 is commit `74cad5d`, signed off at both levels in one run of `make
-signoff SIGNOFF_FLAGS=--release` from an empty `build/`. Its figures are below. The RTL has
-since been repaired (`98f0c8f` and `8deeb56`, design review I26 to I31), and the block is
-being laid out again with it; what is open is under Status.
+Status: the repaired RTL (design review I26 to I31 and I35) is signed off at both levels in
+one run of `make signoff SIGNOFF_FLAGS=--record` on `3199a7b`, from the cached builds of
+both levels. Its figures are below. Release 1.1 (`74cad5d`) was the last release; what is open
+is under Status.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (record *Release runs*), on the RTL before the repair at
-`98f0c8f`, and flat timing, bus plan and port budgets from its project checks. Its partition and top are the builds whose whole runs
-are recorded in *Partition sign-off run* (fifth run) and *Top sign-off run* (sixth run).
+Figures come from the `make signoff` run on `3199a7b` (record *Layout after the RTL
+repair*, section Top on the cut-write repair): the two whole runs, flat timing, bus plan, port
+budgets and the other project checks of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.176 ns at SS, hold at FF | setup +14.7 ps at SS, hold +10.6 ps at FF, both modes | `runs/tmr_part_signoff.rst` |
-| core clock, top | 1.176 ns at SS, hold at FF | setup +8.1 ps at SS, hold +15.3 ps at FF; output hold +3.8 ps at FF in shift mode | `runs/tmr_top_signoff.rst` |
-| flat timing, both levels | no violation at SS and FF | setup +8.1 ps at SS, hold +3.8 ps at FF, no endpoint unconstrained | `runs/flat_timing.rst` |
-| arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
-| expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `runs/gatesim.rst` |
+| core clock, partition | 1.176 ns at SS, hold at FF | setup +7.1 ps at SS, hold +7.6 ps at FF, both modes | partition's whole run |
+| core clock, top | 1.176 ns at SS, hold at FF | setup +5.9 ps at SS, hold +15.3 ps at FF; output hold +55.1 ps at FF in both modes | top's whole run |
+| flat timing, both levels | no violation at SS and FF | setup +5.9 ps at SS, hold +4.9 ps at FF, no endpoint unconstrained | `make checks-flat-timing` |
+| arm latency | at most 10 cycles | 9, on RTL and netlists | bench `+test=latency`, `make checks-gatesim-levels` |
+| expiry latency | at most 20 cycles | 13, on RTL and netlists | bench `+test=latency`, `make checks-gatesim-levels` |
 | command rate | one every 2 cycles | 2.000 cycles a command | bench `+test=workload` |
 | event rate | one every 2 cycles | 2.000 cycles an event | bench `+test=workload` |
-| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 0.66% and 0.65% | both whole runs |
-| slew | 320 ps | 0 pins over at both levels (worst 282.2 and 284.6 ps) | both whole runs |
-| gate simulation | every start, all ones included | passes at both levels, 24 of 24 | both whole runs, `runs/gatesim.rst` |
-| scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift`, `runs/checks.rst` |
-| port register skew | 58.8 ps at SS | partition 23.0 ps; top 16.3 ps | both whole runs |
-| port budgets | each partition in all four copies | every group passes; core reset 370.4 ps of 440 at worst | `make checks-port-budgets` |
-| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 183 of 912 windows); LVS clean and 0 router markers at both levels | both whole runs |
-| SLVT share | at most 28% of cells | partition 16.6%, top 18.6%, whole block 17.2% | `make checks-slvt-share` |
-| partition utilization | 52% | 51.3% routed | `make checks-utilization` |
+| static IR drop | 0.5% a partition, 1.5% the top | partition 0.41% (VDD), 0.33% (VSS); top 1.13% and 1.13% | both whole runs |
+| slew | 320 ps | 0 pins over at both levels (worst 274.1 and 285.6 ps) | both whole runs |
+| gate simulation | every start, all ones included | passes at both levels, 24 of 24 | both whole runs |
+| scan shift | every chain of both levels | passes, 4 partition and 20 top chains | `make checks-scan-shift` |
+| port register skew | 58.8 ps at SS | partition 28.3 ps; top 21.1 ps | both whole runs |
+| port budgets | each partition in all four copies | every group passes; core reset 207.0 ps of 440 at worst | `make checks-port-budgets` |
+| DRC, LVS | no error beyond a stock block's | 0 markers beyond stock at both levels (top: 188 of 936 windows); LVS clean and 0 router markers at both levels | both whole runs |
+| SLVT share | at most 28% of cells | partition 17.5%, top 17.6%, whole block 17.5% | `make checks-slvt-share` |
+| partition utilization | 52% | 51.4% routed | `make checks-utilization` |
 | plain channels | at most 10 um | spine 9.96 um | `make checks-channels` |
-| die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,532.8 um2 | both whole runs |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
-| mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 29 and 19 with its unit bench | `runs/mutants.rst` |
+| die area | at most 14,500 um2 (partition), 88,500 um2 (top) | 14,422.7 and 87,981.0 um2 | both whole runs |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | both whole runs |
+| mutants | 26 of 30, 14 of 20 | top 27 and 15; partition 28 and 19 with its unit bench | both whole runs |
 
 Figures that rest on the typical-only SRAM Liberty, on the partition's timing models or on
 the specification's SRAM currents are estimates.
@@ -50,16 +50,15 @@ the specification's SRAM currents are estimates.
 ## Size
 
 The plan estimated about 24,000 cells a partition, 17,000 at the top and 113,000 in all. The
-built block holds 180,874 cells in all (release 1.1).
+built block holds 180,607 cells in all.
 
-| level | plan | synthesized | placed and routed | units that make the difference (synthesized cells) |
+| level | plan | synthesized | placed and routed | units that make the difference |
 |---|---|---|---|---|
-| partition | about 24,000 | 32,421 | 33,297 | heap levels 0 to 2 in flops (12,797), handle state with its bitmaps and generations (9,153) |
-| top | about 17,000 | 45,334 | 47,686 | min-tree over 24 roots (20,449), AHB registers with both images (8,480), grant stage (4,964), credit gate (4,255) |
+| partition | about 24,000 | 31,843 | 32,904 | heap levels 0 to 2 in flops, handle state with its bitmaps and generations |
+| top | about 17,000 | 45,253 | 48,991 | min-tree over 24 roots, AHB registers with both images, grant stage, credit gate |
 
-The routed top holds 2,352 cells more than synthesis gave it: the clock trees, the repair of
-hold and long nets, and the spine's 257 repeaters (record *Top routing, ECO and final
-database*).
+The routed top holds 3,738 cells more than synthesis gave it: the clock trees, the repair
+of hold and long nets, and the spine's repeaters.
 
 ## Repository
 
@@ -148,37 +147,23 @@ follows from four partitions, the strips that the top's units need and the two c
 
 ## Status
 
-`signoff/pending` is empty. The RTL repair (`98f0c8f`) and the grant stage change (`8deeb56`)
-pass the bench, coverage and mutants at both levels (top 27 of 30 and 15 of 20, partition 28
-of 30 and 19 of 20 with its unit bench). The top's layout on them is not finished, so `make
-signoff` has not yet been run on them (record *Layout after the RTL repair*):
+`signoff/pending` is empty. `make signoff SIGNOFF_FLAGS=--record` on `3199a7b` ends with
+`SIGNOFF PASS tmr_part: 29 passed` and `SIGNOFF PASS tmr_top: 30 passed`, and every
+project check passes (record *Layout after the RTL repair*). The whole block draws 187.5 mW
+on the workload at TT. It reused the builds of both levels, so its time is that of the two
+whole runs and the checks. Each of the five repairs since release 1.1 (design review I26 to
+I29 and I35) has a bench test that failed before it, and the grant stage change (I31)
+restored 2.000 cycles a command.
 
-* The partition was rebuilt from synthesis. Its global route repairs slew to 75% of the
-  limit, since one 64-load net had read 353.7 ps against 320 ps once extracted. Its whole run
-  ends `SIGNOFF PASS` with 29 checks passed, also when run again on `8deeb56`: setup +7.1 ps
-  at SS, hold +7.6 ps at FF, 32,904 cells and 2.000 cycles a command.
-* The first top on the partition's final views (RTL `98f0c8f`) was routed: flow setup +5.3
-  ps and hold +8.8 ps. Its whole run failed three checks, each now mended: the configuration
-  image's crossing to the new `weight_load` register was unlisted, `scan_out[19]` missed
-  shift-mode hold by 19 ps at FF when timed against `clk`, and the workload run read 2.013
-  cycles a command against the goal of 2 (design review I31 and I32). Flat timing also
-  counted one unconstrained data pin (I33).
-* The next top, on `8deeb56`, overflowed at global route in the 5.4 um west strip (I34), so
-  the strip is now 7.56 um and the die 381.35 x 230.58 um. On that floorplan the top routed
-  with flow setup +5.6 ps and hold +10.5 ps, and flat timing of both levels passes (setup
-  +5.6 ps at SS, hold +5.0 ps at FF). Its views are in `handoff/tmr_top`, and `make
-  handoff-clock-tree` passes on them.
-* The top's whole run on that build fails `electrical` on one pin: an AOI21x1 of the min-tree
-  drives 23.24 fF at FF against its limit of 23.04 fF. The flow's extraction gives that net
-  20.3 fF, so no repair saw it. `levels` fails too, since the partition's whole run predates
-  `8deeb56`. Every other check passes, the workload included (2.000 cycles a command). The
-  ECO is to judge capacitance with a margin on the extracted nets, then `make signoff`
-  follows, which runs the partition again.
+The top's ECO now balances the clock branches on the extracted nets (I37). The tree stage
+balances them on the placement estimate, and on the routed top the strips came up to 60 ps
+early and the partitions 13 ps early, which failed the port register skew and the
+partitions' hold budgets before the ECO delayed them.
 
 Release 1.1 (`74cad5d`) was made by `make signoff
 SIGNOFF_FLAGS=--release` in a clean worktree with an empty `build/`, in 3 h 38 min. The
-partition's whole run ends `SIGNOFF PASS` with 30 checks passed, the top's with 31 and the
-lock compared, and every project check passes (`runs/release.rst`).
+release bars have not been judged on the repaired RTL, and `make signoff` has not been run
+from an empty `build/` on it.
 
 The top builds the same from every checkout. Its global route repairs on one thread from the
 incremental route's start through hold repair, and its ECO restarts an attempt that stops on
@@ -196,4 +181,10 @@ script. The SRAM wrappers and models repeat each other too.
 Weaknesses of the bench remain. The root-window refusal and the key's 2^27-tick wrap are
 covered by the key unit proof only. The top bench alone catches the partition's mutants
 exactly at the release bars, and three forward-compare terms are caught only by the
-partition's unit bench (`runs/mutants.rst`).
+partition's unit bench (`runs/mutants.rst`). The cut-write case of `+test=fabric_reset`
+catches the fault only with `clk` near `hclk` or faster: over `clk` periods of 0.9 to 4.3 ns
+it missed it at 2.5 and 4.3 ns. It does not cover a cut write to a weight. The bound of 34
+slots on a first candidate's wait (interface, Rate and order) is derived by reasoning and not
+proved; a monitor copy of the bench measured at most 16 slots over the 12 runs. A write whose
+data phase ends at the very `hclk` edge at which `hresetn` falls can still land in part
+(integration notes, Resets).

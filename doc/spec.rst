@@ -1078,10 +1078,10 @@ Measured results
 ================
 
 The figures of the built block come from the ``make signoff`` run on ``3199a7b`` (record
-*Layout after the RTL repair*). The figures against the targets (timing, flat timing, latency, rate, static drop,
-slew, port budgets, SLVT share, utilization, channels and die area) are given in the README's
-table of targets and results, and the cell counts of both levels in its Size table. The
-other figures that the documents use are these:
+*Layout after the RTL repair*). The figures against the targets (timing, flat timing,
+latency, rate, static drop, slew, port budgets, SLVT share, utilization, channels and die
+area) are given in the README's table of targets and results, and the cell counts of both
+levels in its Size table. The other figures that the documents use are these:
 
 .. list-table::
    :header-rows: 1
